@@ -992,6 +992,32 @@ The link PLL cannot drive the right edge clocks: the ECLKSYNC inputs of banks 2 
      - 630 MHz
      - CLKOP 90 MHz
 
+Each clock is constrained in ``constraints/analyzer.lpf`` at the frequency below, and the pin check compares every ``FREQUENCY`` statement with this table.
+
+.. list-table:: Clock constraints
+   :header-rows: 1
+
+   * - Port or net
+     - MHz
+   * - ``osc_clk`` (port)
+     - 25
+   * - ``lvds_clock`` (port)
+     - 250
+   * - ``rgmii_rxc`` (port)
+     - 125
+   * - ``eclk_l`` (net)
+     - 250
+   * - ``eclk_r`` (net)
+     - 250
+   * - ``sclk_l`` (net)
+     - 125
+   * - ``sclk_r`` (net)
+     - 125
+   * - ``clk_core`` (net)
+     - 90
+   * - ``clk_mem`` (net)
+     - 125
+
 Edge clock start-up
 ~~~~~~~~~~~~~~~~~~~
 

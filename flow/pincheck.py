@@ -145,6 +145,54 @@ def parse_lpf(path):
     return locate, iobuf, frequency_port, frequency_net, errors
 
 
+def parse_spec_clocks(path):
+    """FREQUENCY values from the specification's "Clock constraints" table."""
+    lines = path.read_text().splitlines()
+    try:
+        start = next(i for i, line in enumerate(lines) if line.strip() == ".. list-table:: Clock constraints")
+    except StopIteration:
+        raise Failure(f"{path}: no 'Clock constraints' table")
+    cells, rows = [], []
+    for line in lines[start + 1:]:
+        stripped = line.strip()
+        if line and not line[0].isspace():
+            break
+        if stripped.startswith("* - "):
+            if cells:
+                rows.append(cells)
+            cells = [stripped[4:]]
+        elif stripped.startswith("- ") and cells:
+            cells.append(stripped[2:])
+    if cells:
+        rows.append(cells)
+    if len(rows) < 2:
+        raise Failure(f"{path}: the 'Clock constraints' table has no rows")
+    expected = {}
+    for row in rows[1:]:
+        match = re.fullmatch(r"``([^`]+)`` \((port|net)\)", row[0]) if len(row) >= 2 else None
+        value = re.fullmatch(r"[0-9]+(?:\.[0-9]+)?", row[1]) if match else None
+        if not value:
+            raise Failure(f"{path}: 'Clock constraints' row not understood: {' | '.join(row)}")
+        expected[(match.group(2).upper(), match.group(1))] = float(row[1])
+    return expected
+
+
+def check_frequencies(lpf, expected):
+    _, _, frequency_port, frequency_net, _ = lpf
+    errors = []
+    given = {("PORT", name): value for name, (value, _) in frequency_port.items()}
+    given.update({("NET", name): value for name, (value, _) in frequency_net.items()})
+    for key, value in sorted(given.items()):
+        kind, name = key
+        if key not in expected:
+            errors.append(f"{name}: FREQUENCY {kind} not in the specification's clock constraints")
+        elif abs(value - expected[key]) > 1e-6:
+            errors.append(f"{name}: FREQUENCY {value:g} MHz, the specification gives {expected[key]:g} MHz")
+    for key in sorted(set(expected) - set(given)):
+        errors.append(f"{key[1]}: the specification constrains it to {expected[key]:g} MHz, the LPF has no FREQUENCY {key[0]}")
+    return errors
+
+
 def strip_comments(text):
     text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
     text = re.sub(r"//[^\n]*", " ", text)
@@ -364,6 +412,7 @@ def main():
     source.add_argument("--json", type=pathlib.Path, help="Yosys JSON netlist of the top level")
     parser.add_argument("--module", default=TOP)
     parser.add_argument("--iodb", help="Trellis iodb.json of the device")
+    parser.add_argument("--spec", type=pathlib.Path, help="specification with the clock constraints table")
     args = parser.parse_args()
 
     if args.show_database:
@@ -373,8 +422,8 @@ def main():
             return 2
         print(path)
         return 0
-    if args.lpf is None or (args.top is None and args.json is None):
-        parser.error("--lpf and one of --top or --json are required")
+    if args.lpf is None or args.spec is None or (args.top is None and args.json is None):
+        parser.error("--lpf, --spec and one of --top or --json are required")
 
     try:
         pins, by_key = load_device(database_path(args.iodb))
@@ -386,6 +435,7 @@ def main():
             raise Failure(f"{args.module} has no ports")
         lpf = parse_lpf(args.lpf)
         errors, sites = check(ports, lpf, pins, by_key)
+        errors += check_frequencies(lpf, parse_spec_clocks(args.spec))
     except (Failure, OSError, ValueError, KeyError) as error:
         print(f"pincheck: error: {error}", file=sys.stderr)
         return 2

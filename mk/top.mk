@@ -6,6 +6,7 @@ TEST_TARGETS += pincheck pincheck-negative io-ring
 TOP_BUILD := $(BUILD)/top
 TOP_LPF := constraints/analyzer.lpf
 TOP_SV := rtl/top/analyzer_top.sv
+TOP_SPEC := doc/specification.rst
 TOP_IODB = $(shell python3 flow/pincheck.py --show-database 2>/dev/null)
 TOP_BAD_CASES = $(sort $(wildcard tests/cases/pincheck_bad_*.lpf tests/cases/pincheck_bad_*.sv))
 
@@ -16,11 +17,11 @@ pincheck:
 	@mkdir -p $(TOP_BUILD)
 	@set -eo pipefail; \
 	test -n "$(TOP_IODB)" || { echo "pincheck: Trellis device database not found"; exit 1; }; \
-	hash=$$(sha256sum flow/pincheck.py $(TOP_LPF) $(TOP_SV) $(TOP_IODB) | sha256sum | cut -c1-64); \
+	hash=$$(sha256sum flow/pincheck.py $(TOP_LPF) $(TOP_SV) $(TOP_SPEC) $(TOP_IODB) | sha256sum | cut -c1-64); \
 	if [ "$$(cat $(TOP_BUILD)/pincheck.sha256 2>/dev/null)" = "$$hash" ]; then \
 		echo "pincheck: inputs unchanged since it passed"; exit 0; fi; \
 	rm -f $(TOP_BUILD)/pincheck.sha256; \
-	python3 flow/pincheck.py --lpf $(TOP_LPF) --top $(TOP_SV) | tee $(TOP_BUILD)/pincheck.log; \
+	python3 flow/pincheck.py --lpf $(TOP_LPF) --top $(TOP_SV) --spec $(TOP_SPEC) | tee $(TOP_BUILD)/pincheck.log; \
 	echo "$$hash" > $(TOP_BUILD)/pincheck.sha256
 
 # Every bad case must be rejected with the message on its "expect:" line. An LPF
@@ -31,7 +32,7 @@ pincheck-negative:
 	@set -eo pipefail; \
 	test -n "$(TOP_IODB)" || { echo "pincheck-negative: Trellis device database not found"; exit 1; }; \
 	test -n "$(TOP_BAD_CASES)" || { echo "pincheck-negative: no tests/cases/pincheck_bad_* cases"; exit 1; }; \
-	hash=$$(sha256sum flow/pincheck.py $(TOP_LPF) $(TOP_SV) $(TOP_IODB) $(TOP_BAD_CASES) | sha256sum | cut -c1-64); \
+	hash=$$(sha256sum flow/pincheck.py $(TOP_LPF) $(TOP_SV) $(TOP_SPEC) $(TOP_IODB) $(TOP_BAD_CASES) | sha256sum | cut -c1-64); \
 	if [ "$$(cat $(TOP_BUILD)/pincheck-negative.sha256 2>/dev/null)" = "$$hash" ]; then \
 		echo "pincheck-negative: inputs unchanged since it passed"; exit 0; fi; \
 	rm -f $(TOP_BUILD)/pincheck-negative.sha256; \
@@ -47,7 +48,7 @@ pincheck-negative:
 			arguments="--lpf $(TOP_LPF) --top $$case";; \
 		esac; \
 		log=$(TOP_BUILD)/$$(basename $$case).log; \
-		if python3 flow/pincheck.py $$arguments > $$log 2>&1; then \
+		if python3 flow/pincheck.py $$arguments --spec $(TOP_SPEC) > $$log 2>&1; then \
 			echo "$$case: pincheck passed a bad input"; exit 1; fi; \
 		grep -qF -- "$$expect" $$log || { cat $$log; echo "$$case: rejected, but not with '$$expect'"; exit 1; }; \
 		echo "pincheck-negative: $$case rejected: $$expect"; \

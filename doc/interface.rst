@@ -935,7 +935,7 @@ Request
      - 64 words
      -
    * - 3
-     - Invalidate first page (zeros over bytes 0 to 15 of the primary image)
+     - Invalidate first page (zeros over page 0 of the primary image, unless it is blank)
      - None
      - None
      -
@@ -1051,6 +1051,10 @@ Response
      - Verify failed
      - Yes
      - Program the image again
+   * - 9
+     - Flash timeout
+     - Yes, the flash stayed busy for 4.3 s
+     - Check the flash, read ``FLASH_STATUS``
 
 A request is a bad request when its magic, version, opcode, flash command or length is not in the tables, when its address is not word aligned, or when the datagram is shorter than the header plus the payload. An access to a register of a domain that is in reset is answered busy and not executed, and leaves the sequence number unused.
 

@@ -1567,6 +1567,108 @@ The protection is an address window in the writer. An erase or program command w
 
 A typical page program takes 0.7 ms and a block erase 0.15 s (assumed figures, up to 3 ms and 2 s). A full primary image is 64 block erases and 16,384 page programs, about 10 to 20 s.
 
+The writer sits in the mem domain (``clk_mem``, ``rst_mem``) between the bridge and the flash pins. The bridge hands it each flash command through the command port below and forwards its result code unchanged as the response status. ``FLASH_STATUS`` and ``FLASH_ID`` are served on the mem-domain register port, which has the shape of the core register port with a 16-bit address. The writer acks 0x0408 and 0x040C two cycles after the request and never acks another address.
+
+.. list-table:: Flash writer ports (``rtl/host/flash_writer.sv``)
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``flash_ready``
+     - Out
+     - 1
+     - High when a command can start: none runs and the flash is not busy from before a mem reset. Low in reset. While it is low the bridge answers busy to a flash command and to a reboot.
+   * - ``flash_request``
+     - In
+     - 1
+     - One-cycle strobe that starts a command, only while ``flash_ready`` is high. ``flash_ready`` is low from the next cycle until after ``flash_done``.
+   * - ``flash_command``
+     - In
+     - 3
+     - Flash command code 1 to 6 of the request, valid with ``flash_request``
+   * - ``flash_address``
+     - In
+     - 32
+     - Address field of the request, valid with ``flash_request``
+   * - ``flash_write_valid``, ``flash_write_ready``
+     - In, out
+     - 1 each
+     - Handshake of the request payload
+   * - ``flash_write_data``
+     - In
+     - 32
+     - Request payload word, in request order
+   * - ``flash_read_valid``, ``flash_read_ready``
+     - Out, in
+     - 1 each
+     - Handshake of the response payload
+   * - ``flash_read_data``
+     - Out
+     - 32
+     - Response payload word
+   * - ``flash_done``
+     - Out
+     - 1
+     - One-cycle strobe, the command has finished
+   * - ``flash_result``
+     - Out
+     - 8
+     - Response status, valid with ``flash_done``: 0 OK, 6 refused for its address, 7 refused for the update order, 8 verify failed, 9 flash timeout
+   * - ``reg_request``, ``reg_write``
+     - In
+     - 1 each
+     - Mem-domain register port, as the core register port
+   * - ``reg_address``
+     - In
+     - 16
+     - Register byte address
+   * - ``reg_write_data``
+     - In
+     - 32
+     - Ignored, both registers are read only
+   * - ``reg_ack``
+     - Out
+     - 1
+     - Two cycles after a request for 0x0408 or 0x040C, ORed with the other units
+   * - ``reg_read_data``
+     - Out
+     - 32
+     - Valid with ``reg_ack``, zero otherwise
+   * - ``reboot_request``
+     - In
+     - 1
+     - One-cycle strobe from the bridge once the response of an executed reboot (opcode 0x30 or ``REBOOT``) has left the transmitter
+   * - ``reboot_pull``
+     - Out
+     - 1
+     - High while ``reboot_n`` is to be pulled low. The top drives the tristate control of the open-drain buffer with its inverse.
+   * - ``spi_clock``
+     - Out
+     - 1
+     - Flash clock into ``USRMCLKI`` (CCLK), low between transfers
+   * - ``spi_cs_n``, ``spi_mosi``
+     - Out
+     - 1 each
+     - ``flash_cs_n`` and ``flash_mosi``
+   * - ``spi_miso``
+     - In
+     - 1
+     - ``flash_miso``
+
+The writer takes exactly the payload words of its command before ``flash_done`` (64 for a program, 2 for a verify, none otherwise), also when it refuses the command. The bridge checks the request length against the command, so a wrong length never reaches the writer. With status 0 the writer gives exactly the response payload of its command (1 word for read ID, 64 for read page, none otherwise) and with any other status none. Either handshake may stall for any number of cycles, because the writer holds the flash clock while it waits. A command cut by a mem reset ends without ``flash_done``, and chip select rises in the first cycle of the reset.
+
+A page word holds the flash byte at the lowest address in bits 31:24. Read page and program take the 256-byte page that holds the address, and erase the 64 KiB block that holds it. Read ID and read page use address bits 23:0 and are never refused. An erase or program whose 32-bit address is 0x40_0000 or more is refused with status 6, and so is a verify whose range (0x100 to 0x100 plus its length, less one) goes past 0x3F_FFFF. The address check comes before the order check. The order check refuses with status 7 an erase, or a program of a page other than page 0, unless the first page is known invalid, a program of page 0 unless armed, and a verify unless the first page is known invalid.
+
+Verify uses the CRC-32 of Ethernet and zlib (reflected polynomial 0xEDB8_8320, initial value and final XOR all ones) over the bytes in address order. It clears armed when it starts and sets it only when the CRC matches and all 256 bytes of page 0 read 0xFF. A verify of the largest image reads 4 MiB at 31.25 Mb/s, which takes about 1.1 s. Every executed erase and program, and the invalidate, clear armed.
+
+Every erase and program is sent after a write enable and followed by read-status polls until the write-in-progress bit clears. The polls give up after 2^29 mem cycles (4.3 s, above the 2 s erase maximum). The command then ends with status 9 and armed is cleared. After every mem reset the writer polls the same way before ``flash_ready`` rises. A flash that never clears its busy bit (a missing flash reads 0xFF through the pull-up) therefore blocks flash commands and reboots for 4.3 s after a reset and no longer.
+
+The writer samples MISO in the last mem cycle of the clock's high half, 24 ns after it launched the falling edge that shifts the flash's next bit out. The path is 10 ns from the register through USRMCLK to the CCLK pin, 8 ns of flash output delay and 3 ns into the MISO register (assumed figures), 21 ns in all.
+
+A reboot is timed by the writer. ``reboot_pull`` rises 1 ms (125,000 mem cycles) after ``reboot_request`` and stays high for 16 us (2,000 cycles). Its timer is cleared only by configuration and not by a mem reset, because the bridge has already answered the reboot as executed.
+
 The order of an update, which the writer enforces, is given in `Flash update order`_ below.
 
 Register bridge protocol
@@ -1691,7 +1793,7 @@ Flash update order
 
 The primary image starts at address 0. The device loads it when its first page holds a valid sync word and the image is complete, and loads the golden image otherwise. An update must therefore never leave a valid first page in front of an incomplete image, whatever step it is cut at. The writer enforces the order itself, so a host that sends the steps in the wrong order gets refusals, not a broken primary.
 
-#. Invalidate. The writer programs zeros over the first 16 bytes of page 0, which destroys the sync word. A program only clears bits, so an interrupted invalidate leaves the old page as it was or with a broken sync word. The writer then sets its first-page-invalid flag.
+#. Invalidate. The writer reads page 0 and, unless all of it is blank, programs zeros over the whole page, which destroys the sync word. A program only clears bits, so an interrupted invalidate leaves the old page as it was or with a broken sync word. The writer then sets its first-page-invalid flag.
 #. Erase the primary image's blocks, in any order. Refused unless the first page is known invalid.
 #. Program every page except page 0. Refused unless the first page is known invalid.
 #. Verify. The writer computes the CRC-32 of the image from page 1 to the length given by the host, compares it with the host's CRC and checks that page 0 is blank. If both hold, it arms the first-page program.
@@ -1701,6 +1803,8 @@ The primary image starts at address 0. The device loads it when its first page h
 Any erase or program clears the armed flag. A mem reset and a reconfiguration clear both flags, and the host then starts again from the invalidate (or from a verify, if the image is already written). Erases and programs outside the primary image are refused by the address window. A flash command, or a reboot, that arrives while a flash command runs is answered busy by the bridge and not executed.
 
 The invalidate step is needed because a block erase cut short can leave the first page untouched while the other pages of its block are already damaged. With the plan's order alone (erase, program with the first page held back, verify, first page last) a power loss in the first erase then boots a partial primary image.
+
+The invalidate clears the whole of page 0, not only its first bytes. An image packed by ecppack begins with a comment header of some tens of bytes ahead of its sync word, and we take it that the device skips whatever comes before the sync word (to be checked against the device's configuration documentation), so zeros over 16 bytes would leave a loadable image. The host tool refuses an image whose sync word is not inside its first page. A blank page 0 is left as it is. After a mem reset with the image already written and page 0 still erased, an invalidate followed by a verify therefore arms the writer without erasing block 0 again.
 
 Model checking
 --------------

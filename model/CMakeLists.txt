@@ -26,6 +26,7 @@ add_library(samodel STATIC
   src/records.cpp
   src/link.cpp
   src/stream.cpp
+  src/statistics.cpp
 )
 target_include_directories(samodel PUBLIC ${CMAKE_CURRENT_SOURCE_DIR}/include)
 target_link_libraries(samodel PUBLIC Threads::Threads)
@@ -39,7 +40,7 @@ set(SAMODEL_DEROTATOR_TABLE "${CMAKE_CURRENT_SOURCE_DIR}/../build/tables/derotat
     CACHE FILEPATH "Derotator table generated for the RTL")
 
 enable_testing()
-foreach(test case decode detector fixed float link mapping phase_search prbs records slip trace)
+foreach(test case decode detector fixed float link mapping phase_search prbs records slip statistics trace)
   add_executable(test_${test} tests/test_${test}.cpp)
   target_link_libraries(test_${test} PRIVATE samodel)
   add_test(NAME ${test} COMMAND test_${test})

@@ -9,3 +9,4 @@
 #include "samodel/types.hpp"
 #include "samodel/link.hpp"
 #include "samodel/stream.hpp"
+#include "samodel/statistics.hpp"

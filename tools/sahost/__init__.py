@@ -1,0 +1,1 @@
+"""Host side of the analyzer's register bridge."""

@@ -1,7 +1,7 @@
 # Top-level testbench: Verilator harness against the bit-exact model
 
-.PHONY: tb-build tb-run tb-selftest tb-coverage tb-icarus tb-smoke-netlist
-TEST_TARGETS += tb-run tb-selftest
+.PHONY: tb-build tb-run tb-random-init tb-selftest tb-coverage tb-icarus tb-smoke-netlist
+TEST_TARGETS += tb-run tb-random-init tb-selftest
 FULL_TARGETS += tb-coverage tb-icarus tb-smoke-netlist
 
 # CI blocks are 4,096 symbols; every case sets block_symbols to match
@@ -56,6 +56,13 @@ tb-build: build/tb/sim
 tb-run: build/tb/sim
 	@python3 $(TB_RUNNER) --simulator build/tb/sim --logs build/tb/logs --jobs $(TB_JOBS) \
 		--timeout $(TB_TIMEOUT) $(TB_CASES)
+
+# Every case again with random start values in every flop without an initial
+# value (seeded by the case's own seed), as a stand-in for flops whose value at
+# configuration the design must not depend on
+tb-random-init: build/tb/sim
+	@python3 $(TB_RUNNER) --simulator build/tb/sim --logs build/tb/logs-random --jobs $(TB_JOBS) \
+		--timeout $(TB_TIMEOUT) --init random $(TB_CASES)
 
 # The comparison must catch a wrong word: the smoke case with one expected
 # bit flipped (word 1, the first record's block index) has to fail.

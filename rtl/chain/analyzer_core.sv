@@ -217,7 +217,7 @@ module analyzer_core #(
     logic [3:0] count;
     count = reset_claim ? 4'd0 : blocks_open;
     if (!rst && ce && new_block && count != 4'hf) count = count + 4'd1;
-    if (record_done && count != 4'd0) count = count - 4'd1;
+    if (!rst && record_done && count != 4'd0) count = count - 4'd1;
     blocks_open <= count;
   end
 
@@ -241,15 +241,33 @@ module analyzer_core #(
     if (write_word) output_memory[write_pointer[8:0]] <= {word_last, word_data};
   end
 
+  logic fetch;
+
+  // The core clock stops while its PLL is unlocked, so an asynchronous reset
+  // that is high from configuration on never acts; the configuration value
+  // keeps the output quiet until the clock starts
+  initial begin
+    res_valid = 1'b0;
+    res_last = 1'b0;
+  end
+
+  assign fetch = !rst && (read_pointer != commit_pointer);
+
   always_ff @(posedge clk) begin
-    logic fetch;
-    fetch = !rst && (read_pointer != commit_pointer);
-    if (fetch) begin
-      {res_last, res_data} <= output_memory[read_pointer[8:0]];
-      read_pointer <= read_pointer + 10'd1;
+    if (fetch) read_pointer <= read_pointer + 10'd1;
+    // the writer's state is unknown until the first clock edge of its reset
+    if (group_end && !rst) commit_pointer <= write_pointer + 10'd1;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      res_valid <= 1'b0;
+      res_last <= 1'b0;
+      res_data <= '0;
+    end else begin
+      if (fetch) {res_last, res_data} <= output_memory[read_pointer[8:0]];
+      res_valid <= fetch;
     end
-    res_valid <= fetch;
-    if (group_end) commit_pointer <= write_pointer + 10'd1;
   end
 
   // Record writer
@@ -479,8 +497,8 @@ module analyzer_core #(
   end
 
   always_ff @(posedge clk) begin
-    add_block <= record_done && (state == BLOCK_RECORD);
-    add_void <= (record_done && state == VOID_RECORD) || reset_record_done;
+    add_block <= !rst && record_done && (state == BLOCK_RECORD);
+    add_void <= !rst && ((record_done && state == VOID_RECORD) || reset_record_done);
     for (int p = 0; p < 2; p++) begin
       block_result_t r;
       r = (p == 0) ? snapshot_x : snapshot_y;

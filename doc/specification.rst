@@ -1665,7 +1665,7 @@ Verify uses the CRC-32 of Ethernet and zlib (reflected polynomial 0xEDB8_8320, i
 
 Every erase and program is sent after a write enable and followed by read-status polls until the write-in-progress bit clears. The polls give up after 2^29 mem cycles (4.3 s, above the 2 s erase maximum). The command then ends with status 9 and armed is cleared. After every mem reset the writer polls the same way before ``flash_ready`` rises. A flash that never clears its busy bit (a missing flash reads 0xFF through the pull-up) therefore blocks flash commands and reboots for 4.3 s after a reset and no longer.
 
-The writer samples MISO in the last mem cycle of the clock's high half, 24 ns after it launched the falling edge that shifts the flash's next bit out. The path is 10 ns from the register through USRMCLK to the CCLK pin, 8 ns of flash output delay and 3 ns into the MISO register (assumed figures), 21 ns in all.
+The writer samples MISO in the last mem cycle of the clock's high half, 32 ns after it launched the falling edge that shifts the flash's next bit out. The path is 10 ns from the register through USRMCLK to the CCLK pin, 8 ns of flash output delay and 3 ns into the MISO register (assumed figures), 21 ns in all.
 
 A reboot is timed by the writer. ``reboot_pull`` rises 1 ms (125,000 mem cycles) after ``reboot_request`` and stays high for 16 us (2,000 cycles). Its timer is cleared only by configuration and not by a mem reset, because the bridge has already answered the reboot as executed.
 

@@ -5,7 +5,7 @@ TEST_TARGETS += tool-test tool-selftest
 
 TOOL_BUILD := $(BUILD)/tool
 TOOL_FILES := $(sort $(wildcard tools/*.py tools/sahost/*.py tools/tests/*.py))
-TOOL_UNITTEST := timeout 300 python3 -m unittest discover -s tests -t .
+TOOL_UNITTEST := PYTHONDONTWRITEBYTECODE=1 timeout 300 python3 -m unittest discover -s tests -t .
 
 $(TOOL_BUILD)/inputs.sha: FORCE
 	@flow/stamp.sh $@ --text "$$(python3 --version 2>&1)" mk/tool.mk $(TOOL_FILES)

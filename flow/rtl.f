@@ -37,4 +37,11 @@ rtl/chain/block_counter.sv
 rtl/chain/recovery_chain.sv
 rtl/chain/analyzer_core.sv
 
+rtl/stats/stats_ram.sv
+rtl/stats/histogram_plane.sv
+rtl/stats/histograms.sv
+rtl/stats/error_vectors.sv
+rtl/stats/capture_ring.sv
+rtl/stats/statistics.sv
+
 rtl/top/analyzer_top.sv

@@ -1,0 +1,51 @@
+# Statistics: unit testbench of the histograms, error vectors and capture
+# ring against the model, and their out-of-context timing
+
+.PHONY: stats-unit stats-unit-selftest stats-unit-full stats-ooc
+TEST_TARGETS += stats-unit stats-unit-selftest
+FULL_TARGETS += stats-unit-full stats-ooc
+
+STATS_BUILD := $(BUILD)/stats
+STATS_RTL := rtl/chain/chain_pkg.sv $(sort $(wildcard rtl/stats/*.sv))
+STATS_BENCH := tb/unit/stats/stats_bench.cpp
+STATS_MODEL := model/CMakeLists.txt $(sort $(shell find model/include model/src -type f 2>/dev/null))
+STATS_VERILATOR := verilator --cc --exe --build -j 3 --x-assign unique --x-initial unique \
+	-Wno-fatal -Wno-lint -Wno-style --top-module statistics \
+	-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/include" \
+	-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
+
+$(STATS_BUILD)/inputs.sha: FORCE
+	@flow/stamp.sh $@ --text "$$(verilator --version)" --text '$(STATS_VERILATOR)' \
+		$(STATS_RTL) $(STATS_BENCH) $(STATS_MODEL)
+
+$(STATS_BUILD)/model/libsamodel.a: $(STATS_BUILD)/inputs.sha
+	@mkdir -p $(@D)
+	@cmake -S model -B $(STATS_BUILD)/model -DCMAKE_BUILD_TYPE=Release >$(STATS_BUILD)/model.log 2>&1 && \
+	 cmake --build $(STATS_BUILD)/model --target samodel -j 3 >>$(STATS_BUILD)/model.log 2>&1 || \
+		{ tail -n 30 $(STATS_BUILD)/model.log; echo "stats-unit: model build failed"; exit 1; }
+
+$(STATS_BUILD)/bench: $(STATS_BUILD)/inputs.sha $(STATS_BUILD)/model/libsamodel.a
+	@echo "stats-unit: verilator build"
+	@$(STATS_VERILATOR) $(STATS_RTL) $(STATS_BENCH) -LDFLAGS "$(CURDIR)/$(STATS_BUILD)/model/libsamodel.a" \
+		--Mdir $(STATS_BUILD)/obj -o $(CURDIR)/$@ >$(STATS_BUILD)/build.log 2>&1 || \
+		{ rm -f $@; grep -E "^%Error|error:" $(STATS_BUILD)/build.log | head -n 30; \
+		  echo "stats-unit: build failed, log in $(STATS_BUILD)/build.log"; exit 1; }
+
+# CI runs the scenarios on short blocks; the full-size blocks of the tag
+# and saturation scenarios run in stats-unit-full
+STATS_CI_SCENARIOS := blocks capture
+
+stats-unit: $(STATS_BUILD)/bench
+	@if cmp -s $(STATS_BUILD)/inputs.sha $(STATS_BUILD)/unit.pass; then \
+		echo "stats-unit: inputs unchanged since it passed"; \
+	else \
+		rm -f $(STATS_BUILD)/unit.pass; status=0; \
+		for scenario in $(STATS_CI_SCENARIOS); do \
+			$(STATS_BUILD)/bench --scenario=$$scenario | tee $(STATS_BUILD)/unit-$$scenario.log; \
+			test $${PIPESTATUS[0]} -eq 0 || status=1; \
+		done; \
+		test $$status -eq 0 && cp $(STATS_BUILD)/inputs.sha $(STATS_BUILD)/unit.pass; \
+	fi
+
+stats-unit-full: $(STATS_BUILD)/bench
+	@$(STATS_BUILD)/bench --scenario=all | tee $(STATS_BUILD)/unit-full.log; test $${PIPESTATUS[0]} -eq 0

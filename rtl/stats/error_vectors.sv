@@ -1,0 +1,384 @@
+// Per-point error-vector sums of both polarizations. Each lane accumulates
+// its block's count, error sums and squared errors per point in distributed
+// RAM, one RAM per set, with a valid bit per entry that a block's first
+// symbol clears. A committed set is added lane by lane into the cumulative
+// sums, which live in two snapshot copies per polarization: a commit reads
+// the latest copy and writes the one that the host is not reading.
+module error_vectors (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              ce,
+
+  input  chain_pkg::marks_t tap_marks,
+  input  logic [2:0]        tap_valid,
+  input  logic              tap_set,
+  input  logic              tap_qam16,
+  input  logic signed [8:0] x_i [3],
+  input  logic signed [8:0] x_q [3],
+  input  logic signed [8:0] y_i [3],
+  input  logic signed [8:0] y_q [3],
+
+  input  logic              commit,
+  input  logic              commit_set,
+  input  logic [31:0]       commit_index,
+
+  input  logic              clear_request,
+  input  logic              read,
+  input  logic [8:0]        read_word,
+  output logic              read_done,
+  output logic [31:0]       read_data,
+  output logic [31:0]       status
+);
+
+  // Per-block sums: count, sum eI, sum eQ, sum eI^2, sum eQ^2
+  localparam int ENTRY = 15 + 23 + 23 + 29 + 29;
+
+  // Error stage: error and point, then squares, then the update
+  logic [2:0]        valid1, valid2, valid3;
+  logic              first1, first2, first3;
+  logic              set1, set2, set3;
+  logic              qam16_1;
+  logic signed [8:0] z1 [2][3][2];
+  logic signed [7:0] error2 [2][3][2], error3 [2][3][2];
+  logic [3:0]        point2 [2][3], point3 [2][3];
+  logic [13:0]       square3 [2][3][2];
+
+  function automatic logic [1:0] level_index(input logic qam16, input logic signed [8:0] x);
+    if (!qam16) return x >= 0 ? 2'd1 : 2'd0;
+    if (x >= 9'sd64) return 2'd3;
+    if (x >= 9'sd0) return 2'd2;
+    if (x >= -9'sd64) return 2'd1;
+    return 2'd0;
+  endfunction
+
+  function automatic logic signed [7:0] component_error(input logic qam16, input logic signed [8:0] x);
+    logic signed [8:0] level;
+    if (!qam16) level = x >= 0 ? 9'sd64 : -9'sd64;
+    else if (x >= 9'sd64) level = 9'sd96;
+    else if (x >= 9'sd0) level = 9'sd32;
+    else if (x >= -9'sd64) level = -9'sd32;
+    else level = -9'sd96;
+    return 8'(x - level);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (ce) begin
+      valid1 <= tap_valid;
+      first1 <= tap_marks.first;
+      set1 <= tap_set;
+      qam16_1 <= tap_qam16;
+      for (int l = 0; l < 3; l++) begin
+        z1[0][l] <= '{x_i[l], x_q[l]};
+        z1[1][l] <= '{y_i[l], y_q[l]};
+      end
+
+      valid2 <= valid1;
+      first2 <= first1;
+      set2 <= set1;
+      for (int p = 0; p < 2; p++)
+        for (int l = 0; l < 3; l++) begin
+          point2[p][l] <= {level_index(qam16_1, z1[p][l][0]), level_index(qam16_1, z1[p][l][1])};
+          for (int c = 0; c < 2; c++) error2[p][l][c] <= component_error(qam16_1, z1[p][l][c]);
+        end
+
+      valid3 <= valid2;
+      first3 <= first2;
+      set3 <= set2;
+      point3 <= point2;
+      error3 <= error2;
+      for (int p = 0; p < 2; p++)
+        for (int l = 0; l < 3; l++)
+          for (int c = 0; c < 2; c++) begin
+            logic signed [15:0] wide;
+            wide = 16'(error2[p][l][c]);
+            square3[p][l][c] <= 14'(wide * wide);
+          end
+    end
+  end
+
+  // Commit sequencer: 80 steps of four cycles, point p and value v. The
+  // read port is the engine's in phases 0 and 1 and the host's in 2 and 3.
+  logic       committing, commit_waiting, clear_waiting, clearing;
+  logic       committing_set, waiting_set;
+  logic [31:0] waiting_index, committing_index;
+  logic [1:0] phase;
+  logic [3:0] step_point;
+  logic [2:0] step_value;
+  logic       last_step, writing_tail;
+  logic [7:0] clear_word;
+
+  // Copies: latest L and the host's R are kept through a core reset
+  logic        latest_copy, read_copy;
+  logic [31:0] copy_blocks [2], copy_last [2];
+  logic [1:0]  copy_overflow [2];
+  logic        incomplete;
+
+  initial begin
+    latest_copy = 1'b0;
+    read_copy = 1'b0;
+    copy_blocks[0] = '0;
+    copy_blocks[1] = '0;
+    copy_last[0] = '1;
+    copy_last[1] = '1;
+    copy_overflow[0] = '0;
+    copy_overflow[1] = '0;
+    incomplete = 1'b0;
+  end
+
+  logic       target;
+  logic [1:0] plane_overflow;
+  logic [7:0] previous_word;
+  logic [7:0] step_word;
+
+  assign target = ~read_copy;
+  assign step_word = 8'(10 * step_point) + 8'({step_value, 1'b0});
+
+  // Lane sums of both polarizations
+  logic [ENTRY-1:0] lane_entry [2][3][2];
+  logic [15:0]      entry_valid [2][3][2];
+  logic signed [32:0] step_add [2];
+  logic [31:0]      ram_data [2];
+  logic             ram_read;
+  logic [8:0]       ram_read_address;
+  logic             ram_write;
+  logic [8:0]       ram_write_address;
+  logic [31:0]      ram_write_data [2];
+
+  for (genvar p = 0; p < 2; p++) begin : planes
+    for (genvar l = 0; l < 3; l++) begin : lanes
+      logic [ENTRY-1:0] old_entry, new_entry;
+      logic [3:0]       point;
+
+      assign point = point3[p][l];
+
+      for (genvar s = 0; s < 2; s++) begin : sets
+        (* ram_style = "distributed" *) logic [ENTRY-1:0] sums [16];
+        logic [3:0] read_point;
+
+        assign read_point = (committing && committing_set == 1'(s)) ? step_point : point;
+        assign lane_entry[p][l][s] = entry_valid[p][l][s][read_point] ? sums[read_point] : '0;
+
+        always_ff @(posedge clk) begin
+          if (ce && valid3[l] && set3 == 1'(s)) sums[point] <= new_entry;
+        end
+
+        always_ff @(posedge clk or posedge rst) begin
+          if (rst) entry_valid[p][l][s] <= '0;
+          else if (ce && set3 == 1'(s) && (first3 || valid3[l])) begin
+            if (first3) entry_valid[p][l][s] <= '0;
+            if (valid3[l]) entry_valid[p][l][s][point] <= 1'b1;
+          end
+        end
+      end
+
+      // a block's first symbol sees its set empty
+      assign old_entry = first3 ? '0 : lane_entry[p][l][set3];
+
+      always_comb begin
+        new_entry[118:104] = old_entry[118:104] + 15'd1;
+        new_entry[103:81] = old_entry[103:81] + 23'(signed'(error3[p][l][0]));
+        new_entry[80:58] = old_entry[80:58] + 23'(signed'(error3[p][l][1]));
+        new_entry[57:29] = old_entry[57:29] + 29'(square3[p][l][0]);
+        new_entry[28:0] = old_entry[28:0] + 29'(square3[p][l][1]);
+      end
+    end
+
+    // The step's value summed over the lanes, held for phases 2 and 3
+    always_ff @(posedge clk) begin
+      if (phase == 2'd1) begin
+        logic signed [32:0] total;
+        total = '0;
+        for (int l = 0; l < 3; l++) begin
+          logic [ENTRY-1:0] e;
+          e = lane_entry[p][l][committing_set];
+          case (step_value)
+            3'd0: total = total + 33'(e[118:104]);
+            3'd1: total = total + 33'(signed'(e[103:81]));
+            3'd2: total = total + 33'(signed'(e[80:58]));
+            3'd3: total = total + 33'(e[57:29]);
+            default: total = total + 33'(e[28:0]);
+          endcase
+        end
+        step_add[p] <= total;
+      end
+    end
+
+    // Cumulative sums, two copies of 160 words a polarization
+    logic [35:0] ram_word;
+
+    stats_ram #(.WIDTH(36), .ADDRESS_BITS(9)) sums_ram (
+      .write_clock(clk), .write(ram_write), .write_address(ram_write_address),
+      .write_data({4'd0, ram_write_data[p]}),
+      .read_clock(clk), .read(ram_read), .read_address(ram_read_address), .read_data(ram_word)
+    );
+
+    always_ff @(posedge clk) ram_data[p] <= ram_word[31:0];
+
+    // Low half in phase 2, high half and saturation in phase 3
+    logic [32:0] low_sum;
+    logic [63:0] result;
+
+    always_ff @(posedge clk) begin
+      if (committing && phase == 2'd0 && step_point == '0 && step_value == '0) plane_overflow[p] <= 1'b0;
+      if (phase == 2'd2) low_sum <= 33'(ram_data[p]) + 33'(step_add[p][31:0]);
+      if (committing && phase == 2'd3) begin
+        logic [32:0] high_sum;
+        logic [64:0] full;
+        logic        overflow;
+        high_sum = 33'(ram_data[p]) + 33'({32{step_add[p][32]}}) + 33'(low_sum[32]);
+        full = {high_sum, low_sum[31:0]};
+        overflow = 1'b0;
+        result <= full[63:0];
+        case (step_value)
+          3'd0: if (full[63:48] != '0) begin
+            overflow = 1'b1;
+            result <= 64'hffff_ffff_ffff;
+          end
+          // the sign added into the high word makes a carry out that is no overflow
+          3'd1, 3'd2: if (full[63:55] != '0 && full[63:55] != '1) begin
+            overflow = 1'b1;
+            result <= full[63] ? {9'h1ff, 55'd0} : {9'd0, {55{1'b1}}};
+          end
+          default: if (high_sum[32]) begin
+            overflow = 1'b1;
+            result <= '1;
+          end
+        endcase
+        if (overflow) plane_overflow[p] <= 1'b1;
+      end
+    end
+
+    assign ram_write_data[p] = clearing ? 32'd0 : (phase == 2'd1 ? result[63:32] : result[31:0]);
+  end
+
+  // Sequencer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      if (committing || commit_waiting) incomplete <= 1'b1;
+      committing <= 1'b0;
+      commit_waiting <= 1'b0;
+      clear_waiting <= 1'b0;
+      clearing <= 1'b0;
+      writing_tail <= 1'b0;
+      phase <= '0;
+    end else begin
+      if (commit) begin
+        commit_waiting <= 1'b1;
+        waiting_set <= commit_set;
+        waiting_index <= commit_index;
+      end
+      if (clear_request) clear_waiting <= 1'b1;
+
+      if (committing) begin
+        phase <= phase + 2'd1;
+        if (phase == 2'd3) begin
+          if (step_value == 3'd4) begin
+            step_value <= '0;
+            step_point <= step_point + 4'd1;
+          end else begin
+            step_value <= step_value + 3'd1;
+          end
+          if (last_step) begin
+            committing <= 1'b0;
+            writing_tail <= 1'b1;
+          end
+          last_step <= step_point == 4'd15 && step_value == 3'd3;
+        end
+      end else if (writing_tail) begin
+        phase <= phase + 2'd1;
+        if (phase == 2'd1) begin
+          writing_tail <= 1'b0;
+          phase <= '0;
+          copy_blocks[target] <= copy_blocks[latest_copy] + 32'd1;
+          copy_last[target] <= committing_index;
+          copy_overflow[target] <= copy_overflow[latest_copy] | plane_overflow;
+          latest_copy <= target;
+        end
+      end else if (clearing) begin
+        clear_word <= clear_word + 8'd1;
+        if (clear_word == 8'd159) begin
+          clearing <= 1'b0;
+          copy_blocks[target] <= '0;
+          copy_last[target] <= '1;
+          copy_overflow[target] <= '0;
+          latest_copy <= target;
+        end
+      end else if (clear_waiting) begin
+        clear_waiting <= 1'b0;
+        clearing <= 1'b1;
+        clear_word <= '0;
+      end else if (commit_waiting && !commit) begin
+        commit_waiting <= 1'b0;
+        committing <= 1'b1;
+        committing_set <= waiting_set;
+        committing_index <= waiting_index;
+        phase <= '0;
+        step_point <= '0;
+        step_value <= '0;
+        last_step <= 1'b0;
+      end
+    end
+  end
+
+  // Engine and host on the read port; the write port is the engine's
+  logic host_slot, host_pending, host_issued1, host_issued2;
+  logic [8:0] host_address;
+  logic [8:0] host_word;
+
+  assign host_slot = !(committing && !phase[1]);
+  assign host_address = {read_copy, 8'(host_word - 9'd4 - (host_word >= 9'd164 ? 9'd160 : 9'd0))};
+
+  // The write of the previous step lands in phases 0 and 1 of the next
+  always_comb begin
+    if (writing_tail) previous_word = 8'(10 * 15 + 2 * 4);
+    else if (step_value == 3'd0) previous_word = 8'(10 * 32'(step_point - 4'd1)) + 8'(2 * 4);
+    else previous_word = 8'(10 * step_point) + 8'({step_value - 3'd1, 1'b0});
+  end
+
+  always_comb begin
+    ram_read = 1'b0;
+    ram_read_address = host_address;
+    if (committing && !phase[1]) begin
+      ram_read = 1'b1;
+      ram_read_address = {latest_copy, step_word + 8'(phase[0])};
+    end else if (host_pending) begin
+      ram_read = 1'b1;
+    end
+    ram_write = clearing || (committing && phase[1] == 1'b0 && !(step_point == '0 && step_value == '0))
+              || writing_tail;
+    ram_write_address = clearing ? {target, clear_word}
+                                 : {target, previous_word + 8'(phase[0])};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      host_pending <= 1'b0;
+      host_issued1 <= 1'b0;
+      host_issued2 <= 1'b0;
+      read_done <= 1'b0;
+    end else begin
+      if (read) begin
+        host_pending <= read_word >= 9'd4;
+        host_word <= read_word;
+        // word 0 selects the latest complete snapshot, unless a commit or clear is writing
+        if (read_word == 9'd0 && !committing && !writing_tail && !clearing) read_copy <= latest_copy;
+      end
+      if (host_pending && host_slot) host_pending <= 1'b0;
+      host_issued1 <= (host_pending && host_slot) || (read && read_word < 9'd4);
+      host_issued2 <= host_issued1;
+      read_done <= host_issued2;
+      if (host_issued2) begin
+        case (host_word)
+          9'd0: read_data <= {8'hb4, 22'd0, copy_overflow[read_copy]};
+          9'd1: read_data <= copy_blocks[read_copy];
+          9'd2: read_data <= copy_last[read_copy];
+          9'd3: read_data <= '0;
+          default: read_data <= host_word >= 9'd164 ? ram_data[1] : ram_data[0];
+        endcase
+      end
+    end
+  end
+
+  assign status = {29'd0, incomplete, copy_overflow[latest_copy]};
+
+endmodule

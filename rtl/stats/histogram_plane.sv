@@ -1,0 +1,218 @@
+// Constellation histogram of one polarization. Each lane bins its symbol into
+// its own bank of the block's set by read-modify-write on the chain enable,
+// with the last two writes forwarded to the read. The merge adds a valid
+// block's three lane banks into the active copy with saturation and empties
+// the banks behind itself; sweeps and the clear of the held copy write all
+// four RAMs of a bank at once. Bank words are {tag, count}.
+module histogram_plane (
+  input  logic              clk,
+  input  logic              ce,
+
+  input  logic [2:0]        bin_valid,
+  input  logic              bin_set,
+  input  logic [2:0]        bin_tag,
+  input  logic signed [8:0] z_i [3],
+  input  logic signed [8:0] z_q [3],
+
+  input  logic              merge_read,
+  input  logic              merge_busy,
+  input  logic [11:0]       merge_address,
+  input  logic              merge_set,
+  input  logic [2:0]        merge_tag,
+  input  logic              active_copy,
+  output logic              merge_saturated,
+
+  input  logic [1:0]        sweep,
+  input  logic [9:0]        sweep_address [2],
+  input  logic              clear,
+  input  logic [9:0]        clear_address,
+
+  input  logic              read,
+  input  logic [11:0]       read_address,
+  output logic [17:0]       read_data
+);
+
+  function automatic logic [5:0] bin(input logic signed [8:0] x);
+    logic signed [9:0] shifted;
+    shifted = 10'(x) + 10'sd128;
+    if (shifted < 0) return 6'd0;
+    if (shifted > 10'sd255) return 6'd63;
+    return shifted[7:2];
+  endfunction
+
+  // Binning stage 0: bin word and read
+  logic [11:0] word_in [3];
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) word_in[l] = {bin(z_i[l]), bin(z_q[l])};
+  end
+
+  logic [2:0]  valid1, valid2;
+  logic        set1, set2;
+  logic [2:0]  tag1, tag2;
+  logic [11:0] word1 [3], word2 [3];
+
+  always_ff @(posedge clk) begin
+    if (ce) begin
+      valid1 <= bin_valid;
+      set1 <= bin_set;
+      tag1 <= bin_tag;
+      word1 <= word_in;
+      valid2 <= valid1;
+      set2 <= set1;
+      tag2 <= tag1;
+      word2 <= word1;
+    end
+  end
+
+  // Lane banks: set s, lane l, RAM r
+  logic        bank_read [2][3];
+  logic [9:0]  bank_read_address [2][3];
+  logic [17:0] bank_data [2][3][4];
+  logic        bank_write [2][3][4];
+  logic [9:0]  bank_write_address [2][3][4];
+  logic [17:0] bank_write_data [2][3];
+
+  // Binning stage 2: the word as read, then the newer writes forwarded
+  logic [17:0] read_word [3];
+  logic [17:0] new_word [3];
+  logic        last_write [2][3];
+  logic        last_set [2][3];
+  logic [11:0] last_address [2][3];
+  logic [17:0] last_word [2][3];
+
+  always_ff @(posedge clk) begin
+    if (ce) begin
+      for (int l = 0; l < 3; l++) read_word[l] <= bank_data[set1][l][word1[l][11:10]];
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      logic [17:0] current;
+      current = read_word[l];
+      if (last_write[1][l] && last_set[1][l] == set2 && last_address[1][l] == word2[l]) current = last_word[1][l];
+      if (last_write[0][l] && last_set[0][l] == set2 && last_address[0][l] == word2[l]) current = last_word[0][l];
+      new_word[l] = {tag2, (current[17:15] == tag2) ? current[14:0] + 15'd1 : 15'd1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce) begin
+      for (int l = 0; l < 3; l++) begin
+        last_write[0][l] <= valid2[l];
+        last_set[0][l] <= set2;
+        last_address[0][l] <= word2[l];
+        last_word[0][l] <= new_word[l];
+        last_write[1][l] <= last_write[0][l];
+        last_set[1][l] <= last_set[0][l];
+        last_address[1][l] <= last_address[0][l];
+        last_word[1][l] <= last_word[0][l];
+      end
+    end
+  end
+
+  // Merge: read, select, then add and write back
+  logic        merge_valid1, merge_valid2;
+  logic [11:0] merge_address1, merge_address2;
+  logic [2:0]  merge_tag1, merge_tag2;
+  logic        copy1, copy2;
+  logic [17:0] merge_lane [3];
+  logic [17:0] merge_total;
+  logic [17:0] copy_data [2][4];
+
+  always_ff @(posedge clk) begin
+    merge_valid1 <= merge_read;
+    merge_address1 <= merge_address;
+    merge_tag1 <= merge_tag;
+    copy1 <= active_copy;
+    merge_valid2 <= merge_valid1;
+    merge_address2 <= merge_address1;
+    merge_tag2 <= merge_tag1;
+    copy2 <= copy1;
+    for (int l = 0; l < 3; l++) merge_lane[l] <= bank_data[merge_set][l][merge_address1[11:10]];
+    merge_total <= copy_data[copy1][merge_address1[11:10]];
+  end
+
+  logic [16:0] block_sum;
+  logic [18:0] merged;
+  logic [17:0] merged_word;
+
+  always_comb begin
+    block_sum = '0;
+    for (int l = 0; l < 3; l++)
+      if (merge_lane[l][17:15] == merge_tag2) block_sum = block_sum + 17'(merge_lane[l][14:0]);
+    merged = 19'(merge_total) + 19'(block_sum);
+    merged_word = merged[18] ? 18'h3ffff : merged[17:0];
+  end
+
+  assign merge_saturated = merge_valid2 && merged[18];
+
+  // Lane bank ports. Binning, the merge and a sweep never use one set at once.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      logic merging;
+      merging = merge_busy && merge_set == 1'(s);
+      for (int l = 0; l < 3; l++) begin
+        bank_read[s][l] = merging ? merge_read : ce;
+        bank_read_address[s][l] = merging ? merge_address[9:0] : word_in[l][9:0];
+        bank_write_data[s][l] = (valid2[l] && set2 == 1'(s)) ? new_word[l] : 18'd0;
+        for (int r = 0; r < 4; r++) begin
+          if (ce && valid2[l] && set2 == 1'(s)) begin
+            bank_write[s][l][r] = word2[l][11:10] == 2'(r);
+            bank_write_address[s][l][r] = word2[l][9:0];
+          end else if (merge_valid2 && merge_set == 1'(s)) begin
+            bank_write[s][l][r] = merge_address2[11:10] == 2'(r);
+            bank_write_address[s][l][r] = merge_address2[9:0];
+          end else begin
+            bank_write[s][l][r] = sweep[s];
+            bank_write_address[s][l][r] = sweep_address[s];
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : sets
+    for (genvar l = 0; l < 3; l++) begin : lanes
+      for (genvar r = 0; r < 4; r++) begin : rams
+        stats_ram #(.WIDTH(18), .ADDRESS_BITS(10)) bank (
+          .write_clock(clk), .write(bank_write[s][l][r]), .write_address(bank_write_address[s][l][r]),
+          .write_data(bank_write_data[s][l]),
+          .read_clock(clk), .read(bank_read[s][l]), .read_address(bank_read_address[s][l]),
+          .read_data(bank_data[s][l][r])
+        );
+      end
+    end
+  end
+
+  // Cumulative copies: the active one takes the merge, the held one the
+  // readout and its clear
+  for (genvar c = 0; c < 2; c++) begin : copies
+    logic active;
+
+    assign active = active_copy == 1'(c);
+
+    for (genvar r = 0; r < 4; r++) begin : rams
+      stats_ram #(.WIDTH(18), .ADDRESS_BITS(10)) copy (
+        .write_clock(clk),
+        .write(active ? merge_valid2 && copy2 == 1'(c) && merge_address2[11:10] == 2'(r) : clear),
+        .write_address(active ? merge_address2[9:0] : clear_address),
+        .write_data(active ? merged_word : 18'd0),
+        .read_clock(clk),
+        .read(active ? merge_read : read),
+        .read_address(active ? merge_address[9:0] : read_address[9:0]),
+        .read_data(copy_data[c][r])
+      );
+    end
+  end
+
+  // Readout of the held copy, two cycles after its address
+  logic [1:0] read_ram;
+
+  always_ff @(posedge clk) begin
+    read_ram <= read_address[11:10];
+    read_data <= copy_data[~active_copy][read_ram];
+  end
+
+endmodule

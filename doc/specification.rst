@@ -1270,7 +1270,7 @@ Six multipliers per polarization form the squares (three lanes, two components).
 Capture ring
 ------------
 
-The capture ring keeps the last 16,384 symbols that entered the chain, before frequency correction, as XI, XQ, YI and YQ in 32 bits. It is written from the gearbox output with valid lanes only, so it records live and playback input alike. Ring position j is in RAM j mod 32 at address j div 32 (32 RAMs of 512 x 36 bits), so the three symbols of a cycle always fall in three different RAMs. The four spare bits of a word mark the symbol.
+The capture ring keeps the last 16,384 symbols that entered the core, before frequency correction, as XI, XQ, YI and YQ in 32 bits (bits 31:24 to 7:0). It is written from the core input (the gearbox output, or playback) with valid lanes only and on enabled cycles only, so it records live and playback input alike. The four spare bits of each 36-bit word mark the symbol.
 
 .. list-table:: Capture flags
    :header-rows: 1
@@ -1280,25 +1280,59 @@ The capture ring keeps the last 16,384 symbols that entered the chain, before fr
    * - 32
      - First symbol of a block (k = 0)
    * - 33
-     - Last symbol of a block
+     - Last symbol of a block (the last valid lane of the cycle with ``block_end``)
    * - 34
      - Trigger symbol
    * - 35
      - 0
 
+The ring is 16 memories of 1,024 x 36 bits, each two DP16KD, 32 RAMs in all. Ring position j lies in memory j mod 16 at address j div 16. A small gearbox packs the accepted symbols into groups of four consecutive positions, so each memory always takes its data from the same group slot and no memory needs a three-way input multiplexer. A group is written when it is full, and a partial group is written in the cycle after the ring freezes. Arming the ring empties it and starts again at position 0.
+
 Triggers
 ~~~~~~~~
 
-A trigger comes from a declared slip of either polarization, from the trigger input pin (rising edge, after a two-flop synchronizer, high and low for at least three core cycles) or from the host. Each source has an enable bit. A slip triggers at its declaration, which is not held back for the block's verdict, so a capture can show a block that is later voided. The trigger symbol is the newest symbol written in the cycle the trigger is accepted, or the next one written when that cycle writes none.
+A trigger comes from a declared slip of either polarization, from the trigger input pin or from the host (``CAP_CTRL`` bit 2). Each source has an enable bit in ``CAP_CONFIG``. The pin passes a two-flop synchronizer and its rising edge triggers, so it must be high and low for at least three core cycles. A slip counts on an enabled cycle of the chain and triggers at its declaration, which is not held back for the block's verdict, so a capture can show a block that is later voided.
 
-The ring is idle, armed, counting, or frozen. When armed it writes every valid symbol and waits for a trigger. An accepted trigger pulses the trigger output for 128 core cycles (1.4 us) and starts the post-trigger count P (0 to 16,383, register ``CAP_POST``). After P more symbols the ring freezes. A frozen ring holds 16,384 - P - 1 symbols before the trigger symbol, or fewer when it had not filled since it was armed.
+The ring is idle, armed, counting, or frozen. Symbols are written while it is armed or counting. A trigger is accepted only when the ring is armed. The trigger symbol is the newest symbol written in the cycle the trigger is accepted, or the next symbol written when that cycle writes none (a stalled or empty cycle). An accepted trigger latches the post-trigger count P from ``CAP_POST`` (0 to 16,383), pulses ``trigger_out`` for 128 core cycles (1.4 us) and moves the ring to counting. The ring freezes on the P-th symbol written after the trigger symbol, and the later lanes of that cycle are not written. A frozen ring holds min(written, 16,384) symbols, the newest last, so with a full ring there are 16,383 - P symbols before the trigger symbol.
 
-A declared slip comes from the detector, which lies about 560 cycles behind the gearbox and declares at most 48 symbols after the slip. The slip symbol k0 is therefore about 1,700 to 1,730 symbols older than the trigger symbol. With the reset value P = 8,192, k0 lands near ring position 6,500 of 16,384.
+For example, with P = 10 a host trigger that is accepted in a cycle carrying symbols 15 to 17 after the arm makes symbol 17 the trigger symbol, and the ring freezes after symbol 27, holding symbols 0 to 27 with the trigger at slot position 17.
+
+A trigger that arrives while the ring is not armed, during the count, while frozen and draining, or idle, is counted in ``CAP_MISSED`` (one per cycle with an enabled source firing). It pulses nothing and leaves the ring alone. In particular a second trigger during a drain changes nothing in the capture being drained. Two sources in the same cycle give one capture with both sources in the descriptor, and with both slips the descriptor names the X slip.
+
+A declared slip comes from the detector, which lies about 560 cycles behind the core input and declares at most 48 symbols after the slip. The slip symbol k0 is therefore about 1,700 to 1,730 symbols older than the trigger symbol. With the reset value P = 8,192, k0 lands near ring position 6,500 of 16,384.
 
 Drain and rearm
 ~~~~~~~~~~~~~~~
 
-Freezing toggles a request to the mem domain. The drain engine then reads the frozen ring through the second port of the RAMs, oldest symbol first, writes it into the next capture slot in the SDRAM and toggles its done signal back. The core domain then rearms the ring when the host has asked for rearm, and otherwise leaves it idle. The ring is not written from the freeze until the done toggle has been seen, and the frozen state survives a core reset, so the drain always reads a still ring.
+The drain engine of the mem domain reads the frozen ring through the second port of its RAMs, writes it into the next capture slot of the SDRAM and toggles ``drain_done``. The ring then rearms if an arm request waits (``CAP_CTRL`` bit 0 while frozen) or ``CAP_CONFIG`` bit 8 is set, and otherwise goes idle. The ring is not written from the freeze until the done toggle has been seen.
+
+.. list-table:: Drain port (mem domain, ``clk_mem``)
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Width
+     - Meaning
+   * - ``drain_frozen``
+     - out
+     - 1
+     - The ring is frozen and still. It rises at least 4 core cycles after the freeze, through two mem flops, and falls after the done toggle. Between two captures it stays low for at least 4 core cycles, so the mem side always sees it fall.
+   * - ``drain_address``
+     - in
+     - 15
+     - 0 to 16,383: symbol n of the capture, oldest first. 16,384 to 16,399: descriptor word 0 to 15.
+   * - ``drain_data``
+     - out
+     - 36
+     - Three ``clk_mem`` cycles after its address. A symbol word with its flags in bits 35:32, or 0 for n at or beyond the number of valid symbols. A descriptor word in bits 31:0.
+   * - ``drain_done``
+     - in
+     - 1
+     - Toggled once by the mem side after the capture is in the SDRAM, while ``drain_frozen`` is high
+
+The mem side must read only while ``drain_frozen`` is high, toggle ``drain_done`` once per capture, and wait for ``drain_frozen`` to fall before it treats a new rise as the next capture. The ring's position, the valid count and the descriptor are core registers that stay still from the freeze until the done toggle. The mem side captures them every cycle into registers named ``cdc_start``, ``cdc_count`` and ``cdc_descriptor``, and synchronizes the frozen flag through ``cdc_frozen_meta``. The core synchronizes the done toggle through ``cdc_done_meta`` and the pin through ``cdc_trigger_meta``.
+
+The frozen state survives a core reset. A core reset during the arm or the count drops the capture and leaves the ring idle, and the host arms it again. A mem reset leaves the ring frozen, and the drain engine reads it again from the start.
 
 .. list-table:: Capture slot (128 KiB)
    :header-rows: 1
@@ -1306,7 +1340,7 @@ Freezing toggles a request to the mem domain. The drain engine then reads the fr
    * - Offset
      - Contents
    * - 0x00000
-     - 16,384 symbol words, oldest first, bits 31:24 XI, 23:16 XQ, 15:8 YI, 7:0 YQ
+     - 16,384 symbol words, oldest first, bits 31:24 XI, 23:16 XQ, 15:8 YI, 7:0 YQ, 0 past the valid ones
    * - 0x10000
      - Flags, 4 bits a symbol (flag bit 32 + i in bit i of its nibble), eight symbols a word, the oldest in bits 3:0 of the first word
    * - 0x12000
@@ -1323,19 +1357,19 @@ Freezing toggles a request to the mem domain. The drain engine then reads the fr
      - 0xB3
    * -
      - 23:20
-     - Trigger sources seen in the trigger cycle (host, trigger input, slip Y, slip X, from bit 23 down)
+     - Trigger sources accepted in the trigger cycle (host, trigger input, slip Y, slip X, from bit 23 down)
    * -
      - 14:0
      - Number of valid symbols (16,384 when the ring was full)
    * - 1
      - 31:0
-     - Capture number, counting from 0
+     - Capture number, counting from 0 since configuration
    * - 2
      - 13:0
      - Slot position of the trigger symbol
    * - 3
      - 15:0
-     - k of the newest symbol
+     - k of the newest symbol (counted from the last ``block_start`` the ring saw)
    * - 4
      - 31
      - For a slip trigger, the polarization (1 for Y)
@@ -1352,7 +1386,7 @@ Freezing toggles a request to the mem domain. The drain engine then reads the fr
      - 31:0
      - 0
 
-A drain moves 16,384 x 32 bits of symbols, 64 kbit of flags and the descriptor, 590 kbit in all, which takes 0.42 ms at 1.4 Gb/s. Slots are used in turn from 0 to 31 and then overwritten from 0. A trigger that arrives while the ring is not armed is counted (register ``CAP_MISSED``) and pulses nothing.
+A drain moves 16,384 x 32 bits of symbols, 64 kbit of flags and the descriptor, 590 kbit in all, which takes 0.42 ms at 1.4 Gb/s. Slots are used in turn from 0 to 31 and then overwritten from 0.
 
 Playback
 --------

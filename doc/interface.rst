@@ -557,7 +557,7 @@ Core control and counters
      - ``PHASE_CTRL``
      - RW
      - 0x0000_0003
-     - Bit 0 16-QAM (0 for QPSK), bit 1 differential, 3:2 test phases (0 for 16, 1 for 8, 2 for 4, 3 reads as 16), 5:4 window (0 for 64, 1 for 32, 2 for 16, 3 for 8). Bit 6 is reserved for joint search and reads 0. Sampled at the first symbol of each block.
+     - Bit 0 16-QAM (0 for QPSK), bit 1 differential, 3:2 test phases (0 for 16, 1 for 8, 2 for 4, 3 reads as 16), 5:4 window (0 for 63, 1 for 33, 2 for 15, 3 for 9 symbols). Bit 6 is reserved for joint search and reads 0. Sampled at the first symbol of each block.
    * - 0x1004
      - ``CORE_SOURCE``
      - RW

@@ -235,7 +235,7 @@ The derotated symbol y has 9-bit components (the magnitude is at most 181). ``ro
 Phase search
 ~~~~~~~~~~~~
 
-The phase search tries up to 16 test phases spread over a quarter turn. Test phase b (0 to 15) is b/64 turn.
+The phase search tries up to 16 test phases spread over a quarter turn and chooses one of them for each core cycle, which all three symbols of the cycle then use. Test phase b (0 to 15) is b/64 turn.
 
 .. code-block:: text
 
@@ -279,32 +279,60 @@ The phase search tries up to 16 test phases spread over a quarter turn. Test pha
 
 For b = 9 to 15, c_b = s_(16-b) and s_b = c_(16-b). These are constant multiplications, built from shifts and adds, with no multiplier blocks.
 
-Each rotated component is sliced and its error clipped and squared:
+Each rotated component is sliced and its error clipped. The distance is the sum of the error magnitudes:
 
 .. code-block:: text
 
    16-QAM: level(x) = 96 if x >= 64, 32 if 0 <= x < 64, -32 if -64 <= x < 0, -96 if x < -64
            e = clamp(x - level(x), -32, 32)
-           d_b = (eI*eI + eQ*eQ) >> 4                       0 to 128
+           d_b = 2 (|eI| + |eQ|)                            0 to 128
    QPSK:   level(x) = 64 if x >= 0, else -64
            e = clamp(x - level(x), -64, 64)
-           d_b = (eI*eI + eQ*eQ) >> 6                       0 to 128
+           d_b = |eI| + |eQ|                                0 to 128
 
-The window sum of test phase b at symbol k is the sum of d_b over the N symbols k - N/2 to k + N/2 - 1 that lie inside the block. The window is centred on the symbol and clipped at both block edges, where it simply holds fewer terms. N is 64, 32, 16 or 8 (register ``PHASE_CTRL``). A sum needs 14 bits.
+Cycle c of a block holds symbols 3c, 3c + 1 and 3c + 2, because a block starts in lane 0. A block of n symbols has C = ceil(n / 3) cycles, and when n is not a multiple of 3 its last cycle holds fewer symbols (cycle 21,845 of a 65,536-symbol block holds symbol 65,535 alone). The cycle sum of test phase b is the sum of d_b over the symbols of the cycle.
 
-The number of active test phases B is 16, 8 or 4. The active phases are b = 0, 16/B, 2(16/B) and so on. The chosen index bh[k] is the active b with the smallest window sum, and on a tie the smallest such b.
+The window of cycle c is the M = 2h + 1 cycles c - h to c + h that lie inside the block (cycles 0 to C - 1). It holds N = 3M symbols centred on the cycle's middle symbol 3c + 1, and at the block edges it is clipped in whole cycles, where it simply holds fewer terms. The window sum S_b[c] is the sum of the cycle sums of b over the window. N is set by register ``PHASE_CTRL``:
+
+.. list-table:: Window sizes
+   :header-rows: 1
+
+   * - Window code
+     - 0
+     - 1
+     - 2
+     - 3
+   * - N (symbols)
+     - 63
+     - 33
+     - 15
+     - 9
+   * - M (cycles)
+     - 21
+     - 11
+     - 5
+     - 3
+   * - h
+     - 10
+     - 5
+     - 2
+     - 1
+
+A sum is at most 21 x 3 x 128 = 8,064, so it needs 13 bits. For example, with N = 15 (h = 2) cycle 0 sums cycles 0 to 2 (symbols 0 to 8), cycle 1 sums cycles 0 to 3 (symbols 0 to 11) and cycle 5 sums cycles 3 to 7 (symbols 9 to 23). A 4,096-symbol block has 1,366 cycles, and its last cycle 1,365 sums cycles 1,363 to 1,365, which are the seven symbols 4,089 to 4,095.
+
+The number of active test phases B is 16, 8 or 4. The active phases are b = 0, 16/B, 2(16/B) and so on. The chosen index bh[c] is the active b with the smallest window sum S_b[c], and on a tie the smallest such b.
 
 Unwrap
 ~~~~~~
 
-The test phases repeat every quarter turn, so the phase estimate is bh/64 turn plus a whole number q of quarter turns. The unwrap works on index differences. For k >= 1, D = bh[k] - bh[k-1], and the quadrant step is -1 when D > 8, +1 when D < -8, and 0 otherwise. A difference of exactly +8 or -8 (half the range) takes no step. Then q[0] = 0 and q[k] = q[k-1] + step[k] mod 4.
+The test phases repeat every quarter turn, so the phase estimate of cycle c is bh[c]/64 turn plus a whole number q[c] of quarter turns. The unwrap steps once per cycle on the index differences of consecutive cycles. For c >= 1, D = bh[c] - bh[c-1], and the quadrant step is -1 when D > 8, +1 when D < -8, and 0 otherwise. A difference of exactly +8 or -8 (half the range) takes no step. Then q[0] = 0 and q[c] = q[c-1] + step[c] mod 4.
 
-The only loop in the phase search is the 2-bit sum of q across the three lanes of a cycle. The index differences themselves are formed without feedback.
+The only loop in the phase search is this 2-bit count, which moves once per cycle.
 
 Decision
 ~~~~~~~~
 
-The derotated symbol is turned by its chosen test phase with the same formula as above, z = r_bh[k]. It is formed with three multipliers per lane as k1 = c(yI + yQ), k2 = yI(-s - c), k3 = yQ(c - s), rI = k1 - k3 and rQ = k1 + k2 (before the rounding), which gives the same integers. It is then sliced with the same level function. Let m be the quadrant of the decided point (0 for positive I and Q, counter-clockwise). The absolute quadrant is Qa[k] = (m - q[k]) mod 4.
+Every symbol k of cycle c = floor(k / 3) is decided with the cycle's phase, bh[k] = bh[c] and q[k] = q[c]. The derotated symbol is turned by this test phase with the same formula as above, z = r_bh[k]. It is formed with three multipliers per lane as k1 = c(yI + yQ), k2 = yI(-s - c), k3 = yQ(c - s), rI = k1 - k3 and rQ = k1 + k2 (before the rounding), which gives the same integers. It is then sliced with the same level function. Let m be the quadrant of the decided point (0 for positive I and Q, counter-clockwise). The absolute quadrant is Qa[k] = (m - q[k]) mod 4.
 
 For 16-QAM the decided point is turned back into quadrant 0 by m quarter turns (m = 1 maps (I, Q) to (Q, -I), m = 2 to (-I, -Q) and m = 3 to (-Q, I)). The in-quadrant bits are t2 = 1 if the resulting I level is 96 and t3 = 1 if the resulting Q level is 96.
 
@@ -545,7 +573,7 @@ The chain reads its mode at the first symbol of each block and keeps it to the e
    * - 5:4
      - Window
      - 0
-     - 0 for 64, 1 for 32, 2 for 16, 3 for 8 symbols
+     - 0 for 63, 1 for 33, 2 for 15, 3 for 9 symbols (21, 11, 5 and 3 cycles)
 
 Link receiver
 -------------

@@ -8,7 +8,7 @@ FULL_TARGETS += chain-unit-full chain-ooc
 CHAIN_BUILD := $(BUILD)/chain
 CHAIN_BLOCK_SYMBOLS := 4096
 CHAIN_RTL := rtl/chain/chain_pkg.sv $(filter-out rtl/chain/chain_pkg.sv,$(sort $(wildcard rtl/chain/*.sv)))
-CHAIN_GENERATED := rtl/chain/gen/derotator_table.hex rtl/chain/gen/square_tables.svh
+CHAIN_GENERATED := rtl/chain/gen/derotator_table.hex
 CHAIN_BENCH := tb/unit/chain/chain_bench.cpp
 CHAIN_MODEL := model/CMakeLists.txt $(sort $(shell find model/include model/src -type f 2>/dev/null))
 

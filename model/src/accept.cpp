@@ -52,12 +52,14 @@ struct BlockRun {
     std::vector<InjectedSlip> slips;
     std::array<PolarizationResult, 2> fixed;
     std::array<PolarizationResult, 2> reference;
+    std::array<PolarizationResult, 2> per_symbol;  // float receiver with the per-symbol search
     std::array<double, 2> reference_frequency{};
 };
 
-// Stimulus runs in this thread, the receivers in a pool of workers
-std::vector<BlockRun> run_case(const Case& c, unsigned threads, bool with_reference) {
-    std::vector<BlockRun> runs(c.blocks);
+// Stimulus runs in this thread and work(block) in a pool of workers, each
+// with its own state from make_state()
+template <typename MakeState, typename Work>
+void for_each_block(const Case& c, unsigned threads, bool keep_phase, MakeState make_state, Work work) {
     std::deque<BlockStimulus> queue;
     std::mutex mutex;
     std::condition_variable ready, space;
@@ -65,8 +67,7 @@ std::vector<BlockRun> run_case(const Case& c, unsigned threads, bool with_refere
     const size_t depth = 2 * threads;
 
     auto worker = [&] {
-        FixedReceiver fixed(c.mode);
-        FloatReceiver reference(c.mode);
+        auto state = make_state();
         for (;;) {
             BlockStimulus block;
             {
@@ -77,19 +78,7 @@ std::vector<BlockRun> run_case(const Case& c, unsigned threads, bool with_refere
                 queue.pop_front();
             }
             space.notify_one();
-            BlockRun& run = runs[block.block];
-            run.block = block.block;
-            run.symbols = static_cast<unsigned>(block.x.size());
-            run.frequency = block.frequency;
-            run.slips = block.slips;
-            for (unsigned pol = 0; pol < 2; ++pol) {
-                const std::vector<IQ>& symbols = pol ? block.y : block.x;
-                run.fixed[pol] = fixed.run(symbols);
-                if (with_reference) {
-                    run.reference[pol] = reference.run(symbols);
-                    run.reference_frequency[pol] = FloatReceiver::estimate_frequency(symbols, c.mode.qam16);
-                }
-            }
+            work(state, block);
         }
     };
 
@@ -98,6 +87,7 @@ std::vector<BlockRun> run_case(const Case& c, unsigned threads, bool with_refere
     for (unsigned t = 0; t < workers; ++t) pool.emplace_back(worker);
 
     Stimulus stimulus(c);
+    stimulus.keep_phase(keep_phase);
     BlockStimulus block;
     while (stimulus.next(block)) {
         std::unique_lock<std::mutex> lock(mutex);
@@ -111,6 +101,35 @@ std::vector<BlockRun> run_case(const Case& c, unsigned threads, bool with_refere
     }
     ready.notify_all();
     for (auto& t : pool) t.join();
+}
+
+struct Receivers {
+    FixedReceiver fixed;
+    FloatReceiver reference, per_symbol;
+};
+
+std::vector<BlockRun> run_case(const Case& c, unsigned threads, bool with_reference) {
+    std::vector<BlockRun> runs(c.blocks);
+    auto make_state = [&] {
+        return Receivers{FixedReceiver(c.mode), FloatReceiver(c.mode),
+                         FloatReceiver(c.mode, FloatReceiver::Search::per_symbol_squared)};
+    };
+    for_each_block(c, threads, false, make_state, [&](Receivers& receivers, const BlockStimulus& block) {
+        BlockRun& run = runs[block.block];
+        run.block = block.block;
+        run.symbols = static_cast<unsigned>(block.x.size());
+        run.frequency = block.frequency;
+        run.slips = block.slips;
+        for (unsigned pol = 0; pol < 2; ++pol) {
+            const std::vector<IQ>& symbols = pol ? block.y : block.x;
+            run.fixed[pol] = receivers.fixed.run(symbols);
+            if (with_reference) {
+                run.reference[pol] = receivers.reference.run(symbols);
+                run.per_symbol[pol] = receivers.per_symbol.run(symbols);
+                run.reference_frequency[pol] = FloatReceiver::estimate_frequency(symbols, c.mode.qam16);
+            }
+        }
+    });
     return runs;
 }
 
@@ -159,11 +178,13 @@ bool keep_block(const BlockRun& run, Blocks which, bool with_reference) {
     return !sync_lost(run.fixed) && !(with_reference && sync_lost(run.reference));
 }
 
+using Receiver = std::array<PolarizationResult, 2> BlockRun::*;
+
 Tally tally(const std::vector<BlockRun>& runs, bool reference, Blocks which = Blocks::committed,
-            bool with_reference = false) {
+            bool with_reference = false, Receiver float_receiver = &BlockRun::reference) {
     Tally t;
     for (const auto& run : runs) {
-        const auto& r = reference ? run.reference : run.fixed;
+        const auto& r = reference ? run.*float_receiver : run.fixed;
         uint64_t bits = r[0].total_bits() + r[1].total_bits();
         uint64_t errors = r[0].total_errors() + r[1].total_errors();
         t.raw_bits += bits;
@@ -179,7 +200,8 @@ Tally tally(const std::vector<BlockRun>& runs, bool reference, Blocks which = Bl
     return t;
 }
 
-double ratio_of(const std::vector<BlockRun>& runs, const std::vector<unsigned>& pick, Blocks which) {
+double ratio_of(const std::vector<BlockRun>& runs, const std::vector<unsigned>& pick, Blocks which,
+                Receiver float_receiver = &BlockRun::reference) {
     uint64_t bits_f = 0, errors_f = 0, bits_r = 0, errors_r = 0;
     for (unsigned index : pick) {
         const BlockRun& run = runs[index];
@@ -188,9 +210,10 @@ double ratio_of(const std::vector<BlockRun>& runs, const std::vector<unsigned>& 
             bits_f += run.fixed[0].total_bits() + run.fixed[1].total_bits();
             errors_f += run.fixed[0].total_errors() + run.fixed[1].total_errors();
         }
-        if (committed(run.reference)) {
-            bits_r += run.reference[0].total_bits() + run.reference[1].total_bits();
-            errors_r += run.reference[0].total_errors() + run.reference[1].total_errors();
+        const auto& r = run.*float_receiver;
+        if (committed(r)) {
+            bits_r += r[0].total_bits() + r[1].total_bits();
+            errors_r += r[0].total_errors() + r[1].total_errors();
         }
     }
     if (!errors_r || !bits_f) return NAN;
@@ -198,13 +221,14 @@ double ratio_of(const std::vector<BlockRun>& runs, const std::vector<unsigned>& 
 }
 
 // Paired bootstrap over blocks, 2,000 resamples, percentile interval
-std::pair<double, double> ratio_interval(const std::vector<BlockRun>& runs, Blocks which) {
+std::pair<double, double> ratio_interval(const std::vector<BlockRun>& runs, Blocks which,
+                                         Receiver float_receiver = &BlockRun::reference) {
     Random random(2024);
     std::vector<double> ratios;
     std::vector<unsigned> pick(runs.size());
     for (int n = 0; n < 2000; ++n) {
         for (auto& p : pick) p = static_cast<unsigned>(random.below(runs.size()));
-        double r = ratio_of(runs, pick, which);
+        double r = ratio_of(runs, pick, which, float_receiver);
         if (std::isfinite(r)) ratios.push_back(r);
     }
     if (ratios.empty()) return {NAN, NAN};
@@ -393,8 +417,10 @@ int accept_main(const std::vector<std::string>& args) {
     // (a) BER, fixed against float, and (d) frequency estimates
     struct BerResult {
         Tally fixed, reference, fixed_good, reference_good, fixed_clean, reference_clean;
-        double ratio, ratio_good, ratio_clean;
-        std::pair<double, double> interval, interval_good, interval_clean;
+        Tally per_symbol, per_symbol_good;
+        double ratio, ratio_good, ratio_clean, ratio_per_symbol, ratio_per_symbol_good;
+        std::pair<double, double> interval, interval_good, interval_clean, interval_per_symbol,
+            interval_per_symbol_good;
         unsigned wrong_locks = 0, wrong_locks_reference = 0;
         std::vector<double> f_error, f_error_good, f_error_reference;
         unsigned failed = 0, failed_reference = 0, estimates = 0;
@@ -423,6 +449,12 @@ int accept_main(const std::vector<std::string>& args) {
         r.reference_clean = tally(runs, true, Blocks::clean_acquisition, true);
         r.ratio_clean = ratio_of(runs, all, Blocks::clean_acquisition);
         r.interval_clean = ratio_interval(runs, Blocks::clean_acquisition);
+        r.per_symbol = tally(runs, true, Blocks::committed, false, &BlockRun::per_symbol);
+        r.per_symbol_good = tally(runs, true, Blocks::good_estimates, true, &BlockRun::per_symbol);
+        r.ratio_per_symbol = ratio_of(runs, all, Blocks::committed, &BlockRun::per_symbol);
+        r.interval_per_symbol = ratio_interval(runs, Blocks::committed, &BlockRun::per_symbol);
+        r.ratio_per_symbol_good = ratio_of(runs, all, Blocks::good_estimates, &BlockRun::per_symbol);
+        r.interval_per_symbol_good = ratio_interval(runs, Blocks::good_estimates, &BlockRun::per_symbol);
         for (const auto& run : runs) {
             if (!estimates_good(run, true)) continue;
             for (unsigned pol = 0; pol < 2; ++pol)
@@ -446,7 +478,8 @@ int accept_main(const std::vector<std::string>& args) {
                 r.false_slips += static_cast<unsigned>(run.fixed[pol].slips.size());
             }
         ber_runs[m] = std::move(runs);
-        progress(modes[m].title + format(": BER ratio %.4f", r.ratio));
+        progress(modes[m].title + format(": BER ratio %.4f, %.4f against the per-symbol search", r.ratio,
+                                         r.ratio_per_symbol));
     }
 
     // (d) control: the same estimator without phase noise
@@ -590,6 +623,83 @@ int accept_main(const std::vector<std::string>& args) {
         progress(modes[m].title + ": clean run");
     }
 
+    // (e) unwrap margin: the clean stimuli at a lower Es/N0, with the unwrap's
+    // quarter turn compared with the channel's carrier phase
+    struct MarginResult {
+        size_t mode = 0;
+        double below = 0.0;
+        unsigned blocks = 0;
+        uint64_t symbols = 0;
+        unsigned failed = 0;
+        uint64_t slips_failed = 0, slips_good = 0;
+        unsigned declared_good = 0;
+        double margin = INFINITY;
+        std::vector<std::string> slip_blocks;
+    };
+    const unsigned margin_blocks = options.quick ? 6 : 763, margin_blocks_short = options.quick ? 6 : 300;
+    auto margin_row = [](size_t mode, double below, unsigned blocks) {
+        MarginResult r;
+        r.mode = mode;
+        r.below = below;
+        r.blocks = blocks;
+        return r;
+    };
+    std::vector<MarginResult> margins = {
+        margin_row(0, 2.0, margin_blocks), margin_row(0, 3.0, margin_blocks), margin_row(0, 3.5, margin_blocks_short),
+        margin_row(1, 2.0, margin_blocks), margin_row(1, 3.0, margin_blocks), margin_row(2, 2.0, margin_blocks),
+        margin_row(2, 2.5, margin_blocks_short), margin_row(2, 3.0, margin_blocks)};
+    for (MarginResult& result : margins) {
+        Case c = reload(options.cases + "/accept_clean_" + modes[result.mode].name + ".case");
+        c.esn0_db = std::round((modes[result.mode].esn0_db - result.below) * 100.0) / 100.0;
+        c.blocks = std::min(c.blocks, result.blocks);
+        std::mutex mutex;
+        for_each_block(c, options.threads, true, [&] { return FixedReceiver(c.mode); },
+                       [&](FixedReceiver& receiver, const BlockStimulus& block) {
+            size_t n = block.x.size();
+            for (unsigned pol = 0; pol < 2; ++pol) {
+                BlockTrace trace;
+                PolarizationResult r = receiver.run(pol ? block.y : block.x, &trace);
+                bool failed = std::fabs(frequency_error(r.frequency_word, block.frequency)) >= 32768.0;
+                uint64_t changes = 0;
+                double block_margin = INFINITY;
+                int previous = 0;
+                for (size_t k = 0; k < n; ++k) {
+                    const SymbolTrace& st = trace.symbols[k];
+                    double carrier = block.phase[k] - r.frequency_word * static_cast<double>(k) / f_units;
+                    double d = st.bh / 64.0 + st.q / 4.0 - carrier;
+                    d -= std::floor(d);
+                    int quarter = static_cast<int>(std::lround(d * 4.0)) & 3;
+                    if (k > 0 && quarter != previous) ++changes;
+                    previous = quarter;
+
+                    // smallest sum at least 5 phases from the chosen one, over the sums' spread
+                    unsigned low = ~0u, high = 0, far = ~0u;
+                    for (int b = 0; b < 16; ++b) {
+                        low = std::min<unsigned>(low, st.window[b]);
+                        high = std::max<unsigned>(high, st.window[b]);
+                        int distance = std::abs(b - static_cast<int>(st.bh));
+                        if (std::min(distance, 16 - distance) >= 5) far = std::min<unsigned>(far, st.window[b]);
+                    }
+                    if (high > low) block_margin = std::min(block_margin, static_cast<double>(far - low) / (high - low));
+                }
+                std::lock_guard<std::mutex> lock(mutex);
+                result.symbols += n;
+                if (failed) {
+                    ++result.failed;
+                    result.slips_failed += changes;
+                } else {
+                    result.slips_good += changes;
+                    result.declared_good += static_cast<unsigned>(r.slips.size());
+                    result.margin = std::min(result.margin, block_margin);
+                    if (changes)
+                        result.slip_blocks.push_back(format("block %u %c: %llu, %zu declared", block.block, pol ? 'Y' : 'X',
+                                                            static_cast<unsigned long long>(changes), r.slips.size()));
+                }
+            }
+        });
+        progress(modes[result.mode].title + format(": unwrap margin at %.1f dB below", result.below));
+    }
+
     // record
     record.line("# Model acceptance run, " + record_name);
     record.line();
@@ -618,8 +728,8 @@ int accept_main(const std::vector<std::string>& args) {
 
     record.line("## BER of the fixed receiver against the float receiver");
     record.line();
-    record.line("Both receivers decode the same int8 symbols. The interval is a 95% paired bootstrap over blocks. "
-                "Target: the ratio within 10% of 1.");
+    record.line("Both receivers decode the same int8 symbols with the same algorithm (one phase per core cycle, L1 "
+                "distance). The interval is a 95% paired bootstrap over blocks. Target: the ratio within 10% of 1.");
     record.line();
     record.line("| Mode | Blocks | Bits (fixed) | Errors fixed | Errors float | BER fixed | BER float | Ratio | 95% interval | Voided fixed/float | Met |");
     record.line("|---|---|---|---|---|---|---|---|---|---|---|");
@@ -679,6 +789,34 @@ int accept_main(const std::vector<std::string>& args) {
                            static_cast<unsigned long long>(r.reference.raw_errors),
                            static_cast<double>(r.fixed.raw_errors) / r.fixed.raw_bits,
                            static_cast<double>(r.reference.raw_errors) / r.reference.raw_bits));
+    }
+    record.line();
+
+    record.line("## BER against the float receiver with the per-symbol search");
+    record.line();
+    record.line("A second float receiver runs the phase search that the design used before one phase per core cycle: "
+                "the clipped squared distance, one chosen phase and one unwrap step per symbol, and a window of 64 "
+                "symbols centred on each symbol (`FloatReceiver::Search::per_symbol_squared`). It decodes the same "
+                "symbols with the same estimator, so this ratio includes the cost of the per-cycle search and the L1 "
+                "distance. Target: the ratio within 10% of 1.");
+    record.line();
+    record.line("| Mode | Errors fixed | Errors float, per symbol | BER float, per symbol | Ratio | 95% interval | Ratio, good estimates | 95% interval | Voided float | Met |");
+    record.line("|---|---|---|---|---|---|---|---|---|---|");
+    for (size_t m = 0; m < modes.size(); ++m) {
+        const BerResult& r = ber[m];
+        bool met = std::isfinite(r.interval_per_symbol.first) && r.interval_per_symbol.first >= 0.9 &&
+                   r.interval_per_symbol.second <= 1.1;
+        all_met = all_met && met;
+        targets.push_back(format("| BER ratio within 10%% of the per-symbol float receiver, %s | %.4f (%.4f to %.4f) | %s |",
+                                 modes[m].title.c_str(), r.ratio_per_symbol, r.interval_per_symbol.first,
+                                 r.interval_per_symbol.second, met ? "yes" : "no"));
+        record.line(format("| %s | %llu | %llu | %.3e | %.4f | %.4f to %.4f | %.4f | %.4f to %.4f | %u | %s |",
+                           modes[m].title.c_str(), static_cast<unsigned long long>(r.fixed.errors),
+                           static_cast<unsigned long long>(r.per_symbol.errors),
+                           static_cast<double>(r.per_symbol.errors) / r.per_symbol.bits, r.ratio_per_symbol,
+                           r.interval_per_symbol.first, r.interval_per_symbol.second, r.ratio_per_symbol_good,
+                           r.interval_per_symbol_good.first, r.interval_per_symbol_good.second, r.per_symbol.voided,
+                           met ? "yes" : "no"));
     }
     record.line();
 
@@ -810,6 +948,30 @@ int accept_main(const std::vector<std::string>& args) {
         record.line(format("| %s | %llu | %u | %u | %u | %u | %u | %u | %u | %s |", modes[m].title.c_str(),
                            static_cast<unsigned long long>(r.symbols), r.false_slips, r.blocks_with_slips, r.voided,
                            r.failed, r.sync_lost, r.false_slips_good, r.false_slips_clean, met ? "yes" : "no"));
+    }
+    record.line();
+
+    record.line("## Unwrap margin");
+    record.line();
+    record.line("The clean stimuli are run again at a lower Es/N0 (their first blocks only, the same symbols apart from "
+                "the noise level). At every symbol the unwrap's estimate F k + bh/64 + q/4 turn is compared with the "
+                "channel's carrier phase, and a change of the quarter turn between them is an unwrap slip, whether "
+                "or not the detector declares it. A block whose frequency estimate failed cannot be followed by any "
+                "phase search, so its slips are given apart. The window margin is the smallest window sum at least "
+                "5 test phases from the chosen one, minus the smallest sum, over the spread of the 16 sums, at the "
+                "worst symbol of all blocks with a good estimate. No target applies.");
+    record.line();
+    record.line("| Mode | Es/N0 (dB) | Below the operating point (dB) | Symbols (X and Y) | Failed estimates | Unwrap slips in those blocks | Unwrap slips with a good estimate | Declared slips with a good estimate | Window margin |");
+    record.line("|---|---|---|---|---|---|---|---|---|");
+    for (const MarginResult& r : margins) {
+        std::string where;
+        for (const auto& text : r.slip_blocks) where += (where.empty() ? " (" : "; ") + text;
+        if (!where.empty()) where += ")";
+        record.line(format("| %s | %.2f | %.1f | %llu | %u | %llu | %llu%s | %u | %.3f |", modes[r.mode].title.c_str(),
+                           std::round((modes[r.mode].esn0_db - r.below) * 100.0) / 100.0, r.below,
+                           static_cast<unsigned long long>(r.symbols), r.failed,
+                           static_cast<unsigned long long>(r.slips_failed), static_cast<unsigned long long>(r.slips_good),
+                           where.c_str(), r.declared_good, r.margin));
     }
     record.line();
 

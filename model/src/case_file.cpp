@@ -177,9 +177,9 @@ Case parse_case(std::istream& in, const std::string& name) {
             if (c.mode.phases != 4 && c.mode.phases != 8 && c.mode.phases != 16) line.fail("phases must be 16, 8 or 4");
         } else if (key == "window") {
             line.expect_arguments(1);
-            c.mode.window = static_cast<unsigned>(line.unsigned_value(1, 8, 64));
-            if (c.mode.window != 8 && c.mode.window != 16 && c.mode.window != 32 && c.mode.window != 64)
-                line.fail("window must be 64, 32, 16 or 8");
+            c.mode.window = static_cast<unsigned>(line.unsigned_value(1, 9, 63));
+            if (c.mode.window != 9 && c.mode.window != 15 && c.mode.window != 33 && c.mode.window != 63)
+                line.fail("window must be 63, 33, 15 or 9");
         } else if (key == "esn0_db") {
             line.expect_arguments(1);
             if (line.word(1) == "none")

@@ -72,6 +72,7 @@ bool Stimulus::next(BlockStimulus& out) {
     out.x.resize(symbols);
     out.y.resize(symbols);
     out.slips.clear();
+    out.phase.assign(keep_phase_ ? symbols : 0, 0.0);
     channel_.set_frequency(out.frequency);
 
     auto slip = std::lower_bound(slips_.begin(), slips_.end(), block_,
@@ -85,6 +86,7 @@ bool Stimulus::next(BlockStimulus& out) {
         std::array<IQ, 2> received = channel_.next(transmitter_.next().point);
         out.x[k] = received[0];
         out.y[k] = received[1];
+        if (keep_phase_) out.phase[k] = channel_.phase_turns();
     }
 
     // gap symbols are sent but never forwarded

@@ -137,7 +137,7 @@ int distance(bool qam16, int ri, int rq) {
     int limit = qam16 ? 32 : 64;
     int ei = std::clamp(ri - slice_level(qam16, ri), -limit, limit);
     int eq = std::clamp(rq - slice_level(qam16, rq), -limit, limit);
-    return (ei * ei + eq * eq) >> (qam16 ? 4 : 6);
+    return (std::abs(ei) + std::abs(eq)) << (qam16 ? 1 : 0);
 }
 
 }  // namespace samodel::fixed

@@ -19,16 +19,22 @@ int slice_level(bool qam16, double x) {
     return -96;
 }
 
-double distance(bool qam16, double ri, double rq) {
+// Clipped L1 distance, or the clipped squared distance of the per-symbol
+// reference
+double distance(bool qam16, bool squared, double ri, double rq) {
     double limit = qam16 ? 32.0 : 64.0;
     double ei = std::clamp(ri - slice_level(qam16, ri), -limit, limit);
     double eq = std::clamp(rq - slice_level(qam16, rq), -limit, limit);
-    return (ei * ei + eq * eq) / (qam16 ? 16.0 : 64.0);
+    if (squared) return (ei * ei + eq * eq) / (qam16 ? 16.0 : 64.0);
+    return (std::fabs(ei) + std::fabs(eq)) * (qam16 ? 2.0 : 1.0);
 }
+
+// Window of the per-symbol reference for each window code: 64, 32, 16, 8
+unsigned per_symbol_window(unsigned window) { return window == 63 ? 64 : window == 33 ? 32 : window == 15 ? 16 : 8; }
 
 }  // namespace
 
-FloatReceiver::FloatReceiver(Mode mode) : mode_(mode) {}
+FloatReceiver::FloatReceiver(Mode mode, Search search) : mode_(mode), search_(search) {}
 
 double FloatReceiver::estimate_frequency(const std::vector<IQ>& symbols, bool qam16) {
     size_t count = std::min<size_t>(symbols.size(), fixed::estimator_symbols);
@@ -59,6 +65,7 @@ PolarizationResult FloatReceiver::run(const std::vector<IQ>& symbols) const {
     size_t n = symbols.size();
     bool qam16 = mode_.qam16;
     unsigned b_step = 16 / mode_.phases;
+    bool per_symbol = search_ == Search::per_symbol_squared;
     double frequency = estimate_frequency(symbols, qam16);
 
     std::array<std::complex<double>, 16> test_phase;
@@ -72,12 +79,15 @@ PolarizationResult FloatReceiver::run(const std::vector<IQ>& symbols) const {
         y[k] = std::complex<double>(symbols[k].i, symbols[k].q) * std::polar(1.0, -two_pi * turns);
         for (unsigned b = 0; b < 16; b += b_step) {
             std::complex<double> r = y[k] * test_phase[b];
-            distances[k * 16 + b] = distance(qam16, r.real(), r.imag());
+            distances[k * 16 + b] = distance(qam16, per_symbol, r.real(), r.imag());
         }
     }
 
     std::vector<uint8_t> bh, quadrant;
-    detail::search_phases<double>(mode_, distances, n, false, bh, quadrant, nullptr);
+    if (per_symbol)
+        detail::search_phases_per_symbol<double>(mode_, per_symbol_window(mode_.window), distances, n, bh, quadrant);
+    else
+        detail::search_phases<double>(mode_, distances, n, false, bh, quadrant, nullptr);
 
     std::vector<Decision> decisions(n);
     for (size_t k = 0; k < n; ++k) {

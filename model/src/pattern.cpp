@@ -6,7 +6,7 @@ namespace samodel {
 
 uint32_t Mode::control() const {
     uint32_t phase_code = phases == 8 ? 1u : phases == 4 ? 2u : 0u;
-    uint32_t window_code = window == 32 ? 1u : window == 16 ? 2u : window == 8 ? 3u : 0u;
+    uint32_t window_code = window == 33 ? 1u : window == 15 ? 2u : window == 9 ? 3u : 0u;
     return (qam16 ? 1u : 0u) | (differential ? 2u : 0u) | (phase_code << 2) | (window_code << 4);
 }
 
@@ -15,7 +15,7 @@ Mode Mode::from_control(uint32_t phase_ctrl) {
     mode.qam16 = phase_ctrl & 1u;
     mode.differential = (phase_ctrl >> 1) & 1u;
     static constexpr unsigned phase_values[4] = {16, 8, 4, 16};
-    static constexpr unsigned window_values[4] = {64, 32, 16, 8};
+    static constexpr unsigned window_values[4] = {63, 33, 15, 9};
     mode.phases = phase_values[(phase_ctrl >> 2) & 3u];
     mode.window = window_values[(phase_ctrl >> 4) & 3u];
     return mode;
@@ -23,7 +23,7 @@ Mode Mode::from_control(uint32_t phase_ctrl) {
 
 bool Mode::valid() const {
     return (phases == 16 || phases == 8 || phases == 4) &&
-           (window == 64 || window == 32 || window == 16 || window == 8);
+           (window == 63 || window == 33 || window == 15 || window == 9);
 }
 
 uint64_t PolarizationResult::total_bits() const {

@@ -34,7 +34,7 @@ int main() {
     CHECK_EQ(d.training, 4096u);
     CHECK(d.mode.qam16 && d.mode.differential);
     CHECK_EQ(d.mode.phases, 16u);
-    CHECK_EQ(d.mode.window, 64u);
+    CHECK_EQ(d.mode.window, 63u);
     CHECK(!d.esn0_db.has_value());
     CHECK(d.linewidth == 1e-5);
     CHECK(d.freq_offset == 0.0);
@@ -42,7 +42,7 @@ int main() {
 
     std::istringstream full(
         "seed 77  # comment\nblocks 6\nblock_symbols 4096\ngap 100\ntraining 0\nmodulation qpsk\ndifferential 0\n"
-        "phases 8\nwindow 16\nesn0_db 14.5\nlinewidth 0\nfreq_offset -0.001\nfreq_offset_block 3 0.002\n"
+        "phases 8\nwindow 15\nesn0_db 14.5\nlinewidth 0\nfreq_offset -0.001\nfreq_offset_block 3 0.002\n"
         "rotation 3\nslip 2 100 -1\nlost_clock r 4 2000 300\ncrc_error 1\nmissing_sob Y7 2\nmissing_sob F 3\n"
         "block_length 5 4000\nreset core 1 10\nskew X3 1500\nppm link -50\nppm osc 20\nstall 0.25\n");
     Case c = parse_case(full, "full");
@@ -81,7 +81,7 @@ int main() {
     Case r_back = parse_case(lengths_again, "lengths_again");
     CHECK(r_back.resets.size() == 2 && r_back.resets[0].cycles == 580u && r_back.resets[1].cycles == 16u);
 
-    CHECK(Mode::from_control(0x3f).window == 8 && Mode::from_control(0x0c).phases == 16);
+    CHECK(Mode::from_control(0x3f).window == 9 && Mode::from_control(0x0c).phases == 16);
 
     CHECK(rejects("bogus 1\n", "unknown key 'bogus'"));
     CHECK(rejects("seed\n", "takes 1 value"));
@@ -94,7 +94,7 @@ int main() {
     CHECK(rejects("modulation qam64\n", "qam16 or qpsk"));
     CHECK(rejects("differential 2\n", "outside"));
     CHECK(rejects("phases 12\n", "16, 8 or 4"));
-    CHECK(rejects("window 48\n", "64, 32, 16 or 8"));
+    CHECK(rejects("window 32\n", "63, 33, 15 or 9"));
     CHECK(rejects("esn0_db loud\n", "not a number"));
     CHECK(rejects("esn0_db 12dB\n", "not a number"));
     CHECK(rejects("linewidth -1\n", "linewidth"));

@@ -46,19 +46,20 @@ unsigned noiseless(bool qam16, bool differential, unsigned phases, unsigned wind
 int main() {
     for (bool qam16 : {true, false}) {
         for (bool differential : {true, false}) {
-            unsigned base = noiseless(qam16, differential, 16, 64, 0);
+            unsigned base = noiseless(qam16, differential, 16, 63, 0);
             for (int rotation : {1, 2, 3}) {
-                unsigned h0 = noiseless(qam16, differential, 16, 64, rotation);
+                unsigned h0 = noiseless(qam16, differential, 16, 63, rotation);
                 CHECK_EQ(h0, differential ? 0u : (base + static_cast<unsigned>(rotation)) & 3u);
             }
         }
     }
-    // 16-QAM with an 8-symbol window (or 16 symbols and 4 phases) makes errors
-    // even without noise, so the reduced settings are tried where they are clean
-    noiseless(true, true, 8, 32, 1);
-    noiseless(true, false, 4, 32, 2);
-    noiseless(true, true, 8, 16, 0);
-    noiseless(false, true, 4, 8, 3);
-    noiseless(false, false, 8, 16, 1);
+    // 16-QAM with 8 phases and a 9-symbol window, or 4 phases and any window
+    // shorter than 63 symbols, makes errors even without noise, so the reduced
+    // settings are tried where they are clean
+    noiseless(true, true, 8, 33, 1);
+    noiseless(true, false, 4, 63, 2);
+    noiseless(true, true, 8, 15, 0);
+    noiseless(false, true, 4, 9, 3);
+    noiseless(false, false, 8, 15, 1);
     return check::finish("test_decode");
 }

@@ -1,6 +1,7 @@
 // The fixed receiver's per-symbol trace against a second, literal reading of
 // the chain formulas (derotator, test phases, slicer, window, minimum, unwrap, decision)
 #include <cmath>
+#include <cstdlib>
 #include <sstream>
 
 #include "check.hpp"
@@ -69,37 +70,43 @@ void compare(const Mode& mode, const std::vector<IQ>& symbols) {
             if (mode.qam16) {
                 int ei = std::max(-32, std::min(32, ri - level16(ri)));
                 int eq = std::max(-32, std::min(32, rq - level16(rq)));
-                d[k][b] = (ei * ei + eq * eq) / 16;
+                d[k][b] = 2 * (std::abs(ei) + std::abs(eq));
             } else {
                 int ei = std::max(-64, std::min(64, ri - level4(ri)));
                 int eq = std::max(-64, std::min(64, rq - level4(rq)));
-                d[k][b] = (ei * ei + eq * eq) / 64;
+                d[k][b] = std::abs(ei) + std::abs(eq);
             }
         }
     }
     CHECK_EQ(wrong, 0);
 
-    int half = static_cast<int>(mode.window / 2);
+    // one phase per cycle of three symbols, the window N = 3M symbols of the
+    // cycles c - (M-1)/2 to c + (M-1)/2 inside the block
+    long half_cycles = (static_cast<long>(mode.window) / 3 - 1) / 2;
     int stride = static_cast<int>(16 / mode.phases);
-    int q = 0, previous = 0;
+    int q = 0, previous = 0, best = 0;
     wrong = 0;
     for (long k = 0; k < static_cast<long>(n); ++k) {
-        int best = -1, best_sum = 0;
-        for (int b = 0; b < 16; ++b) {
-            int sum = 0;
-            for (long m = k - half; m <= k + half - 1; ++m)
-                if (m >= 0 && m < static_cast<long>(n)) sum += d[m][b];
-            wrong += trace.symbols[k].window[b] != sum;
-            if (b % stride == 0 && (best < 0 || sum < best_sum)) {
-                best = b;
-                best_sum = sum;
+        long c = k / 3;
+        if (k % 3 == 0) {
+            int best_sum = 0;
+            best = -1;
+            for (int b = 0; b < 16; ++b) {
+                int sum = 0;
+                for (long m = 3 * (c - half_cycles); m < 3 * (c + half_cycles + 1); ++m)
+                    if (m >= 0 && m < static_cast<long>(n)) sum += d[m][b];
+                for (long j = k; j < k + 3 && j < static_cast<long>(n); ++j) wrong += trace.symbols[j].window[b] != sum;
+                if (b % stride == 0 && (best < 0 || sum < best_sum)) {
+                    best = b;
+                    best_sum = sum;
+                }
             }
+            if (c > 0) {
+                int delta = best - previous;
+                q = (q + (delta > 8 ? -1 : delta < -8 ? 1 : 0) + 4) % 4;
+            }
+            previous = best;
         }
-        if (k > 0) {
-            int delta = best - previous;
-            q = (q + (delta > 8 ? -1 : delta < -8 ? 1 : 0) + 4) % 4;
-        }
-        previous = best;
         int zi = floor_shift(yi[k] * cb[best] + yq[k] * sb[best] + 128, 8);
         int zq = floor_shift(yq[k] * cb[best] - yi[k] * sb[best] + 128, 8);
         int li = mode.qam16 ? level16(zi) : level4(zi), lq = mode.qam16 ? level16(zq) : level4(zq);

@@ -46,13 +46,13 @@ package chain_pkg;
     logic [3:0][16:0]  errors;
   } block_result_t;
 
-  // Half window N/2 for the window code
-  function automatic int half_window(input logic [1:0] code);
+  // Window of M = 2h + 1 cycles: h for the window code (63, 33, 15, 9 symbols)
+  function automatic int half_window_cycles(input logic [1:0] code);
     case (code)
-      2'd0: return 32;
-      2'd1: return 16;
-      2'd2: return 8;
-      default: return 4;
+      2'd0: return 10;
+      2'd1: return 5;
+      2'd2: return 2;
+      default: return 1;
     endcase
   endfunction
 

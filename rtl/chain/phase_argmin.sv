@@ -4,12 +4,12 @@ module phase_argmin (
   input  logic        clk,
   input  logic        ce,
   input  logic [1:0]  phases,
-  input  logic [13:0] window [16],
+  input  logic [12:0] window [16],
   output logic [3:0]  best
 );
 
   typedef struct packed {
-    logic [13:0] sum;
+    logic [12:0] sum;
     logic [3:0]  index;
   } candidate_t;
 

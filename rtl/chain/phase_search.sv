@@ -1,9 +1,10 @@
-// Blind phase search of one polarization. Each lane forms the distances of
-// its symbol under the 16 test phases, the window sums look 31 symbols ahead,
-// and each lane picks the phase with the smallest sum. The unwrap turns index
-// jumps of more than half the range into quarter-turn steps; its 2-bit sum
-// across the lanes is the only loop. The delayed symbol is then turned by its
-// chosen phase and decided. Output 34 cycles after input.
+// Blind phase search of one polarization, one chosen phase per core cycle.
+// Each lane forms the distances of its symbol under the 16 test phases, the
+// window sums add them per cycle and look CENTRE cycles ahead, and one
+// minimum search per cycle picks the phase. The unwrap turns index jumps of
+// more than half the range between consecutive cycles into quarter-turn
+// steps. The delayed symbols of the cycle are then all turned by its phase and
+// decided. Output 34 cycles after input.
 module phase_search (
   input  logic                 clk,
   input  logic                 rst,
@@ -20,10 +21,12 @@ module phase_search (
 
   import chain_pkg::*;
 
-  localparam int METRIC_LATENCY = 8;
-  localparam int WINDOW_LATENCY = 17;
+  // The window sums' centre is chosen so that the whole unit keeps 34 cycles
+  localparam int METRIC_LATENCY = 7;
+  localparam int CENTRE = 22 - METRIC_LATENCY;
+  localparam int WINDOW_LATENCY = 1 + CENTRE + 2;
   localparam int ARGMIN_LATENCY = 4;
-  localparam int CENTRE_DELAY = METRIC_LATENCY + WINDOW_LATENCY + ARGMIN_LATENCY;
+  localparam int CENTRE_DELAY = METRIC_LATENCY + WINDOW_LATENCY + ARGMIN_LATENCY + 1;
 
   // Distances
   logic [7:0] distance [3][16];
@@ -50,11 +53,11 @@ module phase_search (
     end
   end
 
-  // Window sums
+  // Window sums, one set per cycle
   marks_t      window_marks;
-  logic [13:0] window [3][16];
+  logic [12:0] window [16];
 
-  window_sums sums (
+  window_sums #(.CENTRE(CENTRE)) sums (
     .clk, .rst, .ce, .modes,
     .front_marks(front_marks[METRIC_LATENCY]),
     .distance,
@@ -62,7 +65,58 @@ module phase_search (
     .window
   );
 
-  // Centre symbols and markers, delayed to meet their chosen phase
+  // Chosen phase of the cycle
+  logic [3:0] best;
+
+  phase_argmin argmin (
+    .clk, .ce,
+    .phases(modes[window_marks.tag].phases),
+    .window,
+    .best
+  );
+
+  marks_t argmin_marks [ARGMIN_LATENCY+1];
+  assign argmin_marks[0] = window_marks;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int s = 1; s <= ARGMIN_LATENCY; s++) argmin_marks[s] <= NO_MARKS;
+    end else if (ce) begin
+      for (int s = 1; s <= ARGMIN_LATENCY; s++) argmin_marks[s] <= argmin_marks[s-1];
+    end
+  end
+
+  // Unwrap: a quarter-turn step when the index moves by more than half the
+  // range from the previous cycle of the block
+  function automatic logic [1:0] quarter_step(input logic [3:0] latest, input logic [3:0] earlier);
+    logic signed [4:0] difference;
+    difference = 5'(latest) - 5'(earlier);
+    if (difference > 5'sd8) return 2'd3;
+    if (difference < -5'sd8) return 2'd1;
+    return 2'd0;
+  endfunction
+
+  marks_t     cycle_marks;
+  logic [3:0] previous_best, best_held;
+  logic [1:0] count;
+
+  assign cycle_marks = argmin_marks[ARGMIN_LATENCY];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      previous_best <= '0;
+      best_held <= '0;
+      count <= '0;
+    end else if (ce) begin
+      best_held <= best;
+      if (cycle_marks.valid[0]) begin
+        previous_best <= best;
+        count <= cycle_marks.first ? 2'd0 : count + quarter_step(best, previous_best);
+      end
+    end
+  end
+
+  // Symbols and markers, delayed to meet their cycle's phase and count
   localparam int CENTRE_WORD = $bits(marks_t) + 3 * 18;
   logic [CENTRE_WORD-1:0] centre_in, centre_out;
   logic [4:0] centre_address;
@@ -89,89 +143,15 @@ module phase_search (
     .read_address(centre_address - 5'(CENTRE_DELAY - 1)), .read_data(centre_out)
   );
 
-  marks_t            best_marks, centre_marks;
-  logic signed [8:0] best_i [3], best_q [3], centre_i [3], centre_q [3];
+  marks_t            centre_marks;
+  logic signed [8:0] centre_i [3], centre_q [3];
 
   always_comb begin
-    best_marks = (centre_filled == 6'(CENTRE_DELAY)) ? marks_t'(centre_out[CENTRE_WORD-1:54]) : NO_MARKS;
-    for (int l = 0; l < 3; l++) {best_i[l], best_q[l]} = centre_out[18*l +: 18];
+    centre_marks = (centre_filled == 6'(CENTRE_DELAY)) ? marks_t'(centre_out[CENTRE_WORD-1:54]) : NO_MARKS;
+    for (int l = 0; l < 3; l++) {centre_i[l], centre_q[l]} = centre_out[18*l +: 18];
   end
 
-  // Symbols and markers wait one more cycle, with the chosen phases, for the
-  // unwrap's count
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) centre_marks <= NO_MARKS;
-    else if (ce) centre_marks <= best_marks;
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce) begin
-      centre_i <= best_i;
-      centre_q <= best_q;
-    end
-  end
-
-  // Chosen phases
-  logic [3:0] best [3];
-
-
-  for (genvar l = 0; l < 3; l++) begin : lane_argmin
-    phase_argmin argmin (
-      .clk, .ce,
-      .phases(modes[window_marks.tag].phases),
-      .window(window[l]),
-      .best(best[l])
-    );
-  end
-
-  // Unwrap: quarter-turn steps from index differences, registered, then the
-  // 2-bit count across the lanes, the only loop
-  function automatic logic [1:0] quarter_step(input logic [3:0] latest, input logic [3:0] earlier);
-    logic signed [4:0] difference;
-    difference = 5'(latest) - 5'(earlier);
-    if (difference > 5'sd8) return 2'd3;
-    if (difference < -5'sd8) return 2'd1;
-    return 2'd0;
-  endfunction
-
-  logic [3:0] previous_best;
-  logic [1:0] step [3];
-  logic       step_first;
-  logic [1:0] previous_count;
-  logic [1:0] count [3];
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      previous_best <= '0;
-      step_first <= 1'b0;
-      for (int l = 0; l < 3; l++) step[l] <= '0;
-    end else if (ce) begin
-      if (best_marks.valid[2]) previous_best <= best[2];
-      step_first <= best_marks.first;
-      step[0] <= best_marks.first ? 2'd0 : quarter_step(best[0], previous_best);
-      step[1] <= quarter_step(best[1], best[0]);
-      step[2] <= quarter_step(best[2], best[1]);
-    end
-  end
-
-  always_comb begin
-    count[0] = (step_first ? 2'd0 : previous_count) + step[0];
-    count[1] = count[0] + step[1];
-    count[2] = count[1] + step[2];
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) previous_count <= '0;
-    else if (ce && centre_marks.valid[2]) previous_count <= count[2];
-  end
-
-  // The chosen phases wait a cycle for their counts
-  logic [3:0] best_held [3];
-  always_ff @(posedge clk) begin
-    if (ce) best_held <= best;
-  end
-
-  // Decisions
+  // Decisions, every lane with the cycle's phase
   localparam int DECISION_LATENCY = 4;
   logic qam16_centre;
   assign qam16_centre = modes[centre_marks.tag].qam16;
@@ -180,7 +160,7 @@ module phase_search (
     phase_decision decision (
       .clk, .ce, .qam16(qam16_centre),
       .y_i(centre_i[l]), .y_q(centre_q[l]),
-      .best(best_held[l]), .quadrant_count(count[l]),
+      .best(best_held), .quadrant_count(count),
       .absolute_quadrant(out_quadrant[l]),
       .inner_i(out_inner_i[l]), .inner_q(out_inner_q[l])
     );

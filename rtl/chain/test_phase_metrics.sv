@@ -1,8 +1,8 @@
-// Clipped squared distances of one lane's symbol under the 16 test phases.
-// The rotations are constant multiplications built from shifts and adds, with
-// the products of yI and yQ by each coefficient shared between phases. Both
-// modulations share one datapath: the clipped error is doubled for 16-QAM, so
-// d = (eI^2 + eQ^2) >> 6 in both. Latency 8 cycles.
+// Clipped L1 distances of one lane's symbol under the 16 test phases. The
+// rotations are constant multiplications built from shifts and adds, with the
+// products of yI and yQ by each coefficient shared between phases. Both
+// modulations share one datapath: the error magnitude is doubled for 16-QAM,
+// so d = uI + uQ in both. Latency 7 cycles.
 module test_phase_metrics (
   input  logic              clk,
   input  logic              ce,
@@ -204,31 +204,10 @@ module test_phase_metrics (
     end
   end
 
-  // Stages 7 and 8: d = (uI^2 + uQ^2) >> 6, with each square split at bit 6
-  // so that only the low parts' carry needs an adder
-  `include "gen/square_tables.svh"
-
-  logic [6:0] high_i [PHASES], high_q [PHASES];
-  logic [5:0] low_i [PHASES], low_q [PHASES];
-
+  // Stage 7: d = uI + uQ, 0 to 128
   always_ff @(posedge clk) begin
     if (ce) begin
-      for (int b = 0; b < PHASES; b++) begin
-        high_i[b] <= square_table_high(magnitude_i[b]);
-        high_q[b] <= square_table_high(magnitude_q[b]);
-        low_i[b] <= square_table_low(magnitude_i[b]);
-        low_q[b] <= square_table_low(magnitude_q[b]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ce) begin
-      for (int b = 0; b < PHASES; b++) begin
-        logic [6:0] low_sum;
-        low_sum = 7'(low_i[b]) + 7'(low_q[b]);
-        distance[b] <= 8'(high_i[b]) + 8'(high_q[b]) + 8'(low_sum[6]);
-      end
+      for (int b = 0; b < PHASES; b++) distance[b] <= 8'(magnitude_i[b]) + 8'(magnitude_q[b]);
     end
   end
 

@@ -44,6 +44,7 @@ struct BlockStimulus {
     std::vector<IQ> x, y;        // forwarded symbols of the block
     double frequency = 0.0;      // offset in force, turns per symbol
     std::vector<InjectedSlip> slips;  // injected into this block
+    std::vector<double> phase;   // carrier phase in turns at each symbol, when kept
 };
 
 // Transmitter and channel run continuously from the first symbol of block 0.
@@ -53,6 +54,7 @@ class Stimulus {
 public:
     explicit Stimulus(const Case& c);
     bool next(BlockStimulus& out);  // false after the last block
+    void keep_phase(bool keep) { keep_phase_ = keep; }
 
 private:
     Case case_;
@@ -60,6 +62,7 @@ private:
     Channel channel_;
     unsigned block_ = 0;
     std::vector<InjectedSlip> slips_;
+    bool keep_phase_ = false;
 };
 
 }  // namespace samodel

@@ -58,7 +58,7 @@ unsigned derotator_index(int32_t frequency_word, uint32_t k);
 // Test-phase coefficients c_b, s_b for b = 0..15
 const std::array<CosSin, 16>& test_phase_table();
 
-// Slicer level and clipped squared distance of one rotated symbol
+// Slicer level and clipped L1 distance of one rotated symbol
 int slice_level(bool qam16, int x);
 int distance(bool qam16, int ri, int rq);
 
@@ -103,9 +103,14 @@ private:
 // Double-precision reference: fourth-power lag sums and atan2 angles, exact
 // derotation, continuous test phases b/64 turn and untruncated distances. The
 // window, decision, decoder, slip and counting rules are the fixed receiver's.
+// Search::per_symbol_squared is the search the design used before one phase
+// per core cycle: the clipped squared distance, one phase and one unwrap step
+// per symbol, and a window of 64, 32, 16 or 8 symbols centred on the symbol
+// for the window codes of 63, 33, 15 and 9.
 class FloatReceiver {
 public:
-    explicit FloatReceiver(Mode mode);
+    enum class Search { per_cycle, per_symbol_squared };
+    explicit FloatReceiver(Mode mode, Search search = Search::per_cycle);
     PolarizationResult run(const std::vector<IQ>& symbols) const;
 
     // Frequency estimate in turns per symbol, with the fixed receiver's ring
@@ -114,6 +119,7 @@ public:
 
 private:
     Mode mode_;
+    Search search_;
 };
 
 // Decoder, PRBS checkers, slip detector and counting stage, shared by both

@@ -24,7 +24,7 @@ struct Mode {
     bool qam16 = true;
     bool differential = true;
     unsigned phases = 16;  // 16, 8 or 4 active test phases
-    unsigned window = 64;  // 64, 32, 16 or 8 symbols
+    unsigned window = 63;  // 63, 33, 15 or 9 symbols (21, 11, 5 or 3 core cycles)
 
     uint32_t control() const;
     static Mode from_control(uint32_t phase_ctrl);

@@ -282,24 +282,24 @@ std::vector<Scenario> scenarios() {
         list.push_back({c.name, c, 0.0, nullptr});
     }
 
-    // QPSK, differential, noisy, window 32
+    // QPSK, differential, noisy, window 33
     {
         Case c = base_case("qpsk_diff", 13, 5);
         c.mode.qam16 = false;
-        c.mode.window = 32;
+        c.mode.window = 33;
         c.esn0_db = 9.0;
         c.freq_offset = 6e-4;
         c.slips = {{2, 1500, 2}};
         list.push_back({c.name, c, 0.0, nullptr});
     }
 
-    // QPSK, non-differential, rotated by three quarters, slips, 4 test phases, window 16
+    // QPSK, non-differential, rotated by three quarters, slips, 4 test phases, window 15
     {
         Case c = base_case("qpsk_rotation_slips", 14, 5);
         c.mode.qam16 = false;
         c.mode.differential = false;
         c.mode.phases = 4;
-        c.mode.window = 16;
+        c.mode.window = 15;
         c.rotation = 3;
         c.esn0_db = 12.0;
         c.slips = {{1, 100, 1}, {1, 3000, 3}, {3, 4090, 2}, {4, 60, 1}};
@@ -333,7 +333,7 @@ std::vector<Scenario> scenarios() {
         c.freq_offset = 2e-4;
         c.slips = {{3, 2222, 1}};
         list.push_back({c.name, c, 0.1, [c](std::vector<BlockPlan>& plans, samodel::Random&) {
-            const unsigned windows[8] = {64, 8, 32, 64, 16, 8, 64, 32};
+            const unsigned windows[8] = {63, 9, 33, 63, 15, 9, 63, 33};
             const unsigned phases[8] = {16, 4, 8, 16, 16, 8, 4, 16};
             for (size_t b = 0; b < plans.size(); ++b) {
                 plans[b].phase_ctrl = control(c, phases[b % 8], windows[b % 8]);
@@ -430,7 +430,7 @@ std::vector<Scenario> scenarios() {
         c.mode.qam16 = random.below(2) == 0;
         c.mode.differential = random.below(3) != 0;
         const unsigned phase_choices[3] = {16, 8, 4};
-        const unsigned window_choices[4] = {64, 32, 16, 8};
+        const unsigned window_choices[4] = {63, 33, 15, 9};
         c.mode.phases = phase_choices[random.below(3)];
         c.mode.window = window_choices[random.below(4)];
         c.rotation = static_cast<int>(random.below(4));

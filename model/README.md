@@ -2,7 +2,7 @@
 
 The model produces every stimulus of the analyzer's tests and the result stream the RTL must write for it. It is a static C++17 library, `libsamodel`, and a command-line tool, `samodel`. The testbench links the library and calls it in-process. The tool writes the same data to files.
 
-Build it with `make model-build` (out of tree in `build/model/`) and test it with `make model-test`. `make accept` runs the full-size acceptance and writes `runs/accept-<date>.md`, with a letter added for a later run on the same day. `MODEL_ACCEPT_THREADS` sets its thread count (12 by default).
+Build it with `make model-build` (out of tree in `build/model/`) and test it with `make model-test`. `make accept` runs the full-size acceptance and writes `runs/accept-<date>.md`, with a letter added for a later run on the same day. `MODEL_ACCEPT_THREADS` sets its thread count (12 by default). Besides the float receiver with the design's algorithm, the BER runs use a second one with the per-symbol phase search that one phase per core cycle replaced (`FloatReceiver::Search::per_symbol_squared`), and the record gives both ratios.
 
 ## Library
 
@@ -29,7 +29,7 @@ samodel::ExpectedStream expected = samodel::expected_stream(c);
 compare(expected.words, words_read_from_the_design);
 ```
 
-`FixedReceiver::run()` takes one block of one polarization and returns what the counting stage commits for it. Given a `BlockTrace`, it also records every intermediate value per symbol (phase, table index, derotated symbol, all 16 window sums, chosen phase, quadrant count, decision, rotation and the rotation the counting stage used), which is what an RTL probe should be compared with.
+`FixedReceiver::run()` takes one block of one polarization and returns what the counting stage commits for it. Given a `BlockTrace`, it also records every intermediate value per symbol (phase, table index, derotated symbol, the 16 window sums, chosen phase and quadrant count of the symbol's core cycle, decision, rotation and the rotation the counting stage used), which is what an RTL probe should be compared with.
 
 ## Command line
 

@@ -49,3 +49,14 @@ stats-unit: $(STATS_BUILD)/bench
 
 stats-unit-full: $(STATS_BUILD)/bench
 	@$(STATS_BUILD)/bench --scenario=all | tee $(STATS_BUILD)/unit-full.log; test $${PIPESTATUS[0]} -eq 0
+
+# The comparisons must catch a wrong input: one symbol changed on its way
+# into the design and not into the model has to fail each CI scenario
+stats-unit-selftest: $(STATS_BUILD)/bench
+	@for scenario in $(STATS_CI_SCENARIOS); do \
+		$(STATS_BUILD)/bench --scenario=$$scenario --plant=100 >$(STATS_BUILD)/selftest-$$scenario.log 2>&1; \
+		if [ $$? -eq 0 ]; then cat $(STATS_BUILD)/selftest-$$scenario.log; \
+			echo "stats-unit-selftest: $$scenario passed with a planted symbol"; exit 1; fi; \
+		grep -q "^FAIL: " $(STATS_BUILD)/selftest-$$scenario.log || \
+			{ cat $(STATS_BUILD)/selftest-$$scenario.log; echo "stats-unit-selftest: $$scenario failed for another reason"; exit 1; }; \
+	done; echo "stats-unit-selftest: a planted symbol fails $(STATS_CI_SCENARIOS) as it should"

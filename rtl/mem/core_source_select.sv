@@ -1,0 +1,89 @@
+// Core stream source: the link or playback, switched only where neither is inside a block
+module core_source_select (
+    input  logic        clk,
+    input  logic        rst,
+    input  logic        use_playback,
+    output logic        playback_selected,
+    output logic        play_enable,
+
+    input  logic        link_ce,
+    input  logic [2:0]  link_lane_valid,
+    input  logic        link_block_start,
+    input  logic        link_block_end,
+    input  logic        link_block_void,
+    input  logic [3:0]  link_void_cause,
+    input  logic [31:0] link_block_index,
+    input  logic [47:0] link_x_lanes,
+    input  logic [47:0] link_y_lanes,
+
+    input  logic        play_ce,
+    input  logic [2:0]  play_lane_valid,
+    input  logic        play_block_start,
+    input  logic        play_block_end,
+    input  logic        play_block_void,
+    input  logic [3:0]  play_void_cause,
+    input  logic [31:0] play_block_index,
+    input  logic [47:0] play_x_lanes,
+    input  logic [47:0] play_y_lanes,
+    input  logic        play_in_block,
+
+    output logic        ce,
+    output logic [2:0]  lane_valid,
+    output logic        block_start,
+    output logic        block_end,
+    output logic        block_void,
+    output logic [3:0]  void_cause,
+    output logic [31:0] block_index,
+    output logic [47:0] x_lanes,
+    output logic [47:0] y_lanes
+);
+    // The link's block state, seen at its output whether or not it is selected
+    logic link_in_block;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            link_in_block <= 1'b0;
+        else if (link_ce && link_block_end)
+            link_in_block <= 1'b0;
+        else if (link_ce && link_block_start)
+            link_in_block <= 1'b1;
+    end
+
+    // A switch waits until both sources are outside a block. Playback starts
+    // a block only while it is selected and asked for (play_enable), and the
+    // link may start one in any cycle.
+    logic link_idle;
+    assign link_idle = !link_in_block && !(link_ce && link_block_start);
+    assign play_enable = use_playback && playback_selected;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            playback_selected <= 1'b0;
+        else if (use_playback != playback_selected && link_idle && !play_in_block)
+            playback_selected <= use_playback;
+    end
+
+    always_comb begin
+        if (playback_selected) begin
+            ce = play_ce;
+            lane_valid = play_lane_valid;
+            block_start = play_block_start;
+            block_end = play_block_end;
+            block_void = play_block_void;
+            void_cause = play_void_cause;
+            block_index = play_block_index;
+            x_lanes = play_x_lanes;
+            y_lanes = play_y_lanes;
+        end else begin
+            ce = link_ce;
+            lane_valid = link_lane_valid;
+            block_start = link_block_start;
+            block_end = link_block_end;
+            block_void = link_block_void;
+            void_cause = link_void_cause;
+            block_index = link_block_index;
+            x_lanes = link_x_lanes;
+            y_lanes = link_y_lanes;
+        end
+    end
+endmodule

@@ -1,0 +1,210 @@
+// Dual-clock FIFO in block RAM with Gray pointers, a first-word-fall-through
+// head, and a flush that the read side runs as a four-phase handshake.
+//
+// Neither pointer is touched by a reset. The reader empties the FIFO only by a
+// flush: it raises a request, the writer stops accepting while it sees it, and
+// once the pause is seen back and the pointer copies have settled the read
+// pointer takes the write pointer. A flush runs after every read-side reset and,
+// with FLUSH_ON_WRITER_RESET, after every write-side reset. Each side sees the
+// other's reset state through two flops and shows full or empty meanwhile.
+// With COMMIT the writer publishes its pointer only with a word marked
+// write_commit, and a write-side reset drops the words written since.
+module mem_async_fifo #(
+    parameter int WIDTH = 36,
+    parameter int ADDRESS_BITS = 9,
+    parameter bit COMMIT = 1'b0,
+    parameter bit FLUSH_ON_WRITER_RESET = 1'b1
+) (
+    input  logic             wclk,
+    input  logic             wrst,
+    input  logic             write,
+    input  logic             write_commit,
+    input  logic             write_abort,
+    input  logic [WIDTH-1:0] write_data,
+    output logic             write_ready,
+    output logic [ADDRESS_BITS:0] write_free,
+
+    input  logic             rclk,
+    input  logic             rrst,
+    input  logic             pop,
+    output logic             read_valid,
+    output logic [WIDTH-1:0] read_data,
+    output logic [ADDRESS_BITS:0] read_level,
+    output logic             read_blocked,
+    output logic             writer_in_reset
+);
+    localparam int DEPTH = 1 << ADDRESS_BITS;
+    localparam int PW = ADDRESS_BITS + 1;
+
+    function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] value);
+        return value ^ (value >> 1);
+    endfunction
+
+    function automatic logic [PW-1:0] from_gray(input logic [PW-1:0] value);
+        logic [PW-1:0] result;
+        result[PW-1] = value[PW-1];
+        for (int i = PW - 2; i >= 0; i--)
+            result[i] = result[i+1] ^ value[i];
+        return result;
+    endfunction
+
+    logic [WIDTH-1:0] ram [DEPTH];
+
+    // Write side
+    logic [PW-1:0] accept_bin = '0;
+    logic [PW-1:0] commit_bin = '0;
+    logic [PW-1:0] write_gray = '0;
+    logic [PW-1:0] read_gray = '0;
+    logic [PW-1:0] read_gray_w, read_bin_w;
+    logic          flush_request = 1'b0;
+    logic          paused;
+    logic          reader_reset_flag, reader_in_reset_w;
+    logic          writer_reset_flag;
+
+    mem_sync #(.WIDTH(PW)) read_pointer_sync (.clk(wclk), .d(read_gray), .q(read_gray_w));
+    mem_sync pause_sync (.clk(wclk), .d(flush_request), .q(paused));
+    mem_sync reader_reset_sync (.clk(wclk), .d(reader_reset_flag), .q(reader_in_reset_w));
+
+    assign read_bin_w = from_gray(read_gray_w);
+    assign write_free = PW'(DEPTH) - (accept_bin - read_bin_w);
+    assign write_ready = !wrst && !writer_reset_flag && !reader_in_reset_w && !paused && write_free != '0;
+
+    always_ff @(posedge wclk or posedge wrst)
+        if (wrst)
+            writer_reset_flag <= 1'b1;
+        else
+            writer_reset_flag <= 1'b0;
+
+    always_ff @(posedge wclk)
+        if (write && write_ready)
+            ram[accept_bin[ADDRESS_BITS-1:0]] <= write_data;
+
+    // The published pointer trails the RAM write by a cycle
+    always_ff @(posedge wclk) begin
+        if (wrst || write_abort)
+            accept_bin <= commit_bin;
+        else if (write && write_ready)
+            accept_bin <= accept_bin + 1'b1;
+        if (!wrst && write && write_ready && (!COMMIT || write_commit))
+            commit_bin <= accept_bin + 1'b1;
+        write_gray <= to_gray(commit_bin);
+    end
+
+    // Read side
+    logic [PW-1:0] read_bin = '0;
+    logic [PW-1:0] write_gray_r, write_bin_r;
+    logic          paused_r;
+    logic          flush_copy, flushing;
+
+    mem_sync #(.WIDTH(PW)) write_pointer_sync (.clk(rclk), .d(write_gray), .q(write_gray_r));
+    mem_sync pause_back_sync (.clk(rclk), .d(paused), .q(paused_r));
+    mem_sync writer_reset_sync (.clk(rclk), .d(writer_reset_flag), .q(writer_in_reset));
+
+    assign write_bin_r = from_gray(write_gray_r);
+
+    always_ff @(posedge rclk or posedge rrst)
+        if (rrst)
+            reader_reset_flag <= 1'b1;
+        else
+            reader_reset_flag <= 1'b0;
+
+    // Head staging as in mem_fifo
+    logic             fetch, fetched, head_valid, spare_valid;
+    logic [WIDTH-1:0] ram_data, spare;
+    logic [1:0]       staged;
+    logic             take;
+
+    // New reads wait while either side is in reset, but a word already
+    // counted into a granted transaction can still be popped
+    assign read_blocked = rrst || reader_reset_flag || writer_in_reset || flushing;
+    assign read_valid = head_valid && !read_blocked;
+    assign take = pop && head_valid && !flushing && !rrst;
+    assign staged = 2'(head_valid) + 2'(spare_valid) + 2'(fetched);
+    assign fetch = !flushing && read_bin != write_bin_r && staged - 2'(take) < 2'd2;
+    assign read_level = read_blocked ? '0 : (write_bin_r - read_bin) + PW'(staged);
+
+    always_ff @(posedge rclk)
+        if (fetch)
+            ram_data <= ram[read_bin[ADDRESS_BITS-1:0]];
+
+    always_ff @(posedge rclk) begin
+        if (flush_copy) begin
+            read_bin <= write_bin_r;
+            read_gray <= to_gray(write_bin_r);
+        end else if (fetch) begin
+            read_bin <= read_bin + 1'b1;
+            read_gray <= to_gray(read_bin + 1'b1);
+        end
+
+        if (flush_copy || rrst) begin
+            fetched <= 1'b0;
+            head_valid <= 1'b0;
+            spare_valid <= 1'b0;
+        end else begin
+            fetched <= fetch;
+            if (take || !head_valid) begin
+                if (spare_valid) begin
+                    read_data <= spare;
+                    head_valid <= 1'b1;
+                    spare_valid <= fetched;
+                    spare <= ram_data;
+                end else begin
+                    read_data <= ram_data;
+                    head_valid <= fetched;
+                end
+            end else if (fetched) begin
+                spare <= ram_data;
+                spare_valid <= 1'b1;
+            end
+        end
+    end
+
+    // Flush sequence, started after a read-side reset and, if set, after a
+    // write-side reset
+    typedef enum logic [2:0] {IDLE, START, REQUEST, SETTLE, RELEASE} flush_state_t;
+    flush_state_t flush_state;
+    logic [1:0]   settle;
+    logic         writer_reset_seen;
+
+    assign flushing = flush_state != IDLE;
+    assign flush_copy = flush_state == SETTLE && settle == 2'd3;
+
+    always_ff @(posedge rclk or posedge rrst) begin
+        if (rrst) begin
+            flush_state <= START;
+            flush_request <= 1'b0;
+            settle <= '0;
+            writer_reset_seen <= 1'b0;
+        end else begin
+            writer_reset_seen <= writer_in_reset;
+            unique case (flush_state)
+                IDLE:
+                    if (FLUSH_ON_WRITER_RESET && writer_reset_seen && !writer_in_reset)
+                        flush_state <= START;
+                START:
+                    if (!writer_in_reset) begin
+                        flush_request <= 1'b1;
+                        flush_state <= REQUEST;
+                    end
+                REQUEST:
+                    if (paused_r) begin
+                        settle <= '0;
+                        flush_state <= SETTLE;
+                    end
+                // Pointer copies may trail the pause by two cycles
+                SETTLE: begin
+                    settle <= settle + 2'd1;
+                    if (settle == 2'd3) begin
+                        flush_request <= 1'b0;
+                        flush_state <= RELEASE;
+                    end
+                end
+                RELEASE:
+                    if (!paused_r)
+                        flush_state <= IDLE;
+                default:
+                    flush_state <= IDLE;
+            endcase
+        end
+    end
+endmodule

@@ -1,0 +1,221 @@
+// Playback reader: sends the blocks of the listed waveform slots into the
+// playback FIFO in the link framer's word format.
+//
+// For each slot it reads the table entry, writes a start word and, for a good
+// header, the index word, streams the symbols in 16-word reads as the FIFO has
+// room for them, and closes the block with an end word or a void mark once the
+// last symbol has landed. A stop writes a void mark with cause 4 at once and
+// drops the reads still in flight.
+module playback_reader #(
+    parameter int BLOCK_SYMBOLS = 65536
+) (
+    input  logic        clk,
+    input  logic        rst,
+    input  logic        enable,
+
+    // Settings and commands
+    input  logic        start,
+    input  logic        stop,
+    input  logic [6:0]  first_slot,
+    input  logic [6:0]  slot_count,
+    input  logic        loop,
+    output logic        running,
+    output logic [6:0]  slot,
+    output logic        cut,
+    output logic        refused,
+    output logic [31:0] blocks_sent,
+
+    // SDRAM port
+    output logic        request_valid,
+    output logic [22:0] request_address,
+    output logic [4:0]  request_length,
+    input  logic        grant,
+    output logic [9:0]  read_room,
+    input  logic        read_push,
+    input  logic [31:0] read_data,
+
+    // Playback FIFO, write side
+    output logic        fifo_write,
+    output logic [35:0] fifo_data,
+    input  logic        fifo_ready,
+    input  logic [10:0] fifo_free
+);
+    localparam logic [3:0] TAG_DATA  = 4'd0;
+    localparam logic [3:0] TAG_START = 4'd1;
+    localparam logic [3:0] TAG_END   = 4'd2;
+    localparam logic [3:0] TAG_VOID  = 4'd3;
+    localparam logic [3:0] TAG_INDEX = 4'd4;
+
+    localparam logic [22:0] TABLE_BASE = 23'h18_0000;
+    localparam logic [22:0] WAVEFORM_BASE = 23'h1C_0000;
+
+    typedef enum logic [2:0] {IDLE, TABLE, TABLE_WAIT, HEADER, INDEX, DATA, CLOSE, DROP} play_t;
+    play_t state;
+
+    logic [6:0]  slots_left;
+    logic [1:0]  table_word;
+    logic [31:0] block_index, block_length;
+    logic        header_good;
+    logic [16:0] symbols, issued;
+    logic [10:0] outstanding;
+    logic        stop_pending;
+
+    // Symbols sent: the table's length, at most BLOCK_SYMBOLS
+    logic [16:0] length_clipped;
+    assign length_clipped = block_length > 32'(BLOCK_SYMBOLS) ? 17'(BLOCK_SYMBOLS) : block_length[16:0];
+
+    logic [16:0] left;
+    logic [4:0]  chunk;
+    assign left = symbols - issued;
+    assign chunk = left > 17'd16 ? 5'd16 : left[4:0];
+
+    assign request_valid = !rst && !stop_pending && ((state == TABLE) || (state == DATA && left != '0));
+    assign request_address = state == TABLE ? TABLE_BASE | {14'd0, slot, 2'b00}
+                                            : WAVEFORM_BASE + {slot, issued[15:0]};
+    assign request_length = state == TABLE ? 5'd4 : chunk;
+    assign read_room = fifo_free[10] ? 10'h3ff : fifo_free[9:0];
+
+    // End of block: end word, or a void mark as the link framer would write it
+    logic [35:0] close_word;
+    always_comb begin
+        if (!header_good)
+            close_word = {TAG_VOID, 28'd0, 4'd1};
+        else if (block_length < 32'(BLOCK_SYMBOLS))
+            close_word = {TAG_VOID, 28'd0, 4'd4};
+        else if (block_length > 32'(BLOCK_SYMBOLS))
+            close_word = {TAG_VOID, 28'd0, 4'd5};
+        else
+            close_word = {TAG_END, 32'd0};
+    end
+
+    // One FIFO write a cycle: landing symbols first, then the words of the state
+    logic block_open;
+    logic control_write;
+    logic [35:0] control_word;
+
+    always_comb begin
+        control_write = 1'b0;
+        control_word = {TAG_START, 32'd0};
+        if (stop_pending && block_open) begin
+            control_write = 1'b1;
+            control_word = {TAG_VOID, 28'd0, 4'd4};
+        end else if (!stop_pending) begin
+            unique case (state)
+                HEADER: control_write = 1'b1;
+                INDEX: begin
+                    control_write = header_good;
+                    control_word = {TAG_INDEX, block_index};
+                end
+                CLOSE: begin
+                    control_write = outstanding == '0;
+                    control_word = close_word;
+                end
+                default: ;
+            endcase
+        end
+    end
+
+    logic symbol_landing, control_taken;
+    assign symbol_landing = read_push && block_open && !stop_pending;
+    assign control_taken = control_write && !read_push && fifo_ready;
+    assign fifo_write = symbol_landing || control_taken;
+    assign fifo_data = symbol_landing ? {TAG_DATA, read_data} : control_word;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            state <= IDLE;
+            running <= 1'b0;
+            slot <= '0;
+            slots_left <= '0;
+            cut <= 1'b0;
+            refused <= 1'b0;
+            blocks_sent <= '0;
+            table_word <= '0;
+            block_index <= '0;
+            block_length <= '0;
+            header_good <= 1'b0;
+            symbols <= '0;
+            issued <= '0;
+            outstanding <= '0;
+            stop_pending <= 1'b0;
+            block_open <= 1'b0;
+        end else begin
+            outstanding <= outstanding + (grant ? 11'(request_length) : 11'd0) - 11'(read_push);
+
+            if (stop && running)
+                stop_pending <= 1'b1;
+
+            unique case (state)
+                IDLE:
+                    if (start && enable && outstanding == '0) begin
+                        if (slot_count == '0 || 8'(first_slot) + 8'(slot_count) > 8'd100) begin
+                            refused <= 1'b1;
+                        end else begin
+                            refused <= 1'b0;
+                            cut <= 1'b0;
+                            running <= 1'b1;
+                            blocks_sent <= '0;
+                            slot <= first_slot;
+                            slots_left <= slot_count;
+                            state <= TABLE;
+                        end
+                    end
+                TABLE:
+                    if (grant) begin
+                        table_word <= '0;
+                        state <= TABLE_WAIT;
+                    end
+                TABLE_WAIT:
+                    if (read_push) begin
+                        table_word <= table_word + 1'b1;
+                        unique case (table_word)
+                            2'd0: block_index <= read_data;
+                            2'd1: block_length <= read_data;
+                            2'd2: header_good <= read_data[0];
+                            default: state <= HEADER;
+                        endcase
+                    end
+                HEADER:
+                    if (control_taken) begin
+                        block_open <= 1'b1;
+                        symbols <= length_clipped;
+                        issued <= '0;
+                        state <= INDEX;
+                    end
+                INDEX:
+                    if (!header_good || control_taken)
+                        state <= DATA;
+                DATA: begin
+                    if (grant)
+                        issued <= issued + 17'(chunk);
+                    if (left == '0 || (grant && left == 17'(chunk)))
+                        state <= CLOSE;
+                end
+                CLOSE:
+                    if (control_taken) begin
+                        block_open <= 1'b0;
+                        blocks_sent <= blocks_sent + 1'b1;
+                        if (slots_left == 7'd1 && !loop) begin
+                            running <= 1'b0;
+                            state <= IDLE;
+                        end else begin
+                            slots_left <= slots_left == 7'd1 ? slot_count : slots_left - 1'b1;
+                            slot <= slots_left == 7'd1 ? first_slot : slot + 1'b1;
+                            state <= TABLE;
+                        end
+                    end
+                default:
+                    state <= IDLE;
+            endcase
+
+            // A stop closes an open block with cause 4 and drops what is still in flight
+            if (stop_pending && (!block_open || control_taken)) begin
+                cut <= block_open;
+                block_open <= 1'b0;
+                running <= 1'b0;
+                stop_pending <= 1'b0;
+                state <= IDLE;
+            end
+        end
+    end
+endmodule

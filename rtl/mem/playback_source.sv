@@ -1,0 +1,148 @@
+// Playback source: turns the playback FIFO, one symbol a word, into the core
+// stream of three lanes a cycle.
+//
+// Inside a block a cycle is presented only when three symbols are buffered and
+// the next word shows whether the block ends with them, or when the end word
+// comes after one or two; otherwise the clock enable is held low. Before the
+// block's first cycle and outside a block the enable is high with every lane
+// invalid, so the chain runs out a block exactly as it does after the link. A block cut by a mem reset is ended
+// with cause 4 when the FIFO's writer is seen in reset.
+module playback_source #(
+    parameter int GAP_CYCLES = 256
+) (
+    input  logic        clk,
+    input  logic        rst,
+    input  logic        enable,
+
+    // Playback FIFO, read side
+    input  logic        fifo_valid,
+    input  logic [35:0] fifo_data,
+    output logic        fifo_pop,
+    input  logic        writer_in_reset,
+
+    // Core stream
+    output logic        ce,
+    output logic [2:0]  lane_valid,
+    output logic        block_start,
+    output logic        block_end,
+    output logic        block_void,
+    output logic [3:0]  void_cause,
+    output logic [31:0] block_index,
+    output logic [47:0] x_lanes,
+    output logic [47:0] y_lanes,
+    output logic        in_block
+);
+    localparam logic [3:0] TAG_DATA  = 4'd0;
+    localparam logic [3:0] TAG_START = 4'd1;
+    localparam logic [3:0] TAG_END   = 4'd2;
+    localparam logic [3:0] TAG_VOID  = 4'd3;
+    localparam logic [3:0] TAG_INDEX = 4'd4;
+
+    logic [2:0][31:0] buffer;
+    logic [1:0]       count;
+    logic             first;
+    logic             index_good;
+    logic [31:0]      index;
+    logic [8:0]       gap;
+
+    logic [3:0]  tag;
+    logic [31:0] word;
+    assign tag = fifo_data[35:32];
+    assign word = fifo_data[31:0];
+
+    // Index carried by a block end: valid blocks and causes 4 and 5 after a good header
+    function automatic logic [31:0] end_index(input logic good, input logic [31:0] value, input logic is_void,
+                                              input logic [3:0] cause);
+        if (good && (!is_void || cause == 4'd4 || cause == 4'd5))
+            return value;
+        return 32'hffff_ffff;
+    endfunction
+
+    function automatic logic [47:0] lanes_of(input logic [2:0][31:0] words, input logic upper);
+        logic [47:0] lanes;
+        for (int i = 0; i < 3; i++)
+            lanes[16*i +: 16] = upper ? words[i][31:16] : words[i][15:0];
+        return lanes;
+    endfunction
+
+    always_comb begin
+        fifo_pop = 1'b0;
+        if (!in_block)
+            fifo_pop = gap == '0 && enable && fifo_valid;
+        else if (!writer_in_reset && fifo_valid)
+            fifo_pop = tag != TAG_START;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            ce <= 1'b1;
+            lane_valid <= '0;
+            block_start <= 1'b0;
+            block_end <= 1'b0;
+            block_void <= 1'b0;
+            void_cause <= '0;
+            block_index <= '1;
+            x_lanes <= '0;
+            y_lanes <= '0;
+            in_block <= 1'b0;
+            count <= '0;
+            first <= 1'b0;
+            index_good <= 1'b0;
+            index <= '0;
+            gap <= '0;
+        end else begin
+            ce <= 1'b1;
+            lane_valid <= '0;
+            block_start <= 1'b0;
+            block_end <= 1'b0;
+            block_void <= 1'b0;
+
+            if (!in_block) begin
+                if (gap != '0)
+                    gap <= gap - 1'b1;
+                else if (fifo_pop && tag == TAG_START) begin
+                    in_block <= 1'b1;
+                    count <= '0;
+                    first <= 1'b1;
+                    index_good <= 1'b0;
+                end
+            end else if (writer_in_reset || (fifo_valid && (tag == TAG_VOID || tag == TAG_START))) begin
+                // A void end: one cycle with no valid lane
+                block_end <= 1'b1;
+                block_void <= 1'b1;
+                void_cause <= writer_in_reset ? 4'd4 : (tag == TAG_START ? 4'd12 : word[3:0]);
+                block_index <= end_index(index_good, index, 1'b1,
+                                         writer_in_reset ? 4'd4 : (tag == TAG_START ? 4'd12 : word[3:0]));
+                in_block <= 1'b0;
+                gap <= 9'(GAP_CYCLES);
+            end else if (!fifo_valid) begin
+                ce <= first;
+            end else if (tag == TAG_INDEX) begin
+                ce <= first;
+                index <= word;
+                index_good <= 1'b1;
+            end else if (tag == TAG_DATA && count != 2'd3) begin
+                ce <= first;
+                buffer[count] <= word;
+                count <= count + 1'b1;
+            end else begin
+                // Three symbols and a following word, or the end after one to three
+                lane_valid <= tag == TAG_END ? (count == 2'd3 ? 3'b111 : count == 2'd2 ? 3'b011 : {2'b00, count != 0})
+                                             : 3'b111;
+                block_start <= first;
+                first <= 1'b0;
+                x_lanes <= lanes_of(buffer, 1'b1);
+                y_lanes <= lanes_of(buffer, 1'b0);
+                if (tag == TAG_END) begin
+                    block_end <= 1'b1;
+                    block_index <= end_index(index_good, index, 1'b0, 4'd0);
+                    in_block <= 1'b0;
+                    gap <= 9'(GAP_CYCLES);
+                end else begin
+                    buffer[0] <= word;
+                    count <= 2'd1;
+                end
+            end
+        end
+    end
+endmodule

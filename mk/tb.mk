@@ -1,7 +1,7 @@
 # Top-level testbench: Verilator harness against the bit-exact model
 
-.PHONY: tb-build tb-run tb-random-init tb-selftest tb-coverage tb-icarus tb-smoke-netlist
-TEST_TARGETS += tb-run tb-random-init tb-selftest
+.PHONY: tb-build tb-run tb-random-init tb-selftest tb-models tb-coverage tb-icarus tb-smoke-netlist
+TEST_TARGETS += tb-models tb-run tb-random-init tb-selftest
 FULL_TARGETS += tb-coverage tb-icarus tb-smoke-netlist
 
 # CI blocks are 4,096 symbols; every case sets block_symbols to match
@@ -30,6 +30,29 @@ TB_VERILATOR := verilator --cc --exe --build --timing -j $(TB_BUILD_JOBS) \
 	-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/include -I$(CURDIR)/tb/harness -DTB_BLOCK_SYMBOLS=$(TB_BLOCK_SYMBOLS)" \
 	-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 TB_SOURCES := tb/harness/tb.vlt $(TB_PRIMITIVES) -f flow/rtl.f $(filter %.cpp,$(TB_HARNESS))
+
+# Behavioural models of the board's parts (SDRAM, RGMII PHY, SPI flash and
+# boot selection). Each self-test runs a legal sequence and one planted fault
+# per rule, and fails unless the model reports every one of them.
+TB_MODELS := $(sort $(wildcard tb/models/*_model.cpp tb/models/rgmii_phy.cpp tb/models/spi_flash.cpp))
+TB_MODEL_HEADERS := $(sort $(wildcard tb/models/*.hpp))
+TB_MODEL_TESTS := sdram rgmii flash
+
+build/tb/models/inputs.sha: FORCE
+	@flow/stamp.sh $@ --text "$$(g++ --version | head -n 1)" mk/tb.mk $(TB_MODELS) $(TB_MODEL_HEADERS) \
+		$(foreach test,$(TB_MODEL_TESTS),tb/models/$(test)_selftest.cpp)
+
+build/tb/models/%_selftest: build/tb/models/inputs.sha
+	@g++ -std=c++17 -O2 -Wall -Wextra -Itb/models -o $@ tb/models/$*_selftest.cpp $(TB_MODELS) \
+		>build/tb/models/$*_build.log 2>&1 || { cat build/tb/models/$*_build.log | head -n 30; \
+		echo "tb: build of the $* model self-test failed"; exit 1; }
+
+tb-models: $(foreach test,$(TB_MODEL_TESTS),build/tb/models/$(test)_selftest)
+	@for test in $(TB_MODEL_TESTS); do \
+		build/tb/models/$${test}_selftest >build/tb/models/$${test}.log 2>&1; status=$$?; \
+		grep -E "selftest: (FAIL|PASS$$)|caught|legal run|sender|receiver|power loss in" build/tb/models/$${test}.log; \
+		[ $$status -eq 0 ] || { echo "tb: $$test model self-test failed, log in build/tb/models/$$test.log"; exit 1; }; \
+	done
 
 # Model library, built by its own CMake project
 build/tb/model/libsamodel.a: build/tb/inputs.sha

@@ -1,8 +1,18 @@
-// Core stream source: the link or playback, switched only where neither is inside a block
+// Core stream source: the link or playback, switched only where neither is
+// inside a block, with the core registers CORE_SOURCE and CORE_STATUS
 module core_source_select (
     input  logic        clk,
     input  logic        rst,
-    input  logic        use_playback,
+
+    // Core register port
+    input  logic        reg_request,
+    input  logic        reg_write,
+    input  logic [17:0] reg_address,
+    input  logic [31:0] reg_write_data,
+    output logic        reg_ack,
+    output logic [31:0] reg_read_data,
+    input  logic        start_hold,
+
     output logic        playback_selected,
     output logic        play_enable,
 
@@ -37,6 +47,33 @@ module core_source_select (
     output logic [47:0] x_lanes,
     output logic [47:0] y_lanes
 );
+    logic in_block;
+    assign in_block = playback_selected ? play_in_block : link_in_block;
+
+    localparam logic [17:0] CORE_SOURCE = 18'h1004;
+    localparam logic [17:0] CORE_STATUS = 18'h1008;
+
+    // CORE_SOURCE keeps its value through a core reset
+    logic use_playback = 1'b0;
+
+    always_ff @(posedge clk)
+        if (!rst && reg_request && reg_write && reg_address == CORE_SOURCE)
+            use_playback <= reg_write_data[0];
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            reg_ack <= 1'b0;
+            reg_read_data <= '0;
+        end else begin
+            reg_ack <= reg_request && (reg_address == CORE_SOURCE || reg_address == CORE_STATUS);
+            reg_read_data <= '0;
+            if (reg_request && !reg_write && reg_address == CORE_SOURCE)
+                reg_read_data <= {31'd0, use_playback};
+            else if (reg_request && !reg_write && reg_address == CORE_STATUS)
+                reg_read_data <= {29'd0, start_hold, playback_selected, in_block};
+        end
+    end
+
     // The link's block state, seen at its output whether or not it is selected
     logic link_in_block;
 

@@ -18,3 +18,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/mem/capture_drain.sv" -match "*flag_word
 // Synchronous resets of single-domain FIFOs and the event log's core end use
 // the domain reset that other flops take asynchronously
 lint_off -rule SYNCASYNCNET -file "*rtl/mem/*.sv"
+
+// Registers use only some bits of the written word
+lint_off -rule UNUSEDSIGNAL -file "*rtl/mem/*.sv" -match "*reg_write_data*"

@@ -95,7 +95,8 @@ module mem_regs (
             play_start <= 1'b0;
             play_stop <= 1'b0;
 
-            if (reg_request && reg_address == SDRAM_DATA) begin
+            // Before the SDRAM is initialized the window reads 0 and drops writes
+            if (reg_request && reg_address == SDRAM_DATA && initialized) begin
                 window_valid <= 1'b1;
                 window_write <= reg_write;
                 window_write_data <= reg_write_data;
@@ -108,6 +109,7 @@ module mem_regs (
                 end else begin
                     unique case (reg_address)
                         SDRAM_STATUS: reg_read_data <= {31'd0, initialized};
+                        SDRAM_DATA: reg_read_data <= '0;
                         SDRAM_ADDRESS: reg_read_data <= {7'd0, window_address, 2'b00};
                         EVLOG_WRITTEN: reg_read_data <= evlog_written;
                         PLAY_FIRST: reg_read_data <= {25'd0, play_first};

@@ -50,6 +50,7 @@ module mem_unit #(
 
     // Playback core stream
     input  logic             play_enable,
+    input  logic             play_start_hold,
     output logic             play_ce,
     output logic [2:0]       play_lane_valid,
     output logic             play_block_start,
@@ -352,6 +353,7 @@ module mem_unit #(
         .clk(clk_core),
         .rst(rst_core),
         .enable(play_enable),
+        .start_hold(play_start_hold),
         .fifo_valid(play_fifo_valid),
         .fifo_data(play_fifo_head),
         .fifo_pop(play_fifo_pop),

@@ -13,6 +13,7 @@ module playback_source #(
     input  logic        clk,
     input  logic        rst,
     input  logic        enable,
+    input  logic        start_hold,
 
     // Playback FIFO, read side
     input  logic        fifo_valid,
@@ -65,13 +66,33 @@ module playback_source #(
         return lanes;
     endfunction
 
+    // What this cycle does, from the state and the FIFO head
+    typedef enum logic [2:0] {WAIT, START, DROP, VOID_END, TAKE_INDEX, TAKE_SYMBOL, PRESENT} action_t;
+    action_t action;
+
     always_comb begin
-        fifo_pop = 1'b0;
-        if (!in_block)
-            fifo_pop = gap == '0 && enable && fifo_valid;
-        else if (!writer_in_reset && fifo_valid)
-            fifo_pop = tag != TAG_START;
+        action = WAIT;
+        if (!in_block) begin
+            if (gap == '0 && enable && fifo_valid)
+                action = tag == TAG_START ? START : DROP;
+        end else if (writer_in_reset || (fifo_valid && (tag == TAG_VOID || tag == TAG_START))) begin
+            action = VOID_END;
+        end else if (fifo_valid) begin
+            if (tag == TAG_INDEX)
+                action = TAKE_INDEX;
+            else if (tag == TAG_DATA && count != 2'd3)
+                action = TAKE_SYMBOL;
+            else if (!(first && start_hold))
+                action = PRESENT;
+        end
     end
+
+    // A start word inside a block is left for the next block
+    assign fifo_pop = action == START || action == DROP || action == TAKE_INDEX || action == TAKE_SYMBOL
+                      || action == PRESENT || (action == VOID_END && !writer_in_reset && tag == TAG_VOID);
+
+    logic [3:0] end_cause;
+    assign end_cause = writer_in_reset ? 4'd4 : (tag == TAG_START ? 4'd12 : word[3:0]);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -91,58 +112,61 @@ module playback_source #(
             index <= '0;
             gap <= '0;
         end else begin
-            ce <= 1'b1;
+            // Inside a block and after its first cycle, a cycle with nothing to present stalls the chain
+            ce <= !in_block || first || action == PRESENT || action == VOID_END;
             lane_valid <= '0;
             block_start <= 1'b0;
             block_end <= 1'b0;
             block_void <= 1'b0;
+            if (!in_block && gap != '0)
+                gap <= gap - 1'b1;
 
-            if (!in_block) begin
-                if (gap != '0)
-                    gap <= gap - 1'b1;
-                else if (fifo_pop && tag == TAG_START) begin
+            unique case (action)
+                START: begin
                     in_block <= 1'b1;
                     count <= '0;
                     first <= 1'b1;
                     index_good <= 1'b0;
                 end
-            end else if (writer_in_reset || (fifo_valid && (tag == TAG_VOID || tag == TAG_START))) begin
-                // A void end: one cycle with no valid lane
-                block_end <= 1'b1;
-                block_void <= 1'b1;
-                void_cause <= writer_in_reset ? 4'd4 : (tag == TAG_START ? 4'd12 : word[3:0]);
-                block_index <= end_index(index_good, index, 1'b1,
-                                         writer_in_reset ? 4'd4 : (tag == TAG_START ? 4'd12 : word[3:0]));
-                in_block <= 1'b0;
-                gap <= 9'(GAP_CYCLES);
-            end else if (!fifo_valid) begin
-                ce <= first;
-            end else if (tag == TAG_INDEX) begin
-                ce <= first;
-                index <= word;
-                index_good <= 1'b1;
-            end else if (tag == TAG_DATA && count != 2'd3) begin
-                ce <= first;
-                buffer[count] <= word;
-                count <= count + 1'b1;
-            end else begin
-                // Three symbols and a following word, or the end after one to three
-                lane_valid <= tag == TAG_END ? (count == 2'd3 ? 3'b111 : count == 2'd2 ? 3'b011 : {2'b00, count != 0})
-                                             : 3'b111;
-                block_start <= first;
-                first <= 1'b0;
-                x_lanes <= lanes_of(buffer, 1'b1);
-                y_lanes <= lanes_of(buffer, 1'b0);
-                if (tag == TAG_END) begin
+                VOID_END: begin
+                    // One cycle with no valid lane
                     block_end <= 1'b1;
-                    block_index <= end_index(index_good, index, 1'b0, 4'd0);
+                    block_void <= 1'b1;
+                    void_cause <= end_cause;
+                    block_index <= end_index(index_good, index, 1'b1, end_cause);
                     in_block <= 1'b0;
                     gap <= 9'(GAP_CYCLES);
-                end else begin
-                    buffer[0] <= word;
-                    count <= 2'd1;
                 end
-            end
+                TAKE_INDEX: begin
+                    index <= word;
+                    index_good <= 1'b1;
+                end
+                TAKE_SYMBOL: begin
+                    buffer[count] <= word;
+                    count <= count + 1'b1;
+                end
+                PRESENT: begin
+                    // Three symbols and a following word, or the end after one to three
+                    if (tag == TAG_END)
+                        lane_valid <= count == 2'd3 ? 3'b111 : count == 2'd2 ? 3'b011 : {2'b00, count != 2'd0};
+                    else
+                        lane_valid <= 3'b111;
+                    block_start <= first;
+                    first <= 1'b0;
+                    x_lanes <= lanes_of(buffer, 1'b1);
+                    y_lanes <= lanes_of(buffer, 1'b0);
+                    if (tag == TAG_END) begin
+                        block_end <= 1'b1;
+                        block_index <= end_index(index_good, index, 1'b0, 4'd0);
+                        in_block <= 1'b0;
+                        gap <= 9'(GAP_CYCLES);
+                    end else begin
+                        buffer[0] <= word;
+                        count <= 2'd1;
+                    end
+                end
+                default: ;
+            endcase
         end
     end
 endmodule

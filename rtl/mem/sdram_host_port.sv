@@ -42,6 +42,8 @@ module sdram_host_port (
     input  logic [31:0] port_read_data
 );
     logic        busy, window_owner, window_reading, window_taken;
+    logic        read_fifo_valid;
+    logic [31:0] read_fifo_head;
     logic [22:0] address;
     logic [8:0]  remaining;
     logic [4:0]  block_left;
@@ -51,8 +53,11 @@ module sdram_host_port (
     assign request_address = address;
     assign request_length = 9'(block_left) <= remaining ? block_left : 5'(remaining);
 
-    // The window takes the port only when it is idle and the bridge asks nothing
-    assign window_taken = !rst && initialized && !busy && !window_reading && window_valid && !window_owner;
+    // The window takes the port only when it is idle, no read of the bridge is
+    // still coming back, and the bridge asks nothing
+    logic [9:0] reads_open;
+    assign window_taken = !rst && initialized && !busy && !window_reading && window_valid && !window_owner
+                          && reads_open == '0 && !read_fifo_valid;
     assign cmd_ready = !rst && initialized && !busy && !window_reading && !window_valid;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -63,6 +68,7 @@ module sdram_host_port (
             address <= '0;
             remaining <= '0;
             request_write <= 1'b0;
+            reads_open <= '0;
         end else begin
             if (window_taken) begin
                 busy <= 1'b1;
@@ -86,6 +92,8 @@ module sdram_host_port (
 
             if (window_done)
                 window_owner <= 1'b0;
+
+            reads_open <= reads_open + ((grant && !request_write) ? 10'(request_length) : 10'd0) - 10'(read_push);
             if (window_reading && read_fifo_valid)
                 window_reading <= 1'b0;
         end
@@ -115,8 +123,6 @@ module sdram_host_port (
     );
 
     // Read FIFO
-    logic        read_fifo_valid;
-    logic [31:0] read_fifo_head;
 
     assign read_valid = read_fifo_valid && !window_reading;
     assign read_data = read_fifo_head;

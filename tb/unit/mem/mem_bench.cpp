@@ -183,6 +183,7 @@ public:
     bool play_cut_expected_ = false;  // the block in flight may end with cause 4
     bool play_drop_until_start_ = false;
     uint64_t play_blocks_cut_by_core_ = 0;
+    uint64_t start_hold_cycles_ = 0;
     bool resume_record_after_reset_ = false;
 
     VerilatedContext context_;
@@ -456,6 +457,8 @@ void Bench::after_core_rise() {
     ++core_cycle_;
     if (hold_core_ && --hold_core_ == 0) top_.rst_core = 0;
     top_.play_enable = play_enable_;
+    top_.play_start_hold = start_hold_cycles_ != 0;
+    if (start_hold_cycles_) --start_hold_cycles_;
 
     // Result stream: whole records on consecutive cycles, gaps between
     top_.res_valid = 0;
@@ -755,6 +758,8 @@ int scenario_playback(Bench& b, unsigned blocks, bool odd_blocks) {
         b.play_expected_.push_back(block);
     }
     b.play_enable_ = true;
+    // The histograms hold the first block's start for a while
+    b.start_hold_cycles_ = 5000;
     start_playback(b, 10, blocks, false);
     if (!b.run_until([&] { return b.play_expected_.empty(); }, 2000000ull * blocks)) b.fail("playback did not finish");
     b.run_mem_cycles(100);

@@ -44,4 +44,7 @@ rtl/stats/error_vectors.sv
 rtl/stats/capture_ring.sv
 rtl/stats/statistics.sv
 
+rtl/host/flash_spi.sv
+rtl/host/flash_writer.sv
+
 rtl/top/analyzer_top.sv

@@ -2,8 +2,9 @@
 //
 // The top holds the clock and reset units, the link receiver and the recovery
 // core, and the pins of every interface. Units not yet built, with their pins
-// held idle here: SDRAM controller, Ethernet MAC and register bridge, flash
-// writer, capture ring and trigger, histograms (inside the core).
+// held idle here: SDRAM controller, Ethernet MAC and register bridge, capture
+// ring and trigger, histograms (inside the core). The flash writer is in
+// place with its command port idle until the bridge lands.
 module analyzer_top #(
     parameter int BLOCK_SYMBOLS = 65536
 ) (
@@ -250,15 +251,73 @@ module analyzer_top #(
 
     BB mdio_buffer (.I(1'b0), .T(1'b1), .O(), .B(mdio));
 
-    // Flash deselected, its clock driven low
-    assign flash_cs_n = 1'b1;
-    assign flash_mosi = 1'b0;
-    USRMCLK flash_clock (.USRMCLKI(1'b0), .USRMCLKTS(1'b0));
+    // Flash writer and reboot timer. Its command, register and reboot ports
+    // are idle until the register bridge drives them.
+    logic        flash_ready;
+    logic        flash_request;
+    logic [2:0]  flash_command;
+    logic [31:0] flash_address;
+    logic        flash_write_valid;
+    logic        flash_write_ready;
+    logic [31:0] flash_write_data;
+    logic        flash_read_valid;
+    logic        flash_read_ready;
+    logic [31:0] flash_read_data;
+    logic        flash_done;
+    logic [7:0]  flash_result;
+    logic        flash_reg_ack;
+    logic [31:0] flash_reg_read_data;
+    logic        reboot_request;
+    logic        reboot_pull;
+    logic        flash_spi_clock;
 
-    // Trigger out low. reboot_n is open drain to the board's PROGRAMN net and
-    // is released until the flash writer can request a reload.
+    assign flash_request = 1'b0;
+    assign flash_command = '0;
+    assign flash_address = '0;
+    assign flash_write_valid = 1'b0;
+    assign flash_write_data = '0;
+    assign flash_read_ready = 1'b0;
+    assign reboot_request = 1'b0;
+
+    logic unused_flash;
+    assign unused_flash = ^{flash_ready, flash_write_ready, flash_read_valid, flash_read_data, flash_done,
+                            flash_result, flash_reg_ack, flash_reg_read_data};
+
+    flash_writer flash (
+        .clk(clk_mem),
+        .rst(rst_mem),
+        .flash_ready(flash_ready),
+        .flash_request(flash_request),
+        .flash_command(flash_command),
+        .flash_address(flash_address),
+        .flash_write_valid(flash_write_valid),
+        .flash_write_ready(flash_write_ready),
+        .flash_write_data(flash_write_data),
+        .flash_read_valid(flash_read_valid),
+        .flash_read_ready(flash_read_ready),
+        .flash_read_data(flash_read_data),
+        .flash_done(flash_done),
+        .flash_result(flash_result),
+        .reg_request(1'b0),
+        .reg_write(1'b0),
+        .reg_address(16'd0),
+        .reg_write_data(32'd0),
+        .reg_ack(flash_reg_ack),
+        .reg_read_data(flash_reg_read_data),
+        .reboot_request(reboot_request),
+        .reboot_pull(reboot_pull),
+        .spi_clock(flash_spi_clock),
+        .spi_cs_n(flash_cs_n),
+        .spi_mosi(flash_mosi),
+        .spi_miso(flash_miso)
+    );
+
+    USRMCLK flash_clock (.USRMCLKI(flash_spi_clock), .USRMCLKTS(1'b0));
+
+    // reboot_n is open drain to the board's PROGRAMN net
+    OBZ reboot_buffer (.I(1'b0), .T(~reboot_pull), .O(reboot_n));
+
     assign trigger_out = 1'b0;
-    OBZ reboot_buffer (.I(1'b0), .T(1'b1), .O(reboot_n));
 
     // Status LEDs. Playback (led[2]) and the Ethernet MAC (led[3]) are not built yet.
     // led[1] is lit for 0.1 s after each committed block, seen as a block

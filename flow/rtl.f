@@ -38,6 +38,7 @@ rtl/chain/recovery_chain.sv
 rtl/chain/analyzer_core.sv
 
 rtl/stats/stats_ram.sv
+rtl/stats/histogram_bank.sv
 rtl/stats/histogram_plane.sv
 rtl/stats/histograms.sv
 rtl/stats/error_vectors.sv

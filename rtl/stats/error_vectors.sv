@@ -135,6 +135,7 @@ module error_vectors (
 
   // Lane sums of both polarizations
   logic [ENTRY-1:0] lane_entry [2][3][2];
+  logic             lane_valid [2][3][2];
   logic [15:0]      entry_valid [2][3][2];
   logic signed [32:0] step_add [2];
   logic [31:0]      ram_data [2];
@@ -156,7 +157,8 @@ module error_vectors (
         logic [3:0] read_point;
 
         assign read_point = (committing && committing_set == 1'(s)) ? step_point : point;
-        assign lane_entry[p][l][s] = entry_valid[p][l][s][read_point] ? sums[read_point] : '0;
+        assign lane_entry[p][l][s] = sums[read_point];
+        assign lane_valid[p][l][s] = entry_valid[p][l][s][read_point];
 
         always_ff @(posedge clk) begin
           if (ce && valid3[l] && set3 == 1'(s)) sums[point] <= new_entry;
@@ -172,7 +174,7 @@ module error_vectors (
       end
 
       // a block's first symbol sees its set empty
-      assign old_entry = first3 ? '0 : lane_entry[p][l][set3];
+      assign old_entry = (!first3 && lane_valid[p][l][set3]) ? lane_entry[p][l][set3] : '0;
 
       always_comb begin
         new_entry[118:104] = old_entry[118:104] + 15'd1;
@@ -191,13 +193,15 @@ module error_vectors (
         for (int l = 0; l < 3; l++) begin
           logic [ENTRY-1:0] e;
           e = lane_entry[p][l][committing_set];
-          case (step_value)
-            3'd0: total = total + 33'(e[118:104]);
-            3'd1: total = total + 33'(signed'(e[103:81]));
-            3'd2: total = total + 33'(signed'(e[80:58]));
-            3'd3: total = total + 33'(e[57:29]);
-            default: total = total + 33'(e[28:0]);
-          endcase
+          if (lane_valid[p][l][committing_set]) begin
+            case (step_value)
+              3'd0: total = total + 33'(e[118:104]);
+              3'd1: total = total + 33'(signed'(e[103:81]));
+              3'd2: total = total + 33'(signed'(e[80:58]));
+              3'd3: total = total + 33'(e[57:29]);
+              default: total = total + 33'(e[28:0]);
+            endcase
+          end
         end
         step_add[p] <= total;
       end

@@ -2,8 +2,8 @@
 // its own bank of the block's set by read-modify-write on the chain enable,
 // with the last two writes forwarded to the read. The merge adds a valid
 // block's three lane banks into the active copy with saturation and empties
-// the banks behind itself; sweeps and the clear of the held copy write all
-// four RAMs of a bank at once. Bank words are {tag, count}.
+// the banks behind itself. A bank is five RAMs of 4,096 x 4 bits side by
+// side, so no read needs a multiplexer across RAMs. Bank words are {tag, count}.
 module histogram_plane (
   input  logic              clk,
   input  logic              ce,
@@ -23,9 +23,9 @@ module histogram_plane (
   output logic              merge_saturated,
 
   input  logic [1:0]        sweep,
-  input  logic [9:0]        sweep_address [2],
+  input  logic [11:0]       sweep_address [2],
   input  logic              clear,
-  input  logic [9:0]        clear_address,
+  input  logic [11:0]       clear_address,
 
   input  logic              read,
   input  logic [11:0]       read_address,
@@ -65,12 +65,12 @@ module histogram_plane (
     end
   end
 
-  // Lane banks: set s, lane l, RAM r
+  // Lane banks: set s, lane l
   logic        bank_read [2][3];
-  logic [9:0]  bank_read_address [2][3];
-  logic [17:0] bank_data [2][3][4];
-  logic        bank_write [2][3][4];
-  logic [9:0]  bank_write_address [2][3][4];
+  logic [11:0] bank_read_address [2][3];
+  logic [17:0] bank_data [2][3];
+  logic        bank_write [2][3];
+  logic [11:0] bank_write_address [2][3];
   logic [17:0] bank_write_data [2][3];
 
   // Binning stage 2: the word as read, then the newer writes forwarded
@@ -83,7 +83,7 @@ module histogram_plane (
 
   always_ff @(posedge clk) begin
     if (ce) begin
-      for (int l = 0; l < 3; l++) read_word[l] <= bank_data[set1][l][word1[l][11:10]];
+      for (int l = 0; l < 3; l++) read_word[l] <= bank_data[set1][l];
     end
   end
 
@@ -119,7 +119,7 @@ module histogram_plane (
   logic        copy1, copy2;
   logic [17:0] merge_lane [3];
   logic [17:0] merge_total;
-  logic [17:0] copy_data [2][4];
+  logic [17:0] copy_data [2];
 
   always_ff @(posedge clk) begin
     merge_valid1 <= merge_read;
@@ -130,8 +130,8 @@ module histogram_plane (
     merge_address2 <= merge_address1;
     merge_tag2 <= merge_tag1;
     copy2 <= copy1;
-    for (int l = 0; l < 3; l++) merge_lane[l] <= bank_data[merge_set][l][merge_address1[11:10]];
-    merge_total <= copy_data[copy1][merge_address1[11:10]];
+    for (int l = 0; l < 3; l++) merge_lane[l] <= bank_data[merge_set][l];
+    merge_total <= copy_data[copy1];
   end
 
   logic [16:0] block_sum;
@@ -155,19 +155,15 @@ module histogram_plane (
       merging = merge_busy && merge_set == 1'(s);
       for (int l = 0; l < 3; l++) begin
         bank_read[s][l] = merging ? merge_read : ce;
-        bank_read_address[s][l] = merging ? merge_address[9:0] : word_in[l][9:0];
-        bank_write_data[s][l] = (valid2[l] && set2 == 1'(s)) ? new_word[l] : 18'd0;
-        for (int r = 0; r < 4; r++) begin
-          if (ce && valid2[l] && set2 == 1'(s)) begin
-            bank_write[s][l][r] = word2[l][11:10] == 2'(r);
-            bank_write_address[s][l][r] = word2[l][9:0];
-          end else if (merge_valid2 && merge_set == 1'(s)) begin
-            bank_write[s][l][r] = merge_address2[11:10] == 2'(r);
-            bank_write_address[s][l][r] = merge_address2[9:0];
-          end else begin
-            bank_write[s][l][r] = sweep[s];
-            bank_write_address[s][l][r] = sweep_address[s];
-          end
+        bank_read_address[s][l] = merging ? merge_address : word_in[l];
+        if (valid2[l] && set2 == 1'(s)) begin
+          bank_write[s][l] = ce;
+          bank_write_address[s][l] = word2[l];
+          bank_write_data[s][l] = new_word[l];
+        end else begin
+          bank_write[s][l] = (merge_valid2 && merge_set == 1'(s)) || sweep[s];
+          bank_write_address[s][l] = (merge_valid2 && merge_set == 1'(s)) ? merge_address2 : sweep_address[s];
+          bank_write_data[s][l] = '0;
         end
       end
     end
@@ -175,14 +171,11 @@ module histogram_plane (
 
   for (genvar s = 0; s < 2; s++) begin : sets
     for (genvar l = 0; l < 3; l++) begin : lanes
-      for (genvar r = 0; r < 4; r++) begin : rams
-        stats_ram #(.WIDTH(18), .ADDRESS_BITS(10)) bank (
-          .write_clock(clk), .write(bank_write[s][l][r]), .write_address(bank_write_address[s][l][r]),
-          .write_data(bank_write_data[s][l]),
-          .read_clock(clk), .read(bank_read[s][l]), .read_address(bank_read_address[s][l]),
-          .read_data(bank_data[s][l][r])
-        );
-      end
+      histogram_bank bank (
+        .clk, .write(bank_write[s][l]), .write_address(bank_write_address[s][l]),
+        .write_data(bank_write_data[s][l]),
+        .read(bank_read[s][l]), .read_address(bank_read_address[s][l]), .read_data(bank_data[s][l])
+      );
     end
   end
 
@@ -193,26 +186,18 @@ module histogram_plane (
 
     assign active = active_copy == 1'(c);
 
-    for (genvar r = 0; r < 4; r++) begin : rams
-      stats_ram #(.WIDTH(18), .ADDRESS_BITS(10)) copy (
-        .write_clock(clk),
-        .write(active ? merge_valid2 && copy2 == 1'(c) && merge_address2[11:10] == 2'(r) : clear),
-        .write_address(active ? merge_address2[9:0] : clear_address),
-        .write_data(active ? merged_word : 18'd0),
-        .read_clock(clk),
-        .read(active ? merge_read : read),
-        .read_address(active ? merge_address[9:0] : read_address[9:0]),
-        .read_data(copy_data[c][r])
-      );
-    end
+    histogram_bank copy (
+      .clk,
+      .write(active ? merge_valid2 && copy2 == 1'(c) : clear),
+      .write_address(active ? merge_address2 : clear_address),
+      .write_data(active ? merged_word : 18'd0),
+      .read(active ? merge_read : read),
+      .read_address(active ? merge_address : read_address),
+      .read_data(copy_data[c])
+    );
   end
 
   // Readout of the held copy, two cycles after its address
-  logic [1:0] read_ram;
-
-  always_ff @(posedge clk) begin
-    read_ram <= read_address[11:10];
-    read_data <= copy_data[~active_copy][read_ram];
-  end
+  always_ff @(posedge clk) read_data <= copy_data[~active_copy];
 
 endmodule

@@ -81,10 +81,10 @@ module histograms (
   logic [2:0]  merge_tag;
   logic [31:0] merge_index;
   logic [1:0]  sweeping;
-  logic [9:0]  sweep_address [2];
+  logic [11:0] sweep_address [2];
   logic [6:0]  sweep_dirty [2];
   logic        swap_pending, clearing, cleared;
-  logic [9:0]  clear_address;
+  logic [11:0] clear_address;
   logic [1:0]  merge_saturated;
 
   function automatic logic [2:0] clean_tag(input logic [6:0] d);
@@ -180,8 +180,8 @@ module histograms (
       // Sweeps
       for (int s = 0; s < 2; s++) begin
         if (sweeping[s]) begin
-          sweep_address[s] <= sweep_address[s] + 10'd1;
-          if (sweep_address[s] == 10'd1023) begin
+          sweep_address[s] <= sweep_address[s] + 12'd1;
+          if (sweep_address[s] == 12'd4095) begin
             sweeping[s] <= 1'b0;
             next_dirty[s] = next_dirty[s] & ~sweep_dirty[s];
           end
@@ -200,8 +200,8 @@ module histograms (
         clear_address <= '0;
       end
       if (clearing) begin
-        clear_address <= clear_address + 10'd1;
-        if (clear_address == 10'd1023) begin
+        clear_address <= clear_address + 12'd1;
+        if (clear_address == 12'd4095) begin
           clearing <= 1'b0;
           cleared <= 1'b1;
         end

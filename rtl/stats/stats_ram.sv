@@ -16,9 +16,7 @@ module stats_ram #(
   (* ram_style = "block" *) logic [WIDTH-1:0] memory [2**ADDRESS_BITS];
 
   // Block RAMs start from zero at configuration
-  initial begin
-    for (int i = 0; i < 2**ADDRESS_BITS; i++) memory[i] = '0;
-  end
+  initial memory = '{default: '0};
 
   always_ff @(posedge write_clock) begin
     if (write) memory[write_address] <= write_data;

@@ -112,8 +112,9 @@ module flash_writer #(
     // Transaction progress
     logic [31:0] header;
     logic [2:0]  header_left;
-    logic [22:0] data_total;
+    logic [22:0] data_left;
     logic [22:0] data_count;
+    logic        data_end;
     logic        byte_pending;
     logic        pending_data;
     logic [4:0]  gap_count;
@@ -220,7 +221,7 @@ module flash_writer #(
     // Current payload word, taken when the next page byte needs it
     logic need_word;
     assign need_word = state == ST_SHIFT && header_left == 0 && txn == TXN_PROGRAM && command == CMD_PROGRAM
-                       && !byte_pending && data_count != data_total && data_count[1:0] == 2'd0 && !word_loaded;
+                       && !byte_pending && !data_end && data_count[1:0] == 2'd0 && !word_loaded;
     assign flash_write_ready = state == ST_ARGUMENTS || state == ST_DRAIN || need_word;
 
     logic write_take;
@@ -247,8 +248,9 @@ module flash_writer #(
             armed <= 1'b0;
             header <= '0;
             header_left <= '0;
-            data_total <= '0;
+            data_left <= '0;
             data_count <= '0;
+            data_end <= 1'b1;
             byte_pending <= 1'b0;
             pending_data <= 1'b0;
             gap_count <= '0;
@@ -373,6 +375,7 @@ module flash_writer #(
                         txn <= launch_txn;
                         spi_cs_n <= 1'b0;
                         data_count <= '0;
+                        data_end <= launch_txn == TXN_WRITE_ENABLE || launch_txn == TXN_ERASE;
                         blank <= 1'b1;
                         crc <= '1;
                         state <= ST_SHIFT;
@@ -382,32 +385,32 @@ module flash_writer #(
                             TXN_WRITE_ENABLE: begin
                                 header <= {OP_WRITE_ENABLE, 24'd0};
                                 header_left <= 3'd1;
-                                data_total <= '0;
+                                data_left <= '0;
                             end
                             TXN_READ_ID: begin
                                 header <= {OP_READ_ID, 24'd0};
                                 header_left <= 3'd1;
-                                data_total <= 23'd3;
+                                data_left <= 23'd3;
                             end
                             TXN_READ: begin
                                 header <= {OP_READ, command == CMD_READ_PAGE ? page_base : 24'd0};
                                 header_left <= 3'd4;
-                                data_total <= command == CMD_VERIFY ? 23'd256 + verify_length[22:0] : 23'd256;
+                                data_left <= command == CMD_VERIFY ? 23'd256 + verify_length[22:0] : 23'd256;
                             end
                             TXN_PROGRAM: begin
                                 header <= {OP_PAGE_PROGRAM, command == CMD_PROGRAM ? page_base : 24'd0};
                                 header_left <= 3'd4;
-                                data_total <= 23'd256;
+                                data_left <= 23'd256;
                             end
                             TXN_ERASE: begin
                                 header <= {OP_BLOCK_ERASE, address[23:16], 16'd0};
                                 header_left <= 3'd4;
-                                data_total <= '0;
+                                data_left <= '0;
                             end
                             default: begin
                                 header <= {OP_READ_STATUS, 24'd0};
                                 header_left <= 3'd1;
-                                data_total <= 23'd1;
+                                data_left <= 23'd1;
                             end
                         endcase
                     end
@@ -427,7 +430,7 @@ module flash_writer #(
                             header_left <= header_left - 3'd1;
                             byte_pending <= 1'b1;
                             pending_data <= 1'b0;
-                        end else if (data_count == data_total) begin
+                        end else if (data_end) begin
                             if (!flash_read_valid || read_take) begin
                                 gap_count <= '0;
                                 spi_cs_n <= 1'b1;
@@ -457,6 +460,8 @@ module flash_writer #(
                         byte_pending <= 1'b0;
                         if (pending_data) begin
                             data_count <= data_count + 23'd1;
+                            data_left <= data_left - 23'd1;
+                            data_end <= data_left == 23'd1;
                             unique case (txn)
                                 TXN_READ_ID: begin
                                     jedec_id <= {jedec_id[15:0], spi_rx};

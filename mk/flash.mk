@@ -3,6 +3,7 @@
 
 .PHONY: flash-unit flash-selftest ooc-flash
 TEST_TARGETS += flash-unit flash-selftest
+FULL_TARGETS += ooc-flash
 
 FLASH_BUILD := $(BUILD)/flash
 FLASH_RTL := rtl/host/flash_spi.sv rtl/host/flash_writer.sv

@@ -40,4 +40,4 @@ From seed 1 of c0cc7c4:
 
 The requirements estimate 3,600 LUTs and 8 RAMs for the Ethernet MAC, register bridge and flash writer together. The writer needs no RAM, because page data streams between the bridge's payload handshakes and the shifter. Most of the flip-flops are the 32-bit address, verify length, verify CRC, running CRC, page word and read word registers, the 30-bit poll timer and the 17-bit reboot timer.
 
-Not checked here: the paths to and from the pins, which only the full design's place and route can show, and hold, which nextpnr reports only as met or failed in the full run.
+Not checked here: the paths to and from the pins, which only the place and route of the full design can show.

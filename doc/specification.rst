@@ -1725,7 +1725,7 @@ A page word holds the flash byte at the lowest address in bits 31:24. Read page 
 
 Verify uses the CRC-32 of Ethernet and zlib (reflected polynomial 0xEDB8_8320, initial value and final XOR all ones) over the bytes in address order. It clears armed when it starts and sets it only when the CRC matches and all 256 bytes of page 0 read 0xFF. A verify of the largest image reads 4 MiB at 31.25 Mb/s, which takes about 1.1 s. Every executed erase and program, and the invalidate, clear armed.
 
-Every erase and program is sent after a write enable and followed by read-status polls until the write-in-progress bit clears. The polls give up after 2^29 mem cycles (4.3 s, above the 2 s erase maximum). The command then ends with status 9 and armed is cleared. After every mem reset the writer polls the same way before ``flash_ready`` rises. A flash that never clears its busy bit (a missing flash reads 0xFF through the pull-up) therefore blocks flash commands and reboots for 4.3 s after a reset and no longer.
+Chip select stays high for 16 mem cycles (128 ns) between transactions and after a reset, against the flash's 50 ns minimum (assumed figure). Every erase and program is sent after a write enable and followed by read-status polls until the write-in-progress bit clears. The polls give up after 2^29 mem cycles (4.3 s, above the 2 s erase maximum). The command then ends with status 9 and armed is cleared. After every mem reset the writer polls the same way before ``flash_ready`` rises. A flash that never clears its busy bit (a missing flash reads 0xFF through the pull-up) therefore blocks flash commands and reboots for 4.3 s after a reset and no longer.
 
 The writer samples MISO in the last mem cycle of the clock's high half, 32 ns after it launched the falling edge that shifts the flash's next bit out. The path is 10 ns from the register through USRMCLK to the CCLK pin, 8 ns of flash output delay and 3 ns into the MISO register (assumed figures), 21 ns in all.
 
@@ -1863,6 +1863,8 @@ The primary image starts at address 0. The device loads it when its first page h
 #. Reboot.
 
 Any erase or program clears the armed flag. A mem reset and a reconfiguration clear both flags, and the host then starts again from the invalidate (or from a verify, if the image is already written). Erases and programs outside the primary image are refused by the address window. A flash command, or a reboot, that arrives while a flash command runs is answered busy by the bridge and not executed.
+
+``make flash-unit`` runs the writer against the testbench's SPI flash and boot-selection models (``tb/models/spi_flash.hpp``). It cuts the power at 63 points of an 8-page update, before, inside and after every command and in the middle of every erase and program with each of the model's cut patterns. After every cut the device must boot the golden image, or the new image once page 0 has been programmed, and the same update run again from the start must complete. The bench also checks the refusals of the golden window (with no SPI transfer) and of the update order, a mem reset in an erase, the poll limit and the reboot timer. ``make flash-selftest`` builds the writer with page 0 programmable unarmed and drives it with page 0 first, which must boot a partial primary after some cut, and with the golden window opened, which the flash model must catch.
 
 The invalidate step is needed because a block erase cut short can leave the first page untouched while the other pages of its block are already damaged. With the plan's order alone (erase, program with the first page held back, verify, first page last) a power loss in the first erase then boots a partial primary image.
 

@@ -1128,7 +1128,28 @@ That is 84 ports on 102 of the 259 pins. Banks 2, 3, 6 and 7 run at 2.5 V and ba
 Statistics
 ----------
 
-Each polarization keeps a constellation histogram and per-point error-vector statistics. Both see only valid lanes, and both hold a block's contribution apart until the block's verdict, so a voided block leaves nothing behind. The per-block parts honour the chain's clock enable like every other chain register. The merge, sweep and clear passes that run after a verdict use the free-running core clock, because they must finish even when no further input arrives.
+Each polarization keeps a constellation histogram and per-point error-vector statistics (``rtl/stats``). Both see only valid lanes, and both hold a block's contribution apart until the block's verdict, so a voided block leaves nothing behind. The per-block parts honour the chain's clock enable like every other chain register. The merge, sweep, clear and commit passes that run after a verdict use the free-running core clock, because they must finish even when no further input arrives.
+
+The statistics take four taps from the core (``analyzer_core``):
+
+.. list-table:: Statistics taps
+   :header-rows: 1
+
+   * - Tap
+     - Where
+     - Use
+   * - ``stream_marks``
+     - The core's input stage, one register behind ``block_start``, ``block_end`` and the lanes
+     - Set and tag allocation, void at the input, the block's mode
+   * - ``tap_marks``, ``x_tap_i``, ``x_tap_q``, ``y_tap_i``, ``y_tap_q``
+     - The decision stage of each chain: z of every lane with the lane marks, the stage that also gives the quadrant and in-quadrant bits
+     - Binning and error vectors
+   * - ``x_slip``, ``y_slip`` with step and k0
+     - Each slip detector's declaration
+     - Capture trigger
+   * - ``verdict_valid``, ``verdict_tag``, ``verdict_void``, ``verdict_index``
+     - The verdict of every block, as it enters the record writer's queue
+     - Merge, commit, or release of the block's set
 
 Histogram binning
 ~~~~~~~~~~~~~~~~~
@@ -1144,7 +1165,7 @@ and the bin word index is w = 64 bin(zI) + bin(zQ). A bin is 4 units wide, an ei
 Block banks and tags
 ~~~~~~~~~~~~~~~~~~~~
 
-A block is binned in block banks. Each of the three lanes owns a bank of 4,096 bins, so every bank is a plain read-modify-write pipeline that takes one symbol a cycle and forwards a bin that is still in flight. There are two sets of three lane banks, A and B. A bank is four RAMs of 1,024 x 18 bits (bins 1,024 i to 1,024 i + 1,023 in RAM i).
+A block is binned in block banks. Each of the three lanes owns a bank of 4,096 bins, so every bank is a plain read-modify-write pipeline that takes one symbol a cycle. A read takes two cycles, and the two writes still in flight are forwarded to it, newest first. There are two sets of three lane banks, A and B. A bank is five RAMs of 4,096 x 4 bits side by side (bits 4r to 4r + 3 of every word in RAM r, the fifth half used), so a read needs no multiplexer across RAMs. That costs eight RAMs per polarization more than banks of four 1,024 x 18 RAMs and saves their read multiplexers, about 1,150 LUTs per polarization by synthesis.
 
 A lane bank never counts more than 21,846 symbols of one block, which needs 15 bits, so a bin word has three bits to spare. We use them as a block tag.
 
@@ -1161,22 +1182,27 @@ A lane bank never counts more than 21,846 symbols of one block, which needs 15 b
 Every block that is binned gets a set and a tag from 1 to 7 when it starts. A word whose tag differs from the block's tag counts as zero, so a set that held a voided block can be reused at once without clearing it first. The rules are:
 
 * Binning a symbol of a block with tag t into bin w reads the word, takes c = count if its tag is t and c = 0 otherwise, and writes back tag t with count c + 1.
-* The merge of a valid block with tag t reads every bin of the three lane banks of its set, adds the counts whose tag is t and ignores the others, adds the sum into the active cumulative copy, and writes an empty word (tag 0, count 0) back into the lane banks behind itself. A set is empty after its merge.
-* A sweep writes an empty word into every bin of a set. All twelve RAMs of a set are written on both ports at once, so a sweep takes 512 cycles.
+* The merge of a valid block with tag t reads every bin of the three lane banks of its set, adds the counts whose tag is t and ignores the others, adds the sum into the active cumulative copy, and writes an empty word (tag 0, count 0) back into the lane banks behind itself. A set is empty after its merge, which takes 4,098 cycles.
+* A sweep writes an empty word into every bin of the three lane banks of a set, one bin a cycle, so it takes 4,096 cycles.
 
 A tag value in use in a set is dirty when some word of the set may still hold it. A block with tag t that is voided after binning leaves t dirty in its set. A merge or a complete sweep leaves the set with no dirty tag. A new block is never given a dirty tag, so a stale count can never be read as its own.
 
 Set allocation and hold
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Sets and tags are given out at the gearbox output, where each block starts, and travel with the block's first symbol down to the histogram (4 bits). The allocator keeps for each set whether it is busy and which of its tags are dirty.
+Sets and tags are given out at the core's input stage, where each block's first symbol enters, and are kept in a context under the block's chain tag (eight entries of set, block tag and an allocated bit). The binning stage and the verdict look the context up by the chain tag that travels with the block. The allocator keeps for each set whether it is busy and which of its tags are dirty.
 
-* A block takes a set that is not busy and has a clean tag, and the smallest clean tag of that set. When both sets qualify it takes the one with fewer dirty tags, and set A on a tie.
-* The set is busy from the block's start until one of these: the block ends void at the gearbox (its tag becomes dirty), its verdict comes back void (cause 14, its tag becomes dirty), or its merge has finished (no tag is dirty).
-* The histogram sweeps a set that is not busy and holds a dirty tag as soon as the last symbol of the set's last block has passed the binning stage. A sweep stops when the next block given that set reaches the binning stage, and only a complete sweep clears the set's dirty tags.
-* When no set qualifies, the gearbox holds the next block's start until one does. The chain meanwhile runs with invalid lanes, like between blocks, so nothing else changes. The merger's partner timeout (cause 12) does not count during a hold.
+* A set is ready when it is not busy and has a clean tag. A block takes a ready set and the smallest clean tag of that set. When both sets are ready it takes the one with fewer dirty tags, and set A on a tie.
+* The set is busy from the block's start until one of these: the block ends void at the input (its tag becomes dirty), its verdict comes back void (cause 14, its tag becomes dirty), or its merge has finished (no tag is dirty).
+* A set is swept when it is not busy, holds a dirty tag, and the last symbol of the latest block given that set has passed the binning stage. A sweep stops when the first symbol of a block in that set reaches the binning stage, and only a complete sweep clears the tags that were dirty when it began.
+* The allocator raises ``start_hold`` while no set is ready. The core-stream source must then hold the next block's start until it falls. The chain meanwhile runs with invalid lanes, like between blocks, so nothing else changes. ``start_hold`` reflects a block start two core cycles after the source presents it, so a source may not start a second block within two cycles of the first, which no block of one symbol or more allows anyway.
+* A block start that arrives while no set is ready is not binned. It is counted in ``HIST_HOLDS``, and if its verdict is valid, the active copy is marked incomplete. With a source that honours ``start_hold`` this never happens.
 
-At most one set is busy when a block starts. A block that ends without a void at the gearbox carries 65,536 symbols, which takes at least 21,846 cycles, and the earlier block's verdict and merge need only about 1,600 + 4,096 = 5,696 cycles after that block's last symbol. The margin is over 16,000 cycles. It holds in playback too, because the verdict of a block then comes after about 1,600 enabled cycles, far inside the 21,846 enabled cycles that the next valid block needs, and the merge runs on the free clock. A hold is therefore needed only when the free set has all seven tags dirty, which takes seven voided blocks in a row on one set with no idle gap of 512 cycles. A hold then lasts at most the pipeline transit to the histogram (about 550 cycles) plus one sweep (512 cycles), which is about 1,480 link words against FIFOs of 1,024 words per side. In that pathological stream a block can therefore be voided with cause 11 (FIFO overflow). It is voided, never mixed. In playback a hold only slows the source. The count of held starts is kept for the host (register ``HIST_HOLDS``).
+The playback source honours ``start_hold``. The link merger does not yet, which is listed as a known issue, so a live stream that exhausts the tags loses that block from the histogram and flags it.
+
+At most one set is busy when a block starts. A block that ends without a void at the input carries 65,536 symbols, which takes at least 21,846 cycles, and the earlier block's verdict and merge need only about 1,600 + 4,098 = 5,700 cycles after that block's last symbol. The margin is over 16,000 cycles. It holds in playback too, because the verdict of a block then comes after about 1,600 enabled cycles, far inside the 21,846 enabled cycles that the next valid block needs, and the merge runs on the free clock. A hold is therefore needed only when the free set has all seven tags dirty, which takes seven voided blocks in a row on one set while the other set waits for a verdict or merges, each following the last before a sweep could complete. A hold then lasts until the other set's merge ends or a sweep completes, at most the transit to the binning stage (about 550 cycles) plus one sweep (4,096 cycles), about 6,400 link words against FIFOs of 1,024 words per side. In that pathological stream a block can therefore be voided with cause 11 (FIFO overflow). It is voided, never mixed. In playback a hold only slows the source. The unit bench's tag scenario runs seven voided blocks in a row at the minimum gap and sees its next start held for 430 cycles.
+
+A core reset clears the allocator but keeps the dirty tags. A set that was busy gets its block's tag marked dirty, both sets count as drained, and the sweeps start at once. A merge cut short marks the active copy incomplete.
 
 Worked case: a short block between two good blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1237,15 +1263,17 @@ The cumulative copy receives n at cycles 1,600 to 5,696 and n+2 at cycles 26,365
 Cumulative copies and swap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cumulative bank has two copies of 4,096 bins of 18 bits, each four RAMs. The active copy receives the merges and the held copy is left for the host to read. A merge adds the three lane counts (at most 65,536 together) to the bin and stops at 2^18 - 1. A bin that would pass that value is set to 2^18 - 1 and the copy's saturation flag is set. The flag is sticky and is cleared only when its copy is cleared. Each copy also counts the blocks merged into it and keeps the index of the last one.
+The cumulative bank has two copies of 4,096 bins of 18 bits, each five RAMs like a lane bank. The active copy receives the merges and the held copy is left for the host to read. A merge adds the three lane counts (at most 65,536 together) to the bin and stops at 2^18 - 1. A bin that would pass that value is set to 2^18 - 1 and the copy's saturation flag for that polarization is set. The flag is sticky and is cleared only when its copy is cleared. Each copy also counts the blocks merged into it and keeps the index of the last one.
 
-A clean 16-QAM point puts up to 4,096 symbols of a block into one bin, so a bin can saturate after 64 blocks (17 ms), and a clean QPSK point after 16 blocks. The host swaps at least that often when it needs unsaturated counts.
+A clean 16-QAM point puts up to 4,096 symbols of a block into one bin, so a bin can saturate after 64 blocks (17 ms), and a clean QPSK point after 16 blocks. A block whose symbols all fall into one bin saturates it in its fourth block (3 x 65,536 = 196,608, then 262,143). The host swaps often enough when it needs unsaturated counts.
 
-The host requests a swap (register ``HIST_CTRL``). The request releases the held copy, which is cleared on both ports of its four RAMs in 512 cycles. When the clear has finished and no merge is running, the copies change roles: the cleared copy becomes active and the old active copy is held with every block merged since the last swap. The next merge therefore goes into the new copy, and the swap never waits for a block to arrive. A swap request while one is pending has no further effect. A burst read of the held copy while a swap is pending is refused with a busy status. A swap request that arrives during a burst read of the held copy waits for the burst to finish before the clear starts.
+The host requests a swap (``HIST_CTRL`` bit 0). The request clears the held copy of both polarizations, one bin a cycle, in 4,096 cycles. When the clear has finished, no merge is running and no valid verdict arrives in that cycle, the copies change roles: the cleared copy becomes active with its block count, last index and flags reset, and the old active copy is held with every block merged since the last swap. The next merge therefore goes into the new copy, and the swap never waits for a block to arrive. A swap request while one is pending has no further effect.
 
-Two merges never overlap, because verdicts of valid blocks are at least 21,846 cycles apart and a merge takes 4,096 cycles plus a short pipeline.
+The held copy is read through its own RAM port at any time. While a swap is pending (``HIST_STATUS`` bit 1) that copy is being cleared, so a read returns the old count or zero. The host reads the held copy only while bit 1 is clear. A core reset cancels a pending swap, the copies keep their roles, and a clear cut short marks the held copy incomplete.
 
-Resources per polarization are 3 x 2 x 4 + 2 x 4 = 32 RAMs, 64 for both. The logic is three read-modify-write pipelines, the merge adder with its saturation, the sweep and clear counters and the port multiplexers of the two sets, about 900 LUTs by count of adder and multiplexer bits.
+Two merges never overlap, because verdicts of valid blocks are at least 21,846 cycles apart and a merge takes 4,098 cycles.
+
+Both histograms synthesize to 2,422 LUT4, 189 carry cells, 1,831 flip-flops and 80 RAMs (yosys ``synth_ecp5``, ``runs/ooc-stats.md``). Each polarization has 2 x 3 lane banks and two copies of five RAMs, 40 RAMs.
 
 Error-vector statistics
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1257,9 +1285,9 @@ For every valid symbol the unit takes the decided point and the error of each co
    eI = zI - level(zI),  eQ = zQ - level(zQ)        not clipped
    p  = 4 iI + iQ
 
-where iI and iQ are the level indices (0 to 3 for -96, -32, 32, 96 in 16-QAM, and 0 and 1 for -64 and 64 in QPSK, which uses points 0, 1, 4 and 5). The level is the slicer's, so p is the point in the frame of the chosen test phase, like the histogram. A component error lies within -119 to 119, 8 bits signed, and its square within 14,161.
+where iI and iQ are the level indices (0 to 3 for -96, -32, 32, 96 in 16-QAM, and 0 and 1 for -64 and 64 in QPSK, which uses points 0, 1, 4 and 5). The level is the slicer's, so p is the point in the frame of the chosen test phase, like the histogram. A component error lies within -119 to 119, 8 bits signed, and its square within 14,161. The block's mode is taken with its first symbol at the core input.
 
-For each of the 16 points the unit keeps the count, the sums of eI and eQ and the sums of eI^2 and eQ^2. The per-block sums are kept per lane in distributed RAM (16 entries), with two sets per lane and a valid bit per entry, so a voided set is emptied in one cycle. A block uses the set number that the histogram allocator gave it, which is never busy in the error-vector unit, because that unit finishes its commit long before the histogram finishes its merge. At a valid verdict the three lanes' sums are added and added into the cumulative sums, which takes 16 points x 10 words = 160 cycles. Each sum saturates at its width and sets the polarization's sticky overflow flag.
+For each of the 16 points the unit keeps the count, the sums of eI and eQ and the sums of eI^2 and eQ^2. The per-block sums are kept per lane in distributed RAM, one RAM of 16 entries per set, with a valid bit per entry. A block's first symbol clears the valid bits of its set, so a voided set needs no clearing. A block uses the set that the histogram allocator gave it, which is never busy in the error-vector unit, because that unit finishes its commit long before the histogram finishes its merge. At a valid verdict the three lanes' sums are added and added into the cumulative sums. Each sum saturates at its width and sets the polarization's sticky overflow flag.
 
 .. list-table:: Word widths
    :header-rows: 1
@@ -1291,9 +1319,11 @@ For each of the 16 points the unit keeps the count, the sums of eI and eQ and th
 
 The last column is the worst case, with every symbol on one point at the largest error and 250 Msymbol/s. Over 10^4 s the sums need 42, 50 and 55 bits, so the cumulative words have a margin of a factor of 100 or more, and saturation needs about two weeks without a clear.
 
-The cumulative sums are kept in one RAM of 512 x 36 bits (each sum in two words, 160 words per polarization). The second RAM holds two snapshot copies. Every commit writes the new cumulative values into the copy that the readout is not reading, or into the one that is not the latest when neither is being read, and then marks it latest. A burst read always returns one complete snapshot, which names the number of blocks in it and the index of the last one. A snapshot read takes under 400 cycles, far less than the 21,846 cycles between commits. The host clears the cumulative sums with ``EV_CTRL``, which takes effect between two commits and writes a snapshot of zeros.
+The cumulative sums are the latest of two snapshot copies, 160 words of 32 bits per polarization and copy in one RAM of 512 x 36 per polarization (copy c at addresses 256 c + 10 p + 2 v and + 1 for value v of point p, low word first). A commit reads each value of the latest copy, adds the three lanes' sum and writes the result into the copy that the host is not reading, which may be the latest copy itself, and then marks that copy latest. It runs 80 steps of four cycles, one value each, and uses the RAM's read port in the first two cycles of each step and leaves the other two to the host, so a commit takes 322 cycles and a host read waits at most two. A read of snapshot word 0 selects the latest copy for the words that follow, unless a commit or clear is writing, in which case the copy already selected stays. A read that starts at word 0 therefore always returns one complete snapshot, which names the number of blocks in it and the index of the last one.
 
-Six multipliers per polarization form the squares (three lanes, two components). The per-lane sums take 3 x 2 x 16 x 119 bits in 180 distributed-RAM cells of 16 x 4, which with the adders comes to about 1,300 LUTs per polarization.
+The host clears the cumulative sums with ``EV_CTRL``. The clear waits for a commit in progress, writes zeros into the copy that the host is not reading in 160 cycles, resets its block count, last index and overflow flags and marks it latest. A commit that arrives during a clear waits for it. A core reset during a commit leaves the latest copy as it was, so the block is lost from the sums, and sets ``EV_STATUS`` bit 2.
+
+Both polarizations synthesize to 3,245 LUT4, 742 carry cells, 368 distributed-RAM cells of 16 x 4, 14 multipliers and 2 RAMs (``runs/ooc-stats.md``). The distributed RAM holds 3 lanes x 2 sets x 119 bits per polarization, and six multipliers per polarization form the squares.
 
 Capture ring
 ------------

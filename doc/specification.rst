@@ -1894,11 +1894,11 @@ The primary image starts at address 0. The device loads it when its first page h
 
 Any erase or program clears the armed flag. A mem reset and a reconfiguration clear both flags, and the host then starts again from the invalidate (or from a verify, if the image is already written). Erases and programs outside the primary image are refused by the address window. A flash command, or a reboot, that arrives while a flash command runs is answered busy by the bridge and not executed.
 
-``make flash-unit`` runs the writer against the testbench's SPI flash and boot-selection models (``tb/models/spi_flash.hpp``). It cuts the power at 63 points of an 8-page update, before, inside and after every command and in the middle of every erase and program with each of the model's cut patterns. After every cut the device must boot the golden image, or the new image once page 0 has been programmed, and the same update run again from the start must complete. The bench also checks the refusals of the golden window (with no SPI transfer) and of the update order, a mem reset in an erase, the poll limit and the reboot timer. ``make flash-selftest`` builds the writer with page 0 programmable unarmed and drives it with page 0 first, which must boot a partial primary after some cut, and with the golden window opened, which the flash model must catch.
-
 The invalidate step is needed because a block erase cut short can leave the first page untouched while the other pages of its block are already damaged. With the plan's order alone (erase, program with the first page held back, verify, first page last) a power loss in the first erase then boots a partial primary image.
 
 The invalidate clears the whole of page 0, not only its first bytes. An image packed by ecppack begins with a comment header of some tens of bytes ahead of its sync word, and we take it that the device skips whatever comes before the sync word (to be checked against the device's configuration documentation), so zeros over 16 bytes would leave a loadable image. The host tool refuses an image whose sync word is not inside its first page. A blank page 0 is left as it is. After a mem reset with the image already written and page 0 still erased, an invalidate followed by a verify therefore arms the writer without erasing block 0 again.
+
+``make flash-unit`` runs the writer against the testbench's SPI flash and boot-selection models (``tb/models/spi_flash.hpp``). It cuts the power at 63 points of an 8-page update, before, inside and after every command and in the middle of every erase and program with each of the model's cut patterns. After every cut the device must boot the golden image, or the new image once page 0 has been programmed, and the same update run again from the start must complete. The bench also checks the refusals of the golden window (with no SPI transfer) and of the update order, a mem reset in an erase, the poll limit and the reboot timer. ``make flash-selftest`` builds the writer with page 0 programmable unarmed and drives it with page 0 first, which must boot a partial primary after some cut, and with the golden window opened, which the flash model must catch.
 
 Model checking
 --------------

@@ -1753,7 +1753,7 @@ The writer takes exactly the payload words of its command before ``flash_done`` 
 
 A page word holds the flash byte at the lowest address in bits 31:24. Read page and program take the 256-byte page that holds the address, and erase the 64 KiB block that holds it. Read ID and read page use address bits 23:0 and are never refused. An erase or program whose 32-bit address is 0x40_0000 or more is refused with status 6, and so is a verify whose range (0x100 to 0x100 plus its length, less one) goes past 0x3F_FFFF. The address check comes before the order check. The order check refuses with status 7 an erase, or a program of a page other than page 0, unless the first page is known invalid, a program of page 0 unless armed, and a verify unless the first page is known invalid.
 
-Verify uses the CRC-32 of Ethernet and zlib (reflected polynomial 0xEDB8_8320, initial value and final XOR all ones) over the bytes in address order. It clears armed when it starts and sets it only when the CRC matches and all 256 bytes of page 0 read 0xFF. A verify of the largest image reads 4 MiB at 31.25 Mb/s, which takes about 1.1 s. Every executed erase and program, and the invalidate, clear armed.
+Verify uses the CRC-32 of Ethernet and zlib (reflected polynomial 0xEDB8_8320, initial value and final XOR all ones) over the bytes in address order. It clears armed when it starts and sets it only when the CRC matches and all 256 bytes of page 0 read 0xFF. A verify of the largest image reads 4 MiB at 31.25 Mb/s with a few cycles between bytes, which takes about 1.2 s. Every executed erase and program, and the invalidate, clear armed.
 
 Chip select stays high for 16 mem cycles (128 ns) between transactions and after a reset, against the flash's 50 ns minimum (assumed figure). Every erase and program is sent after a write enable and followed by read-status polls until the write-in-progress bit clears. The polls give up after 2^29 mem cycles (4.3 s, above the 2 s erase maximum). The command then ends with status 9 and armed is cleared. After every mem reset the writer polls the same way before ``flash_ready`` rises. A flash that never clears its busy bit (a missing flash reads 0xFF through the pull-up) therefore blocks flash commands and reboots for 4.3 s after a reset and no longer.
 

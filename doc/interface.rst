@@ -636,7 +636,7 @@ Histograms and error vectors
      - ``HIST_STATUS``
      - RO
      - 0
-     - Bit 0 active copy. Bit 1 swap pending. Bit 2 the held copy has been cleared for a pending swap. Bits 4, 5 held copy saturated in X, Y. Bits 6, 7 active copy saturated in X, Y. Bits 8, 9 held and active copy incomplete (a merge was cut by a core reset).
+     - Bit 0 active copy. Bit 1 swap pending. Bit 2 the held copy has been cleared for a pending swap, which waits for a merge to end. Bits 4, 5 held copy saturated in X, Y. Bits 6, 7 active copy saturated in X, Y. Bits 8, 9 held and active copy incomplete (a merge or clear cut by a core reset, or a valid block that found no set).
    * - 0x1208
      - ``HIST_HELD_BLOCKS``
      - RO
@@ -656,7 +656,7 @@ Histograms and error vectors
      - ``HIST_HOLDS``
      - RO
      - 0
-     - Block starts held for a sweep
+     - Block starts that found no set ready and were not binned (0 while the core-stream source honours ``start_hold``, see the specification's Set allocation and hold)
    * - 0x1300
      - ``EV_CTRL``
      - WO
@@ -666,7 +666,7 @@ Histograms and error vectors
      - ``EV_STATUS``
      - RO
      - 0
-     - Bits 0, 1 overflow in X, Y. Bit 2 incomplete (a commit was cut by a core reset).
+     - Bits 0, 1 overflow in X, Y in the latest snapshot. Bit 2 incomplete (a commit was cut by a core reset and its block is not in the sums).
 
 Capture
 ~~~~~~~
@@ -708,7 +708,9 @@ Capture
      - ``CAP_MISSED``
      - RO
      - 0
-     - Triggers that arrived while the ring was not armed
+     - Cycles in which an enabled trigger source fired while the ring was not armed (idle, counting, or frozen and draining)
+
+The statistics answer a register read or any write 2 core cycles after the request, a read of the histogram window 3 cycles after it, and a read of the error-vector window 4 to 7 cycles after it (words 0 to 3 after 4, the sums after 5, and up to 2 more while a commit uses the RAM). Addresses 0x1200 to 0x14FF that the tables do not name read 0.
 
 Link
 ~~~~
@@ -767,7 +769,7 @@ Readout formats
 Histograms
 ~~~~~~~~~~
 
-The held copy is read at 0x0001_0000 (X) and 0x0001_4000 (Y), one bin a word, bin w at offset 4w with w = 64 bin(zI) + bin(zQ). Bits 17:0 hold the count and bits 31:18 are 0. The binning, the saturation at 2^18 - 1 and the swap are in the specification. ``HIST_STATUS`` and ``HIST_HELD_BLOCKS`` describe the copy. For example, a clean 16-QAM block puts its corner point (96, 96) into bin 64 x 56 + 56 = 3,640.
+The held copy is read at 0x0001_0000 (X) and 0x0001_4000 (Y), one bin a word, bin w at offset 4w with w = 64 bin(zI) + bin(zQ), so bin(zI) is the row and bin(zQ) the column, both counting up from -128. Bits 17:0 hold the count and bits 31:18 are 0. The binning, the saturation at 2^18 - 1 and the swap are in the specification. ``HIST_STATUS``, ``HIST_HELD_BLOCKS`` and ``HIST_HELD_LAST`` describe the copy. While a swap is pending (``HIST_STATUS`` bit 1) the held copy is being cleared and a read returns the old count or 0. For example, a clean 16-QAM block puts its corner point (96, 96) into bin 64 x 56 + 56 = 3,640.
 
 Error-vector snapshot
 ~~~~~~~~~~~~~~~~~~~~~
@@ -790,7 +792,7 @@ Error-vector snapshot
    * - 164 + 10 p to 173 + 10 p
      - Point p of Y, as for X
 
-Each of the five values takes two words, low word first, as a 64-bit number: unsigned for the count and the squares, two's complement for the sums of eI and eQ. Point p = 4 iI + iQ, as in the specification. Every read returns one complete snapshot.
+Each of the five values takes two words, low word first, as a 64-bit number: unsigned for the count and the squares, two's complement for the sums of eI and eQ. Point p = 4 iI + iQ, as in the specification, with iI and iQ counting the levels up from the most negative. A read of word 0 selects the latest complete snapshot for the words that follow, unless a commit or clear is writing at that moment, in which case the snapshot selected before stays. A read that starts at word 0 and runs to word 323 therefore returns one complete snapshot, whatever commits happen meanwhile. Words 324 and above of the window read 0.
 
 Counter snapshot
 ~~~~~~~~~~~~~~~~
@@ -1117,9 +1119,11 @@ The table gives the outcome wherever two requests can meet on one address or res
    * - Swap request while a swap is pending
      - No further effect
    * - Swap request during a burst read of the held copy
-     - The clear waits for the burst to finish, which returns the unchanged copy.
+     - The clear starts at once. Bins read after the request return the old count or 0 (order free). The host reads the held copy only while ``HIST_STATUS`` bit 1 is clear.
    * - Burst read of the held copy while a swap is pending
-     - Refused with a busy status
+     - Answered, each bin with its old count or 0 (order free)
+   * - Error-vector snapshot read during a commit or an ``EV_CTRL`` clear
+     - The snapshot selected by the last read of word 0 is returned unchanged. A read of word 0 during the commit keeps that snapshot, so the committing block appears only in a read that starts after the commit.
    * - Core reset while a swap is pending
      - The swap is cancelled and the copies keep their roles. The host requests it again.
    * - Counter snapshot or clear against a block commit in the same cycle

@@ -128,10 +128,9 @@ module error_vectors (
   logic       target;
   logic [1:0] plane_overflow;
   logic [7:0] previous_word;
-  logic [7:0] step_word;
+  logic [7:0] step_word;  // 10 p + 2 v, two words a value
 
   assign target = ~read_copy;
-  assign step_word = 8'(10 * step_point) + 8'({step_value, 1'b0});
 
   // Lane sums of both polarizations
   logic [ENTRY-1:0] lane_entry [2][3][2];
@@ -276,6 +275,7 @@ module error_vectors (
       if (committing) begin
         phase <= phase + 2'd1;
         if (phase == 2'd3) begin
+          step_word <= step_word + 8'd2;
           if (step_value == 3'd4) begin
             step_value <= '0;
             step_point <= step_point + 4'd1;
@@ -319,6 +319,7 @@ module error_vectors (
         phase <= '0;
         step_point <= '0;
         step_value <= '0;
+        step_word <= '0;
         last_step <= 1'b0;
       end
     end
@@ -334,9 +335,7 @@ module error_vectors (
 
   // The write of the previous step lands in phases 0 and 1 of the next
   always_comb begin
-    if (writing_tail) previous_word = 8'(10 * 15 + 2 * 4);
-    else if (step_value == 3'd0) previous_word = 8'(10 * 32'(step_point - 4'd1)) + 8'(2 * 4);
-    else previous_word = 8'(10 * step_point) + 8'({step_value - 3'd1, 1'b0});
+    previous_word = step_word - 8'd2;
   end
 
   always_comb begin

@@ -156,7 +156,12 @@ public:
         dut_->reg_write_data = data;
         for (unsigned wait = 0; wait < 64; ++wait) {
             cycle(InputCycle{});
-            if (dut_->reg_ack) return dut_->reg_read_data;
+            if (dut_->reg_ack) {
+                unsigned window = address >= 0x18000 ? 2 : address >= 0x10000 ? 1 : 0;
+                latency_low[window] = std::min(latency_low[window], wait + 1);
+                latency_high[window] = std::max(latency_high[window], wait + 1);
+                return dut_->reg_read_data;
+            }
         }
         fail("no answer from address " + std::to_string(address));
         return 0;
@@ -165,6 +170,7 @@ public:
     void write(uint32_t address, uint32_t data) { access(true, address, data); }
 
     std::function<void(unsigned)> on_verdict;
+    std::array<unsigned, 3> latency_low{99, 99, 99}, latency_high{};
 
 private:
     struct Verdict {
@@ -337,6 +343,9 @@ void scenario_blocks(unsigned plant) {
     }
     if (bench.read(HIST_HOLDS) != 0) fail("a block start found no set");
     if (bench.read(EV_STATUS) != 0) fail("EV_STATUS");
+    std::printf("blocks: answers after %u to %u cycles (registers), %u to %u (histogram), %u to %u (error vectors)\n",
+                bench.latency_low[0], bench.latency_high[0], bench.latency_low[1], bench.latency_high[1],
+                bench.latency_low[2], bench.latency_high[2]);
 }
 
 // Scenario: block n valid, n+1 voided after 3,000 symbols, n+2 valid, at the

@@ -76,6 +76,9 @@ public:
     uint64_t cycle = 0;
     Cut cut;
     bool power_lost = false;
+    bool reset_done = false;  // a planned mem reset has been applied
+
+    bool interrupted() const { return power_lost || reset_done; }
     std::vector<std::string> errors;
 
     Vflash_writer& dut() { return *dut_; }
@@ -102,6 +105,7 @@ public:
                 if (!dut_->spi_cs_n) fail("chip select still low in a mem reset");
                 tick();
                 dut_->rst = 0;
+                reset_done = true;
             } else {
                 flash_.power_loss(time_ + output_delay_ps, cut.pattern);
                 power_lost = true;
@@ -110,7 +114,7 @@ public:
     }
 
     bool wait_ready(uint64_t limit) {
-        for (uint64_t i = 0; i < limit && !power_lost; ++i) {
+        for (uint64_t i = 0; i < limit && !interrupted(); ++i) {
             if (dut_->flash_ready) return true;
             tick();
         }
@@ -123,8 +127,8 @@ public:
                     bool must_finish = true) {
         Outcome outcome;
         if (!wait_ready(limit)) {
-            outcome.cut = power_lost;
-            if (!power_lost) fail("writer never ready for command " + std::to_string(code));
+            outcome.cut = interrupted();
+            if (!interrupted()) fail("writer never ready for command " + std::to_string(code));
             return outcome;
         }
         outcome.request_cycle = cycle;
@@ -136,7 +140,7 @@ public:
         if (dut_->flash_ready) fail("flash_ready still high after a request");
         size_t next = 0;
         for (uint64_t i = 0; i < limit; ++i) {
-            if (power_lost) {
+            if (interrupted()) {
                 outcome.cut = true;
                 return outcome;
             }
@@ -362,6 +366,58 @@ void scenario_power_loss(Report& report, const std::vector<StepTimes>& times) {
                 cuts.size(), golden, primary, old);
 }
 
+// A mem reset at the same points: the flags are cleared, the device boots as
+// after a power loss at that point, and the update run again on the same
+// configuration completes
+void scenario_mem_reset_sweep(Report& report, const std::vector<StepTimes>& times) {
+    std::vector<uint64_t> points;
+    for (const auto& t : times) {
+        for (uint64_t at : {t.request + 2, t.request + (t.done - t.request) / 2, t.done + 1}) points.push_back(at);
+        if (t.operation_end > t.operation_start) points.push_back((t.operation_start + t.operation_end) / 2);
+    }
+    auto image = TestImage::make(new_identity, image_bytes, 7);
+    int golden = 0;
+    for (size_t i = 0; i < points.size(); ++i) {
+        std::string name = "mem-reset-" + std::to_string(i);
+        SpiFlash flash(flash_config());
+        load_factory(flash);
+        Bench bench(flash, 11, false);
+        bench.cut = {points[i], CutPattern::mixed, true};
+        bench.command(read_id, 0, {});
+        for (const auto& step : update_steps(image, false))
+            if (bench.command(step.code, step.address, step.payload).cut) break;
+        if (!bench.reset_done) continue;
+        bench.reset_done = false;
+        bench.cut = Cut{};
+        uint32_t status = bench.read_register(0x0408);
+        report.check((status & 0x3E) == 0, name, "flags after the reset " + std::to_string(status));
+        report.check(bench.wait_ready(200000), name, "never ready after the reset");
+        uint64_t end_ps = (bench.cycle + 1) * period_ps;
+        report.check(!flash.busy(end_ps), name, "ready while the flash is busy");
+        int page0_programs = 0;
+        for (const auto& operation : flash.operations())
+            if (operation.kind == tb::FlashOperationKind::program && operation.address < 256) ++page0_programs;
+        auto boot = tb::boot_select(flash);
+        if (page0_programs < 2) {
+            report.check(boot.image == BootImage::golden || (boot.image == BootImage::primary && boot.identity == old_identity &&
+                                                             flash.operations().empty()),
+                         name, std::string("boot after a reset before page 0: ") + boot_name(boot.image) + ", " + boot.reason);
+            golden += boot.image == BootImage::golden;
+        }
+        for (const auto& step : update_steps(image, false)) {
+            Outcome outcome = bench.command(step.code, step.address, step.payload);
+            report.check(outcome.status == ok, name, "rerun: command " + std::to_string(step.code) + " status " +
+                                                         std::to_string(outcome.status));
+        }
+        boot = tb::boot_select(flash);
+        report.check(boot.image == BootImage::primary && boot.identity == new_identity, name,
+                     std::string("rerun boots ") + boot_name(boot.image));
+        report.bench_errors(bench, flash, name);
+    }
+    std::printf("%-28s %zu resets: flags cleared each time, %d golden boots before page 0, every rerun completes\n",
+                "mem-reset-sweep", points.size(), golden);
+}
+
 // Golden image, jump record and addresses past 16 MiB are refused with no SPI transfer
 void scenario_golden(Report& report) {
     const std::string name = "golden-refused";
@@ -442,6 +498,8 @@ void scenario_mem_reset(Report& report) {
     bench.cut = {bench.cycle + 1, CutPattern::mixed, true};
     bench.tick();
     bench.tick();
+    report.check(bench.reset_done, name, "reset not applied");
+    bench.reset_done = false;
     report.check(flash.busy(bench.cycle * period_ps), name, "flash not busy after the reset");
     report.check(!bench.dut().flash_ready, name, "ready while the flash is busy");
     uint32_t status = bench.read_register(0x0408);
@@ -510,6 +568,10 @@ int main(int argc, char** argv) {
     if (all || which == "power-loss") {
         if (times.empty()) scenario_update(report, &times, false);
         scenario_power_loss(report, times);
+    }
+    if (all || which == "mem-reset-sweep") {
+        if (times.empty()) scenario_update(report, &times, false);
+        scenario_mem_reset_sweep(report, times);
     }
     if (all || which == "golden") scenario_golden(report);
     if (all || which == "order") scenario_order(report);

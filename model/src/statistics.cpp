@@ -1,5 +1,7 @@
 #include "samodel/statistics.hpp"
 
+#include "samodel/stream.hpp"
+
 #include <algorithm>
 
 namespace samodel::stats {
@@ -50,6 +52,23 @@ std::vector<DecidedSymbol> decided_symbols(const Mode& mode, const std::vector<I
     std::vector<DecidedSymbol> decided(trace.symbols.size());
     for (size_t k = 0; k < decided.size(); ++k) decided[k] = {trace.symbols[k].zi, trace.symbols[k].zq};
     return decided;
+}
+
+std::vector<CommittedStatistics> case_statistics(const Case& c) {
+    std::vector<CommittedStatistics> committed;
+    std::vector<BlockStimulus> kept;
+    ExpectedStream stream = expected_stream(c, [&](const BlockStimulus& block) { kept.push_back(block); });
+    for (size_t b = 0; b < stream.blocks.size() && b < kept.size(); ++b) {
+        const BlockResult& result = stream.blocks[b];
+        if (!result.chain_ran || result.x.slip_overflow || result.y.slip_overflow) continue;
+        CommittedStatistics s;
+        s.block = kept[b].block;
+        s.index = kept[b].block;
+        s.x = block_statistics(c.mode.qam16, decided_symbols(c.mode, kept[b].x));
+        s.y = block_statistics(c.mode.qam16, decided_symbols(c.mode, kept[b].y));
+        committed.push_back(s);
+    }
+    return committed;
 }
 
 // Histogram copies

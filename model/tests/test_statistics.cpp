@@ -251,6 +251,24 @@ void from_the_receiver() {
     CHECK_EQ(counted, uint64_t{4096});
 }
 
+void committed_blocks() {
+    // a header error voids block 1; blocks 0 and 2 commit with every symbol binned
+    Case c;
+    c.blocks = 3;
+    c.block_symbols = 4096;
+    c.crc_errors = {1};
+    std::vector<CommittedStatistics> s = case_statistics(c);
+    CHECK_EQ(s.size(), size_t{2});
+    if (s.size() == 2) {
+        CHECK_EQ(s[0].block, 0u);
+        CHECK_EQ(s[1].block, 2u);
+        CHECK_EQ(s[1].index, 2u);
+        uint64_t total = 0;
+        for (uint32_t n : s[1].y.histogram) total += n;
+        CHECK_EQ(total, uint64_t{4096});
+    }
+}
+
 }  // namespace
 
 int main() {
@@ -260,5 +278,6 @@ int main() {
     error_sums();
     capture();
     from_the_receiver();
+    committed_blocks();
     return check::finish("test_statistics");
 }

@@ -5,6 +5,7 @@
 #include <cstdint>
 #include <vector>
 
+#include "samodel/case_file.hpp"
 #include "samodel/receiver.hpp"
 #include "samodel/types.hpp"
 
@@ -54,6 +55,16 @@ BlockStatistics block_statistics(bool qam16, const std::vector<DecidedSymbol>& s
 
 // Decisions z = r_bh[k] of one block, from the bit-exact receiver's trace
 std::vector<DecidedSymbol> decided_symbols(const Mode& mode, const std::vector<IQ>& symbols);
+
+// What every block of a case that the analyzer commits adds, in block order.
+// The block index is the header's, the one a histogram copy names last.
+struct CommittedStatistics {
+    unsigned block = 0;
+    uint32_t index = 0;
+    BlockStatistics x, y;
+};
+
+std::vector<CommittedStatistics> case_statistics(const Case& c);
 
 // Cumulative histogram of one analyzer: two copies of both polarizations.
 // merge() adds a valid block into the active copy with saturation; swap()

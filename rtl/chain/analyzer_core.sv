@@ -61,7 +61,26 @@ module analyzer_core #(
   output logic [31:0]      res_data,
   output logic             res_last,
 
-  output logic [6:0]       error_flags
+  output logic [6:0]       error_flags,
+
+  // Taps for the statistics: the input marks, both chains' decisions and
+  // slips, and every block's verdict
+  output chain_pkg::marks_t stream_marks,
+  output chain_pkg::marks_t tap_marks,
+  output logic signed [8:0] x_tap_i [3],
+  output logic signed [8:0] x_tap_q [3],
+  output logic signed [8:0] y_tap_i [3],
+  output logic signed [8:0] y_tap_q [3],
+  output logic              x_slip,
+  output logic [1:0]        x_slip_step,
+  output logic [15:0]       x_slip_start,
+  output logic              y_slip,
+  output logic [1:0]        y_slip_step,
+  output logic [15:0]       y_slip_start,
+  output logic              verdict_valid,
+  output chain_pkg::tag_t   verdict_tag,
+  output logic              verdict_void,
+  output logic [31:0]       verdict_index
 );
 
   import chain_pkg::*;
@@ -159,7 +178,9 @@ module analyzer_core #(
     .frequency(x_frequency), .frequency_done(x_frequency_done),
     .commit(x_commit), .commit_tag(x_commit_tag), .result(x_result),
     .log_pop(x_log_pop), .log_head(x_log_head), .log_available(x_log_available),
-    .slip_queue_full(x_queue_full)
+    .slip_queue_full(x_queue_full),
+    .tap_marks, .tap_i(x_tap_i), .tap_q(x_tap_q),
+    .tap_slip(x_slip), .tap_slip_step(x_slip_step), .tap_slip_start(x_slip_start)
   );
 
   recovery_chain #(.TABLE_FILE(TABLE_FILE)) chain_y (
@@ -169,7 +190,9 @@ module analyzer_core #(
     .frequency(y_frequency), .frequency_done(y_frequency_done),
     .commit(y_commit), .commit_tag(y_commit_tag), .result(y_result),
     .log_pop(y_log_pop), .log_head(y_log_head), .log_available(y_log_available),
-    .slip_queue_full(y_queue_full)
+    .slip_queue_full(y_queue_full),
+    .tap_marks(), .tap_i(y_tap_i), .tap_q(y_tap_q),
+    .tap_slip(y_slip), .tap_slip_step(y_slip_step), .tap_slip_start(y_slip_start)
   );
 
   // Verdicts, in block order. The commit outputs hold while ce is low, so a
@@ -200,6 +223,11 @@ module analyzer_core #(
   end
 
   assign verdict_push = ce && x_commit;
+  assign verdict_valid = verdict_push;
+  assign verdict_tag = x_commit_tag;
+  assign verdict_void = verdict_in.void_block;
+  assign verdict_index = verdict_in.index;
+  assign stream_marks = in_marks;
 
   slip_fifo #(.WIDTH($bits(verdict_t)), .ADDRESS_BITS(3)) verdict_queue (
     .clk, .rst,

@@ -11,7 +11,9 @@ module phase_decision (
   input  logic [1:0]        quadrant_count,
   output logic [1:0]        absolute_quadrant,
   output logic              inner_i,
-  output logic              inner_q
+  output logic              inner_q,
+  output logic signed [8:0] decided_i,
+  output logic signed [8:0] decided_q
 );
 
   import chain_pkg::*;
@@ -78,6 +80,8 @@ module phase_decision (
   always_ff @(posedge clk) begin
     if (ce) begin
       absolute_quadrant <= point_quadrant - count_stage[3];
+      decided_i <= z_i;
+      decided_q <= z_q;
       // turned back into quadrant 0, odd quadrants swap the components
       if (point_quadrant[0]) begin
         inner_i <= qam16_stage[3] && outer_q;

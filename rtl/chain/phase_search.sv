@@ -16,7 +16,9 @@ module phase_search (
   output chain_pkg::marks_t    out_marks,
   output logic [1:0]           out_quadrant [3],
   output logic                 out_inner_i [3],
-  output logic                 out_inner_q [3]
+  output logic                 out_inner_q [3],
+  output logic signed [8:0]    out_z_i [3],
+  output logic signed [8:0]    out_z_q [3]
 );
 
   import chain_pkg::*;
@@ -162,7 +164,8 @@ module phase_search (
       .y_i(centre_i[l]), .y_q(centre_q[l]),
       .best(best_held), .quadrant_count(count),
       .absolute_quadrant(out_quadrant[l]),
-      .inner_i(out_inner_i[l]), .inner_q(out_inner_q[l])
+      .inner_i(out_inner_i[l]), .inner_q(out_inner_q[l]),
+      .decided_i(out_z_i[l]), .decided_q(out_z_q[l])
     );
   end
 

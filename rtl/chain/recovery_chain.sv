@@ -25,7 +25,13 @@ module recovery_chain #(
   input  logic                      log_pop,
   output logic [17:0]               log_head,
   output logic                      log_available,
-  output logic                      slip_queue_full
+  output logic                      slip_queue_full,
+  output chain_pkg::marks_t         tap_marks,
+  output logic signed [8:0]         tap_i [3],
+  output logic signed [8:0]         tap_q [3],
+  output logic                      tap_slip,
+  output logic [1:0]                tap_slip_step,
+  output logic [15:0]               tap_slip_start
 );
 
   import chain_pkg::*;
@@ -77,8 +83,12 @@ module recovery_chain #(
     .clk, .rst, .ce, .modes(modes_local),
     .in_marks(derotated_marks), .in_i(derotated_i), .in_q(derotated_q),
     .out_marks(decided_marks), .out_quadrant(decided_quadrant),
-    .out_inner_i(decided_inner_i), .out_inner_q(decided_inner_q)
+    .out_inner_i(decided_inner_i), .out_inner_q(decided_inner_q),
+    .out_z_i(tap_i), .out_z_q(tap_q)
   );
+
+  // Decisions for the statistics
+  assign tap_marks = decided_marks;
 
   // Decoder and checkers
   marks_t     decoded_marks;
@@ -113,6 +123,10 @@ module recovery_chain #(
     .slip_valid, .slip_tag, .slip_start, .slip_step,
     .block_done(detector_done), .block_tag(detector_tag), .block_overflow(detector_overflow)
   );
+
+  assign tap_slip = slip_valid;
+  assign tap_slip_step = slip_step;
+  assign tap_slip_start = slip_start;
 
   // History and counting
   logic        counter_commit;

@@ -2,9 +2,9 @@
 //
 // The top holds the clock and reset units, the link receiver and the recovery
 // core, and the pins of every interface. Units not yet built, with their pins
-// held idle here: SDRAM controller, Ethernet MAC and register bridge, capture
-// ring and trigger, histograms (inside the core). The flash writer is in
-// place with its command port idle until the bridge lands.
+// held idle here: SDRAM controller, Ethernet MAC and register bridge. The
+// flash writer is in place with its command port idle until the bridge
+// lands, and the statistics wait for the register bus and the drain engine.
 module analyzer_top #(
     parameter int BLOCK_SYMBOLS = 65536
 ) (
@@ -206,6 +206,14 @@ module analyzer_top #(
     (* keep *) logic        res_last     /*verilator public_flat_rd*/;
     (* keep *) logic [47:0] counter_data /*verilator public_flat_rd*/;
     (* keep *) logic [6:0]  core_error_flags /*verilator public_flat_rd*/;
+    chain_pkg::marks_t stream_marks, tap_marks;
+    logic signed [8:0] x_tap_i [3], x_tap_q [3], y_tap_i [3], y_tap_q [3];
+    logic              x_slip, y_slip;
+    logic [1:0]        x_slip_step, y_slip_step;
+    logic [15:0]       x_slip_start, y_slip_start;
+    logic              verdict_valid, verdict_void;
+    chain_pkg::tag_t   verdict_tag;
+    logic [31:0]       verdict_index;
 
     analyzer_core core (
         .clk(clk_core),
@@ -226,7 +234,92 @@ module analyzer_top #(
         .res_last(res_last),
         .counter_address(counter_address),
         .counter_data(counter_data),
-        .error_flags(core_error_flags)
+        .error_flags(core_error_flags),
+        .stream_marks(stream_marks),
+        .tap_marks(tap_marks),
+        .x_tap_i(x_tap_i),
+        .x_tap_q(x_tap_q),
+        .y_tap_i(y_tap_i),
+        .y_tap_q(y_tap_q),
+        .x_slip(x_slip),
+        .x_slip_step(x_slip_step),
+        .x_slip_start(x_slip_start),
+        .y_slip(y_slip),
+        .y_slip_step(y_slip_step),
+        .y_slip_start(y_slip_start),
+        .verdict_valid(verdict_valid),
+        .verdict_tag(verdict_tag),
+        .verdict_void(verdict_void),
+        .verdict_index(verdict_index)
+    );
+
+    // Statistics: histograms, error vectors, capture ring and trigger. The
+    // core register port and the drain port are tied off until the register
+    // bus and the drain engine drive them. start_hold is for the core-stream
+    // source, which does not take it yet.
+    logic        core_reg_request;
+    logic        core_reg_write;
+    logic [17:0] core_reg_address;
+    logic [31:0] core_reg_write_data;
+    (* keep *) logic        stats_reg_ack;
+    (* keep *) logic [31:0] stats_reg_read_data;
+    logic [14:0] drain_address;
+    logic [35:0] drain_data;
+    logic        drain_frozen;
+    logic        drain_done;
+    logic        start_hold;
+
+    assign core_reg_request = 1'b0;
+    assign core_reg_write = 1'b0;
+    assign core_reg_address = '0;
+    assign core_reg_write_data = '0;
+    assign drain_address = '0;
+    assign drain_done = 1'b0;
+
+    logic unused_stats;
+    assign unused_stats = ^{drain_data, drain_frozen, start_hold, stats_reg_ack, stats_reg_read_data};
+
+    statistics stats (
+        .clk(clk_core),
+        .rst(rst_core),
+        .ce(ce),
+        .lane_valid(lane_valid),
+        .block_start(block_start),
+        .block_end(block_end),
+        .block_void(block_void),
+        .x_lanes(x_lanes),
+        .y_lanes(y_lanes),
+        .qam16(phase_ctrl[0]),
+        .stream_marks(stream_marks),
+        .start_hold(start_hold),
+        .tap_marks(tap_marks),
+        .x_i(x_tap_i),
+        .x_q(x_tap_q),
+        .y_i(y_tap_i),
+        .y_q(y_tap_q),
+        .x_slip(x_slip),
+        .x_slip_step(x_slip_step),
+        .x_slip_start(x_slip_start),
+        .y_slip(y_slip),
+        .y_slip_step(y_slip_step),
+        .y_slip_start(y_slip_start),
+        .verdict_valid(verdict_valid),
+        .verdict_tag(verdict_tag),
+        .verdict_void(verdict_void),
+        .verdict_index(verdict_index),
+        .reg_request(core_reg_request),
+        .reg_write(core_reg_write),
+        .reg_address(core_reg_address),
+        .reg_write_data(core_reg_write_data),
+        .reg_ack(stats_reg_ack),
+        .reg_read_data(stats_reg_read_data),
+        .trigger_in(trigger_in),
+        .trigger_out(trigger_out),
+        .clk_mem(clk_mem),
+        .drain_address(drain_address),
+        .drain_data(drain_data),
+        .drain_frozen(drain_frozen),
+        .drain_done(drain_done)
     );
 
     // SDRAM held idle: clock enable low, deselected, data bus released
@@ -317,7 +410,6 @@ module analyzer_top #(
     // reboot_n is open drain to the board's PROGRAMN net
     OBZ reboot_buffer (.I(1'b0), .T(~reboot_pull), .O(reboot_n));
 
-    assign trigger_out = 1'b0;
 
     // Status LEDs. Playback (led[2]) and the Ethernet MAC (led[3]) are not built yet.
     // led[1] is lit for 0.1 s after each committed block, seen as a block

@@ -60,3 +60,13 @@ stats-unit-selftest: $(STATS_BUILD)/bench
 		grep -q "^FAIL: " $(STATS_BUILD)/selftest-$$scenario.log || \
 			{ cat $(STATS_BUILD)/selftest-$$scenario.log; echo "stats-unit-selftest: $$scenario failed for another reason"; exit 1; }; \
 	done; echo "stats-unit-selftest: a planted symbol fails $(STATS_CI_SCENARIOS) as it should"
+
+# Out-of-context place and route at 120 MHz (a third above the core clock):
+# one histogram plane, both histograms with their control, both error-vector
+# planes and the capture ring, three seeds side by side each (runs/ooc-stats.md)
+STATS_OOC_UNITS := histogram_plane histograms error_vectors capture_ring
+
+stats-ooc:
+	@set -e; for unit in $(STATS_OOC_UNITS); do \
+		echo "stats-ooc: $$unit"; flow/ooc.sh stats-$$unit $$unit 120 3; \
+	done

@@ -13,6 +13,7 @@ rtl/top/core_regs.sv
 rtl/link/link_sync.sv
 rtl/link/link_fifo.sv
 rtl/link/link_fifo_pair.sv
+rtl/link/link_eye.sv
 rtl/link/link_train.sv
 rtl/link/link_framer.sv
 rtl/link/link_merge.sv

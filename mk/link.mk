@@ -3,7 +3,7 @@
 .PHONY: link-unit link-selftest ooc-link
 TEST_TARGETS += link-unit link-selftest
 
-LINK_RTL := rtl/link/link_sync.sv rtl/link/link_fifo.sv rtl/link/link_fifo_pair.sv rtl/link/link_train.sv \
+LINK_RTL := rtl/link/link_sync.sv rtl/link/link_fifo.sv rtl/link/link_fifo_pair.sv rtl/link/link_eye.sv rtl/link/link_train.sv \
             rtl/link/link_framer.sv rtl/link/link_merge.sv rtl/link/link_rx.sv
 LINK_BENCH_BLOCK_SYMBOLS := 4096
 LINK_SEEDS ?= 1
@@ -60,7 +60,7 @@ $(LINK_OOC)/inputs.sha: FORCE
 $(LINK_OOC)/link_rx.json: $(LINK_OOC)/inputs.sha build/flow/ecp5_cells.v
 	@echo "ooc-link: yosys synth_ecp5"
 	@yosys -q -l $(LINK_OOC)/synth.log -p "read_slang build/flow/ecp5_cells.v $(LINK_RTL) --top link_rx -G IO_CELLS=0; \
-		synth_ecp5 -top link_rx -json $@; stat" >/dev/null 2>&1 || \
+		synth_ecp5 -nowidelut -top link_rx -json $@; stat" >/dev/null 2>&1 || \
 		{ rm -f $@; tail -n 20 $(LINK_OOC)/synth.log; echo "ooc-link: synthesis failed"; exit 1; }
 
 $(LINK_OOC)/clocks.py: $(LINK_OOC)/inputs.sha
@@ -68,7 +68,7 @@ $(LINK_OOC)/clocks.py: $(LINK_OOC)/inputs.sha
 
 $(LINK_OOC)/seed%.json: $(LINK_OOC)/link_rx.json $(LINK_OOC)/clocks.py
 	@echo "ooc-link: nextpnr-ecp5 --out-of-context, seed $*"
-	@nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --timing-allow-fail --seed $* \
+	@nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --timing-allow-fail --seed $* \
 		--pre-pack $(LINK_OOC)/clocks.py --json $< --report $@ -l $(LINK_OOC)/seed$*.log -q >/dev/null 2>&1 || \
 		{ rm -f $@; tail -n 20 $(LINK_OOC)/seed$*.log; echo "ooc-link: seed $* failed"; exit 1; }
 

@@ -1,19 +1,16 @@
-// Training of one side's pairs: eye sweep, centring, word boundary, pair
-// alignment and per-gap tracking, all driven by training words only.
-//
-// A reference pair that shows a steady training word at its current tap tells
-// where training runs are. The other pairs sweep all 128 taps together, one
-// tap per four-cycle slot, and a slot counts only if the reference saw
-// training all through it. They are then centred, one of them becomes the
-// reference, and the first reference is swept the same way. Once every pair is
-// centred, the next start of block sets each pair's cycle delay and the side
-// is trained. In every later gap each pair's word boundary is checked, one eye
-// edge of one pair is probed, and the start of block must show on every pair
-// in the same cycle.
+// Training of one side's pairs from training words only. A reference pair
+// marks the training runs, in which the other pairs sweep all 128 taps
+// together and the eye memory keeps each tap's result; a scan of that memory
+// gives each pair its centre, and the pairs are centred, after which the
+// first reference is swept the same way. The next start of block then sets
+// each pair's cycle delay, and in every later gap the word boundaries are
+// checked and one eye edge of one pair is probed.
 //
 // Only one group of pairs moves at a time (all pairs while searching, the
 // swept pairs, the pairs being centred, or the probed pair), so one shared
-// position and a follow mask drive every DELAYF.
+// position and a follow mask drive every DELAYF. Every decision is taken from
+// registered flags; the per-pair flags are formed from the input word a cycle
+// ahead, alongside the register that holds it.
 module link_train #(
     parameter int       NPAIRS     = 9,
     parameter int       WATCHDOG   = 9216,   // cycles without training before a restart
@@ -41,14 +38,13 @@ module link_train #(
     output logic [7:0]              restart_count
 );
     localparam logic [3:0] SOB = 4'b0101;
-    localparam int IW          = $clog2(NPAIRS);
-    localparam int MIN_EYE     = 16;
-    localparam int PROBE_MAX   = 10;
-    localparam int MOVE_WINDOW = 56;
-    localparam int HOME_STEP   = 40;
+    localparam int MIN_EYE      = 16;
+    localparam int PROBE_MAX    = 10;
+    localparam int MOVE_WINDOW  = 56;
+    localparam int HOME_STEP    = 40;
     localparam int SEARCH_DWELL = 512;
 
-    typedef enum logic [2:0] {OFF, SEARCH, SWEEP, CENTRE, ALIGN, TRACK} mode_t;
+    typedef enum logic [2:0] {OFF, SEARCH, SWEEP, CENTRE, ALIGN, TRACK, SCAN} mode_t;
     typedef enum logic [1:0] {P_IDLE, P_OUT, P_WAIT, P_BACK} probe_t;
 
     function automatic logic is_training(input logic [3:0] w);
@@ -66,6 +62,15 @@ module link_train #(
         endcase
     endfunction
 
+    function automatic logic [3:0] word_of(input logic [1:0] slip);
+        unique case (slip)
+            2'd1: return 4'b1001;
+            2'd2: return 4'b1100;
+            2'd3: return 4'b0110;
+            default: return 4'b0011;
+        endcase
+    endfunction
+
     function automatic logic [3:0] bit_slip(input logic [6:0] bits, input logic [1:0] slip);
         unique case (slip)
             2'd0: return bits[6:3];
@@ -75,13 +80,17 @@ module link_train #(
         endcase
     endfunction
 
+    function automatic logic [NPAIRS-1:0] lowest(input logic [NPAIRS-1:0] mask);
+        return mask & (~mask + 1'b1);
+    endfunction
+
     // Side state
     mode_t                   mode = OFF;
     logic                    phase_b = 1'b0;
-    logic [IW-1:0]           ref_pair = '0;
+    logic [NPAIRS-1:0]       reference = '0;
     logic [6:0]              home = '0;
     logic [NPAIRS-1:0]       swept = '0;
-    logic [NPAIRS-1:0][3:0]  word = '0;
+    logic [NPAIRS-1:0][1:0]  slip = '0;
     logic [NPAIRS-1:0][1:0]  delay = '0;
     logic [NPAIRS-1:0][6:0]  centre = '0;
     logic [NPAIRS-1:0][7:0]  width = '0;
@@ -91,152 +100,160 @@ module link_train #(
     logic [7:0]              realigns = '0;
     logic [7:0]              restarts = '0;
 
-    // Capture pipeline
+    // Capture pipeline. The flags of each word are formed while it is taken
+    // into raw, so they sit beside it; a flag that compares with the pair's
+    // own word uses the word of a cycle before, which only matters in the
+    // cycle after a word change and is covered by every rule that uses it.
     logic [NPAIRS-1:0][3:0] raw = '0;
     logic [NPAIRS-1:0][3:0] previous = '0;
     logic [NPAIRS-1:0][3:0] aligned = '0;
     logic [NPAIRS-1:0][3:0] aligned_1 = '0;
     logic [NPAIRS-1:0][3:0] aligned_2 = '0;
     logic [NPAIRS-1:0][3:0] framed = '0;
+    logic [NPAIRS-1:0]      raw_training = '0;
+    logic [NPAIRS-1:0]      raw_steady = '0;
+    logic [NPAIRS-1:0]      raw_match = '0;
+    logic [NPAIRS-1:0][1:0] raw_slip = '0;
+    logic [NPAIRS-1:0]      sob = '0;
 
-    logic [NPAIRS-1:0]      steady_now;
     logic [NPAIRS-1:0]      steady_q = '0, steady_qq = '0;
-    logic [NPAIRS-1:0]      steady_match_q = '0;
-    logic [NPAIRS-1:0][3:0] steady_word_q = '0, steady_word_qq = '0;
-    logic [NPAIRS-1:0]      sob_now;
-    logic                   ref_training_now, ref_sob_now;
+    logic [NPAIRS-1:0][1:0] slip_q = '0, slip_qq = '0;
     logic [3:0]             ref_run = '0;
     logic [3:0]             ref_history = '0;
-    logic                   all_training_now;
+    logic                   ref_training, ref_sob;
     logic                   all_q = 1'b0, all_qq = 1'b0;
     logic                   running, run2;
     logic [NPAIRS-1:0]      probe_mask;
 
-    always_comb begin
-        ref_training_now = 1'b0;
-        ref_sob_now = 1'b0;
-        all_training_now = 1'b1;
+    always_ff @(posedge clk) begin
         for (int p = 0; p < NPAIRS; p++) begin
-            steady_now[p] = is_training(raw[p]) && raw[p] == previous[p];
-            sob_now[p] = aligned[p] == SOB;
-            if (IW'(p) == ref_pair) begin
-                ref_training_now = raw[p] == word[p];
-                ref_sob_now = sob_now[p];
-            end
-            if (!probe_mask[p] && !is_training(raw[p]))
-                all_training_now = 1'b0;
+            logic [3:0] next_aligned;
+            raw[p] <= capture[p];
+            previous[p] <= raw[p];
+            raw_training[p] <= is_training(capture[p]);
+            raw_steady[p] <= is_training(capture[p]) && capture[p] == raw[p];
+            raw_match[p] <= capture[p] == word_of(slip[p]);
+            raw_slip[p] <= slip_of(capture[p]);
+            next_aligned = bit_slip({previous[p], raw[p][3:1]}, slip[p]);
+            aligned[p] <= next_aligned;
+            sob[p] <= next_aligned == SOB;
+            unique case (delay[p])
+                2'd0: framed[p] <= aligned[p];
+                2'd1: framed[p] <= aligned_1[p];
+                default: framed[p] <= aligned_2[p];
+            endcase
         end
+        aligned_1 <= aligned;
+        aligned_2 <= aligned_1;
+        steady_q <= raw_steady;
+        steady_qq <= steady_q;
+        slip_q <= raw_slip;
+        slip_qq <= slip_q;
+        ref_run <= !ref_training ? 4'd0 : ref_run[3] ? ref_run : ref_run + 4'd1;
+        ref_history <= {ref_history[2:0], ref_training};
+        all_q <= &(raw_training | probe_mask);
+        all_qq <= all_q;
     end
+
+    assign ref_training = |(raw_match & reference);
+    assign ref_sob = |(sob & reference);
 
     // Eight training words in a row on the reference mark a training run;
     // random data matches that about once in 2^32 cycles
     assign running = ref_run[3];
     assign run2 = all_q && all_qq;
 
-    // Start-of-block window and the delay select it may set this cycle
+    // A start of block changes the framed words only from the cycle after
+    // its own, which the framer does not read, so a new delay set by the
+    // start is simply taken from the next cycle on
+    assign words = framed;
+
+    // Start-of-block window
     logic [1:0]             window = '0;
     logic [NPAIRS-1:0]      seen_0 = '0, seen_1 = '0;
     logic [NPAIRS-1:0]      found;
     logic [NPAIRS-1:0][1:0] window_delay;
-    logic [NPAIRS-1:0][1:0] delay_select;
     logic                   learn_now;
 
     always_comb begin
         for (int p = 0; p < NPAIRS; p++) begin
-            found[p] = seen_0[p] || seen_1[p] || sob_now[p];
+            found[p] = seen_0[p] || seen_1[p] || sob[p];
             window_delay[p] = seen_0[p] ? 2'd2 : seen_1[p] ? 2'd1 : 2'd0;
         end
         learn_now = window == 2'd2 && (mode == ALIGN || relearn) && &found;
-        for (int p = 0; p < NPAIRS; p++)
-            delay_select[p] = learn_now ? window_delay[p] : delay[p];
     end
-
-    always_ff @(posedge clk) begin
-        for (int p = 0; p < NPAIRS; p++) begin
-            raw[p] <= capture[p];
-            previous[p] <= raw[p];
-            aligned[p] <= bit_slip({previous[p], raw[p][3:1]}, slip_of(word[p]));
-            unique case (delay_select[p])
-                2'd0: framed[p] <= aligned[p];
-                2'd1: framed[p] <= aligned_1[p];
-                default: framed[p] <= aligned_2[p];
-            endcase
-            steady_match_q[p] <= steady_now[p] && raw[p] == word[p];
-        end
-        aligned_1 <= aligned;
-        aligned_2 <= aligned_1;
-        steady_q <= steady_now;
-        steady_qq <= steady_q;
-        steady_word_q <= raw;
-        steady_word_qq <= steady_word_q;
-        ref_run <= !ref_training_now ? 4'd0 : ref_run[3] ? ref_run : ref_run + 4'd1;
-        ref_history <= {ref_history[2:0], ref_training_now};
-        all_q <= all_training_now;
-        all_qq <= all_q;
-    end
-
-    assign words = framed;
 
     // Probe state
-    probe_t        probe_state = P_IDLE;
-    logic [IW-1:0] probe_pair = '0;
-    logic          probe_high = 1'b0;
-    logic          probe_low_failed = 1'b0;
-    logic [2:0]    probe_wait = '0;
-    logic [6:0]    probe_offset, probe_centre, probe_value;
-    logic [7:0]    probe_target, probe_width;
-    logic          probe_pass, probe_start, probe_return, probe_result;
-    logic [6:0]    probe_centre_q = '0;
-    logic [7:0]    probe_width_q = '0;
-    logic [6:0]    probe_target_q = '0;
+    probe_t            probe_state = P_IDLE;
+    logic [NPAIRS-1:0] probe_pair = NPAIRS'(1);
+    logic              probe_high = 1'b0;
+    logic              probe_low_failed = 1'b0;
+    logic [2:0]        probe_wait = '0;
+    logic              probe_pass = 1'b0;
+    logic [6:0]        probe_offset, probe_value;
+    logic [7:0]        probe_target;
+    logic              probe_start, probe_return, probe_result;
+    logic [6:0]        probe_centre_q = '0;
+    logic [7:0]        probe_width_q = '0;
+    logic [6:0]        probe_target_q = '0;
 
-    // Shared mover: the pairs in follow sit at position and step with it
+    // Shared mover: the pairs in follow sit at position and step with it. The
+    // position comparisons are a cycle old, so no step is taken in the cycle
+    // after a step (cool) or after a new goal (goal_new).
     logic [6:0]        position = '0;
     logic [6:0]        goal = '0;
+    logic              goal_new = 1'b0;
     logic [NPAIRS-1:0] follow = '0;
     logic [NPAIRS-1:0] load = '0;
-    logic [NPAIRS-1:0] load_request;
+    logic [NPAIRS-1:0] load_request = '0;
     logic              cool = 1'b0;
+    logic              at_goal = 1'b1, above_goal = 1'b0;
     logic              step, step_down;
     logic [NPAIRS-1:0] stepping;
     logic [NPAIRS-1:0] above_centre = '0;
     logic              centre_settled = 1'b0;
     logic [5:0]        gap_count = '0;
+    logic              in_window = 1'b0;
 
     // Slots: a tap step is issued in phase 0 of each slot while the reference
     // is in a training run. The two words compared are the fifth and sixth after
     // the step, which leaves the IDDRX2F and the input register a cycle to
     // spare, and the slot counts only if the reference word was training from
-    // one cycle before the first to one after the second.
+    // one cycle before the first to one after the second. The comparisons of
+    // position and next tap are a cycle old: both change only in phase 0 or
+    // after a broken run, and a run takes 8 cycles to mark again.
     logic [1:0] slot_phase = '0;
     logic [7:0] next_tap = '0;
     logic [7:0] cursor = '0;
     logic [8:0] slot_pipe = '0;
+    logic       tap_at_next = 1'b0, tap_near_next = 1'b0, tap_above_next = 1'b0;
     logic       slot_issue;
     logic       commit, commit_valid;
 
     always_comb begin
         slot_issue = 1'b0;
         step = 1'b0;
-        step_down = position > goal;
+        step_down = above_goal;
         stepping = follow;
-        if (mode == SWEEP) begin
-            if (running && slot_phase == 2'd0 && !next_tap[7] && load == '0) begin
-                step = {1'b0, position} != next_tap;
-                step_down = {1'b0, position} > next_tap;
-                slot_issue = {1'b0, position} == next_tap || {1'b0, position} + 8'd1 == next_tap ||
-                             {1'b0, position} == next_tap + 8'd1;
+        unique case (mode)
+            SWEEP:
+                if (running && slot_phase == 2'd0 && !next_tap[7] && load == '0 && load_request == '0) begin
+                    step = !tap_at_next;
+                    step_down = tap_above_next;
+                    slot_issue = tap_near_next;
+                end
+            CENTRE: begin
+                // While centring, a pair stops at its own centre
+                stepping = follow & above_centre;
+                step = lock && !cool && !goal_new && load == '0 && centre_settled && stepping != '0;
+                step_down = 1'b1;
             end
-        end else if (mode == CENTRE) begin
-            // While centring, a pair stops at its own centre. The comparison
-            // is a cycle old, which is safe because a step is always followed
-            // by a cycle without one.
-            stepping = follow & above_centre;
-            step = lock && !cool && load == '0 && centre_settled && stepping != '0;
-            step_down = 1'b1;
-        end else if (lock && !cool && load == '0 && position != goal) begin
-            step = mode == SEARCH || (mode == TRACK && run2 && gap_count < 6'(MOVE_WINDOW));
-        end
+            SEARCH:
+                step = lock && !cool && !goal_new && load == '0 && !at_goal;
+            TRACK:
+                step = lock && !cool && !goal_new && load == '0 && !at_goal && run2 && in_window;
+            default: ;
+        endcase
         commit = slot_pipe[8];
         commit_valid = commit && &ref_history;
     end
@@ -244,6 +261,12 @@ module link_train #(
     always_ff @(posedge clk) begin
         for (int p = 0; p < NPAIRS; p++)
             above_centre[p] <= position > centre[p];
+        at_goal <= position == goal;
+        above_goal <= position > goal;
+        tap_at_next <= {1'b0, position} == next_tap;
+        tap_near_next <= {1'b0, position} == next_tap || {1'b0, position} + 8'd1 == next_tap ||
+                         {1'b0, position} == next_tap + 8'd1;
+        tap_above_next <= {1'b0, position} > next_tap;
         centre_settled <= mode == CENTRE;
         move <= '0;
         cool <= step;
@@ -261,23 +284,21 @@ module link_train #(
 
     assign loadn = ~load;
 
-    // Probe of one eye edge per gap
-
-    // The probed pair's centre, width and edge tap are registered; the pair
-    // number changes only after a result, a gap before the next probe
+    // Probe of one eye edge per gap. The probed pair's centre, width and edge
+    // tap are registered; the pair changes only after a result, a gap before
+    // the next probe.
+    logic [6:0] probe_centre;
+    logic [7:0] probe_width;
 
     always_comb begin
-        probe_mask = '0;
         probe_centre = '0;
         probe_width = '0;
-        probe_pass = 1'b0;
         for (int p = 0; p < NPAIRS; p++)
-            if (IW'(p) == probe_pair) begin
-                probe_mask[p] = mode == TRACK && probe_state != P_IDLE;
-                probe_centre = centre[p];
-                probe_width = width[p];
-                probe_pass = steady_match_q[p];
+            if (probe_pair[p]) begin
+                probe_centre |= centre[p];
+                probe_width |= width[p];
             end
+        probe_mask = mode == TRACK && probe_state != P_IDLE ? probe_pair : '0;
         probe_offset = probe_width_q[7:2] > 6'(PROBE_MAX) ? 7'(PROBE_MAX) : 7'(probe_width_q[7:2]);
         if (probe_high)
             probe_target = {1'b0, probe_centre_q} + {1'b0, probe_offset};
@@ -291,6 +312,8 @@ module link_train #(
         probe_centre_q <= probe_centre;
         probe_width_q <= probe_width;
         probe_target_q <= probe_target[6:0];
+        probe_pass <= |(raw_steady & raw_match & probe_pair);
+        in_window <= gap_count < 6'(MOVE_WINDOW - 1);
     end
 
     always_comb begin
@@ -305,7 +328,7 @@ module link_train #(
                 P_IDLE:
                     probe_start = run2 && gap_count == '0 && probe_width_q >= 8'(MIN_EYE);
                 P_OUT, P_WAIT:
-                    if (!run2 || gap_count >= 6'(MOVE_WINDOW)) begin
+                    if (!run2 || !in_window) begin
                         probe_return = 1'b1;
                     end else if (probe_state == P_WAIT && probe_wait == 3'd6) begin
                         probe_return = 1'b1;
@@ -320,61 +343,68 @@ module link_train #(
         end
     end
 
+    // Eye memory and scan
+    logic            scan_start = 1'b0;
+    logic            scan_failed = 1'b0;
+    logic            eye_valid, eye_last;
+    logic [1:0]      eye_group;
+    logic [2:0][6:0] eye_centre;
+    logic [2:0][7:0] eye_width;
+    logic [2:0][1:0] eye_slip;
+    logic            group_failed;
+
+    link_eye #(.NPAIRS(NPAIRS)) u_eye (
+        .clk(clk),
+        .write(commit_valid && mode == SWEEP), .write_tap(cursor[6:0]),
+        .write_pass(steady_qq & swept), .write_slip(slip_qq),
+        .scan_start(scan_start), .scan_pairs(swept),
+        .result_valid(eye_valid), .result_last(eye_last), .result_group(eye_group),
+        .result_centre(eye_centre), .result_width(eye_width), .result_slip(eye_slip));
+
+    always_comb begin
+        group_failed = 1'b0;
+        for (int p = 0; p < NPAIRS; p++)
+            if (eye_group == 2'(p / 3) && swept[p] && eye_width[p % 3] < 8'(MIN_EYE))
+                group_failed = 1'b1;
+    end
+
     // Control
-    logic [NPAIRS-1:0][7:0] run_length = '0;
-    logic [NPAIRS-1:0][6:0] run_start = '0;
-    logic [NPAIRS-1:0][3:0] run_word = '0;
-    logic [NPAIRS-1:0][7:0] best_length = '0;
-    logic [NPAIRS-1:0][6:0] best_start = '0;
-    logic [NPAIRS-1:0][3:0] best_word = '0;
     logic [NPAIRS-1:0][2:0] other_count = '0;
     logic [NPAIRS-1:0][4:0] steady_count = '0;
-    logic [NPAIRS-1:0]      run_reaches_best = '0;
     logic                   watchdog_hit = 1'b0;
     logic                   centre_done = 1'b0;
     logic                   dwell_hit = 1'b0;
     logic [2:0]             armed = '0;
     logic                   start_q = 1'b0;
     logic [3:0]             cause_q = '0;
+    logic [NPAIRS-1:0]      search_hit;
+    logic [NPAIRS-1:0]      pick = '0;
+    logic                   picked = 1'b0;
 
-    logic [NPAIRS-1:0] search_hit;
-    logic [IW-1:0]     search_pair;
-    logic [IW-1:0]     next_ref;
-    logic              sweep_failed;
-
-    always_comb begin
+    always_comb
         for (int p = 0; p < NPAIRS; p++)
             search_hit[p] = steady_count[p][4];
-        search_pair = '0;
-        for (int p = NPAIRS - 1; p >= 0; p--)
-            if (search_hit[p])
-                search_pair = IW'(p);
-        next_ref = '0;
-        for (int p = NPAIRS - 1; p >= 0; p--)
-            if (swept[p])
-                next_ref = IW'(p);
-        sweep_failed = 1'b0;
-        for (int p = 0; p < NPAIRS; p++)
-            if (swept[p] && best_length[p] < 8'(MIN_EYE))
-                sweep_failed = 1'b1;
-    end
 
     always_ff @(posedge clk) begin
         load_request <= '0;
         start_q <= 1'b0;
+        scan_start <= 1'b0;
+        goal_new <= 1'b0;
 
-        // Comparisons a cycle ahead of their use: commits come at most every
-        // four cycles, and the timers only need to be roughly on time
-        for (int p = 0; p < NPAIRS; p++)
-            run_reaches_best[p] <= run_length[p] >= best_length[p];
+        // Comparisons a cycle ahead of their use: the timers only need to be
+        // roughly on time
         watchdog_hit <= quiet == 18'(WATCHDOG - 2);
         centre_done <= mode == CENTRE && centre_settled && !step && !cool && stepping == '0 && !centre_done;
         dwell_hit <= quiet == 18'(SEARCH_DWELL - 2);
 
+        // The lowest pair that has been steady for 16 cycles, a cycle later
+        pick <= lowest(search_hit);
+        picked <= mode == SEARCH && search_hit != '0 && !picked;
+
         // Training-run bookkeeping
         if (mode == TRACK || mode == ALIGN)
             gap_count <= run2 ? (gap_count == 6'd63 ? gap_count : gap_count + 6'd1) : '0;
-        if (mode != SEARCH && ((mode == SWEEP || mode == CENTRE) ? running : run2))
+        if (mode != SEARCH && ((mode == SWEEP || mode == SCAN || mode == CENTRE) ? running : run2))
             quiet <= '0;
         else if (quiet != 18'(WATCHDOG - 1))
             quiet <= quiet + 18'd1;
@@ -392,6 +422,7 @@ module link_train #(
                     load_request <= '1;
                     follow <= '1;
                     goal <= '0;
+                    goal_new <= 1'b1;
                     home <= '0;
                     steady_count <= '0;
                     quiet <= '0;
@@ -399,26 +430,28 @@ module link_train #(
 
                 // A pair that shows the same training word for 16 cycles
                 // becomes the reference. The count runs a cycle behind the
-                // words, so the word kept is the previous one.
+                // words and the pick a cycle behind the count, so the word
+                // kept is the one two cycles back.
                 SEARCH: begin
                     for (int p = 0; p < NPAIRS; p++) begin
                         steady_count[p] <= !steady_q[p] ? '0 : steady_count[p][4] ? steady_count[p] : steady_count[p] + 5'd1;
-                        if (IW'(p) == search_pair && |search_hit)
-                            word[p] <= previous[p];
+                        if (picked && pick[p])
+                            slip[p] <= slip_qq[p];
                     end
-                    if (|search_hit) begin
-                        ref_pair <= search_pair;
-                        swept <= ~(NPAIRS'(1) << search_pair);
-                        follow <= ~(NPAIRS'(1) << search_pair);
-                        load_request <= ~(NPAIRS'(1) << search_pair);
+                    if (picked) begin
+                        reference <= pick;
+                        swept <= ~pick;
+                        follow <= ~pick;
+                        load_request <= ~pick;
                         phase_b <= 1'b0;
                         mode <= SWEEP;
                         quiet <= '0;
-                    end else if (dwell_hit) begin
+                    end else if (dwell_hit && search_hit == '0) begin
                         // Pairs a whole bit apart share their edges, so every
                         // pair may sit on one at this tap: try another
                         home <= home + 7'(HOME_STEP);
                         goal <= home + 7'(HOME_STEP);
+                        goal_new <= 1'b1;
                         steady_count <= '0;
                         quiet <= '0;
                     end
@@ -438,43 +471,28 @@ module link_train #(
                         next_tap <= cursor;
                     end else if (commit_valid) begin
                         cursor <= cursor + 8'd1;
-                        for (int p = 0; p < NPAIRS; p++) begin
-                            if (swept[p]) begin
-                                if (!steady_qq[p]) begin
-                                    run_length[p] <= '0;
-                                end else if (run_length[p] == '0 || steady_word_qq[p] != run_word[p]) begin
-                                    // A new word is a new eye even without a failing tap between
-                                    run_length[p] <= 8'd1;
-                                    run_start[p] <= cursor[6:0];
-                                    run_word[p] <= steady_word_qq[p];
-                                    if (best_length[p] == '0) begin
-                                        best_length[p] <= 8'd1;
-                                        best_start[p] <= cursor[6:0];
-                                        best_word[p] <= steady_word_qq[p];
-                                    end
-                                end else begin
-                                    run_length[p] <= run_length[p] + 8'd1;
-                                    if (run_reaches_best[p]) begin
-                                        best_length[p] <= run_length[p] + 8'd1;
-                                        best_start[p] <= run_start[p];
-                                        best_word[p] <= run_word[p];
-                                    end
-                                end
-                            end
-                        end
                     end
 
                     if (cursor[7]) begin
-                        for (int p = 0; p < NPAIRS; p++) begin
-                            if (swept[p]) begin
-                                centre[p] <= best_start[p] + best_length[p][7:1];
-                                width[p] <= best_length[p];
-                                word[p] <= best_word[p];
-                            end
+                        scan_start <= 1'b1;
+                        mode <= SCAN;
+                    end
+                end
+
+                // Each pair's centre, width and word come from the eye scan, a
+                // group of three pairs at a time
+                SCAN: begin
+                    for (int p = 0; p < NPAIRS; p++)
+                        if (eye_valid && eye_group == 2'(p / 3) && swept[p]) begin
+                            centre[p] <= eye_centre[p % 3];
+                            width[p] <= eye_width[p % 3];
+                            slip[p] <= eye_slip[p % 3];
                         end
-                        goal <= '0;
-                        mode <= sweep_failed ? OFF : CENTRE;
-                        if (sweep_failed)
+                    if (eye_valid)
+                        scan_failed <= scan_failed || group_failed;
+                    if (eye_last) begin
+                        mode <= scan_failed || group_failed ? OFF : CENTRE;
+                        if (scan_failed || group_failed)
                             restarts <= restarts + 8'd1;
                     end
                 end
@@ -484,10 +502,10 @@ module link_train #(
                     if (centre_done) begin
                         if (!phase_b) begin
                             // The lowest centred pair guards the sweep of the old reference
-                            ref_pair <= next_ref;
-                            swept <= NPAIRS'(1) << ref_pair;
-                            follow <= NPAIRS'(1) << ref_pair;
-                            load_request <= NPAIRS'(1) << ref_pair;
+                            reference <= lowest(swept);
+                            swept <= reference;
+                            follow <= reference;
+                            load_request <= reference;
                             phase_b <= 1'b1;
                             mode <= SWEEP;
                         end else begin
@@ -500,14 +518,13 @@ module link_train #(
                 default: ;
             endcase
 
-            // Every entry to a sweep starts from tap 0 with cleared trackers
-            if ((mode == SEARCH && |search_hit) || mode == CENTRE) begin
+            // Every entry to a sweep starts from tap 0
+            if ((mode == SEARCH && picked) || mode == CENTRE) begin
                 slot_phase <= '0;
                 slot_pipe <= '0;
                 next_tap <= '0;
                 cursor <= '0;
-                run_length <= '0;
-                best_length <= '0;
+                scan_failed <= 1'b0;
             end
 
             // Training lost: no run for the watchdog period
@@ -519,12 +536,12 @@ module link_train #(
             end
 
             // Starts seen by the reference while untrained
-            if (mode == SWEEP || mode == CENTRE) begin
+            if (mode == SWEEP || mode == SCAN || mode == CENTRE) begin
                 if (running)
                     armed <= 3'd4;
                 else if (armed != '0)
                     armed <= armed - 3'd1;
-                if (armed != '0 && ref_sob_now) begin
+                if (armed != '0 && ref_sob) begin
                     armed <= '0;
                     start_q <= 1'b1;
                     cause_q <= 4'd15;
@@ -534,10 +551,10 @@ module link_train #(
             // Word boundary check in every run once all pairs are centred
             if (mode == ALIGN || mode == TRACK) begin
                 for (int p = 0; p < NPAIRS; p++) begin
-                    if (run2 && !probe_mask[p] && steady_now[p] && raw[p] != word[p]) begin
+                    if (run2 && !probe_mask[p] && raw_steady[p] && !raw_match[p]) begin
                         other_count[p] <= other_count[p] + 3'd1;
                         if (other_count[p] == 3'd3) begin
-                            word[p] <= raw[p];
+                            slip[p] <= raw_slip[p];
                             other_count[p] <= '0;
                             realigns <= realigns + 8'd1;
                             if (mode == TRACK)
@@ -555,13 +572,13 @@ module link_train #(
                     armed <= armed - 3'd1;
                 unique case (window)
                     2'd0:
-                        if (armed != '0 && |sob_now) begin
+                        if (armed != '0 && |sob) begin
                             armed <= '0;
-                            seen_0 <= sob_now;
+                            seen_0 <= sob;
                             window <= 2'd1;
                         end
                     2'd1: begin
-                        seen_1 <= sob_now & ~seen_0;
+                        seen_1 <= sob & ~seen_0;
                         window <= 2'd2;
                     end
                     default: begin
@@ -593,26 +610,29 @@ module link_train #(
                     P_IDLE:
                         if (probe_start) begin
                             goal <= probe_target_q;
-                            follow <= NPAIRS'(1) << probe_pair;
+                            goal_new <= 1'b1;
+                            follow <= probe_pair;
                             probe_state <= P_OUT;
                         end
                     P_OUT:
                         if (probe_return) begin
                             goal <= probe_value;
+                            goal_new <= 1'b1;
                             probe_state <= P_BACK;
-                        end else if (position == goal && !step && !cool) begin
+                        end else if (at_goal && !step && !cool && !goal_new) begin
                             probe_wait <= '0;
                             probe_state <= P_WAIT;
                         end
                     P_WAIT:
                         if (probe_return) begin
                             goal <= probe_value;
+                            goal_new <= 1'b1;
                             probe_state <= P_BACK;
                         end else begin
                             probe_wait <= probe_wait + 3'd1;
                         end
                     default:
-                        if (position == goal && !step && !cool) begin
+                        if (at_goal && !step && !cool && !goal_new) begin
                             follow <= '0;
                             probe_state <= P_IDLE;
                         end
@@ -622,10 +642,10 @@ module link_train #(
                     probe_high <= 1'b1;
                 end else if (probe_result) begin
                     probe_high <= 1'b0;
-                    probe_pair <= probe_pair == IW'(NPAIRS - 1) ? '0 : probe_pair + IW'(1);
+                    probe_pair <= {probe_pair[NPAIRS-2:0], probe_pair[NPAIRS-1]};
                 end
                 for (int p = 0; p < NPAIRS; p++)
-                    if (probe_result && IW'(p) == probe_pair)
+                    if (probe_result && probe_pair[p])
                         centre[p] <= probe_value;
             end else begin
                 probe_state <= P_IDLE;
@@ -642,11 +662,8 @@ module link_train #(
     assign mode_out = mode;
     assign realign_count = realigns;
     assign restart_count = restarts;
-    always_comb
-        for (int p = 0; p < NPAIRS; p++) begin
-            centre_out[p] = centre[p];
-            width_out[p] = width[p];
-            slip_out[p] = slip_of(word[p]);
-            delay_out[p] = delay[p];
-        end
+    assign centre_out = centre;
+    assign width_out = width;
+    assign slip_out = slip;
+    assign delay_out = delay;
 endmodule

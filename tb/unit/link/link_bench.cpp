@@ -410,7 +410,7 @@ int Bench::run() {
             if (start && !last_start[side]) starts_[side].push_back(sclk_cycles[side]);
             unsigned mode = side ? root->link_rx__DOT__u_train_r__DOT__mode : root->link_rx__DOT__u_train_l__DOT__mode;
             if (mode != last_mode[side]) {
-                static const char* names[] = {"off", "search", "sweep", "centre", "align", "track", "?", "?"};
+                static const char* names[] = {"off", "search", "sweep", "centre", "align", "track", "scan", "?"};
                 uint64_t line = next > stream_start_ ? (next - stream_start_) / link_ps : 0;
                 const BlockPlan* in = nullptr;
                 for (const auto& b : fe_.blocks())

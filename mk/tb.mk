@@ -16,7 +16,8 @@ TB_SMOKE := tests/cases/smoke.case
 TB_RTL := $(sort $(shell sed -e 's://.*$$::' -e '/^[[:space:]]*$$/d' -e '/^[+-]/d' flow/rtl.f 2>/dev/null) \
                  $(shell find rtl -type f 2>/dev/null))
 TB_PRIMITIVES := $(sort $(wildcard tb/ecp5/*.sv))
-TB_HARNESS := $(sort $(wildcard tb/harness/*.cpp tb/harness/*.hpp)) tb/harness/tb.vlt
+TB_HARNESS := $(sort $(wildcard tb/harness/*.cpp tb/harness/*.hpp)) tb/harness/tb.vlt \
+              tb/models/sdram_model.cpp tb/models/rgmii_phy.cpp tb/models/spi_flash.cpp $(sort $(wildcard tb/models/*.hpp))
 TB_MODEL := model/CMakeLists.txt $(sort $(shell find model/include model/src -type f 2>/dev/null))
 TB_RUNNER := tb/scripts/run_cases.py
 
@@ -24,10 +25,10 @@ TB_RUNNER := tb/scripts/run_cases.py
 # primitive models need --timing. Flops without an initial value start at zero
 # as after configuration (the runner's --init random seeds them instead), and
 # the four-state Icarus run looks for unknown control values.
-TB_VERILATOR := verilator --cc --exe --build --timing -j $(TB_BUILD_JOBS) \
+TB_VERILATOR := verilator --cc --exe --build --timing --pins-inout-enables -j $(TB_BUILD_JOBS) \
 	--x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
 	--top-module analyzer_top -GBLOCK_SYMBOLS=$(TB_BLOCK_SYMBOLS) +define+TB_CLOCK_HOOK \
-	-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/include -I$(CURDIR)/tb/harness -DTB_BLOCK_SYMBOLS=$(TB_BLOCK_SYMBOLS)" \
+	-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/include -I$(CURDIR)/tb/harness -I$(CURDIR)/tb/models -DTB_BLOCK_SYMBOLS=$(TB_BLOCK_SYMBOLS)" \
 	-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 TB_SOURCES := tb/harness/tb.vlt $(TB_PRIMITIVES) -f flow/rtl.f $(filter %.cpp,$(TB_HARNESS))
 
@@ -158,7 +159,7 @@ build/tb/netlist/sim: build/tb/netlist/sim.sha build/tb/netlist/analyzer_netlist
 	@verilator --cc --exe --build --timing -j 3 --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
 		--top-module analyzer_top +define+TB_CLOCK_HOOK -I$(TB_CELLS) tb/netlist/netlist.vlt \
 		$(TB_NETLIST_PRIMITIVES) build/tb/netlist/cells_sim.v build/tb/netlist/analyzer_netlist.v $(filter %.cpp,$(TB_HARNESS)) \
-		-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/include -I$(CURDIR)/tb/harness -DTB_NETLIST -DTB_BLOCK_SYMBOLS=$(TB_BLOCK_SYMBOLS)" \
+		-CFLAGS "-std=c++17 -O2 -I$(CURDIR)/model/include -I$(CURDIR)/tb/harness -I$(CURDIR)/tb/models -DTB_NETLIST -DTB_BLOCK_SYMBOLS=$(TB_BLOCK_SYMBOLS)" \
 		--output-split 20000 --output-split-cfuncs 2000 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
 		-LDFLAGS "$(CURDIR)/build/tb/model/libsamodel.a" \
 		--Mdir build/tb/netlist/obj -o $(CURDIR)/$@ >build/tb/netlist/build.log 2>&1 || \

@@ -44,6 +44,7 @@
 #include "verilated_cov.h"
 #endif
 
+#include "board.hpp"
 #include "checker.hpp"
 #include "front_end.hpp"
 #include "samodel/samodel.hpp"
@@ -114,6 +115,8 @@ public:
 
 private:
     void on_core_rise();
+    void board_inputs(uint64_t now);
+    void board_outputs(uint64_t now);
     void on_core_fall();
     void schedule_controls();
     uint64_t next_control_time() const;
@@ -128,6 +131,8 @@ private:
     std::unique_ptr<Vanalyzer_top> top_;
     std::unique_ptr<tb::FrontEnd> front_end_;
     std::unique_ptr<tb::StreamChecker> checker_;
+    std::unique_ptr<tb::Board> board_;
+    uint8_t last_rst_mem_ = 1;
     samodel::Random stall_random_{0};
     tb::PinLevels pins_{};
     std::vector<std::string> clock_paths_;
@@ -182,6 +187,16 @@ private:
 
 Harness* harness_instance = nullptr;
 
+// Flash busy times shortened a thousandfold (0.7 us a page, 150 us a block),
+// so a case can erase and program within its run
+tb::SpiFlashConfig board_flash_config() {
+    tb::SpiFlashConfig config;
+    config.program_ps /= 1000;
+    config.block_erase_ps /= 1000;
+    config.subsector_erase_ps /= 1000;
+    return config;
+}
+
 Harness::Harness(const Options& options, VerilatedContext* context) : options_(options), context_(context) {
     settings_ = samodel::load_case(options.case_path);
 #ifdef TB_BLOCK_SYMBOLS
@@ -211,6 +226,11 @@ Harness::Harness(const Options& options, VerilatedContext* context) : options_(o
                                  "without stalls or resets");
 
     top_ = std::make_unique<Vanalyzer_top>(context_, "analyzer_top");
+    board_ = std::make_unique<tb::Board>(tb::SdramTiming{}, tb::RgmiiPhy::Config{}, board_flash_config(),
+                                         settings_.seed);
+    // The PHY's receive clock runs only in cases that talk to the bridge, as
+    // from a PHY without a link otherwise, which saves simulation time
+    board_->phy.stop_rx_clock();
     schedule_controls();
 
     // Mode for every block, written once after the first core reset and again after each core reset
@@ -300,6 +320,57 @@ std::string Harness::compare_counters(const std::vector<uint64_t>& values, size_
         if (values[n] != expected[n])
             text << "  counter " << n << " (" << names[n] << "): expected " << expected[n] << ", got " << values[n] << "\n";
     return text.str();
+}
+
+// Board models at the pins. The SDRAM data bus and MDIO are resolved here:
+// Verilator splits each inout into the value we drive in and the design's
+// own output and enable (--pins-inout-enables).
+void Harness::board_inputs(uint64_t now) {
+#ifdef TB_NETLIST
+    (void)now;
+#else
+    tb::BoardInputs in = board_->inputs(now, top_->sdram_dq__out, top_->sdram_dq__en);
+    top_->sdram_dq = in.sdram_dq;
+    top_->rgmii_rxc = in.rgmii.rxc;
+    top_->rgmii_rx_ctl = in.rgmii.rx_ctl;
+    top_->rgmii_rxd = in.rgmii.rxd;
+    top_->flash_miso = in.flash_miso;
+    // MDIO has the board's pull-up and no PHY answer
+    top_->mdio = top_->mdio__en ? top_->mdio__out : 1;
+#endif
+}
+
+void Harness::board_outputs(uint64_t now) {
+#ifdef TB_NETLIST
+    (void)now;
+#else
+    tb::BoardOutputs out;
+    out.sdram_clk = top_->sdram_clk;
+    out.sdram.cke = top_->sdram_cke;
+    out.sdram.cs_n = top_->sdram_cs_n;
+    out.sdram.ras_n = top_->sdram_ras_n;
+    out.sdram.cas_n = top_->sdram_cas_n;
+    out.sdram.we_n = top_->sdram_we_n;
+    out.sdram.ba = top_->sdram_ba;
+    out.sdram.address = top_->sdram_a;
+    out.sdram.dqm = top_->sdram_dqm;
+    out.sdram.dq = top_->sdram_dq__out;
+    out.sdram.dq_enable = top_->sdram_dq__en;
+    out.rgmii_txc = top_->rgmii_txc;
+    out.rgmii_tx_ctl = top_->rgmii_tx_ctl;
+    out.rgmii_txd = top_->rgmii_txd;
+    out.flash_clock = TB_SIGNAL(flash_clock__DOT__USRMCLKI);
+    out.flash_cs_n = top_->flash_cs_n;
+    out.flash_mosi = top_->flash_mosi;
+    out.reboot_pull = !TB_SIGNAL(reboot_buffer__DOT__T);
+    out.trigger_out = top_->trigger_out;
+    board_->outputs(now, out);
+
+    // A mem reset restarts the SDRAM controller, whose refreshes stop meanwhile
+    uint8_t rst_mem = TB_SIGNAL(rst_mem);
+    if (rst_mem && !last_rst_mem_) board_->mem_reset(now);
+    last_rst_mem_ = rst_mem;
+#endif
 }
 
 void Harness::on_core_rise() {
@@ -427,6 +498,7 @@ int Harness::run() {
 
     while (!context_->gotFinish()) {
         uint64_t next = std::min(front_end_->next_time(), next_control_time());
+        next = std::min(next, board_->next_time(context_->time()));
         if (top_->eventsPending()) next = std::min(next, top_->nextTimeSlot());
         if (next >= end_time) break;
         context_->time(next);
@@ -444,7 +516,9 @@ int Harness::run() {
             top_->osc_clk = pins_.oscillator;
         }
         apply_controls(next);
+        board_inputs(next);
         top_->eval();
+        board_outputs(next);
 #if VM_TRACE
         if (trace) trace->dump(next);
 #endif
@@ -480,6 +554,7 @@ int Harness::run() {
             counters_requested = true;
             start_counter_read("end of run");
         }
+        if (failure_.empty()) failure_ = board_->failure();
         if (!failure_.empty() && !options_.keep_going) break;
     }
     top_->final();
@@ -507,6 +582,13 @@ int Harness::run() {
     }
     std::printf("tb: PASS %s: %zu records compared, counters read %u times, %s simulated\n", name.c_str(), compared,
                 counter_reads_done_, microseconds(now).c_str());
+    std::printf("tb: board: SDRAM %s, %llu refreshes, %llu reads, %llu writes; flash %llu commands; PHY %llu frames in, "
+                "%llu out; %zu reboots\n",
+                board_->sdram.initialized() ? "initialized" : "not initialized",
+                static_cast<unsigned long long>(board_->sdram.refreshes()), static_cast<unsigned long long>(board_->sdram.reads()),
+                static_cast<unsigned long long>(board_->sdram.writes()), static_cast<unsigned long long>(board_->flash.commands()),
+                static_cast<unsigned long long>(board_->phy.frames_sent()),
+                static_cast<unsigned long long>(board_->phy.frames_received()), board_->reboots.size());
     return 0;
 }
 

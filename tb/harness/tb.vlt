@@ -14,5 +14,10 @@ public_flat_rd -module "analyzer_top" -var "block_void"
 public_flat_rd -module "analyzer_top" -var "void_cause"
 public_flat_rd -module "analyzer_top" -var "block_index"
 
+// Board pins that the top-level ports do not show in a two-state simulation:
+// the flash clock inside USRMCLK and the tristate control of reboot_n
+public_flat_rd -module "USRMCLK" -var "USRMCLKI"
+public_flat_rd -module "OBZ" -var "T"
+
 // Behavioural primitives use delays, real time and unsized loops
 lint_off -file "*tb/ecp5/*"

@@ -57,7 +57,23 @@ void RgmiiPhy::send(const std::vector<uint8_t>& frame, const RgmiiSend& how) {
 // the clock arrives centred on the data as from a PHY with its receive delay
 // on. Odd events are the clock edges, rising when (i - 1) / 2 is even.
 uint64_t RgmiiPhy::next_rx_time() const {
+    if (!rx_clock_running_) return UINT64_MAX;
     return config_.start_ps + static_cast<uint64_t>(std::llround(static_cast<double>(half_cycle_) * half_ps_ / 2.0));
+}
+
+void RgmiiPhy::stop_rx_clock() {
+    rx_clock_running_ = false;
+    rx_.rxc = 0;
+}
+
+void RgmiiPhy::start_rx_clock(uint64_t time_ps) {
+    if (rx_clock_running_) return;
+    rx_clock_running_ = true;
+    // the next data event at or after time_ps, so the clock restarts on a whole cycle
+    uint64_t event = 0;
+    if (time_ps > config_.start_ps)
+        event = static_cast<uint64_t>(std::ceil(static_cast<double>(time_ps - config_.start_ps) / (half_ps_ / 2.0)));
+    half_cycle_ = (event + 3) / 4 * 4;
 }
 
 void RgmiiPhy::start_next_frame() {
@@ -73,7 +89,7 @@ bool RgmiiPhy::advance_rx(uint64_t time_ps, RgmiiRxPins& pins) {
         uint64_t event = half_cycle_++;
         RgmiiRxPins before = rx_;
         if (event % 2 == 1) {
-            rx_.rxc = rx_clock_running_ && ((event - 1) / 2) % 2 == 0;
+            rx_.rxc = ((event - 1) / 2) % 2 == 0;
         } else {
             bool rising = (event / 2) % 2 == 0;
             if (rising) {

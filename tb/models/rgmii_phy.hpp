@@ -58,8 +58,11 @@ public:
     bool advance_rx(uint64_t time_ps, RgmiiRxPins& pins);  // true when a pin changed
     bool rx_idle() const { return queue_.empty() && byte_index_ < 0; }
     uint64_t frames_sent() const { return frames_sent_; }
-    // Stop or restart the receive clock (a PHY reset, or the cable pulled)
-    void set_rx_clock_running(bool running) { rx_clock_running_ = running; }
+    // Stop or restart the receive clock (no link, a PHY reset, the cable
+    // pulled). While it is stopped the receive pins have no events.
+    void stop_rx_clock();
+    void start_rx_clock(uint64_t time_ps);
+    bool rx_clock_running() const { return rx_clock_running_; }
 
     // Transmit pins (FPGA to PHY), on every change of any of them
     void tx_pins(uint64_t time_ps, bool txc, bool tx_ctl, uint8_t txd);

@@ -1,0 +1,417 @@
+#include "host.hpp"
+
+#include <cstdio>
+
+namespace tb {
+
+namespace {
+
+constexpr uint16_t magic = 0x5341;
+constexpr uint8_t version = 1;
+constexpr size_t request_header = 24;
+constexpr size_t response_header = 20;
+constexpr uint64_t busy_retry_ps = 20000000;  // 20 us
+
+void put16(std::vector<uint8_t>& out, uint32_t value) {
+    out.push_back(static_cast<uint8_t>(value >> 8));
+    out.push_back(static_cast<uint8_t>(value));
+}
+
+void put32(std::vector<uint8_t>& out, uint32_t value) {
+    put16(out, value >> 16);
+    put16(out, value & 0xFFFF);
+}
+
+uint32_t get16(const std::vector<uint8_t>& in, size_t at) { return uint32_t(in[at]) << 8 | in[at + 1]; }
+uint32_t get32(const std::vector<uint8_t>& in, size_t at) { return get16(in, at) << 16 | get16(in, at + 2); }
+
+uint16_t ones_complement(const uint8_t* data, size_t length, uint32_t sum = 0) {
+    for (size_t i = 0; i + 1 < length; i += 2) sum += uint32_t(data[i]) << 8 | data[i + 1];
+    if (length & 1) sum += uint32_t(data[length - 1]) << 8;
+    while (sum >> 16) sum = (sum & 0xFFFF) + (sum >> 16);
+    return static_cast<uint16_t>(sum);
+}
+
+std::string microseconds(uint64_t time_ps) {
+    char text[32];
+    std::snprintf(text, sizeof text, "%.3f us", static_cast<double>(time_ps) * 1e-6);
+    return text;
+}
+
+}  // namespace
+
+const char* status_name(Status status) {
+    switch (status) {
+        case Status::ok: return "OK";
+        case Status::busy: return "busy";
+        case Status::state_lost: return "state-lost";
+        case Status::out_of_order: return "out-of-order";
+        case Status::stale: return "stale";
+        case Status::bad_request: return "bad request";
+        case Status::refused_address: return "refused (address)";
+        case Status::refused_order: return "refused (update order)";
+        case Status::verify_failed: return "verify failed";
+        case Status::flash_timeout: return "flash timeout";
+        case Status::none: return "no response";
+    }
+    return "unknown status";
+}
+
+std::vector<uint8_t> request_bytes(const Request& request) {
+    std::vector<uint8_t> out;
+    put16(out, magic);
+    out.push_back(version);
+    out.push_back(static_cast<uint8_t>(request.opcode));
+    put32(out, request.host_nonce);
+    put32(out, request.bridge_nonce);
+    put32(out, request.sequence);
+    put32(out, request.address);
+    put16(out, request.length);
+    out.push_back(request.flash_command);
+    out.push_back(0);
+    for (uint32_t word : request.payload) put32(out, word);
+    return out;
+}
+
+std::vector<uint8_t> request_frame(const HostAddresses& a, const Request& request, bool udp_checksum) {
+    std::vector<uint8_t> payload = request_bytes(request);
+    std::vector<uint8_t> frame(a.device_mac.begin(), a.device_mac.end());
+    frame.insert(frame.end(), a.host_mac.begin(), a.host_mac.end());
+    put16(frame, 0x0800);
+
+    // IPv4 header, no options, not fragmented
+    size_t ip = frame.size();
+    put16(frame, 0x4500);
+    put16(frame, static_cast<uint32_t>(20 + 8 + payload.size()));
+    put16(frame, request.sequence & 0xFFFF);
+    put16(frame, 0x4000);
+    put16(frame, 0x4011);
+    put16(frame, 0);
+    put32(frame, a.host_ip);
+    put32(frame, a.device_ip);
+    uint16_t header_sum = static_cast<uint16_t>(~ones_complement(&frame[ip], 20));
+    frame[ip + 10] = static_cast<uint8_t>(header_sum >> 8);
+    frame[ip + 11] = static_cast<uint8_t>(header_sum);
+
+    // UDP with its checksum over the pseudo-header
+    size_t udp = frame.size();
+    put16(frame, a.host_port);
+    put16(frame, a.device_port);
+    put16(frame, static_cast<uint32_t>(8 + payload.size()));
+    put16(frame, 0);
+    frame.insert(frame.end(), payload.begin(), payload.end());
+    if (udp_checksum) {
+        uint32_t pseudo = (a.host_ip >> 16) + (a.host_ip & 0xFFFF) + (a.device_ip >> 16) + (a.device_ip & 0xFFFF) + 17 +
+                          static_cast<uint32_t>(8 + payload.size());
+        uint16_t sum = static_cast<uint16_t>(~ones_complement(&frame[udp], frame.size() - udp, pseudo));
+        if (sum == 0) sum = 0xFFFF;
+        frame[udp + 6] = static_cast<uint8_t>(sum >> 8);
+        frame[udp + 7] = static_cast<uint8_t>(sum);
+    }
+    while (frame.size() < 60) frame.push_back(0);
+    return frame;
+}
+
+bool parse_response(const HostAddresses& a, const std::vector<uint8_t>& f, Response* response, std::string* error) {
+    auto bad = [&](const std::string& text) {
+        *error = text;
+        return false;
+    };
+    if (f.size() < 14 + 20 + 8 + response_header) return bad("frame of " + std::to_string(f.size()) + " bytes is too short");
+    for (unsigned i = 0; i < 6; ++i) {
+        if (f[i] != a.host_mac[i]) return bad("destination MAC is not the host's");
+        if (f[6 + i] != a.device_mac[i]) return bad("source MAC is not the device's");
+    }
+    if (get16(f, 12) != 0x0800) return bad("EtherType is not IPv4");
+    const size_t ip = 14;
+    if (f[ip] != 0x45) return bad("IPv4 version or header length wrong");
+    if (ones_complement(&f[ip], 20) != 0xFFFF) return bad("IPv4 header checksum wrong");
+    if (f[ip + 9] != 17) return bad("IPv4 protocol is not UDP");
+    if (get32(f, ip + 12) != a.device_ip || get32(f, ip + 16) != a.host_ip) return bad("IPv4 addresses wrong");
+    size_t total = get16(f, ip + 2);
+    if (total < 28 || ip + total > f.size()) return bad("IPv4 total length " + std::to_string(total) + " wrong");
+    const size_t udp = ip + 20;
+    if (get16(f, udp) != a.device_port || get16(f, udp + 2) != a.host_port) return bad("UDP ports wrong");
+    size_t udp_length = get16(f, udp + 4);
+    if (udp_length != total - 20) return bad("UDP length disagrees with IPv4");
+    if (get16(f, udp + 6) != 0) return bad("UDP checksum is not zero as specified for responses");
+    const size_t r = udp + 8;
+    size_t body = udp_length - 8;
+    if (body < response_header) return bad("bridge response shorter than its header");
+    if (get16(f, r) != magic || f[r + 2] != version) return bad("bridge response magic or version wrong");
+    response->opcode = static_cast<Opcode>(f[r + 3]);
+    response->host_nonce = get32(f, r + 4);
+    response->bridge_nonce = get32(f, r + 8);
+    response->sequence = get32(f, r + 12);
+    response->status = static_cast<Status>(f[r + 16]);
+    if (f[r + 17] != 0) return bad("reserved response byte is not zero");
+    size_t words = get16(f, r + 18);
+    if (body != response_header + 4 * words) return bad("response length field disagrees with the datagram");
+    if (words != 0 && response->status != Status::ok) return bad("payload with a status other than OK");
+    response->payload.clear();
+    for (size_t i = 0; i < words; ++i) response->payload.push_back(get32(f, r + response_header + 4 * i));
+    return true;
+}
+
+HostClient::HostClient(RgmiiPhy& phy, const HostAddresses& addresses) : phy_(phy), addresses_(addresses) {}
+
+void HostClient::raw(const HostOperation& operation) { queue_.push_back(operation); }
+
+void HostClient::open(uint32_t host_nonce, std::function<void(const Response&)> done) {
+    HostOperation operation;
+    operation.request.opcode = Opcode::open;
+    operation.request.host_nonce = host_nonce;
+    operation.fresh_sequence = false;
+    operation.keep_nonces = true;
+    operation.label = "open session";
+    operation.done = [this, done](const Response& response) {
+        if (response.status == Status::ok) {
+            session_open_ = true;
+            host_nonce_ = response.host_nonce;
+            bridge_nonce_ = response.bridge_nonce;
+            next_sequence_ = 0;
+        } else if (!done) {
+            fail(std::string("open session answered ") + status_name(response.status));
+        }
+        if (done) done(response);
+    };
+    queue_.push_back(operation);
+}
+
+void HostClient::read(uint32_t address, std::function<void(uint32_t)> done) {
+    HostOperation operation;
+    operation.request.opcode = Opcode::read;
+    operation.request.address = address;
+    operation.request.length = 1;
+    char label[48];
+    std::snprintf(label, sizeof label, "read 0x%08x", address);
+    operation.label = label;
+    operation.done = [this, done, address](const Response& response) {
+        if (response.status != Status::ok || response.payload.size() != 1) {
+            char text[120];
+            std::snprintf(text, sizeof text, "read of 0x%08x answered %s with %zu words", address, status_name(response.status),
+                          response.payload.size());
+            fail(text);
+            return;
+        }
+        if (done) done(response.payload[0]);
+    };
+    queue_.push_back(operation);
+}
+
+void HostClient::write(uint32_t address, uint32_t data, std::function<void(const Response&)> done) {
+    HostOperation operation;
+    operation.request.opcode = Opcode::write;
+    operation.request.address = address;
+    operation.request.length = 1;
+    operation.request.payload = {data};
+    char label[64];
+    std::snprintf(label, sizeof label, "write 0x%08x to 0x%08x", data, address);
+    operation.label = label;
+    operation.done = [this, done, address](const Response& response) {
+        if (done) {
+            done(response);
+            return;
+        }
+        if (response.status != Status::ok) {
+            char text[100];
+            std::snprintf(text, sizeof text, "write of 0x%08x answered %s", address, status_name(response.status));
+            fail(text);
+        }
+    };
+    queue_.push_back(operation);
+}
+
+void HostClient::burst_read(uint32_t address, unsigned words, std::function<void(const std::vector<uint32_t>&)> done) {
+    HostOperation operation;
+    operation.request.opcode = Opcode::burst_read;
+    operation.request.address = address;
+    operation.request.length = static_cast<uint16_t>(words);
+    char label[64];
+    std::snprintf(label, sizeof label, "burst read of %u words at 0x%08x", words, address);
+    operation.label = label;
+    operation.done = [this, done, address, words](const Response& response) {
+        if (response.status != Status::ok || response.payload.size() != words) {
+            char text[140];
+            std::snprintf(text, sizeof text, "burst read of %u words at 0x%08x answered %s with %zu words", words, address,
+                          status_name(response.status), response.payload.size());
+            fail(text);
+            return;
+        }
+        if (done) done(response.payload);
+    };
+    queue_.push_back(operation);
+}
+
+void HostClient::burst_write(uint32_t address, const std::vector<uint32_t>& words, std::function<void(const Response&)> done) {
+    HostOperation operation;
+    operation.request.opcode = Opcode::burst_write;
+    operation.request.address = address;
+    operation.request.length = static_cast<uint16_t>(words.size());
+    operation.request.payload = words;
+    char label[64];
+    std::snprintf(label, sizeof label, "burst write of %zu words at 0x%08x", words.size(), address);
+    operation.label = label;
+    operation.done = [this, done, address](const Response& response) {
+        if (done) {
+            done(response);
+            return;
+        }
+        if (response.status != Status::ok) {
+            char text[100];
+            std::snprintf(text, sizeof text, "burst write at 0x%08x answered %s", address, status_name(response.status));
+            fail(text);
+        }
+    };
+    queue_.push_back(operation);
+}
+
+void HostClient::flash(uint8_t command, uint32_t address, const std::vector<uint32_t>& payload,
+                       std::function<void(const Response&)> done) {
+    HostOperation operation;
+    operation.request.opcode = Opcode::flash;
+    operation.request.address = address;
+    operation.request.flash_command = command;
+    operation.request.length = static_cast<uint16_t>(payload.size());
+    operation.request.payload = payload;
+    char label[64];
+    std::snprintf(label, sizeof label, "flash command %u at 0x%06x", command, address);
+    operation.label = label;
+    operation.done = std::move(done);
+    queue_.push_back(operation);
+}
+
+void HostClient::reboot(std::function<void(const Response&)> done) {
+    HostOperation operation;
+    operation.request.opcode = Opcode::reboot;
+    operation.label = "reboot";
+    operation.done = std::move(done);
+    queue_.push_back(operation);
+}
+
+void HostClient::pause(uint64_t duration_ps) {
+    HostOperation operation;
+    operation.wait_ps = duration_ps;
+    operation.label = "pause";
+    queue_.push_back(operation);
+}
+
+void HostClient::wait_until(std::function<bool()> condition, const std::string& label) {
+    HostOperation operation;
+    operation.until = std::move(condition);
+    operation.label = label;
+    queue_.push_back(operation);
+}
+
+void HostClient::act(std::function<void()> action, const std::string& label) {
+    HostOperation operation;
+    operation.action = std::move(action);
+    operation.label = label;
+    queue_.push_back(operation);
+}
+
+void HostClient::send(uint64_t now_ps) {
+    phy_.send(request_frame(addresses_, current_.request));
+    sent_at_ = now_ps;
+    ++requests_sent_;
+    if (verbose)
+        std::printf("host: %s %s sequence %u\n", microseconds(now_ps).c_str(), current_.label.c_str(), current_.request.sequence);
+}
+
+void HostClient::finish(const Response& response, uint64_t now_ps) {
+    active_ = false;
+    if (verbose)
+        std::printf("host: %s %s answered %s\n", microseconds(now_ps).c_str(), current_.label.c_str(), status_name(response.status));
+    if (current_.done) current_.done(response);
+}
+
+void HostClient::step(uint64_t now_ps) {
+    // Responses
+    while (!phy_.received().empty()) {
+        RgmiiFrame frame = std::move(phy_.received().front());
+        phy_.received().pop_front();
+        Response response;
+        std::string error;
+        if (!parse_response(addresses_, frame.bytes, &response, &error)) {
+            fail("frame at " + microseconds(frame.start_ps) + ": " + error);
+            continue;
+        }
+        response.time_ps = now_ps;
+        ++responses_;
+        const Request& request = current_.request;
+        bool matches = active_ && response.opcode == request.opcode && response.host_nonce == request.host_nonce &&
+                       response.sequence == request.sequence &&
+                       (request.opcode == Opcode::open || response.bridge_nonce == request.bridge_nonce);
+        if (!matches) {
+            unexpected_.push_back(response);
+            continue;
+        }
+        if (current_.expect_no_response) {
+            fail(current_.label + " was answered " + status_name(response.status) + ", expected no response");
+            active_ = false;
+            continue;
+        }
+        if (response.status == Status::busy) {
+            if (++busy_answers_ > current_.resend_on_busy) {
+                fail(current_.label + " answered busy " + std::to_string(busy_answers_) + " times");
+                active_ = false;
+                continue;
+            }
+            // resend after a short wait, as the host would after its time-out
+            sent_at_ = now_ps + busy_retry_ps - timeout_ps;
+            continue;
+        }
+        if (response.status == Status::stale) continue;  // answers a late copy
+        finish(response, now_ps);
+    }
+
+    // Time-out of the request in flight
+    if (active_ && now_ps >= sent_at_ + timeout_ps) {
+        if (current_.expect_no_response) {
+            Response silent;
+            silent.status = Status::none;
+            finish(silent, now_ps);
+        } else {
+            ++resends_;
+            send(now_ps);
+        }
+    }
+
+    // Next operation
+    while (!active_ && !queue_.empty() && now_ps >= pause_until_) {
+        HostOperation& next = queue_.front();
+        if (next.until) {
+            if (!next.until()) return;
+            queue_.pop_front();
+            continue;
+        }
+        if (next.action) {
+            auto action = next.action;
+            queue_.pop_front();
+            action();
+            continue;
+        }
+        if (next.wait_ps) {
+            pause_until_ = now_ps + next.wait_ps;
+            queue_.pop_front();
+            continue;
+        }
+        current_ = std::move(next);
+        queue_.pop_front();
+        if (!current_.keep_nonces) {
+            current_.request.host_nonce = host_nonce_;
+            current_.request.bridge_nonce = bridge_nonce_;
+        }
+        if (current_.request.opcode != Opcode::open && current_.fresh_sequence) current_.request.sequence = next_sequence_++;
+        busy_answers_ = 0;
+        active_ = true;
+        send(now_ps);
+    }
+}
+
+uint64_t HostClient::next_time() const {
+    if (active_) return sent_at_ + timeout_ps;
+    return pause_until_;
+}
+
+}  // namespace tb

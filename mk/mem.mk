@@ -39,3 +39,35 @@ mem-selftest: build/mem/mem_bench
 		echo "mem-selftest: the SDRAM model passed a tRCD of 2 against 3"; exit 1; fi
 	@grep -q "model: .*tRCD" build/mem/selftest_trcd.log || { echo "mem-selftest: tRCD run failed for another reason"; exit 1; }
 	@echo "mem-selftest: the bench caught the flipped symbol and the model the short tRCD"
+
+# Out-of-context timing of the whole memory unit, a third above each clock:
+# clk_mem at 166.7 MHz, clk_core at 120 MHz. The I/O cells cannot be placed out
+# of context, so IO_CELLS=0 puts fabric registers in their place. The area per
+# module comes from a second synthesis that keeps the hierarchy.
+MEM_OOC := build/mem/ooc
+MEM_OOC_SEEDS := 1 2 3
+
+$(MEM_OOC)/inputs.sha: build/flow/ecp5_cells.v FORCE
+	@flow/stamp.sh $@ --text "$$(yosys -V)" --text "$$(nextpnr-ecp5 --version 2>&1)" --text "$(MEM_OOC_SEEDS)" \
+		build/flow/ecp5_cells.v $(MEM_RTL)
+
+$(MEM_OOC)/mem_unit.json: $(MEM_OOC)/inputs.sha
+	@echo "ooc-mem: yosys synth_ecp5"
+	@yosys -q -l $(MEM_OOC)/synth.log -p "read_slang build/flow/ecp5_cells.v $(MEM_RTL) --top mem_unit -G IO_CELLS=0; \
+		synth_ecp5 -nowidelut -top mem_unit -json $@; stat" >/dev/null 2>&1 || \
+		{ rm -f $@; tail -n 20 $(MEM_OOC)/synth.log; echo "ooc-mem: synthesis failed"; exit 1; }
+	@yosys -q -l $(MEM_OOC)/area.log -p "read_slang --keep-hierarchy build/flow/ecp5_cells.v $(MEM_RTL) --top mem_unit -G IO_CELLS=0; \
+		synth_ecp5 -nowidelut -noflatten -top mem_unit; stat" >/dev/null 2>&1 || \
+		{ rm -f $@; tail -n 20 $(MEM_OOC)/area.log; echo "ooc-mem: hierarchical synthesis failed"; exit 1; }
+
+$(MEM_OOC)/clocks.py: $(MEM_OOC)/inputs.sha
+	@printf '%s\n' 'ctx.addClock("clk_mem", 166.67)' 'ctx.addClock("clk_core", 120.0)' >$@
+
+$(MEM_OOC)/seed%.json: $(MEM_OOC)/mem_unit.json $(MEM_OOC)/clocks.py
+	@echo "ooc-mem: nextpnr-ecp5 --out-of-context, seed $*"
+	@nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --timing-allow-fail --seed $* \
+		--pre-pack $(MEM_OOC)/clocks.py --json $< --report $@ -l $(MEM_OOC)/seed$*.log -q >/dev/null 2>&1 || \
+		{ rm -f $@; tail -n 20 $(MEM_OOC)/seed$*.log; echo "ooc-mem: seed $* failed"; exit 1; }
+
+ooc-mem: $(foreach seed,$(MEM_OOC_SEEDS),$(MEM_OOC)/seed$(seed).json)
+	@python3 tb/unit/link/ooc_report.py $(MEM_OOC) $(MEM_OOC_SEEDS)

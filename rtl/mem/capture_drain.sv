@@ -49,6 +49,7 @@ module capture_drain #(
     logic [6:0]  read_offset;
     logic [4:0]  slot;
     logic        slot_known;
+    logic        transactions_done;
 
     // Landing pipeline: valid, flag phase, eighth nibble of a flag word
     logic [DRAIN_LATENCY:0] line_valid, line_flags, line_pack;
@@ -63,7 +64,7 @@ module capture_drain #(
     logic [31:0] fifo_data;
     logic [9:0]  fifo_free;
 
-    mem_fifo #(.WIDTH(32), .ADDRESS_BITS(9)) words (
+    mem_fifo #(.WIDTH(32), .ADDRESS_BITS(9), .STAGED(1'b1)) words (
         .clk(clk),
         .rst(rst || state == IDLE),
         .write(fifo_write),
@@ -177,7 +178,6 @@ module capture_drain #(
     logic [3:0] txn_part;
     logic       txn_descriptor, txn_all_granted;
     logic [5:0] txn_open;
-    logic       transactions_done;
     logic [22:0] slot_base;
 
     assign slot_base = {3'd0, slot, 15'h0000};

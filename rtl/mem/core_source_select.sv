@@ -47,7 +47,7 @@ module core_source_select (
     output logic [47:0] x_lanes,
     output logic [47:0] y_lanes
 );
-    logic in_block;
+    logic in_block, link_in_block;
     assign in_block = playback_selected ? play_in_block : link_in_block;
 
     localparam logic [17:0] CORE_SOURCE = 18'h1004;
@@ -75,7 +75,6 @@ module core_source_select (
     end
 
     // The link's block state, seen at its output whether or not it is selected
-    logic link_in_block;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)

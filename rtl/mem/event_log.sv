@@ -122,16 +122,21 @@ module event_log (
         .writer_in_reset()
     );
 
-    // Mem end
+    // Mem end: up to two transactions in flight, written counted as each is done
     logic [31:0] written;
-    logic [4:0]  in_flight;
-    logic        busy, discard, at_boundary, restart_pending;
+    logic [18:0] issued;
+    logic [5:0]  claimed;
+    logic [4:0]  first_length, second_length;
+    logic [1:0]  in_flight;
+    logic        discard, at_boundary, restart_pending;
     logic [4:0]  block_left;
+    logic [9:0]  available;
+    logic        request_ready;
 
-    assign block_left = 5'd16 - 5'(written[3:0]);
-    assign request_valid = !rst_mem && !busy && !discard && !restart_pending && fifo_level != '0;
-    assign request_address = RING_BASE | 23'(written[18:0]);
-    assign request_length = 10'(block_left) <= fifo_level ? block_left : 5'(fifo_level);
+    assign block_left = 5'd16 - 5'(issued[3:0]);
+    assign available = fifo_level - 10'(claimed);
+    assign request_valid = request_ready && !rst_mem;
+    assign request_address = RING_BASE | 23'(issued);
     assign write_level = fifo_level;
     assign write_data = fifo_head[31:0];
     assign fifo_pop = write_pop || (discard && fifo_valid);
@@ -140,21 +145,55 @@ module event_log (
     always_ff @(posedge clk_mem or posedge rst_mem) begin
         if (rst_mem) begin
             written <= '0;
+            issued <= '0;
+            claimed <= '0;
+            first_length <= '0;
+            second_length <= '0;
             in_flight <= '0;
-            busy <= 1'b0;
             discard <= 1'b0;
             at_boundary <= 1'b1;
             restart_pending <= 1'b0;
+            request_ready <= 1'b0;
+            request_length <= '0;
         end else begin
+            // The request is registered; a granted one sits out a cycle
+            if (!request_ready)
+                request_ready <= in_flight != 2'd2 && !discard && !restart_pending && !restart && available != '0;
+            if (!request_ready)
+                request_length <= 10'(block_left) <= available ? block_left : 5'(available);
+
+            claimed <= claimed + (grant ? 6'(request_length) : 6'd0) - 6'(write_pop);
+
             if (grant) begin
-                busy <= 1'b1;
-                in_flight <= request_length;
+                issued <= issued + 19'(request_length);
+                request_ready <= 1'b0;
             end
 
-            if (done) begin
-                busy <= 1'b0;
-                written <= written + 32'(in_flight);
-            end
+            // Completions come in grant order
+            unique case ({grant, done})
+                2'b10: begin
+                    if (in_flight == 2'd0)
+                        first_length <= request_length;
+                    else
+                        second_length <= request_length;
+                    in_flight <= in_flight + 1'b1;
+                end
+                2'b01: begin
+                    first_length <= second_length;
+                    in_flight <= in_flight - 1'b1;
+                end
+                2'b11: begin
+                    if (in_flight == 2'd1)
+                        first_length <= request_length;
+                    else begin
+                        first_length <= second_length;
+                        second_length <= request_length;
+                    end
+                end
+                default: ;
+            endcase
+            if (done)
+                written <= written + 32'(first_length);
 
             if (fifo_pop) begin
                 at_boundary <= fifo_head[32];
@@ -164,9 +203,10 @@ module event_log (
 
             if (restart)
                 restart_pending <= 1'b1;
-            if (restart_pending && !busy) begin
+            if (restart_pending && in_flight == 2'd0 && !request_ready) begin
                 restart_pending <= 1'b0;
                 written <= '0;
+                issued <= '0;
                 discard <= !at_boundary;
             end
         end

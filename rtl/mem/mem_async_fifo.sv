@@ -13,7 +13,8 @@ module mem_async_fifo #(
     parameter int WIDTH = 36,
     parameter int ADDRESS_BITS = 9,
     parameter bit COMMIT = 1'b0,
-    parameter bit FLUSH_ON_WRITER_RESET = 1'b1
+    parameter bit FLUSH_ON_WRITER_RESET = 1'b1,
+    parameter bit STAGED = 1'b1
 ) (
     input  logic             wclk,
     input  logic             wrst,
@@ -55,7 +56,8 @@ module mem_async_fifo #(
     logic [PW-1:0] commit_bin = '0;
     logic [PW-1:0] write_gray = '0;
     logic [PW-1:0] read_gray = '0;
-    logic [PW-1:0] read_gray_w, read_bin_w;
+    logic [PW-1:0] read_gray_w;
+    logic [PW-1:0] read_bin_w = '0;
     logic          flush_request = 1'b0;
     logic          paused;
     logic          reader_reset_flag, reader_in_reset_w;
@@ -65,7 +67,9 @@ module mem_async_fifo #(
     mem_sync pause_sync (.clk(wclk), .d(flush_request), .q(paused));
     mem_sync reader_reset_sync (.clk(wclk), .d(reader_reset_flag), .q(reader_in_reset_w));
 
-    assign read_bin_w = from_gray(read_gray_w);
+    // Pointers are decoded into registers, so each side counts from a copy one cycle older
+    always_ff @(posedge wclk)
+        read_bin_w <= from_gray(read_gray_w);
     assign write_free = PW'(DEPTH) - (accept_bin - read_bin_w);
     assign write_ready = !wrst && !writer_reset_flag && !reader_in_reset_w && !paused && write_free != '0;
 
@@ -92,7 +96,8 @@ module mem_async_fifo #(
 
     // Read side
     logic [PW-1:0] read_bin = '0;
-    logic [PW-1:0] write_gray_r, write_bin_r;
+    logic [PW-1:0] write_gray_r;
+    logic [PW-1:0] write_bin_r = '0;
     logic          paused_r;
     logic          flush_copy, flushing;
 
@@ -100,7 +105,8 @@ module mem_async_fifo #(
     mem_sync pause_back_sync (.clk(rclk), .d(paused), .q(paused_r));
     mem_sync writer_reset_sync (.clk(rclk), .d(writer_reset_flag), .q(writer_in_reset));
 
-    assign write_bin_r = from_gray(write_gray_r);
+    always_ff @(posedge rclk)
+        write_bin_r <= from_gray(write_gray_r);
 
     always_ff @(posedge rclk or posedge rrst)
         if (rrst)
@@ -108,20 +114,29 @@ module mem_async_fifo #(
         else
             reader_reset_flag <= 1'b0;
 
-    // Head staging as in mem_fifo
-    logic             fetch, fetched, head_valid, spare_valid;
+    // Head, as in mem_fifo: the RAM's output register, or with STAGED a head
+    // and a spare register behind it
+    logic             head_valid = 1'b0;
+    logic             spare_valid = 1'b0;
+    logic             fetched = 1'b0;
+    logic             fetch, take;
     logic [WIDTH-1:0] ram_data, spare;
     logic [1:0]       staged;
-    logic             take;
 
     // New reads wait while either side is in reset, but a word already
     // counted into a granted transaction can still be popped
     assign read_blocked = rrst || reader_reset_flag || writer_in_reset || flushing;
     assign read_valid = head_valid && !read_blocked;
     assign take = pop && head_valid && !flushing && !rrst;
-    assign staged = 2'(head_valid) + 2'(spare_valid) + 2'(fetched);
-    assign fetch = !flushing && read_bin != write_bin_r && staged - 2'(take) < 2'd2;
     assign read_level = read_blocked ? '0 : (write_bin_r - read_bin) + PW'(staged);
+
+    if (STAGED) begin : g_staged
+        assign staged = 2'(head_valid) + 2'(spare_valid) + 2'(fetched);
+        assign fetch = !flushing && !rrst && read_bin != write_bin_r && staged - 2'(take) < 2'd2;
+    end else begin : g_direct
+        assign staged = 2'(head_valid);
+        assign fetch = !flushing && !rrst && read_bin != write_bin_r && (!head_valid || take);
+    end
 
     always_ff @(posedge rclk)
         if (fetch)
@@ -137,26 +152,45 @@ module mem_async_fifo #(
         end
 
         if (flush_copy || rrst) begin
-            fetched <= 1'b0;
             head_valid <= 1'b0;
             spare_valid <= 1'b0;
+            fetched <= 1'b0;
+        end else if (!STAGED) begin
+            if (fetch)
+                head_valid <= 1'b1;
+            else if (take)
+                head_valid <= 1'b0;
         end else begin
             fetched <= fetch;
             if (take || !head_valid) begin
                 if (spare_valid) begin
-                    read_data <= spare;
                     head_valid <= 1'b1;
                     spare_valid <= fetched;
-                    spare <= ram_data;
                 end else begin
-                    read_data <= ram_data;
                     head_valid <= fetched;
                 end
             end else if (fetched) begin
-                spare <= ram_data;
                 spare_valid <= 1'b1;
             end
         end
+    end
+
+    if (STAGED) begin : g_head
+        logic [WIDTH-1:0] head_q;
+
+        always_ff @(posedge rclk) begin
+            if (take || !head_valid) begin
+                head_q <= spare_valid ? spare : ram_data;
+                if (spare_valid)
+                    spare <= ram_data;
+            end else if (fetched) begin
+                spare <= ram_data;
+            end
+        end
+
+        assign read_data = head_q;
+    end else begin : g_head_direct
+        assign read_data = ram_data;
     end
 
     // Flush sequence, started after a read-side reset and, if set, after a
@@ -191,7 +225,7 @@ module mem_async_fifo #(
                         settle <= '0;
                         flush_state <= SETTLE;
                     end
-                // Pointer copies may trail the pause by two cycles
+                // Pointer copies may trail the pause by three cycles
                 SETTLE: begin
                     settle <= settle + 2'd1;
                     if (settle == 2'd3) begin

@@ -54,15 +54,13 @@ module playback_reader #(
 
     logic [6:0]  slots_left;
     logic [1:0]  table_word;
-    logic [31:0] block_index, block_length;
-    logic        header_good;
+    logic [31:0] block_index;
+    logic [16:0] block_length;
+    logic        header_good, short_block, long_block;
     logic [16:0] symbols, issued;
     logic [10:0] outstanding;
     logic        stop_pending;
 
-    // Symbols sent: the table's length, at most BLOCK_SYMBOLS
-    logic [16:0] length_clipped;
-    assign length_clipped = block_length > 32'(BLOCK_SYMBOLS) ? 17'(BLOCK_SYMBOLS) : block_length[16:0];
 
     logic [16:0] left;
     logic [4:0]  chunk;
@@ -80,9 +78,9 @@ module playback_reader #(
     always_comb begin
         if (!header_good)
             close_word = {TAG_VOID, 28'd0, 4'd1};
-        else if (block_length < 32'(BLOCK_SYMBOLS))
+        else if (short_block)
             close_word = {TAG_VOID, 28'd0, 4'd4};
-        else if (block_length > 32'(BLOCK_SYMBOLS))
+        else if (long_block)
             close_word = {TAG_VOID, 28'd0, 4'd5};
         else
             close_word = {TAG_END, 32'd0};
@@ -134,6 +132,8 @@ module playback_reader #(
             block_index <= '0;
             block_length <= '0;
             header_good <= 1'b0;
+            short_block <= 1'b0;
+            long_block <= 1'b0;
             symbols <= '0;
             issued <= '0;
             outstanding <= '0;
@@ -170,7 +170,12 @@ module playback_reader #(
                         table_word <= table_word + 1'b1;
                         unique case (table_word)
                             2'd0: block_index <= read_data;
-                            2'd1: block_length <= read_data;
+                            // Symbols sent: the table's length, at most BLOCK_SYMBOLS
+                            2'd1: begin
+                                short_block <= read_data < 32'(BLOCK_SYMBOLS);
+                                long_block <= read_data > 32'(BLOCK_SYMBOLS);
+                                block_length <= read_data > 32'(BLOCK_SYMBOLS) ? 17'(BLOCK_SYMBOLS) : read_data[16:0];
+                            end
                             2'd2: header_good <= read_data[0];
                             default: state <= HEADER;
                         endcase
@@ -178,7 +183,7 @@ module playback_reader #(
                 HEADER:
                     if (control_taken) begin
                         block_open <= 1'b1;
-                        symbols <= length_clipped;
+                        symbols <= block_length;
                         issued <= '0;
                         state <= INDEX;
                     end

@@ -87,9 +87,21 @@ module playback_source #(
         end
     end
 
+    // Symbol buffer, without a reset because count says what it holds. It
+    // drives the lanes, so a presented cycle leaves the next word in the FIFO
+    // and the buffer is refilled from the cycle after.
+    always_ff @(posedge clk)
+        if (action == TAKE_SYMBOL)
+            buffer[count] <= word;
+
+    assign x_lanes = lanes_of(buffer, 1'b1);
+    assign y_lanes = lanes_of(buffer, 1'b0);
+    assign block_index = end_index(index_good, index, block_void, void_cause);
+
     // A start word inside a block is left for the next block
     assign fifo_pop = action == START || action == DROP || action == TAKE_INDEX || action == TAKE_SYMBOL
-                      || action == PRESENT || (action == VOID_END && !writer_in_reset && tag == TAG_VOID);
+                      || (action == PRESENT && tag == TAG_END)
+                      || (action == VOID_END && !writer_in_reset && tag == TAG_VOID);
 
     logic [3:0] end_cause;
     assign end_cause = writer_in_reset ? 4'd4 : (tag == TAG_START ? 4'd12 : word[3:0]);
@@ -102,9 +114,6 @@ module playback_source #(
             block_end <= 1'b0;
             block_void <= 1'b0;
             void_cause <= '0;
-            block_index <= '1;
-            x_lanes <= '0;
-            y_lanes <= '0;
             in_block <= 1'b0;
             count <= '0;
             first <= 1'b0;
@@ -133,7 +142,6 @@ module playback_source #(
                     block_end <= 1'b1;
                     block_void <= 1'b1;
                     void_cause <= end_cause;
-                    block_index <= end_index(index_good, index, 1'b1, end_cause);
                     in_block <= 1'b0;
                     gap <= 9'(GAP_CYCLES);
                 end
@@ -141,10 +149,8 @@ module playback_source #(
                     index <= word;
                     index_good <= 1'b1;
                 end
-                TAKE_SYMBOL: begin
-                    buffer[count] <= word;
+                TAKE_SYMBOL:
                     count <= count + 1'b1;
-                end
                 PRESENT: begin
                     // Three symbols and a following word, or the end after one to three
                     if (tag == TAG_END)
@@ -153,16 +159,11 @@ module playback_source #(
                         lane_valid <= 3'b111;
                     block_start <= first;
                     first <= 1'b0;
-                    x_lanes <= lanes_of(buffer, 1'b1);
-                    y_lanes <= lanes_of(buffer, 1'b0);
+                    count <= '0;
                     if (tag == TAG_END) begin
                         block_end <= 1'b1;
-                        block_index <= end_index(index_good, index, 1'b0, 4'd0);
                         in_block <= 1'b0;
                         gap <= 9'(GAP_CYCLES);
-                    end else begin
-                        buffer[0] <= word;
-                        count <= 2'd1;
                     end
                 end
                 default: ;

@@ -41,17 +41,25 @@ module sdram_arbiter (
 
     logic [3:0][5:0] claimed;
     logic [3:0][5:0] reserved;
-    logic [3:0]      eligible;
+    logic [3:0]      ready_now, eligible_q, eligible;
     logic [1:0]      host_passed;
     logic [1:0]      winner;
 
+    // Eligibility is registered. A port just granted sits out one cycle, so
+    // that its next request is judged with the claims of the grant. Levels and
+    // room only grow between the two cycles, so a registered yes stays true.
     always_comb begin
         for (int p = 0; p < 4; p++) begin
             if (request_write[p])
-                eligible[p] = request_valid[p] && write_level[p] >= 10'(claimed[p]) + 10'(request_length[p]);
+                ready_now[p] = request_valid[p] && write_level[p] >= 10'(claimed[p]) + 10'(request_length[p]);
             else
-                eligible[p] = request_valid[p] && read_room[p] >= 10'(reserved[p]) + 10'(request_length[p]);
+                ready_now[p] = request_valid[p] && read_room[p] >= 10'(reserved[p]) + 10'(request_length[p]);
         end
+    end
+
+    assign eligible = eligible_q & request_valid;
+
+    always_comb begin
 
         if (eligible[HOST] && host_passed == 2'd2)
             winner = 2'(HOST);
@@ -89,7 +97,9 @@ module sdram_arbiter (
             claimed <= '0;
             reserved <= '0;
             host_passed <= '0;
+            eligible_q <= '0;
         end else begin
+            eligible_q <= ready_now & ~grant;
             for (int p = 0; p < 4; p++) begin
                 claimed[p] <= claimed[p] + ((grant[p] && request_write[p]) ? 6'(request_length[p]) : 6'd0)
                               - 6'(write_pop[p]);

@@ -290,30 +290,17 @@ module sdram_controller #(
         end
     end
 
-    // Write data: the halfword loaded at the end of this cycle, low half first
-    logic       write_active, load_active;
-    logic [2:0] write_half, load_half;
-    logic [3:0] write_keep, load_keep;
-    logic       write_last, load_last;
+    // Write data, low half first. The engine is idle with its half count at 0,
+    // so the data of a burst's first halfword is chosen from registers alone.
+    logic       write_active, write_last, issue_write;
+    logic [2:0] write_half;
+    logic [3:0] write_keep, issue_keep;
     logic [1:0] write_engine_port;
 
-    always_comb begin
-        if (issue_burst && current.write) begin
-            load_active = 1'b1;
-            load_half = '0;
-            load_keep = burst_keep(current.burst, current.first_word, current.last_word);
-            load_last = current_last_burst;
-            write_port = current.port;
-        end else begin
-            load_active = write_active;
-            load_half = write_half;
-            load_keep = write_keep;
-            load_last = write_last;
-            write_port = write_engine_port;
-        end
-    end
-
-    assign write_pop = load_active && load_half[0] && load_keep[load_half[2:1]];
+    assign issue_write = issue_burst && current.write;
+    assign issue_keep = burst_keep(current.burst, current.first_word, current.last_word);
+    assign write_port = write_active ? write_engine_port : current.port;
+    assign write_pop = write_active && write_half[0] && write_keep[write_half[2:1]];
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -323,23 +310,29 @@ module sdram_controller #(
             write_last <= 1'b0;
             write_engine_port <= '0;
             dq_q <= '0;
-            dqm_q <= 2'b11;
+            dqm_q <= '0;
             drive_q <= 1'b0;
         end else begin
-            write_active <= load_active && load_half != 3'd7;
-            write_half <= load_half + 1'b1;
-            write_keep <= load_keep;
-            write_last <= load_last;
-            write_engine_port <= write_port;
-            dq_q <= load_half[0] ? write_data[31:16] : write_data[15:0];
-            dqm_q <= (load_active && !load_keep[load_half[2:1]]) ? 2'b11 : 2'b00;
-            drive_q <= load_active;
+            if (issue_write) begin
+                write_active <= 1'b1;
+                write_half <= 3'd1;
+                write_keep <= issue_keep;
+                write_last <= current_last_burst;
+                write_engine_port <= current.port;
+            end else if (write_active) begin
+                write_half <= write_half + 1'b1;
+                if (write_half == 3'd7)
+                    write_active <= 1'b0;
+            end
+            dq_q <= write_half[0] ? write_data[31:16] : write_data[15:0];
+            dqm_q <= (issue_write ? !issue_keep[0] : (write_active && !write_keep[write_half[2:1]])) ? 2'b11 : 2'b00;
+            drive_q <= issue_write || write_active;
         end
     end
 
     // Write completion, once the last halfword has been loaded
     logic write_done;
-    assign write_done = load_active && load_last && load_half == 3'd7;
+    assign write_done = write_active && write_last && write_half == 3'd7;
 
     // Read return: each burst's description waits READ_LATENCY cycles
     typedef struct packed {
@@ -397,7 +390,7 @@ module sdram_controller #(
     assign read_done = read_active && read_tag.last && read_half == 3'd7;
 
     assign done = write_done || read_done;
-    assign done_port = write_done ? write_port : read_tag.port;
+    assign done_port = write_done ? write_engine_port : read_tag.port;
 
     // Output and input registers
     logic [15:0] dq_capture, dq_stage;
@@ -464,7 +457,6 @@ module sdram_controller #(
         assign sdram_dqm = dqm_pin;
         assign sdram_a = address_pin;
         assign dq_out_pin = dq_pin;
-        assign sdram_dq = drive_pin ? dq_pin : 'z;
     end
 
     always_ff @(posedge clk)

@@ -110,7 +110,7 @@ module sdram_host_port (
     assign write_ready = !rst && write_free > 10'd1 && !window_taken;
     assign write_fifo_push = window_taken ? window_write : (write_valid && write_ready);
 
-    mem_fifo #(.WIDTH(32), .ADDRESS_BITS(9)) write_fifo (
+    mem_fifo #(.WIDTH(32), .ADDRESS_BITS(9), .STAGED(1'b1)) write_fifo (
         .clk(clk),
         .rst(rst),
         .write(write_fifo_push),

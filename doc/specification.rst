@@ -209,7 +209,31 @@ The frequency word F is in units of 2^-24 turn per symbol. With A1, A8 and A64 t
 
 F is held as a 24-bit signed number. The lag-L angle is 4L times the offset per symbol, so one unit of A1, A8 and A64 is 64, 8 and 1 units of F, and a full turn of A8 and A64 is 2^19 and 2^16 units of F.
 
-The estimator takes the last of its 1,440 symbols, finishes the three CORDICs and forms F within 32 core cycles. As built, F of X is ready 28 and F of Y 31 core cycles after the 1,440th symbol entered, because one CORDIC serves both polarizations. All symbols pass through a delay line of 512 core cycles, so the first symbol of the block reaches the derotator after F is ready, and the whole block is derotated with its own estimate. The next block's estimate is formed while the current block's tail is still being derotated.
+The estimator works through the 1,440 symbols at two a cycle rather than three. It writes them into a buffer of 480 words of three symbols as they arrive, and two product lanes read them back in order, one symbol each a cycle. Each lane forms the fourth power of its symbol and the symbol's three lag products, and the terms of both lanes are added into the sums. The sums are integers and do not depend on the order of their terms, so they are exactly the P_L above. One CORDIC with one micro-rotation a cycle serves both polarizations and takes the six sums in turn (X lags 1, 8 and 64, then Y). It first shifts a sum right one bit a cycle until both parts lie within 17 bits, which gives the same x and y as the shift sh above. Every sum is below 2^36 in magnitude (a term is at most 5,121^2), so a sum needs at most 20 shifts, and the CORDIC gives an angle at most 21 cycles after the one before.
+
+.. list-table:: Estimate timing in core cycles after the block's first symbol entered
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - 1,440th symbol enters
+     - 479
+   * - Last pair of symbols enters the product lanes
+     - 720
+   * - Sums complete
+     - 733
+   * - F of Y ready, at most
+     - 879
+   * - F of X and F of Y ready in the unit testbench (``make chain-unit``)
+     - 796 to 798 and 844 to 846
+   * - First symbol of the block reaches the derotator
+     - 1,024
+
+All symbols pass through a delay line of 1,024 core cycles, so the first symbol of the block reaches the derotator at least 145 cycles after F is ready, and the whole block is derotated with its own estimate. The estimator latency is fixed at 512 cycles after the 1,440th symbol entered (cycle 991), and the unit testbench checks every block against it. The next block's estimate is formed while the current block's tail is still being derotated.
+
+A new block restarts the product lanes and the CORDIC. The lanes read the window until cycle 720, and the CORDIC reads the last of the six sums by cycle 819, 86 cycles after the sums are complete. A block that is followed by the next one before cycle 806 therefore loses its estimate and is derotated with an older word. That takes a block of fewer than 2,416 symbols, which is always voided as too short, because BLOCK_SYMBOLS must be at least 2,416 (65,536 in the design and 4,096 in the test configuration).
+
+The delay line and the counting stage's history (see `Counting`_) together hold a block's symbols for 1,536 cycles. A block of 65,536 symbols takes 21,846 cycles at the chain's input. Its record ends 1,631 cycles after the cycle that carried its last symbol (1,024 in the delay line, 73 in the phase search, decoder and detector stages, 512 in the history and 22 for the record's words), measured in the unit testbench run of scenario ``qam16_diff``. The block thus takes 23,477 cycles or 260.9 us in the core, against one block period of 65,664 x 4 ns = 262.7 us (23,639 cycles) on the link at the minimum gap. The margin is 162 cycles (1.8 us).
 
 Why three lags
 ~~~~~~~~~~~~~~
@@ -390,7 +414,7 @@ A polarization holds at most 32 declared slips per block, including one declared
 Counting
 ~~~~~~~~
 
-Error flags and rotations pass through a history of 1,024 cycles (3,072 symbols) in the unit's RAM. That is longer than the 1,024-symbol deadline plus the detector's pipeline, and far longer than the 49 symbols a candidate can stay open. The counting stage at the end of the history knows the rotation h(k) that was in force at every symbol, as the detector finally decided it, and counts with it. The history holds r[k], the predicted t0 and t1 bits and the t2 and t3 error flags of each symbol.
+Error flags and rotations pass through a history of 512 cycles (1,536 symbols) in the unit's RAM. That is longer than the 1,024-symbol deadline plus the detector's pipeline, and far longer than the 49 symbols a candidate can stay open. The counting stage at the end of the history knows the rotation h(k) that was in force at every symbol, as the detector finally decided it, and counts with it. The history holds r[k], the predicted t0 and t1 bits and the t2 and t3 error flags of each symbol.
 
 With e[k] = r[k] - h(k) mod 4, the quadrant tributaries are counted for k > kq as follows. In non-differential mode the received value is v = Qe[k] + e[k]. In differential mode it is v = (Gray decode of the predicted bits) + e[k] - e[k-1], with e[kq] = 0. The errors of t0 and t1 are the Gray bits of v compared with the predicted bits. The in-quadrant tributaries t2 and t3 are counted from the symbol after their own lock, and a rotation does not touch them.
 
@@ -403,7 +427,7 @@ Block verdict
 
 A block ends valid when both sides delivered exactly 65,536 symbols, the header CRC passed, every pair gave its start-of-block word, neither side was voided on the way and neither polarization overflowed its slip queue (see `Void causes`_). The verdict travels down the chain with the block's last symbol. When the last symbol leaves the counting stage the block commits: its per-block counts are added to the 48-bit cumulative counters, its slips go to the slip log and its block record to the result stream. A voided block leaves only a void record. Its counts, slips, histogram counts and error-vector sums are dropped, and the cumulative counters are kept.
 
-The latency from a block's last symbol at the merger to its commit is fixed by the pipeline (estimator delay line 512 cycles, window look-ahead, decoder and detector stages, and the 1,024-cycle history, about 1,600 cycles in all). In the testbench run of ``tests/cases/smoke.case`` the last block's record ended 1,631 core cycles after the cycle that carried its last symbol and ``block_end``, which includes the 22 words of the record. After its last symbol, if the next block has not started, the chain runs with its clock enable high and all lanes invalid until the verdict. Inside a block it stalls only when a full input word is missing. Invalid lanes change no state, so live and playback results are equal.
+The latency from a block's last symbol at the merger to its commit is fixed by the pipeline (estimator delay line 1,024 cycles, window look-ahead, decoder and detector stages, and the 512-cycle history, about 1,600 cycles in all). In the testbench run of ``tests/cases/smoke.case`` the last block's record ended 1,631 core cycles after the cycle that carried its last symbol and ``block_end``, which includes the 22 words of the record. After its last symbol, if the next block has not started, the chain runs with its clock enable high and all lanes invalid until the verdict. Inside a block it stalls only when a full input word is missing. Invalid lanes change no state, so live and playback results are equal.
 
 Void causes
 ~~~~~~~~~~~

@@ -1,5 +1,5 @@
 // History and counting stage of one polarization. Rotations, predicted
-// quadrant bits and in-quadrant error flags pass a 1,024-cycle history, so
+// quadrant bits and in-quadrant error flags pass a 512-cycle history, so
 // that every slip is declared before its first symbol leaves it. The counting
 // stage then applies the queued slips at their k0 to get the rotation h(k) as
 // finally decided, counts bits and errors per tributary and sets the sync-lost
@@ -36,13 +36,13 @@ module block_counter (
 
   import chain_pkg::*;
 
-  localparam int DEPTH = 1024;
+  localparam int DEPTH = 512;
   localparam int SYNC_RUN_ERRORS = 256;
 
   // History
   logic [35:0] history_in, history_out;
-  logic [9:0]  history_address;
-  logic [10:0] history_filled;
+  logic [8:0]  history_address;
+  logic [9:0]  history_filled;
   logic        history_ready;
 
   always_comb begin
@@ -59,17 +59,17 @@ module block_counter (
       history_filled <= '0;
       history_ready <= 1'b0;
     end else if (ce) begin
-      history_address <= history_address + 10'd1;
-      if (history_filled != 11'(DEPTH)) history_filled <= history_filled + 11'd1;
+      history_address <= history_address + 9'd1;
+      if (history_filled != 10'(DEPTH)) history_filled <= history_filled + 10'd1;
       // the same as history_filled == DEPTH, as a flag
-      if (history_filled == 11'(DEPTH - 1)) history_ready <= 1'b1;
+      if (history_filled == 10'(DEPTH - 1)) history_ready <= 1'b1;
     end
   end
 
-  chain_ram #(.WIDTH(36), .ADDRESS_BITS(10), .BLOCK(1'b1), .OUTPUT_REGISTER(1'b1)) history (
+  chain_ram #(.WIDTH(36), .ADDRESS_BITS(9), .BLOCK(1'b1), .OUTPUT_REGISTER(1'b1)) history (
     .clk, .ce,
     .write(1'b1), .write_address(history_address), .write_data(history_in),
-    .read_address(history_address - 10'(DEPTH - 2)), .read_data(history_out)
+    .read_address(history_address - 9'(DEPTH - 2)), .read_data(history_out)
   );
 
   // Slip queue from the detector

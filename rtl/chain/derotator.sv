@@ -1,5 +1,5 @@
-// Delay line and derotator of one polarization. Every cycle passes a 512-cycle
-// delay line in block RAM, so the first symbol of a block comes out after its
+// Delay line and derotator of one polarization. Every cycle passes a
+// 1,024-cycle delay line in block RAM, so the first symbol of a block comes out after its
 // own frequency word is ready. There F is latched, a phase accumulator steps
 // F per symbol, and the rounded top 10 bits of each lane's phase address the
 // cosine and sine table. Three multipliers per lane turn the symbol back.
@@ -23,12 +23,12 @@ module derotator #(
 
   import chain_pkg::*;
 
-  localparam int DELAY = 512;
+  localparam int DELAY = 1024;
   localparam int STAGES = 6;
 
   // Delay line
-  logic [8:0]  write_address;
-  logic [9:0]  filled;
+  logic [9:0]  write_address;
+  logic [10:0] filled;
   logic [55:0] line_in, line_out;
 
   assign line_in = {in_marks, in_i[2], in_q[2], in_i[1], in_q[1], in_i[0], in_q[0]};
@@ -38,15 +38,15 @@ module derotator #(
       write_address <= '0;
       filled <= '0;
     end else if (ce) begin
-      write_address <= write_address + 9'd1;
-      if (filled != 10'(DELAY)) filled <= filled + 10'd1;
+      write_address <= write_address + 10'd1;
+      if (filled != 11'(DELAY)) filled <= filled + 11'd1;
     end
   end
 
-  chain_ram #(.WIDTH(56), .ADDRESS_BITS(9), .BLOCK(1'b1), .OUTPUT_REGISTER(1'b1)) delay_line (
+  chain_ram #(.WIDTH(56), .ADDRESS_BITS(10), .BLOCK(1'b1), .OUTPUT_REGISTER(1'b1)) delay_line (
     .clk, .ce,
     .write(1'b1), .write_address(write_address), .write_data(line_in),
-    .read_address(write_address + 9'd2), .read_data(line_out)
+    .read_address(write_address + 10'd2), .read_data(line_out)
   );
 
   // Stage 0: delay line output; markers are held off until the line has filled
@@ -55,7 +55,7 @@ module derotator #(
   logic signed [7:0]  data_q [STAGES+1][3];
 
   always_comb begin
-    marks[0] = (filled == 10'(DELAY)) ? marks_t'(line_out[55:48]) : NO_MARKS;
+    marks[0] = (filled == 11'(DELAY)) ? marks_t'(line_out[55:48]) : NO_MARKS;
     for (int l = 0; l < 3; l++) begin
       data_i[0][l] = line_out[16*l+8 +: 8];
       data_q[0][l] = line_out[16*l +: 8];

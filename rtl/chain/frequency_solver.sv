@@ -1,9 +1,9 @@
 // Angles and frequency words of both polarizations from their lag sums. The
-// X and Y chains finish their sums on the same cycle, so one pipelined CORDIC
-// takes the six sums on six consecutive cycles (X lags 1, 8, 64, then Y) and
-// the angles are combined as they come out. The chosen sum is registered
-// before the CORDIC, since the two chains sit apart. F of X is ready 16 cycles
-// after the sums, F of Y 19 cycles after.
+// X and Y chains finish their sums on the same cycle, and one CORDIC with a
+// micro-rotation a cycle takes the six sums in turn (X lags 1, 8, 64, then Y).
+// The angles are combined as they come out. The chosen sum is registered
+// before the CORDIC, since the two chains sit apart. F of Y is ready at most
+// 151 cycles after the sums; new sums restart the solver.
 module frequency_solver (
   input  logic               clk,
   input  logic               rst,
@@ -20,57 +20,69 @@ module frequency_solver (
   output logic               y_done
 );
 
-  localparam int CORDIC_LATENCY = 13;
-
-  // Feed: the sums stay in their accumulators until the next block's terms
-  logic [2:0]         feed;
-  logic [2:0]         slot_delay [CORDIC_LATENCY+1];
-  logic [2:0]         received;
-  logic               feed_valid, angle_valid, feed_valid_held;
-  logic signed [41:0] feed_re, feed_im, feed_re_held, feed_im_held;
+  // Feed: the sums stay in their accumulators until the next block's terms.
+  // They are below 2^36 in magnitude, so their low 40 bits are exact.
+  logic               start, feeding, feed_full, feed_take;
+  logic [2:0]         feed_slot, received;
+  logic signed [39:0] feed_re, feed_im, chosen_re, chosen_im;
+  logic               cordic_ready, angle_valid;
   logic signed [15:0] angle;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) feed <= '0;
-    else if (ce) feed <= (x_ready || y_ready) ? 3'd1 : (feed == 3'd0 || feed == 3'd5) ? 3'd0 : feed + 3'd1;
-  end
+  assign start = x_ready || y_ready;
+  assign feed_take = feeding && (!feed_full || cordic_ready);
 
   always_comb begin
-    feed_valid = x_ready || y_ready || feed != 3'd0;
-    case (slot_delay[0])
-      3'd0: begin feed_re = x_re[0]; feed_im = x_im[0]; end
-      3'd1: begin feed_re = x_re[1]; feed_im = x_im[1]; end
-      3'd2: begin feed_re = x_re[2]; feed_im = x_im[2]; end
-      3'd3: begin feed_re = y_re[0]; feed_im = y_im[0]; end
-      3'd4: begin feed_re = y_re[1]; feed_im = y_im[1]; end
-      default: begin feed_re = y_re[2]; feed_im = y_im[2]; end
+    case (feed_slot)
+      3'd0: begin chosen_re = 40'(x_re[0]); chosen_im = 40'(x_im[0]); end
+      3'd1: begin chosen_re = 40'(x_re[1]); chosen_im = 40'(x_im[1]); end
+      3'd2: begin chosen_re = 40'(x_re[2]); chosen_im = 40'(x_im[2]); end
+      3'd3: begin chosen_re = 40'(y_re[0]); chosen_im = 40'(y_im[0]); end
+      3'd4: begin chosen_re = 40'(y_re[1]); chosen_im = 40'(y_im[1]); end
+      default: begin chosen_re = 40'(y_re[2]); chosen_im = 40'(y_im[2]); end
     endcase
   end
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) feed_valid_held <= 1'b0;
-    else if (ce) feed_valid_held <= feed_valid;
+    if (rst) begin
+      feeding <= 1'b0;
+      feed_full <= 1'b0;
+      feed_slot <= '0;
+    end else if (ce) begin
+      if (start) begin
+        feeding <= 1'b1;
+        feed_full <= 1'b0;
+        feed_slot <= '0;
+      end else begin
+        if (feed_full && cordic_ready) feed_full <= 1'b0;
+        if (feed_take) begin
+          feed_full <= 1'b1;
+          feed_slot <= feed_slot + 3'd1;
+          if (feed_slot == 3'd5) feeding <= 1'b0;
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (ce) begin
-      feed_re_held <= feed_re;
-      feed_im_held <= feed_im;
+    if (ce && feed_take) begin
+      feed_re <= chosen_re;
+      feed_im <= chosen_im;
     end
   end
 
   vector_cordic cordic (
-    .clk, .rst, .ce,
-    .in_valid(feed_valid_held), .re(feed_re_held), .im(feed_im_held),
+    .clk, .rst, .ce, .abort(start),
+    .in_valid(feed_full && !start), .in_ready(cordic_ready), .re(feed_re), .im(feed_im),
     .out_valid(angle_valid), .angle
   );
 
-  // Slot of each angle, delayed as the register and the CORDIC delay its sum
-  assign slot_delay[0] = (x_ready || y_ready) ? 3'd0 : feed;
-  assign received = slot_delay[CORDIC_LATENCY];
-
-  always_ff @(posedge clk) begin
-    if (ce) for (int s = 1; s <= CORDIC_LATENCY; s++) slot_delay[s] <= slot_delay[s-1];
+  // Slot of each angle: they come out in feed order
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) received <= '0;
+    else if (ce) begin
+      if (start) received <= '0;
+      else if (angle_valid) received <= (received == 3'd5) ? 3'd0 : received + 3'd1;
+    end
   end
 
   // F = A64 + 2^16 m64 after F8 = 8 A8 + 2^19 m8, from A1, A8, A64 in turn
@@ -96,7 +108,7 @@ module frequency_solver (
     end else if (ce) begin
       x_done <= 1'b0;
       y_done <= 1'b0;
-      if (angle_valid) begin
+      if (angle_valid && !start) begin
         case (received)
           3'd0, 3'd3: angle_1 <= angle;
           3'd1, 3'd4: f8 <= a8_times_8 + (m8 <<< 19);

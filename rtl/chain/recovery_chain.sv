@@ -170,7 +170,7 @@ module recovery_chain #(
   end
 
 `ifdef VERILATOR
-  // The estimate is ready within 32 cycles of the 1,440th symbol
+  // The estimate is ready within 512 cycles of the 1,440th symbol
   int unsigned since_end;
   logic        waiting;
   always_ff @(posedge clk or posedge rst) begin
@@ -184,7 +184,7 @@ module recovery_chain #(
       end else if (waiting) begin
         since_end <= since_end + 1;
         if (frequency_done) waiting <= 1'b0;
-        if (frequency_done && since_end + 1 > 32)
+        if (frequency_done && since_end + 1 > 512)
           $error("frequency word ready %0d cycles after the estimate's last symbol", since_end + 1);
       end
     end

@@ -1,129 +1,136 @@
-// Pipelined vectoring CORDIC: angle of a 42-bit complex sum in units of 2^-16
-// turn, one sum accepted a cycle. The sum is normalized to 16 significant
-// bits and turned into the right half plane, then eight stages do two
-// micro-rotations each with fixed shifts. The angle is kept modulo 2^16, as
-// the result is. Latency 12 cycles.
+// Vectoring CORDIC with one micro-rotation a cycle: the angle of a complex sum
+// in units of 2^-16 turn. The normalizer shifts the sum right one bit a cycle
+// until both parts lie within 17 bits, then hands it to the rotator, which
+// turns it into the right half plane and does the 16 micro-rotations. The
+// normalizer takes the next sum while the rotator works, so sums follow each
+// other every max(s + 2, 17) cycles for s shifts. abort drops both.
 module vector_cordic (
   input  logic               clk,
   input  logic               rst,
   input  logic               ce,
+  input  logic               abort,
   input  logic               in_valid,
-  input  logic signed [41:0] re,
-  input  logic signed [41:0] im,
+  output logic               in_ready,
+  input  logic signed [39:0] re,
+  input  logic signed [39:0] im,
   output logic               out_valid,
   output logic signed [15:0] angle
 );
 
   import chain_pkg::*;
 
-  function automatic logic [41:0] magnitude(input logic signed [41:0] value);
-    return value[41] ? 42'(-value) : 42'(value);
+  // Normalizer. The shift is the smallest s with max(|Re|, |Im|) < 2^(16+s).
+  // After s shifts a part v = Re >>> s meets that when -2^16 < v < 2^16, or
+  // when v = -2^16 and a one was shifted out (then Re > -2^(16+s)).
+  logic               held, held_zero, sticky_re, sticky_im;
+  logic signed [39:0] held_re, held_im;
+  logic               fits, shift, load, handoff, rotator_free;
+
+  function automatic logic part_fits(input logic signed [39:0] value, input logic sticky);
+    logic all_zero, all_one, low_zero;
+    all_zero = value[39:16] == '0;
+    all_one = &value[39:16];
+    low_zero = value[15:0] == '0;
+    return all_zero || (all_one && (!low_zero || sticky));
   endfunction
 
-  // Bit length of the larger magnitude, as the bit length of their OR
-  function automatic logic [5:0] bit_length(input logic [41:0] value);
-    logic [5:0] length;
-    length = '0;
-    for (int i = 0; i < 42; i++) if (value[i]) length = 6'(i + 1);
-    return length;
-  endfunction
-
-  typedef struct packed {
-    logic               zero;
-    logic signed [18:0] x;
-    logic signed [18:0] y;
-    logic signed [15:0] z;
-  } vector_t;
-
-  // Stage 1: magnitudes
-  logic               valid_1, zero_1;
-  logic signed [41:0] re_1, im_1;
-  logic [41:0]        magnitude_or;
-
-  // Stage 2: shift amount
-  logic               valid_2, zero_2;
-  logic signed [41:0] re_2, im_2;
-  logic [4:0]         shift_2;
-
-  // Stage 3: shifted, turned into the right half plane
-  vector_t stage [9];
-
-  logic stage_valid [9];
+  assign fits = part_fits(held_re, sticky_re) && part_fits(held_im, sticky_im);
+  assign handoff = held && fits && rotator_free;
+  assign in_ready = !held || handoff;
+  assign load = in_valid && in_ready;
+  assign shift = held && !fits;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      valid_1 <= 1'b0;
-      valid_2 <= 1'b0;
-      for (int j = 0; j <= 8; j++) stage_valid[j] <= 1'b0;
+      held <= 1'b0;
     end else if (ce) begin
-      valid_1 <= in_valid;
-      valid_2 <= valid_1;
-      stage_valid[0] <= valid_2;
-      for (int j = 1; j <= 8; j++) stage_valid[j] <= stage_valid[j-1];
+      if (abort) held <= 1'b0;
+      else if (load) held <= 1'b1;
+      else if (handoff) held <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (ce) begin
-      logic [5:0] length;
-      logic signed [41:0] re_shifted, im_shifted;
-
-      re_1 <= re;
-      im_1 <= im;
-      zero_1 <= (re == '0) && (im == '0);
-      magnitude_or <= magnitude(re) | magnitude(im);
-
-      length = bit_length(magnitude_or);
-      re_2 <= re_1;
-      im_2 <= im_1;
-      zero_2 <= zero_1;
-      shift_2 <= (length > 6'd16) ? 5'(length - 6'd16) : 5'd0;
-
-      re_shifted = re_2 >>> shift_2;
-      im_shifted = im_2 >>> shift_2;
-      stage[0].zero <= zero_2;
-      if (re_shifted[41]) begin
-        stage[0].x <= 19'(-re_shifted);
-        stage[0].y <= 19'(-im_shifted);
-        stage[0].z <= 16'sh8000;
-      end else begin
-        stage[0].x <= 19'(re_shifted);
-        stage[0].y <= 19'(im_shifted);
-        stage[0].z <= '0;
+      if (load) begin
+        held_re <= re;
+        held_im <= im;
+        held_zero <= re == '0 && im == '0;
+        sticky_re <= 1'b0;
+        sticky_im <= 1'b0;
+      end else if (shift) begin
+        held_re <= held_re >>> 1;
+        held_im <= held_im >>> 1;
+        sticky_re <= sticky_re || held_re[0];
+        sticky_im <= sticky_im || held_im[0];
       end
     end
   end
 
-  // Stages 4 to 11: micro-rotations 2j and 2j + 1
-  function automatic vector_t rotate(input vector_t v, input int step);
-    vector_t next;
-    next = v;
-    if (!v.y[18]) begin
-      next.x = v.x + (v.y >>> step);
-      next.y = v.y - (v.x >>> step);
-      next.z = v.z + 16'(CORDIC_ANGLE[step]);
-    end else begin
-      next.x = v.x - (v.y >>> step);
-      next.y = v.y + (v.x >>> step);
-      next.z = v.z - 16'(CORDIC_ANGLE[step]);
-    end
-    return next;
-  endfunction
+  // Rotator: turn into the right half plane, then micro-rotation i on cycle i
+  logic               rotating, rotated_zero;
+  logic [3:0]         step;
+  logic signed [18:0] x, y, x_next, y_next;
+  logic signed [15:0] z, z_next;
+  logic               turn;
 
-  always_ff @(posedge clk) begin
-    if (ce) begin
-      for (int j = 0; j < 8; j++) stage[j+1] <= rotate(rotate(stage[j], 2 * j), 2 * j + 1);
-    end
+  assign rotator_free = !rotating || step == 4'd15;
+  assign turn = held_re[39];
+
+  // One adder per register: the direction inverts an operand and sets the
+  // carry in
+  always_comb begin
+    logic               negative;
+    logic signed [18:0] x_shifted, y_shifted;
+    logic signed [15:0] step_angle;
+    negative = y[18];
+    x_shifted = x >>> step;
+    y_shifted = y >>> step;
+    step_angle = 16'(CORDIC_ANGLE[step]);
+    x_next = x + (y_shifted ^ {19{negative}}) + 19'(negative);
+    y_next = y + (x_shifted ^ {19{!negative}}) + 19'(!negative);
+    z_next = z + ((step_angle ^ {16{negative}}) + 16'(negative));
   end
 
-  // Stage 12: A = zacc mod 65536, read as signed
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      rotating <= 1'b0;
+      step <= '0;
       out_valid <= 1'b0;
       angle <= '0;
     end else if (ce) begin
-      out_valid <= stage_valid[8];
-      angle <= stage[8].zero ? 16'sd0 : stage[8].z;
+      out_valid <= 1'b0;
+      if (abort) begin
+        rotating <= 1'b0;
+      end else begin
+        if (rotating) begin
+          step <= step + 4'd1;
+          if (step == 4'd15) begin
+            rotating <= 1'b0;
+            out_valid <= 1'b1;
+            angle <= rotated_zero ? 16'sd0 : z_next;
+          end
+        end
+        if (handoff) begin
+          rotating <= 1'b1;
+          step <= '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce) begin
+      if (handoff) begin
+        x <= turn ? -19'(held_re) : 19'(held_re);
+        y <= turn ? -19'(held_im) : 19'(held_im);
+        z <= turn ? 16'sh8000 : 16'sd0;
+        rotated_zero <= held_zero;
+      end else if (rotating) begin
+        x <= x_next;
+        y <= y_next;
+        z <= z_next;
+      end
     end
   end
 

@@ -1477,7 +1477,7 @@ A drain moves 16,384 x 32 bits of symbols, 64 kbit of flags and the descriptor, 
 Playback
 --------
 
-Playback streams stored blocks from the SDRAM into the chain in place of the link. The waveform area holds 100 slots of 65,536 symbols (256 KiB each, in the format of the capture symbol words). A table entry per slot gives the block index, the length in symbols (1 to 65,536) and whether the block has a good header.
+Playback streams stored blocks from the SDRAM into the chain in place of the link. The waveform area holds 100 slots of 65,536 symbols (256 KiB each, in the format of the capture symbol words), and a table entry per slot gives the block index, the length in symbols and whether the block has a good header.
 
 .. list-table:: Waveform table entry (16 bytes)
    :header-rows: 1
@@ -1487,22 +1487,56 @@ Playback streams stored blocks from the SDRAM into the chain in place of the lin
    * - 0
      - Block index
    * - 1
-     - Length in symbols, 1 to 65,536
+     - Length in symbols
    * - 2
      - Bit 0 set when the header is good
    * - 3
      - 0
 
-The playback reader sends the blocks of slots ``PLAY_FIRST`` to ``PLAY_FIRST + PLAY_COUNT - 1`` in turn, or repeats them until stopped in loop mode. For each block it writes a start word, the symbols, an index word when the table marks the header good, and then an end word, into an asynchronous FIFO of 1,024 words of 36 bits (a symbol and a tag with the link FIFO's codes, one symbol a word). In place of the end word a block marked with a bad header gets a void mark with cause 1, and a block shorter than 65,536 symbols a void mark with cause 4, as the link framer writes them. A stop command, or a mem reset, cuts the block in flight. A stop writes a void mark with cause 4. A mem reset cannot write, so the gearbox ends the block in flight with cause 4 when it sees the FIFO's writer in reset.
+Reader
+~~~~~~
 
-The core selects its source with ``CORE_SOURCE``, which is applied at the next block boundary at the gearbox. The playback FIFO then takes the place of the merged link words at the gearbox input. The gearbox presents a cycle only when three symbols of the block, or its last one or two, are available, and otherwise holds the clock enable low. Every register, RAM port and forwarding path in the chain honours the enable, and the run-out after a block's last symbol is the same as on the link, so playback results equal live results bit for bit.
+The playback reader in the mem domain sends the blocks of slots ``PLAY_FIRST`` to ``PLAY_FIRST + PLAY_COUNT - 1`` in turn, and in loop mode starts again from ``PLAY_FIRST`` until it is stopped. For each slot it reads the table entry, once every read of the previous block has landed. It then writes into the playback FIFO a start word and, for a good header, the index word, then the symbols, and it closes the block with an end word or a void mark once its last symbol has landed. The symbols are read in transactions of up to 16 words inside 64-byte blocks, each one only when the FIFO has room for all its words. A block sends min(length, BLOCK_SYMBOLS) symbols, and a length of 0 sends none.
 
-Playback alone can use the whole 1.4 Gb/s of the SDRAM, which at 32 bits a symbol is 43.75 Msymbol/s, so a block takes 1.5 ms and a list of 100 blocks 150 ms. Host access ranks above playback (see `SDRAM`_), so uploads, reads and the stop command are never held up by a playback.
+.. list-table:: How a block is closed (as the link framer would close it)
+   :header-rows: 1
+
+   * - Table entry
+     - Closing word
+   * - Bad header, any length
+     - Void mark, cause 1 (no index word was sent)
+   * - Good header, length below BLOCK_SYMBOLS
+     - Void mark, cause 4
+   * - Good header, length above BLOCK_SYMBOLS
+     - Void mark, cause 5, after BLOCK_SYMBOLS symbols
+   * - Good header, length BLOCK_SYMBOLS
+     - End word
+
+The FIFO holds 1,024 words of 36 bits: a tag in bits 35:32 with the link FIFO's codes (0 data, 1 start, 2 end, 3 void mark with the cause in bits 3:0, 4 index) and a symbol or index in bits 31:0. A start is refused when ``PLAY_COUNT`` is 0 or ``PLAY_FIRST + PLAY_COUNT`` exceeds 100, and has no effect while playback runs. A start waits until the SDRAM is initialized and the reads of a stopped playback have landed, which takes at most about 100 mem cycles. A stop writes a void mark with cause 4 in place of the rest of the block in flight within a few cycles, without waiting for any SDRAM transfer, and the reader drops the reads still in flight. ``PLAY_BLOCKS`` counts the blocks closed since the last start, and a block cut by a stop is not counted.
+
+Source
+~~~~~~
+
+The playback source in the core domain turns the FIFO, one symbol a word, into the core stream, three lanes a cycle. After a start word it takes the index word and the symbols into a buffer of three. It presents a cycle when three symbols are buffered and the next word shows whether the block ends with them, or when the end word follows one or two, and it marks the block's first cycle with ``block_start`` and its last with ``block_end``. Inside a block, from the first cycle to the last, ``ce`` is low whenever nothing can be presented. Before the first cycle and outside a block ``ce`` is high with every lane invalid, so after a block's last symbol the chain runs it out exactly as after the link and a lone block commits (design review R1). Every register, RAM port and forwarding path of the chain honours ``ce``, so playback results equal live results bit for bit.
+
+A void mark ends the block with one cycle in which ``block_end``, ``block_void`` and ``void_cause`` are set and no lane is valid, and symbols still in the buffer are dropped. ``block_index`` carries the index word for a valid block and for causes 4 and 5 after a good header, and 0xFFFFFFFF otherwise. Words outside a block other than a start word are dropped. The source takes the next start word no sooner than 256 core cycles after a block's end, so that however short the blocks, fewer than eight blocks wait in the core for their verdicts, which come about 1,600 cycles after a block's last symbol. While the histograms hold a block start (``start_hold``), the block's first cycle waits.
+
+The source presents at most three symbols in four core cycles (67.5 Msymbol/s), more than the SDRAM can supply. Playback alone can use the whole SDRAM, which at 70% and 32 bits a symbol is 43.75 Msymbol/s, so a block takes 1.5 ms and a list of 100 blocks 150 ms. The unit bench measures 61.7 Msymbol/s over three 65,536-symbol blocks (``mem_bench playback``). Host access ranks above playback (see `SDRAM`_), so uploads, reads and the stop command are never held up by a playback.
+
+Source selection
+~~~~~~~~~~~~~~~~
+
+``CORE_SOURCE`` selects the link or playback and is applied at a block boundary: the switch waits until neither the link nor the playback source is inside a block, so the core never sees half a block. Playback starts a block only while it is selected and asked for, and blocks that the link forwards while playback is selected are not seen by the core. After a switch to the link, the first block the core sees is the next one the link starts. ``CORE_STATUS`` shows the source in use and whether the selected source is inside a block.
+
+Resets
+~~~~~~
+
+A mem reset stops the reader and clears ``PLAY_STATUS`` and ``PLAY_BLOCKS``, and the settings are kept. The reader cannot write during the reset, so the source ends the block in flight with cause 4 as soon as it sees the FIFO's writer in reset, and the FIFO is flushed once that reset has ended. A core reset restarts the source and flushes the FIFO after it. The reader meanwhile keeps writing the rest of the block in flight, which the source drops up to the next start word. The core reports that block with its cause-13 record, as for the link. While the core is in reset the FIFO shows full to the reader, so playback pauses.
 
 SDRAM
 -----
 
-The SDRAM is one 256-Mbit SDR part with a 16-bit bus at 125 MHz (4 banks x 8,192 rows x 512 columns). The controller runs in the mem domain. The byte address maps as column = A[9:1], bank = A[11:10] and row = A[24:12], so a sequential stream crosses a bank at every 1 KiB row.
+The SDRAM is one 256-Mbit SDR part with a 16-bit bus at 125 MHz (4 banks x 8,192 rows x 512 columns). The controller and its arbiter run in the mem domain. The byte address A maps as column = {A[11:8], A[5:1]}, bank = A[7:6] and row = A[24:12], so consecutive 64-byte blocks rotate over the four banks and a sequential stream finds each bank idle when it gets there.
 
 Device figures
 ~~~~~~~~~~~~~~
@@ -1552,17 +1586,26 @@ These are typical figures of such parts in their 133 MHz grade. They are assumed
      - 100 us
      - 12,500
 
-After the power-up wait the controller precharges all banks, issues two refreshes and loads the mode register (CAS latency 3, burst length 8, sequential).
+Initialization and refresh
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After its reset the controller raises CKE and sends NOP for 12,500 cycles, then a precharge of all banks, two refreshes tRFC apart and the mode register (0x033: CAS latency 3, burst length 8, sequential, burst writes). It is ready tMRD later, which ``SDRAM_STATUS`` bit 0 shows, and no port is granted before. During a mem reset CKE is low, and the whole sequence runs again afterwards, so the ports are ready about 100 us after a mem reset ends.
+
+A refresh is requested every 880 cycles. From the request the controller takes no new transaction, finishes the two it holds, waits until every bank has closed, and refreshes. The wait is at most two transactions and a precharge, under 90 cycles, so two refreshes are never more than 976 cycles apart. The unit bench's SDRAM model checks that bound on every refresh, and the largest interval seen under full load is 955 cycles.
 
 Transactions and efficiency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every access is a transaction of up to 32 words of 16 bits, aligned to 64 bytes, inside one row: an activate, bursts of 8 back to back, and a precharge. Smaller host writes use the data masks. A 32-word read occupies the bus for 36 cycles (activate, tRCD, 32 data cycles, and precharge with tRP overlapping the CAS latency), or 89%. A 32-word write occupies 38 cycles (tWR and tRP after the last data), or 84%. Refresh takes about 11 cycles in 976, or 1.1%. A long stream therefore runs at about 82% to 87%. We rate the controller at 70%, or 1.4 Gb/s, which leaves about 12 points for short host transactions and read-write turnarounds. Every rate in this document uses the 70% figure.
+A transaction moves 1 to 16 words of 32 bits inside one 64-byte block: an activate, then one burst of 8 halfwords (4 words) for each group of four words it touches, back to back, the last with auto precharge. Words of a burst outside the transaction are masked with DQM on writes and dropped on reads. A 32-bit word at byte address a holds the halfword at a in bits 15:0 and the one at a + 2 in bits 31:16.
+
+The controller holds two transactions. While the current one issues its bursts, the next one is activated in its own bank, and its first burst follows the current one's last without a gap. A full 16-word transaction thus takes 32 cycles of the data bus and no more when its successor is in another bank. Between a read burst and a write burst there are 12 cycles instead of 8, to turn the bus around. A transaction in the same bank as the one before waits for that bank's precharge, which ends 10 cycles after a read burst with auto precharge and 12 after a write burst. Refresh takes about 11 cycles in 880.
+
+The unit bench measures 98.1% of the cycles carrying data for a sequential write stream and 95.8% for a read stream, in 64 KiB of 256-word commands (``mem_bench stream``). We still rate the controller at 70%, or 1.4 Gb/s, which leaves room for short host transactions, bank conflicts and turnarounds, and every rate in this document uses the 70% figure.
 
 Arbiter and ports
 ~~~~~~~~~~~~~~~~~
 
-Four ports share the controller through an arbiter that grants one transaction at a time. A refresh that falls due is taken at the next transaction boundary, at most 38 cycles late.
+Four ports share the controller. Each presents one transaction at a time, which the arbiter may grant only when the port's words are ready: a write needs all its words in the port's write FIFO, and a read needs room for all of them in the port's read sink, counting what earlier grants of the port have claimed. The controller then never waits for data or room inside a transaction.
 
 .. list-table:: SDRAM ports
    :header-rows: 1
@@ -1574,23 +1617,39 @@ Four ports share the controller through an arbiter that grants one transaction a
    * - Event log
      - 1
      - Result stream words, written into the event-log ring
-     - Result stream FIFO, core to mem, 512 x 36 (1 RAM)
+     - Result FIFO, core to mem, 512 x 36 (1 RAM)
    * - Capture drain
      - 2
      - One capture of 590 kbit after each freeze
-     - 512 x 36 (1 RAM)
+     - 512 x 32 (1 RAM)
    * - Host access
      - 3
-     - Register window, burst reads and writes, uploads
-     - Write 1,024 x 36, read 1,024 x 36 (2 RAMs each)
+     - The bridge's SDRAM window and ``SDRAM_DATA``
+     - Write 512 x 32, read 512 x 32 (1 RAM each)
    * - Playback read
      - 4
-     - Stored blocks, up to the whole remaining rate
+     - Table entries and stored blocks, up to the whole remaining rate
      - Playback FIFO, mem to core, 1,024 x 36 (2 RAMs)
 
-The highest priority port with a transaction waiting wins, with one exception that reserves a share for the host: a host transaction that has waited through two consecutive grants to the event log or the drain wins the next grant. A host transaction therefore waits at most for the transaction in progress, two more and a refresh, 38 + 2 x 38 + 11 = 125 cycles (1 us), and the host gets at least a third of the transactions while it has work. A drain with a busy host still gets two thirds of 1.4 Gb/s and finishes within 0.65 ms. Playback takes whatever is left. It stalls by clock enable and stays bit-exact whatever its rate.
+Of the eligible ports the one with the highest priority wins, with one exception that reserves a share for the host: an eligible host transaction that has seen two grants go to the event log or the drain wins the next grant. Eligibility is judged from registered levels, and a port sits out the cycle after its grant. A host transaction therefore waits at most for the two transactions the controller holds, two more to the event log or the drain and a refresh, about 4 x 38 + 11 = 163 cycles (1.3 us), and the host gets at least a third of the transactions while it has work. Playback takes whatever is left and stays bit-exact whatever its rate. The unit bench shows a host share of 34.2% against a saturating drain with playback running and playback getting no transaction meanwhile (``mem_bench arbiter``), and host reads during playback waiting at most 90 cycles from command to first word (``mem_bench load``, design review R12).
 
-The event-log port writes whatever words are waiting, up to 32 per transaction, and advances the word count ``EVLOG_WRITTEN`` only after a transaction's data is in the SDRAM. A host read issued after reading the count therefore sees every word below it. The core checks the FIFO for room for a whole record before writing it. When there is no room, because the mem domain is in reset or the ring cannot keep up, the record is dropped and counted in the core (reported with the counter snapshot), so the stream in the SDRAM stays a sequence of whole records.
+The host port takes commands of 1 to 256 words (``valid``, ``ready``, ``write``, ``address[24:2]``, ``length[8:0]``) with a write-data and a read-data stream of 32-bit words (``valid``, ``ready``, ``data``), in order, and splits each command into transactions at the 64-byte boundaries. It takes a command when the SDRAM is initialized and the previous command has been split. ``SDRAM_DATA`` uses the same port for one word, once the port is idle and every read of the bridge has come back, so the two never mix. Before the SDRAM is initialized ``SDRAM_DATA`` reads 0 and drops writes, and answers at once.
+
+Event log
+~~~~~~~~~
+
+The result stream enters the result FIFO in the core domain. A record is taken only when the FIFO has room for 22 words, the longest record, at its first word, and it becomes visible to the mem side with its last word, so the mem side only ever sees whole records. A record that finds no room is dropped whole and counted (``results_dropped`` of the memory unit, for ``SNAP_RESULTS_DROPPED``, cleared with the counters). So is a record that loses its room half way, which happens only when the FIFO is flushed, and a record cut by a core reset, whose remaining words the writer drops after the reset.
+
+The mem side writes whatever words wait, up to the end of the current 64-byte block of the ring, with up to two transactions in flight, and advances ``EVLOG_WRITTEN`` when a transaction's last word has been written into the SDRAM. Word n of the stream goes to 0x040_0000 + 4 (n mod 524,288), so when the host falls behind by more than 524,288 words the oldest words are overwritten, which the host sees from the count. A restart through ``EVLOG_CTRL`` takes effect when no transaction is in flight: the count returns to 0, and if the log then stands inside a record, the rest of that record is discarded first, so the ring starts with a whole record.
+
+While mem is in reset, the FIFO shows full to the core, so every record is dropped and counted. Records that wait in the FIFO when a mem reset begins are flushed with it and are not counted, because the reset also restarts the log.
+
+Capture drain
+~~~~~~~~~~~~~
+
+The drain starts when the capture ring shows frozen (see `Drain and rearm`_) and the SDRAM is initialized. It first reads descriptor word 1, whose capture number c names slot c mod 32, then reads the ring in 128 groups of 128 symbols, each group twice: once for its symbol words and once for its flags, which it packs eight to a word. The words queue in a 512-word FIFO in the order of their transactions, eight of 16 symbol words and one of 16 flag words per group, and the descriptor follows last. Once every transaction is in the SDRAM the drain toggles ``drain_done`` and waits for the ring to fall from frozen before it takes the next capture. ``drain_done`` and the record that the capture has been reported are not reset by a mem reset, so a mem reset during a drain makes the drain start again from the beginning, and a capture is never reported twice.
+
+A drain moves 16,384 + 2,048 + 16 words. The unit bench measures 305 us for a drain alone (``mem_bench drain``) and up to 384 us with the host, the event log and playback all busy (``mem_bench load``), within the 0.4 ms of the requirements.
 
 Address map
 ~~~~~~~~~~~
@@ -1623,14 +1682,14 @@ Address map
      - 0x1FF_FFFF
      - 100 slots of 256 KiB, slot s at 0x070_0000 + s x 0x4_0000
 
-A 32-bit word at byte address a holds the halfword at a in bits 15:0 and the one at a + 2 in bits 31:16. The event-log ring holds about 24,000 blocks (a block record and a few slips, about 90 bytes a block), or 6 s of blocks at the line rate, so the host reads it at least that often. The host can read and write every region. The hardware never checks whether the host writes into a region that the hardware is using.
+The event-log ring holds about 24,000 blocks (a block record and a few slips, about 90 bytes a block), or 6 s of blocks at the line rate, so the host reads it at least that often. The host can read and write every region. The hardware never checks whether the host writes into a region that the hardware is using.
 
 Interface timing
 ~~~~~~~~~~~~~~~~
 
-Command, address and write data are launched from output registers on the mem clock. The SDRAM clock is a mem PLL output at 180 degrees (4 ns later), sent through an output DDR cell. With an output skew of up to 1.0 ns between the SDRAM pins and a trace mismatch of 0.2 ns (both assumed), the SDRAM sees 4.0 - 1.2 = 2.8 ns of setup against tIS = 1.5 ns and 2.8 ns of hold against tIH = 0.8 ns.
+Command, address, DQM and write data leave through output registers in the I/O cells (ODDRX1F with both inputs equal) on the mem clock, and the data bus is released by a fabric flop in step with them. The SDRAM clock is a mem PLL output at 180 degrees (4 ns later), sent through an ODDRX1F. With an output skew of up to 1.0 ns between the SDRAM pins and a trace mismatch of 0.2 ns (both assumed), the SDRAM sees 4.0 - 1.2 = 2.8 ns of setup against tIS = 1.5 ns and 2.8 ns of hold against tIH = 0.8 ns.
 
-Read data returns within a window that opens tAC plus the clock and data flight times (1.0 ns each way, assumed) after the forwarded clock edge, 7.4 ns, and closes 8 + tOH + 1.6 = 12.3 ns after it, with 0.8 ns as the shortest flight. The window is 4.9 ns wide. The read data is captured in input registers on a fourth mem PLL output whose phase puts the edge at the centre of the window, 9.85 ns after the forwarded clock edge, and then retimed into the mem clock. That leaves 2.45 ns either side, less 1.0 ns of clock skew and 0.5 ns of register setup or hold (assumed), so 0.95 ns of slack each way. The capture phase is set from the routed output delays and checked on the board, which only hardware can show.
+Read data returns within a window that opens tAC plus the clock and data flight times (1.0 ns each way, assumed) after the forwarded clock edge, 7.4 ns, and closes 8 + tOH + 1.6 = 12.3 ns after it, with 0.8 ns as the shortest flight. The window is 4.9 ns wide. Counted from the mem clock edge that launched the read command, it lies from 27.4 to 32.3 ns. Each DQ input passes a DELAYF set to 86 taps (2.15 ns at 25 ps a tap, assumed), which moves the window to 29.55 to 34.45 ns, and is captured in an IDDRX1F on the mem clock edge at 32 ns. That leaves 2.45 ns either side, less 1.0 ns of clock skew and 0.5 ns of register setup or hold (assumed), so 0.95 ns of slack each way. The delay is set from the routed output delays and checked on the board, which only hardware can show. The IDDRX1F presents the sample a cycle later and a fabric register takes it, so the first halfword of a burst is in the controller 8 cycles after the cycle that decided the read (CAS latency + 5).
 
 Host interface
 --------------

@@ -261,7 +261,7 @@ Every data and frame pair runs at 500 Mb/s. The bit order on the pairs and the l
 
 The flash clock leaves on the dedicated CCLK pin through the USRMCLK primitive, so it has no port of its own. That makes 102 pins in all.
 
-In this image the SDRAM, PHY and flash pins are held idle, ``trigger_out``, ``led[2]`` and ``led[3]`` stay low and ``reboot_n`` stays released, because the units behind them are not built yet.
+In this image the PHY and flash pins are held idle, ``trigger_out``, ``led[2]`` and ``led[3]`` stay low and ``reboot_n`` stays released, because the units behind them are not built yet.
 
 Clocks at the ports
 ~~~~~~~~~~~~~~~~~~~
@@ -452,7 +452,7 @@ SDRAM and event log
      - ``SDRAM_STATUS``
      - RO
      - 0
-     - Bit 0 initialized
+     - Bit 0 initialized, about 100 us after configuration or a mem reset
    * - 0x0204
      - ``SDRAM_ADDRESS``
      - RW
@@ -462,17 +462,17 @@ SDRAM and event log
      - ``SDRAM_DATA``
      - RW
      -
-     - Reads or writes the word at ``SDRAM_ADDRESS``, which then advances by 4 and wraps at 32 MiB
+     - Reads or writes the word at ``SDRAM_ADDRESS``, which then advances by 4 and wraps at 32 MiB. The access waits until the host port is idle, and a write is answered once its word is queued. Before ``SDRAM_STATUS`` bit 0 is set, reads return 0, writes are dropped and the address stays.
    * - 0x020C
      - ``EVLOG_WRITTEN``
      - RO
      - 0
-     - Words of the result stream written into the event-log ring since the last mem reset or restart. Word n is at SDRAM byte address 0x040_0000 + 4 (n mod 524,288).
+     - Words of the result stream written into the event-log ring since the last mem reset or restart, counted once their transaction is in the SDRAM. Word n is at SDRAM byte address 0x040_0000 + 4 (n mod 524,288).
    * - 0x0210
      - ``EVLOG_CTRL``
      - WO
      -
-     - Bit 0 restart: the count returns to 0 and the next word goes to the ring base
+     - Bit 0 restart, applied once no transaction of the event log is in flight: the count returns to 0 and the next whole record goes to the ring base (the rest of a record the log stands in is discarded)
 
 Playback
 ~~~~~~~~
@@ -489,7 +489,7 @@ Playback
      - ``PLAY_CTRL``
      - WO
      -
-     - Bit 0 start, bit 1 stop
+     - Bit 0 start, bit 1 stop. A start waits until the SDRAM is initialized and has no effect while playback runs.
    * - 0x0304
      - ``PLAY_FIRST``
      - RW
@@ -514,9 +514,9 @@ Playback
      - ``PLAY_BLOCKS``
      - RO
      - 0
-     - Blocks sent since the last start
+     - Blocks closed with an end word or a void mark since the last start. A block cut by a stop is not counted.
 
-Playback feeds the chain only while ``CORE_SOURCE`` selects it.
+Playback feeds the chain only while ``CORE_SOURCE`` selects it. A mem reset stops playback and clears ``PLAY_STATUS`` and ``PLAY_BLOCKS``, and the three settings keep their values.
 
 Flash
 ~~~~~
@@ -802,7 +802,7 @@ The ``SNAP_`` registers (0x1104 to 0x11FC) can be read in one burst after ``COUN
 Event log, block results and slip log
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The event log is the result stream of the specification, word for word: block, slip and void records in the order the core wrote them. It lies in the SDRAM ring at 0x040_0000 (2 MiB), read through the SDRAM part of the address space. The slip log is the slip records in it. The slips of a block come before its block record, and a voided block has only its void record. The host reads words below ``EVLOG_WRITTEN`` and compares the count with its own read position. A difference of more than 524,288 words means the oldest words were overwritten. A record dropped for a full result FIFO is missing whole and counted in ``SNAP_RESULTS_DROPPED``.
+The event log is the result stream of the specification, word for word: block, slip and void records in the order the core wrote them. It lies in the SDRAM ring at 0x040_0000 (2 MiB), read through the SDRAM part of the address space. The slip log is the slip records in it. The slips of a block come before its block record, and a voided block has only its void record. The host reads words below ``EVLOG_WRITTEN`` and compares the count with its own read position. A difference of more than 524,288 words means the oldest words were overwritten. A record dropped for a full result FIFO, or while mem is in reset, is missing whole and counted in ``SNAP_RESULTS_DROPPED``. After a mem reset or a restart the log starts again at the ring base with a whole record, and records that waited in the result FIFO when a mem reset began are lost uncounted. For example, a 16-QAM block with one slip in X adds a slip record (0xB2, 2 words) and its block record (0xB1, 22 words), so ``EVLOG_WRITTEN`` grows by 24.
 
 Captures
 ~~~~~~~~
@@ -812,7 +812,7 @@ Capture c is in SDRAM slot c mod 32 at 0x000_0000 + 0x2_0000 (c mod 32), in the 
 Waveform upload
 ~~~~~~~~~~~~~~~
 
-A block for playback is written as 32-bit symbol words (31:24 XI, 23:16 XQ, 15:8 YI, 7:0 YQ, symbol k at offset 4k) into slot s of the waveform area at 0x070_0000 + 0x4_0000 s, and described by table entry s at 0x060_0000 + 16 s (block index, length, header-good flag, 0).
+A block for playback is written as 32-bit symbol words (31:24 XI, 23:16 XQ, 15:8 YI, 7:0 YQ, symbol k at offset 4k) into slot s of the waveform area at 0x070_0000 + 0x4_0000 s, and described by table entry s at 0x060_0000 + 16 s (block index, length in symbols, header-good flag in bit 0, 0). A block sends min(length, 65,536) symbols. A bad header closes it with cause 1, and with a good header a length below 65,536 closes it with cause 4 and one above with cause 5, as the specification's Playback section gives. The table entry is read when the block's turn comes, so an entry may be changed for a slot that a running playback has not reached yet.
 
 Register bridge
 ---------------
@@ -1154,6 +1154,12 @@ The table gives the outcome wherever two requests can meet on one address or res
      - Executed in request order. A read after a write returns the written data.
    * - Playback start while running
      - No effect
+   * - Playback start right after a stop
+     - Held until the reads of the stopped playback have landed, at most about 100 mem cycles, then executed
+   * - ``SDRAM_DATA`` access while a burst of the bridge runs on the SDRAM
+     - Held until the burst's transactions are done and its read words have left, then executed, so the two keep request order
+   * - ``EVLOG_CTRL`` restart while the event log writes
+     - Applied after the transactions in flight. Every word counted before the restart is in the SDRAM, and the ring restarts with a whole record.
    * - Playback stop while running
      - The block in flight is cut and voided with cause 4, within a few cycles. The stop does not wait for any SDRAM transfer.
    * - Flash command while the writer or the flash is busy

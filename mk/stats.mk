@@ -1,9 +1,9 @@
 # Statistics: unit testbench of the histograms, error vectors and capture
 # ring against the model, and their out-of-context timing
 
-.PHONY: stats-unit stats-unit-selftest stats-unit-full stats-ooc
+.PHONY: stats-unit stats-unit-selftest stats-ooc
 TEST_TARGETS += stats-unit stats-unit-selftest
-FULL_TARGETS += stats-unit-full stats-ooc
+FULL_TARGETS += stats-ooc
 
 STATS_BUILD := $(BUILD)/stats
 STATS_RTL := rtl/chain/chain_pkg.sv $(sort $(wildcard rtl/stats/*.sv))
@@ -31,9 +31,8 @@ $(STATS_BUILD)/bench: $(STATS_BUILD)/inputs.sha $(STATS_BUILD)/model/libsamodel.
 		{ rm -f $@; grep -E "^%Error|error:" $(STATS_BUILD)/build.log | head -n 30; \
 		  echo "stats-unit: build failed, log in $(STATS_BUILD)/build.log"; exit 1; }
 
-# CI runs the scenarios on short blocks; the full-size blocks of the tag
-# and saturation scenarios run in stats-unit-full
-STATS_CI_SCENARIOS := blocks capture
+# Every scenario runs in CI, all of them in a few seconds
+STATS_CI_SCENARIOS := blocks tags saturation reset short capture
 
 stats-unit: $(STATS_BUILD)/bench
 	@if cmp -s $(STATS_BUILD)/inputs.sha $(STATS_BUILD)/unit.pass; then \
@@ -46,9 +45,6 @@ stats-unit: $(STATS_BUILD)/bench
 		done; \
 		test $$status -eq 0 && cp $(STATS_BUILD)/inputs.sha $(STATS_BUILD)/unit.pass; \
 	fi
-
-stats-unit-full: $(STATS_BUILD)/bench
-	@$(STATS_BUILD)/bench --scenario=all | tee $(STATS_BUILD)/unit-full.log; test $${PIPESTATUS[0]} -eq 0
 
 # The comparisons must catch a wrong input: one symbol changed on its way
 # into the design and not into the model has to fail each CI scenario

@@ -264,6 +264,11 @@ void CaptureRing::freeze() {
     capture_.descriptor[5] = post_;
 }
 
+void CaptureRing::reset() {
+    if (state_ != RingState::frozen) state_ = RingState::idle;
+    trigger_waiting_ = false;
+}
+
 void CaptureRing::drained() {
     if (state_ != RingState::frozen) return;
     ++done_;

@@ -331,10 +331,23 @@ module capture_ring (
   logic [35:0] ram_data [16];
   logic [13:0] read_position;
 
+  // Group writes leave a register stage after the gearbox
+  logic        write_stage;
+  logic [3:0]  write_slots;
+  logic [11:0] write_group;
+  logic [35:0] write_word [4];
+
+  always_ff @(posedge clk) begin
+    write_stage <= slot_write != '0;
+    write_slots <= slot_write;
+    write_group <= group;
+    write_word <= slot;
+  end
+
   for (genvar m = 0; m < 16; m++) begin : rams
     stats_ram #(.WIDTH(36), .ADDRESS_BITS(10)) ring (
-      .write_clock(clk), .write(slot_write[m % 4] && group[1:0] == 2'(m / 4)),
-      .write_address(group[11:2]), .write_data(slot[m % 4]),
+      .write_clock(clk), .write(write_stage && write_slots[m % 4] && write_group[1:0] == 2'(m / 4)),
+      .write_address(write_group[11:2]), .write_data(write_word[m % 4]),
       .read_clock(clk_mem), .read(1'b1), .read_address(read_position[13:4]), .read_data(ram_data[m])
     );
   end
@@ -360,25 +373,31 @@ module capture_ring (
 
   assign drain_frozen = frozen_sync;
 
-  // Drain reads: position, RAM, then the RAM's word; three cycles
+  // Drain reads: the RAMs take the position at once, a first register picks
+  // one RAM of each four, the second the word; three cycles
   logic        descriptor1, descriptor2, empty1, empty2;
-  logic [3:0]  word1, ram2;
+  logic [3:0]  word1, ram1;
+  logic [1:0]  quarter2;
   logic [31:0] descriptor_word2;
+  logic [35:0] quarter_data [4];
+
+  assign read_position = cdc_start + drain_address[13:0];
 
   always_ff @(posedge clk_mem) begin
     descriptor1 <= drain_address[14];
     word1 <= drain_address[3:0];
     empty1 <= {1'b0, drain_address[13:0]} >= cdc_count;
-    read_position <= cdc_start + drain_address[13:0];
+    ram1 <= read_position[3:0];
 
     descriptor2 <= descriptor1;
     empty2 <= empty1;
-    ram2 <= read_position[3:0];
+    quarter2 <= ram1[3:2];
     descriptor_word2 <= word1 < 4'd6 ? cdc_descriptor[word1[2:0]] : 32'd0;
+    for (int q = 0; q < 4; q++) quarter_data[q] <= ram_data[4 * q + 32'(ram1[1:0])];
 
     if (descriptor2) drain_data <= {4'd0, descriptor_word2};
     else if (empty2) drain_data <= '0;
-    else drain_data <= ram_data[ram2];
+    else drain_data <= quarter_data[quarter2];
   end
 
 endmodule

@@ -184,26 +184,28 @@ module error_vectors (
       end
     end
 
-    // The step's value summed over the lanes, held for phases 2 and 3
+    // The step's value of each lane in phase 0, their sum in phase 1, held
+    // for phases 2 and 3
+    logic signed [32:0] lane_value [3];
+
     always_ff @(posedge clk) begin
-      if (phase == 2'd1) begin
-        logic signed [32:0] total;
-        total = '0;
+      if (phase == 2'd0) begin
         for (int l = 0; l < 3; l++) begin
           logic [ENTRY-1:0] e;
           e = lane_entry[p][l][committing_set];
+          lane_value[l] <= '0;
           if (lane_valid[p][l][committing_set]) begin
             case (step_value)
-              3'd0: total = total + 33'(e[118:104]);
-              3'd1: total = total + 33'(signed'(e[103:81]));
-              3'd2: total = total + 33'(signed'(e[80:58]));
-              3'd3: total = total + 33'(e[57:29]);
-              default: total = total + 33'(e[28:0]);
+              3'd0: lane_value[l] <= 33'(e[118:104]);
+              3'd1: lane_value[l] <= 33'(signed'(e[103:81]));
+              3'd2: lane_value[l] <= 33'(signed'(e[80:58]));
+              3'd3: lane_value[l] <= 33'(e[57:29]);
+              default: lane_value[l] <= 33'(e[28:0]);
             endcase
           end
         end
-        step_add[p] <= total;
       end
+      if (phase == 2'd1) step_add[p] <= lane_value[0] + lane_value[1] + lane_value[2];
     end
 
     // Cumulative sums, two copies of 160 words a polarization

@@ -112,11 +112,11 @@ module histogram_plane (
     end
   end
 
-  // Merge: read, select, then add and write back
-  logic        merge_valid1, merge_valid2;
-  logic [11:0] merge_address1, merge_address2;
+  // Merge: read, sum the lanes, then add and write back
+  logic        merge_valid1, merge_valid2, merge_valid3;
+  logic [11:0] merge_address1, merge_address2, merge_address3;
   logic [2:0]  merge_tag1, merge_tag2;
-  logic        copy1, copy2;
+  logic        copy1, copy2, copy3;
   logic [17:0] merge_lane [3];
   logic [17:0] merge_total;
   logic [17:0] copy_data [2];
@@ -134,7 +134,8 @@ module histogram_plane (
     merge_total <= copy_data[copy1];
   end
 
-  logic [16:0] block_sum;
+  logic [16:0] block_sum, block_sum3;
+  logic [17:0] merge_total3;
   logic [18:0] merged;
   logic [17:0] merged_word;
 
@@ -142,11 +143,22 @@ module histogram_plane (
     block_sum = '0;
     for (int l = 0; l < 3; l++)
       if (merge_lane[l][17:15] == merge_tag2) block_sum = block_sum + 17'(merge_lane[l][14:0]);
-    merged = 19'(merge_total) + 19'(block_sum);
+  end
+
+  always_ff @(posedge clk) begin
+    merge_valid3 <= merge_valid2;
+    merge_address3 <= merge_address2;
+    copy3 <= copy2;
+    block_sum3 <= block_sum;
+    merge_total3 <= merge_total;
+  end
+
+  always_comb begin
+    merged = 19'(merge_total3) + 19'(block_sum3);
     merged_word = merged[18] ? 18'h3ffff : merged[17:0];
   end
 
-  assign merge_saturated = merge_valid2 && merged[18];
+  assign merge_saturated = merge_valid3 && merged[18];
 
   // Lane bank ports. Binning, the merge and a sweep never use one set at once.
   always_comb begin
@@ -161,8 +173,8 @@ module histogram_plane (
           bank_write_address[s][l] = word2[l];
           bank_write_data[s][l] = new_word[l];
         end else begin
-          bank_write[s][l] = (merge_valid2 && merge_set == 1'(s)) || sweep[s];
-          bank_write_address[s][l] = (merge_valid2 && merge_set == 1'(s)) ? merge_address2 : sweep_address[s];
+          bank_write[s][l] = (merge_valid3 && merge_set == 1'(s)) || sweep[s];
+          bank_write_address[s][l] = (merge_valid3 && merge_set == 1'(s)) ? merge_address3 : sweep_address[s];
           bank_write_data[s][l] = '0;
         end
       end
@@ -188,8 +200,8 @@ module histogram_plane (
 
     histogram_bank copy (
       .clk,
-      .write(active ? merge_valid2 && copy2 == 1'(c) : clear),
-      .write_address(active ? merge_address2 : clear_address),
+      .write(active ? merge_valid3 && copy3 == 1'(c) : clear),
+      .write_address(active ? merge_address3 : clear_address),
       .write_data(active ? merged_word : 18'd0),
       .read(active ? merge_read : read),
       .read_address(active ? merge_address : read_address),

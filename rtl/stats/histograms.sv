@@ -76,7 +76,9 @@ module histograms (
   end
 
   // Merge, sweeps and clear
-  logic        merging, merge_tail, merge_set;
+  logic        merging, merge_tail, merge_set, merge_waiting, waiting_set;
+  logic [2:0]  waiting_tag;
+  logic [31:0] waiting_index;
   logic [12:0] merge_count;
   logic [2:0]  merge_tag;
   logic [31:0] merge_index;
@@ -133,7 +135,9 @@ module histograms (
       next_busy = '0;
       next_drained = 2'b11;
       stream_open <= 1'b0;
+      if (merge_waiting) incomplete[active_copy] <= 1'b1;
       merging <= 1'b0;
+      merge_waiting <= 1'b0;
       merge_tail <= 1'b0;
       sweeping <= '0;
       swap_pending <= 1'b0;
@@ -147,12 +151,11 @@ module histograms (
             next_busy[verdict_context.set] = 1'b0;
             next_dirty[verdict_context.set][verdict_context.tag - 3'd1] = 1'b1;
           end else begin
-            merging <= 1'b1;
-            merge_tail <= 1'b0;
-            merge_count <= '0;
-            merge_set <= verdict_context.set;
-            merge_tag <= verdict_context.tag;
-            merge_index <= verdict_index;
+            // the merge waits while the other set's merge runs (short blocks only)
+            merge_waiting <= 1'b1;
+            waiting_set <= verdict_context.set;
+            waiting_tag <= verdict_context.tag;
+            waiting_index <= verdict_index;
             commit <= 1'b1;
             commit_set <= verdict_context.set;
           end
@@ -162,11 +165,20 @@ module histograms (
         end
       end
 
-      // Merge of 4,096 bins, then two cycles for the last writes
+      // Merge of 4,096 bins, then three cycles for the last writes
+      if (merge_waiting && !merging) begin
+        merge_waiting <= 1'b0;
+        merging <= 1'b1;
+        merge_tail <= 1'b0;
+        merge_count <= '0;
+        merge_set <= waiting_set;
+        merge_tag <= waiting_tag;
+        merge_index <= waiting_index;
+      end
       if (merging) begin
         merge_count <= merge_count + 13'd1;
         if (merge_count == 13'd4095) merge_tail <= 1'b1;
-        if (merge_count == 13'd4097) begin
+        if (merge_count == 13'd4098) begin
           merging <= 1'b0;
           next_busy[merge_set] = 1'b0;
           next_dirty[merge_set] = '0;
@@ -206,7 +218,7 @@ module histograms (
           cleared <= 1'b1;
         end
       end
-      if (swap_pending && cleared && !merging && !(verdict_valid && !verdict_void)) begin
+      if (swap_pending && cleared && !merging && !merge_waiting && !(verdict_valid && !verdict_void)) begin
         swap_pending <= 1'b0;
         cleared <= 1'b0;
         active_copy <= ~active_copy;

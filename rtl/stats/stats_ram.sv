@@ -13,7 +13,10 @@ module stats_ram #(
   output logic [WIDTH-1:0]        read_data
 );
 
-  (* ram_style = "block" *) logic [WIDTH-1:0] memory [2**ADDRESS_BITS];
+  // A read and a write of one address in one cycle may return anything: the
+  // histogram forwards its own writes, and no other user reads an address
+  // in the cycle it is written, so no read-first emulation is built
+  (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] memory [2**ADDRESS_BITS];
 
   // Block RAMs start from zero at configuration
   initial memory = '{default: '0};

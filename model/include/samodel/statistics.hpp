@@ -142,6 +142,7 @@ public:
     void disarm();
     void cycle(const CaptureCycle& in);
     void drained();  // the drain engine has read the frozen ring
+    void reset();    // core reset: a frozen ring stays frozen, any other state returns to idle
     RingState state() const { return state_; }
     const Capture& frozen() const { return capture_; }
     uint32_t missed() const { return missed_; }

@@ -144,6 +144,19 @@ public:
         verdicts_.push_back({enabled_ + tap_delay_ + verdict_delay_, tag, void_block, index, block});
     }
 
+    // Core reset: the chain in front is cleared with it, so the delay lines
+    // and the verdicts still in them are dropped
+    void reset(unsigned cycles) {
+        tap_ = TapCycle{};
+        stream_marks_ = 0;
+        pipe_.clear();
+        verdicts_.clear();
+        open_ = false;
+        dut_->rst = 1;
+        for (unsigned i = 0; i < cycles; ++i) cycle(InputCycle{}, false);
+        dut_->rst = 0;
+    }
+
     void idle(unsigned count, bool ce = true) {
         for (unsigned i = 0; i < count; ++i) cycle(InputCycle{}, ce);
     }
@@ -279,7 +292,9 @@ void compare_held(Bench& bench, const HistogramCopies& model, const std::string&
     for (unsigned p = 0; p < 2; ++p)
         if (((status >> (4 + p)) & 1) != model.saturated(held, p))
             fail(when + ": held saturation flag of polarization " + std::to_string(p));
-    if (bench.read(HIST_HELD_BLOCKS) != model.blocks(held)) fail(when + ": HIST_HELD_BLOCKS");
+    if (bench.read(HIST_HELD_BLOCKS) != model.blocks(held))
+        fail(when + ": HIST_HELD_BLOCKS " + std::to_string(bench.read(HIST_HELD_BLOCKS)) + ", model " +
+             std::to_string(model.blocks(held)));
     if (bench.read(HIST_HELD_LAST) != model.last_index(held)) fail(when + ": HIST_HELD_LAST");
 }
 
@@ -380,6 +395,99 @@ void scenario_tags(unsigned plant) {
     std::printf("tags: block starts held for %u cycles\n", held_cycles);
     if (held_cycles == 0) fail("no block start was held, the case did not exhaust the tags");
     if (s.histogram.blocks(s.histogram.held()) != 3) fail("the model merged other than three blocks");
+}
+
+// Scenario: core resets in the middle of a block's binning and in the middle
+// of a merge; the dirty tags and copy roles survive, later blocks are exact
+void scenario_reset(unsigned plant) {
+    Bench bench(550, 1050);
+    Statistics s;
+    s.attach(bench);
+    std::mt19937 rng(31);
+    auto block = [&](unsigned symbols) {
+        s.blocks.push_back(make_block(rng, 700 + static_cast<uint32_t>(s.blocks.size()), symbols, Spread::clusters));
+        return static_cast<unsigned>(s.blocks.size() - 1);
+    };
+    auto send = [&](unsigned number) { send_block(bench, s.blocks[number], number, number == 3 ? plant : ~0u); };
+
+    // A merged and held
+    send(block(9001));
+    bench.idle(1700 + 4200);
+    swap(bench, s.histogram);
+
+    // B valid, reset 1,000 cycles into its merge: the error-vector commit has
+    // finished, the merge has not
+    send(block(12001));
+    bench.idle(1600 + 1000);
+    bench.reset(16);
+    if (bench.read(HIST_STATUS) & 0x200) {
+    } else {
+        fail("a merge cut by the reset does not mark the active copy incomplete");
+    }
+    compare_snapshot(bench, s.vectors, "after the reset in a merge");
+
+    // C cut by a reset in its middle: never merged, never committed
+    unsigned c = block(30001);
+    const Block& cut = s.blocks[c];
+    Block half = cut;
+    half.x.resize(15000);
+    half.y.resize(15000);
+    half.words.resize(15000);
+    s.blocks[c] = half;
+    s.blocks[c].void_verdict = true;
+    for (size_t k = 0; k < half.x.size(); k += 3) {
+        InputCycle in;
+        in.symbols = 3;
+        in.start = k == 0;
+        for (unsigned l = 0; l < 3; ++l) {
+            in.xi[l] = half.x[k + l].zi;
+            in.xq[l] = half.x[k + l].zq;
+            in.yi[l] = half.y[k + l].zi;
+            in.yq[l] = half.y[k + l].zq;
+        }
+        bench.cycle(in, true, static_cast<uint8_t>(c % 8));
+    }
+    bench.reset(16);
+    (void)bench.read(HIST_STATUS);
+
+    // two swaps retire the copy that the cut merge left incomplete
+    swap(bench, s.histogram);
+    if (!(bench.read(HIST_STATUS) & 0x100)) fail("the held copy is not marked incomplete");
+    swap(bench, s.histogram);
+    if (bench.read(HIST_STATUS) & 0x300) fail("incomplete flags left after two swaps");
+
+    // D and E on whatever sets and tags are left
+    send(block(20002));
+    bench.idle(46);
+    send(block(3001));
+    bench.idle(1700 + 4200);
+    swap(bench, s.histogram);
+    compare_held(bench, s.histogram, "after the resets");
+    compare_snapshot(bench, s.vectors, "after the resets");
+    if ((bench.read(EV_STATUS) & 4) != 0) fail("EV_STATUS incomplete without a cut commit");
+}
+
+// Scenario: 4,096-symbol blocks back to back at the minimum gap, as the
+// top-level testbench sends them: merges queue behind each other and the
+// source holds starts while no set is ready
+void scenario_short(unsigned plant) {
+    Bench bench(550, 1050);
+    Statistics s;
+    s.attach(bench);
+    std::mt19937 rng(41);
+    held_cycles = 0;
+    for (unsigned b = 0; b < 8; ++b) {
+        s.blocks.push_back(make_block(rng, 300 + b, 4096, Spread::clusters, b != 4));
+        send_block(bench, s.blocks.back(), b, b == 2 ? plant : ~0u);
+        bench.idle(46);
+    }
+    bench.idle(1700 + 4200);
+    swap(bench, s.histogram);
+    compare_held(bench, s.histogram, "after eight short blocks");
+    compare_snapshot(bench, s.vectors, "after eight short blocks");
+    std::printf("short: block starts held for %u cycles\n", held_cycles);
+    if (held_cycles == 0) fail("no start was held, the merges never queued");
+    if (bench.read(HIST_HOLDS) != 0) fail("HIST_HOLDS");
 }
 
 // Scenario: full blocks on one bin saturate it in the fifth block; the
@@ -594,6 +702,25 @@ void scenario_capture(unsigned plant) {
     c.drain("slip Y, 16,383 after");
     if (c.bench.read(CAP_DONE) != 4) fail("CAP_DONE");
     if ((c.bench.read(CAP_STATUS) & 3) != 0) fail("ring not idle after the last drain");
+
+    // a core reset while counting drops the capture; one while frozen keeps it
+    c.configure(0xf, 3000, false);
+    c.arm();
+    c.run(100);
+    c.cycle(3, host);
+    c.run(100);
+    c.bench.reset(16);
+    c.model.reset();
+    if ((c.bench.read(CAP_STATUS) & 3) != 0) fail("a core reset while counting did not leave the ring idle");
+    c.arm();
+    c.run(200);
+    c.cycle(3, trigger_pin);
+    c.run(1100);
+    c.settle();
+    c.bench.reset(16);
+    c.model.reset();
+    if ((c.bench.read(CAP_STATUS) & 3) != 3) fail("a core reset let go of the frozen ring");
+    c.drain("frozen through a core reset");
 }
 
 }  // namespace
@@ -609,7 +736,7 @@ int main(int argc, char** argv) {
     struct Entry {
         const char* name;
         void (*run)(unsigned);
-    } entries[] = {{"blocks", scenario_blocks}, {"tags", scenario_tags}, {"saturation", scenario_saturation},
+    } entries[] = {{"blocks", scenario_blocks}, {"tags", scenario_tags}, {"saturation", scenario_saturation}, {"reset", scenario_reset}, {"short", scenario_short},
                    {"capture", scenario_capture}};
     bool ran = false;
     for (const Entry& e : entries) {

@@ -43,17 +43,17 @@ module error_vectors (
   logic [3:0]        point2 [2][3], point3 [2][3];
   logic [13:0]       square3 [2][3][2];
 
-  function automatic logic [1:0] level_index(input logic qam16, input logic signed [8:0] x);
-    if (!qam16) return x >= 0 ? 2'd1 : 2'd0;
+  function automatic logic [1:0] level_index(input logic qam, input logic signed [8:0] x);
+    if (!qam) return x >= 0 ? 2'd1 : 2'd0;
     if (x >= 9'sd64) return 2'd3;
     if (x >= 9'sd0) return 2'd2;
     if (x >= -9'sd64) return 2'd1;
     return 2'd0;
   endfunction
 
-  function automatic logic signed [7:0] component_error(input logic qam16, input logic signed [8:0] x);
+  function automatic logic signed [7:0] component_error(input logic qam, input logic signed [8:0] x);
     logic signed [8:0] level;
-    if (!qam16) level = x >= 0 ? 9'sd64 : -9'sd64;
+    if (!qam) level = x >= 0 ? 9'sd64 : -9'sd64;
     else if (x >= 9'sd64) level = 9'sd96;
     else if (x >= 9'sd0) level = 9'sd32;
     else if (x >= -9'sd64) level = -9'sd32;

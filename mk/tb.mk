@@ -88,12 +88,19 @@ tb-random-init: build/tb/sim
 	@python3 $(TB_RUNNER) --simulator build/tb/sim --logs build/tb/logs-random --jobs $(TB_JOBS) \
 		--timeout $(TB_TIMEOUT) --init random $(TB_CASES)
 
-# The comparison must catch a wrong word: the smoke case with one expected
-# bit flipped (word 1, the first record's block index) has to fail.
+# The comparisons must catch a wrong word: the smoke case with one expected
+# bit flipped (word 1, the first record's block index) has to fail, and so
+# must a statistics case with one expected bin or one expected sum off by one.
 tb-selftest: build/tb/sim
 	@python3 $(TB_RUNNER) --simulator build/tb/sim --logs build/tb/selftest --jobs 1 --timeout $(TB_TIMEOUT) \
 		--expect-fail --expect-detail "word 1 bits 31:0 block_index: expected 1 (0x00000001), got 0" \
 		--extra +flip_expected_word=1 $(TB_SMOKE)
+	@python3 $(TB_RUNNER) --simulator build/tb/sim --logs build/tb/selftest-histogram --jobs 1 --timeout $(TB_TIMEOUT) \
+		--expect-fail --expect-detail "1 bins differ, first copy 0 (active) Y bin 2584" \
+		--extra +flip_statistics=histogram tests/cases/statistics_blocks.case
+	@python3 $(TB_RUNNER) --simulator build/tb/sim --logs build/tb/selftest-sums --jobs 1 --timeout $(TB_TIMEOUT) \
+		--expect-fail --expect-detail "1 words differ, first X point 5 sum of eQ" \
+		--extra +flip_statistics=sums tests/cases/statistics_blocks.case
 
 # Line coverage of rtl/ over every case
 build/tb/coverage/sim: build/tb/inputs.sha build/tb/model/libsamodel.a

@@ -27,8 +27,10 @@
 #include <algorithm>
 #include <cinttypes>
 #include <cstdio>
+#include <cstdlib>
 #include <cstring>
 #include <exception>
+#include <fstream>
 #include <memory>
 #include <sstream>
 #include <string>
@@ -37,6 +39,7 @@
 #include "Vanalyzer_top.h"
 #include "Vanalyzer_top___024root.h"
 #include "verilated.h"
+#include "verilated_syms.h"
 #if VM_TRACE
 #include "verilated_fst_c.h"
 #endif
@@ -47,6 +50,7 @@
 #include "board.hpp"
 #include "checker.hpp"
 #include "front_end.hpp"
+#include "statistics_probe.hpp"
 #include "samodel/samodel.hpp"
 
 // Design signals. The synthesized netlist keeps the result stream, the clocks
@@ -74,6 +78,7 @@ constexpr uint64_t wrong_mode_lead_ps = 300000;
 // covers the commit latency of the last block with room for extra records
 constexpr uint64_t drain_cycles = 4000;
 constexpr uint64_t counter_read_cycles = 3300;
+constexpr uint64_t statistics_wait_ps = 400000000;
 
 // Core register addresses
 constexpr uint32_t register_phase_ctrl = 0x1000;
@@ -96,9 +101,50 @@ struct Options {
     std::string case_path;
     std::string trace_path;
     long flip_word = -1;  // debug: flip bit 0 of this expected word
+    std::string flip_statistics;  // self-test: one expected histogram bin or sum word off by one
     bool verbose = false;
     bool keep_going = false;  // debug: run to the end after a failure, printing every design record
 };
+
+// Settings of the harness itself, which the model does not read. Their
+// lines are taken out of the case file before the model parses it.
+struct HarnessSettings {
+    bool statistics = false;   // compare histograms and error-vector sums after every merge and commit
+    std::string known_issue;   // a listed miss: the case is expected to fail for this reason
+};
+
+bool harness_key(const std::string& key) { return key == "statistics" || key == "known_issue"; }
+
+samodel::Case load_case_and_harness(const std::string& path, HarnessSettings* harness) {
+    std::ifstream in(path);
+    if (!in) throw std::runtime_error(path + ": cannot open");
+    std::ostringstream model_text;
+    std::string line;
+    unsigned number = 0;
+    while (std::getline(in, line)) {
+        ++number;
+        std::istringstream words(line.substr(0, line.find('#')));
+        std::string key;
+        words >> key;
+        if (!harness_key(key)) {
+            model_text << line << "\n";
+            continue;
+        }
+        model_text << "\n";  // keeps the model's line numbers
+        std::string rest;
+        std::getline(words, rest);
+        rest.erase(0, rest.find_first_not_of(" \t"));
+        if (key == "statistics") {
+            if (rest != "compare") throw std::runtime_error(path + ":" + std::to_string(number) + ": statistics takes 'compare'");
+            harness->statistics = true;
+        } else if (key == "known_issue") {
+            if (rest.empty()) throw std::runtime_error(path + ":" + std::to_string(number) + ": known_issue needs its reason");
+            harness->known_issue = rest;
+        }
+    }
+    std::istringstream model_in(model_text.str());
+    return samodel::parse_case(model_in, path);
+}
 
 struct RegisterWrite {
     uint32_t address;
@@ -128,10 +174,12 @@ private:
     Options options_;
     VerilatedContext* context_;
     samodel::Case settings_;
+    HarnessSettings harness_settings_;
     std::unique_ptr<Vanalyzer_top> top_;
     std::unique_ptr<tb::FrontEnd> front_end_;
     std::unique_ptr<tb::StreamChecker> checker_;
     std::unique_ptr<tb::Board> board_;
+    std::unique_ptr<tb::StatisticsProbe> statistics_;
     uint8_t last_rst_mem_ = 1;
     samodel::Random stall_random_{0};
     tb::PinLevels pins_{};
@@ -198,7 +246,7 @@ tb::SpiFlashConfig board_flash_config() {
 }
 
 Harness::Harness(const Options& options, VerilatedContext* context) : options_(options), context_(context) {
-    settings_ = samodel::load_case(options.case_path);
+    settings_ = load_case_and_harness(options.case_path, &harness_settings_);
 #ifdef TB_BLOCK_SYMBOLS
     if (settings_.block_symbols != TB_BLOCK_SYMBOLS)
         throw std::runtime_error("case has block_symbols " + std::to_string(settings_.block_symbols) +
@@ -228,6 +276,11 @@ Harness::Harness(const Options& options, VerilatedContext* context) : options_(o
     top_ = std::make_unique<Vanalyzer_top>(context_, "analyzer_top");
     board_ = std::make_unique<tb::Board>(tb::SdramTiming{}, tb::RgmiiPhy::Config{}, board_flash_config(),
                                          settings_.seed);
+    statistics_ = std::make_unique<tb::StatisticsProbe>(context_, settings_, harness_settings_.statistics);
+    if (harness_settings_.statistics && !statistics_->present())
+        throw std::runtime_error("the statistics RAMs and their merge and commit flags were not found in the scope table");
+    if (!options.flip_statistics.empty()) statistics_->plant_expectation_error(options.flip_statistics);
+
     // The PHY's receive clock runs only in cases that talk to the bridge, as
     // from a PHY without a link otherwise, which saves simulation time
     board_->phy.stop_rx_clock();
@@ -376,6 +429,9 @@ void Harness::board_outputs(uint64_t now) {
 void Harness::on_core_rise() {
     uint64_t now = context_->time();
 
+    statistics_->core_cycle(now);
+    if (failure_.empty() && !statistics_->failure().empty()) failure_ = statistics_->failure();
+
     if (last_res_valid_ && last_rst_core_ && failure_.empty()) {
         char text[160];
         std::snprintf(text, sizeof text, "res_valid with word 0x%08x at %s while the core is in reset", last_res_data_,
@@ -500,7 +556,9 @@ int Harness::run() {
         uint64_t next = std::min(front_end_->next_time(), next_control_time());
         next = std::min(next, board_->next_time(context_->time()));
         if (top_->eventsPending()) next = std::min(next, top_->nextTimeSlot());
-        if (next >= end_time) break;
+        // Merges take 4,096 core cycles each, so a case that compares the
+        // statistics runs on until the last one is in, for at most 400 us
+        if (next >= end_time && (!statistics_->pending() || next >= end_time + statistics_wait_ps)) break;
         context_->time(next);
 
         bool changed = front_end_->advance(next, pins_);
@@ -573,6 +631,8 @@ int Harness::run() {
     if (failure_.empty() && testbench_port && counter_reads_done_ == 0) failure_ = "cumulative counters were never read";
     if (failure_.empty() && !counter_failures_.empty()) failure_ = counter_failures_.front();
     if (failure_.empty() && compared == 0) failure_ = "no record was compared";
+    statistics_->finish();
+    if (failure_.empty() && !statistics_->failure().empty()) failure_ = statistics_->failure();
 
     if (!failure_.empty()) {
         std::printf("tb: FAIL %s at %s after %zu matching records\n%s", name.c_str(), microseconds(now).c_str(), compared,
@@ -582,6 +642,8 @@ int Harness::run() {
     }
     std::printf("tb: PASS %s: %zu records compared, counters read %u times, %s simulated\n", name.c_str(), compared,
                 counter_reads_done_, microseconds(now).c_str());
+    std::printf("tb: statistics: %u merges (%u bins) and %u commits (%u words) compared with the model\n",
+                statistics_->merges(), statistics_->bins_compared(), statistics_->commits(), statistics_->words_compared());
     std::printf("tb: board: SDRAM %s, %llu refreshes, %llu reads, %llu writes; flash %llu commands; PHY %llu frames in, "
                 "%llu out; %zu reboots\n",
                 board_->sdram.initialized() ? "initialized" : "not initialized",
@@ -606,6 +668,7 @@ int main(int argc, char** argv) {
         else if (arg.rfind("+trace=", 0) == 0) options.trace_path = arg.substr(7);
         else if (arg.rfind("+flip_expected_word=", 0) == 0) options.flip_word = std::stol(arg.substr(20));
         else if (arg == "+verbose") options.verbose = true;
+        else if (arg.rfind("+flip_statistics=", 0) == 0) options.flip_statistics = arg.substr(17);
         else if (arg == "+keep_going") options.keep_going = options.verbose = true;
     }
     if (options.case_path.empty()) {
@@ -616,6 +679,15 @@ int main(int argc, char** argv) {
 
     auto context = std::make_unique<VerilatedContext>();
     context->commandArgs(argc, argv);
+    if (std::getenv("TB_SCOPES")) {
+        Vanalyzer_top probe(context.get(), "analyzer_top");
+        for (const auto& [name, scope] : *context->scopeNameMap()) {
+            std::printf("scope %s:", name);
+            if (scope->varsp()) for (const auto& [var, props] : *scope->varsp()) std::printf(" %s", var);
+            std::printf("\n");
+        }
+        return 0;
+    }
     try {
         Harness harness(options, context.get());
         harness_instance = &harness;

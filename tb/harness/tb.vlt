@@ -19,5 +19,13 @@ public_flat_rd -module "analyzer_top" -var "block_index"
 public_flat_rd -module "USRMCLK" -var "USRMCLKI"
 public_flat_rd -module "OBZ" -var "T"
 
+// Histogram copies and error-vector sums, compared with the model after
+// every merge and commit
+public_flat_rd -module "histograms" -var "merging"
+public_flat_rd -module "histograms" -var "active_copy"
+public_flat_rd -module "error_vectors" -var "writing_tail"
+public_flat_rd -module "error_vectors" -var "latest_copy"
+public_flat_rd -module "stats_ram" -var "memory"
+
 // Behavioural primitives use delays, real time and unsized loops
 lint_off -file "*tb/ecp5/*"

@@ -12,11 +12,14 @@ def run_case(simulator, case, log_directory, timeout, extra, coverage_directory,
     name = os.path.splitext(os.path.basename(case))[0]
     log_path = os.path.join(log_directory, name + ".log")
     seed = 1
+    known_issue = None
     with open(case) as text:
         for line in text:
             words = line.split("#")[0].split()
             if len(words) == 2 and words[0] == "seed":
                 seed = int(words[1])
+            if words and words[0] == "known_issue":
+                known_issue = " ".join(words[1:])
     command = [simulator, "+case=" + case, "+verilator+seed+%d" % (seed % 2**31 or 1),
                "+verilator+rand+reset+%d" % (2 if init == "random" else 0)] + extra
     if coverage_directory:
@@ -34,16 +37,16 @@ def run_case(simulator, case, log_directory, timeout, extra, coverage_directory,
     with open(log_path) as log:
         lines = log.read().splitlines()
     if status is None:
-        return name, False, "wall-clock timeout after %d s" % timeout, elapsed, log_path
+        return name, False, "wall-clock timeout after %d s" % timeout, elapsed, log_path, known_issue
     verdict = [line for line in lines if line.startswith("tb: PASS") or line.startswith("tb: FAIL")]
     if status == 0 and verdict and verdict[-1].startswith("tb: PASS"):
-        return name, True, verdict[-1][len("tb: PASS "):], elapsed, log_path
+        return name, True, verdict[-1][len("tb: PASS "):], elapsed, log_path, known_issue
     if verdict and verdict[-1].startswith("tb: FAIL"):
         index = lines.index(verdict[-1])
         detail = "\n".join(lines[index:index + 40])
     else:
         detail = "simulator ended with status %s and no verdict:\n%s" % (status, "\n".join(lines[-15:]))
-    return name, False, detail, elapsed, log_path
+    return name, False, detail, elapsed, log_path, known_issue
 
 
 def main():
@@ -70,14 +73,28 @@ def main():
         print("0 passed, %d failed" % len(args.cases))
         return 1
 
-    passed = failed = 0
+    passed = failed = misses = 0
     start = time.monotonic()
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run_case, args.simulator, case, args.logs, args.timeout, args.extra, args.coverage_dir, args.init)
                    for case in sorted(args.cases)]
         for future in concurrent.futures.as_completed(futures):
-            name, ok, detail, elapsed, log_path = future.result()
+            name, ok, detail, elapsed, log_path, known_issue = future.result()
             summary_lines = 1
+            # A listed miss must still fail, for its stated reason; once it
+            # passes, its known_issue line has to go
+            if known_issue and not args.expect_fail:
+                if ok:
+                    failed += 1
+                    print("FAIL %-36s %6.1f s  passes, but is listed as a known issue (%s)" % (name, elapsed, known_issue),
+                          flush=True)
+                else:
+                    misses += 1
+                    lines = detail.splitlines()
+                    print("MISS %-36s %6.1f s  known issue: %s" % (name, elapsed, known_issue), flush=True)
+                    for line in lines[:3]:
+                        print("    " + line, flush=True)
+                continue
             if args.expect_fail:
                 if ok:
                     ok, detail = False, "the checker passed a stream it should have failed"
@@ -97,8 +114,11 @@ def main():
                 print("FAIL %-36s %6.1f s  log %s" % (name, elapsed, log_path), flush=True)
                 for line in detail.splitlines():
                     print("    " + line, flush=True)
-    print("tb: %d cases in %.0f s with %d jobs" % (passed + failed, time.monotonic() - start, args.jobs))
-    print("%d passed, %d failed" % (passed, failed))
+    print("tb: %d cases in %.0f s with %d jobs" % (passed + failed + misses, time.monotonic() - start, args.jobs))
+    if misses:
+        print("%d passed, %d listed misses, %d failed" % (passed, misses, failed))
+    else:
+        print("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 else 1
 
 

@@ -43,8 +43,7 @@ module capture_ring (
   typedef enum logic [1:0] {IDLE, ARMED, COUNTING, FROZEN} state_t;
 
   // Input stage: symbols of enabled cycles and the triggers of every cycle
-  logic        symbols_here;
-  logic [2:0]  valid;
+  logic [1:0]  count;
   logic        first, last;
   logic [31:0] word [3];
   logic [3:0]  fired;
@@ -61,9 +60,12 @@ module capture_ring (
   end
 
   always_ff @(posedge clk) begin
-    symbols_here <= ce;
+    if (!ce) count <= 2'd0;
+    else if (lane_valid[2]) count <= 2'd3;
+    else if (lane_valid[1]) count <= 2'd2;
+    else if (lane_valid[0]) count <= 2'd1;
+    else count <= 2'd0;
     if (ce) begin
-      valid <= lane_valid;
       first <= block_start;
       last <= block_end;
       for (int l = 0; l < 3; l++)
@@ -76,22 +78,15 @@ module capture_ring (
     slip_y_start_in <= slip_y_start;
   end
 
-  // Symbols this cycle, lanes 0 to count - 1
-  logic [1:0] count;
-
-  always_comb begin
-    if (!symbols_here) count = 2'd0;
-    else if (valid[2]) count = 2'd3;
-    else if (valid[1]) count = 2'd2;
-    else if (valid[0]) count = 2'd1;
-    else count = 2'd0;
-  end
+  // Symbols this cycle are lanes 0 to count - 1
 
   // Control. The frozen state, the held capture and the counters are kept
   // through a core reset.
   state_t      state;
   logic        arm_waiting, trigger_waiting, flush;
   logic [13:0] remaining, post_held;
+  logic        remaining_low;  // remaining < 4, kept with remaining
+  logic        post_low;       // post_held < 4
   logic [11:0] group;
   logic [1:0]  fill;
   logic [14:0] filled;
@@ -146,15 +141,15 @@ module capture_ring (
         if (trigger_waiting) begin
           if (count != 2'd0) begin
             trigger_here = 1'b1;
-            extra = (14'(count) - 14'd1 < post_held) ? 14'(count) - 14'd1 : post_held;
+            extra = (post_low && 2'(post_held) < count - 2'd1) ? post_held : 14'(count - 2'd1);
             accepted = 2'd1 + 2'(extra);
             remaining_next = post_held - extra;
-            freeze = remaining_next == '0;
+            freeze = post_low && 2'(post_held) <= count - 2'd1;
           end
         end else begin
-          accepted = (14'(count) < remaining) ? count : 2'(remaining);
+          accepted = (remaining_low && 2'(remaining) < count) ? 2'(remaining) : count;
           remaining_next = remaining - 14'(accepted);
-          freeze = remaining_next == '0;
+          freeze = remaining_low && 2'(remaining) <= count;
         end
       default: ;
     endcase
@@ -265,6 +260,7 @@ module capture_ring (
             state <= COUNTING;
             sources <= fired;
             post_held <= post;
+            post_low <= post < 14'd4;
             trigger_waiting <= count == 2'd0;
             if (fired[0]) slip_word <= {2'b00, slip_x_step_in, 12'd0, slip_x_start_in};
             else if (fired[1]) slip_word <= {2'b10, slip_y_step_in, 12'd0, slip_y_start_in};
@@ -277,7 +273,10 @@ module capture_ring (
         default: ;
       endcase
 
-      if (state == COUNTING || (state == ARMED && accept)) remaining <= remaining_next;
+      if (state == COUNTING || (state == ARMED && accept)) begin
+        remaining <= remaining_next;
+        remaining_low <= remaining_next < 14'd4;
+      end
 
       if ((state == ARMED && accept || state == COUNTING) && freeze) begin
         state <= FROZEN;

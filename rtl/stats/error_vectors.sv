@@ -33,7 +33,8 @@ module error_vectors (
   // Per-block sums: count, sum eI, sum eQ, sum eI^2, sum eQ^2
   localparam int ENTRY = 15 + 23 + 23 + 29 + 29;
 
-  // Error stage: error and point, then squares, then the update
+  // Error stage: error and point, then squares, then the read of the lane's
+  // entry, then the add and the write; the write is forwarded to the next read
   logic [2:0]        valid1, valid2, valid3;
   logic              first1, first2, first3;
   logic              set1, set2, set3;
@@ -42,6 +43,11 @@ module error_vectors (
   logic signed [7:0] error2 [2][3][2], error3 [2][3][2];
   logic [3:0]        point2 [2][3], point3 [2][3];
   logic [13:0]       square3 [2][3][2];
+  logic [2:0]        valid4;
+  logic              set4;
+  logic [3:0]        point4 [2][3];
+  logic signed [7:0] error4 [2][3][2];
+  logic [13:0]       square4 [2][3][2];
 
   function automatic logic [1:0] level_index(input logic qam, input logic signed [8:0] x);
     if (!qam) return x >= 0 ? 2'd1 : 2'd0;
@@ -93,6 +99,12 @@ module error_vectors (
             wide = 16'(error2[p][l][c]);
             square3[p][l][c] <= 14'(wide * wide);
           end
+
+      valid4 <= valid3;
+      set4 <= set3;
+      point4 <= point3;
+      error4 <= error3;
+      square4 <= square3;
     end
   end
 
@@ -146,41 +158,49 @@ module error_vectors (
 
   for (genvar p = 0; p < 2; p++) begin : planes
     for (genvar l = 0; l < 3; l++) begin : lanes
-      logic [ENTRY-1:0] old_entry, new_entry;
-      logic [3:0]       point;
-
-      assign point = point3[p][l];
+      logic [ENTRY-1:0] read_entry, held_entry, new_entry;
+      logic             forward;
 
       for (genvar s = 0; s < 2; s++) begin : sets
         (* ram_style = "distributed" *) logic [ENTRY-1:0] sums [16];
         logic [3:0] read_point;
 
-        assign read_point = (committing && committing_set == 1'(s)) ? step_point : point;
+        assign read_point = (committing && committing_set == 1'(s)) ? step_point : point3[p][l];
         assign lane_entry[p][l][s] = sums[read_point];
         assign lane_valid[p][l][s] = entry_valid[p][l][s][read_point];
 
         always_ff @(posedge clk) begin
-          if (ce && valid3[l] && set3 == 1'(s)) sums[point] <= new_entry;
+          if (ce && valid4[l] && set4 == 1'(s)) sums[point4[p][l]] <= new_entry;
         end
 
+        // a block's first symbol empties its set; the last write of the
+        // block before it may land in the same cycle and is dropped
         always_ff @(posedge clk or posedge rst) begin
           if (rst) entry_valid[p][l][s] <= '0;
-          else if (ce && set3 == 1'(s) && (first3 || valid3[l])) begin
-            if (first3) entry_valid[p][l][s] <= '0;
-            if (valid3[l]) entry_valid[p][l][s][point] <= 1'b1;
-          end
+          else if (ce && first3 && set3 == 1'(s)) entry_valid[p][l][s] <= '0;
+          else if (ce && valid4[l] && set4 == 1'(s)) entry_valid[p][l][s][point4[p][l]] <= 1'b1;
         end
       end
 
-      // a block's first symbol sees its set empty
-      assign old_entry = (!first3 && lane_valid[p][l][set3]) ? lane_entry[p][l][set3] : '0;
+      assign forward = valid4[l] && set4 == set3 && point4[p][l] == point3[p][l];
 
       always_comb begin
-        new_entry[118:104] = old_entry[118:104] + 15'd1;
-        new_entry[103:81] = old_entry[103:81] + 23'(signed'(error3[p][l][0]));
-        new_entry[80:58] = old_entry[80:58] + 23'(signed'(error3[p][l][1]));
-        new_entry[57:29] = old_entry[57:29] + 29'(square3[p][l][0]);
-        new_entry[28:0] = old_entry[28:0] + 29'(square3[p][l][1]);
+        if (first3) read_entry = '0;
+        else if (forward) read_entry = new_entry;
+        else if (lane_valid[p][l][set3]) read_entry = lane_entry[p][l][set3];
+        else read_entry = '0;
+      end
+
+      always_ff @(posedge clk) begin
+        if (ce) held_entry <= read_entry;
+      end
+
+      always_comb begin
+        new_entry[118:104] = held_entry[118:104] + 15'd1;
+        new_entry[103:81] = held_entry[103:81] + 23'(signed'(error4[p][l][0]));
+        new_entry[80:58] = held_entry[80:58] + 23'(signed'(error4[p][l][1]));
+        new_entry[57:29] = held_entry[57:29] + 29'(square4[p][l][0]);
+        new_entry[28:0] = held_entry[28:0] + 29'(square4[p][l][1]);
       end
     end
 

@@ -1,6 +1,7 @@
 // Constellation histogram of one polarization. Each lane bins its symbol into
-// its own bank of the block's set by read-modify-write on the chain enable,
-// with the last two writes forwarded to the read. The merge adds a valid
+// its own bank of the block's set by read-modify-write on the chain enable;
+// the new word is written a cycle after it is formed, and the last three
+// words are forwarded to the read. The merge adds a valid
 // block's three lane banks into the active copy with saturation and empties
 // the banks behind itself. A bank is five RAMs of 4,096 x 4 bits side by
 // side, so no read needs a multiplexer across RAMs. Bank words are {tag, count}.
@@ -13,6 +14,7 @@ module histogram_plane (
   input  logic [2:0]        bin_tag,
   input  logic signed [8:0] z_i [3],
   input  logic signed [8:0] z_q [3],
+  output logic [1:0]        binning,
 
   input  logic              merge_read,
   input  logic              merge_busy,
@@ -65,6 +67,13 @@ module histogram_plane (
     end
   end
 
+  // Symbols of set s still on their way to a bank; a sweep of s waits for them
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      binning[s] = ((valid1 != '0) && set1 == 1'(s)) || ((valid2 != '0) && set2 == 1'(s)) ||
+                   ((last_write[0][0] || last_write[0][1] || last_write[0][2]) && last_set[0][0] == 1'(s));
+  end
+
   // Lane banks: set s, lane l
   logic        bank_read [2][3];
   logic [11:0] bank_read_address [2][3];
@@ -73,13 +82,14 @@ module histogram_plane (
   logic [11:0] bank_write_address [2][3];
   logic [17:0] bank_write_data [2][3];
 
-  // Binning stage 2: the word as read, then the newer writes forwarded
+  // Binning stage 2: the word as read, then the newer words forwarded. Stage 3
+  // writes the word that stage 2 formed.
   logic [17:0] read_word [3];
   logic [17:0] new_word [3];
-  logic        last_write [2][3];
-  logic        last_set [2][3];
-  logic [11:0] last_address [2][3];
-  logic [17:0] last_word [2][3];
+  logic        last_write [3][3];
+  logic        last_set [3][3];
+  logic [11:0] last_address [3][3];
+  logic [17:0] last_word [3][3];
 
   always_ff @(posedge clk) begin
     if (ce) begin
@@ -91,6 +101,7 @@ module histogram_plane (
     for (int l = 0; l < 3; l++) begin
       logic [17:0] current;
       current = read_word[l];
+      if (last_write[2][l] && last_set[2][l] == set2 && last_address[2][l] == word2[l]) current = last_word[2][l];
       if (last_write[1][l] && last_set[1][l] == set2 && last_address[1][l] == word2[l]) current = last_word[1][l];
       if (last_write[0][l] && last_set[0][l] == set2 && last_address[0][l] == word2[l]) current = last_word[0][l];
       new_word[l] = {tag2, (current[17:15] == tag2) ? current[14:0] + 15'd1 : 15'd1};
@@ -104,10 +115,12 @@ module histogram_plane (
         last_set[0][l] <= set2;
         last_address[0][l] <= word2[l];
         last_word[0][l] <= new_word[l];
-        last_write[1][l] <= last_write[0][l];
-        last_set[1][l] <= last_set[0][l];
-        last_address[1][l] <= last_address[0][l];
-        last_word[1][l] <= last_word[0][l];
+        for (int k = 1; k < 3; k++) begin
+          last_write[k][l] <= last_write[k-1][l];
+          last_set[k][l] <= last_set[k-1][l];
+          last_address[k][l] <= last_address[k-1][l];
+          last_word[k][l] <= last_word[k-1][l];
+        end
       end
     end
   end
@@ -153,12 +166,19 @@ module histogram_plane (
     merge_total3 <= merge_total;
   end
 
-  always_comb begin
-    merged = 19'(merge_total3) + 19'(block_sum3);
-    merged_word = merged[18] ? 18'h3ffff : merged[17:0];
-  end
+  logic        merge_valid4;
+  logic [11:0] merge_address4;
+  logic        copy4;
 
-  assign merge_saturated = merge_valid3 && merged[18];
+  always_comb merged = 19'(merge_total3) + 19'(block_sum3);
+
+  always_ff @(posedge clk) begin
+    merge_valid4 <= merge_valid3;
+    merge_address4 <= merge_address3;
+    copy4 <= copy3;
+    merged_word <= merged[18] ? 18'h3ffff : merged[17:0];
+    merge_saturated <= merge_valid3 && merged[18];
+  end
 
   // Lane bank ports. Binning, the merge and a sweep never use one set at once.
   always_comb begin
@@ -168,13 +188,13 @@ module histogram_plane (
       for (int l = 0; l < 3; l++) begin
         bank_read[s][l] = merging ? merge_read : ce;
         bank_read_address[s][l] = merging ? merge_address : word_in[l];
-        if (valid2[l] && set2 == 1'(s)) begin
+        if (last_write[0][l] && last_set[0][l] == 1'(s)) begin
           bank_write[s][l] = ce;
-          bank_write_address[s][l] = word2[l];
-          bank_write_data[s][l] = new_word[l];
+          bank_write_address[s][l] = last_address[0][l];
+          bank_write_data[s][l] = last_word[0][l];
         end else begin
-          bank_write[s][l] = (merge_valid3 && merge_set == 1'(s)) || sweep[s];
-          bank_write_address[s][l] = (merge_valid3 && merge_set == 1'(s)) ? merge_address3 : sweep_address[s];
+          bank_write[s][l] = (merge_valid4 && merge_set == 1'(s)) || sweep[s];
+          bank_write_address[s][l] = (merge_valid4 && merge_set == 1'(s)) ? merge_address4 : sweep_address[s];
           bank_write_data[s][l] = '0;
         end
       end
@@ -200,8 +220,8 @@ module histogram_plane (
 
     histogram_bank copy (
       .clk,
-      .write(active ? merge_valid3 && copy3 == 1'(c) : clear),
-      .write_address(active ? merge_address3 : clear_address),
+      .write(active ? merge_valid4 && copy4 == 1'(c) : clear),
+      .write_address(active ? merge_address4 : clear_address),
       .write_data(active ? merged_word : 18'd0),
       .read(active ? merge_read : read),
       .read_address(active ? merge_address : read_address),

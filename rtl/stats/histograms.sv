@@ -82,7 +82,7 @@ module histograms (
   logic [12:0] merge_count;
   logic [2:0]  merge_tag;
   logic [31:0] merge_index;
-  logic [1:0]  sweeping;
+  logic [1:0]  sweeping, binning;
   logic [11:0] sweep_address [2];
   logic [6:0]  sweep_dirty [2];
   logic        swap_pending, clearing, cleared;
@@ -165,7 +165,7 @@ module histograms (
         end
       end
 
-      // Merge of 4,096 bins, then three cycles for the last writes
+      // Merge of 4,096 bins, then four cycles for the last writes
       if (merge_waiting && !merging) begin
         merge_waiting <= 1'b0;
         merging <= 1'b1;
@@ -178,7 +178,7 @@ module histograms (
       if (merging) begin
         merge_count <= merge_count + 13'd1;
         if (merge_count == 13'd4095) merge_tail <= 1'b1;
-        if (merge_count == 13'd4098) begin
+        if (merge_count == 13'd4099) begin
           merging <= 1'b0;
           next_busy[merge_set] = 1'b0;
           next_dirty[merge_set] = '0;
@@ -197,7 +197,7 @@ module histograms (
             sweeping[s] <= 1'b0;
             next_dirty[s] = next_dirty[s] & ~sweep_dirty[s];
           end
-        end else if (!busy[s] && drained[s] && dirty[s] != '0) begin
+        end else if (!busy[s] && drained[s] && !binning[s] && dirty[s] != '0) begin
           sweeping[s] <= 1'b1;
           sweep_address[s] <= '0;
           sweep_dirty[s] <= dirty[s];
@@ -281,7 +281,7 @@ module histograms (
 
   histogram_plane plane_x (
     .clk, .ce,
-    .bin_valid(tap_valid), .bin_set(tap_set), .bin_tag(tap_context.tag), .z_i(x_i), .z_q(x_q),
+    .bin_valid(tap_valid), .bin_set(tap_set), .bin_tag(tap_context.tag), .z_i(x_i), .z_q(x_q), .binning,
     .merge_read(merging && !merge_tail), .merge_busy(merging), .merge_address(merge_count[11:0]),
     .merge_set, .merge_tag, .active_copy, .merge_saturated(merge_saturated[0]),
     .sweep, .sweep_address, .clear(clearing), .clear_address,
@@ -290,7 +290,7 @@ module histograms (
 
   histogram_plane plane_y (
     .clk, .ce,
-    .bin_valid(tap_valid), .bin_set(tap_set), .bin_tag(tap_context.tag), .z_i(y_i), .z_q(y_q),
+    .bin_valid(tap_valid), .bin_set(tap_set), .bin_tag(tap_context.tag), .z_i(y_i), .z_q(y_q), .binning(),
     .merge_read(merging && !merge_tail), .merge_busy(merging), .merge_address(merge_count[11:0]),
     .merge_set, .merge_tag, .active_copy, .merge_saturated(merge_saturated[1]),
     .sweep, .sweep_address, .clear(clearing), .clear_address,

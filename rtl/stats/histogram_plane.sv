@@ -67,13 +67,6 @@ module histogram_plane (
     end
   end
 
-  // Symbols of set s still on their way to a bank; a sweep of s waits for them
-  always_comb begin
-    for (int s = 0; s < 2; s++)
-      binning[s] = ((valid1 != '0) && set1 == 1'(s)) || ((valid2 != '0) && set2 == 1'(s)) ||
-                   ((last_write[0][0] || last_write[0][1] || last_write[0][2]) && last_set[0][0] == 1'(s));
-  end
-
   // Lane banks: set s, lane l
   logic        bank_read [2][3];
   logic [11:0] bank_read_address [2][3];
@@ -123,6 +116,13 @@ module histogram_plane (
         end
       end
     end
+  end
+
+  // Symbols of set s still on their way to a bank; a sweep of s waits for them
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      binning[s] = ((valid1 != '0) && set1 == 1'(s)) || ((valid2 != '0) && set2 == 1'(s)) ||
+                   ((last_write[0][0] || last_write[0][1] || last_write[0][2]) && last_set[0][0] == 1'(s));
   end
 
   // Merge: read, sum the lanes, then add and write back

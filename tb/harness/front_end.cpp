@@ -82,6 +82,7 @@ void FrontEnd::schedule_pair(PairDriver& driver) {
 }
 
 uint64_t FrontEnd::next_time() const {
+    if (silent_) return oscillator_time_;
     uint64_t next = std::min(clock_time_, oscillator_time_);
     for (const auto& driver : pairs_) next = std::min(next, driver.time);
     return next;
@@ -89,6 +90,15 @@ uint64_t FrontEnd::next_time() const {
 
 bool FrontEnd::advance(uint64_t time_ps, PinLevels& pins) {
     bool changed = false;
+    if (silent_) {
+        while (oscillator_time_ <= time_ps) {
+            pins.oscillator = oscillator_edge_ % 2 == 0;
+            changed = true;
+            ++oscillator_edge_;
+            oscillator_time_ = static_cast<uint64_t>(std::llround(static_cast<double>(oscillator_edge_) * oscillator_half_ps_));
+        }
+        return changed;
+    }
 
     // A side whose clock is lost sends no edges at all, as the model's link stream says
     for (unsigned pair = 0; pair < samodel::pair_count; ++pair) {

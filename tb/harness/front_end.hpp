@@ -45,6 +45,9 @@ public:
     const std::vector<samodel::BlockTiming>& timing() const { return timing_; }
     uint64_t end_cycle() const { return end_cycle_; }
 
+    // No edges on the link pins at all, only the oscillator (cases without a front end)
+    void silence_link() { silent_ = true; }
+
     // Right-side edge clock taken away by a lost_clock r setting
     bool right_clock_lost(uint64_t time_ps) const;
 
@@ -83,6 +86,7 @@ private:
     uint64_t oscillator_time_ = 0;
 
     std::vector<std::pair<uint64_t, uint64_t>> right_lost_times_;
+    bool silent_ = false;
 };
 
 }  // namespace tb

@@ -74,7 +74,7 @@ std::vector<uint8_t> request_bytes(const Request& request) {
 }
 
 std::vector<uint8_t> request_frame(const HostAddresses& a, const Request& request, bool udp_checksum) {
-    std::vector<uint8_t> payload = request_bytes(request);
+    std::vector<uint8_t> payload = request.raw.empty() ? request_bytes(request) : request.raw;
     std::vector<uint8_t> frame(a.device_mac.begin(), a.device_mac.end());
     frame.insert(frame.end(), a.host_mac.begin(), a.host_mac.end());
     put16(frame, 0x0800);
@@ -312,6 +312,11 @@ void HostClient::act(std::function<void()> action, const std::string& label) {
 
 void HostClient::send(uint64_t now_ps) {
     phy_.send(request_frame(addresses_, current_.request));
+    if (current_.duplicate_gap >= 0) {
+        RgmiiSend copy;
+        copy.gap_bytes = static_cast<unsigned>(current_.duplicate_gap);
+        phy_.send(request_frame(addresses_, current_.request), copy);
+    }
     sent_at_ = now_ps;
     ++requests_sent_;
     if (verbose)
@@ -361,7 +366,7 @@ void HostClient::step(uint64_t now_ps) {
             sent_at_ = now_ps + busy_retry_ps - timeout_ps;
             continue;
         }
-        if (response.status == Status::stale) continue;  // answers a late copy
+        if (response.status == Status::stale && !current_.final_stale) continue;  // answers a late copy
         finish(response, now_ps);
     }
 
@@ -371,8 +376,13 @@ void HostClient::step(uint64_t now_ps) {
             Response silent;
             silent.status = Status::none;
             finish(silent, now_ps);
+        } else if (resends_of_current_ >= max_resends) {
+            fail(current_.label + ": no response after " + std::to_string(max_resends) + " resends");
+            queue_.clear();
+            active_ = false;
         } else {
             ++resends_;
+            ++resends_of_current_;
             send(now_ps);
         }
     }
@@ -403,7 +413,9 @@ void HostClient::step(uint64_t now_ps) {
             current_.request.bridge_nonce = bridge_nonce_;
         }
         if (current_.request.opcode != Opcode::open && current_.fresh_sequence) current_.request.sequence = next_sequence_++;
+        if (current_.prepare) current_.prepare(current_.request);
         busy_answers_ = 0;
+        resends_of_current_ = 0;
         active_ = true;
         send(now_ps);
     }

@@ -28,6 +28,7 @@ struct Request {
     uint16_t length = 0;
     uint8_t flash_command = 0;
     std::vector<uint32_t> payload;
+    std::vector<uint8_t> raw;  // sent instead of the encoded request when not empty (bad requests)
 };
 
 struct Response {
@@ -64,6 +65,9 @@ struct HostOperation {
     bool keep_nonces = false;            // send the nonces given in request (stale sessions, planted faults)
     unsigned resend_on_busy = 1000;      // busy answers tolerated before the operation fails
     bool expect_no_response = false;     // the device must stay silent (a mem reset cuts the execution)
+    bool final_stale = false;            // a stale answer ends the operation instead of being ignored
+    int duplicate_gap = -1;              // also send a copy this many idle bytes after the request
+    std::function<void(Request&)> prepare;  // last changes to the request, just before its first send
     uint64_t wait_ps = 0;                // for a pause: how long
     std::function<void()> action;        // for a pause or a harness action: run when the operation is reached
     std::function<bool()> until;         // for a wait: holds until this is true
@@ -93,6 +97,7 @@ public:
     void step(uint64_t now_ps);          // responses, time-outs and the next operation
     uint64_t next_time() const;          // a time-out or pause ending, UINT64_MAX when none
     bool finished() const { return queue_.empty() && !active_; }
+    std::string stuck_at() const { return active_ ? current_.label : queue_.empty() ? "nothing" : queue_.front().label; }
     std::string failure() const { return failure_; }
     void fail(const std::string& text) { if (failure_.empty()) failure_ = "host: " + text; }
 
@@ -100,11 +105,13 @@ public:
     uint32_t bridge_nonce() const { return bridge_nonce_; }
     uint32_t next_sequence() const { return next_sequence_; }
     void forget_session() { session_open_ = false; }
+    void set_next_sequence(uint32_t sequence) { next_sequence_ = sequence; }
     unsigned requests_sent() const { return requests_sent_; }
     unsigned resends() const { return resends_; }
     unsigned responses() const { return responses_; }
     std::vector<Response>& unexpected() { return unexpected_; }  // responses matching no outstanding request
     uint64_t timeout_ps = 400000000;  // 400 us in simulated time, far above a register access
+    unsigned max_resends = 4;         // then the operation fails
     bool verbose = false;
 
 private:
@@ -119,6 +126,7 @@ private:
     uint64_t sent_at_ = 0;
     uint64_t pause_until_ = 0;
     unsigned busy_answers_ = 0;
+    unsigned resends_of_current_ = 0;
     bool session_open_ = false;
     uint32_t host_nonce_ = 0;
     uint32_t bridge_nonce_ = 0;

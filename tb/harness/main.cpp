@@ -50,6 +50,7 @@
 #include "board.hpp"
 #include "checker.hpp"
 #include "front_end.hpp"
+#include "scenarios.hpp"
 #include "statistics_probe.hpp"
 #include "samodel/samodel.hpp"
 
@@ -79,6 +80,8 @@ constexpr uint64_t wrong_mode_lead_ps = 300000;
 constexpr uint64_t drain_cycles = 4000;
 constexpr uint64_t counter_read_cycles = 3300;
 constexpr uint64_t statistics_wait_ps = 400000000;
+// A host scenario may run this long past the end of the link stream
+constexpr uint64_t host_wait_ps = 30000000000ull;
 
 // Core register addresses
 constexpr uint32_t register_phase_ctrl = 0x1000;
@@ -111,9 +114,13 @@ struct Options {
 struct HarnessSettings {
     bool statistics = false;   // compare histograms and error-vector sums after every merge and commit
     std::string known_issue;   // a listed miss: the case is expected to fail for this reason
+    std::vector<std::string> host;  // host scenario through the register bridge
+    bool link_off = false;     // no front end on the link pins, no result stream expected
 };
 
-bool harness_key(const std::string& key) { return key == "statistics" || key == "known_issue"; }
+bool harness_key(const std::string& key) {
+    return key == "statistics" || key == "known_issue" || key == "host" || key == "link";
+}
 
 samodel::Case load_case_and_harness(const std::string& path, HarnessSettings* harness) {
     std::ifstream in(path);
@@ -137,6 +144,13 @@ samodel::Case load_case_and_harness(const std::string& path, HarnessSettings* ha
         if (key == "statistics") {
             if (rest != "compare") throw std::runtime_error(path + ":" + std::to_string(number) + ": statistics takes 'compare'");
             harness->statistics = true;
+        } else if (key == "host") {
+            std::istringstream scenario(rest);
+            std::string word;
+            while (scenario >> word) harness->host.push_back(word);
+        } else if (key == "link") {
+            if (rest != "off") throw std::runtime_error(path + ":" + std::to_string(number) + ": link takes 'off'");
+            harness->link_off = true;
         } else if (key == "known_issue") {
             if (rest.empty()) throw std::runtime_error(path + ":" + std::to_string(number) + ": known_issue needs its reason");
             harness->known_issue = rest;
@@ -162,6 +176,8 @@ public:
 private:
     void on_core_rise();
     void board_inputs(uint64_t now);
+    void start_host();
+    void step_host(uint64_t now);
     void board_outputs(uint64_t now);
     void on_core_fall();
     void schedule_controls();
@@ -180,6 +196,12 @@ private:
     std::unique_ptr<tb::StreamChecker> checker_;
     std::unique_ptr<tb::Board> board_;
     std::unique_ptr<tb::StatisticsProbe> statistics_;
+    std::unique_ptr<tb::HostClient> host_;
+    tb::ScenarioContext scenario_;
+    bool power_cut_armed_ = false;
+    size_t power_cut_operations_ = 0;
+    uint64_t power_cut_time_ = UINT64_MAX;
+    uint64_t reset_pin_low_from_ = 0, reset_pin_low_until_ = 0;
     uint8_t last_rst_mem_ = 1;
     samodel::Random stall_random_{0};
     tb::PinLevels pins_{};
@@ -265,6 +287,7 @@ Harness::Harness(const Options& options, VerilatedContext* context) : options_(o
                     words[static_cast<size_t>(options.flip_word)]);
     }
     std::string error;
+    if (harness_settings_.link_off) words.clear();
     checker_ = std::make_unique<tb::StreamChecker>(words, &error);
     if (!error.empty()) throw std::runtime_error(error);
 
@@ -284,6 +307,8 @@ Harness::Harness(const Options& options, VerilatedContext* context) : options_(o
     // The PHY's receive clock runs only in cases that talk to the bridge, as
     // from a PHY without a link otherwise, which saves simulation time
     board_->phy.stop_rx_clock();
+    if (!harness_settings_.host.empty()) start_host();
+    if (harness_settings_.link_off) front_end_->silence_link();
     schedule_controls();
 
     // Mode for every block, written once after the first core reset and again after each core reset
@@ -325,12 +350,16 @@ void Harness::schedule_controls() {
 uint64_t Harness::next_control_time() const {
     uint64_t next = UINT64_MAX;
     if (context_->time() < reset_pin_release_ps) next = reset_pin_release_ps;
+    if (context_->time() < reset_pin_low_from_) next = std::min(next, reset_pin_low_from_);
+    if (context_->time() < reset_pin_low_until_) next = std::min(next, reset_pin_low_until_);
+    if (context_->time() < power_cut_time_) next = std::min(next, power_cut_time_);
+    if (host_) next = std::min(next, std::max(host_->next_time(), context_->time() + 1));
     if (control_next_ < controls_.size()) next = std::min(next, controls_[control_next_].time);
     return next;
 }
 
 void Harness::apply_controls(uint64_t now) {
-    top_->reset_n = now >= reset_pin_release_ps;
+    top_->reset_n = now >= reset_pin_release_ps && !(now >= reset_pin_low_from_ && now < reset_pin_low_until_);
     while (control_next_ < controls_.size() && controls_[control_next_].time <= now) {
         const Control& c = controls_[control_next_++];
         reset_request_ = c.set ? static_cast<uint8_t>(reset_request_ | (1u << c.bit))
@@ -373,6 +402,48 @@ std::string Harness::compare_counters(const std::vector<uint64_t>& values, size_
         if (values[n] != expected[n])
             text << "  counter " << n << " (" << names[n] << "): expected " << expected[n] << ", got " << values[n] << "\n";
     return text.str();
+}
+
+// Host scenario: the PHY's receive clock runs from the start, and the
+// scenario's operations go through the register bridge
+void Harness::start_host() {
+    board_->phy.start_rx_clock(0);
+    host_ = std::make_unique<tb::HostClient>(board_->phy);
+    host_->verbose = options_.verbose;
+    scenario_.host = host_.get();
+    scenario_.board = board_.get();
+    scenario_.statistics = statistics_.get();
+    scenario_.now = [this]() { return context_->time(); };
+    scenario_.fail = [this](const std::string& text) { host_->fail(text); };
+    scenario_.reset_pin = [this](uint64_t duration) {
+        reset_pin_low_from_ = context_->time() + 1;
+        reset_pin_low_until_ = context_->time() + duration;
+    };
+    scenario_.cut_power_in_next_flash_operation = [this]() {
+        power_cut_armed_ = true;
+        power_cut_operations_ = board_->flash.operations().size();
+    };
+    scenario_.power_cut = [this]() { return !board_->flash.powered(); };
+    scenario_.results_done = [this]() { return checker_->complete(); };
+    std::string error;
+    if (!tb::build_scenario(harness_settings_.host, scenario_, &error)) throw std::runtime_error(error);
+}
+
+void Harness::step_host(uint64_t now) {
+    if (!host_) return;
+    // A power cut halfway through the flash operation that starts after it was armed
+    if (power_cut_armed_ && board_->flash.operations().size() > power_cut_operations_) {
+        const tb::FlashOperation& operation = board_->flash.operations().back();
+        power_cut_time_ = operation.start_ps + (operation.end_ps - operation.start_ps) / 2;
+        power_cut_armed_ = false;
+    }
+    if (now >= power_cut_time_) {
+        board_->flash.power_loss(power_cut_time_);
+        power_cut_time_ = UINT64_MAX;
+        if (options_.verbose) std::printf("tb: %s flash power cut\n", microseconds(now).c_str());
+    }
+    host_->step(now);
+    if (failure_.empty() && !host_->failure().empty()) failure_ = host_->failure();
 }
 
 // Board models at the pins. The SDRAM data bus and MDIO are resolved here:
@@ -558,7 +629,9 @@ int Harness::run() {
         if (top_->eventsPending()) next = std::min(next, top_->nextTimeSlot());
         // Merges take 4,096 core cycles each, so a case that compares the
         // statistics runs on until the last one is in, for at most 400 us
-        if (next >= end_time && (!statistics_->pending() || next >= end_time + statistics_wait_ps)) break;
+        if (next >= end_time && (!statistics_->pending() || next >= end_time + statistics_wait_ps) &&
+            (!host_ || host_->finished() || next >= end_time + host_wait_ps))
+            break;
         context_->time(next);
 
         bool changed = front_end_->advance(next, pins_);
@@ -577,6 +650,7 @@ int Harness::run() {
         board_inputs(next);
         top_->eval();
         board_outputs(next);
+        step_host(next);
 #if VM_TRACE
         if (trace) trace->dump(next);
 #endif
@@ -627,10 +701,14 @@ int Harness::run() {
     std::string name = settings_.name;
     size_t compared = checker_->matched();
     if (failure_.empty() && context_->gotFinish()) failure_ = "simulation stopped by $finish or $fatal at " + microseconds(now);
+    if (failure_.empty() && host_ && !host_->finished()) failure_ = "host scenario did not finish: " + host_->stuck_at();
     if (failure_.empty() && !checker_->complete()) failure_ = checker_->missing_report();
-    if (failure_.empty() && testbench_port && counter_reads_done_ == 0) failure_ = "cumulative counters were never read";
+    if (failure_.empty() && testbench_port && counter_reads_done_ == 0 && !harness_settings_.link_off)
+        failure_ = "cumulative counters were never read";
     if (failure_.empty() && !counter_failures_.empty()) failure_ = counter_failures_.front();
-    if (failure_.empty() && compared == 0) failure_ = "no record was compared";
+    if (failure_.empty() && compared == 0 && !harness_settings_.link_off) failure_ = "no record was compared";
+    if (failure_.empty() && harness_settings_.link_off && (!host_ || host_->requests_sent() == 0))
+        failure_ = "a case with the link off sent no host request";
     statistics_->finish();
     if (failure_.empty() && !statistics_->failure().empty()) failure_ = statistics_->failure();
 

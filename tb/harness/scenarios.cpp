@@ -1,0 +1,312 @@
+#include "scenarios.hpp"
+
+#include <cstdio>
+#include <memory>
+
+#include "samodel/statistics.hpp"
+
+namespace tb {
+
+namespace {
+
+constexpr uint32_t golden_base = 0x400000;
+constexpr uint32_t jump_base = 0xFF0000;
+constexpr uint32_t old_identity = 0x01D;
+constexpr uint32_t new_identity = 0x2E3;
+constexpr uint32_t golden_identity = 0x601D;
+
+std::string hex(uint32_t value) {
+    char text[16];
+    std::snprintf(text, sizeof text, "0x%08x", value);
+    return text;
+}
+
+std::function<void(const Response&)> expect(ScenarioContext& c, const std::string& what, Status status) {
+    return [&c, what, status](const Response& response) {
+        if (response.status != status)
+            c.fail(what + ": answered " + status_name(response.status) + ", expected " + status_name(status));
+    };
+}
+
+std::vector<uint32_t> page_words(const std::vector<uint8_t>& image, uint32_t page) {
+    std::vector<uint32_t> words(64, 0xFFFFFFFF);
+    for (unsigned w = 0; w < 64; ++w) {
+        uint32_t word = 0;
+        for (unsigned b = 0; b < 4; ++b) {
+            size_t at = page * 256 + 4 * w + b;
+            word = word << 8 | (at < image.size() ? image[at] : 0xFF);
+        }
+        words[w] = word;
+    }
+    return words;
+}
+
+void load_board_flash(ScenarioContext& c, const std::vector<uint8_t>& primary, const std::vector<uint8_t>& golden) {
+    c.board->flash.load(0, primary);
+    c.board->flash.load(golden_base, golden);
+    c.board->flash.load(jump_base, jump_record(golden_base));
+}
+
+// A reboot must boot this image; checked once reboot_n has been pulled
+void expect_boot(ScenarioContext& c, BootImage image, uint32_t identity, const std::string& why) {
+    c.host->wait_until([&c]() { return !c.board->boots.empty(); }, "reboot_n");
+    c.host->act([&c, image, identity, why]() {
+        const BootResult& boot = c.board->boots.back();
+        if (boot.image != image || boot.identity != identity)
+            c.fail(why + ": the device would boot " + hex(boot.identity) + " (" + boot.reason + "), expected " + hex(identity));
+    }, "boot check");
+}
+
+// Flash update in the writer's order. cut_step: power lost in that step's
+// program or erase (0 invalidate, 1 erase, then the pages from 1, the last
+// being page 0), or -1 for a complete update followed by a reboot.
+void flash_update(ScenarioContext& c, int cut_step) {
+    auto old_image = TestImage::make(old_identity, 0x2000, 1);
+    auto golden = TestImage::make(golden_identity, 0x1800, 3);
+    auto image = std::make_shared<std::vector<uint8_t>>(TestImage::make(new_identity, 0x300, 2));
+    load_board_flash(c, old_image, golden);
+    uint32_t pages = static_cast<uint32_t>((image->size() + 255) / 256);
+
+    c.host->open(0x5EED0001);
+    int step = 0;
+    bool cut = false;
+    auto command = [&](uint8_t code, uint32_t address, std::vector<uint32_t> payload, const std::string& what) {
+        if (cut) return;
+        if (step == cut_step) {
+            cut = true;
+            c.host->act([&c]() { c.cut_power_in_next_flash_operation(); }, "arm the power cut");
+            HostOperation operation;
+            operation.request.opcode = Opcode::flash;
+            operation.request.flash_command = code;
+            operation.request.address = address;
+            operation.request.length = static_cast<uint16_t>(payload.size());
+            operation.request.payload = payload;
+            operation.expect_no_response = true;
+            operation.label = what + " with the power cut";
+            operation.done = [&c, what](const Response&) {
+                if (!c.power_cut()) c.fail(what + ": the flash never started the operation that was to be cut");
+            };
+            c.host->raw(operation);
+            // the device is unpowered now; at the next configuration it loads the golden image
+            c.host->act([&c, what]() {
+                BootResult boot = boot_select(c.board->flash);
+                if (boot.image != BootImage::golden || boot.identity != golden_identity)
+                    c.fail("power lost in " + what + ": the device would boot " + hex(boot.identity) + " (" + boot.reason +
+                           "), expected the golden image");
+            }, "boot check after the power cut");
+        } else {
+            c.host->flash(code, address, payload, expect(c, what, Status::ok));
+        }
+        ++step;
+    };
+
+    command(3, 0, {}, "invalidate");
+    if (!cut) c.host->read(reg::flash_status, [&c](uint32_t value) {
+        if (!(value & 8)) c.fail("FLASH_STATUS " + hex(value) + " after the invalidate, bit 3 clear");
+    });
+    command(4, 0, {}, "erase of block 0");
+    for (uint32_t page = 1; page < pages; ++page) command(5, page << 8, page_words(*image, page), "program of page " + std::to_string(page));
+    if (!cut) {
+        c.host->flash(6, 0, {static_cast<uint32_t>(image->size() - 256), TestImage::verify_crc(*image)},
+                      expect(c, "verify", Status::ok));
+        c.host->read(reg::flash_status, [&c](uint32_t value) {
+            if (!(value & 16)) c.fail("FLASH_STATUS " + hex(value) + " after the verify, not armed (bit 4)");
+        });
+    }
+    command(5, 0, page_words(*image, 0), "program of page 0");
+    if (cut) return;
+
+    auto response_time = std::make_shared<uint64_t>(0);
+    c.host->reboot([&c, response_time](const Response& response) {
+        *response_time = response.time_ps;
+        if (response.status != Status::ok) c.fail(std::string("reboot answered ") + status_name(response.status));
+    });
+    expect_boot(c, BootImage::primary, new_identity, "complete update");
+    c.host->act([&c, response_time]() {
+        const BoardEvent& pull = c.board->reboots.front();
+        if (pull.time_ps < *response_time + 900000000ull)
+            c.fail("reboot_n fell " + std::to_string((pull.time_ps - *response_time) / 1000000) +
+                   " us after the reboot response, the specification's delay is 1 ms");
+    }, "reboot delay");
+}
+
+// Refusals of the writer: order, address window, verify
+void flash_refusals(ScenarioContext& c) {
+    auto old_image = TestImage::make(old_identity, 0x2000, 1);
+    auto golden = std::make_shared<std::vector<uint8_t>>(TestImage::make(golden_identity, 0x1800, 3));
+    load_board_flash(c, old_image, *golden);
+    auto commands = std::make_shared<uint64_t>(0);
+
+    c.host->open(0x5EED0002);
+    c.host->flash(4, 0, {}, expect(c, "erase before the invalidate", Status::refused_order));
+    c.host->read(reg::flash_status, [&c](uint32_t value) {
+        if (!(value & 4)) c.fail("FLASH_STATUS " + hex(value) + " after an order refusal, bit 2 clear");
+    });
+    c.host->act([&c, commands]() { *commands = c.board->flash.commands(); }, "count flash commands");
+    c.host->flash(4, golden_base, {}, expect(c, "erase in the golden image", Status::refused_address));
+    c.host->flash(5, golden_base + 0x100, page_words(*golden, 1), expect(c, "program in the golden image", Status::refused_address));
+    c.host->flash(4, jump_base, {}, expect(c, "erase of the jump record", Status::refused_address));
+    c.host->read(reg::flash_status, [&c](uint32_t value) {
+        if (!(value & 2)) c.fail("FLASH_STATUS " + hex(value) + " after an address refusal, bit 1 clear");
+    });
+    c.host->act([&c, commands, golden]() {
+        if (c.board->flash.commands() != *commands)
+            c.fail("refused golden-region commands reached the flash (" + std::to_string(c.board->flash.commands() - *commands) +
+                   " SPI commands)");
+        if (c.board->flash.read(golden_base, golden->size()) != *golden) c.fail("the golden image changed");
+    }, "no SPI transfer for a refusal");
+    c.host->flash(3, 0, {}, expect(c, "invalidate", Status::ok));
+    c.host->flash(5, 0, page_words(old_image, 0), expect(c, "program of page 0 before a verify", Status::refused_order));
+    c.host->flash(6, 0, {0x100, 0x12345678}, expect(c, "verify with a wrong CRC", Status::verify_failed));
+    c.host->read(reg::flash_status, [&c](uint32_t value) {
+        if ((value & 16) || !(value & 32)) c.fail("FLASH_STATUS " + hex(value) + " after a failed verify, armed or bit 5 clear");
+    });
+    c.host->flash(1, 0, {}, [&c](const Response& response) {
+        if (response.status != Status::ok || response.payload.size() != 1 || (response.payload[0] & 0xFFFFFF) != 0xEF4018)
+            c.fail("read ID answered " + std::string(status_name(response.status)) +
+                   (response.payload.empty() ? "" : " with " + hex(response.payload[0])));
+    });
+    c.host->flash(2, golden_base, {}, [&c, golden](const Response& response) {
+        if (response.status != Status::ok || response.payload != page_words(*golden, 0))
+            c.fail(std::string("read page of the golden image answered ") + status_name(response.status) +
+                   (response.status == Status::ok ? " with other data" : ""));
+    });
+}
+
+// A request with nonces and a sequence number of its own; nonce and
+// sequence come from the shared values when they are given
+HostOperation raw_request(Opcode opcode, uint32_t address, std::vector<uint32_t> payload, uint16_t length,
+                          std::shared_ptr<uint32_t> host_nonce, std::shared_ptr<uint32_t> bridge_nonce, uint32_t sequence,
+                          std::function<void(const Response&)> done, const std::string& label) {
+    HostOperation operation;
+    operation.request.opcode = opcode;
+    operation.request.sequence = sequence;
+    operation.request.address = address;
+    operation.request.length = length;
+    operation.request.payload = std::move(payload);
+    operation.keep_nonces = true;
+    operation.fresh_sequence = false;
+    operation.final_stale = true;
+    operation.prepare = [host_nonce, bridge_nonce](Request& request) {
+        request.host_nonce = host_nonce ? *host_nonce : 0;
+        request.bridge_nonce = bridge_nonce ? *bridge_nonce : 0;
+    };
+    operation.done = std::move(done);
+    operation.label = label;
+    return operation;
+}
+
+std::shared_ptr<uint32_t> shared(uint32_t value) { return std::make_shared<uint32_t>(value); }
+
+void check_read(ScenarioContext& c, uint32_t address, uint32_t expected, const std::string& why) {
+    c.host->read(address, [&c, expected, why, address](uint32_t value) {
+        if (value != expected) c.fail(why + ": " + hex(address) + " reads " + hex(value) + ", expected " + hex(expected));
+    });
+}
+
+// Sessions, the sequence window, replays and bad requests (planned bridge
+// cases 5, 6, 8, 10, 13, 14 and 16)
+void bridge_protocol(ScenarioContext& c) {
+    HostClient& h = *c.host;
+    auto host1 = shared(0x1111), bridge1 = shared(0), host2 = shared(0x2222);
+
+    h.raw(raw_request(Opcode::write, reg::scratch, {0x0BAD}, 1, host1, nullptr, 0,
+                      expect(c, "write without a session", Status::state_lost), "write without a session"));
+    h.open(0x1111, [&c, bridge1](const Response& r) {
+        if (r.status != Status::ok || r.bridge_nonce == 0) c.fail("first open answered " + std::string(status_name(r.status)));
+        *bridge1 = r.bridge_nonce;
+    });
+    h.open(0x1111, [&c, bridge1](const Response& r) {
+        if (r.status != Status::ok || r.bridge_nonce != *bridge1)
+            c.fail("open with the same host nonce gave bridge nonce " + hex(r.bridge_nonce) + ", expected " + hex(*bridge1));
+    });
+    h.write(reg::scratch, 0xA5A5A5A5);                                   // sequence 0
+    check_read(c, reg::scratch, 0xA5A5A5A5, "after the write");          // 1
+
+    // 0 is now the last number minus one: its resend, even with other data,
+    // gets the cached response and is not executed
+    h.raw(raw_request(Opcode::write, reg::scratch, {0xDEAD0000}, 1, host1, bridge1, 0,
+                      expect(c, "resend of sequence 0", Status::ok), "resend of sequence 0"));
+    check_read(c, reg::scratch, 0xA5A5A5A5, "after the resend of sequence 0");  // 2
+    h.raw(raw_request(Opcode::write, reg::scratch, {0xDEAD0000}, 1, host1, bridge1, 0,
+                      expect(c, "sequence 0 after sequence 2", Status::stale), "late copy of sequence 0"));
+
+    // 4 before 3: out-of-order and not executed, then 3 and 4 in order
+    h.raw(raw_request(Opcode::write, reg::scratch, {0xBEEF0004}, 1, host1, bridge1, 4,
+                      expect(c, "sequence 4 before 3", Status::out_of_order), "sequence 4 before 3"));
+    check_read(c, reg::scratch, 0xA5A5A5A5, "after the out-of-order request");  // 3
+    h.raw(raw_request(Opcode::write, reg::scratch, {0xBEEF0004}, 1, host1, bridge1, 4,
+                      expect(c, "sequence 4 after 3", Status::ok), "sequence 4 after 3"));
+    h.act([&h]() { h.set_next_sequence(5); }, "sequence 5 next");
+    check_read(c, reg::scratch, 0xBEEF0004, "after sequence 4");         // 5
+
+    // Bad requests: answered bad request, twice, nothing cached, number 6 unused
+    struct Bad {
+        const char* what;
+        std::function<void(Request&)> spoil;
+    };
+    std::vector<Bad> bad = {
+        {"bad magic", [](Request& r) { r.raw = request_bytes(r); r.raw[0] = 0x53; r.raw[1] = 0x42; }},
+        {"bad version", [](Request& r) { r.raw = request_bytes(r); r.raw[2] = 2; }},
+        {"unknown opcode", [](Request& r) { r.opcode = static_cast<Opcode>(0x77); }},
+        {"read of length 2", [](Request& r) { r.opcode = Opcode::read; r.length = 2; r.payload.clear(); }},
+        {"unaligned address", [](Request& r) { r.address = reg::scratch + 2; }},
+        {"datagram shorter than its length", [](Request& r) { r.length = 3; }},
+        {"unknown flash command", [](Request& r) { r.opcode = Opcode::flash; r.flash_command = 9; r.length = 0; r.payload.clear(); }},
+    };
+    for (const auto& b : bad)
+        for (int copy = 0; copy < 2; ++copy) {
+            HostOperation operation = raw_request(Opcode::write, reg::scratch, {0x0BAD0006}, 1, host1, bridge1, 6,
+                                                  expect(c, b.what, Status::bad_request), b.what);
+            auto prepare = operation.prepare;
+            auto spoil = b.spoil;
+            operation.prepare = [prepare, spoil](Request& r) {
+                prepare(r);
+                spoil(r);
+            };
+            h.raw(operation);
+        }
+    h.act([&h]() { h.set_next_sequence(6); }, "sequence 6 next");
+    h.write(reg::scratch, 0x600D0006);                                   // 6
+    check_read(c, reg::scratch, 0x600D0006, "after the bad requests");   // 7
+
+    // A new host nonce replaces the session, the old one gets state-lost
+    h.open(0x2222, [&c, bridge1](const Response& r) {
+        if (r.status != Status::ok || r.bridge_nonce == *bridge1)
+            c.fail("open with a new host nonce gave bridge nonce " + hex(r.bridge_nonce) + " (" + status_name(r.status) + ")");
+    });
+    h.raw(raw_request(Opcode::write, reg::scratch, {0x0BAD0008}, 1, host1, bridge1, 8,
+                      expect(c, "request of the replaced session", Status::state_lost), "request of the replaced session"));
+    check_read(c, reg::scratch, 0x600D0006, "in the new session");       // new session, 0
+    (void)host2;
+}
+
+}  // namespace
+
+bool build_scenario(const std::vector<std::string>& words, ScenarioContext& c, std::string* error) {
+    if (words.empty()) {
+        *error = "host needs a scenario name";
+        return false;
+    }
+    const std::string& name = words[0];
+    if (name == "flash_update" && words.size() == 1) {
+        flash_update(c, -1);
+        return true;
+    }
+    if (name == "flash_update" && words.size() == 3 && words[1] == "cut") {
+        flash_update(c, std::stoi(words[2]));
+        return true;
+    }
+    if (name == "flash_refusals" && words.size() == 1) {
+        flash_refusals(c);
+        return true;
+    }
+    if (name == "bridge_protocol" && words.size() == 1) {
+        bridge_protocol(c);
+        return true;
+    }
+    *error = "unknown host scenario '" + name + "'";
+    return false;
+}
+
+}  // namespace tb

@@ -209,7 +209,7 @@ The frequency word F is in units of 2^-24 turn per symbol. With A1, A8 and A64 t
 
 F is held as a 24-bit signed number. The lag-L angle is 4L times the offset per symbol, so one unit of A1, A8 and A64 is 64, 8 and 1 units of F, and a full turn of A8 and A64 is 2^19 and 2^16 units of F.
 
-The estimator works through the 1,440 symbols at two a cycle rather than three. It writes them into a buffer of 480 words of three symbols as they arrive, and two product lanes read them back in order, one symbol each a cycle. Each lane forms the fourth power of its symbol and the symbol's three lag products, and the terms of both lanes are added into the sums. The sums are integers and do not depend on the order of their terms, so they are exactly the P_L above. One CORDIC with one micro-rotation a cycle serves both polarizations and takes the six sums in turn (X lags 1, 8 and 64, then Y). It first shifts a sum right one bit a cycle until both parts lie within 17 bits, which gives the same x and y as the shift sh above. Every sum is below 2^36 in magnitude (a term is at most 5,121^2), so a sum needs at most 20 shifts, and the CORDIC gives an angle at most 21 cycles after the one before.
+The estimator works through the 1,440 symbols at two a cycle rather than three. It writes them into a buffer of 480 words of three symbols as they arrive, and two product lanes read them back in order, one symbol each a cycle. Each lane forms the fourth power of its symbol and the symbol's three lag products, and the terms of both lanes are added into the sums. The sums are integers and do not depend on the order of their terms, so they are exactly the P_L above. One CORDIC with one micro-rotation a cycle serves both polarizations and takes the six sums in turn (X lags 1, 8 and 64, then Y). It first shifts a sum right one bit a cycle until both parts lie within 17 bits, which gives the same x and y as the shift sh above. Over all symbol values |z|^2 is at most 2^24, so a pair of symbols adds at most 2^25 to a sum, every sum is below 2^35, a sum needs at most 19 shifts, and the CORDIC gives an angle at most 20 cycles after the one before.
 
 .. list-table:: Estimate timing in core cycles after the block's first symbol entered
    :header-rows: 1
@@ -223,15 +223,15 @@ The estimator works through the 1,440 symbols at two a cycle rather than three. 
    * - Sums complete
      - 733
    * - F of Y ready, at most
-     - 879
+     - 873
    * - F of X and F of Y ready in the unit testbench (``make chain-unit``)
      - 796 to 798 and 844 to 846
    * - First symbol of the block reaches the derotator
      - 1,024
 
-All symbols pass through a delay line of 1,024 core cycles, so the first symbol of the block reaches the derotator at least 145 cycles after F is ready, and the whole block is derotated with its own estimate. The estimator latency is fixed at 512 cycles after the 1,440th symbol entered (cycle 991), and the unit testbench checks every block against it. The next block's estimate is formed while the current block's tail is still being derotated.
+All symbols pass through a delay line of 1,024 core cycles, so the first symbol of the block reaches the derotator at least 151 cycles after F is ready, and the whole block is derotated with its own estimate. The estimator latency is fixed at 512 cycles after the 1,440th symbol entered (cycle 991), and the unit testbench checks every block against it. The next block's estimate is formed while the current block's tail is still being derotated.
 
-A new block restarts the product lanes and the CORDIC. The lanes read the window until cycle 720, and the CORDIC reads the last of the six sums by cycle 819, 86 cycles after the sums are complete. A block that is followed by the next one before cycle 806 therefore loses its estimate and is derotated with an older word. That takes a block of fewer than 2,416 symbols, which is always voided as too short, because BLOCK_SYMBOLS must be at least 2,416 (65,536 in the design and 4,096 in the test configuration).
+A new block restarts the product lanes and the CORDIC. The lanes read the window until cycle 720, and the CORDIC reads the last of the six sums by cycle 815, 82 cycles after the sums are complete. A block that is followed by the next one before cycle 802 therefore loses its estimate and is derotated with an older word. That takes a block of fewer than 2,404 symbols, which is always voided as too short, because BLOCK_SYMBOLS must be at least 2,404 (65,536 in the design and 4,096 in the test configuration). The solver alone is checked by ``make chain-solver`` against the formulas above, with sums that fit only through the sticky bit of the shift, and F of Y must come at most 140 cycles after the sums.
 
 The delay line and the counting stage's history (see `Counting`_) together hold a block's symbols for 1,536 cycles. A block of 65,536 symbols takes 21,846 cycles at the chain's input. Its record ends 1,631 cycles after the cycle that carried its last symbol (1,024 in the delay line, 73 in the phase search, decoder and detector stages, 512 in the history and 22 for the record's words), measured in the unit testbench run of scenario ``qam16_diff``. The block thus takes 23,477 cycles or 260.9 us in the core, against one block period of 65,664 x 4 ns = 262.7 us (23,639 cycles) on the link at the minimum gap. The margin is 162 cycles (1.8 us).
 

@@ -1,8 +1,8 @@
 # Recovery chain: generated tables, unit testbench against the model, and
 # out-of-context timing of its units
 
-.PHONY: chain-tables chain-identity chain-unit chain-unit-selftest chain-unit-full chain-no-dsp chain-ooc
-TEST_TARGETS += chain-tables chain-identity chain-unit chain-unit-selftest chain-no-dsp
+.PHONY: chain-tables chain-identity chain-unit chain-unit-selftest chain-unit-full chain-no-dsp chain-solver chain-ooc
+TEST_TARGETS += chain-tables chain-identity chain-unit chain-unit-selftest chain-no-dsp chain-solver
 FULL_TARGETS += chain-unit-full chain-ooc
 
 CHAIN_BUILD := $(BUILD)/chain
@@ -86,6 +86,24 @@ chain-unit-full: $(CHAIN_BUILD)/model/libsamodel.a
 		{ grep -E "^%Error|error:" $(CHAIN_FULL_BUILD)/build.log | head -n 30; \
 		  echo "chain-unit-full: build failed, log in $(CHAIN_FULL_BUILD)/build.log"; exit 1; }
 	@$(CHAIN_FULL_BUILD)/bench | tee $(CHAIN_FULL_BUILD)/unit.log; test $${PIPESTATUS[0]} -eq 0
+
+# The frequency solver alone against the specification's CORDIC and F
+# formulas, with sums that need the sticky bit of the normalization, and the
+# latency of F of Y against its limit (about 20 s)
+CHAIN_SOLVER_RTL := rtl/chain/chain_pkg.sv rtl/chain/vector_cordic.sv rtl/chain/frequency_solver.sv \
+	tb/unit/chain/solver_bench.sv
+
+$(CHAIN_BUILD)/solver.sha: FORCE
+	@flow/stamp.sh $@ --text "$$(verilator --version)" $(CHAIN_SOLVER_RTL)
+
+$(CHAIN_BUILD)/solver_sim: $(CHAIN_BUILD)/solver.sha
+	@verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module solver_bench \
+		$(CHAIN_SOLVER_RTL) --Mdir $(CHAIN_BUILD)/solver_obj -o $(CURDIR)/$@ >$(CHAIN_BUILD)/solver_build.log 2>&1 || \
+		{ rm -f $@; grep -E "^%Error|error:" $(CHAIN_BUILD)/solver_build.log | head -n 20; \
+		  echo "chain-solver: build failed, log in $(CHAIN_BUILD)/solver_build.log"; exit 1; }
+
+chain-solver: $(CHAIN_BUILD)/solver_sim tb/unit/chain/solver_check.py
+	@python3 tb/unit/chain/solver_check.py --sim $(CHAIN_BUILD)/solver_sim --cases $(CHAIN_BUILD)/solver_cases.txt
 
 # The 16 test-phase rotations of a lane must be built without multiplier
 # blocks: synthesize one lane's metrics and require a cell count with no

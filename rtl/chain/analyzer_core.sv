@@ -85,9 +85,10 @@ module analyzer_core #(
 
   import chain_pkg::*;
 
+  // A shorter block can lose its frequency estimate to the next block
   initial begin
-    if (BLOCK_SYMBOLS < 1440 || BLOCK_SYMBOLS > 65536)
-      $error("BLOCK_SYMBOLS must be within 1,440 and 65,536");
+    if (BLOCK_SYMBOLS < 2404 || BLOCK_SYMBOLS > 65536)
+      $error("BLOCK_SYMBOLS must be within 2,404 and 65,536");
   end
 
   // Input stage: block tags, mode and descriptor contexts

@@ -3,8 +3,8 @@
 // two a cycle, so two product lanes serve all of them in turn and the sums are
 // complete about 735 cycles after the block's first symbol. Each lane raises its
 // symbol to the fourth power (a middle-ring symbol of 16-QAM gives zero) and
-// multiplies it with the conjugates of the symbols 1, 8 and 64 earlier; the real
-// and imaginary terms are summed in 40-bit accumulators. A new block restarts
+// multiplies it with the conjugates of the symbols 1, 8 and 64 earlier, and the
+// real and imaginary terms are summed in 36-bit accumulators. A new block restarts
 // the buffer and the lanes, so an unfinished estimate of a short block is
 // dropped. frequency_solver turns the sums into the frequency word.
 module frequency_estimator (
@@ -327,17 +327,17 @@ module frequency_estimator (
   // Stage 9: products; stage 10: held once more, and zero where the term
   // does not count. The multipliers may sit far from their logic, so each
   // has a register on both sides.
-  logic signed [29:0] k1 [3][2], m2 [3][2], m3 [3][2];
-  logic signed [29:0] k1_held [3][2], m2_held [3][2], m3_held [3][2];
+  logic signed [25:0] k1 [3][2], m2 [3][2], m3 [3][2];
+  logic signed [25:0] k1_held [3][2], m2_held [3][2], m3_held [3][2];
 
   always_ff @(posedge clk) begin
     if (ce) begin
       for (int g = 0; g < 3; g++) begin
         for (int e = 0; e < 2; e++) begin
           logic counts;
-          k1[g][e] <= 30'(op_lag_c[g][e]) * 30'(op_s[e]);
-          m2[g][e] <= 30'(op_c[e]) * 30'(op_lag_s[g][e]);
-          m3[g][e] <= 30'(op_d[e]) * 30'(op_lag_u[g][e]);
+          k1[g][e] <= 26'(op_lag_c[g][e]) * 26'(op_s[e]);
+          m2[g][e] <= 26'(op_c[e]) * 26'(op_lag_s[g][e]);
+          m3[g][e] <= 26'(op_d[e]) * 26'(op_lag_u[g][e]);
 
           case (g)
             0: counts = control[9].lag_1[e];
@@ -359,25 +359,27 @@ module frequency_estimator (
   end
 
   // Stages 11 and 12: the two lanes' terms
-  logic signed [30:0] k1_pair [3], m2_pair [3], m3_pair [3];
-  logic signed [31:0] term_re [3], term_im [3];
-  logic signed [39:0] sum_re [3], sum_im [3];
+  logic signed [26:0] k1_pair [3], m2_pair [3], m3_pair [3];
+  logic signed [26:0] term_re [3], term_im [3];
+  logic signed [35:0] sum_re [3], sum_im [3];
 
   always_ff @(posedge clk) begin
     if (ce) begin
       for (int g = 0; g < 3; g++) begin
-        k1_pair[g] <= 31'(k1_held[g][0]) + 31'(k1_held[g][1]);
-        m2_pair[g] <= 31'(m2_held[g][0]) + 31'(m2_held[g][1]);
-        m3_pair[g] <= 31'(m3_held[g][0]) + 31'(m3_held[g][1]);
-        term_re[g] <= 32'(k1_pair[g]) + 32'(m3_pair[g]);
-        term_im[g] <= 32'(k1_pair[g]) - 32'(m2_pair[g]);
+        k1_pair[g] <= 27'(k1_held[g][0]) + 27'(k1_held[g][1]);
+        m2_pair[g] <= 27'(m2_held[g][0]) + 27'(m2_held[g][1]);
+        m3_pair[g] <= 27'(m3_held[g][0]) + 27'(m3_held[g][1]);
+        term_re[g] <= k1_pair[g] + m3_pair[g];
+        term_im[g] <= k1_pair[g] - m2_pair[g];
       end
     end
   end
 
-  // Stage 13: accumulate, from zero at the block's first pair. Every term is
-  // below 2^26 in magnitude and there are at most 720 pairs, so 40 bits are
-  // exact.
+  // Stage 13: accumulate, from zero at the block's first pair. Over all 65,536
+  // symbol values, |zc| <= 4,096, |zd| <= 1,580, |s| and |u| <= 4,096 and
+  // |z|^2 <= 2^24, so a product fits 26 bits and the real or imaginary part of
+  // a pair's terms is at most 2^25. The pair sums and terms are exact in 27
+  // bits and the sum of at most 720 pairs in 36 bits.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       for (int g = 0; g < 3; g++) begin
@@ -386,8 +388,8 @@ module frequency_estimator (
       end
     end else if (ce) begin
       for (int g = 0; g < 3; g++) begin
-        sum_re[g] <= (control[12].first ? 40'sd0 : sum_re[g]) + 40'(term_re[g]);
-        sum_im[g] <= (control[12].first ? 40'sd0 : sum_im[g]) + 40'(term_im[g]);
+        sum_re[g] <= (control[12].first ? 36'sd0 : sum_re[g]) + 36'(term_re[g]);
+        sum_im[g] <= (control[12].first ? 36'sd0 : sum_im[g]) + 36'(term_im[g]);
       end
     end
   end

@@ -21,10 +21,10 @@ module frequency_solver (
 );
 
   // Feed: the sums stay in their accumulators until the next block's terms.
-  // They are below 2^36 in magnitude, so their low 40 bits are exact.
+  // They are below 2^35 in magnitude, so their low 36 bits are exact.
   logic               start, feeding, feed_full, feed_take;
   logic [2:0]         feed_slot, received;
-  logic signed [39:0] feed_re, feed_im, chosen_re, chosen_im;
+  logic signed [35:0] feed_re, feed_im, chosen_re, chosen_im;
   logic               cordic_ready, angle_valid;
   logic signed [15:0] angle;
 
@@ -33,12 +33,12 @@ module frequency_solver (
 
   always_comb begin
     case (feed_slot)
-      3'd0: begin chosen_re = 40'(x_re[0]); chosen_im = 40'(x_im[0]); end
-      3'd1: begin chosen_re = 40'(x_re[1]); chosen_im = 40'(x_im[1]); end
-      3'd2: begin chosen_re = 40'(x_re[2]); chosen_im = 40'(x_im[2]); end
-      3'd3: begin chosen_re = 40'(y_re[0]); chosen_im = 40'(y_im[0]); end
-      3'd4: begin chosen_re = 40'(y_re[1]); chosen_im = 40'(y_im[1]); end
-      default: begin chosen_re = 40'(y_re[2]); chosen_im = 40'(y_im[2]); end
+      3'd0: begin chosen_re = 36'(x_re[0]); chosen_im = 36'(x_im[0]); end
+      3'd1: begin chosen_re = 36'(x_re[1]); chosen_im = 36'(x_im[1]); end
+      3'd2: begin chosen_re = 36'(x_re[2]); chosen_im = 36'(x_im[2]); end
+      3'd3: begin chosen_re = 36'(y_re[0]); chosen_im = 36'(y_im[0]); end
+      3'd4: begin chosen_re = 36'(y_re[1]); chosen_im = 36'(y_im[1]); end
+      default: begin chosen_re = 36'(y_re[2]); chosen_im = 36'(y_im[2]); end
     endcase
   end
 

@@ -11,8 +11,8 @@ module vector_cordic (
   input  logic               abort,
   input  logic               in_valid,
   output logic               in_ready,
-  input  logic signed [39:0] re,
-  input  logic signed [39:0] im,
+  input  logic signed [35:0] re,
+  input  logic signed [35:0] im,
   output logic               out_valid,
   output logic signed [15:0] angle
 );
@@ -21,24 +21,25 @@ module vector_cordic (
 
   // Normalizer. The shift is the smallest s with max(|Re|, |Im|) < 2^(16+s).
   // After s shifts a part v = Re >>> s meets that when -2^16 < v < 2^16, or
-  // when v = -2^16 and a one was shifted out (then Re > -2^(16+s)).
-  logic               held, held_zero, sticky_re, sticky_im;
-  logic signed [39:0] held_re, held_im;
-  logic               fits, shift, load, handoff, rotator_free;
+  // when v = -2^16 and a one was shifted out (then Re > -2^(16+s)). Whether
+  // the held sum fits is kept in a register, worked out for each of its next
+  // values (loaded, shifted or held) in parallel.
+  logic               held, held_zero, held_fits, sticky_re, sticky_im;
+  logic signed [35:0] held_re, held_im;
+  logic               shift, load, handoff, rotator_free;
 
-  function automatic logic part_fits(input logic signed [39:0] value, input logic sticky);
+  function automatic logic part_fits(input logic signed [35:0] value, input logic sticky);
     logic all_zero, all_one, low_zero;
-    all_zero = value[39:16] == '0;
-    all_one = &value[39:16];
+    all_zero = value[35:16] == '0;
+    all_one = &value[35:16];
     low_zero = value[15:0] == '0;
     return all_zero || (all_one && (!low_zero || sticky));
   endfunction
 
-  assign fits = part_fits(held_re, sticky_re) && part_fits(held_im, sticky_im);
-  assign handoff = held && fits && rotator_free;
+  assign handoff = held && held_fits && rotator_free;
   assign in_ready = !held || handoff;
   assign load = in_valid && in_ready;
-  assign shift = held && !fits;
+  assign shift = held && !held_fits;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -52,15 +53,21 @@ module vector_cordic (
 
   always_ff @(posedge clk) begin
     if (ce) begin
+      logic fits_loaded, fits_shifted;
+      fits_loaded = part_fits(re, 1'b0) && part_fits(im, 1'b0);
+      fits_shifted = part_fits(held_re >>> 1, sticky_re || held_re[0])
+                  && part_fits(held_im >>> 1, sticky_im || held_im[0]);
       if (load) begin
         held_re <= re;
         held_im <= im;
         held_zero <= re == '0 && im == '0;
+        held_fits <= fits_loaded;
         sticky_re <= 1'b0;
         sticky_im <= 1'b0;
       end else if (shift) begin
         held_re <= held_re >>> 1;
         held_im <= held_im >>> 1;
+        held_fits <= fits_shifted;
         sticky_re <= sticky_re || held_re[0];
         sticky_im <= sticky_im || held_im[0];
       end
@@ -75,7 +82,7 @@ module vector_cordic (
   logic               turn;
 
   assign rotator_free = !rotating || step == 4'd15;
-  assign turn = held_re[39];
+  assign turn = held_re[35];
 
   // One adder per register: the direction inverts an operand and sets the
   // carry in

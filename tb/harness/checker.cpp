@@ -21,6 +21,13 @@ StreamChecker::StreamChecker(const std::vector<uint32_t>& expected_words, std::s
     if (!split_error.empty() && error) *error = "model stream: " + split_error;
 }
 
+void StreamChecker::append(const std::vector<uint32_t>& words, std::string* error) {
+    std::string split_error;
+    std::vector<Record> more = split_records(words, &split_error);
+    if (!split_error.empty() && error) *error = "appended stream: " + split_error;
+    expected_.insert(expected_.end(), more.begin(), more.end());
+}
+
 bool StreamChecker::word(uint32_t data, bool last, uint64_t time_ps) {
     if (failed()) return false;
 

@@ -24,6 +24,9 @@ public:
     size_t expected_count() const { return expected_.size(); }
     const std::vector<Record>& expected() const { return expected_; }
 
+    // Records that a later part of the case adds, such as blocks played back
+    void append(const std::vector<uint32_t>& words, std::string* error);
+
     // Missing records at the end of the run
     std::string missing_report() const;
 

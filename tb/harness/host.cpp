@@ -289,6 +289,37 @@ void HostClient::reboot(std::function<void(const Response&)> done) {
     queue_.push_back(operation);
 }
 
+void HostClient::poll(uint32_t address, std::function<bool(uint32_t)> ready, const std::string& label, unsigned tries) {
+    HostOperation operation;
+    operation.request.opcode = Opcode::read;
+    operation.request.address = address;
+    operation.request.length = 1;
+    operation.label = "poll of " + label;
+    operation.done = [this, address, ready, label, tries](const Response& response) {
+        if (response.status != Status::ok || response.payload.size() != 1) {
+            fail("poll of " + label + " answered " + status_name(response.status));
+            return;
+        }
+        if (ready(response.payload[0])) return;
+        if (tries <= 1) {
+            char text[120];
+            std::snprintf(text, sizeof text, "%s never came (0x%08x reads 0x%08x)", label.c_str(), address, response.payload[0]);
+            fail(text);
+            return;
+        }
+        // ask again first, ahead of the rest of the script
+        HostOperation wait;
+        wait.wait_ps = 2000000;
+        wait.label = "pause in poll of " + label;
+        std::deque<HostOperation> rest;
+        rest.swap(queue_);
+        poll(address, ready, label, tries - 1);
+        queue_.push_front(wait);
+        for (auto& operation : rest) queue_.push_back(std::move(operation));
+    };
+    queue_.push_back(operation);
+}
+
 void HostClient::pause(uint64_t duration_ps) {
     HostOperation operation;
     operation.wait_ps = duration_ps;

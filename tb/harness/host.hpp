@@ -92,6 +92,8 @@ public:
     void wait_until(std::function<bool()> condition, const std::string& label);
     void act(std::function<void()> action, const std::string& label);
     void raw(const HostOperation& operation);  // any request, with its own checks
+    // Reads the address until ready() holds, at most tries times, 2 us apart
+    void poll(uint32_t address, std::function<bool(uint32_t)> ready, const std::string& label, unsigned tries = 1000);
 
     // Harness side
     void step(uint64_t now_ps);          // responses, time-outs and the next operation

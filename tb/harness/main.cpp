@@ -198,6 +198,8 @@ private:
     std::unique_ptr<tb::StatisticsProbe> statistics_;
     std::unique_ptr<tb::HostClient> host_;
     tb::ScenarioContext scenario_;
+    samodel::ExpectedStream expected_;
+    std::vector<samodel::BlockStimulus> stimuli_;
     bool power_cut_armed_ = false;
     size_t power_cut_operations_ = 0;
     uint64_t power_cut_time_ = UINT64_MAX;
@@ -277,7 +279,8 @@ Harness::Harness(const Options& options, VerilatedContext* context) : options_(o
     stall_random_ = samodel::Random(settings_.seed ^ 0xbb67ae8584caa73bull);
     front_end_ = std::make_unique<tb::FrontEnd>(settings_);
 
-    samodel::ExpectedStream expected = samodel::expected_stream(settings_);
+    expected_ = samodel::expected_stream(settings_, [this](const samodel::BlockStimulus& block) { stimuli_.push_back(block); });
+    const samodel::ExpectedStream& expected = expected_;
     std::vector<uint32_t> words = expected.words;
     if (options.flip_word >= 0) {
         if (static_cast<size_t>(options.flip_word) >= words.size())
@@ -425,6 +428,15 @@ void Harness::start_host() {
     };
     scenario_.power_cut = [this]() { return !board_->flash.powered(); };
     scenario_.results_done = [this]() { return checker_->complete(); };
+    scenario_.records_matched = [this]() { return checker_->matched(); };
+    scenario_.expect_records = [this](const std::vector<uint32_t>& words) {
+        std::string error;
+        checker_->append(words, &error);
+        if (!error.empty()) host_->fail(error);
+    };
+    scenario_.trigger_pin = [this](bool level) { top_->trigger_in = level; };
+    scenario_.stimuli = &stimuli_;
+    scenario_.expected = &expected_;
     std::string error;
     if (!tb::build_scenario(harness_settings_.host, scenario_, &error)) throw std::runtime_error(error);
 }

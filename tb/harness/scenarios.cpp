@@ -1,5 +1,6 @@
 #include "scenarios.hpp"
 
+#include <algorithm>
 #include <cstdio>
 #include <memory>
 
@@ -281,6 +282,115 @@ void bridge_protocol(ScenarioContext& c) {
     (void)host2;
 }
 
+constexpr uint32_t waveform_table = 0x600000;
+constexpr uint32_t waveform_area = 0x700000;
+constexpr uint32_t waveform_slot = 0x40000;
+constexpr uint32_t capture_slot = 0x20000;
+constexpr uint32_t capture_descriptor = 0x12000;
+
+uint32_t symbol_word(const samodel::IQ& x, const samodel::IQ& y) {
+    return uint32_t(uint8_t(x.i)) << 24 | uint32_t(uint8_t(x.q)) << 16 | uint32_t(uint8_t(y.i)) << 8 | uint8_t(y.q);
+}
+
+// Blocks first to first + count - 1 of the case, once they have run live,
+// uploaded through bursts into waveform slots 0 on and played back. Every
+// played block must give the same record as live, and with statistics
+// compared, the same histogram and error-vector contribution again.
+void playback(ScenarioContext& c, unsigned first, unsigned count) {
+    HostClient& h = *c.host;
+    if (first + count > c.stimuli->size()) {
+        c.fail("playback of blocks beyond the case");
+        return;
+    }
+    h.open(0x5EED0003);
+    h.wait_until([&c]() { return c.results_done(); }, "live records");
+    for (unsigned slot = 0; slot < count; ++slot) {
+        const samodel::BlockStimulus& block = (*c.stimuli)[first + slot];
+        std::vector<uint32_t> words;
+        for (size_t k = 0; k < block.x.size(); ++k) words.push_back(symbol_word(block.x[k], block.y[k]));
+        for (size_t at = 0; at < words.size(); at += 256) {
+            std::vector<uint32_t> burst(words.begin() + at, words.begin() + std::min(words.size(), at + 256));
+            h.burst_write(reg::sdram_window + waveform_area + slot * waveform_slot + 4 * at, burst);
+        }
+        const samodel::BlockOutcome& outcome = c.expected->blocks[first + slot].outcome;
+        h.burst_write(reg::sdram_window + waveform_table + 16 * slot,
+                      {block.block, static_cast<uint32_t>(block.x.size()), outcome.header_good ? 1u : 0u, 0u});
+    }
+    h.write(reg::core_source, 1);
+    h.write(reg::play_first, 0);
+    h.write(reg::play_count, count);
+    h.act([&c, first, count]() {
+        for (unsigned slot = 0; slot < count; ++slot) {
+            const samodel::BlockResult& block = c.expected->blocks[first + slot];
+            c.expect_records(block.words);
+            if (c.statistics && !block.words.empty() && (block.words[0] >> 24) == 0xB1) {
+                // its position among the committed blocks
+                unsigned position = 0;
+                for (unsigned b = 0; b < first + slot; ++b)
+                    if (!c.expected->blocks[b].words.empty() && (c.expected->blocks[b].words[0] >> 24) == 0xB1) ++position;
+                c.statistics->expect_again(position);
+            }
+        }
+    }, "expect the played records");
+    h.write(reg::play_ctrl, 1);
+    h.wait_until([&c]() { return c.results_done(); }, "played records");
+    h.read(reg::play_blocks, [&c, count](uint32_t value) {
+        if (value != count) c.fail("PLAY_BLOCKS reads " + std::to_string(value) + ", expected " + std::to_string(count));
+    });
+    h.read(reg::play_status, [&c](uint32_t value) {
+        if (value & 1) c.fail("PLAY_STATUS " + hex(value) + " still running after the last block");
+    });
+}
+
+// Histograms and error-vector sums read through the bridge at the end: a
+// swap makes the copy of every block merged so far the held one, which is
+// read in bursts of 256 words and compared with the model bin by bin
+void statistics_readout(ScenarioContext& c) {
+    HostClient& h = *c.host;
+    if (!c.statistics) {
+        c.fail("statistics readout without the statistics comparison");
+        return;
+    }
+    h.open(0x5EED0004);
+    h.wait_until([&c]() { return c.results_done() && !c.statistics->pending(); }, "every merge and commit");
+    h.write(reg::hist_ctrl, 1);
+    h.poll(reg::hist_status, [](uint32_t value) { return !(value & 2); }, "the end of the swap");
+    h.read(reg::hist_held_blocks, [&c](uint32_t value) {
+        const auto& model = c.statistics->histograms();
+        if (value != model.blocks(model.held()))
+            c.fail("HIST_HELD_BLOCKS reads " + std::to_string(value) + ", the model holds " +
+                   std::to_string(model.blocks(model.held())));
+    });
+    for (unsigned burst = 0; burst < 32; ++burst)
+        h.burst_read(reg::histogram_window + 1024 * burst, 256, [&c, burst](const std::vector<uint32_t>& words) {
+            const auto& model = c.statistics->histograms();
+            unsigned plane = burst / 16;
+            for (unsigned i = 0; i < 256; ++i) {
+                unsigned w = (burst % 16) * 256 + i;
+                uint32_t want = model.copy(model.held(), plane)[w];
+                if (words[i] != want) {
+                    c.fail(std::string("held histogram read through the bridge: ") + (plane ? "Y" : "X") + " bin " +
+                           std::to_string(w) + " reads " + std::to_string(words[i]) + ", expected " + std::to_string(want));
+                    return;
+                }
+            }
+        });
+    auto snapshot = std::make_shared<std::vector<uint32_t>>();
+    h.burst_read(reg::error_vector_window, 256, [snapshot](const std::vector<uint32_t>& words) {
+        snapshot->insert(snapshot->end(), words.begin(), words.end());
+    });
+    h.burst_read(reg::error_vector_window + 1024, 68, [&c, snapshot](const std::vector<uint32_t>& words) {
+        snapshot->insert(snapshot->end(), words.begin(), words.end());
+        std::vector<uint32_t> want = c.statistics->error_vectors().snapshot();
+        for (size_t i = 0; i < want.size(); ++i)
+            if ((*snapshot)[i] != want[i]) {
+                c.fail("error-vector snapshot read through the bridge: word " + std::to_string(i) + " reads " +
+                       hex((*snapshot)[i]) + ", expected " + hex(want[i]));
+                return;
+            }
+    });
+}
+
 }  // namespace
 
 bool build_scenario(const std::vector<std::string>& words, ScenarioContext& c, std::string* error) {
@@ -299,6 +409,14 @@ bool build_scenario(const std::vector<std::string>& words, ScenarioContext& c, s
     }
     if (name == "flash_refusals" && words.size() == 1) {
         flash_refusals(c);
+        return true;
+    }
+    if (name == "playback" && words.size() == 3) {
+        playback(c, static_cast<unsigned>(std::stoul(words[1])), static_cast<unsigned>(std::stoul(words[2])));
+        return true;
+    }
+    if (name == "statistics_readout" && words.size() == 1) {
+        statistics_readout(c);
         return true;
     }
     if (name == "bridge_protocol" && words.size() == 1) {

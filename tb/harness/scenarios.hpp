@@ -8,6 +8,7 @@
 
 #include "board.hpp"
 #include "host.hpp"
+#include "samodel/samodel.hpp"
 #include "statistics_probe.hpp"
 
 namespace tb {
@@ -24,7 +25,11 @@ struct ScenarioContext {
     std::function<bool()> power_cut;                     // the flash has lost its power
     std::function<bool()> results_done;                  // every expected record has arrived
     std::function<std::vector<uint64_t>()> expected_counters;  // the 20 counters from the expected records
-    std::function<void(unsigned, uint32_t)> count_execution;   // harness-side record of a register effect
+    std::function<void(const std::vector<uint32_t>&)> expect_records;  // appended to the expected result stream
+    std::function<size_t()> records_matched;
+    std::function<void(bool)> trigger_pin;
+    const std::vector<samodel::BlockStimulus>* stimuli = nullptr;   // forwarded symbols of every block
+    const samodel::ExpectedStream* expected = nullptr;
 };
 
 // Register addresses of the interface document
@@ -40,6 +45,19 @@ constexpr uint32_t hist_ctrl = 0x1200;
 constexpr uint32_t hist_status = 0x1204;
 constexpr uint32_t hist_held_blocks = 0x1208;
 constexpr uint32_t ev_status = 0x1304;
+constexpr uint32_t core_source = 0x1004;
+constexpr uint32_t cap_ctrl = 0x1400;
+constexpr uint32_t cap_config = 0x1404;
+constexpr uint32_t cap_post = 0x1408;
+constexpr uint32_t cap_status = 0x140C;
+constexpr uint32_t cap_done = 0x1410;
+constexpr uint32_t cap_missed = 0x1414;
+constexpr uint32_t play_ctrl = 0x0300;
+constexpr uint32_t play_first = 0x0304;
+constexpr uint32_t play_count = 0x0308;
+constexpr uint32_t play_status = 0x0310;
+constexpr uint32_t play_blocks = 0x0314;
+constexpr uint32_t sdram_window = 0x10000000;
 constexpr uint32_t histogram_window = 0x10000;
 constexpr uint32_t error_vector_window = 0x18000;
 }  // namespace reg

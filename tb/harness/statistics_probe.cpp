@@ -60,6 +60,7 @@ StatisticsProbe::StatisticsProbe(VerilatedContext* context, const samodel::Case&
     }
     present_ = all;
     if (present_ && enabled_) expected_ = samodel::stats::case_statistics(settings);
+    first_pass_ = static_cast<unsigned>(expected_.size());
 }
 
 uint32_t StatisticsProbe::bin(unsigned copy, unsigned plane, unsigned word) const {
@@ -170,6 +171,9 @@ void StatisticsProbe::core_cycle(uint64_t time_ps) {
     }
     last_merging_ = merging;
     last_tail_ = tail;
+    uint8_t active = *active_copy_ & 1;
+    if (active != last_active_) model_histograms_.swap();
+    last_active_ = active;
     if (histogram_due_ >= 0 && histogram_due_-- == 0) compare_histograms(time_ps);
     if (sums_due_ >= 0 && sums_due_-- == 0) compare_sums(time_ps);
 }

@@ -35,6 +35,14 @@ public:
     unsigned bins_compared() const { return bins_compared_; }
     unsigned words_compared() const { return words_compared_; }
 
+    // A committed block that comes again (played back): merged and committed once more
+    void expect_again(unsigned position) {
+        if (position < first_pass_) expected_.push_back(expected_[position]);
+    }
+    unsigned committed_blocks() const { return first_pass_; }
+    // The RTL swapped its histogram copies: the model does the same
+    void swapped() { model_histograms_.swap(); }
+
     // Model side for the bridge readouts
     const samodel::stats::HistogramCopies& histograms() const { return model_histograms_; }
     const samodel::stats::ErrorVectorSums& error_vectors() const { return model_sums_; }
@@ -48,6 +56,7 @@ private:
 
     bool present_ = false;
     bool enabled_ = false;
+    unsigned first_pass_ = 0;
     std::string plant_;
     std::vector<samodel::stats::CommittedStatistics> expected_;
     samodel::stats::HistogramCopies model_histograms_;

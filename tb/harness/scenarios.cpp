@@ -391,6 +391,134 @@ void statistics_readout(ScenarioContext& c) {
     });
 }
 
+// Capture: the ring armed with a post-trigger count, one trigger from the
+// given source, the drained slot checked against the symbols that entered
+// the chain (a contiguous run of them with the block and trigger flags), the
+// descriptor, CAP_DONE, CAP_MISSED and the trigger output pulse. With
+// second, another host trigger comes while the ring is frozen and draining.
+void capture(ScenarioContext& c, const std::string& source, bool second) {
+    HostClient& h = *c.host;
+    constexpr uint32_t post = 2000;
+    uint32_t enables = source == "host" ? 8 : source == "pin" ? 4 : 3;
+    uint32_t source_bit = source == "host" ? 1u << 23 : source == "pin" ? 1u << 22 : 0;
+
+    h.open(0x5EED0005);
+    h.write(reg::cap_post, post);
+    h.write(reg::cap_config, enables);
+    h.write(reg::cap_ctrl, 1);
+    h.poll(reg::cap_status, [](uint32_t value) { return (value & 3) == 1; }, "the armed ring");
+    h.wait_until([&c]() { return c.records_matched() >= 1; }, "block 0 committed");
+    if (source == "host") {
+        h.write(reg::cap_ctrl, 4);
+    } else if (source == "pin") {
+        h.act([&c]() { c.trigger_pin(true); }, "trigger_in high");
+        h.pause(1000000);
+        h.act([&c]() { c.trigger_pin(false); }, "trigger_in low");
+    }
+    h.poll(reg::cap_status, [](uint32_t value) { return (value & 3) == 3; }, "the frozen ring", 5000);
+    if (second) h.write(reg::cap_ctrl, 4);
+    h.poll(reg::cap_done, [](uint32_t value) { return value >= 1; }, "the drained capture", 5000);
+    h.read(reg::cap_missed, [&c, second](uint32_t value) {
+        if (value != (second ? 1u : 0u)) c.fail("CAP_MISSED reads " + std::to_string(value));
+    });
+    auto descriptor = std::make_shared<std::vector<uint32_t>>();
+    h.burst_read(reg::sdram_window + capture_descriptor, 16, [descriptor](const std::vector<uint32_t>& words) {
+        *descriptor = words;
+    });
+    h.act([&c, descriptor, source_bit, source]() {
+        const std::vector<uint32_t>& d = *descriptor;
+        if (d.size() != 16) return;
+        if ((d[0] >> 24) != 0xB3) c.fail("capture descriptor word 0 is " + hex(d[0]));
+        uint32_t sources = d[0] & 0x00F00000;
+        if (source_bit ? sources != source_bit : (sources & 0x00C00000) != 0 || sources == 0)
+            c.fail("capture descriptor sources " + hex(sources) + " for a " + source + " trigger");
+        if (d[1] != 0) c.fail("capture number " + std::to_string(d[1]) + ", expected 0");
+        if (d[5] != post) c.fail("capture descriptor P " + std::to_string(d[5]) + ", expected " + std::to_string(post));
+        unsigned valid = d[0] & 0x7FFF;
+        unsigned trigger = d[2] & 0x3FFF;
+        if (valid == 0 || valid > 16384) {
+            c.fail("capture holds " + std::to_string(valid) + " symbols");
+            return;
+        }
+        if (trigger + 1 + post != valid) c.fail("capture trigger at " + std::to_string(trigger) + " of " + std::to_string(valid) +
+                                                " symbols, not " + std::to_string(post) + " before the newest");
+
+        // the symbols that entered the chain, in order, with their block flags
+        std::vector<uint32_t> stream;
+        std::vector<uint8_t> flags;
+        std::vector<uint32_t> k_of;
+        for (size_t b = 0; b < c.stimuli->size(); ++b) {
+            const auto& block = (*c.stimuli)[b];
+            if (!c.expected->blocks[b].outcome.valid) continue;
+            for (size_t k = 0; k < block.x.size(); ++k) {
+                stream.push_back(symbol_word(block.x[k], block.y[k]));
+                flags.push_back(static_cast<uint8_t>((k == 0 ? 1 : 0) | (k + 1 == block.x.size() ? 2 : 0)));
+                k_of.push_back(static_cast<uint32_t>(k));
+            }
+        }
+        std::vector<uint32_t> words(valid);
+        std::vector<uint8_t> got_flags(valid);
+        for (unsigned i = 0; i < valid; ++i) {
+            words[i] = c.board->sdram.peek_word(4 * i);
+            got_flags[i] = static_cast<uint8_t>((c.board->sdram.peek_word(0x10000 + 4 * (i / 8)) >> (4 * (i % 8))) & 0xF);
+        }
+        // where the capture starts in the stream: the trigger symbol is unique with its neighbours
+        size_t start = stream.size();
+        for (size_t at = 0; at + valid <= stream.size() && start == stream.size(); ++at) {
+            bool match = true;
+            for (unsigned i = 0; i < valid && match; i += 97) match = stream[at + i] == words[i];
+            if (match && std::equal(words.begin(), words.end(), stream.begin() + static_cast<long>(at))) start = at;
+        }
+        if (start == stream.size()) {
+            c.fail("the captured symbols are no contiguous run of the symbols that entered the chain (first word " +
+                   hex(words[0]) + ")");
+            return;
+        }
+        for (unsigned i = 0; i < valid; ++i) {
+            uint8_t want = static_cast<uint8_t>(flags[start + i] | (i == trigger ? 4 : 0));
+            if (got_flags[i] != want) {
+                c.fail("capture flags of symbol " + std::to_string(i) + " are " + std::to_string(got_flags[i]) + ", expected " +
+                       std::to_string(want));
+                return;
+            }
+        }
+        if ((d[3] & 0xFFFF) != (k_of[start + valid - 1] & 0xFFFF))
+            c.fail("capture descriptor k of the newest symbol " + std::to_string(d[3] & 0xFFFF) + ", expected " +
+                   std::to_string(k_of[start + valid - 1]));
+        // one trigger output pulse of 128 core cycles (1.42 us)
+        const auto& pulses = c.board->trigger_pulses;
+        if (pulses.size() != 1 || pulses[0].second < 1400000 || pulses[0].second > 1440000)
+            c.fail("trigger_out gave " + std::to_string(pulses.size()) + " pulses" +
+                   (pulses.empty() ? "" : ", the first " + std::to_string(pulses[0].second) + " ps long"));
+    }, "capture check");
+}
+
+// Host-requested resets of eth_rx, mem and core, each followed at once by
+// the next access: the eth_rx reset may drop that request (the host resends),
+// the mem reset closes the session (state-lost, and a new open gets a new
+// bridge nonce), and a core register in or just after a core reset is
+// answered busy until the domain is back. RW registers keep their values.
+void bridge_resets(ScenarioContext& c) {
+    HostClient& h = *c.host;
+    auto host1 = shared(0x7001), bridge1 = shared(0);
+    h.open(0x7001, [bridge1](const Response& r) { *bridge1 = r.bridge_nonce; });
+    h.write(reg::scratch, 0x5CA7C400);
+    h.write(reg::phase_ctrl, 0x1);
+    h.write(reg::reset_ctrl, 0x10);
+    check_read(c, reg::scratch, 0x5CA7C400, "right after the eth_rx reset");
+    h.write(reg::reset_ctrl, 0x08);
+    h.raw(raw_request(Opcode::read, reg::scratch, {}, 1, host1, bridge1, 5,
+                      expect(c, "request of the session closed by the mem reset", Status::state_lost), "read after the mem reset"));
+    h.open(0x7002, [&c, bridge1](const Response& r) {
+        if (r.status != Status::ok || r.bridge_nonce == *bridge1)
+            c.fail("open after the mem reset gave bridge nonce " + hex(r.bridge_nonce) + " (" + status_name(r.status) + ")");
+    });
+    check_read(c, reg::scratch, 0x5CA7C400, "SCRATCH after the mem reset");
+    h.write(reg::reset_ctrl, 0x04);
+    check_read(c, reg::phase_ctrl, 0x1, "PHASE_CTRL right after the core reset");
+    check_read(c, reg::scratch, 0x5CA7C400, "SCRATCH at the end");
+}
+
 }  // namespace
 
 bool build_scenario(const std::vector<std::string>& words, ScenarioContext& c, std::string* error) {
@@ -413,6 +541,15 @@ bool build_scenario(const std::vector<std::string>& words, ScenarioContext& c, s
     }
     if (name == "playback" && words.size() == 3) {
         playback(c, static_cast<unsigned>(std::stoul(words[1])), static_cast<unsigned>(std::stoul(words[2])));
+        return true;
+    }
+    if (name == "capture" && (words.size() == 2 || (words.size() == 3 && words[2] == "second")) &&
+        (words[1] == "host" || words[1] == "pin" || words[1] == "slip")) {
+        capture(c, words[1], words.size() == 3);
+        return true;
+    }
+    if (name == "bridge_resets" && words.size() == 1) {
+        bridge_resets(c);
         return true;
     }
     if (name == "statistics_readout" && words.size() == 1) {

@@ -2220,7 +2220,7 @@ Both polarizations share one laser, so their carrier phases differ only by a con
 Joint search
 ~~~~~~~~~~~~
 
-Lane i of X and lane i of Y form a pair. A stage between the window sums and the 16-way minimum adds the two polarizations' window sums of each test phase, S_b = S_X,b + S_Y,b (15 bits), and the minimum picks one index bh for the pair. The unwrap runs once on the shared bh, and each polarization then derotates and decides its own symbol with it. Everything after the decision (decoder, rotation search, slip detector, counting) stays per polarization.
+The X and Y phase searches form a pair. A stage between the window sums and the 16-way minimum adds the two polarizations' window sums of each test phase, S_b[c] = S_X,b[c] + S_Y,b[c] (14 bits), and the one minimum of the cycle picks one index bh[c] for both. The unwrap runs once on the shared bh, and each polarization then derotates and decides its own three symbols with it. Everything after the decision (decoder, rotation search, slip detector, counting) stays per polarization.
 
 The sums line up only when the Y symbols are turned onto the X phase. The X-Y phase offset is measured at block start and the Y derotator applies all of it, so no sum is moved by a run-time index.
 
@@ -2260,10 +2260,10 @@ The figures count one LUT per bit of an adder or a two-way multiplexer, and spli
      - Added
      - LUTs
      - Share
-   * - Phase-search lane
-     - 8 of the 16 joint adders of its pair (15 bits), a wider minimum, the shared index for Y
-     - about 156
-     - 3.4% of 4,600
+   * - Phase search, per polarization
+     - 8 of the 16 joint adders of the pair (14 bits), a wider minimum, the shared index for Y
+     - about 150
+     - about 1.6% of the per-cycle phase search (9,175 logic cells in synthesis, ``runs/ooc-phase-search-cycle.md``)
    * - Frequency solver, shared
      - A gated 43-bit complex adder on the lag-64 input of the CORDIC (86), the common F for Y (24), the offset for the Y derotator (24), new feed order
      - 134
@@ -2279,7 +2279,7 @@ The figures count one LUT per bit of an adder or a two-way multiplexer, and spli
 
 No multiplier or RAM is added, because the cross product reuses X's lag-1 multipliers and the solver keeps its one CORDIC, which takes four sums instead of six. X has the smaller margin, about 20 LUTs against the budget figure, and the synthesis report of the upgrade decides.
 
-In the floorplan the lanes of a pair face each other across the vertical centre line. Each lane adds its half of the test phases, forms the 8-way minimum of its half, and the two halves meet in one compare across the line, so 8 window sums of 14 bits cross each way per lane. The Y fourth powers (90 bits a cycle) cross to the X estimator through two register stages, with X's own fourth powers delayed to match, which adds about 360 flip-flops. The lag sums already meet in the shared solver, and F and the offset reach the Y derotator by the path that carries Y's F today.
+In the floorplan the two phase searches face each other across the vertical centre line. Each polarization adds its half of the test phases, forms the 8-way minimum of its half, and the two halves meet in one compare across the line, so 8 window sums of 13 bits cross each way per cycle. The Y fourth powers (90 bits a cycle) cross to the X estimator through two register stages, with X's own fourth powers delayed to match, which adds about 360 flip-flops. The lag sums already meet in the shared solver, and F and the offset reach the Y derotator by the path that carries Y's F today.
 
 The cross sum is complete two cycles after the other sums and is fed three cycles after the first, so it costs no time. The gated adder sits in the solver's feed stage. Joint mode therefore adds at most one cycle to the estimator's latency, and Y's F is ready well inside the 32 cycles (the base solver gives it 18 cycles after the sums).
 

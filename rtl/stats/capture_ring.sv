@@ -85,8 +85,10 @@ module capture_ring (
   state_t      state;
   logic        arm_waiting, trigger_waiting, flush;
   logic [13:0] remaining, post_held;
-  logic        remaining_low;  // remaining < 4, kept with remaining
-  logic        post_low;       // post_held < 4
+  logic        remaining_low, post_low;
+
+  assign remaining_low = remaining[13:2] == '0;
+  assign post_low = post_held[13:2] == '0;
   logic [11:0] group;
   logic [1:0]  fill;
   logic [14:0] filled;
@@ -95,7 +97,8 @@ module capture_ring (
   logic [3:0]  sources;
   logic [31:0] slip_word;
   logic [31:0] captures;
-  logic [13:0] held_start;
+  logic [13:0] held_start, held_trigger;
+  logic [31:0] held_number;
   logic [14:0] held_count;
   logic [1:0]  frozen_age;
   logic [7:0]  pulse;
@@ -260,7 +263,6 @@ module capture_ring (
             state <= COUNTING;
             sources <= fired;
             post_held <= post;
-            post_low <= post < 14'd4;
             trigger_waiting <= count == 2'd0;
             if (fired[0]) slip_word <= {2'b00, slip_x_step_in, 12'd0, slip_x_start_in};
             else if (fired[1]) slip_word <= {2'b10, slip_y_step_in, 12'd0, slip_y_start_in};
@@ -273,10 +275,7 @@ module capture_ring (
         default: ;
       endcase
 
-      if (state == COUNTING || (state == ARMED && accept)) begin
-        remaining <= remaining_next;
-        remaining_low <= remaining_next < 14'd4;
-      end
+      if (state == COUNTING || (state == ARMED && accept)) remaining <= remaining_next;
 
       if ((state == ARMED && accept || state == COUNTING) && freeze) begin
         state <= FROZEN;
@@ -317,6 +316,8 @@ module capture_ring (
     if (state == FROZEN && frozen_age != 2'd3) begin
       held_count <= filled;
       held_start <= {group, fill} - 14'(filled);
+      held_number <= captures - 32'd1;
+      held_trigger <= trigger_position - ({group, fill} - 14'(filled));
     end
     if (state == FROZEN && !flush && !done_event) frozen_age <= frozen_age == 2'd3 ? 2'd3 : frozen_age + 2'd1;
     else frozen_age <= '0;
@@ -363,8 +364,8 @@ module capture_ring (
     cdc_start <= held_start;
     cdc_count <= held_count;
     cdc_descriptor[0] <= {8'hb3, sources, 5'd0, held_count};
-    cdc_descriptor[1] <= captures - 32'd1;
-    cdc_descriptor[2] <= 32'(14'(trigger_position - held_start));
+    cdc_descriptor[1] <= held_number;
+    cdc_descriptor[2] <= 32'(held_trigger);
     cdc_descriptor[3] <= 32'(newest_k);
     cdc_descriptor[4] <= slip_word;
     cdc_descriptor[5] <= 32'(post_held);

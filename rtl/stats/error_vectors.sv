@@ -108,12 +108,12 @@ module error_vectors (
     end
   end
 
-  // Commit sequencer: 80 steps of four cycles, point p and value v. The
-  // read port is the engine's in phases 0 and 1 and the host's in 2 and 3.
+  // Commit sequencer: 80 steps of five cycles, point p and value v. The
+  // read port is the engine's in phases 0 and 1 and the host's in 2 to 4.
   logic       committing, commit_waiting, clear_waiting, clearing;
   logic       committing_set, waiting_set;
   logic [31:0] waiting_index, committing_index;
-  logic [1:0] phase;
+  logic [2:0] phase;
   logic [3:0] step_point;
   logic [2:0] step_value;
   logic       last_step, writing_tail;
@@ -204,28 +204,28 @@ module error_vectors (
       end
     end
 
-    // The step's value of each lane in phase 0, their sum in phase 1, held
-    // for phases 2 and 3
+    // Each lane's entry in phase 0, the step's value of each lane in phase
+    // 1, their sum in phase 2, held for phases 3 and 4
+    logic [ENTRY-1:0]   commit_entry [3];
     logic signed [32:0] lane_value [3];
 
     always_ff @(posedge clk) begin
-      if (phase == 2'd0) begin
+      if (phase == 3'd0) begin
+        for (int l = 0; l < 3; l++)
+          commit_entry[l] <= lane_valid[p][l][committing_set] ? lane_entry[p][l][committing_set] : '0;
+      end
+      if (phase == 3'd1) begin
         for (int l = 0; l < 3; l++) begin
-          logic [ENTRY-1:0] e;
-          e = lane_entry[p][l][committing_set];
-          lane_value[l] <= '0;
-          if (lane_valid[p][l][committing_set]) begin
-            case (step_value)
-              3'd0: lane_value[l] <= 33'(e[118:104]);
-              3'd1: lane_value[l] <= 33'(signed'(e[103:81]));
-              3'd2: lane_value[l] <= 33'(signed'(e[80:58]));
-              3'd3: lane_value[l] <= 33'(e[57:29]);
-              default: lane_value[l] <= 33'(e[28:0]);
-            endcase
-          end
+          case (step_value)
+            3'd0: lane_value[l] <= 33'(commit_entry[l][118:104]);
+            3'd1: lane_value[l] <= 33'(signed'(commit_entry[l][103:81]));
+            3'd2: lane_value[l] <= 33'(signed'(commit_entry[l][80:58]));
+            3'd3: lane_value[l] <= 33'(commit_entry[l][57:29]);
+            default: lane_value[l] <= 33'(commit_entry[l][28:0]);
+          endcase
         end
       end
-      if (phase == 2'd1) step_add[p] <= lane_value[0] + lane_value[1] + lane_value[2];
+      if (phase == 3'd2) step_add[p] <= lane_value[0] + lane_value[1] + lane_value[2];
     end
 
     // Cumulative sums, two copies of 160 words a polarization
@@ -239,18 +239,24 @@ module error_vectors (
 
     always_ff @(posedge clk) ram_data[p] <= ram_word[31:0];
 
-    // Low half in phase 2, high half and saturation in phase 3
+    // The words as read in phases 2 and 3, the low half added in phase 3,
+    // the high half and the saturation in phase 4
+    logic [31:0] low_word, high_word;
     logic [32:0] low_sum;
     logic [63:0] result;
 
     always_ff @(posedge clk) begin
-      if (committing && phase == 2'd0 && step_point == '0 && step_value == '0) plane_overflow[p] <= 1'b0;
-      if (phase == 2'd2) low_sum <= 33'(ram_data[p]) + 33'(step_add[p][31:0]);
-      if (committing && phase == 2'd3) begin
+      if (committing && phase == 3'd0 && step_point == '0 && step_value == '0) plane_overflow[p] <= 1'b0;
+      if (phase == 3'd2) low_word <= ram_data[p];
+      if (phase == 3'd3) begin
+        high_word <= ram_data[p];
+        low_sum <= 33'(low_word) + 33'(step_add[p][31:0]);
+      end
+      if (committing && phase == 3'd4) begin
         logic [32:0] high_sum;
         logic [64:0] full;
         logic        overflow;
-        high_sum = 33'(ram_data[p]) + 33'({32{step_add[p][32]}}) + 33'(low_sum[32]);
+        high_sum = 33'(high_word) + 33'({32{step_add[p][32]}}) + 33'(low_sum[32]);
         full = {high_sum, low_sum[31:0]};
         overflow = 1'b0;
         result <= full[63:0];
@@ -273,7 +279,7 @@ module error_vectors (
       end
     end
 
-    assign ram_write_data[p] = clearing ? 32'd0 : (phase == 2'd1 ? result[63:32] : result[31:0]);
+    assign ram_write_data[p] = clearing ? 32'd0 : (phase == 3'd1 ? result[63:32] : result[31:0]);
   end
 
   // Sequencer
@@ -295,8 +301,9 @@ module error_vectors (
       if (clear_request) clear_waiting <= 1'b1;
 
       if (committing) begin
-        phase <= phase + 2'd1;
-        if (phase == 2'd3) begin
+        phase <= phase + 3'd1;
+        if (phase == 3'd4) begin
+          phase <= '0;
           step_word <= step_word + 8'd2;
           if (step_value == 3'd4) begin
             step_value <= '0;
@@ -311,8 +318,8 @@ module error_vectors (
           last_step <= step_point == 4'd15 && step_value == 3'd3;
         end
       end else if (writing_tail) begin
-        phase <= phase + 2'd1;
-        if (phase == 2'd1) begin
+        phase <= phase + 3'd1;
+        if (phase == 3'd1) begin
           writing_tail <= 1'b0;
           phase <= '0;
           copy_blocks[target] <= copy_blocks[latest_copy] + 32'd1;
@@ -352,7 +359,7 @@ module error_vectors (
   logic [8:0] host_address;
   logic [8:0] host_word;
 
-  assign host_slot = !(committing && !phase[1]);
+  assign host_slot = !(committing && phase < 3'd2);
   assign host_address = {read_copy, 8'(host_word - 9'd4 - (host_word >= 9'd164 ? 9'd160 : 9'd0))};
 
   // The write of the previous step lands in phases 0 and 1 of the next
@@ -363,13 +370,13 @@ module error_vectors (
   always_comb begin
     ram_read = 1'b0;
     ram_read_address = host_address;
-    if (committing && !phase[1]) begin
+    if (committing && phase < 3'd2) begin
       ram_read = 1'b1;
       ram_read_address = {latest_copy, step_word + 8'(phase[0])};
     end else if (host_pending) begin
       ram_read = 1'b1;
     end
-    ram_write = clearing || (committing && phase[1] == 1'b0 && !(step_point == '0 && step_value == '0))
+    ram_write = clearing || (committing && phase < 3'd2 && !(step_point == '0 && step_value == '0))
               || writing_tail;
     ram_write_address = clearing ? {target, clear_word}
                                  : {target, previous_word + 8'(phase[0])};

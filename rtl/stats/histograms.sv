@@ -107,7 +107,21 @@ module histograms (
     choice = (ready[0] && ready[1]) ? dirty_count[1] < dirty_count[0] : ready[1];
   end
 
-  assign start_hold = ready == 2'b00;
+  // The allocation takes these a cycle late, which is safe: a set can only
+  // become less ready through an allocation, and two starts are at least
+  // two cycles apart at the core input
+  logic [1:0] ready_held;
+  logic       choice_held;
+  logic [2:0] clean_held [2];
+
+  always_ff @(posedge clk) begin
+    ready_held <= ready;
+    choice_held <= choice;
+    clean_held[0] <= clean_tag(dirty[0]);
+    clean_held[1] <= clean_tag(dirty[1]);
+  end
+
+  assign start_hold = ready_held == 2'b00;
 
   // Binning context of the symbols at the tap
   context_t tap_context, verdict_context;
@@ -239,16 +253,16 @@ module histograms (
         // Block start at the core input
         if (stream_marks.first) begin
           stream_open <= !stream_marks.last;
-          if (ready != 2'b00) begin
-            contexts[stream_marks.tag] <= '{allocated: 1'b1, set: choice, tag: clean_tag(dirty[choice])};
-            next_busy[choice] = 1'b1;
-            next_drained[choice] = 1'b0;
-            owner[choice] <= stream_marks.tag;
-            latest[choice] <= stream_marks.tag;
-            owner_tag[choice] <= clean_tag(dirty[choice]);
+          if (ready_held != 2'b00) begin
+            contexts[stream_marks.tag] <= '{allocated: 1'b1, set: choice_held, tag: clean_held[choice_held]};
+            next_busy[choice_held] = 1'b1;
+            next_drained[choice_held] = 1'b0;
+            owner[choice_held] <= stream_marks.tag;
+            latest[choice_held] <= stream_marks.tag;
+            owner_tag[choice_held] <= clean_held[choice_held];
             if (stream_marks.last && stream_void) begin
-              next_busy[choice] = 1'b0;
-              next_dirty[choice][clean_tag(dirty[choice]) - 3'd1] = 1'b1;
+              next_busy[choice_held] = 1'b0;
+              next_dirty[choice_held][clean_held[choice_held] - 3'd1] = 1'b1;
             end
           end else begin
             contexts[stream_marks.tag] <= '0;

@@ -13,7 +13,7 @@ LINK_VERILATOR := verilator --cc --exe --build -j 3 --timescale 1ps/1ps -Wno-fat
 build/link/inputs.sha: FORCE
 	@flow/stamp.sh $@ --text "$$(verilator --version)" --text '$(LINK_VERILATOR)' \
 		--text "$(LINK_BENCH_BLOCK_SYMBOLS)" rtl/link/lint.vlt $(LINK_RTL) tb/ecp5/DELAYF.sv tb/ecp5/IDDRX2F.sv \
-		tb/unit/link/link_bench.cpp tb/unit/link/link_bench.vlt tb/unit/link/fifo_bench.cpp
+		tb/unit/link/link_bench.cpp tb/unit/link/link_bench.vlt tb/unit/link/fifo_bench.cpp tb/unit/link/eye_bench.cpp
 
 # The link bench runs the design through the ECP5 primitive models, which need --timing
 build/link/link_bench: build/link/inputs.sha
@@ -33,18 +33,30 @@ build/link/fifo_bench: build/link/inputs.sha
 		{ rm -f $@; grep -E "^%Error|error:" build/link/fifo_build.log | head -n 20; \
 		  echo "link: build failed, log in build/link/fifo_build.log"; exit 1; }
 
-link-unit: build/link/link_bench build/link/fifo_bench
+build/link/eye_bench: build/link/inputs.sha
+	@echo "link: verilator build of eye_bench"
+	@$(LINK_VERILATOR) --top-module link_eye rtl/link/lint.vlt rtl/link/link_eye.sv tb/unit/link/eye_bench.cpp \
+		-CFLAGS "-std=c++17 -O2" --Mdir build/link/eye_obj -o $(CURDIR)/$@ >build/link/eye_build.log 2>&1 || \
+		{ rm -f $@; grep -E "^%Error|error:" build/link/eye_build.log | head -n 20; \
+		  echo "link: build failed, log in build/link/eye_build.log"; exit 1; }
+
+link-unit: build/link/link_bench build/link/fifo_bench build/link/eye_bench
 	@tb/unit/link/run_scenarios.sh build/link $(LINK_SEEDS)
 
-# Both benches must report a wrong word when the expectation is off by one bit
-link-selftest: build/link/link_bench build/link/fifo_bench
+# Every bench must fail on a wrong expectation: a flipped bit for the link
+# and FIFO benches, and the highest of equal runs winning for the eye bench
+link-selftest: build/link/link_bench build/link/fifo_bench build/link/eye_bench
 	@if LINK_BENCH_FLIP=1 build/link/link_bench initial 1 >build/link/selftest_link.log 2>&1; then \
 		echo "link-selftest: link_bench passed a flipped symbol"; exit 1; fi
 	@grep -q "wrong symbols" build/link/selftest_link.log || { echo "link-selftest: link_bench failed for another reason"; exit 1; }
 	@if FIFO_BENCH_FLIP=1 build/link/fifo_bench 1 2 >build/link/selftest_fifo.log 2>&1; then \
 		echo "link-selftest: fifo_bench passed a flipped word"; exit 1; fi
 	@grep -q "expected" build/link/selftest_fifo.log || { echo "link-selftest: fifo_bench failed for another reason"; exit 1; }
-	@echo "link-selftest: both benches caught the flipped expectation"
+	@if EYE_BENCH_FLIP=1 build/link/eye_bench 1 20 >build/link/selftest_eye.log 2>&1; then \
+		echo "link-selftest: eye_bench passed with the tie rule reversed"; exit 1; fi
+	@grep -q "directed, pair 3: centre 15 width 20" build/link/selftest_eye.log || \
+		{ echo "link-selftest: eye_bench failed for another reason"; exit 1; }
+	@echo "link-selftest: all three benches caught the wrong expectation"
 
 # Out-of-context timing of link_rx alone, a third above each clock: link_l and
 # link_r at 166.7 MHz, core at 120 MHz. The IO cells cannot be placed out of

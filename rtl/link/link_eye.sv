@@ -4,11 +4,12 @@
 // taps with one run tracker per lane.
 //
 // A pass covers pairs 3k to 3k + 2 and is skipped when none of them was swept.
-// Taps are read one a cycle, so a scan of n passes ends 128 n + 6 cycles after
-// its start, and a pass's results come out together five cycles after its
-// last tap was read.
+// Taps are read one a cycle, and a pass's three results come out together
+// four cycles after its last tap was read, so the last results of a scan of
+// n passes are valid 128 n + 4 cycles after scan_start.
 module link_eye #(
-    parameter int NPAIRS = 9
+    parameter int NPAIRS  = 9,
+    parameter int MIN_EYE = 16
 ) (
     input  logic                    clk,
 
@@ -25,7 +26,8 @@ module link_eye #(
     output logic [1:0]              result_group,
     output logic [2:0][6:0]         result_centre,
     output logic [2:0][7:0]         result_width,
-    output logic [2:0][1:0]         result_slip
+    output logic [2:0][1:0]         result_slip,
+    output logic [2:0]              result_short
 );
     localparam int LANES  = 3;
     localparam int GROUPS = (NPAIRS + LANES - 1) / LANES;
@@ -134,8 +136,10 @@ module link_eye #(
             best = first_pipe[2] ? 8'd0 : best_length[l];
             fresh = length == '0 || lane_slip[l] != run_slip[l];
             if (valid_pipe[2]) begin
-                if (first_pipe[2])
+                if (first_pipe[2]) begin
                     best_length[l] <= '0;
+                    best_start[l] <= '0;
+                end
                 if (!lane_pass[l]) begin
                     run_length[l] <= '0;
                 end else if (fresh) begin
@@ -167,6 +171,7 @@ module link_eye #(
             result_centre[l] <= best_start[l] + best_length[l][7:1];
             result_width[l] <= best_length[l];
             result_slip[l] <= best_slip[l];
+            result_short[l] <= best_length[l] < 8'(MIN_EYE);
         end
     end
 

@@ -8,13 +8,13 @@ module link_fifo (
     input  logic        wclk,
     input  logic        write,
     input  logic [35:0] write_data,
-    output logic        full,
+    output logic        full_next,
 
     input  logic        rclk,
     input  logic        pop,
     input  logic        flush,
-    output logic        head_valid,
-    output logic [35:0] head,
+    output logic        front_valid,
+    output logic [35:0] front,
     output logic [9:0]  synced_write_ptr
 );
     function automatic logic [9:0] to_gray(input logic [9:0] value);
@@ -48,15 +48,13 @@ module link_fifo (
 
     link_sync #(.WIDTH(10)) u_read_ptr (.clk(wclk), .d(read_gray), .q(read_gray_w));
 
-    // Full is registered from two cycles' old counts, so it is raised at 510
-    // words and at most 511 of the 512 places are used
-    logic full_q = 1'b0;
-
-    assign full = full_q;
+    // The pair registers the full flag of the half it writes next, so full
+    // comes from two cycles' old counts: it is raised at 510 words and at
+    // most 511 of the 512 places are used
+    assign full_next = accept_bin - read_bin_w >= 10'd510;
 
     always_ff @(posedge wclk) begin
         read_bin_w <= from_gray(read_gray_w);
-        full_q <= accept_bin - read_bin_w >= 10'd510;
         write_q <= write;
         data_q <= write_data;
         if (write)
@@ -76,20 +74,21 @@ module link_fifo (
 
     assign synced_write_ptr = write_bin_r;
 
-    // Head: the RAM output joins a three-word queue and the head is always
-    // the front of that queue, so the slow RAM clock-to-out never reaches the
-    // merger. A read is issued from registered state only, so pop never
-    // reaches the RAM address either.
+    // Head: the RAM output joins a three-word queue, so the slow RAM
+    // clock-to-out never reaches the merger. The pair registers every pop, so
+    // pop comes from a register: the queue drops the popped word at the end
+    // of the cycle, and the front shown is the word behind it. A read is
+    // issued from registered state only.
     logic [35:0] ram_out;
     logic        ram_out_valid = 1'b0;
     logic [35:0] queue [3];
     logic [1:0]  queue_count = '0;
-    logic        issue;
     logic        take;
+    logic        issue;
 
-    assign issue = !flush && read_bin != write_bin_r && (queue_count + 2'(ram_out_valid)) <= 2'd2;
-    assign head_valid = queue_count != 2'd0;
-    assign head = queue[0];
+    assign issue = !flush && read_bin != write_bin_r && 3'(queue_count) - 3'(take) + 3'(ram_out_valid) <= 3'd2;
+    assign front_valid = queue_count > 2'(take);
+    assign front = take ? queue[1] : queue[0];
     // The pair pops only a word it shows
     assign take = pop;
 

@@ -22,9 +22,9 @@ module link_fifo_pair (
     input  logic             flush_start,
     output logic             flush_busy
 );
-    logic [1:0]       full;
-    logic [1:0]       head_valid;
-    logic [1:0][35:0] head;
+    logic [1:0]       full_next;
+    logic [1:0]       front_valid;
+    logic [1:0][35:0] front;
     logic [1:0][9:0]  synced_write_ptr;
     logic [1:0]       pop;
     logic             flush_copy;
@@ -36,48 +36,60 @@ module link_fifo_pair (
 
     link_sync u_request (.clk(wclk), .d(flush_request), .q(paused));
 
-    assign write_ready = !wrst && !paused && !full[write_parity];
+    // The full flag of the half that takes the next word, registered
+    logic full_selected = 1'b0;
 
-    always_ff @(posedge wclk)
+    assign write_ready = !wrst && !paused && !full_selected;
+
+    always_ff @(posedge wclk) begin
         if (write_valid && write_ready)
             write_parity <= !write_parity;
+        full_selected <= full_next[write_valid && write_ready ? !write_parity : write_parity];
+    end
 
     for (genvar half = 0; half < 2; half++) begin : g_half
         link_fifo u_fifo (
             .wclk(wclk),
             .write(write_valid && write_ready && write_parity == 1'(half)),
             .write_data(write_data),
-            .full(full[half]),
+            .full_next(full_next[half]),
             .rclk(rclk),
             .pop(pop[half]),
             .flush(flush_copy),
-            .head_valid(head_valid[half]),
-            .head(head[half]),
+            .front_valid(front_valid[half]),
+            .front(front[half]),
             .synced_write_ptr(synced_write_ptr[half])
         );
     end
 
-    // Read window: the next word sits in the half named by read_parity
-    logic read_parity = 1'b0;
+    // Read window. A pop is registered here (pending) and reaches the halves
+    // a cycle later, so the merger's decision never drives a queue. Each half
+    // therefore shows the word behind the one it is dropping, and the window
+    // starts in the half that holds the next word once pending is done.
+    logic       read_parity = 1'b0;
+    logic [1:0] pending = '0;
+    logic       next_parity;
 
     always_comb begin
-        read_words[0] = head[read_parity];
-        read_words[1] = head[!read_parity];
-        if (flush_busy || rrst || !head_valid[read_parity])
+        pop = '0;
+        if (pending != 2'd0) begin
+            pop[read_parity] = 1'b1;
+            pop[!read_parity] = pending == 2'd2;
+        end
+
+        next_parity = read_parity ^ (pending == 2'd1);
+        read_words[0] = front[next_parity];
+        read_words[1] = front[!next_parity];
+        if (flush_busy || rrst || !front_valid[next_parity])
             read_count = 2'd0;
-        else if (head_valid[!read_parity])
+        else if (front_valid[!next_parity])
             read_count = 2'd2;
         else
             read_count = 2'd1;
     end
 
-    always_comb begin
-        pop = '0;
-        if (read_pop != 2'd0) begin
-            pop[read_parity] = 1'b1;
-            pop[!read_parity] = read_pop == 2'd2;
-        end
-    end
+    always_ff @(posedge rclk)
+        pending <= read_pop;
 
     // Flush sequence in the read domain
     typedef enum logic [1:0] {IDLE, REQUEST, SETTLE, RELEASE} flush_state_t;
@@ -93,7 +105,7 @@ module link_fifo_pair (
     always_ff @(posedge rclk) begin
         if (flush_copy)
             read_parity <= synced_write_ptr[0][0] ^ synced_write_ptr[1][0];
-        else if (read_pop == 2'd1)
+        else if (pending == 2'd1)
             read_parity <= !read_parity;
     end
 

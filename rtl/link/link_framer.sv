@@ -16,6 +16,8 @@ module link_framer #(
     input  logic                   clk,
     input  logic                   rst,
     input  logic [NPAIRS-1:0][3:0] words,
+    input  logic [NPAIRS-1:0]      words_training,
+    input  logic                   data_words_training,
     input  logic                   start,
     input  logic [3:0]             start_cause,
 
@@ -28,12 +30,11 @@ module link_framer #(
     localparam logic [3:0] TAG_END   = 4'd2;
     localparam logic [3:0] TAG_VOID  = 4'd3;
     localparam logic [3:0] TAG_INDEX = 4'd4;
-    localparam logic [3:0] TRAINING  = 4'b0011;
     localparam int         PW        = $clog2(BLOCK_WORDS + 1);
 
-    function automatic logic [15:0] crc16(input logic [31:0] data);
-        logic [15:0] crc = 16'hFFFF;
-        for (int i = 31; i >= 0; i--)
+    // CRC-16/CCITT-FALSE over one header nibble, most significant bit first
+    function automatic logic [15:0] crc_nibble(input logic [15:0] crc, input logic [3:0] data);
+        for (int i = 3; i >= 0; i--)
             crc = {crc[14:0], 1'b0} ^ ((crc[15] ^ data[i]) ? 16'h1021 : 16'h0000);
         return crc;
     endfunction
@@ -70,6 +71,9 @@ module link_framer #(
     // Block state
     logic             active;
     logic [PW-1:0]    position;
+    logic             at_end = 1'b0, in_header = 1'b1, header_short = 1'b1, header_last = 1'b0;
+    logic             in_index = 1'b0;
+    logic [15:0]      crc = '1;
     logic [63:0]      header;
     logic             header_ok;
     logic [31:0]      index;
@@ -80,18 +84,14 @@ module link_framer #(
     logic             late = 1'b0;
     logic [5:0]       late_age;
 
-    logic all_training, frame_training, at_end, cut_short, header_bad;
+    logic all_training, frame_training, cut_short, header_bad;
     logic [3:0] end_cause;
 
     always_comb begin
-        all_training = 1'b1;
-        for (int p = 0; p < 8; p++)
-            if (words[p] != TRAINING)
-                all_training = 1'b0;
-        frame_training = IS_X ? words[NPAIRS-1] == TRAINING && position >= PW'(16) : all_training;
-        at_end = position == PW'(BLOCK_WORDS);
+        all_training = data_words_training;
+        frame_training = IS_X ? words_training[NPAIRS-1] && !in_header : all_training;
         cut_short = !at_end && frame_training;
-        header_bad = IS_X && (position <= PW'(16) || !header_ok);
+        header_bad = IS_X && (header_short || !header_ok);
         end_cause = header_bad ? 4'd1 : at_end ? (frame_training ? 4'd0 : 4'd5) : 4'd4;
     end
 
@@ -181,6 +181,11 @@ module link_framer #(
         if (rst) begin
             active <= 1'b0;
             position <= '0;
+            at_end <= 1'b0;
+            in_header <= 1'b1;
+            header_short <= 1'b1;
+            header_last <= 1'b0;
+            in_index <= 1'b0;
             header_ok <= 1'b0;
             index_due <= 1'b0;
             late <= 1'b0;
@@ -197,18 +202,33 @@ module link_framer #(
             late <= next_late;
             late_age <= next_late && !late ? '0 : late_age + 6'd1;
 
+            // Position and its landmarks: header words 0 to 15, index
+            // words 4 to 11, the header check at 16 and the nominal end
             if (start) begin
                 position <= '0;
+                at_end <= 1'b0;
+                in_header <= 1'b1;
+                header_short <= 1'b1;
+                header_last <= 1'b0;
+                in_index <= 1'b0;
                 header_ok <= 1'b0;
                 index_due <= 1'b0;
+                crc <= '1;
             end else if (data_push) begin
                 position <= position + PW'(1);
+                at_end <= position == PW'(BLOCK_WORDS - 1);
+                in_header <= position < PW'(15);
+                header_short <= position < PW'(16);
+                header_last <= position == PW'(15);
+                in_index <= position >= PW'(3) && position < PW'(11);
             end
 
-            if (IS_X && data_push && position < PW'(16))
+            if (IS_X && data_push && in_header)
                 header <= {header[59:0], words[NPAIRS-1]};
-            if (IS_X && position == PW'(16)) begin
-                header_ok <= header[63:48] == 16'hB5A3 && header[15:0] == crc16(header[47:16]);
+            if (IS_X && data_push && in_index)
+                crc <= crc_nibble(crc, words[NPAIRS-1]);
+            if (IS_X && header_last) begin
+                header_ok <= header[63:48] == 16'hB5A3 && header[15:0] == crc;
                 index <= header[47:16];
             end
 

@@ -87,7 +87,9 @@ module link_merge #(
     logic   flush_sent;
     logic [4:0] wait_count;
     logic   void_pending;
+    logic [15:0] pending_causes;  // every cause seen in the cycle of the void
     logic [3:0] pending_cause;
+    logic       cause_ready;
     logic [31:0] index;
     logic   index_valid;
     logic   got_end;
@@ -114,20 +116,20 @@ module link_merge #(
     assign need = kept ? 2'd1 : 2'd2;
 
     always_comb begin
-        emit_void = void_pending && !stall;
+        emit_void = void_pending && cause_ready && !stall;
         emit_last = !emit_void && state == M_BLOCK && got_end && !void_pending && !stall;
         emit_full = !emit_void && state == M_BLOCK && !got_end && !void_pending && !stall && lock &&
                     data(x_words, x_count) >= need && data(y_words, y_count) >= need && !all_in;
     end
 
-    // Reads and decisions of this cycle. A void is decided from cheap flags
-    // so it can hold back the pops; its cause code only feeds a register.
-    logic [15:0] causes;          // bit c: cause c seen this cycle
+    // Reads and decisions of this cycle. A void is decided from flags, which
+    // hold back the pops; the flags and the void marks' codes are registered,
+    // and the cause code is formed from them only when the void is written out.
     logic        void_now;
-    logic [3:0]  cause;
     logic        pair_start, timed_out, end_both, capture_index;
     logic [1:0]  x_data, y_data, broken_take;
     logic        broken, x_void, y_void, x_start_wait, y_start_wait;
+    logic        lock_lost, x_beat_lost, y_beat_lost, x_mark, y_mark, mismatch, missing_trained, missing_untrained;
 
     assign x_data = data(x_words, x_count);
     assign y_data = data(y_words, y_count);
@@ -141,11 +143,18 @@ module link_merge #(
     always_comb begin
         x_pop = '0;
         y_pop = '0;
-        causes = '0;
         pair_start = 1'b0;
         timed_out = 1'b0;
         end_both = 1'b0;
         capture_index = 1'b0;
+        lock_lost = 1'b0;
+        x_beat_lost = 1'b0;
+        y_beat_lost = 1'b0;
+        x_mark = 1'b0;
+        y_mark = 1'b0;
+        mismatch = 1'b0;
+        missing_trained = 1'b0;
+        missing_untrained = 1'b0;
 
         unique case (state)
             M_IDLE: begin
@@ -161,45 +170,40 @@ module link_merge #(
                         timed_out = 1'b1;
                         x_pop = {1'b0, x_start_wait};
                         y_pop = {1'b0, y_start_wait};
-                        if (x_start_wait ? y_trained : x_trained)
-                            causes[12] = 1'b1;
-                        else
-                            causes[15] = 1'b1;
+                        missing_trained = x_start_wait ? y_trained : x_trained;
+                        missing_untrained = !missing_trained;
                     end
                 end
             end
 
             M_BLOCK:
                 if (!void_pending && !got_end) begin
-                    causes[8] = !lock;
-                    causes[7] = y_count < need && y_heartbeat_lost;
+                    lock_lost = !lock;
+                    y_beat_lost = y_count < need && y_heartbeat_lost;
                     if (x_here && x_tag == TAG_INDEX) begin
                         // The index is taken before anything the Y head shows
-                        if (causes == '0) begin
+                        if (!lock_lost && !y_beat_lost) begin
                             capture_index = 1'b1;
                             x_pop = 2'd1;
                         end
                     end else begin
                         // A side whose clock stopped voids the block once the
                         // merger waits on it, even with a word left
-                        causes[6] = x_count < need && x_heartbeat_lost;
+                        x_beat_lost = x_count < need && x_heartbeat_lost;
                         // A void mark ends the block even while the other side is empty
-                        if (x_void)
-                            causes[x_words[0][3:0]] = 1'b1;
+                        x_mark = x_void;
                         // A Y length mark waits for X's next word, so X's index
                         // word, written at the same link cycle, is read first
-                        if (y_void && (x_here || x_count < need && x_heartbeat_lost ||
-                                       (y_words[0][3:0] != 4'd4 && y_words[0][3:0] != 4'd5)))
-                            causes[y_words[0][3:0]] = 1'b1;
+                        y_mark = y_void && (x_here || x_count < need && x_heartbeat_lost ||
+                                            (y_words[0][3:0] != 4'd4 && y_words[0][3:0] != 4'd5));
                         // Heads that cannot belong to the same block
-                        if (x_here && y_here && !x_void && !y_void &&
-                            !(x_tag == TAG_DATA && y_tag == TAG_DATA && !all_in) &&
-                            !(x_tag == TAG_END && y_tag == TAG_END && all_in))
-                            causes[12] = 1'b1;
+                        mismatch = x_here && y_here && !x_void && !y_void &&
+                                   !(x_tag == TAG_DATA && y_tag == TAG_DATA && !all_in) &&
+                                   !(x_tag == TAG_END && y_tag == TAG_END && all_in);
 
-                        if (causes != '0) begin
-                            x_pop = {1'b0, x_void};
-                            y_pop = {1'b0, y_void && causes[y_words[0][3:0]]};
+                        if (lock_lost || y_beat_lost || x_beat_lost || x_mark || y_mark || mismatch) begin
+                            x_pop = {1'b0, x_mark};
+                            y_pop = {1'b0, y_mark};
                         end else if (x_here && y_here && x_tag == TAG_END) begin
                             end_both = 1'b1;
                             x_pop = 2'd1;
@@ -225,11 +229,49 @@ module link_merge #(
             default: ;
         endcase
 
-        void_now = causes != '0;
-        cause = '0;
+        void_now = lock_lost || y_beat_lost || x_beat_lost || x_mark || y_mark || mismatch ||
+                   missing_trained || missing_untrained;
+    end
+
+    // Causes of the void. The flags and the heads' codes are registered every
+    // cycle; the cycle after a void they are decoded into one bit per cause,
+    // the cycle after that the smallest cause is encoded, and the void is
+    // written out from then on.
+    logic [7:0]  void_flags = '0; // 15, 12 missing, 12 mismatch, 8, 7, 6, X mark, Y mark
+    logic [3:0]  x_code = '0, y_code = '0;
+    logic        resume_void = 1'b0;
+    logic        void_fresh = 1'b0, causes_known = 1'b0;
+    logic [15:0] causes_held = '0;
+    logic [3:0]  cause_code;
+
+    always_ff @(posedge clk) begin
+        void_flags <= {missing_untrained, missing_trained, mismatch, lock_lost, y_beat_lost,
+                       x_beat_lost, x_mark, y_mark};
+        x_code <= x_words[0][3:0];
+        y_code <= y_words[0][3:0];
+        resume_void <= !rst && state == M_RESUME && open;
+        void_fresh <= !rst && (void_now || state == M_RESUME && open);
+        if (void_fresh)
+            causes_held <= pending_causes;
+        causes_known <= void_fresh;
+        pending_cause <= cause_code;
+        cause_ready <= (cause_ready || causes_known) && !emit_void && !rst;
+    end
+
+    always_comb begin
+        pending_causes = '0;
+        pending_causes[x_code] = void_flags[1];
+        pending_causes[y_code] = pending_causes[y_code] || void_flags[0];
+        pending_causes[6] = pending_causes[6] || void_flags[2];
+        pending_causes[7] = pending_causes[7] || void_flags[3];
+        pending_causes[8] = pending_causes[8] || void_flags[4];
+        pending_causes[12] = pending_causes[12] || void_flags[5] || void_flags[6];
+        pending_causes[13] = pending_causes[13] || resume_void;
+        pending_causes[15] = pending_causes[15] || void_flags[7];
+        cause_code = '0;
         for (int c = 15; c >= 1; c--)
-            if (causes[c])
-                cause = 4'(c);
+            if (causes_held[c])
+                cause_code = 4'(c);
     end
 
     always_ff @(posedge clk) begin
@@ -239,7 +281,6 @@ module link_merge #(
             flush_sent <= 1'b0;
             wait_count <= '0;
             void_pending <= 1'b0;
-            pending_cause <= '0;
             index_valid <= 1'b0;
             got_end <= 1'b0;
             words_in <= '0;
@@ -307,7 +348,6 @@ module link_merge #(
 
             if (void_now) begin
                 void_pending <= 1'b1;
-                pending_cause <= cause;
                 open <= 1'b0;
                 kept <= 1'b0;
             end
@@ -317,7 +357,6 @@ module link_merge #(
                     // A block cut by the core reset leaves one void record
                     if (open) begin
                         void_pending <= 1'b1;
-                        pending_cause <= 4'd13;
                         open <= 1'b0;
                     end
                     state <= M_FLUSH;

@@ -124,6 +124,8 @@ module link_rx #(
 
     // Left side: training, framer, FIFO write
     logic [8:0][3:0] left_words;
+    logic [8:0]      left_words_training;
+    logic            left_data_training;
     logic            left_start;
     logic [3:0]      left_cause;
     logic            left_trained;
@@ -138,18 +140,20 @@ module link_rx #(
     link_train #(.NPAIRS(9), .WATCHDOG(WATCHDOG), .MISS_CAUSE(4'd2)) u_train_l (
         .clk(sclk_l), .lock(lock_l), .capture(left_capture),
         .loadn(left_loadn), .move(left_move), .direction(left_direction),
-        .words(left_words), .start(left_start), .start_cause(left_cause), .trained(left_trained),
+        .words(left_words), .words_training(left_words_training), .data_words_training(left_data_training), .start(left_start), .start_cause(left_cause), .trained(left_trained),
         .mode_out(left_mode), .centre_out(left_centre), .width_out(left_width),
         .slip_out(left_slip), .delay_out(left_delay),
         .realign_count(left_realigns), .restart_count(left_restarts));
 
     link_framer #(.IS_X(1'b1), .NPAIRS(9), .BLOCK_WORDS(BLOCK_WORDS), .RESET_CAUSE(4'd9)) u_framer_x (
-        .clk(sclk_l), .rst(rst_link_l), .words(left_words),
+        .clk(sclk_l), .rst(rst_link_l), .words(left_words), .words_training(left_words_training), .data_words_training(left_data_training),
         .start(left_start), .start_cause(left_cause),
         .fifo_valid(x_write_valid), .fifo_data(x_write_data), .fifo_ready(x_write_ready));
 
     // Right side
     logic [7:0][3:0] right_words;
+    logic [7:0]      right_words_training;
+    logic            right_data_training;
     logic            right_start;
     logic [3:0]      right_cause;
     logic            right_trained;
@@ -164,13 +168,13 @@ module link_rx #(
     link_train #(.NPAIRS(8), .WATCHDOG(WATCHDOG), .MISS_CAUSE(4'd3)) u_train_r (
         .clk(sclk_r), .lock(lock_r), .capture(right_capture),
         .loadn(right_loadn), .move(right_move), .direction(right_direction),
-        .words(right_words), .start(right_start), .start_cause(right_cause), .trained(right_trained),
+        .words(right_words), .words_training(right_words_training), .data_words_training(right_data_training), .start(right_start), .start_cause(right_cause), .trained(right_trained),
         .mode_out(right_mode), .centre_out(right_centre), .width_out(right_width),
         .slip_out(right_slip), .delay_out(right_delay),
         .realign_count(right_realigns), .restart_count(right_restarts));
 
     link_framer #(.IS_X(1'b0), .NPAIRS(8), .BLOCK_WORDS(BLOCK_WORDS), .RESET_CAUSE(4'd10)) u_framer_y (
-        .clk(sclk_r), .rst(rst_link_r), .words(right_words),
+        .clk(sclk_r), .rst(rst_link_r), .words(right_words), .words_training(right_words_training), .data_words_training(right_data_training),
         .start(right_start), .start_cause(right_cause),
         .fifo_valid(y_write_valid), .fifo_data(y_write_data), .fifo_ready(y_write_ready));
 

@@ -25,6 +25,8 @@ module link_train #(
     output logic [NPAIRS-1:0]       direction,
 
     output logic [NPAIRS-1:0][3:0]  words,
+    output logic [NPAIRS-1:0]       words_training,
+    output logic                    data_words_training,
     output logic                    start,
     output logic [3:0]              start_cause,
     output logic                    trained,
@@ -99,6 +101,9 @@ module link_train #(
     logic [17:0]             quiet = '0;
     logic [7:0]              realigns = '0;
     logic [7:0]              restarts = '0;
+    logic [NPAIRS-1:0]       pick = '0;
+    logic                    picked = 1'b0;
+    logic                    any_hit = 1'b0;
 
     // Capture pipeline. The flags of each word are formed while it is taken
     // into raw, so they sit beside it; a flag that compares with the pair's
@@ -110,11 +115,14 @@ module link_train #(
     logic [NPAIRS-1:0][3:0] aligned_1 = '0;
     logic [NPAIRS-1:0][3:0] aligned_2 = '0;
     logic [NPAIRS-1:0][3:0] framed = '0;
+    logic [NPAIRS-1:0]      framed_training = '0;
     logic [NPAIRS-1:0]      raw_training = '0;
     logic [NPAIRS-1:0]      raw_steady = '0;
     logic [NPAIRS-1:0]      raw_match = '0;
     logic [NPAIRS-1:0][1:0] raw_slip = '0;
     logic [NPAIRS-1:0]      sob = '0;
+    logic                   any_sob = 1'b0;
+    logic                   data_training = 1'b0;
 
     logic [NPAIRS-1:0]      steady_q = '0, steady_qq = '0;
     logic [NPAIRS-1:0][1:0] slip_q = '0, slip_qq = '0;
@@ -123,11 +131,14 @@ module link_train #(
     logic                   ref_training, ref_sob;
     logic                   all_q = 1'b0, all_qq = 1'b0;
     logic                   running, run2;
-    logic [NPAIRS-1:0]      probe_mask;
+    logic [NPAIRS-1:0]      probe_mask = '0;
 
     always_ff @(posedge clk) begin
+        logic all_framed, any_aligned;
+        all_framed = 1'b1;
+        any_aligned = 1'b0;
         for (int p = 0; p < NPAIRS; p++) begin
-            logic [3:0] next_aligned;
+            logic [3:0] next_aligned, next_framed;
             raw[p] <= capture[p];
             previous[p] <= raw[p];
             raw_training[p] <= is_training(capture[p]);
@@ -138,11 +149,18 @@ module link_train #(
             aligned[p] <= next_aligned;
             sob[p] <= next_aligned == SOB;
             unique case (delay[p])
-                2'd0: framed[p] <= aligned[p];
-                2'd1: framed[p] <= aligned_1[p];
-                default: framed[p] <= aligned_2[p];
+                2'd0: next_framed = aligned[p];
+                2'd1: next_framed = aligned_1[p];
+                default: next_framed = aligned_2[p];
             endcase
+            framed[p] <= next_framed;
+            framed_training[p] <= next_framed == 4'b0011;
+            if (p < 8)
+                all_framed &= next_framed == 4'b0011;
+            any_aligned |= next_aligned == SOB;
         end
+        data_training <= all_framed;
+        any_sob <= any_aligned;
         aligned_1 <= aligned;
         aligned_2 <= aligned_1;
         steady_q <= raw_steady;
@@ -167,6 +185,8 @@ module link_train #(
     // its own, which the framer does not read, so a new delay set by the
     // start is simply taken from the next cycle on
     assign words = framed;
+    assign words_training = framed_training;
+    assign data_words_training = data_training;
 
     // Start-of-block window
     logic [1:0]             window = '0;
@@ -190,22 +210,28 @@ module link_train #(
     logic              probe_low_failed = 1'b0;
     logic [2:0]        probe_wait = '0;
     logic              probe_pass = 1'b0;
-    logic [6:0]        probe_offset, probe_value;
-    logic [7:0]        probe_target;
+    logic [6:0]        probe_value;
+    logic [6:0]        probe_offset = '0;
+    logic [7:0]        probe_up = '0, probe_down = '0;
     logic              probe_start, probe_return, probe_result;
     logic [6:0]        probe_centre_q = '0;
     logic [7:0]        probe_width_q = '0;
     logic [6:0]        probe_target_q = '0;
+    logic [6:0]        probe_centre_up = '0, probe_centre_down = '0;
+    logic              probe_at_top = 1'b0, probe_at_bottom = 1'b0;
 
     // Shared mover: the pairs in follow sit at position and step with it. The
     // position comparisons are a cycle old, so no step is taken in the cycle
     // after a step (cool) or after a new goal (goal_new).
     logic [6:0]        position = '0;
+    logic [6:0]        position_up = 7'd1, position_down = '1;
     logic [6:0]        goal = '0;
     logic              goal_new = 1'b0;
     logic [NPAIRS-1:0] follow = '0;
     logic [NPAIRS-1:0] load = '0;
+    logic              loading = 1'b0, loading_held = 1'b0;
     logic [NPAIRS-1:0] load_request = '0;
+    logic              loading_next = 1'b0;
     logic              cool = 1'b0;
     logic              at_goal = 1'b1, above_goal = 1'b0;
     logic              step, step_down;
@@ -220,12 +246,14 @@ module link_train #(
     // the step, which leaves the IDDRX2F and the input register a cycle to
     // spare, and the slot counts only if the reference word was training from
     // one cycle before the first to one after the second. The comparisons of
-    // position and next tap are a cycle old: both change only in phase 0 or
-    // after a broken run, and a run takes 8 cycles to mark again.
+    // position and next tap are two cycles old: both change only in phase 0,
+    // after a broken run, which takes 8 cycles to mark again, or at the entry
+    // to a sweep, after which the load holds the first step for three cycles.
     logic [1:0] slot_phase = '0;
     logic [7:0] next_tap = '0;
     logic [7:0] cursor = '0;
     logic [8:0] slot_pipe = '0;
+    logic [8:0] tap_offset = '0;
     logic       tap_at_next = 1'b0, tap_near_next = 1'b0, tap_above_next = 1'b0;
     logic       slot_issue;
     logic       commit, commit_valid;
@@ -237,7 +265,7 @@ module link_train #(
         stepping = follow;
         unique case (mode)
             SWEEP:
-                if (running && slot_phase == 2'd0 && !next_tap[7] && load == '0 && load_request == '0) begin
+                if (running && slot_phase == 2'd0 && !next_tap[7] && !loading && !loading_held && !loading_next) begin
                     step = !tap_at_next;
                     step_down = tap_above_next;
                     slot_issue = tap_near_next;
@@ -245,13 +273,13 @@ module link_train #(
             CENTRE: begin
                 // While centring, a pair stops at its own centre
                 stepping = follow & above_centre;
-                step = lock && !cool && !goal_new && load == '0 && centre_settled && stepping != '0;
+                step = lock && !cool && !goal_new && !loading && centre_settled && stepping != '0;
                 step_down = 1'b1;
             end
             SEARCH:
-                step = lock && !cool && !goal_new && load == '0 && !at_goal;
+                step = lock && !cool && !goal_new && !loading && !at_goal && !picked;
             TRACK:
-                step = lock && !cool && !goal_new && load == '0 && !at_goal && run2 && in_window;
+                step = lock && !cool && !goal_new && !loading && !at_goal && run2 && in_window;
             default: ;
         endcase
         commit = slot_pipe[8];
@@ -263,23 +291,30 @@ module link_train #(
             above_centre[p] <= position > centre[p];
         at_goal <= position == goal;
         above_goal <= position > goal;
-        tap_at_next <= {1'b0, position} == next_tap;
-        tap_near_next <= {1'b0, position} == next_tap || {1'b0, position} + 8'd1 == next_tap ||
-                         {1'b0, position} == next_tap + 8'd1;
-        tap_above_next <= {1'b0, position} > next_tap;
+        tap_offset <= {2'b0, position} - {1'b0, next_tap};
+        tap_at_next <= tap_offset == '0;
+        tap_near_next <= tap_offset == '0 || tap_offset == 9'd1 || tap_offset == '1;
+        tap_above_next <= !tap_offset[8] && tap_offset != '0;
         centre_settled <= mode == CENTRE;
-        move <= '0;
         cool <= step;
         load <= load_request;
-        if (load_request != '0) begin
+        loading <= load_request != '0;
+        loading_held <= loading;
+
+        // A step in the cycle of a load request moves nothing that counts,
+        // because the load follows in the next cycle
+        move <= step ? stepping : '0;
+        if (step)
+            direction <= {NPAIRS{step_down}};
+        if (loading_next) begin
             position <= '0;
         end else if (probe_start) begin
             position <= probe_centre_q;
         end else if (step) begin
-            move <= stepping;
-            direction <= {NPAIRS{step_down}};
-            position <= step_down ? position - 7'd1 : position + 7'd1;
+            position <= step_down ? position_down : position_up;
         end
+        position_up <= position + 7'd1;
+        position_down <= position - 7'd1;
     end
 
     assign loadn = ~load;
@@ -298,21 +333,24 @@ module link_train #(
                 probe_centre |= centre[p];
                 probe_width |= width[p];
             end
-        probe_mask = mode == TRACK && probe_state != P_IDLE ? probe_pair : '0;
-        probe_offset = probe_width_q[7:2] > 6'(PROBE_MAX) ? 7'(PROBE_MAX) : 7'(probe_width_q[7:2]);
-        if (probe_high)
-            probe_target = {1'b0, probe_centre_q} + {1'b0, probe_offset};
-        else
-            probe_target = {1'b0, probe_centre_q} - {1'b0, probe_offset};
-        if (probe_target[7])
-            probe_target = probe_high ? 8'd127 : 8'd0;
     end
 
     always_ff @(posedge clk) begin
         probe_centre_q <= probe_centre;
         probe_width_q <= probe_width;
-        probe_target_q <= probe_target[6:0];
+        probe_offset <= probe_width_q[7:2] > 6'(PROBE_MAX) ? 7'(PROBE_MAX) : 7'(probe_width_q[7:2]);
+        probe_centre_up <= probe_centre_q + 7'd1;
+        probe_centre_down <= probe_centre_q - 7'd1;
+        probe_at_top <= probe_centre_q == 7'd127;
+        probe_at_bottom <= probe_centre_q == 7'd0;
+        probe_up <= {1'b0, probe_centre_q} + {1'b0, probe_offset};
+        probe_down <= {1'b0, probe_centre_q} - {1'b0, probe_offset};
+        if (probe_high)
+            probe_target_q <= probe_up[7] ? 7'd127 : probe_up[6:0];
+        else
+            probe_target_q <= probe_down[7] ? 7'd0 : probe_down[6:0];
         probe_pass <= |(raw_steady & raw_match & probe_pair);
+        probe_mask <= mode == TRACK && probe_state != P_IDLE ? probe_pair : '0;
         in_window <= gap_count < 6'(MOVE_WINDOW - 1);
     end
 
@@ -333,10 +371,10 @@ module link_train #(
                     end else if (probe_state == P_WAIT && probe_wait == 3'd6) begin
                         probe_return = 1'b1;
                         probe_result = 1'b1;
-                        if (probe_high && probe_low_failed && probe_pass && probe_centre_q != 7'd127)
-                            probe_value = probe_centre_q + 7'd1;
-                        else if (probe_high && !probe_low_failed && !probe_pass && probe_centre_q != 7'd0)
-                            probe_value = probe_centre_q - 7'd1;
+                        if (probe_high && probe_low_failed && probe_pass && !probe_at_top)
+                            probe_value = probe_centre_up;
+                        else if (probe_high && !probe_low_failed && !probe_pass && !probe_at_bottom)
+                            probe_value = probe_centre_down;
                     end
                 default: ;
             endcase
@@ -351,20 +389,22 @@ module link_train #(
     logic [2:0][6:0] eye_centre;
     logic [2:0][7:0] eye_width;
     logic [2:0][1:0] eye_slip;
+    logic [2:0]      eye_short;
     logic            group_failed;
 
-    link_eye #(.NPAIRS(NPAIRS)) u_eye (
+    link_eye #(.NPAIRS(NPAIRS), .MIN_EYE(MIN_EYE)) u_eye (
         .clk(clk),
         .write(commit_valid && mode == SWEEP), .write_tap(cursor[6:0]),
         .write_pass(steady_qq & swept), .write_slip(slip_qq),
         .scan_start(scan_start), .scan_pairs(swept),
         .result_valid(eye_valid), .result_last(eye_last), .result_group(eye_group),
-        .result_centre(eye_centre), .result_width(eye_width), .result_slip(eye_slip));
+        .result_centre(eye_centre), .result_width(eye_width), .result_slip(eye_slip),
+        .result_short(eye_short));
 
     always_comb begin
         group_failed = 1'b0;
         for (int p = 0; p < NPAIRS; p++)
-            if (eye_group == 2'(p / 3) && swept[p] && eye_width[p % 3] < 8'(MIN_EYE))
+            if (eye_group == 2'(p / 3) && swept[p] && eye_short[p % 3])
                 group_failed = 1'b1;
     end
 
@@ -376,10 +416,10 @@ module link_train #(
     logic                   dwell_hit = 1'b0;
     logic [2:0]             armed = '0;
     logic                   start_q = 1'b0;
+    logic                   realigned = 1'b0;
+    logic                   restarted = 1'b0;
     logic [3:0]             cause_q = '0;
     logic [NPAIRS-1:0]      search_hit;
-    logic [NPAIRS-1:0]      pick = '0;
-    logic                   picked = 1'b0;
 
     always_comb
         for (int p = 0; p < NPAIRS; p++)
@@ -387,19 +427,30 @@ module link_train #(
 
     always_ff @(posedge clk) begin
         load_request <= '0;
+        loading_next <= 1'b0;
         start_q <= 1'b0;
         scan_start <= 1'b0;
         goal_new <= 1'b0;
+        realigned <= 1'b0;
+        restarted <= 1'b0;
+        if (restarted)
+            restarts <= restarts + 8'd1;
+        if (realigned) begin
+            realigns <= realigns + 8'd1;
+            if (mode == TRACK)
+                relearn <= 1'b1;
+        end
 
         // Comparisons a cycle ahead of their use: the timers only need to be
         // roughly on time
         watchdog_hit <= quiet == 18'(WATCHDOG - 2);
-        centre_done <= mode == CENTRE && centre_settled && !step && !cool && stepping == '0 && !centre_done;
+        centre_done <= mode == CENTRE && centre_settled && !cool && stepping == '0 && !centre_done;
         dwell_hit <= quiet == 18'(SEARCH_DWELL - 2);
 
         // The lowest pair that has been steady for 16 cycles, a cycle later
         pick <= lowest(search_hit);
         picked <= mode == SEARCH && search_hit != '0 && !picked;
+        any_hit <= search_hit != '0;
 
         // Training-run bookkeeping
         if (mode == TRACK || mode == ALIGN)
@@ -420,6 +471,7 @@ module link_train #(
                 OFF: begin
                     mode <= SEARCH;
                     load_request <= '1;
+                    loading_next <= 1'b1;
                     follow <= '1;
                     goal <= '0;
                     goal_new <= 1'b1;
@@ -443,10 +495,11 @@ module link_train #(
                         swept <= ~pick;
                         follow <= ~pick;
                         load_request <= ~pick;
+                        loading_next <= 1'b1;
                         phase_b <= 1'b0;
                         mode <= SWEEP;
                         quiet <= '0;
-                    end else if (dwell_hit && search_hit == '0) begin
+                    end else if (dwell_hit && !any_hit) begin
                         // Pairs a whole bit apart share their edges, so every
                         // pair may sit on one at this tap: try another
                         home <= home + 7'(HOME_STEP);
@@ -492,8 +545,7 @@ module link_train #(
                         scan_failed <= scan_failed || group_failed;
                     if (eye_last) begin
                         mode <= scan_failed || group_failed ? OFF : CENTRE;
-                        if (scan_failed || group_failed)
-                            restarts <= restarts + 8'd1;
+                        restarted <= scan_failed || group_failed;
                     end
                 end
 
@@ -506,6 +558,7 @@ module link_train #(
                             swept <= reference;
                             follow <= reference;
                             load_request <= reference;
+                            loading_next <= 1'b1;
                             phase_b <= 1'b1;
                             mode <= SWEEP;
                         end else begin
@@ -532,7 +585,7 @@ module link_train #(
                 mode <= OFF;
                 trained_q <= 1'b0;
                 relearn <= 1'b0;
-                restarts <= restarts + 8'd1;
+                restarted <= 1'b1;
             end
 
             // Starts seen by the reference while untrained
@@ -556,9 +609,7 @@ module link_train #(
                         if (other_count[p] == 3'd3) begin
                             slip[p] <= raw_slip[p];
                             other_count[p] <= '0;
-                            realigns <= realigns + 8'd1;
-                            if (mode == TRACK)
-                                relearn <= 1'b1;
+                            realigned <= 1'b1;
                         end
                     end else begin
                         other_count[p] <= '0;
@@ -572,7 +623,7 @@ module link_train #(
                     armed <= armed - 3'd1;
                 unique case (window)
                     2'd0:
-                        if (armed != '0 && |sob) begin
+                        if (armed != '0 && any_sob) begin
                             armed <= '0;
                             seen_0 <= sob;
                             window <= 2'd1;
@@ -619,7 +670,7 @@ module link_train #(
                             goal <= probe_value;
                             goal_new <= 1'b1;
                             probe_state <= P_BACK;
-                        end else if (at_goal && !step && !cool && !goal_new) begin
+                        end else if (at_goal && !cool && !goal_new) begin
                             probe_wait <= '0;
                             probe_state <= P_WAIT;
                         end
@@ -632,7 +683,7 @@ module link_train #(
                             probe_wait <= probe_wait + 3'd1;
                         end
                     default:
-                        if (at_goal && !step && !cool && !goal_new) begin
+                        if (at_goal && !cool && !goal_new) begin
                             follow <= '0;
                             probe_state <= P_IDLE;
                         end

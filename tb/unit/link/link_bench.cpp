@@ -15,6 +15,7 @@
 #include <memory>
 #include <random>
 #include <string>
+#include <type_traits>
 #include <vector>
 
 #include "Vlink_rx.h"
@@ -153,6 +154,10 @@ struct Scenario {
     unsigned leading_void_mask = 0;
     unsigned leading_void_max = 0;
     uint64_t end_cycle = 0;  // link cycles to run past the stream
+    // Pairs whose longest run must end at tap 127 or start at tap 0 in the
+    // first sweep (pair numbers as in skew_ps), -1 for none
+    std::array<int, 2> edge_top{-1, -1};
+    std::array<int, 2> edge_bottom{-1, -1};
 };
 
 struct Record {
@@ -246,12 +251,89 @@ private:
     unsigned errors_ = 0;
     std::array<std::vector<uint64_t>, 2> starts_;
     std::array<bool, 2> start_after_reset_{};
+    unsigned eye_checks_ = 0;
+    std::array<bool, 2> edge_top_seen_{}, edge_bottom_seen_{};
+
+    void check_eye(unsigned side, uint64_t now);
 
     void fail(const char* what, uint64_t t) {
         if (errors_ < 10) std::printf("  error at %.3f us: %s\n", t / 1e6, what);
         ++errors_;
     }
 };
+
+// Bits lsb to lsb + n - 1 of a Verilator value of any width
+template <typename T>
+uint64_t field(const T& v, unsigned lsb, unsigned n) {
+    if constexpr (std::is_integral_v<T>) {
+        return (static_cast<uint64_t>(v) >> lsb) & ((uint64_t{1} << n) - 1);
+    } else {
+        uint64_t r = 0;
+        for (unsigned i = 0; i < n; ++i) r |= uint64_t((v[(lsb + i) / 32] >> ((lsb + i) % 32)) & 1u) << i;
+        return r;
+    }
+}
+
+// When a scan ends, every swept pair's centre, width and word must follow the
+// longest-run rule on the pass bits that its sweep wrote into the eye memory
+template <typename Centre, typename Width, typename Slip, typename Memory>
+unsigned compare_eye(const Centre& centre, const Width& width, const Slip& slip, uint32_t swept,
+                     const Memory& memory, unsigned pairs, int top, int bottom, bool& top_seen,
+                     bool& bottom_seen, std::string& what) {
+    unsigned wrong = 0;
+    for (unsigned p = 0; p < pairs; ++p) {
+        if (!(swept >> p & 1u)) continue;
+        unsigned best = 0, best_start = 0, best_slip = 0, run = 0, start = 0, rotation = 0;
+        for (unsigned t = 0; t < 128; ++t) {
+            uint32_t entry = memory[t] >> (3 * p);
+            if (!(entry & 4u)) {
+                run = 0;
+                continue;
+            }
+            if (run == 0 || (entry & 3u) != rotation) {
+                run = 0;
+                start = t;
+                rotation = entry & 3u;
+            }
+            if (++run > best) {
+                best = run;
+                best_start = start;
+                best_slip = rotation;
+            }
+        }
+        if (static_cast<int>(p) == top && best_start + best == 128) top_seen = true;
+        if (static_cast<int>(p) == bottom && best_start == 0 && best > 0) bottom_seen = true;
+        unsigned c = static_cast<unsigned>(field(centre, 7 * p, 7));
+        unsigned w = static_cast<unsigned>(field(width, 8 * p, 8));
+        unsigned r = static_cast<unsigned>(field(slip, 2 * p, 2));
+        if (c != best_start + best / 2 || w != best || (best && r != best_slip)) {
+            char line[160];
+            std::snprintf(line, sizeof line, "pair %u centre %u width %u word %u, the eye memory gives %u %u %u; ", p,
+                          c, w, r, best_start + best / 2, best, best_slip);
+            what += line;
+            ++wrong;
+        }
+    }
+    return wrong;
+}
+
+void Bench::check_eye(unsigned side, uint64_t now) {
+    auto* root = top_->rootp;
+    std::string what;
+    unsigned wrong;
+    if (side == 0)
+        wrong = compare_eye(root->link_rx__DOT__u_train_l__DOT__centre, root->link_rx__DOT__u_train_l__DOT__width,
+                            root->link_rx__DOT__u_train_l__DOT__slip, root->link_rx__DOT__u_train_l__DOT__swept,
+                            root->link_rx__DOT__u_train_l__DOT__u_eye__DOT__memory, 9, s_.edge_top[0],
+                            s_.edge_bottom[0], edge_top_seen_[0], edge_bottom_seen_[0], what);
+    else
+        wrong = compare_eye(root->link_rx__DOT__u_train_r__DOT__centre, root->link_rx__DOT__u_train_r__DOT__width,
+                            root->link_rx__DOT__u_train_r__DOT__slip, root->link_rx__DOT__u_train_r__DOT__swept,
+                            root->link_rx__DOT__u_train_r__DOT__u_eye__DOT__memory, 8, s_.edge_top[1],
+                            s_.edge_bottom[1], edge_top_seen_[1], edge_bottom_seen_[1], what);
+    ++eye_checks_;
+    if (wrong) fail((std::string(side ? "right" : "left") + " eye scan: " + what).c_str(), now);
+}
 
 void Bench::on_core_rise() {
     auto& t = *top_;
@@ -410,6 +492,7 @@ int Bench::run() {
             if (start && !last_start[side]) starts_[side].push_back(sclk_cycles[side]);
             unsigned mode = side ? root->link_rx__DOT__u_train_r__DOT__mode : root->link_rx__DOT__u_train_l__DOT__mode;
             if (mode != last_mode[side]) {
+                if (last_mode[side] == 6) check_eye(side, next);
                 static const char* names[] = {"off", "search", "sweep", "centre", "align", "track", "scan", "?"};
                 uint64_t line = next > stream_start_ ? (next - stream_start_) / link_ps : 0;
                 const BlockPlan* in = nullptr;
@@ -429,9 +512,15 @@ int Bench::run() {
         if (rise_core) on_core_rise();
     }
 
-    std::printf("  trained %u, %zu records, status: X mode %u, Y mode %u\n", static_cast<unsigned>(t.trained),
-                records_.size(), static_cast<unsigned>(root->link_rx__DOT__u_train_l__DOT__mode),
-                static_cast<unsigned>(root->link_rx__DOT__u_train_r__DOT__mode));
+    std::printf("  trained %u, %zu records, status: X mode %u, Y mode %u, %u eye scans checked\n",
+                static_cast<unsigned>(t.trained), records_.size(),
+                static_cast<unsigned>(root->link_rx__DOT__u_train_l__DOT__mode),
+                static_cast<unsigned>(root->link_rx__DOT__u_train_r__DOT__mode), eye_checks_);
+    if (t.trained == 3 && eye_checks_ < 4) fail("trained with fewer than four eye scans checked", context_->time());
+    for (unsigned side = 0; side < 2; ++side) {
+        if (s_.edge_top[side] >= 0 && !edge_top_seen_[side]) fail("no longest run ended at tap 127", context_->time());
+        if (s_.edge_bottom[side] >= 0 && !edge_bottom_seen_[side]) fail("no longest run started at tap 0", context_->time());
+    }
     return static_cast<int>(errors_);
 }
 
@@ -655,6 +744,32 @@ Built make(const std::string& name, uint64_t seed) {
         uint64_t at = start_of(1) + 800;
         b.s.unlock.push_back({cycle_time(b, at), cycle_time(b, at + 300)});
         b.s.expect = {valid(1000), void_block(1001, bit(8)), valid(1002), valid(1003), valid(1004)};
+    } else if (name == "eye_edge") {
+        // Skews that put one pair's longest run against tap 127 and another's
+        // against tap 0 on each side. The bench draws its clock phases and the
+        // stream start from the seed in this order.
+        std::mt19937_64 draw(seed);
+        std::uniform_int_distribution<int> phase(0, 999);
+        int64_t phase_l = 2 * phase(draw), phase_r = 2 * phase(draw);
+        (void)phase(draw);
+        int64_t stream = 20000 + 2 * phase(draw) + 1;
+        random_skews(b, rng, 2000.0);
+        // A pair fails where its delayed edges meet the sampling edges, so the
+        // failing taps centre on the tap t with skew + 25 t = phase - stream
+        // (mod 2000). Failing near tap 56 leaves its longest run from about
+        // 61 to 127, and failing near tap 74 one from 0 to about 69.
+        auto place = [&](unsigned pair, int64_t clock, int tap) {
+            int64_t skew = ((clock - stream - 25 * tap) % 2000 + 2000) % 2000;
+            b.s.skew_ps[pair] = static_cast<double>(skew);
+        };
+        place(5, phase_l, 56);
+        place(6, phase_l, 74);
+        place(9 + 3, phase_r, 56);
+        place(9 + 4, phase_r, 74);
+        b.s.edge_top = {5, 3};
+        b.s.edge_bottom = {6, 4};
+        standard_stream(b, t0, 4);
+        for (unsigned n = 0; n < 4; ++n) b.s.expect.push_back(valid(1000 + n));
     } else if (name == "stall") {
         random_skews(b, rng, 2000.0);
         b.s.stall = 0.05;

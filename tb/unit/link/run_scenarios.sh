@@ -7,7 +7,7 @@ build=$1
 shift
 seeds=("$@")
 scenarios=(initial skew gaps crc missing length reset_l reset_r reset_edge_l reset_edge_r
-           merger merger_long reset_core lost_gap lost_gap_early lost_block unlock stall)
+           merger merger_long reset_core lost_gap lost_gap_early lost_block unlock stall eye_edge)
 logs=$build/logs
 mkdir -p "$logs"
 rm -f "$logs"/*.log
@@ -18,6 +18,7 @@ for seed in "${seeds[@]}"; do
         jobs+=("link_bench $scenario $seed")
     done
     jobs+=("fifo_bench $seed 200")
+    jobs+=("eye_bench $seed 300")
 done
 
 run() {

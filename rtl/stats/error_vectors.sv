@@ -1,9 +1,10 @@
 // Per-point error-vector sums of both polarizations. Each lane accumulates
-// its block's count, error sums and squared errors per point in distributed
-// RAM, one RAM per set, with a valid bit per entry that a block's first
-// symbol clears. A committed set is added lane by lane into the cumulative
-// sums, which live in two snapshot copies per polarization: a commit reads
-// the latest copy and writes the one that the host is not reading.
+// its block's count, error sums and squared errors per point in a working
+// copy in distributed RAM, and every write is also kept in a block RAM under
+// the block's set, each entry with a valid bit that a block's first symbol
+// clears. A committed set is read from the block RAM and added into the
+// cumulative sums, which live in two snapshot copies per polarization: a
+// commit reads the latest copy and writes the one that the host is not reading.
 module error_vectors (
   input  logic              clk,
   input  logic              rst,
@@ -48,6 +49,7 @@ module error_vectors (
   logic [3:0]        point4 [2][3];
   logic signed [7:0] error4 [2][3][2];
   logic [13:0]       square4 [2][3][2];
+  logic              first4;
 
   function automatic logic [1:0] level_index(input logic qam, input logic signed [8:0] x);
     if (!qam) return x >= 0 ? 2'd1 : 2'd0;
@@ -101,6 +103,7 @@ module error_vectors (
           end
 
       valid4 <= valid3;
+      first4 <= first3;
       set4 <= set3;
       point4 <= point3;
       error4 <= error3;
@@ -108,8 +111,8 @@ module error_vectors (
     end
   end
 
-  // Commit sequencer: 80 steps of five cycles, point p and value v. The
-  // read port is the engine's in phases 0 and 1 and the host's in 2 to 4.
+  // Commit sequencer: 80 steps of six cycles, point p and value v. The
+  // read port is the engine's in phases 0 and 1 and the host's in 2 to 5.
   logic       committing, commit_waiting, clear_waiting, clearing;
   logic       committing_set, waiting_set;
   logic [31:0] waiting_index, committing_index;
@@ -145,9 +148,8 @@ module error_vectors (
   assign target = ~read_copy;
 
   // Lane sums of both polarizations
-  logic [ENTRY-1:0] lane_entry [2][3][2];
-  logic             lane_valid [2][3][2];
-  logic [15:0]      entry_valid [2][3][2];
+  logic [ENTRY-1:0] pending_entry [2][3];
+  logic             pending_valid [2][3];
   logic signed [32:0] step_add [2];
   logic [31:0]      ram_data [2];
   logic             ram_read;
@@ -158,36 +160,21 @@ module error_vectors (
 
   for (genvar p = 0; p < 2; p++) begin : planes
     for (genvar l = 0; l < 3; l++) begin : lanes
-      logic [ENTRY-1:0] read_entry, held_entry, new_entry;
-      logic             forward;
+      (* ram_style = "distributed" *) logic [ENTRY-1:0] work [16];
+      logic [15:0]      work_valid;
+      logic [15:0]      set_valid [2];
+      logic [ENTRY-1:0] read_entry, held_entry, new_entry, write_entry;
+      logic             forward, use_work, write5, set5;
+      logic [3:0]       point5;
 
-      for (genvar s = 0; s < 2; s++) begin : sets
-        (* ram_style = "distributed" *) logic [ENTRY-1:0] sums [16];
-        logic [3:0] read_point;
-
-        assign read_point = (committing && committing_set == 1'(s)) ? step_point : point3[p][l];
-        assign lane_entry[p][l][s] = sums[read_point];
-        assign lane_valid[p][l][s] = entry_valid[p][l][s][read_point];
-
-        always_ff @(posedge clk) begin
-          if (ce && valid4[l] && set4 == 1'(s)) sums[point4[p][l]] <= new_entry;
-        end
-
-        // a block's first symbol empties its set; the last write of the
-        // block before it may land in the same cycle and is dropped
-        always_ff @(posedge clk or posedge rst) begin
-          if (rst) entry_valid[p][l][s] <= '0;
-          else if (ce && first3 && set3 == 1'(s)) entry_valid[p][l][s] <= '0;
-          else if (ce && valid4[l] && set4 == 1'(s)) entry_valid[p][l][s][point4[p][l]] <= 1'b1;
-        end
-      end
-
-      assign forward = valid4[l] && set4 == set3 && point4[p][l] == point3[p][l];
+      // Working copy: a block's first symbol sees it empty, the write of the
+      // symbol before is forwarded
+      assign use_work = !first3 && work_valid[point3[p][l]];
+      assign forward = !first3 && valid4[l] && point4[p][l] == point3[p][l];
 
       always_comb begin
-        if (first3) read_entry = '0;
-        else if (forward) read_entry = new_entry;
-        else if (lane_valid[p][l][set3]) read_entry = lane_entry[p][l][set3];
+        if (forward) read_entry = new_entry;
+        else if (use_work) read_entry = work[point3[p][l]];
         else read_entry = '0;
       end
 
@@ -202,19 +189,56 @@ module error_vectors (
         new_entry[57:29] = held_entry[57:29] + 29'(square4[p][l][0]);
         new_entry[28:0] = held_entry[28:0] + 29'(square4[p][l][1]);
       end
+
+      always_ff @(posedge clk) begin
+        if (ce && valid4[l]) work[point4[p][l]] <= new_entry;
+      end
+
+      always_ff @(posedge clk or posedge rst) begin
+        if (rst) work_valid <= '0;
+        else if (ce && first3) work_valid <= '0;
+        else if (ce && valid4[l]) work_valid[point4[p][l]] <= 1'b1;
+      end
+
+      // Kept copy under the block's set, written a cycle later; the block
+      // before may still write into the set as the first symbol clears it
+      always_ff @(posedge clk) begin
+        if (ce) begin
+          write5 <= valid4[l];
+          set5 <= set4;
+          point5 <= point4[p][l];
+          write_entry <= new_entry;
+        end
+      end
+
+      stats_ram #(.WIDTH(ENTRY), .ADDRESS_BITS(5)) kept (
+        .write_clock(clk), .write(ce && write5), .write_address({set5, point5}), .write_data(write_entry),
+        .read_clock(clk), .read(1'b1), .read_address({committing_set, step_point}),
+        .read_data(pending_entry[p][l])
+      );
+
+      for (genvar s = 0; s < 2; s++) begin : sets
+        always_ff @(posedge clk or posedge rst) begin
+          if (rst) set_valid[s] <= '0;
+          else if (ce && first4 && set4 == 1'(s)) set_valid[s] <= '0;
+          else if (ce && write5 && set5 == 1'(s)) set_valid[s][point5] <= 1'b1;
+        end
+      end
+
+      assign pending_valid[p][l] = set_valid[committing_set][step_point];
     end
 
-    // Each lane's entry in phase 0, the step's value of each lane in phase
-    // 1, their sum in phase 2, held for phases 3 and 4
+    // Each lane's kept entry in phase 1, the step's value of each lane in
+    // phase 2, their sum in phase 3, held for phases 4 and 5
     logic [ENTRY-1:0]   commit_entry [3];
     logic signed [32:0] lane_value [3];
 
     always_ff @(posedge clk) begin
-      if (phase == 3'd0) begin
-        for (int l = 0; l < 3; l++)
-          commit_entry[l] <= lane_valid[p][l][committing_set] ? lane_entry[p][l][committing_set] : '0;
-      end
       if (phase == 3'd1) begin
+        for (int l = 0; l < 3; l++)
+          commit_entry[l] <= pending_valid[p][l] ? pending_entry[p][l] : '0;
+      end
+      if (phase == 3'd2) begin
         for (int l = 0; l < 3; l++) begin
           case (step_value)
             3'd0: lane_value[l] <= 33'(commit_entry[l][118:104]);
@@ -225,7 +249,7 @@ module error_vectors (
           endcase
         end
       end
-      if (phase == 3'd2) step_add[p] <= lane_value[0] + lane_value[1] + lane_value[2];
+      if (phase == 3'd3) step_add[p] <= lane_value[0] + lane_value[1] + lane_value[2];
     end
 
     // Cumulative sums, two copies of 160 words a polarization
@@ -239,8 +263,8 @@ module error_vectors (
 
     always_ff @(posedge clk) ram_data[p] <= ram_word[31:0];
 
-    // The words as read in phases 2 and 3, the low half added in phase 3,
-    // the high half and the saturation in phase 4
+    // The words as read in phases 2 and 3, the low half added in phase 4,
+    // the high half and the saturation in phase 5
     logic [31:0] low_word, high_word;
     logic [32:0] low_sum;
     logic [63:0] result;
@@ -248,11 +272,9 @@ module error_vectors (
     always_ff @(posedge clk) begin
       if (committing && phase == 3'd0 && step_point == '0 && step_value == '0) plane_overflow[p] <= 1'b0;
       if (phase == 3'd2) low_word <= ram_data[p];
-      if (phase == 3'd3) begin
-        high_word <= ram_data[p];
-        low_sum <= 33'(low_word) + 33'(step_add[p][31:0]);
-      end
-      if (committing && phase == 3'd4) begin
+      if (phase == 3'd3) high_word <= ram_data[p];
+      if (phase == 3'd4) low_sum <= 33'(low_word) + 33'(step_add[p][31:0]);
+      if (committing && phase == 3'd5) begin
         logic [32:0] high_sum;
         logic [64:0] full;
         logic        overflow;
@@ -302,7 +324,7 @@ module error_vectors (
 
       if (committing) begin
         phase <= phase + 3'd1;
-        if (phase == 3'd4) begin
+        if (phase == 3'd5) begin
           phase <= '0;
           step_word <= step_word + 8'd2;
           if (step_value == 3'd4) begin

@@ -84,9 +84,17 @@ module histogram_plane (
   logic [11:0] last_address [3][3];
   logic [17:0] last_word [3][3];
 
+  // Which of the three words ahead will hold this symbol's bin, found a stage early
+  logic [2:0] hit [3];
+
   always_ff @(posedge clk) begin
     if (ce) begin
-      for (int l = 0; l < 3; l++) read_word[l] <= bank_data[set1][l];
+      for (int l = 0; l < 3; l++) begin
+        read_word[l] <= bank_data[set1][l];
+        hit[l][0] <= valid2[l] && set2 == set1 && word2[l] == word1[l];
+        hit[l][1] <= last_write[0][l] && last_set[0][l] == set1 && last_address[0][l] == word1[l];
+        hit[l][2] <= last_write[1][l] && last_set[1][l] == set1 && last_address[1][l] == word1[l];
+      end
     end
   end
 
@@ -94,9 +102,9 @@ module histogram_plane (
     for (int l = 0; l < 3; l++) begin
       logic [17:0] current;
       current = read_word[l];
-      if (last_write[2][l] && last_set[2][l] == set2 && last_address[2][l] == word2[l]) current = last_word[2][l];
-      if (last_write[1][l] && last_set[1][l] == set2 && last_address[1][l] == word2[l]) current = last_word[1][l];
-      if (last_write[0][l] && last_set[0][l] == set2 && last_address[0][l] == word2[l]) current = last_word[0][l];
+      if (hit[l][2]) current = last_word[2][l];
+      if (hit[l][1]) current = last_word[1][l];
+      if (hit[l][0]) current = last_word[0][l];
       new_word[l] = {tag2, (current[17:15] == tag2) ? current[14:0] + 15'd1 : 15'd1};
     end
   end

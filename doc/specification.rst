@@ -621,7 +621,7 @@ A pair word is *steady* in a cycle when it is one of the four rotations of the
 training word and equals the word of the previous cycle. In the search, all
 pairs of the side sit at one search tap, first tap 0 and then 40 taps higher
 (modulo 128) every 512 cycles. The lowest-numbered pair that is steady for 16
-cycles in a row becomes the reference, and its word is kept.
+cycles in a row becomes the reference in the next cycle, and its word is kept.
 
 The reference marks a training run while it has shown its training word for at
 least 8 cycles in a row. All other pairs of the side sweep taps 0 to 127
@@ -634,14 +634,27 @@ cycle after the second; otherwise its tap is tested again in the next run. A
 gap of the minimum length (63 training cycles) holds 12 counted slots, so a
 sweep needs 11 such gaps after the one in which it starts.
 
-For each swept pair the receiver takes the longest run of passing taps, where a
+Each counted slot writes the result of its tap into the side's eye memory, one
+block RAM word per tap with three bits per pair: whether the pair passed, and
+the rotation of its word. When the sweep has passed tap 127 the side scans the
+eye memory. It reads the 128 words back, one a cycle, for three pairs at a time
+(pairs 0 to 2, 3 to 5 and 6 to 8), and skips a group in which no pair was
+swept. The first sweep of either side is scanned in three groups and its scan
+takes 390 cycles from the end of the sweep to the start of centring. The
+second sweep has one pair and its scan takes 134 cycles.
+
+For each swept pair the scan takes the longest run of passing taps, where a
 pass with a different rotation from the previous pass starts a new run, and the
 lowest run wins a tie. The pair's centre is the run's first tap plus half its
 length, rounded down, its eye width is the run length, and its word boundary is
-the run's rotation. The swept pairs then step down together from tap 127, each
-stopping at its own centre. A swept pair whose longest run is shorter than 16
-taps fails the sweep and the side starts again with the search. Until a side is
-trained its taps may move in any cycle, because all its blocks are void.
+the run's rotation. For example, a pair that passes at taps 5 to 24 with one
+rotation and at taps 70 to 89 with another has two runs of 20 taps, and the
+lower one wins, which gives centre 15 and width 20. A run may end at tap 127 or
+start at tap 0. The swept pairs then step down together from tap 127, one tap
+every second cycle, each stopping at its own centre. A swept pair whose longest
+run is shorter than 16 taps fails the sweep and the side starts again with the
+search. Until a side is trained its taps may move in any cycle, because all its
+blocks are void.
 
 The lowest-numbered centred pair then becomes the reference, and the first
 reference is swept and centred alone in the same way. The next start of block
@@ -652,17 +665,25 @@ Otherwise that block is voided with cause 15 and the next start is tried.
 
 With minimum gaps and a front end that was already streaming, a side that finds
 its reference in the gap before block n voids blocks n to n + 22 with cause 15,
-and block n + 23 is the first valid one. This was the outcome for all seven
-seeds of the unit bench (4,096-symbol blocks, lock in the middle of a block).
-Whether a sweep ends early enough in its last gap to start the next phase in
-the same gap depends on the cycle in which the reference was found, so a case
-whose outcome must be predicted exactly should place the lock in the middle of
-a block. In the initial training both sides were aligned 1,330 cycles after the
-lock; every further search tap that the search needs adds 512 cycles, so the
-front end's 4,096 cycles leave room for four.
+and block n + 23 is the first valid one. The first sweep counts slots in that
+gap and in the gaps before blocks n + 1 to n + 11, and ends in the last of
+them. The scan and the descent take up to 390 + 2 x 119 + 3 = 631 cycles, far
+more than a gap, so the second sweep counts slots from the gap before block
+n + 12 and ends in the gap before block n + 22. Its scan and descent end inside
+block n + 22, and the start of block n + 23 aligns the side. This was the
+outcome for both sides on all seven seeds of the unit bench (4,096-symbol
+blocks, lock in the middle of a block, ``link_bench gaps``). How many slots the
+first gap still holds depends on the cycle in which the reference was found, so
+a case whose outcome must be predicted exactly should place the lock in the
+middle of a block.
 
-While a side sweeps or centres, its reference also finds each start of block,
-and the framer writes a start word and a void mark with cause 15 for it.
+In the initial training the sides were aligned 1,843 to 2,083 cycles after the
+lock on those seven seeds (``link_bench initial``). Every further search tap
+that the search needs adds 512 cycles, so the front end's 4,096 cycles leave
+room for three.
+
+While a side sweeps, scans or centres, its reference also finds each start of
+block, and the framer writes a start word and a void mark with cause 15 for it.
 
 Tracking
 ~~~~~~~~
@@ -731,7 +752,9 @@ failed).
 Each side has two FIFOs of 512 words, even and odd link words, each in one
 block RAM with its own Gray pointers. The writer raises full from counts that
 are two cycles old, so it stops at 510 words of each RAM when it writes every
-cycle. A data word the FIFO cannot take starts an overflow: the framer writes a
+cycle. The reader's pops are registered and reach the RAM queues a cycle
+later, so the read port always shows the two words behind those still being
+popped. A data word the FIFO cannot take starts an overflow: the framer writes a
 void mark with cause 11 as soon as there is space and drops everything until the
 next start of block. A start of block that cannot be written is written later,
 followed by a void mark with cause 11, if space appears within 64 link cycles;
@@ -765,8 +788,9 @@ when it reaches the head. The block is voided when:
   core cycles (cause 6 for link_l, 7 for link_r);
 * the synchronized link PLL lock falls (cause 8).
 
-Causes seen in the same cycle take the smallest code. After a void the merger
-drops both sides to their next start of block. A block that ends with both end
+Causes seen in the same cycle take the smallest code. The merger writes a
+void to the core stream three cycles after the cycle that decided it. After a
+void the merger drops both sides to their next start of block. A block that ends with both end
 words after exactly BLOCK_SYMBOLS symbols is valid. A void from the merger carries
 the header's block index only for causes 4 and 5 after a good header, and
 0xFFFFFFFF otherwise.
@@ -960,7 +984,7 @@ Unlisted selects read 0.
    * -
      - 10:8, 14:12
      - Training state of left and right: 0 off, 1 search, 2 sweep, 3 centring,
-       4 aligning, 5 tracking
+       4 aligning, 5 tracking, 6 scan
    * -
      - 19:16
      - Cause of the last void block

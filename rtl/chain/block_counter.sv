@@ -143,6 +143,13 @@ module block_counter (
 
   assign coming_index = marks.valid[0] ? index0 + 16'd3 : next_index;
 
+  // The slip's index matches lane l of the next cycle when it lies l past
+  // coming_index, which is 3 when a block starts here, next_index + 3 when
+  // this cycle carries symbols and next_index otherwise. The distance from
+  // next_index is formed off the marks, so the marks only select.
+  logic [15:0] slip_distance;
+  assign slip_distance = queue_head[17:2] - next_index;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       slip_ready <= 1'b0;
@@ -153,7 +160,11 @@ module block_counter (
       slip_ready <= queue_available && !applied_slip;
       slip_block <= queue_head[20:18];
       step <= queue_head[1:0];
-      for (int l = 0; l < 3; l++) slip_here[l] <= queue_head[17:2] == coming_index + 16'(l);
+      for (int l = 0; l < 3; l++) begin
+        if (marks.valid[0] && marks.first) slip_here[l] <= queue_head[17:2] == 16'(3 + l);
+        else if (marks.valid[0]) slip_here[l] <= slip_distance == 16'(3 + l);
+        else slip_here[l] <= slip_distance == 16'(l);
+      end
     end
   end
 

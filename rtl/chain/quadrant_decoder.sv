@@ -32,8 +32,9 @@ module quadrant_decoder (
 
   // Stage 1: checker inputs. Quadrant bits are the differential values, or
   // Qa - h for each rotation; a checker's register is full once the bit index
-  // reaches its degree (differential quadrant bits count from symbol 1).
-  logic [15:0] next_index;
+  // reaches its degree (differential quadrant bits count from symbol 1). The
+  // symbol index is held at 63 from there on, above every degree.
+  logic [5:0]  next_index;
   logic [1:0]  previous_quadrant;
   marks_t      marks_1;
   mode_t       mode_1;
@@ -42,21 +43,22 @@ module quadrant_decoder (
   logic [2:0]  inner_valid, inner_t2, inner_t3;
   logic [2:0]  full_15, full_20, full_23, full_31;
 
-  logic [15:0] index0;
+  logic [5:0]  index0;
   mode_t       mode;
   logic [2:0]  quadrant_valid_next [4], quadrant_t0_next [4], quadrant_t1_next [4];
   logic [2:0]  full_15_next, full_20_next, full_23_next, full_31_next;
 
   always_comb begin
     mode = modes[in_marks.tag];
-    index0 = in_marks.first ? 16'd0 : next_index;
+    index0 = in_marks.first ? 6'd0 : next_index;
     for (int l = 0; l < 3; l++) begin
-      logic [15:0] quadrant_bit;
-      quadrant_bit = index0 + 16'(l) - (mode.differential ? 16'd1 : 16'd0);
-      full_15_next[l] = quadrant_bit >= 16'd15 && quadrant_bit != 16'hffff;
-      full_20_next[l] = quadrant_bit >= 16'd20 && quadrant_bit != 16'hffff;
-      full_23_next[l] = index0 + 16'(l) >= 16'd23;
-      full_31_next[l] = index0 + 16'(l) >= 16'd31;
+      logic [6:0] index_l, first_bit;
+      index_l = 7'(index0) + 7'(l);
+      first_bit = mode.differential ? 7'd1 : 7'd0;
+      full_15_next[l] = index_l >= 7'd15 + first_bit;
+      full_20_next[l] = index_l >= 7'd20 + first_bit;
+      full_23_next[l] = index_l >= 7'd23;
+      full_31_next[l] = index_l >= 7'd31;
       for (int p = 0; p < 4; p++) begin
         logic [1:0] value, bits;
         if (mode.differential)
@@ -67,7 +69,7 @@ module quadrant_decoder (
         quadrant_t0_next[p][l] = bits[1];
         quadrant_t1_next[p][l] = bits[0];
         if (mode.differential)
-          quadrant_valid_next[p][l] = (p == 0) && in_marks.valid[l] && (index0 + 16'(l) != 16'd0);
+          quadrant_valid_next[p][l] = (p == 0) && in_marks.valid[l] && (index_l != 7'd0);
         else
           quadrant_valid_next[p][l] = in_marks.valid[l];
       end
@@ -84,7 +86,7 @@ module quadrant_decoder (
       inner_valid <= '0;
     end else if (ce) begin
       if (in_marks.valid[0]) begin
-        next_index <= index0 + 16'd3;
+        next_index <= (index0 >= 6'd60) ? 6'd63 : index0 + 6'd3;
         previous_quadrant <= in_marks.valid[2] ? in_quadrant[2] : in_marks.valid[1] ? in_quadrant[1] : in_quadrant[0];
       end
       marks_1 <= in_marks;

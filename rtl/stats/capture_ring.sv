@@ -170,27 +170,41 @@ module capture_ring (
                       first && l == 0, word[l]};
   end
 
+  // The accepted symbols wait a register stage before the gearbox
+  logic [1:0]  gear_count;
+  logic [35:0] gear_word [3];
+  logic        gear_trigger, gear_freeze;
+  logic [1:0]  gear_trigger_lane;
+
+  always_ff @(posedge clk) begin
+    gear_count <= accepted;
+    gear_word <= lane_word;
+    gear_trigger <= trigger_here;
+    gear_trigger_lane <= trigger_lane;
+    gear_freeze <= !rst && (state == ARMED && accept || state == COUNTING) && freeze;
+  end
+
   // Gearbox into groups of four positions
   logic [35:0] hold [3];
   logic [35:0] slot [4];
   logic [3:0]  slot_write;
   logic [2:0]  total;
 
-  assign total = 3'(fill) + 3'(accepted);
+  assign total = 3'(fill) + 3'(gear_count);
 
   always_comb begin
-    slot[0] = fill >= 2'd1 ? hold[0] : lane_word[0];
-    slot[1] = fill >= 2'd2 ? hold[1] : (fill == 2'd1 ? lane_word[0] : lane_word[1]);
+    slot[0] = fill >= 2'd1 ? hold[0] : gear_word[0];
+    slot[1] = fill >= 2'd2 ? hold[1] : (fill == 2'd1 ? gear_word[0] : gear_word[1]);
     case (fill)
       2'd3: slot[2] = hold[2];
-      2'd2: slot[2] = lane_word[0];
-      2'd1: slot[2] = lane_word[1];
-      default: slot[2] = lane_word[2];
+      2'd2: slot[2] = gear_word[0];
+      2'd1: slot[2] = gear_word[1];
+      default: slot[2] = gear_word[2];
     endcase
     case (fill)
-      2'd3: slot[3] = lane_word[0];
-      2'd2: slot[3] = lane_word[1];
-      default: slot[3] = lane_word[2];
+      2'd3: slot[3] = gear_word[0];
+      2'd2: slot[3] = gear_word[1];
+      default: slot[3] = gear_word[2];
     endcase
     if (flush) slot_write = {1'b0, fill == 2'd3, fill >= 2'd2, fill >= 2'd1};
     else slot_write = total >= 3'd4 ? 4'hf : 4'h0;
@@ -215,7 +229,7 @@ module capture_ring (
     if (count != 2'd0) k_last <= k_first + 16'(count) - 16'd1;
     if (accepted != 2'd0) newest_k <= k_first + 16'(accepted) - 16'd1;
     if (accepted != 2'd0) filled <= (filled + 15'(accepted) > 15'd16384) ? 15'd16384 : filled + 15'(accepted);
-    if (trigger_here) trigger_position <= {group, fill} + 14'(trigger_lane);
+    if (gear_trigger) trigger_position <= {group, fill} + 14'(gear_trigger_lane);
 
     // gearbox; a flush writes the partial group and leaves the position alone
     if (flush) begin
@@ -223,21 +237,21 @@ module capture_ring (
     end else if (total >= 3'd4) begin
       group <= group + 12'd1;
       fill <= 2'(total - 3'd4);
-      hold[0] <= fill == 2'd3 ? lane_word[1] : lane_word[2];
-      hold[1] <= lane_word[2];
-    end else if (accepted != 2'd0) begin
+      hold[0] <= fill == 2'd3 ? gear_word[1] : gear_word[2];
+      hold[1] <= gear_word[2];
+    end else if (gear_count != 2'd0) begin
       fill <= 2'(total);
       case (fill)
         2'd0: begin
-          hold[0] <= lane_word[0];
-          hold[1] <= lane_word[1];
-          hold[2] <= lane_word[2];
+          hold[0] <= gear_word[0];
+          hold[1] <= gear_word[1];
+          hold[2] <= gear_word[2];
         end
         2'd1: begin
-          hold[1] <= lane_word[0];
-          hold[2] <= lane_word[1];
+          hold[1] <= gear_word[0];
+          hold[2] <= gear_word[1];
         end
-        2'd2: hold[2] <= lane_word[0];
+        2'd2: hold[2] <= gear_word[0];
         default: ;
       endcase
     end
@@ -280,12 +294,14 @@ module capture_ring (
       if ((state == ARMED && accept || state == COUNTING) && freeze) begin
         state <= FROZEN;
         captures <= captures + 32'd1;
-        flush <= total[1:0] != 2'd0;
       end
 
       if (disarm) arm_waiting <= 1'b0;
       else if (state == FROZEN && arm) arm_waiting <= 1'b1;
     end
+
+    // the last group of a frozen ring is written partly
+    if (gear_freeze && total[1:0] != 2'd0) flush <= 1'b1;
 
     // the drain has finished: rearm or go idle, also during a core reset
     if (done_event) begin
@@ -309,6 +325,11 @@ module capture_ring (
 
   assign trigger_out = pulse != '0;
 
+  // The gearbox, the flush or the RAM write of the last symbols still busy
+  logic settling, write_stage;
+
+  assign settling = gear_count != 2'd0 || gear_freeze || flush || write_stage;
+
   // Held description of the frozen capture. The flag to the mem domain rises
   // four cycles after the ring froze and falls for at least four cycles
   // between two captures, so the mem side never misses a low.
@@ -319,9 +340,9 @@ module capture_ring (
       held_number <= captures - 32'd1;
       held_trigger <= trigger_position - ({group, fill} - 14'(filled));
     end
-    if (state == FROZEN && !flush && !done_event) frozen_age <= frozen_age == 2'd3 ? 2'd3 : frozen_age + 2'd1;
+    if (state == FROZEN && !settling && !done_event) frozen_age <= frozen_age == 2'd3 ? 2'd3 : frozen_age + 2'd1;
     else frozen_age <= '0;
-    frozen_out <= state == FROZEN && !flush && !done_event && frozen_age == 2'd3;
+    frozen_out <= state == FROZEN && !settling && !done_event && frozen_age == 2'd3;
   end
 
   assign status = {19'd0, captures[4:0], 3'd0, arm_waiting, 2'd0, state};
@@ -332,7 +353,6 @@ module capture_ring (
   logic [13:0] read_position;
 
   // Group writes leave a register stage after the gearbox
-  logic        write_stage;
   logic [3:0]  write_slots;
   logic [11:0] write_group;
   logic [35:0] write_word [4];

@@ -15,12 +15,12 @@ MEM_FULL_SCENARIOS := playback_long load_long
 
 build/mem/inputs.sha: FORCE
 	@flow/stamp.sh $@ --text "$$(verilator --version)" --text '$(MEM_VERILATOR)' rtl/mem/lint.vlt $(MEM_RTL) \
-		tb/unit/mem/mem_bench.cpp tb/unit/mem/sdram_model.hpp
+		tb/unit/mem/mem_bench.cpp tb/unit/mem/sdram_model.hpp tb/models/sdram_model.cpp tb/models/sdram_model.hpp
 
 build/mem/mem_bench: build/mem/inputs.sha
 	@echo "mem: verilator build of mem_bench"
 	@$(MEM_VERILATOR) --top-module mem_unit -GIO_CELLS=0 rtl/mem/lint.vlt $(MEM_RTL) tb/unit/mem/mem_bench.cpp \
-		-CFLAGS "-std=c++17 -O2" --Mdir build/mem/bench_obj -o $(CURDIR)/$@ >build/mem/bench_build.log 2>&1 || \
+		$(CURDIR)/tb/models/sdram_model.cpp -CFLAGS "-std=c++17 -O2" --Mdir build/mem/bench_obj -o $(CURDIR)/$@ >build/mem/bench_build.log 2>&1 || \
 		{ rm -f $@; grep -E "^%Error|error:" build/mem/bench_build.log | head -n 20; \
 		  echo "mem: build failed, log in build/mem/bench_build.log"; exit 1; }
 

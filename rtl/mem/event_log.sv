@@ -131,10 +131,13 @@ module event_log (
     logic        discard, at_boundary, restart_pending;
     logic [4:0]  block_left;
     logic [9:0]  available;
+    logic [9:0]  unclaimed;
+    assign unclaimed = fifo_level - 10'(claimed);
     logic        request_ready;
 
     assign block_left = 5'd16 - 5'(issued[3:0]);
-    assign available = fifo_level - 10'(claimed);
+    // Words not yet claimed, registered; a grant takes two cycles to show in it
+    logic [1:0] settle;
     assign request_valid = request_ready && !rst_mem;
     assign request_address = RING_BASE | 23'(issued);
     assign write_level = fifo_level;
@@ -155,9 +158,13 @@ module event_log (
             restart_pending <= 1'b0;
             request_ready <= 1'b0;
             request_length <= '0;
+            available <= '0;
+            settle <= '0;
         end else begin
+            available <= unclaimed;
+            settle <= {settle[0], grant};
             // The request is registered; a granted one sits out a cycle
-            if (!request_ready)
+            if (!request_ready && settle == '0)
                 request_ready <= in_flight != 2'd2 && !discard && !restart_pending && !restart && available != '0;
             if (!request_ready)
                 request_length <= 10'(block_left) <= available ? block_left : 5'(available);

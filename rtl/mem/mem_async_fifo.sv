@@ -70,8 +70,17 @@ module mem_async_fifo #(
     // Pointers are decoded into registers, so each side counts from a copy one cycle older
     always_ff @(posedge wclk)
         read_bin_w <= from_gray(read_gray_w);
-    assign write_free = PW'(DEPTH) - (accept_bin - read_bin_w);
-    assign write_ready = !wrst && !writer_reset_flag && !reader_in_reset_w && !paused && write_free != '0;
+    // Free places are registered for the next cycle from this cycle's write
+    // and the read pointer copy, which can only be behind
+    logic [PW-1:0] free_q = '0;
+    logic          write_taken;
+
+    assign write_free = free_q;
+    assign write_ready = !wrst && !writer_reset_flag && !reader_in_reset_w && !paused && free_q != '0;
+    assign write_taken = write && write_ready;
+
+    always_ff @(posedge wclk)
+        free_q <= PW'(DEPTH) - (accept_bin + PW'(write_taken) - read_bin_w);
 
     always_ff @(posedge wclk or posedge wrst)
         if (wrst)
@@ -80,7 +89,7 @@ module mem_async_fifo #(
             writer_reset_flag <= 1'b0;
 
     always_ff @(posedge wclk)
-        if (write && write_ready)
+        if (write_taken)
             ram[accept_bin[ADDRESS_BITS-1:0]] <= write_data;
 
     // The published pointer trails the RAM write by a cycle
@@ -120,7 +129,7 @@ module mem_async_fifo #(
     logic             spare_valid = 1'b0;
     logic             fetched = 1'b0;
     logic             fetch, take;
-    logic [WIDTH-1:0] ram_data, spare;
+    logic [WIDTH-1:0] ram_data;
     logic [1:0]       staged;
 
     // New reads wait while either side is in reset, but a word already
@@ -176,7 +185,7 @@ module mem_async_fifo #(
     end
 
     if (STAGED) begin : g_head
-        logic [WIDTH-1:0] head_q;
+        logic [WIDTH-1:0] head_q, spare;
 
         always_ff @(posedge rclk) begin
             if (take || !head_valid) begin

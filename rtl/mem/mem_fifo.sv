@@ -31,7 +31,7 @@ module mem_fifo #(
     // the cycle that pops it. Staged, the RAM word lands in a head or spare
     // register first, so the reader never sees the RAM's clock-to-out.
     logic             fetch, fetched, spare_valid;
-    logic [WIDTH-1:0] ram_data, spare;
+    logic [WIDTH-1:0] ram_data;
     logic [1:0]       staged;
 
     if (STAGED) begin : g_staged
@@ -81,7 +81,7 @@ module mem_fifo #(
     end
 
     if (STAGED) begin : g_head
-        logic [WIDTH-1:0] head_q;
+        logic [WIDTH-1:0] head_q, spare;
 
         always_ff @(posedge clk) begin
             if (pop || !head_valid) begin

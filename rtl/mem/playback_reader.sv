@@ -57,17 +57,17 @@ module playback_reader #(
     logic [31:0] block_index;
     logic [16:0] block_length;
     logic        header_good, short_block, long_block;
-    logic [16:0] symbols, issued;
+    logic [16:0] issued;
     logic [10:0] outstanding;
-    logic        stop_pending;
+    logic        stop_pending, start_pending;
 
 
+    // Symbols still to be requested, and the next read's length, kept in registers
     logic [16:0] left;
     logic [4:0]  chunk;
-    assign left = symbols - issued;
-    assign chunk = left > 17'd16 ? 5'd16 : left[4:0];
+    logic        chunk_ready;
 
-    assign request_valid = !rst && !stop_pending && ((state == TABLE) || (state == DATA && left != '0));
+    assign request_valid = !rst && !stop_pending && ((state == TABLE) || (state == DATA && chunk_ready && left != '0));
     assign request_address = state == TABLE ? TABLE_BASE | {14'd0, slot, 2'b00}
                                             : WAVEFORM_BASE + {slot, issued[15:0]};
     assign request_length = state == TABLE ? 5'd4 : chunk;
@@ -134,20 +134,34 @@ module playback_reader #(
             header_good <= 1'b0;
             short_block <= 1'b0;
             long_block <= 1'b0;
-            symbols <= '0;
             issued <= '0;
+            left <= '0;
+            chunk <= '0;
+            chunk_ready <= 1'b0;
             outstanding <= '0;
             stop_pending <= 1'b0;
+            start_pending <= 1'b0;
             block_open <= 1'b0;
         end else begin
             outstanding <= outstanding + (grant ? 11'(request_length) : 11'd0) - 11'(read_push);
 
+            // The next read's length, registered; a grant leaves it off for a cycle
+            chunk <= left > 17'd16 ? 5'd16 : left[4:0];
+            chunk_ready <= !grant;
+
             if (stop && running)
                 stop_pending <= 1'b1;
 
+            // A start waits for the reads of a stopped playback to land
+            if (start && !running)
+                start_pending <= 1'b1;
+            if (stop)
+                start_pending <= 1'b0;
+
             unique case (state)
                 IDLE:
-                    if (start && enable && outstanding == '0) begin
+                    if (start_pending && enable && outstanding == '0 && !stop_pending) begin
+                        start_pending <= 1'b0;
                         if (slot_count == '0 || 8'(first_slot) + 8'(slot_count) > 8'd100) begin
                             refused <= 1'b1;
                         end else begin
@@ -183,7 +197,7 @@ module playback_reader #(
                 HEADER:
                     if (control_taken) begin
                         block_open <= 1'b1;
-                        symbols <= block_length;
+                        left <= block_length;
                         issued <= '0;
                         state <= INDEX;
                     end
@@ -191,8 +205,10 @@ module playback_reader #(
                     if (!header_good || control_taken)
                         state <= DATA;
                 DATA: begin
-                    if (grant)
+                    if (grant) begin
                         issued <= issued + 17'(chunk);
+                        left <= left - 17'(chunk);
+                    end
                     if (left == '0 || (grant && left == 17'(chunk)))
                         state <= CLOSE;
                 end

@@ -42,19 +42,32 @@ module sdram_arbiter (
     logic [3:0][5:0] claimed;
     logic [3:0][5:0] reserved;
     logic [3:0]      ready_now, eligible_q, eligible;
+    logic [3:0][9:0] level_q, room_q;
+    logic [3:0]      pop_q, push_q;
     logic [1:0]      host_passed;
     logic [1:0]      winner;
 
-    // Eligibility is registered. A port just granted sits out one cycle, so
-    // that its next request is judged with the claims of the grant. Levels and
-    // room only grow between the two cycles, so a registered yes stays true.
+    // Eligibility is registered, from levels and room registered a cycle
+    // earlier. The claims have already lost the pop or push of that cycle, so
+    // it is added back. A port just granted sits out one cycle, so that its
+    // next request is judged with the claims of the grant. Levels and room
+    // only grow otherwise, so a registered yes stays true.
     always_comb begin
         for (int p = 0; p < 4; p++) begin
             if (request_write[p])
-                ready_now[p] = request_valid[p] && write_level[p] >= 10'(claimed[p]) + 10'(request_length[p]);
+                ready_now[p] = request_valid[p]
+                               && level_q[p] >= 10'(claimed[p]) + 10'(request_length[p]) + 10'(pop_q[p]);
             else
-                ready_now[p] = request_valid[p] && read_room[p] >= 10'(reserved[p]) + 10'(request_length[p]);
+                ready_now[p] = request_valid[p]
+                               && room_q[p] >= 10'(reserved[p]) + 10'(request_length[p]) + 10'(push_q[p]);
         end
+    end
+
+    always_ff @(posedge clk) begin
+        level_q <= write_level;
+        room_q <= read_room;
+        pop_q <= write_pop;
+        push_q <= read_push;
     end
 
     assign eligible = eligible_q & request_valid;

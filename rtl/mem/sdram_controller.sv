@@ -310,7 +310,8 @@ module sdram_controller #(
             write_last <= 1'b0;
             write_engine_port <= '0;
             dq_q <= '0;
-            dqm_q <= '0;
+            // A reset can cut a write burst; the rest of it is masked
+            dqm_q <= 2'b11;
             drive_q <= 1'b0;
         end else begin
             if (issue_write) begin

@@ -48,10 +48,22 @@ module sdram_host_port (
     logic [8:0]  remaining;
     logic [4:0]  block_left;
 
+    // The length is registered from the address and count of the cycle before,
+    // so a new command or a grant leaves the request off for one cycle
+    logic length_ready;
     assign block_left = 5'd16 - 5'(address[3:0]);
-    assign request_valid = busy && !rst;
+    assign request_valid = busy && length_ready && !rst;
     assign request_address = address;
-    assign request_length = 9'(block_left) <= remaining ? block_left : 5'(remaining);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            length_ready <= 1'b0;
+            request_length <= '0;
+        end else begin
+            length_ready <= busy && !grant && !window_taken && !(cmd_valid && cmd_ready);
+            request_length <= 9'(block_left) <= remaining ? block_left : 5'(remaining);
+        end
+    end
 
     // The window takes the port only when it is idle, no read of the bridge is
     // still coming back, and the bridge asks nothing

@@ -2,6 +2,11 @@
 // SDRAM model, host port, event log, capture drain and playback, with the mem
 // clock at 125 MHz and the core clock at 90 MHz.
 //
+// Two SDRAM models watch the pins: the bench's own cycle model, which holds
+// the data and the statistics, and the top-level testbench's model, which
+// checks pin timing on a picosecond scale. The data the second one drives at
+// the capture instant must equal the first one's.
+//
 // usage: mem_bench SCENARIO [SEED]
 // MEM_BENCH_FLIP=1 flips one expected playback symbol; MEM_MODEL_TRCD=n makes
 // the model demand tRCD of n cycles. Both must make the bench fail.
@@ -22,6 +27,7 @@
 
 #include "Vmem_unit.h"
 #include "sdram_model.hpp"
+#include "../../models/sdram_model.hpp"
 
 namespace {
 
@@ -54,7 +60,7 @@ struct PlayBlock {
 
 class Bench {
 public:
-    Bench(uint64_t seed, const SdramTiming& timing) : rng_(seed), model_(timing) {
+    Bench(uint64_t seed, const SdramTiming& timing) : rng_(seed), model_(timing), top_model_(tb::SdramTiming{}, seed) {
         context_.randReset(0);
         top_.clk_mem = top_.clk_core = 0;
         top_.rst_mem = 1;
@@ -97,7 +103,12 @@ public:
     bool core_in_reset() const { return top_.rst_core; }
     bool mem_in_reset() const { return top_.rst_mem; }
     void release_resets() { hold_mem_ = 0; hold_core_ = 0; top_.rst_mem = 0; top_.rst_core = 0; }
-    void mem_reset(unsigned cycles) { hold_mem_ = cycles; top_.rst_mem = 1; }
+    void mem_reset(unsigned cycles) {
+        hold_mem_ = cycles;
+        top_.rst_mem = 1;
+        top_model_.controller_reset();
+        top_generation_ok_ = false;
+    }
     void core_reset(unsigned cycles) { hold_core_ = cycles; top_.rst_core = 1; }
 
     bool initialized() { return model_.ready && top_.reg_ack == 0 && init_seen_; }
@@ -132,8 +143,10 @@ public:
     }
     void poke(uint32_t word, uint32_t value) {
         uint32_t byte = word << 2;
-        halfword(byte) = value & 0xffff;
-        halfword(byte + 2) = value >> 16;
+        set_halfword(byte, value & 0xffff);
+        set_halfword(byte + 2, value >> 16);
+        top_poke(byte, value & 0xffff);
+        top_poke(byte + 2, value >> 16);
         shadow_[word] = value;
     }
 
@@ -142,14 +155,21 @@ public:
 
     int finish(const char* scenario) {
         for (const auto& e : model_.errors) fail("model: " + e);
-        std::printf("%s: %s, %u errors, %" PRIu64 " mem cycles, SDRAM refresh gap max %" PRIu64 " cycles\n",
-                    scenario, errors_ ? "FAIL" : "PASS", errors_, mem_cycle_, model_.max_refresh_gap);
+        for (const auto& e : top_model_.errors()) fail("top-level model: " + e);
+        if (top_model_mismatches_) fail(std::to_string(top_model_mismatches_) + " read halfwords differ between the two models");
+        std::printf("%s: %s, %u errors, %" PRIu64 " mem cycles, SDRAM refresh gap max %" PRIu64
+                    " cycles, %" PRIu64 " read halfwords matched by the top-level model\n",
+                    scenario, errors_ ? "FAIL" : "PASS", errors_, mem_cycle_, model_.max_refresh_gap, top_model_compared_);
         return errors_ ? 1 : 0;
     }
 
     // Public state the scenarios read
     std::mt19937_64 rng_;
     SdramModel model_;
+    tb::SdramModel top_model_;
+    uint64_t top_model_mismatches_ = 0, top_model_compared_ = 0;
+    // The second model forgets its contents at a mem reset, the first does not
+    bool top_generation_ok_ = true;
     uint64_t mem_cycle_ = 0, core_cycle_ = 0, now_ = 0;
     unsigned errors_ = 0;
     std::map<uint32_t, uint32_t> shadow_;
@@ -190,11 +210,18 @@ public:
     Vmem_unit top_{&context_};
 
 private:
-    uint16_t& halfword(uint32_t byte) {
+    // The controller's address map: column {A[11:8], A[5:1]}, bank A[7:6], row A[24:12]
+    uint16_t halfword(uint32_t byte) {
         unsigned column = (((byte >> 8) & 0xf) << 5) | ((byte >> 1) & 0x1f);
-        unsigned bank = (byte >> 6) & 3;
-        unsigned row = (byte >> 12) & 0x1fff;
-        return model_.at(bank, row, column);
+        return model_.value((byte >> 6) & 3, (byte >> 12) & 0x1fff, column);
+    }
+    void set_halfword(uint32_t byte, uint16_t value) {
+        unsigned column = (((byte >> 8) & 0xf) << 5) | ((byte >> 1) & 0x1f);
+        model_.set((byte >> 6) & 3, (byte >> 12) & 0x1fff, column, value);
+    }
+    void top_poke(uint32_t byte, uint16_t value) {
+        unsigned column = (((byte >> 8) & 0xf) << 5) | ((byte >> 1) & 0x1f);
+        top_model_.poke((byte >> 6) & 3, (byte >> 12) & 0x1fff, column, value);
     }
 
     void step() {
@@ -271,6 +298,33 @@ void Bench::after_mem_rise() {
                           static_cast<bool>(top_.sdram_we_n), top_.sdram_ba, top_.sdram_a, top_.sdram_dqm,
                           static_cast<bool>(top_.dq_drive_pin), static_cast<uint16_t>(top_.dq_out_pin)};
     int value = model_.cycle(pins);
+
+    // The second model: pins change 0.5 ns after the mem edge, the SDRAM
+    // clock rises 4 ns after it, and the capture register samples at the next
+    // mem edge through the 2.15 ns input delay
+    tb::SdramPins top_pins;
+    top_pins.cke = pins.cke;
+    top_pins.cs_n = pins.cs_n;
+    top_pins.ras_n = pins.ras_n;
+    top_pins.cas_n = pins.cas_n;
+    top_pins.we_n = pins.we_n;
+    top_pins.ba = pins.ba;
+    top_pins.address = pins.a;
+    top_pins.dqm = pins.dqm;
+    top_pins.dq = pins.dq_out;
+    top_pins.dq_enable = pins.drive ? 0xffff : 0;
+    top_model_.pins_changed(now_ + 500, top_pins);
+    top_model_.clock_edge(now_ + 4000, top_pins);
+    tb::SdramDrive sampled = top_model_.drive(now_ + 2 * MEM_HALF - 2150);
+    if (value >= 0 && model_.last_read_written && top_model_.initialized() && top_generation_ok_) {
+        ++top_model_compared_;
+        if (sampled.enable != 0xffff || sampled.value != static_cast<uint16_t>(value)) {
+            if (top_model_mismatches_ < 5 && std::getenv("MEM_BENCH_VERBOSE"))
+                std::printf("  models differ at mem cycle %" PRIu64 ": 0x%04x (enable 0x%04x) against 0x%04x\n", mem_cycle_,
+                            sampled.value, sampled.enable, value);
+            ++top_model_mismatches_;
+        }
+    }
     top_.dq_in_pin = value >= 0 ? static_cast<uint16_t>(value) : static_cast<uint16_t>(rng_());
     if (model_.ready) init_seen_ = true;
 

@@ -10,6 +10,7 @@
 #include <cstdio>
 #include <deque>
 #include <string>
+#include <tuple>
 #include <vector>
 
 struct SdramTiming {
@@ -27,13 +28,20 @@ public:
         uint16_t dq_out;
     };
 
-    explicit SdramModel(const SdramTiming& timing) : t_(timing), memory_(1u << 24, 0) {}
+    explicit SdramModel(const SdramTiming& timing) : t_(timing), memory_(1u << 24, 0), written_(1u << 24, false) {}
 
     // Halfword store, addressed by bank, row and column
     static uint32_t cell(unsigned bank, unsigned row, unsigned column) {
         return (bank << 22) | (row << 9) | column;
     }
-    uint16_t& at(unsigned bank, unsigned row, unsigned column) { return memory_[cell(bank, row, column)]; }
+    uint16_t value(unsigned bank, unsigned row, unsigned column) const { return memory_[cell(bank, row, column)]; }
+    void set(unsigned bank, unsigned row, unsigned column, uint16_t data) {
+        memory_[cell(bank, row, column)] = data;
+        written_[cell(bank, row, column)] = true;
+    }
+    // Whether a halfword was ever written, by a burst or the backdoor
+    bool written(unsigned bank, unsigned row, unsigned column) const { return written_[cell(bank, row, column)]; }
+    bool last_read_written = false;
 
     // One cycle: returns the value the SDRAM drives on the bus this cycle, or -1
     int cycle(const Pins& pins);
@@ -62,8 +70,17 @@ private:
         int64_t auto_precharge_at = -1;  // cycle the auto precharge starts
     };
 
+    // One beat of a write burst; fully masked halfwords stay unwritten
+    void write_beat(unsigned bank, unsigned row, unsigned column, const Pins& p) {
+        uint16_t& word = memory_[cell(bank, row, column)];
+        if (!(p.dqm & 1)) word = (word & 0xff00) | (p.dq_out & 0x00ff);
+        if (!(p.dqm & 2)) word = (word & 0x00ff) | (p.dq_out & 0xff00);
+        if ((p.dqm & 3) != 3) written_[cell(bank, row, column)] = true;
+    }
+
     SdramTiming t_;
     std::vector<uint16_t> memory_;
+    std::vector<bool> written_;
     Bank banks_[4];
     int64_t last_activate_ = -1000, last_refresh_ = -1, last_burst_ = -1000, busy_until_ = 0;
     int64_t cke_rose_ = -1, init_done_at_ = -1;
@@ -78,7 +95,7 @@ private:
         unsigned bank = 0, row = 0, column = 0;
         int64_t start = 0;
     } burst_;
-    std::deque<std::pair<int64_t, int>> read_out_;  // cycle, value
+    std::deque<std::tuple<int64_t, int, bool>> read_out_;  // cycle, value, ever written
     std::deque<unsigned> dqm_history_;
 };
 
@@ -116,9 +133,7 @@ inline int SdramModel::cycle(const Pins& p) {
             unsigned column = (burst_.column & ~7u) | ((burst_.column + beat) & 7u);
             if (burst_.write) {
                 if (!p.drive) error("write data not driven");
-                uint16_t& word = at(burst_.bank, burst_.row, column);
-                if (!(p.dqm & 1)) word = (word & 0xff00) | (p.dq_out & 0x00ff);
-                if (!(p.dqm & 2)) word = (word & 0x00ff) | (p.dq_out & 0xff00);
+                write_beat(burst_.bank, burst_.row, column, p);
                 ++data_cycles;
             }
         }
@@ -214,14 +229,13 @@ inline int SdramModel::cycle(const Pins& p) {
         if (write) {
             // The first beat is taken with the command
             if (!p.drive) error("write data not driven");
-            uint16_t& word = at(burst_.bank, burst_.row, burst_.column);
-            if (!(p.dqm & 1)) word = (word & 0xff00) | (p.dq_out & 0x00ff);
-            if (!(p.dqm & 2)) word = (word & 0x00ff) | (p.dq_out & 0xff00);
+            write_beat(burst_.bank, burst_.row, burst_.column, p);
             ++data_cycles;
         } else {
             for (int i = 0; i < 8; i++) {
                 unsigned column = (burst_.column & ~7u) | ((burst_.column + i) & 7u);
-                read_out_.push_back({now + cas_latency_ + i, at(burst_.bank, burst_.row, column)});
+                uint32_t index = cell(burst_.bank, burst_.row, column);
+                read_out_.push_back({now + cas_latency_ + i, memory_[index], written_[index]});
             }
         }
         if (p.a & 0x400) {
@@ -236,11 +250,13 @@ inline int SdramModel::cycle(const Pins& p) {
 
     // Read data on the bus this cycle
     int out = -1;
-    while (!read_out_.empty() && read_out_.front().first < now) read_out_.pop_front();
-    if (!read_out_.empty() && read_out_.front().first == now) {
+    while (!read_out_.empty() && std::get<0>(read_out_.front()) < now) read_out_.pop_front();
+    last_read_written = false;
+    if (!read_out_.empty() && std::get<0>(read_out_.front()) == now) {
         // DQM masks read data two cycles later
         if (dqm_history_.size() == 3 && dqm_history_.front() != 0) error("read data masked by DQM");
-        out = read_out_.front().second;
+        out = std::get<1>(read_out_.front());
+        last_read_written = std::get<2>(read_out_.front());
         read_out_.pop_front();
         ++data_cycles;
         if (p.drive) error("bus contention: controller drives during read data");

@@ -155,22 +155,25 @@ module histogram_plane (
     merge_total <= copy_data[copy1];
   end
 
-  logic [16:0] block_sum, block_sum3;
+  // Counts of the block's tag: lanes 0 and 1 added, lane 2 alone, then all
+  // three with the copy's count
+  logic [14:0] counted [3];
+  logic [15:0] pair3;
+  logic [14:0] single3;
   logic [17:0] merge_total3;
   logic [18:0] merged;
   logic [17:0] merged_word;
 
   always_comb begin
-    block_sum = '0;
-    for (int l = 0; l < 3; l++)
-      if (merge_lane[l][17:15] == merge_tag2) block_sum = block_sum + 17'(merge_lane[l][14:0]);
+    for (int l = 0; l < 3; l++) counted[l] = merge_lane[l][17:15] == merge_tag2 ? merge_lane[l][14:0] : 15'd0;
   end
 
   always_ff @(posedge clk) begin
     merge_valid3 <= merge_valid2;
     merge_address3 <= merge_address2;
     copy3 <= copy2;
-    block_sum3 <= block_sum;
+    pair3 <= 16'(counted[0]) + 16'(counted[1]);
+    single3 <= counted[2];
     merge_total3 <= merge_total;
   end
 
@@ -178,7 +181,7 @@ module histogram_plane (
   logic [11:0] merge_address4;
   logic        copy4;
 
-  always_comb merged = 19'(merge_total3) + 19'(block_sum3);
+  always_comb merged = 19'(merge_total3) + 19'(pair3) + 19'(single3);
 
   always_ff @(posedge clk) begin
     merge_valid4 <= merge_valid3;

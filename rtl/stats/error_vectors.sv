@@ -231,16 +231,20 @@ module error_vectors (
     // Each lane's kept entry in phase 1, the step's value of each lane in
     // phase 2, their sum in phase 3, held for phases 4 and 5
     logic [ENTRY-1:0]   commit_entry [3];
+    logic [2:0]         commit_valid;
     logic signed [32:0] lane_value [3];
 
     always_ff @(posedge clk) begin
       if (phase == 3'd1) begin
-        for (int l = 0; l < 3; l++)
-          commit_entry[l] <= pending_valid[p][l] ? pending_entry[p][l] : '0;
+        for (int l = 0; l < 3; l++) begin
+          commit_entry[l] <= pending_entry[p][l];
+          commit_valid[l] <= pending_valid[p][l];
+        end
       end
       if (phase == 3'd2) begin
         for (int l = 0; l < 3; l++) begin
-          case (step_value)
+          if (!commit_valid[l]) lane_value[l] <= '0;
+          else case (step_value)
             3'd0: lane_value[l] <= 33'(commit_entry[l][118:104]);
             3'd1: lane_value[l] <= 33'(signed'(commit_entry[l][103:81]));
             3'd2: lane_value[l] <= 33'(signed'(commit_entry[l][80:58]));

@@ -769,7 +769,7 @@ Readout formats
 Histograms
 ~~~~~~~~~~
 
-The held copy is read at 0x0001_0000 (X) and 0x0001_4000 (Y), one bin a word, bin w at offset 4w with w = 64 bin(zI) + bin(zQ), so bin(zI) is the row and bin(zQ) the column, both counting up from -128. Bits 17:0 hold the count and bits 31:18 are 0. The binning, the saturation at 2^18 - 1 and the swap are in the specification. ``HIST_STATUS``, ``HIST_HELD_BLOCKS`` and ``HIST_HELD_LAST`` describe the copy. While a swap is pending (``HIST_STATUS`` bit 1) the held copy is being cleared and a read returns the old count or 0. For example, a clean 16-QAM block puts its corner point (96, 96) into bin 64 x 56 + 56 = 3,640.
+The held copy is read at 0x0001_0000 (X) and 0x0001_4000 (Y), one bin a word, bin w at offset 4w with w = 64 bin(zI) + bin(zQ), so bin(zI) is the row and bin(zQ) the column, both counting up from -128. Bits 17:0 hold the count and bits 31:18 are 0. The binning, the saturation at 2^18 - 1 and the swap are in the specification. ``HIST_STATUS``, ``HIST_HELD_BLOCKS`` and ``HIST_HELD_LAST`` describe the copy. While a swap is pending (``HIST_STATUS`` bit 1) the held copy is being cleared and a read returns an undefined value. For example, a clean 16-QAM block puts its corner point (96, 96) into bin 64 x 56 + 56 = 3,640.
 
 Error-vector snapshot
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1116,12 +1116,14 @@ The table gives the outcome wherever two requests can meet on one address or res
      - The merge finishes into the active copy. The held copy is cleared meanwhile and the roles change when the clear has finished and no merge is running.
    * - Swap request in the cycle a merge starts
      - That merge goes into the old active copy, because the clear has not finished.
+   * - Swap request while a merge waits behind another (blocks shorter than 65,536 symbols only)
+     - The roles change after both merges, so both blocks are in the copy that becomes held.
    * - Swap request while a swap is pending
      - No further effect
    * - Swap request during a burst read of the held copy
-     - The clear starts at once. Bins read after the request return the old count or 0 (order free). The host reads the held copy only while ``HIST_STATUS`` bit 1 is clear.
+     - The clear starts at once. Bins read after the request return undefined values. The host reads the held copy only while ``HIST_STATUS`` bit 1 is clear.
    * - Burst read of the held copy while a swap is pending
-     - Answered, each bin with its old count or 0 (order free)
+     - Answered with undefined values
    * - Error-vector snapshot read during a commit or an ``EV_CTRL`` clear
      - The snapshot selected by the last read of word 0 is returned unchanged. A read of word 0 during the commit keeps that snapshot, so the committing block appears only in a read that starts after the commit.
    * - Core reset while a swap is pending

@@ -1217,7 +1217,7 @@ and the bin word index is w = 64 bin(zI) + bin(zQ). A bin is 4 units wide, an ei
 Block banks and tags
 ~~~~~~~~~~~~~~~~~~~~
 
-A block is binned in block banks. Each of the three lanes owns a bank of 4,096 bins, so every bank is a plain read-modify-write pipeline that takes one symbol a cycle. A read takes two cycles, and the two writes still in flight are forwarded to it, newest first. There are two sets of three lane banks, A and B. A bank is five RAMs of 4,096 x 4 bits side by side (bits 4r to 4r + 3 of every word in RAM r, the fifth half used), so a read needs no multiplexer across RAMs. That costs eight RAMs per polarization more than banks of four 1,024 x 18 RAMs and saves their read multiplexers, about 1,150 LUTs per polarization by synthesis.
+A block is binned in block banks. Each of the three lanes owns a bank of 4,096 bins, so every bank is a plain read-modify-write pipeline that takes one symbol a cycle. A read takes two cycles and the new word is written a cycle after it is formed, so the three words still in flight are forwarded to the read, newest first. There are two sets of three lane banks, A and B. A bank is five RAMs of 4,096 x 4 bits side by side (bits 4r to 4r + 3 of every word in RAM r, the fifth half used), so a read needs no multiplexer across RAMs. That costs eight RAMs per polarization more than banks of four 1,024 x 18 RAMs and saves their read multiplexers, about 1,150 LUTs per polarization by synthesis.
 
 A lane bank never counts more than 21,846 symbols of one block, which needs 15 bits, so a bin word has three bits to spare. We use them as a block tag.
 
@@ -1234,7 +1234,7 @@ A lane bank never counts more than 21,846 symbols of one block, which needs 15 b
 Every block that is binned gets a set and a tag from 1 to 7 when it starts. A word whose tag differs from the block's tag counts as zero, so a set that held a voided block can be reused at once without clearing it first. The rules are:
 
 * Binning a symbol of a block with tag t into bin w reads the word, takes c = count if its tag is t and c = 0 otherwise, and writes back tag t with count c + 1.
-* The merge of a valid block with tag t reads every bin of the three lane banks of its set, adds the counts whose tag is t and ignores the others, adds the sum into the active cumulative copy, and writes an empty word (tag 0, count 0) back into the lane banks behind itself. A set is empty after its merge, which takes 4,098 cycles.
+* The merge of a valid block with tag t reads every bin of the three lane banks of its set, adds the counts whose tag is t and ignores the others, adds the sum into the active cumulative copy, and writes an empty word (tag 0, count 0) back into the lane banks behind itself. A set is empty after its merge, which takes 4,100 cycles (4,096 reads and a four-stage pipeline).
 * A sweep writes an empty word into every bin of the three lane banks of a set, one bin a cycle, so it takes 4,096 cycles.
 
 A tag value in use in a set is dirty when some word of the set may still hold it. A block with tag t that is voided after binning leaves t dirty in its set. A merge or a complete sweep leaves the set with no dirty tag. A new block is never given a dirty tag, so a stale count can never be read as its own.
@@ -1246,13 +1246,15 @@ Sets and tags are given out at the core's input stage, where each block's first 
 
 * A set is ready when it is not busy and has a clean tag. A block takes a ready set and the smallest clean tag of that set. When both sets are ready it takes the one with fewer dirty tags, and set A on a tie.
 * The set is busy from the block's start until one of these: the block ends void at the input (its tag becomes dirty), its verdict comes back void (cause 14, its tag becomes dirty), or its merge has finished (no tag is dirty).
-* A set is swept when it is not busy, holds a dirty tag, and the last symbol of the latest block given that set has passed the binning stage. A sweep stops when the first symbol of a block in that set reaches the binning stage, and only a complete sweep clears the tags that were dirty when it began.
-* The allocator raises ``start_hold`` while no set is ready. The core-stream source must then hold the next block's start until it falls. The chain meanwhile runs with invalid lanes, like between blocks, so nothing else changes. ``start_hold`` reflects a block start two core cycles after the source presents it, so a source may not start a second block within two cycles of the first, which no block of one symbol or more allows anyway.
+* A set is swept when it is not busy, holds a dirty tag, the last symbol of the latest block given that set has passed the binning tap, and no symbol of that set is still on its way to a bank. A sweep stops when the first symbol of a block in that set reaches the binning stage, and only a complete sweep clears the tags that were dirty when it began.
+* The allocator raises ``start_hold`` while no set is ready. The core-stream source must then hold the next block's start until it falls. The chain meanwhile runs with invalid lanes, like between blocks, so nothing else changes. ``start_hold`` reflects a block start three core cycles after the source presents it, so a holding source may not start a second block within three cycles of the first. The allocator itself needs two starts to be at least two cycles apart at the core input, which the merger's one-symbol blocks already leave.
 * A block start that arrives while no set is ready is not binned. It is counted in ``HIST_HOLDS``, and if its verdict is valid, the active copy is marked incomplete. With a source that honours ``start_hold`` this never happens.
 
 The playback source honours ``start_hold``. The link merger does not yet, which is listed as a known issue, so a live stream that exhausts the tags loses that block from the histogram and flags it.
 
-At most one set is busy when a block starts. A block that ends without a void at the input carries 65,536 symbols, which takes at least 21,846 cycles, and the earlier block's verdict and merge need only about 1,600 + 4,098 = 5,700 cycles after that block's last symbol. The margin is over 16,000 cycles. It holds in playback too, because the verdict of a block then comes after about 1,600 enabled cycles, far inside the 21,846 enabled cycles that the next valid block needs, and the merge runs on the free clock. A hold is therefore needed only when the free set has all seven tags dirty, which takes seven voided blocks in a row on one set while the other set waits for a verdict or merges, each following the last before a sweep could complete. A hold then lasts until the other set's merge ends or a sweep completes, at most the transit to the binning stage (about 550 cycles) plus one sweep (4,096 cycles), about 6,400 link words against FIFOs of 1,024 words per side. In that pathological stream a block can therefore be voided with cause 11 (FIFO overflow). It is voided, never mixed. In playback a hold only slows the source. The unit bench's tag scenario runs seven voided blocks in a row at the minimum gap and sees its next start held for 430 cycles.
+A valid verdict that arrives while the other set's merge runs waits for it. Only blocks shorter than 65,536 symbols, such as the testbench's 4,096, come that close. With two sets, block n + 2 can start only after block n's merge has finished, about 1,600 + 4,100 = 5,700 cycles after block n's last symbol. A stream of 4,096-symbol blocks (1,366 cycles each) at the minimum gap is therefore paced by the merges, one block per 4,100 cycles, and most starts are held (the unit bench's short scenario held its eight such blocks for 17,682 cycles in all). Until the merger honours ``start_hold``, a top-level case whose short blocks must all be binned leaves at least 2,200 core cycles, or 3,100 link cycles, between blocks.
+
+At most one set is busy when a block starts. A block that ends without a void at the input carries 65,536 symbols, which takes at least 21,846 cycles, and the earlier block's verdict and merge need only about 1,600 + 4,100 = 5,700 cycles after that block's last symbol. The margin is over 16,000 cycles. It holds in playback too, because the verdict of a block then comes after about 1,600 enabled cycles, far inside the 21,846 enabled cycles that the next valid block needs, and the merge runs on the free clock. A hold is therefore needed only when the free set has all seven tags dirty, which takes seven voided blocks in a row on one set while the other set waits for a verdict or merges, each following the last before a sweep could complete. A hold then lasts until the other set's merge ends or a sweep completes, at most the transit to the binning stage (about 550 cycles) plus one sweep (4,096 cycles), about 6,400 link words against FIFOs of 1,024 words per side. In that pathological stream a block can therefore be voided with cause 11 (FIFO overflow). It is voided, never mixed. In playback a hold only slows the source. The unit bench's tag scenario runs seven voided blocks in a row at the minimum gap and sees its next start held for 430 cycles.
 
 A core reset clears the allocator but keeps the dirty tags. A set that was busy gets its block's tag marked dirty, both sets count as drained, and the sweeps start at once. A merge cut short marks the active copy incomplete.
 
@@ -1321,11 +1323,11 @@ A clean 16-QAM point puts up to 4,096 symbols of a block into one bin, so a bin 
 
 The host requests a swap (``HIST_CTRL`` bit 0). The request clears the held copy of both polarizations, one bin a cycle, in 4,096 cycles. When the clear has finished, no merge is running and no valid verdict arrives in that cycle, the copies change roles: the cleared copy becomes active with its block count, last index and flags reset, and the old active copy is held with every block merged since the last swap. The next merge therefore goes into the new copy, and the swap never waits for a block to arrive. A swap request while one is pending has no further effect.
 
-The held copy is read through its own RAM port at any time. While a swap is pending (``HIST_STATUS`` bit 1) that copy is being cleared, so a read returns the old count or zero. The host reads the held copy only while bit 1 is clear. A core reset cancels a pending swap, the copies keep their roles, and a clear cut short marks the held copy incomplete.
+The held copy is read through its own RAM port at any time. While a swap is pending (``HIST_STATUS`` bit 1) that copy is being cleared, so a read returns the old count, zero, or any value if it meets the clear's write of the same bin (the RAMs are built without read-during-write checks). The host reads the held copy only while bit 1 is clear. A core reset cancels a pending swap, the copies keep their roles, and a clear cut short marks the held copy incomplete.
 
-Two merges never overlap, because verdicts of valid blocks are at least 21,846 cycles apart and a merge takes 4,098 cycles.
+Two merges never overlap, because verdicts of valid blocks are at least 21,846 cycles apart and a merge takes 4,100 cycles.
 
-Both histograms synthesize to 2,422 LUT4, 189 carry cells, 1,831 flip-flops and 80 RAMs (yosys ``synth_ecp5``, ``runs/ooc-stats.md``). Each polarization has 2 x 3 lane banks and two copies of five RAMs, 40 RAMs.
+Both histograms place as 2,864 logic cells (2,342 LUT4 and 186 carry cells), 1,422 flip-flops and 80 RAMs, and meet 120 MHz out of context (``runs/ooc-stats.md``). Each polarization has 2 x 3 lane banks and two copies of five RAMs, 40 RAMs.
 
 Error-vector statistics
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1339,7 +1341,7 @@ For every valid symbol the unit takes the decided point and the error of each co
 
 where iI and iQ are the level indices (0 to 3 for -96, -32, 32, 96 in 16-QAM, and 0 and 1 for -64 and 64 in QPSK, which uses points 0, 1, 4 and 5). The level is the slicer's, so p is the point in the frame of the chosen test phase, like the histogram. A component error lies within -119 to 119, 8 bits signed, and its square within 14,161. The block's mode is taken with its first symbol at the core input.
 
-For each of the 16 points the unit keeps the count, the sums of eI and eQ and the sums of eI^2 and eQ^2. The per-block sums are kept per lane in distributed RAM, one RAM of 16 entries per set, with a valid bit per entry. A block's first symbol clears the valid bits of its set, so a voided set needs no clearing. A block uses the set that the histogram allocator gave it, which is never busy in the error-vector unit, because that unit finishes its commit long before the histogram finishes its merge. At a valid verdict the three lanes' sums are added and added into the cumulative sums. Each sum saturates at its width and sets the polarization's sticky overflow flag.
+For each of the 16 points the unit keeps the count, the sums of eI and eQ and the sums of eI^2 and eQ^2. Each lane keeps the sums of the block it is binning in a working copy of 16 entries of 119 bits in distributed RAM. It reads its entry in one cycle and adds and writes it in the next, and the write is forwarded to the following read. Every write also goes, a cycle later, into a block RAM of 32 x 119 bits per lane at the entry of the block's set, so when the block ends its sums are already kept there without a copy pass, and the working copy is free for the next block. Both copies have a valid bit per entry, and a block's first symbol clears those of the working copy and of its set, so a voided set needs no clearing. A block uses the set that the histogram allocator gave it, which is never busy in the error-vector unit, because that unit finishes its commit long before the histogram finishes its merge. The kept copy costs 12 RAMs per polarization and saves the second distributed-RAM set and its multiplexers, about 2,000 LUTs per polarization by synthesis. At a valid verdict the three lanes' sums are added and added into the cumulative sums. Each sum saturates at its width and sets the polarization's sticky overflow flag.
 
 .. list-table:: Word widths
    :header-rows: 1
@@ -1371,11 +1373,11 @@ For each of the 16 points the unit keeps the count, the sums of eI and eQ and th
 
 The last column is the worst case, with every symbol on one point at the largest error and 250 Msymbol/s. Over 10^4 s the sums need 42, 50 and 55 bits, so the cumulative words have a margin of a factor of 100 or more, and saturation needs about two weeks without a clear.
 
-The cumulative sums are the latest of two snapshot copies, 160 words of 32 bits per polarization and copy in one RAM of 512 x 36 per polarization (copy c at addresses 256 c + 10 p + 2 v and + 1 for value v of point p, low word first). A commit reads each value of the latest copy, adds the three lanes' sum and writes the result into the copy that the host is not reading, which may be the latest copy itself, and then marks that copy latest. It runs 80 steps of four cycles, one value each, and uses the RAM's read port in the first two cycles of each step and leaves the other two to the host, so a commit takes 322 cycles and a host read waits at most two. A read of snapshot word 0 selects the latest copy for the words that follow, unless a commit or clear is writing, in which case the copy already selected stays. A read that starts at word 0 therefore always returns one complete snapshot, which names the number of blocks in it and the index of the last one.
+The cumulative sums are the latest of two snapshot copies, 160 words of 32 bits per polarization and copy in one RAM of 512 x 36 per polarization (copy c at addresses 256 c + 10 p + 2 v and + 1 for value v of point p, low word first). A commit reads each value of the latest copy, adds the three lanes' sum and writes the result into the copy that the host is not reading, which may be the latest copy itself, and then marks that copy latest. It runs 80 steps of six cycles, one value each: the lanes' kept entries are read and registered, the value chosen, the lanes summed, the two words added, and the result written in the first two cycles of the next step. It uses the cumulative RAM's read port in the first two cycles of each step and leaves the other four to the host, so a commit takes 482 cycles and a host read waits at most two. A read of snapshot word 0 selects the latest copy for the words that follow, unless a commit or clear is writing, in which case the copy already selected stays. A read that starts at word 0 therefore always returns one complete snapshot, which names the number of blocks in it and the index of the last one.
 
 The host clears the cumulative sums with ``EV_CTRL``. The clear waits for a commit in progress, writes zeros into the copy that the host is not reading in 160 cycles, resets its block count, last index and overflow flags and marks it latest. A commit that arrives during a clear waits for it. A core reset during a commit leaves the latest copy as it was, so the block is lost from the sums, and sets ``EV_STATUS`` bit 2.
 
-Both polarizations synthesize to 3,245 LUT4, 742 carry cells, 368 distributed-RAM cells of 16 x 4, 14 multipliers and 2 RAMs (``runs/ooc-stats.md``). The distributed RAM holds 3 lanes x 2 sets x 119 bits per polarization, and six multipliers per polarization form the squares.
+Both polarizations place as 5,085 logic cells (2,763 LUT4, 510 carry cells and 188 distributed-RAM cells of 16 x 4), 4,160 flip-flops, 26 RAMs and 12 multipliers, and meet 120 MHz out of context (``runs/ooc-stats.md``). Per polarization the distributed RAM holds the three lanes' working copies, 12 RAMs the kept copies, one RAM the cumulative snapshots, and six multipliers form the squares. That is about twice the requirements' estimate, because every symbol of every lane updates a 119-bit entry.
 
 Capture ring
 ------------
@@ -1396,7 +1398,7 @@ The capture ring keeps the last 16,384 symbols that entered the core, before fre
    * - 35
      - 0
 
-The ring is 16 memories of 1,024 x 36 bits, each two DP16KD, 32 RAMs in all. Ring position j lies in memory j mod 16 at address j div 16. A small gearbox packs the accepted symbols into groups of four consecutive positions, so each memory always takes its data from the same group slot and no memory needs a three-way input multiplexer. A group is written when it is full, and a partial group is written in the cycle after the ring freezes. Arming the ring empties it and starts again at position 0.
+The ring is 16 memories of 1,024 x 36 bits, each two DP16KD, 32 RAMs in all. Ring position j lies in memory j mod 16 at address j div 16. A small gearbox packs the accepted symbols into groups of four consecutive positions, so each memory always takes its data from the same group slot and no memory needs a three-way input multiplexer. The accepted symbols pass a register stage before the gearbox and a group another before its RAMs. A group is written when it is full, and a partial group is written after the ring freezes. Arming the ring empties it and starts again at position 0. The ring places as 1,720 logic cells, 1,186 flip-flops and 32 RAMs, and meets 120 MHz on the core clock and 136 MHz on the mem side out of context (``runs/ooc-stats.md``).
 
 Triggers
 ~~~~~~~~
@@ -1426,7 +1428,7 @@ The drain engine of the mem domain reads the frozen ring through the second port
    * - ``drain_frozen``
      - out
      - 1
-     - The ring is frozen and still. It rises at least 4 core cycles after the freeze, through two mem flops, and falls after the done toggle. Between two captures it stays low for at least 4 core cycles, so the mem side always sees it fall.
+     - The ring is frozen and still. It rises 4 core cycles after the last write of the frozen ring has landed, through two mem flops, and falls after the done toggle. Between two captures it stays low for at least 4 core cycles, so the mem side always sees it fall.
    * - ``drain_address``
      - in
      - 15

@@ -7,7 +7,7 @@ FULL_TARGETS += stats-ooc
 
 STATS_BUILD := $(BUILD)/stats
 STATS_RTL := rtl/chain/chain_pkg.sv $(sort $(wildcard rtl/stats/*.sv))
-STATS_BENCH := tb/unit/stats/stats_bench.cpp
+STATS_BENCH := tb/unit/stats/stats_bench.cpp tb/unit/stats/stats_bench.vlt
 STATS_MODEL := model/CMakeLists.txt $(sort $(shell find model/include model/src -type f 2>/dev/null))
 STATS_VERILATOR := verilator --cc --exe --build -j 3 --x-assign unique --x-initial unique \
 	-Wno-fatal -Wno-lint -Wno-style --top-module statistics \
@@ -26,13 +26,13 @@ $(STATS_BUILD)/model/libsamodel.a: $(STATS_BUILD)/inputs.sha
 
 $(STATS_BUILD)/bench: $(STATS_BUILD)/inputs.sha $(STATS_BUILD)/model/libsamodel.a
 	@echo "stats-unit: verilator build"
-	@$(STATS_VERILATOR) $(STATS_RTL) $(STATS_BENCH) -LDFLAGS "$(CURDIR)/$(STATS_BUILD)/model/libsamodel.a" \
+	@$(STATS_VERILATOR) tb/unit/stats/stats_bench.vlt $(STATS_RTL) tb/unit/stats/stats_bench.cpp -LDFLAGS "$(CURDIR)/$(STATS_BUILD)/model/libsamodel.a" \
 		--Mdir $(STATS_BUILD)/obj -o $(CURDIR)/$@ >$(STATS_BUILD)/build.log 2>&1 || \
 		{ rm -f $@; grep -E "^%Error|error:" $(STATS_BUILD)/build.log | head -n 30; \
 		  echo "stats-unit: build failed, log in $(STATS_BUILD)/build.log"; exit 1; }
 
 # Every scenario runs in CI, all of them in a few seconds
-STATS_CI_SCENARIOS := blocks tags saturation reset short capture
+STATS_CI_SCENARIOS := blocks tags saturation vector_saturation reset short capture
 
 stats-unit: $(STATS_BUILD)/bench
 	@if cmp -s $(STATS_BUILD)/inputs.sha $(STATS_BUILD)/unit.pass; then \

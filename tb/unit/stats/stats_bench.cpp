@@ -13,6 +13,7 @@
 #include "Vstatistics.h"
 #include "samodel/statistics.hpp"
 #include "verilated.h"
+#include "verilated_syms.h"
 
 using namespace samodel::stats;
 
@@ -490,6 +491,93 @@ void scenario_short(unsigned plant) {
     if (bench.read(HIST_HOLDS) != 0) fail("HIST_HOLDS");
 }
 
+// Testbench-only preload: the cumulative error-vector RAM of a polarization,
+// found by its scope, written directly (tb/unit/stats/stats_bench.vlt makes
+// the arrays public); no RTL path exists for it
+void* find_variable(const std::string& suffix, const char* name) {
+    for (const auto& [scope_name, scope] : *Verilated::threadContextp()->scopeNameMap()) {
+        std::string text = scope_name;
+        if (text.size() >= suffix.size() && text.compare(text.size() - suffix.size(), suffix.size(), suffix) == 0) {
+            const VerilatedVar* var = scope->varFind(name);
+            if (var) return var->datap();
+        }
+    }
+    return nullptr;
+}
+
+void preload_sums(unsigned polarization, const PointTable& sums) {
+    auto* memory = static_cast<uint64_t*>(
+        find_variable(".error_vector.planes[" + std::to_string(polarization) + "].sums_ram", "memory"));
+    auto* latest = static_cast<uint8_t*>(find_variable(".error_vector", "latest_copy"));
+    if (!memory || !latest) {
+        fail("preload: the error-vector RAM or latest_copy is not visible");
+        return;
+    }
+    for (unsigned point = 0; point < 16; ++point) {
+        const PointSums& p = sums[point];
+        uint64_t values[5] = {p.count, static_cast<uint64_t>(p.sum_i), static_cast<uint64_t>(p.sum_q), p.square_i,
+                              p.square_q};
+        for (unsigned v = 0; v < 5; ++v) {
+            unsigned address = 256u * (*latest & 1u) + 10 * point + 2 * v;
+            memory[address] = values[v] & 0xffffffffu;
+            memory[address + 1] = values[v] >> 32;
+        }
+    }
+}
+
+// Scenario: cumulative error-vector sums preloaded near each width's limit,
+// then blocks whose symbols push them over
+void scenario_vector_saturation(unsigned plant) {
+    Bench bench(40, 120);
+    Statistics s;
+    s.attach(bench);
+    std::mt19937 rng(53);
+    s.blocks.push_back(make_block(rng, 1, 3001, Spread::clusters));
+    send_block(bench, s.blocks[0], 0);
+    bench.idle(160 + 600);
+
+    // near the limits: count of X point 10, sums of X point 5 and Y point 3,
+    // squares of Y point 15; the model starts from the same values
+    PointTable x = s.vectors.sums(0), y = s.vectors.sums(1);
+    const int64_t high = (int64_t{1} << 55) - 1, low = -(int64_t{1} << 55);
+    x[10].count = (uint64_t{1} << 48) - 40;
+    x[5].sum_i = high - 3;
+    x[5].sum_q = low + 3;
+    x[6].sum_i = high;
+    x[6].sum_q = low;
+    y[3].sum_i = low + 2;
+    y[3].sum_q = high - 2;
+    y[15].square_q = ~uint64_t{0} - 5000;
+    y[0].square_i = ~uint64_t{0} - 20000000;
+    preload_sums(0, x);
+    preload_sums(1, y);
+    s.vectors.preload(0, x);
+    s.vectors.preload(1, y);
+
+    for (unsigned b = 1; b < 4; ++b) {
+        s.blocks.push_back(make_block(rng, 1 + b, 3001, Spread::clusters));
+        send_block(bench, s.blocks[b], b, b == 2 ? plant : ~0u);
+        bench.idle(160 + 600);
+        compare_snapshot(bench, s.vectors, "saturating block " + std::to_string(b));
+    }
+    if (!s.vectors.overflow(0) || !s.vectors.overflow(1)) fail("the model did not overflow both polarizations");
+    // every width was driven to its limit, signed sums both ways
+    const PointTable& mx = s.vectors.sums(0);
+    const PointTable& my = s.vectors.sums(1);
+    bool up = mx[5].sum_i == high || mx[6].sum_i == high || my[3].sum_q == high;
+    bool down = mx[5].sum_q == low || mx[6].sum_q == low || my[3].sum_i == low;
+    if (mx[10].count != (uint64_t{1} << 48) - 1 || my[15].square_q != ~uint64_t{0} || !up || !down)
+        fail("the case did not reach every saturation limit");
+    if ((bench.read(EV_STATUS) & 3) != 3) fail("EV_STATUS overflow flags");
+
+    // the clear empties the sums and the flags
+    bench.write(EV_CTRL, 1);
+    bench.idle(400);
+    s.vectors.clear();
+    compare_snapshot(bench, s.vectors, "after the clear");
+    if ((bench.read(EV_STATUS) & 3) != 0) fail("EV_STATUS after the clear");
+}
+
 // Scenario: full blocks on one bin saturate it in the fifth block; the
 // lane banks count 21,846 symbols of one block in one bin
 void scenario_saturation(unsigned plant) {
@@ -737,6 +825,7 @@ int main(int argc, char** argv) {
         const char* name;
         void (*run)(unsigned);
     } entries[] = {{"blocks", scenario_blocks}, {"tags", scenario_tags}, {"saturation", scenario_saturation}, {"reset", scenario_reset}, {"short", scenario_short},
+                   {"vector_saturation", scenario_vector_saturation},
                    {"capture", scenario_capture}};
     bool ran = false;
     for (const Entry& e : entries) {

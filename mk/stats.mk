@@ -32,7 +32,7 @@ $(STATS_BUILD)/bench: $(STATS_BUILD)/inputs.sha $(STATS_BUILD)/model/libsamodel.
 		  echo "stats-unit: build failed, log in $(STATS_BUILD)/build.log"; exit 1; }
 
 # Every scenario runs in CI, all of them in a few seconds
-STATS_CI_SCENARIOS := blocks tags saturation vector_saturation reset short capture
+STATS_CI_SCENARIOS := blocks tags saturation vector_saturation reset short stalls capture
 
 stats-unit: $(STATS_BUILD)/bench
 	@if cmp -s $(STATS_BUILD)/inputs.sha $(STATS_BUILD)/unit.pass; then \

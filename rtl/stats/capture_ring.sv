@@ -393,13 +393,12 @@ module capture_ring (
 
   assign drain_frozen = frozen_sync;
 
-  // Drain reads: the RAMs take the position at once, a first register picks
-  // one RAM of each four, the second the word; three cycles
+  // Drain reads: the RAMs take the position at once, their words are
+  // registered, then one is picked; three cycles
   logic        descriptor1, descriptor2, empty1, empty2;
-  logic [3:0]  word1, ram1;
-  logic [1:0]  quarter2;
+  logic [3:0]  word1, ram1, ram2;
   logic [31:0] descriptor_word2;
-  logic [35:0] quarter_data [4];
+  logic [35:0] ram_held [16];
 
   assign read_position = cdc_start + drain_address[13:0];
 
@@ -411,13 +410,13 @@ module capture_ring (
 
     descriptor2 <= descriptor1;
     empty2 <= empty1;
-    quarter2 <= ram1[3:2];
+    ram2 <= ram1;
     descriptor_word2 <= word1 < 4'd6 ? cdc_descriptor[word1[2:0]] : 32'd0;
-    for (int q = 0; q < 4; q++) quarter_data[q] <= ram_data[4 * q + 32'(ram1[1:0])];
+    ram_held <= ram_data;
 
     if (descriptor2) drain_data <= {4'd0, descriptor_word2};
     else if (empty2) drain_data <= '0;
-    else drain_data <= quarter_data[quarter2];
+    else drain_data <= ram_held[ram2];
   end
 
 endmodule

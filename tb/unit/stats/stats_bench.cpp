@@ -242,6 +242,8 @@ Block make_block(std::mt19937& rng, uint32_t index, unsigned symbols, Spread spr
 
 // Sends one block, three symbols a cycle; chain tag = block number mod 8
 unsigned held_cycles = 0;
+std::mt19937 stall_rng(99);
+double stall_fraction = 0.0;  // cycles inside a block with the chain enable low, as in playback
 
 void send_block(Bench& bench, const Block& b, unsigned number, unsigned plant_symbol = ~0u) {
     uint8_t tag = static_cast<uint8_t>(number % 8);
@@ -268,6 +270,8 @@ void send_block(Bench& bench, const Block& b, unsigned number, unsigned plant_sy
             if (k + l == plant_symbol) in.xi[l] = static_cast<int16_t>(in.xi[l] + 40);
         }
         if (in.end) bench.schedule_verdict(tag, b.void_at_input || b.void_verdict, b.index, number);
+        while (stall_fraction > 0 && std::uniform_real_distribution<double>(0, 1)(stall_rng) < stall_fraction)
+            bench.cycle(InputCycle{}, false, tag);
         bench.cycle(in, true, tag);
         if (n == 0) break;
     }
@@ -578,6 +582,26 @@ void scenario_vector_saturation(unsigned plant) {
     if ((bench.read(EV_STATUS) & 3) != 0) fail("EV_STATUS after the clear");
 }
 
+// Scenario: blocks with the chain enable low on a third of the cycles inside
+// them, as playback runs, with a voided block; every bin and sum after each
+void scenario_stalls(unsigned plant) {
+    Bench bench(550, 1050);
+    Statistics s;
+    s.attach(bench);
+    std::mt19937 rng(61);
+    stall_fraction = 0.3;
+    for (unsigned b = 0; b < 4; ++b) {
+        s.blocks.push_back(make_block(rng, 800 + b, 6001 + 3 * b, b == 1 ? Spread::random : Spread::clusters, b != 2));
+        s.blocks.back().void_at_input = b == 1;
+        send_block(bench, s.blocks.back(), b, b == 3 ? plant : ~0u);
+        bench.idle(1700 + 4200);
+        swap(bench, s.histogram);
+        compare_held(bench, s.histogram, "stalled block " + std::to_string(b));
+        compare_snapshot(bench, s.vectors, "stalled block " + std::to_string(b));
+    }
+    stall_fraction = 0.0;
+}
+
 // Scenario: full blocks on one bin saturate it in the fifth block; the
 // lane banks count 21,846 symbols of one block in one bin
 void scenario_saturation(unsigned plant) {
@@ -825,7 +849,7 @@ int main(int argc, char** argv) {
         const char* name;
         void (*run)(unsigned);
     } entries[] = {{"blocks", scenario_blocks}, {"tags", scenario_tags}, {"saturation", scenario_saturation}, {"reset", scenario_reset}, {"short", scenario_short},
-                   {"vector_saturation", scenario_vector_saturation},
+                   {"vector_saturation", scenario_vector_saturation}, {"stalls", scenario_stalls},
                    {"capture", scenario_capture}};
     bool ran = false;
     for (const Entry& e : entries) {

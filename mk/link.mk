@@ -1,6 +1,6 @@
 # Link receiver: unit benches, their self-test, and out-of-context timing
 
-.PHONY: link-unit link-selftest ooc-link
+.PHONY: link-unit link-selftest ooc-link link-area
 TEST_TARGETS += link-unit link-selftest
 
 LINK_RTL := rtl/link/link_sync.sv rtl/link/link_fifo.sv rtl/link/link_fifo_pair.sv rtl/link/link_eye.sv rtl/link/link_train.sv \
@@ -86,3 +86,10 @@ $(LINK_OOC)/seed%.json: $(LINK_OOC)/link_rx.json $(LINK_OOC)/clocks.py
 
 ooc-link: $(foreach seed,$(LINK_OOC_SEEDS),$(LINK_OOC)/seed$(seed).json)
 	@python3 tb/unit/link/ooc_report.py $(LINK_OOC) $(LINK_OOC_SEEDS)
+
+# Cells of each module of link_rx, synthesized with the hierarchy kept
+link-area: $(LINK_OOC)/inputs.sha build/flow/ecp5_cells.v
+	@yosys -q -l $(LINK_OOC)/area.log -p "read_slang build/flow/ecp5_cells.v $(LINK_RTL) --top link_rx --keep-hierarchy \
+		-G IO_CELLS=0; synth_ecp5 -noflatten -nowidelut -top link_rx; stat" >/dev/null 2>&1 || \
+		{ tail -n 20 $(LINK_OOC)/area.log; echo "link-area: synthesis failed"; exit 1; }
+	@python3 tb/unit/link/area_report.py $(LINK_OOC)/area.log

@@ -136,10 +136,8 @@ module link_eye #(
             best = first_pipe[2] ? 8'd0 : best_length[l];
             fresh = length == '0 || lane_slip[l] != run_slip[l];
             if (valid_pipe[2]) begin
-                if (first_pipe[2]) begin
+                if (first_pipe[2])
                     best_length[l] <= '0;
-                    best_start[l] <= '0;
-                end
                 if (!lane_pass[l]) begin
                     run_length[l] <= '0;
                 end else if (fresh) begin

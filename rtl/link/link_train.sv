@@ -91,6 +91,7 @@ module link_train #(
     logic                    phase_b = 1'b0;
     logic [NPAIRS-1:0]       reference = '0;
     logic [6:0]              home = '0;
+    logic [6:0]              home_next = 7'(HOME_STEP);
     logic [NPAIRS-1:0]       swept = '0;
     logic [NPAIRS-1:0][1:0]  slip = '0;
     logic [NPAIRS-1:0][1:0]  delay = '0;
@@ -129,8 +130,9 @@ module link_train #(
     logic [3:0]             ref_run = '0;
     logic [3:0]             ref_history = '0;
     logic                   ref_training, ref_sob;
-    logic                   all_q = 1'b0, all_qq = 1'b0;
-    logic                   running, run2;
+    logic                   all_q = 1'b0;
+    logic                   run2 = 1'b0;
+    logic                   running;
     logic [NPAIRS-1:0]      probe_mask = '0;
 
     always_ff @(posedge clk) begin
@@ -170,7 +172,7 @@ module link_train #(
         ref_run <= !ref_training ? 4'd0 : ref_run[3] ? ref_run : ref_run + 4'd1;
         ref_history <= {ref_history[2:0], ref_training};
         all_q <= &(raw_training | probe_mask);
-        all_qq <= all_q;
+        run2 <= &(raw_training | probe_mask) && all_q;
     end
 
     assign ref_training = |(raw_match & reference);
@@ -179,7 +181,6 @@ module link_train #(
     // Eight training words in a row on the reference mark a training run;
     // random data matches that about once in 2^32 cycles
     assign running = ref_run[3];
-    assign run2 = all_q && all_qq;
 
     // A start of block changes the framed words only from the cycle after
     // its own, which the framer does not read, so a new delay set by the
@@ -188,19 +189,20 @@ module link_train #(
     assign words_training = framed_training;
     assign data_words_training = data_training;
 
-    // Start-of-block window
+    // Start-of-block window. In its last cycle only the pairs that have not
+    // shown the word yet are still open, so the rest is settled a cycle before.
     logic [1:0]             window = '0;
     logic [NPAIRS-1:0]      seen_0 = '0, seen_1 = '0;
-    logic [NPAIRS-1:0]      found;
+    logic [NPAIRS-1:0]      found_early = '0, kept_early = '0, kept_late = '0;
     logic [NPAIRS-1:0][1:0] window_delay;
-    logic                   learn_now;
+    logic                   all_found, all_kept, learn_now;
 
     always_comb begin
-        for (int p = 0; p < NPAIRS; p++) begin
-            found[p] = seen_0[p] || seen_1[p] || sob[p];
+        for (int p = 0; p < NPAIRS; p++)
             window_delay[p] = seen_0[p] ? 2'd2 : seen_1[p] ? 2'd1 : 2'd0;
-        end
-        learn_now = window == 2'd2 && (mode == ALIGN || relearn) && &found;
+        all_found = &(found_early | sob);
+        all_kept = &(kept_early | (kept_late & sob));
+        learn_now = window == 2'd2 && (mode == ALIGN || relearn) && all_found;
     end
 
     // Probe state
@@ -446,6 +448,7 @@ module link_train #(
         watchdog_hit <= quiet == 18'(WATCHDOG - 2);
         centre_done <= mode == CENTRE && centre_settled && !cool && stepping == '0 && !centre_done;
         dwell_hit <= quiet == 18'(SEARCH_DWELL - 2);
+        home_next <= home + 7'(HOME_STEP);
 
         // The lowest pair that has been steady for 16 cycles, a cycle later
         pick <= lowest(search_hit);
@@ -502,8 +505,8 @@ module link_train #(
                     end else if (dwell_hit && !any_hit) begin
                         // Pairs a whole bit apart share their edges, so every
                         // pair may sit on one at this tap: try another
-                        home <= home + 7'(HOME_STEP);
-                        goal <= home + 7'(HOME_STEP);
+                        home <= home_next;
+                        goal <= home_next;
                         goal_new <= 1'b1;
                         steady_count <= '0;
                         quiet <= '0;
@@ -631,6 +634,11 @@ module link_train #(
                     2'd1: begin
                         seen_1 <= sob & ~seen_0;
                         window <= 2'd2;
+                        for (int p = 0; p < NPAIRS; p++) begin
+                            found_early[p] <= seen_0[p] || sob[p];
+                            kept_early[p] <= seen_0[p] ? delay[p] == 2'd2 : sob[p] && delay[p] == 2'd1;
+                            kept_late[p] <= !seen_0[p] && !sob[p] && delay[p] == 2'd0;
+                        end
                     end
                     default: begin
                         window <= '0;
@@ -649,7 +657,7 @@ module link_train #(
                                 relearn <= 1'b0;
                             end
                         end else begin
-                            cause_q <= &found && window_delay == delay ? 4'd0 : MISS_CAUSE;
+                            cause_q <= all_kept ? 4'd0 : MISS_CAUSE;
                         end
                     end
                 endcase

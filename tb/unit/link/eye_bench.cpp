@@ -119,9 +119,9 @@ public:
                 unsigned width = (top_.result_width >> (8 * l)) & 0xff;
                 unsigned slip = (top_.result_slip >> (2 * l)) & 3u;
                 bool short_eye = (top_.result_short >> l) & 1u;
-                // The rotation of an empty eye is not defined
-                bool ok = centre == want.centre && width == want.width && short_eye == want.short_eye &&
-                          (want.width == 0 || slip == want.slip);
+                // The centre and rotation of an empty eye are not defined
+                bool ok = width == want.width && short_eye == want.short_eye &&
+                          (want.width == 0 || (centre == want.centre && slip == want.slip));
                 if (!ok) {
                     if (errors_ + wrong < 10)
                         std::printf("  %s, pair %u: centre %u width %u slip %u short %d, expected %u %u %u %d\n", name,

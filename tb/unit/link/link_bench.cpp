@@ -306,7 +306,7 @@ unsigned compare_eye(const Centre& centre, const Width& width, const Slip& slip,
         unsigned c = static_cast<unsigned>(field(centre, 7 * p, 7));
         unsigned w = static_cast<unsigned>(field(width, 8 * p, 8));
         unsigned r = static_cast<unsigned>(field(slip, 2 * p, 2));
-        if (c != best_start + best / 2 || w != best || (best && r != best_slip)) {
+        if (w != best || (best && (c != best_start + best / 2 || r != best_slip))) {
             char line[160];
             std::snprintf(line, sizeof line, "pair %u centre %u width %u word %u, the eye memory gives %u %u %u; ", p,
                           c, w, r, best_start + best / 2, best, best_slip);

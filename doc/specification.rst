@@ -1398,7 +1398,7 @@ The capture ring keeps the last 16,384 symbols that entered the core, before fre
    * - 35
      - 0
 
-The ring is 16 memories of 1,024 x 36 bits, each two DP16KD, 32 RAMs in all. Ring position j lies in memory j mod 16 at address j div 16. A small gearbox packs the accepted symbols into groups of four consecutive positions, so each memory always takes its data from the same group slot and no memory needs a three-way input multiplexer. The accepted symbols pass a register stage before the gearbox and a group another before its RAMs. A group is written when it is full, and a partial group is written after the ring freezes. Arming the ring empties it and starts again at position 0. The ring places as 1,720 logic cells, 1,186 flip-flops and 32 RAMs, and meets 120 MHz on the core clock and 136 MHz on the mem side out of context (``runs/ooc-stats.md``).
+The ring is 16 memories of 1,024 x 36 bits, each two DP16KD, 32 RAMs in all. Ring position j lies in memory j mod 16 at address j div 16. A small gearbox packs the accepted symbols into groups of four consecutive positions, so each memory always takes its data from the same group slot and no memory needs a three-way input multiplexer. The accepted symbols pass a register stage before the gearbox and a group another before its RAMs. A group is written when it is full, and a partial group is written after the ring freezes. Arming the ring empties it and starts again at position 0. The ring places as 1,747 logic cells, 1,616 flip-flops and 32 RAMs, and meets 120 MHz on the core clock and 175 MHz on the mem side out of context (``runs/ooc-stats.md``).
 
 Triggers
 ~~~~~~~~

@@ -59,10 +59,12 @@ stats-unit-selftest: $(STATS_BUILD)/bench
 
 # Out-of-context place and route at 120 MHz (a third above the core clock):
 # one histogram plane, both histograms with their control, both error-vector
-# planes and the capture ring, three seeds side by side each (runs/ooc-stats.md)
+# planes and the capture ring, three seeds side by side each; then the capture
+# ring at 166.7 MHz for its drain side on the mem clock (runs/ooc-stats.md)
 STATS_OOC_UNITS := histogram_plane histograms error_vectors capture_ring
 
 stats-ooc:
 	@set -e; for unit in $(STATS_OOC_UNITS); do \
 		echo "stats-ooc: $$unit"; flow/ooc.sh stats-$$unit $$unit 120 3; \
-	done
+	done; \
+	echo "stats-ooc: capture_ring at the mem clock's target"; flow/ooc.sh stats-capture_ring_mem capture_ring 166.7 3

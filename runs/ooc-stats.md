@@ -23,7 +23,7 @@ The first build closed its read-modify-write loops, its merge adder and its comm
 Adding SRST signal on $auto$mem.cc:1646:emulate_read_first$1807 ($dff) from module histogram_plane (D = \merged_word [11:8], ...
 ```
 
-Each RAM is now declared `no_rw_check`. The histogram forwards its own three writes in flight, so a read that meets a write of the same bin may return anything, and no other user reads an address in the cycle it is written. The remaining fixes split each loop at a register and add forwarding where a value is read back: the histogram word is written a cycle after it is formed and the hit flags are found a stage earlier, the error-vector lanes read in one cycle and add in the next with the write forwarded, and the commit steps grew from four to six cycles. The last paths of the error-vector unit ran from the commit's point through the kept entries' valid bits into 714 flip-flops; the valid bit is now registered once per lane and applied to the chosen value.
+Each RAM is now declared `no_rw_check`. The histogram forwards its own three writes in flight, so a read that meets a write of the same bin may return anything, and no other user reads an address in the cycle it is written. The remaining fixes split each loop at a register and add forwarding where a value is read back: the histogram word is written a cycle after it is formed and the hit flags are found a stage earlier, the error-vector lanes read in one cycle and add in the next with the write forwarded, and the commit steps grew from four to six cycles. The last paths of the error-vector unit ran from the commit's point through the kept entries' valid bits into 714 flip-flops; the valid bit is now registered once per lane and applied to the chosen value. A read-modify-write of the working copy in one cycle again, now that the commit no longer reads it, was tried on top of 9d30c23 and not kept: it saved 1,006 flip-flops but no logic cells (5,116 TRELLIS_COMB against 5,085) and seed 2 fell to 112.30 MHz.
 
 At 9d30c23 the worst paths are these. In `histograms`, the context lookup of a verdict's block tag through the verdict decision into the waiting merge's registers (1.8 to 2.0 ns of logic, 5.7 to 6.5 ns of routing). In `histogram_plane`, a lane bank's RAM output (4.4 ns clock-to-out) through the set multiplexer into the read register. In `error_vectors`, the summed step value through the low-half add into the result and overflow registers (2.5 ns of logic, 4.7 to 5.1 ns of routing). In `capture_ring` on the core clock, the post-trigger count through the accepted-symbol decision into the count of written symbols (2.6 ns of logic, 5.1 to 5.4 ns of routing).
 

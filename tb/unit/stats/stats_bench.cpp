@@ -431,6 +431,18 @@ void scenario_reset(unsigned plant) {
     }
     compare_snapshot(bench, s.vectors, "after the reset in a merge");
 
+    // B2 valid, reset 100 cycles after its verdict, inside its commit: the
+    // latest snapshot stays as it was and EV_STATUS says a block is missing
+    HistogramCopies histogram_before = s.histogram;
+    ErrorVectorSums vectors_before = s.vectors;
+    send(block(6001));
+    bench.idle(1600 + 100);
+    bench.reset(16);
+    s.histogram = histogram_before;
+    s.vectors = vectors_before;
+    if (!(bench.read(EV_STATUS) & 4)) fail("a commit cut by the reset does not set EV_STATUS bit 2");
+    compare_snapshot(bench, s.vectors, "after the reset in a commit");
+
     // C cut by a reset in its middle: never merged, never committed
     unsigned c = block(30001);
     const Block& cut = s.blocks[c];
@@ -469,7 +481,7 @@ void scenario_reset(unsigned plant) {
     swap(bench, s.histogram);
     compare_held(bench, s.histogram, "after the resets");
     compare_snapshot(bench, s.vectors, "after the resets");
-    if ((bench.read(EV_STATUS) & 4) != 0) fail("EV_STATUS incomplete without a cut commit");
+    if (!(bench.read(EV_STATUS) & 4)) fail("EV_STATUS incomplete flag lost");
 }
 
 // Scenario: 4,096-symbol blocks back to back at the minimum gap, as the
@@ -580,6 +592,15 @@ void scenario_vector_saturation(unsigned plant) {
     s.vectors.clear();
     compare_snapshot(bench, s.vectors, "after the clear");
     if ((bench.read(EV_STATUS) & 3) != 0) fail("EV_STATUS after the clear");
+
+    // a clear written during a commit waits for it and then clears that block too
+    s.blocks.push_back(make_block(rng, 9, 3001, Spread::clusters));
+    send_block(bench, s.blocks.back(), 4);
+    bench.idle(160 + 40 + 20);
+    bench.write(EV_CTRL, 1);
+    bench.idle(800);
+    s.vectors.clear();
+    compare_snapshot(bench, s.vectors, "after a clear during a commit");
 }
 
 // Scenario: blocks with the chain enable low on a third of the cycles inside

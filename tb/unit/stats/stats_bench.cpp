@@ -413,7 +413,7 @@ void scenario_reset(unsigned plant) {
         s.blocks.push_back(make_block(rng, 700 + static_cast<uint32_t>(s.blocks.size()), symbols, Spread::clusters));
         return static_cast<unsigned>(s.blocks.size() - 1);
     };
-    auto send = [&](unsigned number) { send_block(bench, s.blocks[number], number, number == 3 ? plant : ~0u); };
+    auto send = [&](unsigned number) { send_block(bench, s.blocks[number], number, number == 4 ? plant : ~0u); };
 
     // A merged and held
     send(block(9001));

@@ -279,8 +279,8 @@ module block_counter (
       for (int e = 0; e <= 3; e++) over[e] = !marks_2.first && run_errors_over[t][e];
       lost_next[t] = (!marks_2.first && lost[t]) || over[errors_before];
       run_errors_next[t] = boundary ? 9'(errors_after) : (marks_2.first ? 9'd0 : run_errors[t]) + 9'(errors_before);
-      error_count_next[t] = (marks_2.first ? 17'd0 : error_count[t]) + 17'(errors_to[2]);
-      bit_count_next[t] = (marks_2.first ? 17'd0 : bit_count[t]) + 17'(position[2]);
+      error_count_next[t] = error_count[t] + 17'(errors_to[2]);
+      bit_count_next[t] = bit_count[t] + 17'(position[2]);
     end
   end
 
@@ -294,11 +294,7 @@ module block_counter (
       previous_excess <= '0;
       applied <= '0;
       lost <= '0;
-      for (int t = 0; t < 4; t++) begin
-        bit_count[t] <= '0;
-        error_count[t] <= '0;
-        run_errors[t] <= '0;
-      end
+      for (int t = 0; t < 4; t++) run_errors[t] <= '0;
       commit <= 1'b0;
       commit_tag <= '0;
       sync_lost <= '0;
@@ -317,8 +313,6 @@ module block_counter (
       // restarted after each block end, so an empty void block counts none
       applied <= marks_2.last ? 6'd0 : applied_next;
       lost <= lost_next;
-      bit_count <= bit_count_next;
-      error_count <= error_count_next;
       run_errors <= run_errors_next;
 
       commit <= marks_2.last;
@@ -330,6 +324,23 @@ module block_counter (
         h_end <= started_2 ? rotation_2 : h0_2;
         slip_count <= applied_next;
         h0_end <= h0_2;
+      end
+    end
+  end
+
+  // The counts start from zero at a block's first cycle: they are cleared on
+  // the cycle before, when the first cycle is one stage earlier, by the
+  // flip-flops' synchronous reset, which keeps a zero select off the adders
+  always_ff @(posedge clk) begin
+    if (ce) begin
+      for (int t = 0; t < 4; t++) begin
+        if (marks.first) begin
+          bit_count[t] <= '0;
+          error_count[t] <= '0;
+        end else begin
+          bit_count[t] <= bit_count_next[t];
+          error_count[t] <= error_count_next[t];
+        end
       end
     end
   end

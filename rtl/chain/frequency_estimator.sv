@@ -375,21 +375,25 @@ module frequency_estimator (
     end
   end
 
-  // Stage 13: accumulate, from zero at the block's first pair. Over all 65,536
-  // symbol values, |zc| <= 4,096, |zd| <= 1,580, |s| and |u| <= 4,096 and
-  // |z|^2 <= 2^24, so a product fits 26 bits and the real or imaginary part of
-  // a pair's terms is at most 2^25. The pair sums and terms are exact in 27
-  // bits and the sum of at most 720 pairs in 36 bits.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  // Stage 13: accumulate. Over all 65,536 symbol values, |zc| <= 4,096,
+  // |zd| <= 1,580, |s| and |u| <= 4,096 and |z|^2 <= 2^24, so a product fits
+  // 26 bits and the real or imaginary part of a pair's terms is at most 2^25.
+  // The pair sums and terms are exact in 27 bits and the sum of at most 720
+  // pairs in 36 bits.
+  // The sums are cleared on the cycle before the block's first term arrives,
+  // by the flip-flops' synchronous reset, which keeps a zero select off the
+  // adders. The term dropped then belongs to the block before, which has
+  // finished its sums unless it was shorter than BLOCK_SYMBOLS allows.
+  always_ff @(posedge clk) begin
+    if (ce) begin
       for (int g = 0; g < 3; g++) begin
-        sum_re[g] <= '0;
-        sum_im[g] <= '0;
-      end
-    end else if (ce) begin
-      for (int g = 0; g < 3; g++) begin
-        sum_re[g] <= (control[12].first ? 36'sd0 : sum_re[g]) + 36'(term_re[g]);
-        sum_im[g] <= (control[12].first ? 36'sd0 : sum_im[g]) + 36'(term_im[g]);
+        if (control[11].first) begin
+          sum_re[g] <= '0;
+          sum_im[g] <= '0;
+        end else begin
+          sum_re[g] <= sum_re[g] + 36'(term_re[g]);
+          sum_im[g] <= sum_im[g] + 36'(term_im[g]);
+        end
       end
     end
   end

@@ -297,7 +297,7 @@ module slip_detector (
   logic        last_1, first_1, declared_1;
   tag_t        tag_1;
   logic [1:0]  step_1;
-  logic [15:0] start_1;
+  logic [1:0]  to_1;
   logic [1:0]  end_to;
   logic        end_declare;
 
@@ -351,7 +351,7 @@ module slip_detector (
       declared_1 <= 1'b0;
       tag_1 <= '0;
       step_1 <= '0;
-      start_1 <= '0;
+      to_1 <= '0;
       last_2 <= 1'b0;
       first_2 <= 1'b0;
       declared_2 <= 1'b0;
@@ -377,9 +377,7 @@ module slip_detector (
       declared_1 <= declare;
       tag_1 <= marks.tag;
       step_1 <= declare_step;
-      // k0 from the state before this cycle's update (the hypothesis was
-      // first seen at least 13 matches ago)
-      start_1 <= first_base[declare_to] + 16'(first_lane[declare_to]);
+      to_1 <= declare_to;
 
       last_2 <= last_1;
       first_2 <= first_1;
@@ -387,7 +385,11 @@ module slip_detector (
       end_declare_2 <= end_declare;
       tag_2 <= tag_1;
       step_2 <= step_1;
-      start_2 <= start_1;
+      // k0 of a slip declared in the loop, picked a cycle later from the
+      // first symbols the end rule prepares for every hypothesis, which hold
+      // the state before the declaring cycle's update (the hypothesis was
+      // first seen at least 13 matches ago), so no adder follows the loop
+      start_2 <= end_start_2[to_1];
       end_to_2 <= end_to;
       end_step_2 <= end_to - rotation;
       for (int j = 0; j < 4; j++) end_start_2[j] <= first_base[j] + 16'(first_lane[j]);

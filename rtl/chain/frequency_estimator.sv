@@ -1,7 +1,7 @@
 // Lag sums of the frequency-offset estimator of one polarization. The first
 // 1,440 symbols of a block are written to a buffer three a cycle and read back
 // two a cycle, so two product lanes serve all of them in turn and the sums are
-// complete about 735 cycles after the block's first symbol. Each lane raises its
+// complete 733 cycles after the block's first symbol. Each lane raises its
 // symbol to the fourth power (a middle-ring symbol of 16-QAM gives zero) and
 // multiplies it with the conjugates of the symbols 1, 8 and 64 earlier, and the
 // real and imaginary terms are summed in 36-bit accumulators. A new block restarts

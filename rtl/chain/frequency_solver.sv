@@ -3,7 +3,7 @@
 // micro-rotation a cycle takes the six sums in turn (X lags 1, 8, 64, then Y).
 // The angles are combined as they come out. The chosen sum is registered
 // before the CORDIC, since the two chains sit apart. F of Y is ready at most
-// 151 cycles after the sums; new sums restart the solver.
+// 140 cycles after the sums; new sums restart the solver.
 module frequency_solver (
   input  logic               clk,
   input  logic               rst,

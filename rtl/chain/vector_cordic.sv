@@ -3,7 +3,7 @@
 // until both parts lie within 17 bits, then hands it to the rotator, which
 // turns it into the right half plane and does the 16 micro-rotations. The
 // normalizer takes the next sum while the rotator works, so sums follow each
-// other every max(s + 2, 17) cycles for s shifts. abort drops both.
+// other every max(s + 1, 16) cycles for s shifts. abort drops both.
 module vector_cordic (
   input  logic               clk,
   input  logic               rst,

@@ -666,7 +666,7 @@ Histograms and error vectors
      - ``EV_STATUS``
      - RO
      - 0
-     - Bits 0, 1 overflow in X, Y in the latest snapshot. Bit 2 incomplete (a commit was cut by a core reset and its block is not in the sums).
+     - Bits 0, 1 overflow in X, Y in the latest snapshot. Bit 2 incomplete (a commit was cut by a core reset and its block is not in the sums), until the next ``EV_CTRL`` clear.
 
 Capture
 ~~~~~~~

@@ -1252,7 +1252,7 @@ Sets and tags are given out at the core's input stage, where each block's first 
 
 The playback source honours ``start_hold``. The link merger does not yet, which is listed as a known issue, so a live stream that exhausts the tags loses that block from the histogram and flags it.
 
-A valid verdict that arrives while the other set's merge runs waits for it. Only blocks shorter than 65,536 symbols, such as the testbench's 4,096, come that close. With two sets, block n + 2 can start only after block n's merge has finished, about 1,600 + 4,100 = 5,700 cycles after block n's last symbol. A stream of 4,096-symbol blocks (1,366 cycles each) at the minimum gap is therefore paced by the merges, one block per 4,100 cycles, and most starts are held (the unit bench's short scenario held its eight such blocks for 17,682 cycles in all). Until the merger honours ``start_hold``, a top-level case whose short blocks must all be binned leaves at least 2,200 core cycles, or 3,100 link cycles, between blocks.
+A valid verdict that arrives while the other set's merge runs waits for it. Only blocks shorter than 65,536 symbols, such as the testbench's 4,096, come that close. With two sets, block n + 2 can start only after block n's merge has finished, about 1,600 + 4,100 = 5,700 cycles after block n's last symbol. A stream of 4,096-symbol blocks (1,366 cycles each) at the minimum gap is therefore paced by the merges, one block per 4,100 cycles, and most starts are held (the unit bench's short scenario held its eight such blocks for 17,689 cycles in all). Until the merger honours ``start_hold``, a top-level case whose short blocks must all be binned leaves at least 2,200 core cycles, or 3,100 link cycles, between blocks.
 
 At most one set is busy when a block starts. A block that ends without a void at the input carries 65,536 symbols, which takes at least 21,846 cycles, and the earlier block's verdict and merge need only about 1,600 + 4,100 = 5,700 cycles after that block's last symbol. The margin is over 16,000 cycles. It holds in playback too, because the verdict of a block then comes after about 1,600 enabled cycles, far inside the 21,846 enabled cycles that the next valid block needs, and the merge runs on the free clock. A hold is therefore needed only when the free set has all seven tags dirty, which takes seven voided blocks in a row on one set while the other set waits for a verdict or merges, each following the last before a sweep could complete. A hold then lasts until the other set's merge ends or a sweep completes, at most the transit to the binning stage (about 550 cycles) plus one sweep (4,096 cycles), about 6,400 link words against FIFOs of 1,024 words per side. In that pathological stream a block can therefore be voided with cause 11 (FIFO overflow). It is voided, never mixed. In playback a hold only slows the source. The unit bench's tag scenario runs seven voided blocks in a row at the minimum gap and sees its next start held for 434 cycles.
 
@@ -1325,7 +1325,7 @@ The host requests a swap (``HIST_CTRL`` bit 0). The request clears the held copy
 
 The held copy is read through its own RAM port at any time. While a swap is pending (``HIST_STATUS`` bit 1) that copy is being cleared, so a read returns the old count, zero, or any value if it meets the clear's write of the same bin (the RAMs are built without read-during-write checks). The host reads the held copy only while bit 1 is clear. A core reset cancels a pending swap, the copies keep their roles, and a clear cut short marks the held copy incomplete.
 
-Two merges never overlap, because verdicts of valid blocks are at least 21,846 cycles apart and a merge takes 4,100 cycles.
+With full blocks two merges never overlap, because verdicts of valid blocks are at least 21,846 cycles apart and a merge takes 4,100 cycles. Shorter blocks wait for each other as described under `Set allocation and hold`_.
 
 Both histograms place as 2,864 logic cells (2,342 LUT4 and 186 carry cells), 1,422 flip-flops and 80 RAMs, and meet 120 MHz out of context (``runs/ooc-stats.md``). Each polarization has 2 x 3 lane banks and two copies of five RAMs, 40 RAMs.
 
@@ -1341,7 +1341,7 @@ For every valid symbol the unit takes the decided point and the error of each co
 
 where iI and iQ are the level indices (0 to 3 for -96, -32, 32, 96 in 16-QAM, and 0 and 1 for -64 and 64 in QPSK, which uses points 0, 1, 4 and 5). The level is the slicer's, so p is the point in the frame of the chosen test phase, like the histogram. A component error lies within -119 to 119, 8 bits signed, and its square within 14,161. The block's mode is taken with its first symbol at the core input.
 
-For each of the 16 points the unit keeps the count, the sums of eI and eQ and the sums of eI^2 and eQ^2. Each lane keeps the sums of the block it is binning in a working copy of 16 entries of 119 bits in distributed RAM. It reads its entry in one cycle and adds and writes it in the next, and the write is forwarded to the following read. Every write also goes, a cycle later, into a block RAM of 32 x 119 bits per lane at the entry of the block's set, so when the block ends its sums are already kept there without a copy pass, and the working copy is free for the next block. Both copies have a valid bit per entry, and a block's first symbol clears those of the working copy and of its set, so a voided set needs no clearing. A block uses the set that the histogram allocator gave it, which is never busy in the error-vector unit, because that unit finishes its commit long before the histogram finishes its merge. The kept copy costs 12 RAMs per polarization and saves the second distributed-RAM set and its multiplexers, about 2,000 LUTs per polarization by synthesis. At a valid verdict the three lanes' sums are added and added into the cumulative sums. Each sum saturates at its width and sets the polarization's sticky overflow flag.
+For each of the 16 points the unit keeps the count, the sums of eI and eQ and the sums of eI^2 and eQ^2. Each lane keeps the sums of the block it is binning in a working copy of 16 entries of 119 bits in distributed RAM. It reads its entry in one cycle and adds and writes it in the next, and the write is forwarded to the following read. Every write also goes, a cycle later, into a block RAM of 32 x 119 bits per lane at the entry of the block's set, so when the block ends its sums are already kept there without a copy pass, and the working copy is free for the next block. Both copies have a valid bit per entry, and a block's first symbol clears those of the working copy and of its set, so a voided set needs no clearing. A block uses the set that the histogram allocator gave it, which is never busy in the error-vector unit, because that unit finishes its commit long before the histogram finishes its merge. The kept copy costs 12 RAMs per polarization and saves the second distributed-RAM set and its multiplexers, 2,340 logic cells for both polarizations in place and route. At a valid verdict the three lanes' sums are added and added into the cumulative sums. Each sum saturates at its width and sets the polarization's sticky overflow flag.
 
 .. list-table:: Word widths
    :header-rows: 1
@@ -1375,7 +1375,7 @@ The last column is the worst case, with every symbol on one point at the largest
 
 The cumulative sums are the latest of two snapshot copies, 160 words of 32 bits per polarization and copy in one RAM of 512 x 36 per polarization (copy c at addresses 256 c + 10 p + 2 v and + 1 for value v of point p, low word first). A commit reads each value of the latest copy, adds the three lanes' sum and writes the result into the copy that the host is not reading, which may be the latest copy itself, and then marks that copy latest. It runs 80 steps of six cycles, one value each: the lanes' kept entries are read and registered, the value chosen, the lanes summed, the two words added, and the result written in the first two cycles of the next step. It uses the cumulative RAM's read port in the first two cycles of each step and leaves the other four to the host, so a commit takes 482 cycles and a host read waits at most two. A read of snapshot word 0 selects the latest copy for the words that follow, unless a commit or clear is writing, in which case the copy already selected stays. A read that starts at word 0 therefore always returns one complete snapshot, which names the number of blocks in it and the index of the last one.
 
-The host clears the cumulative sums with ``EV_CTRL``. The clear waits for a commit in progress, writes zeros into the copy that the host is not reading in 160 cycles, resets its block count, last index and overflow flags and marks it latest. A commit that arrives during a clear waits for it. A core reset during a commit leaves the latest copy as it was, so the block is lost from the sums, and sets ``EV_STATUS`` bit 2.
+The host clears the cumulative sums with ``EV_CTRL``. The clear waits for a commit in progress, writes zeros into the copy that the host is not reading in 160 cycles, resets its block count, last index and overflow flags and marks it latest. A commit that arrives during a clear waits for it. A core reset during a commit leaves the latest copy as it was, so the block is lost from the sums, and sets ``EV_STATUS`` bit 2, which stays set until the next clear.
 
 Both polarizations place as 5,085 logic cells (2,763 LUT4, 510 carry cells and 188 distributed-RAM cells of 16 x 4), 4,160 flip-flops, 26 RAMs and 12 multipliers, and meet 120 MHz out of context (``runs/ooc-stats.md``). Per polarization the distributed RAM holds the three lanes' working copies, 12 RAMs the kept copies, one RAM the cumulative snapshots, and six multipliers form the squares. That is about twice the requirements' estimate, because every symbol of every lane updates a 119-bit entry.
 

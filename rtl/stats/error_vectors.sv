@@ -361,6 +361,7 @@ module error_vectors (
           copy_last[target] <= '1;
           copy_overflow[target] <= '0;
           latest_copy <= target;
+          incomplete <= 1'b0;
         end
       end else if (clear_waiting) begin
         clear_waiting <= 1'b0;

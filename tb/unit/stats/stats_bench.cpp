@@ -482,6 +482,11 @@ void scenario_reset(unsigned plant) {
     compare_held(bench, s.histogram, "after the resets");
     compare_snapshot(bench, s.vectors, "after the resets");
     if (!(bench.read(EV_STATUS) & 4)) fail("EV_STATUS incomplete flag lost");
+    bench.write(EV_CTRL, 1);
+    bench.idle(400);
+    s.vectors.clear();
+    if (bench.read(EV_STATUS) & 4) fail("EV_CTRL clear left the incomplete flag");
+    compare_snapshot(bench, s.vectors, "after the clear");
 }
 
 // Scenario: 4,096-symbol blocks back to back at the minimum gap, as the

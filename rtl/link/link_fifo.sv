@@ -15,6 +15,7 @@ module link_fifo (
     input  logic        flush,
     output logic        front_valid,
     output logic [35:0] front,
+    output logic [4:0]  front_kind,
     output logic [9:0]  synced_write_ptr
 );
     function automatic logic [9:0] to_gray(input logic [9:0] value);
@@ -82,6 +83,7 @@ module link_fifo (
     logic [35:0] ram_out;
     logic        ram_out_valid = 1'b0;
     logic [35:0] queue [3];
+    logic [4:0]  kind [3];        // the word's tag decoded, one bit per tag 0 to 4
     logic [1:0]  queue_count = '0;
     logic        take;
     logic        issue;
@@ -89,6 +91,7 @@ module link_fifo (
     assign issue = !flush && read_bin != write_bin_r && 3'(queue_count) - 3'(take) + 3'(ram_out_valid) <= 3'd2;
     assign front_valid = queue_count > 2'(take);
     assign front = take ? queue[1] : queue[0];
+    assign front_kind = take ? kind[1] : kind[0];
     // The pair pops only a word it shows
     assign take = pop;
 
@@ -113,10 +116,13 @@ module link_fifo (
             for (int e = 0; e < 3; e++) begin
                 logic [1:0] from;
                 from = 2'(e) + 2'(take);
-                if (from < queue_count)
+                if (from < queue_count) begin
                     queue[e] <= queue[from];
-                else if (from == queue_count && ram_out_valid)
+                    kind[e] <= kind[from];
+                end else if (from == queue_count && ram_out_valid) begin
                     queue[e] <= ram_out;
+                    kind[e] <= 5'(1 << ram_out[35:32]);
+                end
             end
             queue_count <= queue_count - 2'(take) + 2'(ram_out_valid);
         end

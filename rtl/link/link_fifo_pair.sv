@@ -17,6 +17,7 @@ module link_fifo_pair (
     input  logic             rclk,
     input  logic             rrst,
     output logic [1:0][35:0] read_words,
+    output logic [1:0][4:0]  read_kinds,
     output logic [1:0]       read_count,
     input  logic [1:0]       read_pop,
     input  logic             flush_start,
@@ -25,6 +26,7 @@ module link_fifo_pair (
     logic [1:0]       full_next;
     logic [1:0]       front_valid;
     logic [1:0][35:0] front;
+    logic [1:0][4:0]  front_kind;
     logic [1:0][9:0]  synced_write_ptr;
     logic [1:0]       pop;
     logic             flush_copy;
@@ -58,6 +60,7 @@ module link_fifo_pair (
             .flush(flush_copy),
             .front_valid(front_valid[half]),
             .front(front[half]),
+            .front_kind(front_kind[half]),
             .synced_write_ptr(synced_write_ptr[half])
         );
     end
@@ -80,6 +83,8 @@ module link_fifo_pair (
         next_parity = read_parity ^ (pending == 2'd1);
         read_words[0] = front[next_parity];
         read_words[1] = front[!next_parity];
+        read_kinds[0] = front_kind[next_parity];
+        read_kinds[1] = front_kind[!next_parity];
         if (flush_busy || rrst || !front_valid[next_parity])
             read_count = 2'd0;
         else if (front_valid[!next_parity])

@@ -18,11 +18,13 @@ module link_merge #(
     input  logic             rst,
 
     input  logic [1:0][35:0] x_words,
+    input  logic [1:0][4:0]  x_kinds,
     input  logic [1:0]       x_count,
     output logic [1:0]       x_pop,
     output logic             x_flush,
     input  logic             x_flush_busy,
     input  logic [1:0][35:0] y_words,
+    input  logic [1:0][4:0]  y_kinds,
     input  logic [1:0]       y_count,
     output logic [1:0]       y_pop,
     output logic             y_flush,
@@ -51,11 +53,12 @@ module link_merge #(
 );
     localparam int BLOCK_WORDS = BLOCK_SYMBOLS / 2;
     localparam int WW = $clog2(BLOCK_WORDS + 1);
-    localparam logic [3:0] TAG_DATA  = 4'd0;
-    localparam logic [3:0] TAG_START = 4'd1;
-    localparam logic [3:0] TAG_END   = 4'd2;
-    localparam logic [3:0] TAG_VOID  = 4'd3;
-    localparam logic [3:0] TAG_INDEX = 4'd4;
+    // Word tags, which are also the bit numbers of a word's decoded kind
+    localparam int TAG_DATA  = 0;
+    localparam int TAG_START = 1;
+    localparam int TAG_END   = 2;
+    localparam int TAG_VOID  = 3;
+    localparam int TAG_INDEX = 4;
 
     if (BLOCK_SYMBOLS % 3 != 1) begin : g_block_check
         $error("link_merge: BLOCK_SYMBOLS must be 3n + 1");
@@ -64,19 +67,19 @@ module link_merge #(
     typedef enum logic [2:0] {M_RESUME, M_FLUSH, M_IDLE, M_BLOCK, M_UNLOCK} state_t;
 
     // Leading words of one side that are not a start of block, up to two
-    function automatic logic [1:0] stale(input logic [1:0][35:0] w, input logic [1:0] n);
-        if (n == 2'd0 || w[0][35:32] == TAG_START)
+    function automatic logic [1:0] stale(input logic [1:0][4:0] k, input logic [1:0] n);
+        if (n == 2'd0 || k[0][TAG_START])
             return 2'd0;
-        if (n == 2'd2 && w[1][35:32] != TAG_START)
+        if (n == 2'd2 && !k[1][TAG_START])
             return 2'd2;
         return 2'd1;
     endfunction
 
     // Leading data words of one side, up to two
-    function automatic logic [1:0] data(input logic [1:0][35:0] w, input logic [1:0] n);
-        if (n == 2'd0 || w[0][35:32] != TAG_DATA)
+    function automatic logic [1:0] data(input logic [1:0][4:0] k, input logic [1:0] n);
+        if (n == 2'd0 || !k[0][TAG_DATA])
             return 2'd0;
-        if (n == 2'd2 && w[1][35:32] == TAG_DATA)
+        if (n == 2'd2 && k[1][TAG_DATA])
             return 2'd2;
         return 2'd1;
     endfunction
@@ -100,12 +103,12 @@ module link_merge #(
     logic [15:0] kept_x, kept_y;
     logic        kept;
 
-    // Heads
-    logic [3:0] x_tag, y_tag;
+    // Heads: the FIFO pair gives each word's tag decoded, one bit per tag
+    logic [4:0] x_is, y_is;
     logic       x_here, y_here;
 
-    assign x_tag = x_words[0][35:32];
-    assign y_tag = y_words[0][35:32];
+    assign x_is = x_kinds[0];
+    assign y_is = y_kinds[0];
     assign x_here = x_count != 2'd0;
     assign y_here = y_count != 2'd0;
 
@@ -119,7 +122,7 @@ module link_merge #(
         emit_void = void_pending && cause_ready && !stall;
         emit_last = !emit_void && state == M_BLOCK && got_end && !void_pending && !stall;
         emit_full = !emit_void && state == M_BLOCK && !got_end && !void_pending && !stall && lock &&
-                    data(x_words, x_count) >= need && data(y_words, y_count) >= need && !all_in;
+                    data(x_kinds, x_count) >= need && data(y_kinds, y_count) >= need && !all_in;
     end
 
     // Reads and decisions of this cycle. A void is decided from flags, which
@@ -131,14 +134,14 @@ module link_merge #(
     logic        broken, x_void, y_void, x_start_wait, y_start_wait;
     logic        lock_lost, x_beat_lost, y_beat_lost, x_mark, y_mark, mismatch, missing_trained, missing_untrained;
 
-    assign x_data = data(x_words, x_count);
-    assign y_data = data(y_words, y_count);
-    assign x_void = x_here && x_tag == TAG_VOID;
-    assign y_void = y_here && y_tag == TAG_VOID;
+    assign x_data = data(x_kinds, x_count);
+    assign y_data = data(y_kinds, y_count);
+    assign x_void = x_here && x_is[TAG_VOID];
+    assign y_void = y_here && y_is[TAG_VOID];
     assign broken = !all_in && ((x_data < need && x_data < x_count) || (y_data < need && y_data < y_count));
     assign broken_take = x_data < y_data ? x_data : y_data;
-    assign x_start_wait = x_here && x_tag == TAG_START && !y_here;
-    assign y_start_wait = y_here && y_tag == TAG_START && !x_here;
+    assign x_start_wait = x_here && x_is[TAG_START] && !y_here;
+    assign y_start_wait = y_here && y_is[TAG_START] && !x_here;
 
     always_comb begin
         x_pop = '0;
@@ -158,10 +161,10 @@ module link_merge #(
 
         unique case (state)
             M_IDLE: begin
-                x_pop = stale(x_words, x_count);
-                y_pop = stale(y_words, y_count);
+                x_pop = stale(x_kinds, x_count);
+                y_pop = stale(y_kinds, y_count);
                 if (lock && !void_pending) begin
-                    if (x_here && x_tag == TAG_START && y_here && y_tag == TAG_START) begin
+                    if (x_here && x_is[TAG_START] && y_here && y_is[TAG_START]) begin
                         pair_start = 1'b1;
                         x_pop = 2'd1;
                         y_pop = 2'd1;
@@ -180,7 +183,7 @@ module link_merge #(
                 if (!void_pending && !got_end) begin
                     lock_lost = !lock;
                     y_beat_lost = y_count < need && y_heartbeat_lost;
-                    if (x_here && x_tag == TAG_INDEX) begin
+                    if (x_here && x_is[TAG_INDEX]) begin
                         // The index is taken before anything the Y head shows
                         if (!lock_lost && !y_beat_lost) begin
                             capture_index = 1'b1;
@@ -198,13 +201,13 @@ module link_merge #(
                                             (y_words[0][3:0] != 4'd4 && y_words[0][3:0] != 4'd5));
                         // Heads that cannot belong to the same block
                         mismatch = x_here && y_here && !x_void && !y_void &&
-                                   !(x_tag == TAG_DATA && y_tag == TAG_DATA && !all_in) &&
-                                   !(x_tag == TAG_END && y_tag == TAG_END && all_in);
+                                   !(x_is[TAG_DATA] && y_is[TAG_DATA] && !all_in) &&
+                                   !(x_is[TAG_END] && y_is[TAG_END] && all_in);
 
                         if (lock_lost || y_beat_lost || x_beat_lost || x_mark || y_mark || mismatch) begin
                             x_pop = {1'b0, x_mark};
                             y_pop = {1'b0, y_mark};
-                        end else if (x_here && y_here && x_tag == TAG_END) begin
+                        end else if (x_here && y_here && x_is[TAG_END]) begin
                             end_both = 1'b1;
                             x_pop = 2'd1;
                             y_pop = 2'd1;
@@ -386,9 +389,9 @@ module link_merge #(
                     end
                     if (timed_out)
                         index_valid <= 1'b0;
-                    if ((x_here && x_tag == TAG_START && !y_here) || (y_here && y_tag == TAG_START && !x_here))
+                    if ((x_here && x_is[TAG_START] && !y_here) || (y_here && y_is[TAG_START] && !x_here))
                         wait_count <= timed_out ? 5'd0 : wait_count + 5'd1;
-                    else if (!((x_here && x_tag == TAG_START) || (y_here && y_tag == TAG_START)))
+                    else if (!((x_here && x_is[TAG_START]) || (y_here && y_is[TAG_START])))
                         wait_count <= '0;
                 end
 

@@ -180,6 +180,7 @@ module link_rx #(
 
     // FIFOs
     logic [1:0][35:0] x_words, y_words;
+    logic [1:0][4:0]  x_kinds, y_kinds;
     logic [1:0]       x_count, y_count, x_pop, y_pop;
     logic             x_flush, y_flush, x_flush_busy, y_flush_busy;
 
@@ -187,14 +188,14 @@ module link_rx #(
         .wclk(sclk_l), .wrst(rst_link_l),
         .write_valid(x_write_valid), .write_data(x_write_data), .write_ready(x_write_ready),
         .rclk(clk_core), .rrst(rst_core),
-        .read_words(x_words), .read_count(x_count), .read_pop(x_pop),
+        .read_words(x_words), .read_kinds(x_kinds), .read_count(x_count), .read_pop(x_pop),
         .flush_start(x_flush), .flush_busy(x_flush_busy));
 
     link_fifo_pair u_fifo_y (
         .wclk(sclk_r), .wrst(rst_link_r),
         .write_valid(y_write_valid), .write_data(y_write_data), .write_ready(y_write_ready),
         .rclk(clk_core), .rrst(rst_core),
-        .read_words(y_words), .read_count(y_count), .read_pop(y_pop),
+        .read_words(y_words), .read_kinds(y_kinds), .read_count(y_count), .read_pop(y_pop),
         .flush_start(y_flush), .flush_busy(y_flush_busy));
 
     // Heartbeats: bit 3 of a free-running count in each link domain, watched
@@ -236,9 +237,9 @@ module link_rx #(
 
     link_merge #(.BLOCK_SYMBOLS(BLOCK_SYMBOLS)) u_merge (
         .clk(clk_core), .rst(rst_core),
-        .x_words(x_words), .x_count(x_count), .x_pop(x_pop),
+        .x_words(x_words), .x_kinds(x_kinds), .x_count(x_count), .x_pop(x_pop),
         .x_flush(x_flush), .x_flush_busy(x_flush_busy),
-        .y_words(y_words), .y_count(y_count), .y_pop(y_pop),
+        .y_words(y_words), .y_kinds(y_kinds), .y_count(y_count), .y_pop(y_pop),
         .y_flush(y_flush), .y_flush_busy(y_flush_busy),
         .lock(lock_core),
         .x_heartbeat_lost(quiet_l == 7'd64), .y_heartbeat_lost(quiet_r == 7'd64),

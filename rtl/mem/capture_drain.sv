@@ -76,9 +76,13 @@ module capture_drain #(
         .level(write_level)
     );
 
-    // A read is issued only when its word and those in flight fit
-    logic issue_read;
-    assign issue_read = state == RUN && phase != READ_DONE && fifo_free > 10'(DRAIN_LATENCY + 2);
+    // A read is issued only when its word and those in flight fit. The room
+    // is registered, so one more word is kept in hand.
+    logic issue_read, room;
+    assign issue_read = state == RUN && phase != READ_DONE && room;
+
+    always_ff @(posedge clk)
+        room <= fifo_free > 10'(DRAIN_LATENCY + 3);
 
     logic [31:0] flag_word;
 

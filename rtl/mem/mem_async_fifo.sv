@@ -79,8 +79,12 @@ module mem_async_fifo #(
     assign write_ready = !wrst && !writer_reset_flag && !reader_in_reset_w && !paused && free_q != '0;
     assign write_taken = write && write_ready;
 
+    // The write of this cycle only selects between two precomputed counts
+    logic [PW-1:0] free_now;
+    assign free_now = PW'(DEPTH) - (accept_bin - read_bin_w);
+
     always_ff @(posedge wclk)
-        free_q <= PW'(DEPTH) - (accept_bin + PW'(write_taken) - read_bin_w);
+        free_q <= write_taken ? free_now - 1'b1 : free_now;
 
     always_ff @(posedge wclk or posedge wrst)
         if (wrst)

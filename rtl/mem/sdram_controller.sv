@@ -292,12 +292,16 @@ module sdram_controller #(
 
     // Write data, low half first. The engine is idle with its half count at 0,
     // so the data of a burst's first halfword is chosen from registers alone.
-    logic       write_active, write_last, issue_write;
+    // The data bus is driven at all times except from a read command's cycle
+    // at the pins to 11 cycles later, so that it never floats while idle.
+    logic       write_active, write_last, issue_write, issue_read;
+    logic [3:0] read_guard;
     logic [2:0] write_half;
     logic [3:0] write_keep, issue_keep;
     logic [1:0] write_engine_port;
 
     assign issue_write = issue_burst && current.write;
+    assign issue_read = issue_burst && !current.write;
     assign issue_keep = burst_keep(current.burst, current.first_word, current.last_word);
     assign write_port = write_active ? write_engine_port : current.port;
     assign write_pop = write_active && write_half[0] && write_keep[write_half[2:1]];
@@ -309,11 +313,17 @@ module sdram_controller #(
             write_keep <= '0;
             write_last <= 1'b0;
             write_engine_port <= '0;
+            read_guard <= '0;
             dq_q <= '0;
             // A reset can cut a write burst; the rest of it is masked
             dqm_q <= 2'b11;
             drive_q <= 1'b0;
         end else begin
+            if (issue_read)
+                read_guard <= 4'd12;
+            else if (read_guard != '0)
+                read_guard <= read_guard - 1'b1;
+
             if (issue_write) begin
                 write_active <= 1'b1;
                 write_half <= 3'd1;
@@ -327,7 +337,7 @@ module sdram_controller #(
             end
             dq_q <= write_half[0] ? write_data[31:16] : write_data[15:0];
             dqm_q <= (issue_write ? !issue_keep[0] : (write_active && !write_keep[write_half[2:1]])) ? 2'b11 : 2'b00;
-            drive_q <= issue_write || write_active;
+            drive_q <= !issue_read && read_guard <= 4'd1;
         end
     end
 

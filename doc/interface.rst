@@ -361,7 +361,7 @@ Identification and control
      - ``RESET_CTRL``
      - WO
      -
-     - Bits 0 link_l, 1 link_r, 2 core, 3 mem, 4 eth_rx. Each reset is held for 16 cycles of its domain. A mem reset starts after the response has been sent.
+     - Bits 0 link_l, 1 link_r, 2 core, 3 mem, 4 eth_rx. Each reset request is held for 32 mem cycles, at least 16 cycles of its domain. A mem reset starts after the response has been sent.
    * - 0x0014
      - ``CLOCK_STATUS``
      - RO, W1C
@@ -428,7 +428,7 @@ Ethernet
      - ``RX_DROPPED``
      - RO
      - 0
-     - Good frames dropped for their size, address, protocol or a full receive FIFO
+     - Good frames dropped for their size, address, protocol or port, or because the receive FIFO or the bridge could not take them
    * - 0x0124
      - ``TX_FRAMES``
      - RO
@@ -864,7 +864,7 @@ Request
    * - 22
      - 8
      - Flash command
-     - For opcode 0x20, else 0
+     - For opcode 0x20, else 0 (anything else is a bad request)
    * - 23
      - 8
      - Reserved
@@ -957,7 +957,7 @@ Request
      - None
      - Verify failed (status 8), which also leaves the writer unarmed
 
-The writer's first-page-invalid and armed flags are shown in ``FLASH_STATUS`` (bits 3 and 4) and are cleared by a mem reset and by configuration.
+The length field of a flash command is 1 for read ID, 64 for read page and program, 2 for verify and 0 for invalidate and erase. The writer's first-page-invalid and armed flags are shown in ``FLASH_STATUS`` (bits 3 and 4) and are cleared by a mem reset and by configuration.
 
 Response
 ~~~~~~~~
@@ -1058,7 +1058,9 @@ Response
      - Yes, the flash stayed busy for 4.3 s
      - Check the flash, read ``FLASH_STATUS``
 
-A request is a bad request when its magic, version, opcode, flash command or length is not in the tables, when its address is not word aligned, or when the datagram is shorter than the header plus the payload. An access to a register of a domain that is in reset is answered busy and not executed, and leaves the sequence number unused.
+A request is a bad request when its magic, version, opcode, flash command or length is not in the tables, when its address is not word aligned, when a read or write runs across 0x1000_0000 or 0x1200_0000, or when the datagram is shorter than the header plus the payload. Its response echoes the header as received, which is undefined for a datagram shorter than the 24-byte header. An access to a register of a domain that is in reset is answered busy and not executed, and leaves the sequence number unused.
+
+The response to an open-session request carries the session's bridge nonce and length 0. A replayed response carries the status, length, opcode and payload of the first execution, with the nonces and sequence number of the request it answers.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -1068,6 +1070,8 @@ Where requests meet
 
    * - Case
      - Outcome
+   * - A request that arrives while the bridge holds another one, waiting behind a response being sent
+     - Dropped without an answer and counted in ``RX_DROPPED``. The host's resend after its timeout gets it through.
    * - Two copies of one request
      - The first is executed. A later copy gets busy while the first runs, the cached response once it has finished, and stale when it is older than the last two sequence numbers.
    * - Request n + 1 while request n runs (a burst or a flash command)

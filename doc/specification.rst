@@ -1720,27 +1720,65 @@ Read data returns within a window that opens tAC plus the clock and data flight 
 Host interface
 --------------
 
-The host reaches the analyzer over gigabit Ethernet. Frames are received in the eth_rx domain and pass an asynchronous FIFO into the mem domain, where the MAC filter, ARP, IPv4, UDP, the register bridge and the transmitter run.
+The host reaches the analyzer over gigabit Ethernet. Frames are received in the eth_rx domain and pass a small asynchronous FIFO into the mem domain, where the frame parser (MAC filter, ARP, IPv4 and UDP), the register bridge, the register bus and the transmitter run. The unit is ``rtl/host/host_unit.sv``, and its pin cells are in ``rtl/host/rgmii_io.sv``.
 
 Ethernet
 ~~~~~~~~
 
-The MAC runs 1000BASE-T, full duplex only, over RGMII. The receiver checks the preamble, the start-of-frame delimiter and the FCS (CRC-32), drops frames shorter than 64 or longer than 1,518 bytes, and counts received, dropped and bad-FCS frames. It keeps frames addressed to our MAC address and broadcast ARP frames. VLAN-tagged frames are dropped.
+The MAC runs 1000BASE-T, full duplex only, over RGMII. The receiver in the eth_rx domain takes a frame that starts with one or more preamble bytes (0x55) and the start-of-frame delimiter (0xD5), and ignores a frame that starts with any other byte until RX_DV falls. From the delimiter on it computes the FCS (CRC-32) and counts the frame's bytes from the destination address to the FCS. It writes the bytes, at most 1,518 of them, into the receive FIFO and then one mark with the frame's status. A frame with RX_ER anywhere counts as one with a bad FCS. The parser keeps frames addressed to our MAC address and broadcast ARP frames. VLAN-tagged frames are dropped, like every other EtherType but IPv4 and ARP.
+
+The receive FIFO is 16 entries of 9 bits in distributed RAM, one byte or mark an entry. Its reader in the mem domain takes an entry in every cycle in which there is one, so a few entries cover the rate difference of the two clocks. A frame that finds the FIFO not ready at its delimiter (a flush, or the mem domain in reset) is not stored, and its mark follows once the FIFO is ready again. While the mark of an earlier frame still waits, a further frame leaves no mark and is not counted.
+
+.. list-table:: Receive outcomes and counters
+   :header-rows: 1
+
+   * - Frame
+     - ``RX_FRAMES``
+     - ``RX_BAD_FCS``
+     - ``RX_DROPPED``
+   * - Bad FCS or RX_ER, any length
+     -
+     - 1
+     -
+   * - Good FCS, shorter than 64 or longer than 1,518 bytes
+     - 1
+     -
+     - 1
+   * - Good FCS, rejected by the parser (address, EtherType, IPv4 or UDP check, port)
+     - 1
+     -
+     - 1
+   * - Good FCS, not stored for a FIFO that was not ready, or not captured because the held request or the next payload slot was busy at its first byte
+     - 1
+     -
+     - 1
+   * - Good FCS, taken as an ARP request or a bridge request
+     - 1
+     -
+     -
 
 * ARP: a request for our IP address is answered with our MAC address. We keep no ARP cache, because we only answer. A response goes to the MAC, IP address and port that the request came from.
-* IPv4: version 4, header length 5 words, no fragments, protocol 17, a correct header checksum and our address, or the frame is dropped. There is no ICMP.
-* UDP: destination port ``UDP_PORT``. A non-zero checksum is checked. Responses carry a zero checksum, which IPv4 allows, so a response can be sent as it is assembled.
+* IPv4: version 4, header length 5 words, neither the more-fragments flag nor a fragment offset (the don't-fragment flag may be set), protocol 17, a correct header checksum and our address, or the frame is dropped. The total length and the TTL are not checked. There is no ICMP.
+* UDP: destination port ``UDP_PORT`` and a length of 8 to 1,480 bytes, all of them in the frame ahead of its FCS. A non-zero checksum is checked. Responses carry a zero checksum, which IPv4 allows, so a response can be sent as it is assembled.
 
 The MAC address, IP address and UDP port are registers with reset values (see ``interface.rst``). A change applies from the next received frame.
 
-RGMII transmit runs in the mem domain. TXD and TX_CTL leave output DDR cells on the mem clock, and TXC is a mem PLL output at 90 degrees (2 ns) through an output DDR cell, so the clock edge sits in the middle of each 4 ns data half-period at the PHY. With 0.5 ns of output skew and 0.2 ns of trace mismatch (assumed) the PHY sees 1.3 ns of setup and hold against 1.0 ns and 0.8 ns (assumed PHY figures, with its transmit delay off). The PHY is set for its receive delay, so RXC arrives centred on RXD and RX_CTL. The RXC insertion delay into the fabric is matched by input delays on the data and control pins, set from the routed clock delay. MDC is the mem clock divided by 64 (1.95 MHz). The PHY reset output is held low for 10 ms after configuration (assumed PHY figure).
+Our MAC address, IP address and port are latched at each frame's first byte, so a change applies from the next received frame. A response carries the values that were current when the bridge looked its request up, so the response to the write that changed them is sent from the old values.
+
+The parser holds one request for the bridge, the first 24 bytes of its datagram in registers and its payload words in one of two slots of 256 words in the request RAM. A frame is captured only when, at its first byte, the held request is free and the next slot is not being read by an SDRAM or flash execution. Otherwise it is dropped and counted in ``RX_DROPPED``. The bridge frees the held request when it has decided the answer, or when a register access has committed, and takes the next one only after the transmitter has sent the previous response. One request can therefore wait behind a response in progress, and a further one that arrives meanwhile is dropped. The host's resend after its timeout gets it through.
+
+The transmitter sends each response as one frame: 7 preamble bytes, the delimiter, the Ethernet, IPv4 (identification 0, don't-fragment set, TTL 64) and UDP headers, the response header and the payload words from the response cache, then the FCS and 12 idle cycles. An ARP reply is padded to 60 bytes.
+
+RGMII transmit runs in the mem domain. TXD and TX_CTL leave output DDR cells on the mem clock, and TXC is a mem PLL output at 90 degrees (2 ns) through an output DDR cell, so the clock edge sits in the middle of each 4 ns data half-period at the PHY. With 0.5 ns of output skew and 0.2 ns of trace mismatch (assumed) the PHY sees 1.3 ns of setup and hold against 1.0 ns and 0.8 ns (assumed PHY figures, with its transmit delay off). The PHY is set for its receive delay, so RXC arrives centred on RXD and RX_CTL. The RXC insertion delay into the fabric is matched by input delays on the data and control pins, set from the routed clock delay. MDC is the mem clock divided by 64 (1.95 MHz). A management frame has 32 preamble ones, the start bits 01, the operation (01 write, 10 read), the PHY and register addresses, the turnaround and 16 data bits. MDIO changes while MDC is low and is sampled at its rising edge, and a read releases the line from the turnaround on. The PHY reset output is held low for 77 periods of 2^14 mem cycles (10.1 ms) after configuration, against an assumed PHY figure of 10 ms.
 
 The request rules of the register bridge are given in `Register bridge protocol`_ below.
 
 Burst reads and writes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A request reads or writes up to 256 words of 32 bits (1,024 bytes), which keeps a response inside one 1,500-byte frame. Bursts use the host address space of ``interface.rst``: registers, the histogram window, the error-vector snapshot and the SDRAM. A burst read from the SDRAM is queued on the host port as transactions of up to 64 bytes, and its response is sent when all its words have arrived in the transmit buffer. A burst write is accepted into the host write FIFO whole (1,024 words of room) and its response is sent when the last of its transactions has been written into the SDRAM, so a read that follows the response sees the data. Uploads of waveforms are bursts into the waveform area and table.
+A request reads or writes up to 256 words of 32 bits (1,024 bytes), which keeps a response inside one 1,500-byte frame. Bursts use the host address space of ``interface.rst``: registers, the histogram window, the error-vector snapshot and the SDRAM. In register space the bridge makes one register access per word, in address order, and an unmapped word reads 0. A burst must not run across 0x1000_0000 or 0x1200_0000, or it is a bad request.
+
+An SDRAM burst is one command of its length in words on the arbiter's host port, which the arbiter splits into transactions of up to 64 bytes. Read words go into the response cache as they arrive, and the response is sent when all have arrived. The words of a burst write leave the request RAM as the port takes them, and then the bridge issues a one-word read of the burst's first word. The host port keeps its commands in order, so that read returns only after the write is in the SDRAM. The response is sent then, and a read that follows it sees the data. Uploads of waveforms are bursts into the waveform area and table.
 
 Flash writer
 ~~~~~~~~~~~~
@@ -1950,6 +1988,8 @@ Busy and long executions
 
 Register accesses, in the mem or the core domain, finish within tens of cycles while the bridge holds the next request. Burst reads and writes of the SDRAM, and flash commands, can take from microseconds to seconds (a block erase takes up to 2 s). The bridge hands such a request to its engine, sets the running flag and keeps answering while it runs. A repeat of the running request is answered busy. A new request is also answered busy and is not executed, because the bridge executes one request at a time. An open-session request is answered busy as well, so the response of the running request always goes to the session that sent it. Cached responses are still replayed. When the engine finishes, the response is cached, the running flag is cleared and the response is sent.
 
+While the flash writer's ``flash_ready`` is low, the bridge also answers busy to a flash command, a reboot request and a write or burst write that covers ``REBOOT`` (0x0018), and does not execute them. A register access that meets a core domain in reset is answered busy by the register bus (see `Register bus`_), and the request is not committed. In a burst, the words before that one have been executed. A burst read has by then also overwritten the cache slot of the last number minus one, so a later resend of that request gets stale.
+
 Host behaviour
 ~~~~~~~~~~~~~~
 
@@ -1992,6 +2032,58 @@ The bridge is a pipeline in the mem domain. Stage 1 (lookup) reads the session r
 * A mem reset empties every stage and clears the state in the same cycle.
 
 Without the stall on the commit stage, a resent request reaching the lookup in the cycle the commit stage writes the first copy's state reads the old last sequence number, sees the next number and is executed again.
+
+As built (``rtl/host/host_bridge.sv``), the bridge holds one token at a time, which meets these rules without any stall logic. The lookup takes an engine's completion first and then the held request, and only once the transmitter has sent the previous response. It registers the request's checks in one cycle and the decision in the next, and carries the decision out in the third. Nothing else writes the protocol state meanwhile. A register access then executes word by word and commits. The response is loaded into the transmitter's registers in the next cycle, the held request is released in that cycle, and the lookup waits until the frame has left. An SDRAM or flash request commits as running at the lookup and hands its payload slot to its engine, and the engine's completion enters at the lookup as a token.
+
+Register bus
+------------
+
+The bridge reaches registers over two ports of one shape: the mem-domain register port, which it drives itself, and the core register port, which it reaches through a crossing. Each unit with registers decodes its own addresses and answers exactly once, 1 to 64 cycles of its clock after the request. The acks and read data of all units on a port are ORed, and a unit's read data is zero except with its ack.
+
+.. list-table:: Register port
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``reg_request``
+     - 1
+     - One-cycle strobe, at most one request outstanding
+   * - ``reg_write``
+     - 1
+     - Write when high, read when low, valid with the request
+   * - ``reg_address``
+     - 16 (mem), 18 (core)
+     - Byte address, bits 1:0 zero, valid with the request
+   * - ``reg_write_data``
+     - 32
+     - Valid with the request
+   * - ``reg_ack``
+     - 1, per unit
+     - The addressed unit answers once, 1 to 64 cycles after the request
+   * - ``reg_read_data``
+     - 32, per unit
+     - Valid with ``reg_ack``, zero otherwise
+
+Host addresses 0x0000 to 0x0FFF go to the mem port, where ``rtl/host/host_regs.sv`` acks its registers one cycle after the request. The bridge answers a word that no unit has acked 64 mem cycles after the request with 0. Addresses 0x1000 to 0x1_FFFF go to the core port, and all other addresses below the SDRAM window read 0 without a bus cycle.
+
+The crossing (``rtl/host/reg_crossing.sv``) carries each access as held data announced by a toggle, and the answer back the same way. The mem side holds the address, data and write flag and toggles its request bit. The core end sees the toggle through two flops, captures the held registers (``cdc_request_write``, ``cdc_request_address``, ``cdc_request_data``) and drives ``reg_request`` for one cycle. It waits for an ack for at most 64 cycles, answers 0 for an address that nobody acks (in the 65th cycle after the request), holds the answer and its busy flag, and toggles its answer bit. The mem side captures the answer (``cdc_answer_busy``, ``cdc_answer_data``) in the cycle after it sees that toggle. Neither the toggles nor the held registers have a reset, so a reset of either side never loses a toggle.
+
+.. list-table:: Busy answers of the register bus
+   :header-rows: 1
+
+   * - Case
+     - Answer
+   * - Core in reset, or in the first 8 core cycles after its reset
+     - Busy from the core end, without a request on the core port
+   * - Core reset during the wait for an ack
+     - Busy from the core end
+   * - An access while an earlier one is still unanswered
+     - Busy from the mem side at once
+   * - No answer 8,191 mem cycles after the request (a stopped core clock)
+     - Busy from the mem side. A late answer is dropped, and no access crosses until it has come.
+
+From the bridge's request to the answer, an access to a core register that acks one cycle after its request took 13 mem cycles in the unit testbench, and one that acks after 64 cycles took 100 (``make host-unit``, scenario ``session``). The bridge spends 4 more mem cycles a word, so a 256-word burst of core registers takes about 4,400 mem cycles (35 us).
 
 Flash update order
 ------------------
@@ -2137,13 +2229,13 @@ The first flop of every synchronizer, and every register that captures held data
      - Asynchronous reset assertion, two-flop release; two-flop synchronizer into core for void cause 8
      - Loss seen within 3 core cycles (to be confirmed)
    * - mem to core
-     - Register requests (address, data, write flag), 16 entries
-     - Asynchronous FIFO in distributed RAM
-     - Pointer bits under 8 ns
+     - Register requests (address, data, write flag)
+     - Held registers with toggle
+     - Data under 8 ns
    * - core to mem
-     - Register responses, 16 entries
-     - Asynchronous FIFO in distributed RAM
-     - Pointer bits under 8 ns
+     - Register answers (data, busy flag)
+     - Held registers with toggle
+     - Data under 8 ns
    * - core to mem
      - Result stream, 512 x 36
      - Asynchronous FIFO
@@ -2161,7 +2253,7 @@ The first flop of every synchronizer, and every register that captures held data
      - Asynchronous FIFO
      - Pointer bits under 8 ns
    * - eth_rx to mem
-     - Received frames with end and error marks, 1,024 x 36
+     - Received bytes and end marks, 16 x 9 in distributed RAM
      - Asynchronous FIFO
      - Pointer bits under 8 ns
    * - Every FIFO, both directions
@@ -2171,7 +2263,7 @@ The first flop of every synchronizer, and every register that captures held data
    * - mem to link_l, link_r, core, eth_rx
      - Host-requested domain resets
      - Asynchronous assertion, two-flop release
-     - Asserted for 16 cycles of the reset domain
+     - Asserted for 32 mem cycles, at least 23 cycles of any reset domain
    * - Pins to core
      - Trigger input
      - Two-flop synchronizer

@@ -3,6 +3,7 @@
 +incdir+rtl/chain
 
 rtl/chain/chain_pkg.sv
+rtl/host/host_pkg.sv
 
 rtl/top/reset_sync.sv
 rtl/top/reset_unit.sv
@@ -48,5 +49,16 @@ rtl/stats/statistics.sv
 
 rtl/host/flash_spi.sv
 rtl/host/flash_writer.sv
+
+rtl/host/host_rx_fifo.sv
+rtl/host/eth_rx_mac.sv
+rtl/host/eth_parser.sv
+rtl/host/host_ram.sv
+rtl/host/host_bridge.sv
+rtl/host/eth_tx.sv
+rtl/host/host_regs.sv
+rtl/host/reg_crossing.sv
+rtl/host/host_unit.sv
+rtl/host/rgmii_io.sv
 
 rtl/top/analyzer_top.sv

@@ -5,7 +5,9 @@
 // a payload slot is free at its first byte. At its mark a good ARP request
 // for our address, or a UDP datagram for our port, becomes the held request
 // that the bridge takes. The datagram's first 24 bytes are kept in a shift
-// register and its payload words go to the request RAM.
+// register and its payload words go to the request RAM. Byte positions of the
+// first 64 bytes are decoded from a small table, and the datagram is followed
+// by counters, so no field needs a wide comparator.
 module eth_parser
     import host_pkg::*;
 (
@@ -28,6 +30,7 @@ module eth_parser
     output logic [15:0]  peer_port,
     output logic [191:0] header,
     output logic [10:0]  datagram_bytes,
+    output logic [8:0]   payload_words,
     output logic         request_slot,
     input  logic         request_taken,
     input  logic [1:0]   slot_busy,
@@ -41,25 +44,42 @@ module eth_parser
     output logic         count_bad_fcs,
     output logic         count_dropped
 );
+    // Input register, off the FIFO's distributed RAM; the flush is delayed with it
+    logic [8:0]  data_in;
+    logic        valid_in, flushing_in;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            valid_in <= 1'b0;
+            flushing_in <= 1'b1;
+        end else begin
+            valid_in <= in_valid;
+            flushing_in <= flushing;
+        end
+    end
+    always_ff @(posedge clk)
+        data_in <= in_data;
+
     logic [7:0]  byte_in;
     logic        is_data, is_mark;
-    assign byte_in = in_data[7:0];
-    assign is_data = in_valid && !in_data[8];
-    assign is_mark = in_valid && in_data[8];
+    assign byte_in = data_in[7:0];
+    assign is_data = valid_in && !data_in[8];
+    assign is_mark = valid_in && data_in[8];
 
-    logic [10:0] index;
-    logic        in_frame, capture;
+    logic [5:0]  position;      // byte of the frame while below 64
+    logic        beyond;        // past byte 63
+    logic        in_frame, capture, slot;
     logic [47:0] our_mac;
     logic [31:0] our_ip;
     logic [15:0] our_port;
-    logic        slot;
     logic        dst_ours, dst_broadcast, mismatch;
     logic [15:0] ether_type, udp_length;
-    logic [25:0] ip_sum, udp_sum;
+    logic [16:0] ip_sum, udp_sum;
     logic        udp_checksum_zero;
     logic [23:0] word_shift;
+    logic [10:0] udp_left, datagram_count;
+    logic [2:0]  tail;
+    logic [8:0]  payload_word;
 
-    // Frame start: latch our address and decide whether this frame can be captured
     logic first_byte;
     assign first_byte = is_data && !in_frame;
 
@@ -70,127 +90,184 @@ module eth_parser
     assign is_arp = ether_type == 16'h0806;
     assign is_ip = ether_type == 16'h0800;
 
-    // Destination MAC byte, read from the address latched at this frame's first byte
-    logic [47:0] compare_mac;
+    // Fields of the first 64 bytes
+    typedef struct packed {
+        logic dst;          // destination MAC, 0 to 5
+        logic src;          // source MAC, 6 to 11
+        logic kind;         // EtherType, 12 and 13
+        logic ip_header;    // IPv4 header, 14 to 33
+        logic ip_source;    // 26 to 29
+        logic ip_pair;      // both IPv4 addresses, 26 to 33
+        logic udp_header;   // 34 to 39, before the length is known
+        logic port;         // UDP source port, 34 and 35
+        logic length;       // UDP length, 38 and 39
+        logic arp_sender;   // ARP sender MAC, 22 to 27
+        logic arp_ip;       // ARP sender IP, 28 to 31
+    } fields_t;
+
+    fields_t f;
+    always_comb begin
+        f = '0;
+        if (!beyond) begin
+            f.dst = position < 6'd6;
+            f.src = position >= 6'd6 && position < 6'd12;
+            f.kind = position == 6'd12 || position == 6'd13;
+            f.ip_header = position >= 6'd14 && position < 6'd34;
+            f.ip_source = position >= 6'd26 && position < 6'd30;
+            f.ip_pair = position >= 6'd26 && position < 6'd34;
+            f.udp_header = position >= 6'd34 && position < 6'd40;
+            f.port = position == 6'd34 || position == 6'd35;
+            f.length = position == 6'd38 || position == 6'd39;
+            f.arp_sender = position >= 6'd22 && position < 6'd28;
+            f.arp_ip = position >= 6'd28 && position < 6'd32;
+        end
+    end
+
+    // Destination MAC byte, from the address as it was before this frame's first byte
     logic [7:0]  our_mac_byte;
-    assign compare_mac = first_byte ? mac_address : our_mac;
-    assign our_mac_byte = compare_mac[8 * (3'd5 - index[2:0]) +: 8];
+    assign our_mac_byte = our_mac[{3'd5 - position[2:0], 3'b000} +: 8];
 
     // Expected bytes of the fixed fields, with a mask
     logic [7:0] expect_value, expect_mask;
     always_comb begin
         expect_value = 8'h00;
         expect_mask = 8'h00;
-        if (index < 11'd6) begin
-            // destination MAC, judged by dst_ours and dst_broadcast
-        end else if (is_arp && index >= 11'd14 && index <= 11'd21) begin
-            expect_mask = 8'hFF;
-            case (index[2:0])
-                3'd7: expect_value = 8'h01;
-                3'd0: expect_value = 8'h08;
-                3'd2: expect_value = 8'h06;
-                3'd3: expect_value = 8'h04;
-                3'd5: expect_value = 8'h01;
-                default: expect_value = 8'h00;
-            endcase
-        end else if (is_arp && index >= 11'd38 && index <= 11'd41) begin
-            expect_mask = 8'hFF;
-            expect_value = our_ip[8 * (11'd41 - index) +: 8];
-        end else if (is_ip) begin
-            case (index)
-                11'd14: begin expect_mask = 8'hFF; expect_value = 8'h45; end
-                11'd20: expect_mask = 8'h3F;
-                11'd21: expect_mask = 8'hFF;
-                11'd23: begin expect_mask = 8'hFF; expect_value = 8'h11; end
-                11'd30, 11'd31, 11'd32, 11'd33: begin
+        if (!beyond && is_arp)
+            case (position)
+                6'd14, 6'd17, 6'd20: expect_mask = 8'hFF;
+                6'd15, 6'd21: begin expect_mask = 8'hFF; expect_value = 8'h01; end
+                6'd16: begin expect_mask = 8'hFF; expect_value = 8'h08; end
+                6'd18: begin expect_mask = 8'hFF; expect_value = 8'h06; end
+                6'd19: begin expect_mask = 8'hFF; expect_value = 8'h04; end
+                6'd38, 6'd39, 6'd40, 6'd41: begin
                     expect_mask = 8'hFF;
-                    expect_value = our_ip[8 * (11'd33 - index) +: 8];
-                end
-                11'd36, 11'd37: begin
-                    expect_mask = 8'hFF;
-                    expect_value = our_port[8 * (11'd37 - index) +: 8];
+                    expect_value = our_ip[{2'd1 - position[1:0], 3'b000} +: 8];
                 end
                 default: ;
             endcase
-        end
+        else if (!beyond && is_ip)
+            case (position)
+                6'd14: begin expect_mask = 8'hFF; expect_value = 8'h45; end
+                6'd20: expect_mask = 8'h3F;
+                6'd21: expect_mask = 8'hFF;
+                6'd23: begin expect_mask = 8'hFF; expect_value = 8'h11; end
+                6'd30, 6'd31, 6'd32, 6'd33: begin
+                    expect_mask = 8'hFF;
+                    expect_value = our_ip[{2'd1 - position[1:0], 3'b000} +: 8];
+                end
+                6'd36, 6'd37: begin
+                    expect_mask = 8'hFF;
+                    expect_value = our_port[{~position[0], 3'b000} +: 8];
+                end
+                default: ;
+            endcase
     end
 
-    // Datagram byte position
-    logic [10:0] datagram_index;
-    logic        in_udp, in_datagram;
-    assign datagram_index = index - 11'd42;
-    assign in_udp = index >= 11'd34 && (index < 11'd40 || {5'd0, index} < 16'd34 + udp_length);
-    assign in_datagram = index >= 11'd42 && in_udp;
+    // UDP bytes: the header up to the length, then the count the length gives
+    logic in_udp, in_datagram;
+    assign in_udp = f.udp_header || udp_left != 0;
+    assign in_datagram = in_udp && !f.udp_header && !(position == 6'd40 || position == 6'd41) || (in_udp && beyond);
 
-    logic [25:0] sum_term;
-    assign sum_term = index[0] ? {18'd0, byte_in} : {10'd0, byte_in, 8'd0};
-
-    logic [10:0] word_offset;
-    assign word_offset = datagram_index - 11'd24;
+    // One's-complement sums with the carry added one byte later
+    logic [16:0] sum_term;
+    assign sum_term = position[0] ? {9'd0, byte_in} : {1'b0, byte_in, 8'd0};
 
     always_ff @(posedge clk) begin
-        if (first_byte) begin
+        if (!in_frame) begin
             our_mac <= mac_address;
             our_ip <= ip_address;
             our_port <= udp_port;
         end
 
         if (is_data && capture_now) begin
-            if ((index >= 11'd6 && index < 11'd12) || (is_arp && index >= 11'd22 && index < 11'd28))
+            if (f.src || (is_arp && f.arp_sender))
                 peer_mac <= {peer_mac[39:0], byte_in};
-            if ((is_ip && index >= 11'd26 && index < 11'd30) || (is_arp && index >= 11'd28 && index < 11'd32))
+            if ((is_ip && f.ip_source) || (is_arp && f.arp_ip))
                 peer_ip <= {peer_ip[23:0], byte_in};
-            if (is_ip && (index == 11'd34 || index == 11'd35))
+            if (is_ip && f.port)
                 peer_port <= {peer_port[7:0], byte_in};
-            if (in_datagram && datagram_index < 11'd24)
+            if (in_datagram && datagram_count < 11'd24)
                 header <= {header[183:0], byte_in};
             if (in_datagram)
                 word_shift <= {word_shift[15:0], byte_in};
         end
-        if (is_data && (index == 11'd12 || index == 11'd13))
+        if (is_data && f.kind)
             ether_type <= {ether_type[7:0], byte_in};
-        if (is_data && (index == 11'd38 || index == 11'd39))
+        if (is_data && f.length)
             udp_length <= {udp_length[7:0], byte_in};
-        if (is_data && index == 11'd40)
+        if (is_data && !beyond && position == 6'd40)
             udp_checksum_zero <= byte_in == 8'h00;
-        if (is_data && index == 11'd41)
+        if (is_data && !beyond && position == 6'd41)
             udp_checksum_zero <= udp_checksum_zero && byte_in == 8'h00;
+
         if (first_byte) begin
             ip_sum <= '0;
             udp_sum <= '0;
         end else if (is_data) begin
-            if (index >= 11'd14 && index < 11'd34)
-                ip_sum <= ip_sum + sum_term;
-            if ((index >= 11'd26 && index < 11'd34) || in_udp)
-                udp_sum <= udp_sum + sum_term;
+            if (f.ip_header)
+                ip_sum <= {1'b0, ip_sum[15:0]} + sum_term + {16'd0, ip_sum[16]};
+            if (f.ip_pair || in_udp)
+                udp_sum <= {1'b0, udp_sum[15:0]} + sum_term + {16'd0, udp_sum[16]};
+        end
+
+        // The UDP length counts from byte 34, so after byte 39 it has length - 6 bytes left
+        if (first_byte)
+            udp_left <= '0;
+        else if (is_data && !beyond && position == 6'd39)
+            udp_left <= {udp_length[2:0], byte_in} - 11'd6;
+        else if (is_data && udp_left != 0)
+            udp_left <= udp_left - 11'd1;
+
+        if (first_byte) begin
+            datagram_count <= '0;
+            payload_word <= '0;
+            tail <= '0;
+        end else if (is_data) begin
+            if (in_datagram && datagram_count != '1)
+                datagram_count <= datagram_count + 11'd1;
+            if (ram_write)
+                payload_word <= payload_word + 9'd1;
+            if (!in_udp && (beyond || position >= 6'd42) && tail != 3'd7)
+                tail <= tail + 3'd1;
         end
     end
 
     // Payload words, big-endian, into the slot's 256 words
-    assign ram_write = is_data && capture_now && in_datagram && datagram_index >= 11'd24
-                       && datagram_index < 11'd1048 && datagram_index[1:0] == 2'd3;
-    assign ram_address = {slot, word_offset[9:2]};
+    assign ram_write = is_data && capture_now && in_datagram && datagram_count >= 11'd24
+                       && datagram_count[1:0] == 2'd3 && !payload_word[8];
+    assign ram_address = {slot, payload_word[7:0]};
     assign ram_data = {word_shift, byte_in};
 
-    // One's-complement sums folded to 16 bits
-    function automatic logic [15:0] fold(input logic [25:0] sum);
+    function automatic logic [15:0] fold(input logic [16:0] sum);
         logic [16:0] partial;
-        partial = {1'b0, sum[15:0]} + {7'd0, sum[25:16]};
+        partial = {1'b0, sum[15:0]} + {16'd0, sum[16]};
         return partial[15:0] + {15'd0, partial[16]};
     endfunction
 
-    logic [25:0] udp_total;
-    assign udp_total = udp_sum + 26'h11 + {10'd0, udp_length};
+    // The sums no longer change during the four FCS bytes that a good frame
+    // must have after its datagram, so their checks run in a three-stage
+    // pipeline that is complete by the mark
+    logic [15:0] udp_folded;
+    logic [16:0] udp_total;
+    logic        ip_sum_good, udp_sum_good, udp_length_good;
+    always_ff @(posedge clk) begin
+        udp_folded <= fold(udp_sum);
+        udp_total <= {1'b0, udp_folded} + 17'h11 + {1'b0, udp_length};
+        udp_sum_good <= udp_checksum_zero || fold(udp_total) == 16'hFFFF;
+        ip_sum_good <= fold(ip_sum) == 16'hFFFF;
+        udp_length_good <= udp_length >= 16'd8 && udp_length <= 16'd1480;
+    end
 
+    // A frame must carry the whole datagram and its FCS after it
     logic ip_ok, udp_ok, arp_ok;
-    assign arp_ok = is_arp && (dst_ours || dst_broadcast) && index >= 11'd46;
-    assign ip_ok = is_ip && dst_ours && fold(ip_sum) == 16'hFFFF;
-    assign udp_ok = ip_ok && udp_length >= 16'd8 && udp_length <= 16'd1480 && {5'd0, index} >= 16'd38 + udp_length
-                    && (udp_checksum_zero || fold(udp_total) == 16'hFFFF);
+    assign arp_ok = is_arp && (dst_ours || dst_broadcast) && (beyond || position >= 6'd46);
+    assign ip_ok = is_ip && dst_ours && ip_sum_good;
+    assign udp_ok = ip_ok && udp_length_good && udp_left == 0 && tail >= 3'd4 && udp_sum_good;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            index <= '0;
+            position <= '0;
+            beyond <= 1'b0;
             in_frame <= 1'b0;
             capture <= 1'b0;
             slot <= 1'b0;
@@ -200,6 +277,7 @@ module eth_parser
             request_valid <= 1'b0;
             request_arp <= 1'b0;
             datagram_bytes <= '0;
+            payload_words <= '0;
             request_slot <= 1'b0;
             count_good <= 1'b0;
             count_bad_fcs <= 1'b0;
@@ -212,20 +290,24 @@ module eth_parser
             if (request_taken)
                 request_valid <= 1'b0;
 
-            if (flushing) begin
-                // A frame cut by a flush is dropped uncounted
-                index <= '0;
+            if (flushing_in || is_mark) begin
+                position <= '0;
+                beyond <= 1'b0;
                 in_frame <= 1'b0;
                 capture <= 1'b0;
                 dst_ours <= 1'b1;
                 dst_broadcast <= 1'b1;
                 mismatch <= 1'b0;
-            end else if (is_data) begin
+            end
+
+            // A frame cut by a flush is dropped uncounted
+            if (!flushing_in && is_data) begin
                 in_frame <= 1'b1;
                 capture <= capture_now;
-                if (index != '1)
-                    index <= index + 11'd1;
-                if (index < 11'd6) begin
+                position <= position + 6'd1;
+                if (position == '1)
+                    beyond <= 1'b1;
+                if (f.dst) begin
                     if (byte_in != our_mac_byte)
                         dst_ours <= 1'b0;
                     if (byte_in != 8'hFF)
@@ -233,22 +315,17 @@ module eth_parser
                 end
                 if ((byte_in & expect_mask) != expect_value)
                     mismatch <= 1'b1;
-            end else if (is_mark) begin
-                index <= '0;
-                in_frame <= 1'b0;
-                capture <= 1'b0;
-                dst_ours <= 1'b1;
-                dst_broadcast <= 1'b1;
-                mismatch <= 1'b0;
-                if (in_data[2:0] == FRAME_BAD_FCS) begin
+            end else if (!flushing_in && is_mark) begin
+                if (data_in[2:0] == FRAME_BAD_FCS) begin
                     count_bad_fcs <= 1'b1;
                 end else begin
                     count_good <= 1'b1;
-                    if (in_data[2:0] == FRAME_GOOD && in_frame && capture && !mismatch && (arp_ok || udp_ok)) begin
+                    if (data_in[2:0] == FRAME_GOOD && in_frame && capture && !mismatch && (arp_ok || udp_ok)) begin
                         request_valid <= 1'b1;
                         request_arp <= is_arp;
                         request_slot <= slot;
-                        datagram_bytes <= udp_length[10:0] - 11'd8;
+                        datagram_bytes <= datagram_count;
+                        payload_words <= datagram_count >= 11'd24 ? 9'((datagram_count - 11'd24) >> 2) : 9'd0;
                         if (!is_arp)
                             slot <= !slot;
                     end else begin
@@ -258,5 +335,4 @@ module eth_parser
             end
         end
     end
-
 endmodule

@@ -48,9 +48,8 @@ module eth_tx
     logic [31:0] word;
     logic [7:0]  payload_index;
 
+    // Lengths are set at the start, from the response's word count
     logic [15:0] ip_length, udp_length;
-    assign ip_length = 16'd48 + {5'd0, length, 2'b00};
-    assign udp_length = 16'd28 + {5'd0, length, 2'b00};
 
     // Header checksum terms, one per preamble byte
     logic [15:0] sum_term;
@@ -107,9 +106,20 @@ module eth_tx
         end
     end
 
+    // The word being sent is loaded a cycle ahead from a counter of its own,
+    // so the word multiplexer ends on a register
+    logic [3:0]  header_index;
     logic [31:0] header_word;
     logic [7:0]  header_byte;
-    assign header_word = header_words[position[5:2]];
+    logic        load_word;
+    assign load_word = (state == PREAMBLE && position[2:0] == 3'd7) || (state == FRAME && position[1:0] == 2'd3);
+
+    always_ff @(posedge clk) begin
+        if (load_word) begin
+            header_word <= header_words[state == PREAMBLE ? 4'd0 : header_index];
+            header_index <= state == PREAMBLE ? 4'd1 : header_index + 4'd1;
+        end
+    end
     assign header_byte = header_word[{~position[1:0], 3'b000} +: 8];
 
     logic [1:0] byte_of_word;
@@ -117,6 +127,9 @@ module eth_tx
 
     logic [7:0] frame_byte;
     assign frame_byte = position < 11'd62 ? header_byte : word[{~byte_of_word, 3'b000} +: 8];
+
+    logic [31:0] crc_next;
+    assign crc_next = crc32_byte(crc, tx_data);
 
     logic last_of_word;
     assign last_of_word = position == 11'd61 || (position >= 11'd62 && byte_of_word == 2'd3);
@@ -126,6 +139,8 @@ module eth_tx
             state <= IDLE;
             position <= '0;
             frame_bytes <= '0;
+            ip_length <= '0;
+            udp_length <= '0;
             crc <= '1;
             sum <= '0;
             checksum <= '0;
@@ -148,6 +163,8 @@ module eth_tx
                         sum <= '0;
                         payload_index <= '0;
                         frame_bytes <= arp ? 11'd60 : 11'd62 + {length, 2'b00};
+                        ip_length <= 16'd48 + {5'd0, length, 2'b00};
+                        udp_length <= 16'd28 + {5'd0, length, 2'b00};
                     end
                 end
                 PREAMBLE: begin
@@ -165,9 +182,11 @@ module eth_tx
                     // The folded sum is ready long before byte 24
                     if (position == 11'd0)
                         checksum <= ~fold(sum);
+                    // The CRC takes each byte from the output register, a cycle late
                     tx_valid <= 1'b1;
                     tx_data <= frame_byte;
-                    crc <= crc32_byte(crc, frame_byte);
+                    if (position != 11'd0)
+                        crc <= crc_next;
                     if (last_of_word) begin
                         word <= cache_data;
                         payload_index <= payload_index + (position == 11'd61 ? 8'd0 : 8'd1);
@@ -179,7 +198,12 @@ module eth_tx
                     end
                 end
                 FCS: begin
-                    tx_data <= ~crc[8 * position[1:0] +: 8];
+                    if (position[1:0] == 2'd0) begin
+                        crc <= crc_next;
+                        tx_data <= ~crc_next[7:0];
+                    end else begin
+                        tx_data <= ~crc[8 * position[1:0] +: 8];
+                    end
                     position <= position + 11'd1;
                     if (position[1:0] == 2'd3) begin
                         state <= GAP;

@@ -21,6 +21,7 @@ module host_bridge
     input  logic [15:0]  peer_port,
     input  logic [191:0] header,
     input  logic [10:0]  datagram_bytes,
+    input  logic [8:0]   payload_words,
     input  logic         request_slot,
     output logic         request_taken,
     output logic [1:0]   slot_busy,
@@ -137,17 +138,18 @@ module host_bridge
     logic [15:0] run_peer_port;
 
     // Bad request
-    logic [10:0] payload_words;
     logic        length_ok, sdram_access, register_access, bad_request;
     logic [23:0] end_word;
     logic        window_edge, crosses_window, touches_reboot;
-    assign payload_words = datagram_bytes >= 11'd24 ? (datagram_bytes - 11'd24) >> 2 : 11'd0;
     assign sdram_access = address[31:25] == 7'b0001_000;
     assign register_access = opcode == OP_READ || opcode == OP_WRITE || opcode == OP_BURST_READ
                              || opcode == OP_BURST_WRITE;
 
-    // Last word of a burst within its 32 MiB window; a carry means it runs into the next
-    assign end_word = {1'b0, address[24:2]} + {15'd0, length[8:0]} - 24'd1;
+    // Last word of a burst within its 32 MiB window; a carry means it runs into
+    // the next. It is registered: the header is complete at least four cycles
+    // (the FCS bytes) before the parser raises request_valid.
+    always_ff @(posedge clk)
+        end_word <= {1'b0, address[24:2]} + {15'd0, length[8:0]} - 24'd1;
     assign window_edge = address[31:25] == 7'b0001_000 || address[31:25] == 7'b0000_111;
     assign crosses_window = window_edge && end_word[23];
     assign touches_reboot = (opcode == OP_WRITE || opcode == OP_BURST_WRITE) && address[31:25] == 7'd0
@@ -156,18 +158,18 @@ module host_bridge
     always_comb begin
         case (opcode)
             OP_READ: length_ok = length == 16'd1 && flash_code == 8'd0;
-            OP_WRITE: length_ok = length == 16'd1 && payload_words >= 11'd1 && flash_code == 8'd0;
+            OP_WRITE: length_ok = length == 16'd1 && payload_words >= 9'd1 && flash_code == 8'd0;
             OP_BURST_READ: length_ok = length >= 16'd1 && length <= 16'd256 && flash_code == 8'd0;
             OP_BURST_WRITE: length_ok = length >= 16'd1 && length <= 16'd256 && flash_code == 8'd0
-                                        && {5'd0, payload_words} >= length;
+                                        && {7'd0, payload_words} >= length;
             OP_OPEN, OP_REBOOT: length_ok = length == 16'd0 && flash_code == 8'd0;
             OP_FLASH:
                 case (flash_code)
                     8'd1: length_ok = length == 16'd1;
                     8'd2: length_ok = length == 16'd64;
                     8'd3, 8'd4: length_ok = length == 16'd0;
-                    8'd5: length_ok = length == 16'd64 && payload_words >= 11'd64;
-                    8'd6: length_ok = length == 16'd2 && payload_words >= 11'd2;
+                    8'd5: length_ok = length == 16'd64 && payload_words >= 9'd64;
+                    8'd6: length_ok = length == 16'd2 && payload_words >= 9'd2;
                     default: length_ok = 1'b0;
                 endcase
             default: length_ok = 1'b0;
@@ -177,18 +179,44 @@ module host_bridge
     assign bad_request = datagram_bytes < 11'd24 || magic != 16'h5341 || version != 8'd1
                          || address[1:0] != 2'd0 || !length_ok || (register_access && crosses_window);
 
-    // Sequence number against the session
-    logic        same_session, is_last, is_previous, is_next, beyond_next;
-    logic [32:0] next_number;
-    assign same_session = session_open && host_nonce == session_host_nonce && bridge_nonce == session_bridge_nonce;
-    assign next_number = last_valid ? {1'b0, last} + 33'd1 : 33'd0;
-    assign is_last = last_valid && sequence_number == last;
-    assign is_previous = last_valid && last != 32'd0 && sequence_number == last - 32'd1;
-    assign is_next = {1'b0, sequence_number} == next_number;
-    assign beyond_next = {1'b0, sequence_number} > next_number;
+    // Sequence number against the session, from one difference to the last number
+    logic        same_host, same_session, is_last, is_previous, is_next, beyond_next;
+    logic [32:0] distance;
+    assign same_host = session_open && host_nonce == session_host_nonce;
+    assign same_session = same_host && bridge_nonce == session_bridge_nonce;
+    assign distance = {1'b0, sequence_number} - {1'b0, last};
+    assign is_last = last_valid && distance == 33'd0;
+    assign is_previous = last_valid && distance == '1;
+    assign is_next = last_valid ? distance == 33'd1 : sequence_number == 32'd0;
+    assign beyond_next = last_valid ? !distance[32] && distance[31:1] != 31'd0 : sequence_number != 32'd0;
 
     logic word_write;
     assign word_write = opcode == OP_WRITE || opcode == OP_BURST_WRITE;
+
+    // The request's checks are registered a cycle before the decision, which
+    // keeps the adders and comparators out of the decision's path. Only this
+    // sequence writes the protocol state, so it cannot change in between.
+    logic bad_request_r, same_host_r, same_session_r, is_last_r, is_previous_r, is_next_r, beyond_next_r;
+    logic sdram_access_r, touches_reboot_r, is_open_r, is_flash_r, is_reboot_r, gone_r;
+    logic [8:0] stream_count_r;
+
+    always_ff @(posedge clk) begin
+        bad_request_r <= bad_request;
+        same_host_r <= same_host;
+        same_session_r <= same_session;
+        is_last_r <= is_last;
+        is_previous_r <= is_previous;
+        is_next_r <= is_next;
+        beyond_next_r <= beyond_next;
+        sdram_access_r <= sdram_access;
+        touches_reboot_r <= touches_reboot;
+        is_open_r <= opcode == OP_OPEN;
+        is_flash_r <= opcode == OP_FLASH;
+        is_reboot_r <= opcode == OP_REBOOT;
+        gone_r <= cache_gone[sequence_number[0]];
+        stream_count_r <= opcode == OP_FLASH ? (flash_code == 8'd5 ? 9'd64 : flash_code == 8'd6 ? 9'd2 : 9'd0)
+                        : word_write ? length[8:0] : 9'd0;
+    end
 
     // Decision of the lookup
     typedef enum logic [2:0] {
@@ -210,36 +238,36 @@ module host_bridge
         answer_status = STATUS_OK;
         if (request_arp)
             action = ACT_ARP;
-        else if (bad_request)
+        else if (bad_request_r)
             answer_status = STATUS_BAD_REQUEST;
-        else if (opcode == OP_OPEN) begin
+        else if (is_open_r) begin
             if (running)
                 answer_status = STATUS_BUSY;
-            else if (session_open && host_nonce == session_host_nonce)
+            else if (same_host_r)
                 action = ACT_SAME_OPEN;
             else
                 action = ACT_OPEN;
-        end else if (!same_session)
+        end else if (!same_session_r)
             answer_status = STATUS_STATE_LOST;
-        else if (is_last && running)
+        else if (is_last_r && running)
             answer_status = STATUS_BUSY;
-        else if ((is_last || is_previous) && !cache_gone[sequence_number[0]])
+        else if ((is_last_r || is_previous_r) && !gone_r)
             action = ACT_REPLAY;
-        else if (is_last || is_previous)
+        else if (is_last_r || is_previous_r)
             answer_status = STATUS_STALE;
-        else if (is_next && running)
+        else if (is_next_r && running)
             answer_status = STATUS_BUSY;
-        else if (is_next) begin
+        else if (is_next_r) begin
             // The flash writer's ready holds back flash commands and reboots
-            if ((opcode == OP_FLASH || opcode == OP_REBOOT || touches_reboot) && !flash_ready)
+            if ((is_flash_r || is_reboot_r || touches_reboot_r) && !flash_ready)
                 answer_status = STATUS_BUSY;
-            else if (opcode == OP_FLASH || sdram_access)
+            else if (is_flash_r || sdram_access_r)
                 action = ACT_LONG;
-            else if (opcode == OP_REBOOT)
+            else if (is_reboot_r)
                 action = ACT_REBOOT;
             else
                 action = ACT_REGISTER;
-        end else if (beyond_next)
+        end else if (beyond_next_r)
             answer_status = STATUS_OUT_OF_ORDER;
         else
             answer_status = STATUS_STALE;
@@ -250,13 +278,22 @@ module host_bridge
     logic [7:0] engine_status;
     logic [8:0] engine_length;
 
-    typedef enum logic [2:0] {IDLE, LOAD, REG_PREPARE, REG_ISSUE, REG_WAIT, SEND} state_t;
+    typedef enum logic [3:0] {IDLE, CHECK, DECIDE, LOAD, REG_PREPARE, REG_ISSUE, REG_WAIT, REG_NEXT, SEND} state_t;
     state_t state;
 
     // Lookup: a completion first, then the held request
-    logic lookup_done, lookup_request;
+    logic lookup_done, lookup_start, lookup_request;
     assign lookup_done = state == IDLE && engine_done;
-    assign lookup_request = state == IDLE && !engine_done && request_valid && !request_taken && !rebooting;
+    assign lookup_start = state == IDLE && !engine_done && request_valid && !request_taken && !rebooting;
+    assign lookup_request = state == DECIDE;
+
+    // The decision is registered in CHECK and carried out in DECIDE
+    action_t    decision;
+    logic [3:0] decision_status;
+    always_ff @(posedge clk) begin
+        decision <= action;
+        decision_status <= answer_status;
+    end
 
     // Response as decided, loaded into the transmitter's registers in LOAD
     logic       from_run, session_nonces;
@@ -269,7 +306,7 @@ module host_bridge
     logic [20:0] word_address;
     logic        upper_zero;
     logic [6:0]  wait_count;
-    logic        word_is_mem, word_is_core, reboot_seen;
+    logic        word_is_mem, word_is_core, reboot_seen, last_word, word_was_busy;
     assign word_is_mem = upper_zero && word_address[20:12] == 9'd0;
     assign word_is_core = upper_zero && word_address[20:17] == 4'd0 && !word_is_mem;
 
@@ -291,9 +328,8 @@ module host_bridge
     logic [7:0] stream_index;
     logic [8:0] stream_count;
 
-    assign stream_start = lookup_request && (action == ACT_LONG || action == ACT_REGISTER);
-    assign stream_count = opcode == OP_FLASH ? (flash_code == 8'd5 ? 9'd64 : flash_code == 8'd6 ? 9'd2 : 9'd0)
-                        : word_write ? length[8:0] : 9'd0;
+    assign stream_start = lookup_request && (decision == ACT_LONG || decision == ACT_REGISTER);
+    assign stream_count = stream_count_r;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -322,8 +358,8 @@ module host_bridge
     assign payload_address = {stream_slot, stream_index};
 
     logic start_sdram, start_flash;
-    assign start_sdram = lookup_request && action == ACT_LONG && opcode != OP_FLASH;
-    assign start_flash = lookup_request && action == ACT_LONG && opcode == OP_FLASH;
+    assign start_sdram = lookup_request && decision == ACT_LONG && !is_flash_r;
+    assign start_flash = lookup_request && decision == ACT_LONG && is_flash_r;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -352,6 +388,8 @@ module host_bridge
             response_arp <= 1'b0;
             response_reboot <= 1'b0;
             word_index <= '0;
+            last_word <= 1'b0;
+            word_was_busy <= 1'b0;
             word_address <= '0;
             upper_zero <= 1'b0;
             wait_count <= '0;
@@ -380,17 +418,24 @@ module host_bridge
                         response_arp <= 1'b0;
                         response_reboot <= 1'b0;
                         state <= LOAD;
-                    end else if (lookup_request) begin
+                    end else if (lookup_start) begin
+                        state <= CHECK;
+                    end
+
+                CHECK:
+                    state <= DECIDE;
+
+                DECIDE: begin
                         from_run <= 1'b0;
-                        session_nonces <= action == ACT_OPEN || action == ACT_SAME_OPEN;
-                        response_status <= {4'd0, answer_status};
+                        session_nonces <= decision == ACT_OPEN || decision == ACT_SAME_OPEN;
+                        response_status <= {4'd0, decision_status};
                         response_opcode <= opcode;
                         response_length <= '0;
                         response_slot <= sequence_number[0];
-                        response_arp <= action == ACT_ARP;
-                        response_reboot <= action == ACT_REBOOT;
+                        response_arp <= decision == ACT_ARP;
+                        response_reboot <= decision == ACT_REBOOT;
                         state <= LOAD;
-                        case (action)
+                        case (decision)
                             ACT_REPLAY: begin
                                 response_status <= cache_status[sequence_number[0]];
                                 response_opcode <= cache_opcode[sequence_number[0]];
@@ -434,7 +479,7 @@ module host_bridge
                         endcase
                     end
 
-                // Our address is taken here, before a register write can change it
+                // The held request is released as the response is loaded
                 LOAD: begin
                     state <= SEND;
                     request_taken <= !from_run;
@@ -443,6 +488,7 @@ module host_bridge
                 REG_PREPARE:
                     // A write waits for its payload word
                     if (!word_write || stream_valid) begin
+                        last_word <= word_index + 9'd1 == length[8:0];
                         state <= REG_ISSUE;
                         wait_count <= '0;
                         mem_request <= word_is_mem;
@@ -452,18 +498,25 @@ module host_bridge
                 REG_ISSUE:
                     state <= REG_WAIT;
 
+                // The word's outcome is registered, and acted on in REG_NEXT
                 REG_WAIT: begin
                     wait_count <= wait_count + 7'd1;
-                    if (word_busy) begin
+                    word_was_busy <= word_busy;
+                    if (word_busy || word_finished)
+                        state <= REG_NEXT;
+                end
+
+                REG_NEXT:
+                    if (word_was_busy) begin
                         // Core in reset: not executed, the number stays unused
                         state <= LOAD;
                         response_status <= {4'd0, STATUS_BUSY};
                         if (!word_write)
                             cache_gone[sequence_number[0]] <= 1'b1;
-                    end else if (word_finished) begin
+                    end else begin
                         word_index <= word_index + 9'd1;
                         word_address <= word_address + 21'd4;
-                        if (word_index + 9'd1 == length[8:0]) begin
+                        if (last_word) begin
                             // Commit
                             state <= LOAD;
                             last <= sequence_number;
@@ -481,7 +534,6 @@ module host_bridge
                             state <= REG_PREPARE;
                         end
                     end
-                end
 
                 SEND:
                     if (tx_done) begin
@@ -504,25 +556,19 @@ module host_bridge
             reboot_seen <= 1'b1;
     end
 
-    // Transmitter registers, one source each apart from the completion's
-    logic [47:0] our_mac;
-    logic [31:0] our_ip;
-    logic [15:0] our_port;
-
+    // Transmitter registers, one source each apart from the completion's. The
+    // transmitter is idle at a lookup, so our address can go straight in.
     always_ff @(posedge clk) begin
         if (lookup_request || lookup_done) begin
-            our_mac <= mac_address;
-            our_ip <= ip_address;
-            our_port <= udp_port;
+            tx_our_mac <= mac_address;
+            tx_our_ip <= ip_address;
+            tx_our_port <= udp_port;
         end
         if (state == LOAD) begin
             tx_arp <= response_arp;
             tx_peer_mac <= from_run ? run_peer_mac : peer_mac;
             tx_peer_ip <= from_run ? run_peer_ip : peer_ip;
             tx_peer_port <= from_run ? run_peer_port : peer_port;
-            tx_our_mac <= our_mac;
-            tx_our_ip <= our_ip;
-            tx_our_port <= our_port;
             tx_opcode <= response_opcode;
             tx_host_nonce <= session_nonces ? session_host_nonce : host_nonce;
             tx_bridge_nonce <= session_nonces ? session_bridge_nonce : bridge_nonce;
@@ -540,12 +586,18 @@ module host_bridge
             tx_start <= state == LOAD;
     end
 
+    // The payload word is registered before it leaves, off the block RAM's output
+    logic [31:0] write_word;
+    always_ff @(posedge clk)
+        if (state == REG_PREPARE)
+            write_word <= payload_data;
+
     assign mem_write = word_write;
     assign mem_address = word_address[15:0];
-    assign mem_write_data = payload_data;
+    assign mem_write_data = write_word;
     assign core_write = word_write;
     assign core_address = word_address[17:0];
-    assign core_write_data = payload_data;
+    assign core_write_data = write_word;
 
     // Read data of a register access into the cache slot of its sequence number
     logic        register_read_word;
@@ -661,21 +713,38 @@ module host_bridge
     assign flash_write_data = payload_data;
     assign flash_read_ready = engine == FLASH_RUN;
 
-    // Cache writes: register reads, SDRAM read data and flash read data
+    // Cache writes: register reads, SDRAM read data and flash read data. They
+    // are registered, which is safe because a slot is read only after its commit.
+    logic        cache_write_next;
+    logic [8:0]  cache_address_next;
+    logic [31:0] cache_data_next;
+
     always_comb begin
-        cache_write = 1'b0;
-        cache_address = {sequence_number[0], word_index[7:0]};
-        cache_data = register_read_data;
+        cache_write_next = 1'b0;
+        cache_address_next = {sequence_number[0], word_index[7:0]};
+        cache_data_next = register_read_data;
         if (register_read_word) begin
-            cache_write = 1'b1;
+            cache_write_next = 1'b1;
         end else if (engine == SDRAM_DATA && !engine_write && engine_command_sent && sdram_read_valid) begin
-            cache_write = 1'b1;
-            cache_address = {last[0], engine_received[7:0]};
-            cache_data = sdram_read_data;
+            cache_write_next = 1'b1;
+            cache_address_next = {last[0], engine_received[7:0]};
+            cache_data_next = sdram_read_data;
         end else if (engine == FLASH_RUN && flash_read_valid) begin
-            cache_write = 1'b1;
-            cache_address = {last[0], engine_received[7:0]};
-            cache_data = flash_read_data;
+            cache_write_next = 1'b1;
+            cache_address_next = {last[0], engine_received[7:0]};
+            cache_data_next = flash_read_data;
         end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            cache_write <= 1'b0;
+        else
+            cache_write <= cache_write_next;
+    end
+
+    always_ff @(posedge clk) begin
+        cache_address <= cache_address_next;
+        cache_data <= cache_data_next;
     end
 endmodule

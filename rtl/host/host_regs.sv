@@ -8,8 +8,8 @@
 module host_regs #(
     parameter logic [31:0] BUILD_ID = 32'h0,
     parameter logic [31:0] FEATURES = 32'h0,
-    parameter int PHY_RESET_CYCLES = 1_250_000,
-    parameter int LED_CYCLES = 12_500_000
+    parameter int PHY_RESET_TICKS = 77,
+    parameter int LED_TICKS = 763
 ) (
     input  logic        clk,
     input  logic        rst,
@@ -76,17 +76,23 @@ module host_regs #(
             tx_frames <= tx_frames + 32'd1;
     end
 
+    // Registers sit at 0x0000 to 0x01FC, decoded from their word index
+    logic       in_range;
+    logic [6:0] word;
+    assign in_range = reg_address[15:9] == 7'd0 && reg_address[1:0] == 2'd0;
+    assign word = reg_address[8:2];
+
     logic write_strobe;
-    assign write_strobe = reg_request && reg_write && !rst;
+    assign write_strobe = reg_request && reg_write && !rst && in_range;
 
     always_ff @(posedge clk) begin
         if (write_strobe)
-            case (reg_address)
-                16'h000C: scratch <= reg_write_data;
-                16'h0100: mac_high <= reg_write_data[15:0];
-                16'h0104: mac_low <= reg_write_data;
-                16'h0108: ip <= reg_write_data;
-                16'h010C: port <= reg_write_data[15:0];
+            case (word)
+                7'h03: scratch <= reg_write_data;
+                7'h40: mac_high <= reg_write_data[15:0];
+                7'h41: mac_low <= reg_write_data;
+                7'h42: ip <= reg_write_data;
+                7'h43: port <= reg_write_data[15:0];
                 default: ;
             endcase
     end
@@ -104,7 +110,7 @@ module host_regs #(
         for (int i = 0; i < 3; i++)
             if (lock_last[i] && !lock_sync[i])
                 lock_lost[i] <= 1'b1;
-            else if (write_strobe && reg_address == 16'h0014 && reg_write_data[8 + i])
+            else if (write_strobe && word == 7'h05 && reg_write_data[8 + i])
                 lock_lost[i] <= 1'b0;
     end
 
@@ -116,7 +122,7 @@ module host_regs #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             mem_reset_pending <= 1'b0;
-        else if (write_strobe && reg_address == 16'h0010 && reg_write_data[3])
+        else if (write_strobe && word == 7'h04 && reg_write_data[3])
             mem_reset_pending <= 1'b1;
         else if (response_sent)
             mem_reset_pending <= 1'b0;
@@ -125,7 +131,7 @@ module host_regs #(
     always_ff @(posedge clk) begin
         for (int i = 0; i < 5; i++)
             if (i == 3 ? (mem_reset_pending && response_sent)
-                       : (write_strobe && reg_address == 16'h0010 && reg_write_data[i]))
+                       : (write_strobe && word == 7'h04 && reg_write_data[i]))
                 hold[i] <= 6'd32;
             else if (hold[i] != 0)
                 hold[i] <= hold[i] - 6'd1;
@@ -135,7 +141,13 @@ module host_regs #(
         for (int i = 0; i < 5; i++)
             reset_request[i] = hold[i] != 0;
 
-    assign reboot_write = write_strobe && reg_address == 16'h0018 && reg_write_data == REBOOT_KEY;
+    // Seen by the bridge with the ack, one cycle after the request
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            reboot_write <= 1'b0;
+        else
+            reboot_write <= write_strobe && word == 7'h06 && reg_write_data == REBOOT_KEY;
+    end
 
     // MDIO: 64 bit times of 64 mem cycles, MDC low for the first half of each
     logic        mdio_busy, mdio_read;
@@ -167,7 +179,7 @@ module host_regs #(
             if (!mdio_busy) begin
                 mdc <= 1'b0;
                 mdio_drive <= 1'b0;
-                if (write_strobe && reg_address == 16'h0110 && reg_write_data[31]) begin
+                if (write_strobe && word == 7'h44 && reg_write_data[31]) begin
                     mdio_busy <= 1'b1;
                     mdio_read <= !reg_write_data[30];
                     mdio_phy <= reg_write_data[20:16];
@@ -197,26 +209,33 @@ module host_regs #(
 
     // Read data lands in MDIO_DATA when the frame ends
     always_ff @(posedge clk) begin
-        if (write_strobe && reg_address == 16'h0114)
+        if (write_strobe && word == 7'h45)
             mdio_data <= reg_write_data[15:0];
         else if (mdio_busy && mdio_read && mdio_phase == 6'd32 && mdio_bit == 6'd63)
             mdio_data <= {mdio_frame[14:0], mdio_in_sync};
     end
 
-    // PHY reset after configuration
-    logic [20:0] phy_reset_count = '0;
+    // Slow tick every 2^14 mem cycles (131 us) for the PHY reset and the LED
+    logic [13:0] prescale = '0;
+    logic        tick;
     always_ff @(posedge clk)
-        if (phy_reset_count != 21'(PHY_RESET_CYCLES))
-            phy_reset_count <= phy_reset_count + 21'd1;
-    assign phy_reset_n = phy_reset_count == 21'(PHY_RESET_CYCLES);
+        prescale <= prescale + 14'd1;
+    assign tick = prescale == '1;
+
+    // PHY reset after configuration
+    logic [7:0] phy_reset_count = '0;
+    always_ff @(posedge clk)
+        if (tick && phy_reset_count != 8'(PHY_RESET_TICKS))
+            phy_reset_count <= phy_reset_count + 8'd1;
+    assign phy_reset_n = phy_reset_count == 8'(PHY_RESET_TICKS);
 
     // Frame LED, lit for 0.1 s after each good frame
-    logic [23:0] led_count = '0;
+    logic [9:0] led_count = '0;
     always_ff @(posedge clk)
         if (count_rx_good)
-            led_count <= 24'(LED_CYCLES);
-        else if (led_count != 0)
-            led_count <= led_count - 24'd1;
+            led_count <= 10'(LED_TICKS);
+        else if (tick && led_count != 0)
+            led_count <= led_count - 10'd1;
     assign frame_led = led_count != 0;
 
     // Read port
@@ -227,25 +246,25 @@ module host_regs #(
         end else begin
             reg_ack <= 1'b0;
             reg_read_data <= '0;
-            if (reg_request) begin
+            if (reg_request && in_range) begin
                 reg_ack <= 1'b1;
-                case (reg_address)
-                    16'h0000: reg_read_data <= VERSION;
-                    16'h0004: reg_read_data <= BUILD_ID;
-                    16'h0008: reg_read_data <= FEATURES;
-                    16'h000C: reg_read_data <= scratch;
-                    16'h0014: reg_read_data <= {21'd0, lock_lost, 5'd0, lock_sync};
-                    16'h0100: reg_read_data <= {16'd0, mac_high};
-                    16'h0104: reg_read_data <= mac_low;
-                    16'h0108: reg_read_data <= ip;
-                    16'h010C: reg_read_data <= {16'd0, port};
-                    16'h0110: reg_read_data <= {mdio_busy, !mdio_read, 9'd0, mdio_phy, 3'd0, mdio_register, 8'd0};
-                    16'h0114: reg_read_data <= {16'd0, mdio_data};
-                    16'h0118: reg_read_data <= rx_frames;
-                    16'h011C: reg_read_data <= rx_bad_fcs;
-                    16'h0120: reg_read_data <= rx_dropped;
-                    16'h0124: reg_read_data <= tx_frames;
-                    16'h0010, 16'h0018: ;
+                case (word)
+                    7'h00: reg_read_data <= VERSION;
+                    7'h01: reg_read_data <= BUILD_ID;
+                    7'h02: reg_read_data <= FEATURES;
+                    7'h03: reg_read_data <= scratch;
+                    7'h05: reg_read_data <= {21'd0, lock_lost, 5'd0, lock_sync};
+                    7'h40: reg_read_data <= {16'd0, mac_high};
+                    7'h41: reg_read_data <= mac_low;
+                    7'h42: reg_read_data <= ip;
+                    7'h43: reg_read_data <= {16'd0, port};
+                    7'h44: reg_read_data <= {mdio_busy, !mdio_read, 9'd0, mdio_phy, 3'd0, mdio_register, 8'd0};
+                    7'h45: reg_read_data <= {16'd0, mdio_data};
+                    7'h46: reg_read_data <= rx_frames;
+                    7'h47: reg_read_data <= rx_bad_fcs;
+                    7'h48: reg_read_data <= rx_dropped;
+                    7'h49: reg_read_data <= tx_frames;
+                    7'h04, 7'h06: ;
                     default: reg_ack <= 1'b0;
                 endcase
             end

@@ -73,9 +73,15 @@ module host_rx_fifo (
         end
     end
 
+    // Room is registered, so it lags one write behind: at most 13 entries plus that one
     logic [4:0] write_fill;
+    logic       room = 1'b0;
     assign write_fill = write_pointer - gray_to_binary(read_gray_sync);
-    assign write_ready = !rst_write && !await_flush && !flush_sync && !flush_ack && write_fill < 5'd14;
+
+    always_ff @(posedge clk_write)
+        room <= write_fill < 5'd12;
+
+    assign write_ready = !rst_write && !await_flush && !flush_sync && !flush_ack && room;
 
     always_ff @(posedge clk_write) begin
         if (write && write_ready) begin

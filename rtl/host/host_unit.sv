@@ -8,8 +8,8 @@
 module host_unit #(
     parameter logic [31:0] BUILD_ID = 32'h0,
     parameter logic [31:0] FEATURES = 32'h0,
-    parameter int PHY_RESET_CYCLES = 1_250_000,
-    parameter int LED_CYCLES = 12_500_000
+    parameter int PHY_RESET_TICKS = 77,
+    parameter int LED_TICKS = 763
 ) (
     input  logic         reset_pin,
     input  logic         clk_mem,
@@ -138,6 +138,7 @@ module host_unit #(
     logic [15:0]  peer_port;
     logic [191:0] header;
     logic [10:0]  datagram_bytes;
+    logic [8:0]   payload_words;
     logic [1:0]   slot_busy;
     logic         request_ram_write;
     logic [8:0]   request_ram_address;
@@ -160,6 +161,7 @@ module host_unit #(
         .peer_port(peer_port),
         .header(header),
         .datagram_bytes(datagram_bytes),
+        .payload_words(payload_words),
         .request_slot(request_slot),
         .request_taken(request_taken),
         .slot_busy(slot_busy),
@@ -209,6 +211,7 @@ module host_unit #(
         .peer_port(peer_port),
         .header(header),
         .datagram_bytes(datagram_bytes),
+        .payload_words(payload_words),
         .request_slot(request_slot),
         .request_taken(request_taken),
         .slot_busy(slot_busy),
@@ -323,8 +326,8 @@ module host_unit #(
     host_regs #(
         .BUILD_ID(BUILD_ID),
         .FEATURES(FEATURES),
-        .PHY_RESET_CYCLES(PHY_RESET_CYCLES),
-        .LED_CYCLES(LED_CYCLES)
+        .PHY_RESET_TICKS(PHY_RESET_TICKS),
+        .LED_TICKS(LED_TICKS)
     ) registers (
         .clk(clk_mem),
         .rst(rst_mem),

@@ -1,4 +1,4 @@
-// RGMII and MDIO pin cells
+// RGMII pin cells
 //
 // Receive data and control pass an input delay that matches the receive clock's
 // insertion delay into the fabric and are captured by input DDR registers on
@@ -10,7 +10,6 @@ module rgmii_io (
     input  logic [3:0] rgmii_rxd,
     output logic       rgmii_tx_ctl,
     output logic [3:0] rgmii_txd,
-    inout  wire        mdio,
 
     output logic       clk_eth_rx,
     output logic [4:0] rx_rise,
@@ -18,11 +17,7 @@ module rgmii_io (
 
     input  logic       clk_mem,
     input  logic [4:0] tx_rise,
-    input  logic [4:0] tx_fall,
-
-    input  logic       mdio_out,
-    input  logic       mdio_drive,
-    output logic       mdio_in
+    input  logic [4:0] tx_fall
 );
     assign clk_eth_rx = rgmii_rxc;
 
@@ -42,6 +37,4 @@ module rgmii_io (
     end
     assign rgmii_tx_ctl = tx_pins[4];
     assign rgmii_txd = tx_pins[3:0];
-
-    BB mdio_buffer (.I(mdio_out), .T(!mdio_drive), .O(mdio_in), .B(mdio));
 endmodule

@@ -81,6 +81,7 @@ module analyzer_top #(
     // Resets
     logic rst_link_l, rst_link_r, rst_core, rst_mem;
     logic [3:0] reset_request;
+    logic [3:0] host_reset_request;
 
     reset_unit resets (
         .reset_pin(~reset_n),
@@ -139,7 +140,7 @@ module analyzer_top #(
     always_ff @(posedge clk_mem)
         test_reset_request <= test_reset_request;
 
-    assign reset_request = test_reset_request;
+    assign reset_request = test_reset_request | host_reset_request;
 
     // Link receiver
     logic        ce;
@@ -188,12 +189,44 @@ module analyzer_top #(
     logic [5:0] phase_ctrl;
     logic       counter_clear;
 
+    // Core register port, driven by the register bus. The testbench's write
+    // flops share it while the top-level cases still use them, so a write from
+    // them is a request on every cycle that regs_write is high.
+    logic        core_reg_request;
+    logic        core_reg_write;
+    logic [17:0] core_reg_address;
+    logic [31:0] core_reg_write_data;
+    logic        core_reg_ack;
+    logic [31:0] core_reg_read_data;
+    logic        bus_request;
+    logic        bus_write;
+    logic [17:0] bus_address;
+    logic [31:0] bus_write_data;
+    logic        regs_ack;
+    logic [31:0] regs_read_data;
+
+    // Mem-domain register port of the bridge
+    logic        mem_reg_request;
+    logic        mem_reg_write;
+    logic [15:0] mem_reg_address;
+    logic [31:0] mem_reg_write_data;
+    logic        mem_reg_ack;
+    logic [31:0] mem_reg_read_data;
+
+    assign core_reg_request = bus_request | regs_write;
+    assign core_reg_write = bus_write | regs_write;
+    assign core_reg_address = regs_write ? {2'b00, regs_address} : bus_address;
+    assign core_reg_write_data = regs_write ? regs_write_data : bus_write_data;
+
     core_regs registers (
         .clk(clk_core),
         .rst(rst_core),
-        .write(regs_write),
-        .address(regs_address),
-        .write_data(regs_write_data),
+        .reg_request(core_reg_request),
+        .reg_write(core_reg_write),
+        .reg_address(core_reg_address),
+        .reg_write_data(core_reg_write_data),
+        .reg_ack(regs_ack),
+        .reg_read_data(regs_read_data),
         .phase_ctrl(phase_ctrl),
         .counter_clear(counter_clear)
     );
@@ -257,27 +290,19 @@ module analyzer_top #(
     // core register port and the drain port are tied off until the register
     // bus and the drain engine drive them. start_hold is for the core-stream
     // source, which does not take it yet.
-    logic        core_reg_request;
-    logic        core_reg_write;
-    logic [17:0] core_reg_address;
-    logic [31:0] core_reg_write_data;
-    (* keep *) logic        stats_reg_ack;
-    (* keep *) logic [31:0] stats_reg_read_data;
+    logic        stats_reg_ack;
+    logic [31:0] stats_reg_read_data;
     logic [14:0] drain_address;
     logic [35:0] drain_data;
     logic        drain_frozen;
     logic        drain_done;
     logic        start_hold;
 
-    assign core_reg_request = 1'b0;
-    assign core_reg_write = 1'b0;
-    assign core_reg_address = '0;
-    assign core_reg_write_data = '0;
     assign drain_address = '0;
     assign drain_done = 1'b0;
 
     logic unused_stats;
-    assign unused_stats = ^{drain_data, drain_frozen, start_hold, stats_reg_ack, stats_reg_read_data};
+    assign unused_stats = ^{drain_data, drain_frozen, start_hold};
 
     statistics stats (
         .clk(clk_core),
@@ -336,16 +361,8 @@ module analyzer_top #(
         BB dq_buffer (.I(1'b0), .T(1'b1), .O(), .B(sdram_dq[i]));
     end
 
-    // PHY held in reset, management bus released
-    assign rgmii_tx_ctl = 1'b0;
-    assign rgmii_txd = '0;
-    assign mdc = 1'b0;
-    assign phy_reset_n = 1'b0;
 
-    BB mdio_buffer (.I(1'b0), .T(1'b1), .O(), .B(mdio));
-
-    // Flash writer and reboot timer. Its command, register and reboot ports
-    // are idle until the register bridge drives them.
+    // Flash writer and reboot timer, on the bridge's command, register and reboot ports
     logic        flash_ready;
     logic        flash_request;
     logic [2:0]  flash_command;
@@ -364,17 +381,6 @@ module analyzer_top #(
     logic        reboot_pull;
     logic        flash_spi_clock;
 
-    assign flash_request = 1'b0;
-    assign flash_command = '0;
-    assign flash_address = '0;
-    assign flash_write_valid = 1'b0;
-    assign flash_write_data = '0;
-    assign flash_read_ready = 1'b0;
-    assign reboot_request = 1'b0;
-
-    logic unused_flash;
-    assign unused_flash = ^{flash_ready, flash_write_ready, flash_read_valid, flash_read_data, flash_done,
-                            flash_result, flash_reg_ack, flash_reg_read_data};
 
     flash_writer flash (
         .clk(clk_mem),
@@ -391,10 +397,10 @@ module analyzer_top #(
         .flash_read_data(flash_read_data),
         .flash_done(flash_done),
         .flash_result(flash_result),
-        .reg_request(1'b0),
-        .reg_write(1'b0),
-        .reg_address(16'd0),
-        .reg_write_data(32'd0),
+        .reg_request(mem_reg_request),
+        .reg_write(mem_reg_write),
+        .reg_address(mem_reg_address),
+        .reg_write_data(mem_reg_write_data),
         .reg_ack(flash_reg_ack),
         .reg_read_data(flash_reg_read_data),
         .reboot_request(reboot_request),
@@ -411,7 +417,97 @@ module analyzer_top #(
     OBZ reboot_buffer (.I(1'b0), .T(~reboot_pull), .O(reboot_n));
 
 
-    // Status LEDs. Playback (led[2]) and the Ethernet MAC (led[3]) are not built yet.
+    // Ethernet MAC, register bridge and register bus
+    logic        clk_eth_rx;
+    logic [4:0]  rx_rise, rx_fall, tx_rise, tx_fall;
+    logic        mdio_out, mdio_drive, mdio_in;
+    logic        host_frame_led;
+
+    assign core_reg_ack = regs_ack | stats_reg_ack;
+    assign core_reg_read_data = regs_read_data | stats_reg_read_data;
+
+    rgmii_io ethernet_pins (
+        .rgmii_rxc(rgmii_rxc),
+        .rgmii_rx_ctl(rgmii_rx_ctl),
+        .rgmii_rxd(rgmii_rxd),
+        .rgmii_tx_ctl(rgmii_tx_ctl),
+        .rgmii_txd(rgmii_txd),
+        .clk_eth_rx(clk_eth_rx),
+        .rx_rise(rx_rise),
+        .rx_fall(rx_fall),
+        .clk_mem(clk_mem),
+        .tx_rise(tx_rise),
+        .tx_fall(tx_fall)
+    );
+
+    // An inout through a submodule would leave a scope cell behind after flattening
+    BB mdio_buffer (.I(mdio_out), .T(~mdio_drive), .O(mdio_in), .B(mdio));
+
+    assign mem_reg_ack = flash_reg_ack;
+    assign mem_reg_read_data = flash_reg_read_data;
+
+    // The SDRAM host port is answered here until the arbiter lands: writes are
+    // dropped and reads return 0
+    host_unit ethernet (
+        .reset_pin(~reset_n),
+        .clk_mem(clk_mem),
+        .rst_mem(rst_mem),
+        .clk_core(clk_core),
+        .rst_core(rst_core),
+        .clk_eth_rx(clk_eth_rx),
+        .rx_rise(rx_rise),
+        .rx_fall(rx_fall),
+        .tx_rise(tx_rise),
+        .tx_fall(tx_fall),
+        .mdc(mdc),
+        .mdio_out(mdio_out),
+        .mdio_drive(mdio_drive),
+        .mdio_in(mdio_in),
+        .phy_reset_n(phy_reset_n),
+        .frame_led(host_frame_led),
+        .link_pll_lock(link_pll_lock),
+        .core_pll_lock(core_pll_lock),
+        .mem_pll_lock(mem_pll_lock),
+        .reset_request(host_reset_request),
+        .mem_reg_request(mem_reg_request),
+        .mem_reg_write(mem_reg_write),
+        .mem_reg_address(mem_reg_address),
+        .mem_reg_write_data(mem_reg_write_data),
+        .mem_reg_ack(mem_reg_ack),
+        .mem_reg_read_data(mem_reg_read_data),
+        .core_reg_request(bus_request),
+        .core_reg_write(bus_write),
+        .core_reg_address(bus_address),
+        .core_reg_write_data(bus_write_data),
+        .core_reg_ack(core_reg_ack),
+        .core_reg_read_data(core_reg_read_data),
+        .sdram_command_valid(),
+        .sdram_command_ready(1'b1),
+        .sdram_command_write(),
+        .sdram_command_address(),
+        .sdram_command_length(),
+        .sdram_write_valid(),
+        .sdram_write_ready(1'b1),
+        .sdram_write_data(),
+        .sdram_read_valid(1'b1),
+        .sdram_read_ready(),
+        .sdram_read_data(32'd0),
+        .flash_ready(flash_ready),
+        .flash_request(flash_request),
+        .flash_command(flash_command),
+        .flash_address(flash_address),
+        .flash_write_valid(flash_write_valid),
+        .flash_write_ready(flash_write_ready),
+        .flash_write_data(flash_write_data),
+        .flash_read_valid(flash_read_valid),
+        .flash_read_ready(flash_read_ready),
+        .flash_read_data(flash_read_data),
+        .flash_done(flash_done),
+        .flash_result(flash_result),
+        .reboot_request(reboot_request)
+    );
+
+    // Status LEDs. Playback (led[2]) is not built yet.
     // led[1] is lit for 0.1 s after each committed block, seen as a block
     // record (0xB1) at the start of a result record.
     localparam logic [23:0] BLOCK_LED_CYCLES = 24'd9_000_000;
@@ -436,5 +532,5 @@ module analyzer_top #(
     assign led[0] = trained[0] & trained[1];
     assign led[1] = block_led_count != 0;
     assign led[2] = 1'b0;
-    assign led[3] = 1'b0;
+    assign led[3] = host_frame_led;
 endmodule

@@ -165,8 +165,8 @@ public:
         top_->eval();
         run(20);
         top_->reset_pin = 0;
-        // PHY reset (64 cycles in the bench) and the eth_rx reset release
-        run(200);
+        // PHY reset (one tick of 2^14 cycles in the bench) and the eth_rx reset release
+        run(16600);
     }
     ~Bench() {
         top_->final();
@@ -352,8 +352,10 @@ public:
     uint16_t mdio_last_write = 0;
 
     std::deque<tb::RgmiiFrame> arps_;
+    uint64_t crossing_min = ~0ull, crossing_max = 0;
 
 private:
+    uint64_t crossing_start_ = 0;
     struct Command {
         bool write;
         uint32_t address;
@@ -375,6 +377,12 @@ private:
 
     void after_edge() {
         ++mem_cycles_;
+        if (top_->crossing_request) crossing_start_ = mem_cycles_;
+        if (top_->crossing_done) {
+            uint64_t span = mem_cycles_ - crossing_start_;
+            crossing_min = std::min(crossing_min, span);
+            crossing_max = std::max(crossing_max, span);
+        }
         if (top_->reboot_request) ++reboot_requests;
         if (top_->rst_mem) {
             // The arbiter and the writer are in the mem domain and reset with it
@@ -607,10 +615,18 @@ void session(Bench& b) {
 
     // Core latency at both ends of 1 to 64
     b.top()->core_latency = 64;
+    b.crossing_min = ~0ull;
+    b.crossing_max = 0;
     b.write(0x1008, 0x64, "core write acked after 64 cycles");
+    std::printf("core access at unit latency 64: %llu mem cycles from request to answer\n",
+                static_cast<unsigned long long>(b.crossing_max));
     b.check(b.read(0x1008, "core read acked after 64 cycles") == 0x64, "core register at latency 64");
     b.top()->core_latency = 1;
+    b.crossing_min = ~0ull;
+    b.crossing_max = 0;
     b.check(b.read(0x1008, "core read acked after 1 cycle") == 0x64, "core register at latency 1");
+    std::printf("core access at unit latency 1: %llu to %llu mem cycles from request to answer\n",
+                static_cast<unsigned long long>(b.crossing_min), static_cast<unsigned long long>(b.crossing_max));
     b.top()->core_latency = 3;
 
     // SDRAM window: a full burst with stalls, read back, and a single word
@@ -634,7 +650,9 @@ void session(Bench& b) {
     b.write(0x0110, 0xC0000000u | (1u << 16) | (4u << 8), "MDIO write start");
     b.run(64 * 64 + 200);
     b.check(b.mdio_writes == 1 && b.mdio_last_write == 0xBEEF, "MDIO write seen by the PHY");
-    b.check(b.top()->frame_led || true, "frame LED");
+    b.check(b.top()->frame_led, "frame LED lit after a frame");
+    b.run(3 * 16384);
+    b.check(!b.top()->frame_led, "frame LED dark again");
 }
 
 void replay(Bench& b) {
@@ -822,6 +840,15 @@ void reboot(Bench& b) {
     b.expect(r, STATE_LOST, "resend of reboot 0 after the reconfiguration");
     b.run(200);
     b.check(b.reboot_requests == before + 1, "no second reboot");
+
+    // The REBOOT register does the same, and another value is ignored
+    b.open_session(0xD6D60002);
+    b.write(0x0018, 0x12345678, "REBOOT with another value");
+    b.run(200);
+    b.check(b.reboot_requests == before + 1, "no reboot for another value");
+    b.write(0x0018, 0x5245424F, "REBOOT with the key");
+    b.run(200);
+    b.check(b.reboot_requests == before + 2, "reboot request after the REBOOT write's response");
 }
 
 // F7: a resend reaching the lookup around the first copy's commit

@@ -53,17 +53,23 @@ module host_bench (
     input  logic [31:0] flash_read_data,
     input  logic        flash_done,
     input  logic [7:0]  flash_result,
-    output logic        reboot_request
+    output logic        reboot_request,
+
+    // Bridge side of the core crossing, for latency figures
+    output logic        crossing_request,
+    output logic        crossing_done
 );
+    assign crossing_request = host.crossing_request;
+    assign crossing_done = host.crossing_done;
+
     // Resets: bench requests and the host's RESET_CTRL
     reset_sync mem_reset (.clk(clk_mem), .reset_in(reset_pin | mem_reset_request | reset_request[3]), .reset(rst_mem));
     reset_sync core_reset (.clk(clk_core), .reset_in(reset_pin | core_reset_request | reset_request[2]), .reset(rst_core));
 
     // Pins
-    // MDIO bypasses its pin buffer: the bench resolves the line itself
+    // The bench resolves the MDIO line itself
     logic       clk_eth_rx;
     logic [4:0] rx_rise, rx_fall, tx_rise, tx_fall;
-    wire        mdio_unused;
 
     rgmii_io pins (
         .rgmii_rxc(rgmii_rxc),
@@ -71,16 +77,12 @@ module host_bench (
         .rgmii_rxd(rgmii_rxd),
         .rgmii_tx_ctl(rgmii_tx_ctl),
         .rgmii_txd(rgmii_txd),
-        .mdio(mdio_unused),
         .clk_eth_rx(clk_eth_rx),
         .rx_rise(rx_rise),
         .rx_fall(rx_fall),
         .clk_mem(clk_mem),
         .tx_rise(tx_rise),
-        .tx_fall(tx_fall),
-        .mdio_out(mdio_out),
-        .mdio_drive(mdio_drive),
-        .mdio_in()
+        .tx_fall(tx_fall)
     );
 
     ODDRX1F txc_out (.SCLK(clk_mem_txc), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
@@ -149,8 +151,8 @@ module host_bench (
 
     host_unit #(
         .BUILD_ID(32'h1234_5678),
-        .PHY_RESET_CYCLES(64),
-        .LED_CYCLES(1000)
+        .PHY_RESET_TICKS(1),
+        .LED_TICKS(2)
     ) host (
         .reset_pin(reset_pin),
         .clk_mem(clk_mem),

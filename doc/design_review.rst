@@ -2,7 +2,7 @@
 Design review
 =============
 
-Before any design work the architecture was worked through with concrete cases: rates, buffer depths, clock crossings, resources and pins, each followed step by step until it either held or failed. Only faults that a case could show were kept. Each one changed the design or is kept for the reason given. Findings R1 to R13 come from the first pass over the plan. D1 to D6 come from later changes to the architecture, which were worked through the same way. F1 to F8 were found during the work, by the model's acceptance runs, the Murphi models of the register bridge and the flash update, and the first full-size place and route. F8 is still open.
+Before any design work the architecture was worked through with concrete cases: rates, buffer depths, clock crossings, resources and pins, each followed step by step until it either held or failed. Only faults that a case could show were kept. Each one changed the design or is kept for the reason given. Findings R1 to R13 come from the first pass over the plan. D1 to D7 come from later changes to the architecture, which were worked through the same way. F1 to F8 were found during the work, by the model's acceptance runs, the Murphi models of the register bridge and the flash update, and the first full-size place and route. F8 is still open.
 
 Severity is blocker (the analyzer gives wrong results or stops in normal use), major (wrong results or a hang after a fault the analyzer must survive) or minor (a limit or a latency, with results still right). The last column names tests that exist now. Where none exists yet, it says so.
 
@@ -39,7 +39,7 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - The clock is lost at symbol 40,000. About 38,000 symbols are already in the histograms and error-vector sums and the block's slips are logged, so the voided block leaves results.
      - Major
      - Each block is binned in its own lane banks and merged only when valid (32 RAMs per polarization). Error-vector sums and slips are held until the verdict.
-     - ``lost_clock_mid_block.case``, ``lost_clock_right.case``, ``block_too_long.case``, ``header_crc_error.case``, ``slip_queue_overflow.case`` and the chain bench's ``stalls_voids`` for counters and slip logs. Histograms and error-vector sums: not written, the statistics are not built.
+     - ``lost_clock_mid_block.case``, ``lost_clock_right.case``, ``block_too_long.case``, ``header_crc_error.case``, ``slip_queue_overflow.case`` and the chain bench's ``stalls_voids`` for counters and slip logs. Histograms and error-vector sums: the statistics unit bench (make stats-unit, scenarios ``blocks`` and ``reset``) with voided blocks at the input and by verdict, and core resets in a binning and in a merge.
    * - R6
      - A slip is declared 300 symbols after it happened, when its error flags have left a 256-symbol history, so they are counted as plain errors. A slip in the last 256 symbols of a block is flushed before it is confirmed.
      - Major
@@ -99,7 +99,7 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - Block n ends valid in set A, block n+1 in set B breaks off after 3,000 symbols, and good block n+2 reaches the histogram about 1,720 cycles after the end of n. A is still being merged and B holds voided counts that need a clear, so n+2's counts are lost or mixed.
      - Major
      - The three spare bits of a bin word hold a block tag and a stale tag counts as zero, so a voided set is reused at once. Tags are swept before reuse, and a block start is held in the rare case that no clean tag is left (specification, Set allocation and hold).
-     - ``review_short_then_good.case`` and ``block_too_short.case`` check the voids and the commit. The histogram part: not written, the statistics are not built.
+     - ``review_short_then_good.case`` and ``block_too_short.case`` check the voids and the commit. The histogram part: the statistics unit bench (make stats-unit) runs block n valid, n+1 voided after 3,000 symbols and n+2 valid at the minimum gap with the chain's latencies, then seven voided blocks in a row that exhaust a set's tags and hold the next start, and compares every bin and every error-vector word with the model (scenario ``tags``). Scenario ``short`` runs eight 4,096-symbol blocks at the minimum gap with merges waiting behind each other. A live stream that exhausts the tags is not covered, because the link merger does not yet take ``start_hold``.
    * - D5
      - In joint mode each polarization is derotated with its own estimate. A difference of 0.00001 rad per symbol turns Y against X by 0.66 rad over a block, 6.7 test-phase steps, so the summed window sums lose their common minimum late in the block.
      - Blocker for the upgrade
@@ -110,6 +110,11 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - Major
      - The host opens a session with its own nonce and the bridge adds its own. After a reboot no session is open, so an old request is refused until the host opens a new one.
      - Murphi model ``model/murphi/bridge_protocol.m`` (make murphi-check, and make murphi-mutants with ``bridge-no-nonce``). Testbench: planned case 1 below, not written, the bridge is not built.
+   * - D7
+     - A 16-QAM block runs 3 dB below its operating point. One chosen phase now serves the three symbols of a cycle, and the L1 distance flattens the window sums, so the margin between the chosen phase and the best phase at least 5 steps away falls to 0.003 of the sums' spread (0.036 with the per-symbol search and the squared distance). A single noisy window can then move the index by more than half the range, and the unwrap takes a quarter-turn step that the old search would not take. The model study saw one block do so at 14.33 and 13.83 dB, once declared as a slip.
+     - Minor
+     - Kept. The change costs 0.03 to 0.04 dB at a BER of 10^-3, meets every acceptance target, and no block with a good frequency estimate slipped down to 3.5 dB below the operating points. It takes each phase search from 19,548 to 11,022 packed logic cells. The specification states about 3 dB of 16-QAM unwrap margin. If more is needed, the per-cycle search with the squared distance keeps the old margin for about 4,000 cells more per polarization (runs/ooc-phase-search-cycle.md).
+     - Unwrap-margin rows of ``runs/accept-2026-12-20d.md`` (make accept). ``test_phase_search`` and ``test_trace`` check the per-cycle rule against a direct evaluation, block lengths of every remainder modulo 3 included (make model-test). The chain bench (make chain-unit, chain-unit-full) checks the RTL against the model.
    * - F1
      - A PRBS checker locked after a run of 16 matches. One bit error during acquisition spoils only the two predictions that read it, so t1, t2 and t3 could lock with the wrong bit still in the register and then predicted a wrong stream with 35 to 52% errors. At the acceptance operating points that hit 95 of 1,600 16-QAM tributaries (``runs/accept-2026-12-20.md``).
      - Blocker

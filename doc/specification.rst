@@ -2246,8 +2246,8 @@ The first flop of every synchronizer, and every register that captures held data
      - Pointer bits under 8 ns
    * - core to mem
      - Capture ring (32 RAMs) and its descriptor registers
-     - Dual-clock RAM with freeze and done toggles
-     - Descriptor data under 8 ns. The ring is still from the freeze until the done toggle.
+     - Dual-clock RAM read by the drain after the frozen level (``cdc_frozen_meta``) has risen. Position, count and descriptor are held in core registers and captured every mem cycle (``cdc_start``, ``cdc_count``, ``cdc_descriptor``), and the done toggle returns through ``cdc_done_meta``.
+     - Held data and RAM contents are still from the freeze until the done toggle. The frozen level rises 4 core cycles after the last ring write and stays low at least 4 core cycles between captures.
    * - mem to core
      - Playback FIFO, 1,024 x 36
      - Asynchronous FIFO
@@ -2266,7 +2266,7 @@ The first flop of every synchronizer, and every register that captures held data
      - Asserted for 32 mem cycles, at least 23 cycles of any reset domain
    * - Pins to core
      - Trigger input
-     - Two-flop synchronizer
+     - Two-flop synchronizer (``cdc_trigger_meta``)
      - High and low for at least 3 core cycles
    * - Pins to every domain
      - Reset input

@@ -918,6 +918,25 @@ void reset_core(Bench& b) {
         }
         b.check(got && got->status == OK && b.core_write_count() == count + 1, "write executed exactly once across a core reset");
     }
+    // A burst read cut by a core reset is not committed, and the request two
+    // numbers back, whose cache slot the burst overwrote, is then stale
+    Request older = b.access(READ, 0x1000);
+    b.expect(older, OK, "read before the cut burst");
+    b.write(0x1004, 5, "write before the cut burst");
+    b.top()->core_latency = 64;
+    Request burst = b.access(BURST_READ, 0x1000, {}, 16);
+    b.send(burst);
+    b.run(600);
+    b.top()->core_reset_request = 1;
+    b.run(40);
+    b.top()->core_reset_request = 0;
+    std::optional<Response> cut;
+    b.run_until([&] { cut = b.take_response(); return cut.has_value(); }, 20000);
+    b.check(cut && cut->status == BUSY && cut->sequence == burst.sequence, "burst read cut by a core reset answered busy");
+    b.expect(older, STALE, "request two numbers back after the cut burst");
+    b.top()->core_latency = 3;
+    b.expect(burst, OK, "burst read sent again");
+
     // Requests while the core is held in reset get busy
     b.top()->core_reset_request = 1;
     Request r = b.access(READ, 0x1000);

@@ -2,7 +2,7 @@
 Design review
 =============
 
-Before any design work the architecture was worked through with concrete cases: rates, buffer depths, clock crossings, resources and pins, each followed step by step until it either held or failed. Only faults that a case could show were kept. Each one changed the design or is kept for the reason given. Findings R1 to R13 come from the first pass over the plan. D1 to D7 come from later changes to the architecture, which were worked through the same way. F1 to F8 were found during the work, by the model's acceptance runs, the Murphi models of the register bridge and the flash update, and the first full-size place and route. F8 is still open.
+Before any design work the architecture was worked through with concrete cases: rates, buffer depths, clock crossings, resources and pins, each followed step by step until it either held or failed. Only faults that a case could show were kept. Each one changed the design or is kept for the reason given. Findings R1 to R13 come from the first pass over the plan. D1 to D8 come from later changes to the architecture, which were worked through the same way. F1 to F8 were found during the work, by the model's acceptance runs, the Murphi models of the register bridge and the flash update, and the first full-size place and route. F8 is still open.
 
 Severity is blocker (the analyzer gives wrong results or stops in normal use), major (wrong results or a hang after a fault the analyzer must survive) or minor (a limit or a latency, with results still right). The last column names tests that exist now. Where none exists yet, it says so.
 
@@ -115,6 +115,11 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - Minor
      - Kept. The change costs 0.03 to 0.04 dB at a BER of 10^-3, meets every acceptance target, and no block with a good frequency estimate slipped down to 3.5 dB below the operating points. It takes each phase search from 19,548 to 11,022 packed logic cells. The specification states about 3 dB of 16-QAM unwrap margin. If more is needed, the per-cycle search with the squared distance keeps the old margin for about 4,000 cells more per polarization (runs/ooc-phase-search-cycle.md).
      - Unwrap-margin rows of ``runs/accept-2026-12-20d.md`` (make accept). ``test_phase_search`` and ``test_trace`` check the per-cycle rule against a direct evaluation, block lengths of every remainder modulo 3 included (make model-test). The chain bench (make chain-unit, chain-unit-full) checks the RTL against the model.
+   * - D8
+     - The link PLL locks 708 cycles into the front end's 4,096 cycles of initial training (the testbench's figure), and no pair is steady at search taps 0, 40 and 80. The reference is found at tap 120 about 1,650 cycles after the lock. With the eye scans (390 and 134 cycles) the side aligns up to 2,083 cycles after its reference, about 3,700 cycles after the lock and 4,400 into the training, so block 0 has already started: it is voided with cause 15, or the side falls back to training on gaps and voids 23 blocks. Before the scan the side aligned about 750 cycles earlier and block 0 was valid.
+     - Minor
+     - Accepted. Counted from the lock, three further search taps still fit (specification, Training). A scan with more lanes would win back up to 260 cycles at about 70 logic cells per lane and side.
+     - ``link_bench initial`` on seeds 1 to 7 (alignment 1,843 to 2,083 cycles after lock) and ``link_bench gaps`` for the fallback (make link-unit). No case combines a late lock with search taps that find no reference.
    * - F1
      - A PRBS checker locked after a run of 16 matches. One bit error during acquisition spoils only the two predictions that read it, so t1, t2 and t3 could lock with the wrong bit still in the register and then predicted a wrong stream with 35 to 52% errors. At the acceptance operating points that hit 95 of 1,600 16-QAM tributaries (``runs/accept-2026-12-20.md``).
      - Blocker

@@ -6,7 +6,8 @@ namespace tb {
 
 Board::Board(const SdramTiming& sdram_timing, const RgmiiPhy::Config& phy_config, const SpiFlashConfig& flash_config,
              uint64_t seed)
-    : sdram(sdram_timing, seed), phy(phy_config), flash(flash_config), garbage_state_(seed * 0x9e3779b97f4a7c15ull | 1) {}
+    : sdram(sdram_timing, seed), phy(phy_config), flash(flash_config) {
+}
 
 uint64_t Board::next_time(uint64_t now) const {
     uint64_t next = phy.next_rx_time();
@@ -19,15 +20,15 @@ BoardInputs Board::inputs(uint64_t time_ps, uint16_t design_dq, uint16_t design_
     BoardInputs in;
     SdramDrive device = sdram.drive(time_ps);
 
-    // Bits nobody drives float: give them a value that changes, so a read
-    // taken outside the device's data window shows up as wrong data
-    garbage_state_ ^= garbage_state_ << 13;
-    garbage_state_ ^= garbage_state_ >> 7;
-    garbage_state_ ^= garbage_state_ << 17;
-    uint16_t floating = static_cast<uint16_t>(garbage_state_ >> 24);
+    // Bits nobody drives keep their last value, as a floating bus does for a
+    // while. Changing them on every evaluation would set off the DELAYF
+    // models of the read capture at every step. A read taken outside the
+    // device's window still sees its output changing (the model drives
+    // garbage between words).
     uint16_t undriven = static_cast<uint16_t>(~(device.enable | design_dq_enable));
     in.sdram_dq = static_cast<uint16_t>((device.value & device.enable) | (design_dq & design_dq_enable & ~device.enable) |
-                                        (floating & undriven));
+                                        (bus_hold_ & undriven));
+    bus_hold_ = in.sdram_dq;
 
     phy.advance_rx(time_ps, in.rgmii);
     in.flash_miso = flash.miso(time_ps);

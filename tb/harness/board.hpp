@@ -65,7 +65,7 @@ public:
 private:
     BoardOutputs last_{};
     bool first_ = true;
-    uint64_t garbage_state_;
+    uint16_t bus_hold_ = 0;
     uint64_t trigger_rise_ = 0;
 };
 

@@ -49,6 +49,6 @@ The counting stage missed 120 MHz before this change on two seeds and now on all
 
 `make chain-unit-full` (18 scenarios with blocks of 65,536 symbols) passed on commit 9355145.
 
-The whole core (`flow/ooc.sh analyzer_core analyzer_core 120 2`, commit 022e0cd, without the accumulators' synchronous clear) ran at 95.12 and 97.41 MHz on seeds 1 and 2, so it meets the 90 MHz core clock. Its worst path is the slip detector's loop into the slip's first symbol (10.3 to 10.5 ns, 7.2 to 7.5 of it routing), and no frequency-path unit is near it. It used 39,753 TRELLIS_COMB (47%), 30,912 TRELLIS_FF, 29 DP16KD and 92 MULT18X18D.
+The whole core (`flow/ooc.sh analyzer_core analyzer_core 120 2`, commit 022e0cd, without the accumulators' synchronous clear) ran at 95.12 and 97.41 MHz on seeds 1 and 2, so it meets the 90 MHz core clock. Its worst path is the slip detector's loop into the slip's first symbol (10.3 to 10.5 ns, 7.2 to 7.5 of it routing), and no frequency-path unit is near it. It used 39,753 TRELLIS_COMB (47%), 30,912 TRELLIS_FF, 29 DP16KD and 92 MULT18X18D. At commit 2ddac1d, with the synchronous clears and the slip detector's change (`runs/ooc-freq-decoder-counter.md`), the core ran at 108.06 and 105.99 MHz on seeds 1 and 2 with 38,999 TRELLIS_COMB (46%). Its worst paths are then in the record writer and output FIFO of `analyzer_core` (9.3 to 9.4 ns, 5.8 to 6.7 of it routing).
 
 Not run: the whole design placed and routed with these units.

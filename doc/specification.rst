@@ -1254,14 +1254,14 @@ The playback source honours ``start_hold``. The link merger does not yet, which 
 
 A valid verdict that arrives while the other set's merge runs waits for it. Only blocks shorter than 65,536 symbols, such as the testbench's 4,096, come that close. With two sets, block n + 2 can start only after block n's merge has finished, about 1,600 + 4,100 = 5,700 cycles after block n's last symbol. A stream of 4,096-symbol blocks (1,366 cycles each) at the minimum gap is therefore paced by the merges, one block per 4,100 cycles, and most starts are held (the unit bench's short scenario held its eight such blocks for 17,689 cycles in all). Until the merger honours ``start_hold``, a top-level case whose short blocks must all be binned leaves at least 2,200 core cycles, or 3,100 link cycles, between blocks.
 
-At most one set is busy when a block starts. A block that ends without a void at the input carries 65,536 symbols, which takes at least 21,846 cycles, and the earlier block's verdict and merge need only about 1,600 + 4,100 = 5,700 cycles after that block's last symbol. The margin is over 16,000 cycles. It holds in playback too, because the verdict of a block then comes after about 1,600 enabled cycles, far inside the 21,846 enabled cycles that the next valid block needs, and the merge runs on the free clock. A hold is therefore needed only when the free set has all seven tags dirty, which takes seven voided blocks in a row on one set while the other set waits for a verdict or merges, each following the last before a sweep could complete. A hold then lasts until the other set's merge ends or a sweep completes, at most the transit to the binning stage (about 550 cycles) plus one sweep (4,096 cycles), about 6,400 link words against FIFOs of 1,024 words per side. In that pathological stream a block can therefore be voided with cause 11 (FIFO overflow). It is voided, never mixed. In playback a hold only slows the source. The unit bench's tag scenario runs seven voided blocks in a row at the minimum gap and sees its next start held for 434 cycles.
+At most one set is busy when a block starts. A block that ends without a void at the input carries 65,536 symbols, which takes at least 21,846 cycles, and the earlier block's verdict and merge need only about 1,600 + 4,100 = 5,700 cycles after that block's last symbol. The margin is over 16,000 cycles. It holds in playback too, because the verdict of a block then comes after about 1,600 enabled cycles, far inside the 21,846 enabled cycles that the next valid block needs, and the merge runs on the free clock. A hold is therefore needed only when the free set has all seven tags dirty, which takes seven voided blocks in a row on one set while the other set waits for a verdict or merges, each following the last before a sweep could complete. A hold then lasts until the other set's merge ends or a sweep completes, at most the transit to the binning stage (about 1,062 cycles) plus one sweep (4,096 cycles), about 7,200 link words against FIFOs of 1,024 words per side. In that pathological stream a block can therefore be voided with cause 11 (FIFO overflow). It is voided, never mixed. In playback a hold only slows the source. The unit bench's tag scenario runs seven voided blocks in a row at the minimum gap and sees its next start held for 434 cycles.
 
 A core reset clears the allocator but keeps the dirty tags. A set that was busy gets its block's tag marked dirty, both sets count as drained, and the sweeps start at once. A merge cut short marks the active copy incomplete.
 
 Worked case: a short block between two good blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Block n ends valid, block n+1 breaks off after 3,000 symbols, and block n+2 is good. The histogram must hold exactly n and n+2. The figures below are core cycles after the last symbol of n at the gearbox. The binning stage sits about 550 cycles downstream (the 512-cycle delay line, the window look-ahead and the pipeline), the verdict comes about 1,600 cycles after the last symbol, and the minimum gap of 64 link cycles is 46 core cycles. Block n is in set A with tag 1, and set B is clean.
+Block n ends valid, block n+1 breaks off after 3,000 symbols, and block n+2 is good. The histogram must hold exactly n and n+2. The figures below are core cycles after the last symbol of n at the gearbox. The binning stage sits about 1,062 cycles downstream (the 1,024-cycle delay line, the window look-ahead and the pipeline), the verdict comes about 1,600 cycles after the last symbol, and the minimum gap of 64 link cycles is 46 core cycles. Block n is in set A with tag 1, and set B is clean.
 
 .. list-table::
    :header-rows: 1
@@ -1275,10 +1275,10 @@ Block n ends valid, block n+1 breaks off after 3,000 symbols, and block n+2 is g
    * - 46
      - n+1 starts and takes B, tag 1.
      -
-   * - 550
+   * - 1,062
      -
      - Last symbol of n binned into A.
-   * - 596
+   * - 1,108
      -
      - First symbol of n+1 binned into B with tag 1.
    * - 1,126
@@ -1290,10 +1290,10 @@ Block n ends valid, block n+1 breaks off after 3,000 symbols, and block n+2 is g
    * - 1,600
      -
      - Verdict of n is valid. The merge of A starts.
-   * - 1,676
+   * - 2,188
      -
      - Last symbol of n+1 passes. No sweep starts, because n+2 is already on its way to B.
-   * - 1,722
+   * - 2,234
      -
      - First symbol of n+2 binned into B with tag 2. Words with tag 1 read as zero and are overwritten on first touch.
    * - 5,696
@@ -2352,7 +2352,7 @@ In joint mode one frequency word F is therefore formed for both polarizations an
 X-Y offset
 ~~~~~~~~~~
 
-In joint mode the X estimator's lag-1 multipliers form the cross products of the two polarizations' fourth powers instead of X's lag-1 products, over the same symbols k = 1 to 1,439:
+In joint mode the X estimator's lag-1 multipliers form the cross products of the two polarizations' fourth powers instead of X's lag-1 products, over the same symbols k = 1 to 1,439. Both estimators read their windows in lockstep, and each of X's two product lanes takes Y's fourth power of the same symbol in place of its lag-1 operand:
 
 .. code-block:: text
 
@@ -2387,9 +2387,9 @@ The figures count one LUT per bit of an adder or a two-way multiplexer, and spli
      - 134
      - counted half to each polarization below
    * - Estimator and derotator, X
-     - Lag-1 operand multiplexer for the cross product (3 lanes x 30 bits), half the solver
-     - 157
-     - 8.7% of 1,800
+     - Lag-1 operand multiplexer for the cross product (2 lanes x 44 bits: c, s and u of Y's fourth power), half the solver
+     - about 155
+     - 8.6% of 1,800
    * - Estimator and derotator, Y
      - Start value of the phase accumulator, half the solver
      - 91
@@ -2397,9 +2397,9 @@ The figures count one LUT per bit of an adder or a two-way multiplexer, and spli
 
 No multiplier or RAM is added, because the cross product reuses X's lag-1 multipliers and the solver keeps its one CORDIC, which takes four sums instead of six. X has the smaller margin, about 20 LUTs against the budget figure, and the synthesis report of the upgrade decides.
 
-In the floorplan the two phase searches face each other across the vertical centre line. Each polarization adds its half of the test phases, forms the 8-way minimum of its half, and the two halves meet in one compare across the line, so 8 window sums of 13 bits cross each way per cycle. The Y fourth powers (90 bits a cycle) cross to the X estimator through two register stages, with X's own fourth powers delayed to match, which adds about 360 flip-flops. The lag sums already meet in the shared solver, and F and the offset reach the Y derotator by the path that carries Y's F today.
+In the floorplan the two phase searches face each other across the vertical centre line. Each polarization adds its half of the test phases, forms the 8-way minimum of its half, and the two halves meet in one compare across the line, so 8 window sums of 13 bits cross each way per cycle. The Y fourth powers (56 bits a cycle, two lanes of 28) cross to the X estimator through two register stages, with X's own fourth powers delayed to match, which adds about 224 flip-flops. The lag sums already meet in the shared solver, and F and the offset reach the Y derotator by the path that carries Y's F today.
 
-The cross sum is complete two cycles after the other sums and is fed three cycles after the first, so it costs no time. The gated adder sits in the solver's feed stage. Joint mode therefore adds at most one cycle to the estimator's latency, and Y's F is ready well inside the 32 cycles (the base solver gives it 18 cycles after the sums).
+The cross sum is complete with the other sums. The solver takes four sums (lag 1 of Y, lag 8 of X, the combined lag 64 and the cross sum) at most 20 cycles apart, so F and the offset are ready at most about 100 cycles after the sums, inside the 512-cycle estimator latency of the single mode (F of Y there at most 140 cycles after the sums).
 
 Implementation flow
 -------------------

@@ -2,7 +2,7 @@
 Design review
 =============
 
-Before any design work the architecture was worked through with concrete cases: rates, buffer depths, clock crossings, resources and pins, each followed step by step until it either held or failed. Only faults that a case could show were kept. Each one changed the design or is kept for the reason given. Findings R1 to R13 come from the first pass over the plan. D1 to D8 come from later changes to the architecture, which were worked through the same way. F1 to F8 were found during the work, by the model's acceptance runs, the Murphi models of the register bridge and the flash update, and the first full-size place and route. F8 is still open.
+Before any design work the architecture was worked through with concrete cases: rates, buffer depths, clock crossings, resources and pins, each followed step by step until it either held or failed. Only faults that a case could show were kept. Each one changed the design or is kept for the reason given. Findings R1 to R13 come from the first pass over the plan. D1 to D9 come from later changes to the architecture, which were worked through the same way. F1 to F8 were found during the work, by the model's acceptance runs, the Murphi models of the register bridge and the flash update, and the first full-size place and route. F8 is still open.
 
 Severity is blocker (the analyzer gives wrong results or stops in normal use), major (wrong results or a hang after a fault the analyzer must survive) or minor (a limit or a latency, with results still right). The last column names tests that exist now. Where none exists yet, it says so.
 
@@ -48,8 +48,8 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
    * - R7
      - A 1,536-symbol estimate fills the whole 512-cycle delay line, so the first 45 to 75 symbols of a block leave before their estimate exists and are derotated with the previous block's. Live and playback then differ.
      - Major
-     - The estimate uses 1,440 symbols (480 cycles) and must be ready within 32 cycles.
-     - ``frequency_steps.case`` live, and ``stall.case`` with the chain held by clock enable. Playback itself: not written, playback is not built.
+     - The estimate uses 1,440 symbols (480 cycles). It is worked through at two symbols a cycle and must be ready within 512 cycles of the 1,440th symbol, and the delay line is 1,024 cycles (specification, Frequency-offset estimate).
+     - ``frequency_steps.case`` live, and ``stall.case`` with the chain held by clock enable. The chain bench checks every block's word against its first symbol (make chain-unit), and make chain-solver the solver's latency. Playback itself: not written, playback is not built.
    * - R8
      - The gap between blocks makes the average forwarded rate 249.5 Msymbol/s, not 250.
      - Major
@@ -120,6 +120,11 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - Minor
      - Accepted. Counted from the lock, three further search taps still fit (specification, Training). A scan with more lanes would win back up to 260 cycles at about 70 logic cells per lane and side.
      - ``link_bench initial`` on seeds 1 to 7 (alignment 1,843 to 2,083 cycles after lock) and ``link_bench gaps`` for the fallback (make link-unit). No case combines a late lock with search taps that find no reference.
+   * - D9
+     - Blocks of 4,096 symbols arrive back to back, as in the test configuration. An estimator working through the window at one symbol a cycle takes 1,440 cycles, longer than a block (1,366), so each block waits for the one before and its word comes later every time, until blocks are derotated with another block's word. At two symbols a cycle the window takes 720 cycles, but a block followed at once by the next before cycle 802 still loses its estimate: the next block's terms reach the sums before the serial CORDIC has read the last of them.
+     - Minor
+     - Two product lanes (720 cycles for the window), a 1,024-cycle delay line and a 512-cycle counting history, so a block's passage stays 1,631 cycles (23,477 cycles per block against 23,639). A new block restarts the estimator and the CORDIC. BLOCK_SYMBOLS must be at least 2,404, checked in analyzer_core, so only a block voided as too short can lose its estimate (specification, Frequency-offset estimate).
+     - Chain bench ``mode_changes`` (4,096-symbol blocks back to back), ``stalls_voids`` and ``tag_overrun``, with the Verilator checks that every word is ready within 512 cycles of the 1,440th symbol and that no block of 1,440 symbols or more is derotated before its own word (make chain-unit). make chain-solver (F of Y within 140 cycles of the largest sums). No case sends a block of 1,440 to 2,403 symbols followed at once by another.
    * - F1
      - A PRBS checker locked after a run of 16 matches. One bit error during acquisition spoils only the two predictions that read it, so t1, t2 and t3 could lock with the wrong bit still in the register and then predicted a wrong stream with 35 to 52% errors. At the acceptance operating points that hit 95 of 1,600 16-QAM tributaries (``runs/accept-2026-12-20.md``).
      - Blocker

@@ -957,7 +957,7 @@ Request
      - None
      - Verify failed (status 8), which also leaves the writer unarmed
 
-The length field of a flash command is 1 for read ID, 64 for read page and program, 2 for verify and 0 for invalidate and erase. The writer's first-page-invalid and armed flags are shown in ``FLASH_STATUS`` (bits 3 and 4) and are cleared by a mem reset and by configuration.
+The length field of a flash command is 1 for read ID, 64 for read page and program, 2 for verify and 0 for invalidate and erase. Its address is word aligned like any other, and program and read page take the page that holds it. The writer's first-page-invalid and armed flags are shown in ``FLASH_STATUS`` (bits 3 and 4) and are cleared by a mem reset and by configuration.
 
 Response
 ~~~~~~~~

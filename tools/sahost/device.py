@@ -186,14 +186,14 @@ class Device:
         words_in, _ = p.FLASH_WORDS[command]
         if len(payload) != words_in:
             raise BridgeError(f"flash command {command} takes {words_in} words, not {len(payload)}")
-        return self.session.call(p.OP_FLASH, address, words_in, command, payload, long=True,
+        return self.session.call(p.OP_FLASH, address, p.flash_length(command), command, payload, long=True,
                                  what=f"flash command {command} at 0x{address:06x}")
 
     def flash_id(self):
         return self.flash(p.FLASH_READ_ID)[0] & 0xFF_FFFF
 
     def flash_page(self, address):
-        return words_to_bytes(self.flash(p.FLASH_READ_PAGE, address))
+        return words_to_bytes(self.flash(p.FLASH_READ_PAGE, address & ~(PAGE_BYTES - 1)))
 
     def reboot(self):
         self.session.call(p.OP_REBOOT, what="reboot")

@@ -23,7 +23,8 @@ FLASH_ERASE = 4
 FLASH_PROGRAM = 5
 FLASH_VERIFY = 6
 
-# Request and response payload words of each flash command
+# Request and response payload words of each flash command. The length field
+# carries the request's words, or for the two reads the words they return.
 FLASH_WORDS = {
     FLASH_READ_ID: (0, 1),
     FLASH_READ_PAGE: (0, 64),
@@ -32,6 +33,13 @@ FLASH_WORDS = {
     FLASH_PROGRAM: (64, 0),
     FLASH_VERIFY: (2, 0),
 }
+
+
+
+def flash_length(command):
+    words_in, words_out = FLASH_WORDS[command]
+    return words_out if command in (FLASH_READ_ID, FLASH_READ_PAGE) else words_in
+
 
 STATUS_OK = 0
 STATUS_BUSY = 1
@@ -108,7 +116,7 @@ def encode_request(request):
         _check_u32(name, getattr(request, name))
     if not 0 <= request.length <= MAX_WORDS:
         raise ProtocolError(f"length {request.length} is outside 0 to {MAX_WORDS}")
-    if request.opcode != OP_FLASH and request.address % 4:
+    if request.address % 4:
         raise ProtocolError(f"address 0x{request.address:08x} is not word aligned")
     for word in request.payload:
         _check_u32("payload word", word)

@@ -178,12 +178,13 @@ class FakeBridge:
             "flash_command": datagram[22],
         }
         words_in = {0x01: 0, 0x02: 1, 0x03: 0, 0x04: request["length"], 0x10: 0, 0x30: 0}
-        flash_words = {1: 0, 2: 0, 3: 0, 4: 0, 5: 64, 6: 2}
+        # length field and request payload of each flash command
+        flash_words = {1: (1, 0), 2: (64, 0), 3: (0, 0), 4: (0, 0), 5: (64, 64), 6: (2, 2)}
         if request["opcode"] == 0x20:
-            if request["flash_command"] not in flash_words:
+            if request["flash_command"] not in flash_words or request["address"] % 4:
                 return None
-            expected = flash_words[request["flash_command"]]
-            if request["length"] != expected:
+            length, expected = flash_words[request["flash_command"]]
+            if request["length"] != length:
                 return None
         elif request["opcode"] in words_in:
             expected = words_in[request["opcode"]]

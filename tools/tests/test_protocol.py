@@ -41,8 +41,17 @@ class RequestEncoding(unittest.TestCase):
         with self.assertRaises(p.ProtocolError):
             p.encode_request(p.Request(p.OP_READ, 0, 0, 0, 0x402, 1))
 
-    def test_flash_address_need_not_be_word_aligned(self):
-        p.encode_request(p.Request(p.OP_FLASH, 0, 0, 0, 0x123, 0, p.FLASH_ERASE))
+    def test_flash_address_must_be_word_aligned_too(self):
+        with self.assertRaises(p.ProtocolError):
+            p.encode_request(p.Request(p.OP_FLASH, 0, 0, 0, 0x123, 0, p.FLASH_ERASE))
+
+    def test_flash_length_fields(self):
+        self.assertEqual([p.flash_length(code) for code in range(1, 7)], [1, 64, 0, 0, 64, 2])
+
+    def test_read_id_request_bytes(self):
+        request = p.Request(p.OP_FLASH, 0xA, 0xB, 3, 0, p.flash_length(p.FLASH_READ_ID), p.FLASH_READ_ID)
+        expected = bytes.fromhex("5341 01 20 0000000a 0000000b 00000003 00000000 0001 01 00".replace(" ", ""))
+        self.assertEqual(p.encode_request(request), expected)
 
     def test_refuses_long_burst_and_unknown_opcode(self):
         with self.assertRaises(p.ProtocolError):

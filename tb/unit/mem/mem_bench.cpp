@@ -993,6 +993,7 @@ int scenario_load(Bench& b, unsigned rounds) {
 
     // All ports at once
     uint64_t a0 = b.model_.activates;
+    uint64_t c0 = b.model_.cycles, d0 = b.model_.data_cycles;
     b.model_.log_activates = true;
     for (unsigned r = 0; r < rounds; r++) {
         random_host_ops(b, 60, HOST_AREA, 0x8000);
@@ -1002,6 +1003,9 @@ int scenario_load(Bench& b, unsigned rounds) {
         if (took > 650000000ull) b.fail("drain under load took longer than 0.65 ms");
     }
     if (!b.run_until([&] { return b.host_idle(); }, 400000)) b.fail("host traffic did not finish");
+    double busy = double(b.model_.data_cycles - d0) / double(b.model_.cycles - c0);
+    std::printf("load: data bus busy in %.1f%% of the cycles with every port working\n", 100 * busy);
+    if (busy < 0.70) b.fail("SDRAM efficiency under load below 70%");
 
     // Port shares from the activates: drain slots, event log, host, playback
     uint64_t counts[4] = {0, 0, 0, 0};

@@ -621,7 +621,8 @@ A pair word is *steady* in a cycle when it is one of the four rotations of the
 training word and equals the word of the previous cycle. In the search, all
 pairs of the side sit at one search tap, first tap 0 and then 40 taps higher
 (modulo 128) every 512 cycles. The lowest-numbered pair that is steady for 16
-cycles in a row becomes the reference in the next cycle, and its word is kept.
+cycles in a row at the search tap becomes the reference in the next cycle, and
+its word is kept. Nothing counts while the pairs step to a new search tap.
 
 The reference marks a training run while it has shown its training word for at
 least 8 cycles in a row. All other pairs of the side sweep taps 0 to 127
@@ -633,6 +634,15 @@ showed its training word from the cycle before the first compared word to the
 cycle after the second; otherwise its tap is tested again in the next run. A
 gap of the minimum length (63 training cycles) holds 12 counted slots, so a
 sweep needs 11 such gaps after the one in which it starts.
+
+A reference on the edge of its eye can be steady for 16 cycles by chance and
+then break its training runs with single wrong words. A *glitch* is one word
+other than the reference's training word inside a training run, followed by
+two training words. A reference that shows its second glitch in one sweep is
+dropped: the side loads every DELAYF to tap 0 and searches again from the next
+search tap, and the restart count goes up by one. At the end of a gap the
+start-of-block word looks like a glitch only when the first two data words
+both equal the reference's training word, about once in 256 gaps.
 
 Each counted slot writes the result of its tap into the side's eye memory, one
 block RAM word per tap with three bits per pair: whether the pair passed, and

@@ -176,7 +176,8 @@ std::vector<StartSeen> train_side(const std::vector<BlockTiming>& timing, const 
                 position = down ? position - 1 : position + 1;
             if (done) {
                 mode = Mode::centre;
-                centre_done = t + 2 * uint64_t{phase_b ? descent_b : descent_a} + 3;
+                centre_done = t + (phase_b ? scan_second_cycles : scan_first_cycles) +
+                              2 * uint64_t{phase_b ? descent_b : descent_a} + 3;
             }
             break;
         }
@@ -244,7 +245,7 @@ std::vector<TrainingStart> training_starts(const Case& c) {
 
     // The reference is taken as found in the first training stretch long
     // enough to hold it and still report the next start, and in a long
-    // stretch within four further search taps
+    // stretch within three further search taps
     uint64_t stretch = 0, length = 0;
     for (uint64_t n = 0; n <= training.size(); ++n) {
         if (n < training.size() && training[n]) {
@@ -256,7 +257,7 @@ std::vector<TrainingStart> training_starts(const Case& c) {
     }
     if (length < reference_found_cycles + 10)
         throw CaseError(c.name + ": no training stretch long enough to find a reference");
-    uint64_t latest = std::min<uint64_t>(length - 10, reference_found_cycles + 4 * search_dwell_cycles);
+    uint64_t latest = std::min<uint64_t>(length - 10, reference_found_cycles + 3 * search_dwell_cycles);
 
     std::vector<TrainingStart> out(timing.size(), TrainingStart::none);
     for (unsigned side = 0; side < 2; ++side) {

@@ -129,6 +129,10 @@ module link_train #(
     logic [NPAIRS-1:0][1:0] slip_q = '0, slip_qq = '0;
     logic [3:0]             ref_run = '0;
     logic [3:0]             ref_history = '0;
+    logic [2:0]             running_history = '0;
+    logic                   glitch = 1'b0;
+    logic [1:0]             glitches = '0;
+    logic                   next_home = 1'b0;
     logic                   ref_training, ref_sob;
     logic                   all_q = 1'b0;
     logic                   run2 = 1'b0;
@@ -171,6 +175,10 @@ module link_train #(
         slip_qq <= slip_q;
         ref_run <= !ref_training ? 4'd0 : ref_run[3] ? ref_run : ref_run + 4'd1;
         ref_history <= {ref_history[2:0], ref_training};
+        running_history <= {running_history[1:0], ref_run[3]};
+        // One word off the training word inside a training run, with training
+        // words on both sides of it: the reference sits on an eye edge
+        glitch <= running_history[2] && ref_history == 4'b1011;
         all_q <= &(raw_training | probe_mask);
         run2 <= &(raw_training | probe_mask) && all_q;
     end
@@ -476,20 +484,22 @@ module link_train #(
                     load_request <= '1;
                     loading_next <= 1'b1;
                     follow <= '1;
-                    goal <= '0;
+                    goal <= next_home ? home_next : '0;
                     goal_new <= 1'b1;
-                    home <= '0;
+                    home <= next_home ? home_next : '0;
+                    next_home <= 1'b0;
                     steady_count <= '0;
                     quiet <= '0;
                 end
 
-                // A pair that shows the same training word for 16 cycles
-                // becomes the reference. The count runs a cycle behind the
-                // words and the pick a cycle behind the count, so the word
-                // kept is the one two cycles back.
+                // A pair that shows the same training word for 16 cycles at
+                // the search tap becomes the reference; nothing counts while
+                // the pairs move to a new search tap. The count runs a cycle
+                // behind the words and the pick a cycle behind the count, so
+                // the word kept is the one two cycles back.
                 SEARCH: begin
                     for (int p = 0; p < NPAIRS; p++) begin
-                        steady_count[p] <= !steady_q[p] ? '0 : steady_count[p][4] ? steady_count[p] : steady_count[p] + 5'd1;
+                        steady_count[p] <= !steady_q[p] || !at_goal ? '0 : steady_count[p][4] ? steady_count[p] : steady_count[p] + 5'd1;
                         if (picked && pick[p])
                             slip[p] <= slip_qq[p];
                     end
@@ -514,6 +524,15 @@ module link_train #(
                 end
 
                 SWEEP: begin
+                    // A reference that shows two glitches in one sweep sits on
+                    // an edge: search again from the next search tap
+                    if (glitch)
+                        glitches <= glitches + 2'd1;
+                    if (glitch && glitches == 2'd1) begin
+                        mode <= OFF;
+                        next_home <= 1'b1;
+                        restarted <= 1'b1;
+                    end
                     if (running)
                         slot_phase <= slot_phase + 2'd1;
                     else
@@ -581,6 +600,7 @@ module link_train #(
                 next_tap <= '0;
                 cursor <= '0;
                 scan_failed <= 1'b0;
+                glitches <= '0;
             end
 
             // Training lost: no run for the watchdog period

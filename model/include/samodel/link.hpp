@@ -92,8 +92,12 @@ std::vector<TrainingStart> training_starts(const Case& c);
 
 // Cycles of steady training before the reference is found, and the dwell of
 // each further search tap
-constexpr unsigned reference_found_cycles = 18;
+constexpr unsigned reference_found_cycles = 19;
 constexpr unsigned search_dwell_cycles = 512;
+// Cycles from the end of a sweep to the start of its descent: the eye scan
+// reads three groups of pairs after the first sweep and one after the second
+constexpr unsigned scan_first_cycles = 390;
+constexpr unsigned scan_second_cycles = 134;
 // Taps from 127 down to the lowest centre after a sweep. With 80 taps of
 // 25 ps to a bit, the longest passing run of an eye of 16 taps or more has
 // its centre between 8 and 103, wherever the eye sits.

@@ -1014,7 +1014,8 @@ void reset_eth_rx(Bench& b) {
 
 // mem reset alone at many points of a request's path
 void reset_mem(Bench& b) {
-    for (unsigned at = 0; at < 400; at += 13) {
+    // Every cycle of a write's and an SDRAM burst's path, from its frame to the response
+    for (unsigned at = 0; at < 420; ++at) {
         b.open_session(0x3E300000 + at);
         uint32_t count = b.core_write_count();
         Request w = b.access(BURST_WRITE, 0x1044, {1}, 1);
@@ -1037,6 +1038,24 @@ void reset_mem(Bench& b) {
         b.expect(s, STATE_LOST, "SDRAM resend after a mem reset");
         b.check(b.core_write_count() - count == executed, "not executed again after a mem reset");
     }
+    // A mem reset during a flash program: no response, and the resend gets state-lost
+    b.open_session(0x3E330001);
+    b.flash_delay = 5000;
+    Request program = b.access(FLASH, 0x1000, std::vector<uint32_t>(64, 0x12345678), 64);
+    program.flash_code = 5;
+    size_t commands = b.flash_commands.size();
+    b.send(program);
+    b.run(2000);
+    b.check(b.flash_commands.size() == commands + 1, "program handed to the writer");
+    b.top()->mem_reset_request = 1;
+    b.run(16);
+    b.top()->mem_reset_request = 0;
+    b.run(8000);
+    b.check(!b.take_response().has_value(), "no response for a program cut by a mem reset");
+    b.expect(program, STATE_LOST, "program resent after the mem reset");
+    b.check(b.flash_commands.size() == commands + 1, "program not sent to the writer again");
+    b.flash_delay = 200;
+
     // A request in the first cycles after a mem reset ends
     for (unsigned lead = 0; lead < 60; lead += 4) {
         b.open_session(0x3E310000 + lead);

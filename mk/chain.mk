@@ -1,8 +1,8 @@
 # Recovery chain: generated tables, unit testbench against the model, and
 # out-of-context timing of its units
 
-.PHONY: chain-tables chain-identity chain-unit chain-unit-selftest chain-unit-full chain-no-dsp chain-solver chain-ooc
-TEST_TARGETS += chain-tables chain-identity chain-unit chain-unit-selftest chain-no-dsp chain-solver
+.PHONY: chain-tables chain-identity chain-metrics chain-unit chain-unit-selftest chain-unit-full chain-no-dsp chain-solver chain-ooc
+TEST_TARGETS += chain-tables chain-identity chain-metrics chain-unit chain-unit-selftest chain-no-dsp chain-solver
 FULL_TARGETS += chain-unit-full chain-ooc
 
 CHAIN_BUILD := $(BUILD)/chain
@@ -20,6 +20,29 @@ chain-tables:
 # against the specification's formula for every 18-bit rotated sum
 chain-identity:
 	@python3 tb/unit/chain/distance_identity.py
+
+# One lane's test-phase metrics against the specification's distance for
+# every 9-bit input pair, 16 phases and both modes (about 10 s to build, under
+# a second to run); with one expected distance changed it has to fail
+CHAIN_METRICS_RTL := rtl/chain/chain_pkg.sv rtl/chain/test_phase_metrics.sv tb/unit/chain/metrics_exhaustive.cpp
+
+$(CHAIN_BUILD)/metrics_check.sha: FORCE
+	@flow/stamp.sh $@ --text "$$(verilator --version)" $(CHAIN_METRICS_RTL)
+
+$(CHAIN_BUILD)/metrics_check: $(CHAIN_BUILD)/metrics_check.sha
+	@verilator --cc --exe --build -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module test_phase_metrics \
+		-CFLAGS "-std=c++17 -O2" $(CHAIN_METRICS_RTL) --Mdir $(CHAIN_BUILD)/metrics_obj -o $(CURDIR)/$@ \
+		>$(CHAIN_BUILD)/metrics_build.log 2>&1 || \
+		{ rm -f $@; grep -E "^%Error|error:" $(CHAIN_BUILD)/metrics_build.log | head -n 20; \
+		  echo "chain-metrics: build failed, log in $(CHAIN_BUILD)/metrics_build.log"; exit 1; }
+
+chain-metrics: $(CHAIN_BUILD)/metrics_check
+	@$(CHAIN_BUILD)/metrics_check
+	@$(CHAIN_BUILD)/metrics_check --plant=1000003 >$(CHAIN_BUILD)/metrics_selftest.log 2>&1; \
+	if [ $$? -eq 0 ]; then cat $(CHAIN_BUILD)/metrics_selftest.log; echo "chain-metrics: a changed distance passed"; exit 1; fi; \
+	grep -q "^FAIL: 1 of" $(CHAIN_BUILD)/metrics_selftest.log || \
+		{ cat $(CHAIN_BUILD)/metrics_selftest.log; echo "chain-metrics: the check failed for another reason"; exit 1; }; \
+	echo "chain-metrics: a changed distance fails as it should"
 
 # The model's unit test compares its own derotator table with this one
 $(BUILD)/tables/derotator.txt: rtl/gen_tables.py $(CHAIN_GENERATED)

@@ -35,7 +35,9 @@ module error_vectors (
   localparam int ENTRY = 15 + 23 + 23 + 29 + 29;
 
   // Error stage: error and point, then squares, then the read of the lane's
-  // entry, then the add and the write; the write is forwarded to the next read
+  // entry, then the add and the write. A read does not see the write of the
+  // symbol just before it, so when both hit the same point that symbol's
+  // increment is added again with the next one (see the lanes below).
   logic [2:0]        valid1, valid2, valid3;
   logic              first1, first2, first3;
   logic              set1, set2, set3;
@@ -47,8 +49,6 @@ module error_vectors (
   logic [2:0]        valid4;
   logic              set4;
   logic [3:0]        point4 [2][3];
-  logic signed [7:0] error4 [2][3][2];
-  logic [13:0]       square4 [2][3][2];
   logic              first4;
 
   function automatic logic [1:0] level_index(input logic qam, input logic signed [8:0] x);
@@ -106,8 +106,6 @@ module error_vectors (
       first4 <= first3;
       set4 <= set3;
       point4 <= point3;
-      error4 <= error3;
-      square4 <= square3;
     end
   end
 
@@ -163,31 +161,56 @@ module error_vectors (
       (* ram_style = "distributed" *) logic [ENTRY-1:0] work [16];
       logic [15:0]      work_valid;
       logic [15:0]      set_valid [2];
-      logic [ENTRY-1:0] read_entry, held_entry, new_entry, write_entry;
-      logic             forward, use_work, write5, set5;
+      logic [ENTRY-1:0] held_entry, new_entry, write_entry;
+      logic             repeat_point, repeat_pending, use_work, write5, set5;
       logic [3:0]       point5;
 
-      // Working copy: a block's first symbol sees it empty, the write of the
-      // symbol before is forwarded
-      assign use_work = !first3 && work_valid[point3[p][l]];
-      assign forward = !first3 && valid4[l] && point4[p][l] == point3[p][l];
+      // The symbol before, when it hits the same point, as an increment that
+      // is zero otherwise (a register reset, so no multiplexer)
+      logic signed [7:0] previous_error [2];
+      logic [13:0]       previous_square [2];
+      logic              step_double;
+      logic signed [8:0] step_error [2];
+      logic [14:0]       step_square [2];
 
-      always_comb begin
-        if (forward) read_entry = new_entry;
-        else if (use_work) read_entry = work[point3[p][l]];
-        else read_entry = '0;
-      end
+      assign repeat_point = !first2 && valid3[l] && point3[p][l] == point2[p][l];
 
       always_ff @(posedge clk) begin
-        if (ce) held_entry <= read_entry;
+        if (ce) begin
+          repeat_pending <= repeat_point;
+          if (!repeat_point) begin
+            previous_error <= '{default: '0};
+            previous_square <= '{default: '0};
+          end else begin
+            previous_error <= error3[p][l];
+            previous_square <= square3[p][l];
+          end
+        end
+      end
+
+      // Working copy: a block's first symbol sees it empty. The read of the
+      // stale entry is registered with a reset in place of a zero select, and
+      // this symbol's increment is summed with the repeated one meanwhile.
+      assign use_work = !first3 && work_valid[point3[p][l]];
+
+      always_ff @(posedge clk) begin
+        if (ce) begin
+          if (!use_work) held_entry <= '0;
+          else held_entry <= work[point3[p][l]];
+          step_double <= repeat_pending;
+          for (int c = 0; c < 2; c++) begin
+            step_error[c] <= 9'(error3[p][l][c]) + 9'(previous_error[c]);
+            step_square[c] <= 15'(square3[p][l][c]) + 15'(previous_square[c]);
+          end
+        end
       end
 
       always_comb begin
-        new_entry[118:104] = held_entry[118:104] + 15'd1;
-        new_entry[103:81] = held_entry[103:81] + 23'(signed'(error4[p][l][0]));
-        new_entry[80:58] = held_entry[80:58] + 23'(signed'(error4[p][l][1]));
-        new_entry[57:29] = held_entry[57:29] + 29'(square4[p][l][0]);
-        new_entry[28:0] = held_entry[28:0] + 29'(square4[p][l][1]);
+        new_entry[118:104] = held_entry[118:104] + (step_double ? 15'd2 : 15'd1);
+        new_entry[103:81] = held_entry[103:81] + 23'(step_error[0]);
+        new_entry[80:58] = held_entry[80:58] + 23'(step_error[1]);
+        new_entry[57:29] = held_entry[57:29] + 29'(step_square[0]);
+        new_entry[28:0] = held_entry[28:0] + 29'(step_square[1]);
       end
 
       always_ff @(posedge clk) begin

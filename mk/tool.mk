@@ -45,3 +45,40 @@ $(TOOL_BUILD)/selftest.pass: $(TOOL_BUILD)/inputs.sha
 	@touch $@
 
 tool-selftest: $(TOOL_BUILD)/selftest.pass
+
+# End to end: the host tool against analyzer_top in Verilator over a UDP
+# socket on 127.0.0.1, outside CI (a build of the whole top and minutes of
+# simulation). hostlink-selftest flips one bit of every response payload and
+# must see the tool's checks fail.
+.PHONY: hostlink hostlink-selftest
+FULL_TARGETS += hostlink hostlink-selftest
+
+HOSTLINK_BUILD := $(BUILD)/hostlink
+HOSTLINK_RTL := $(sort $(shell sed -e 's://.*$$::' -e '/^[[:space:]]*$$/d' -e '/^[+-]/d' flow/rtl.f 2>/dev/null) \
+                       $(shell find rtl -type f 2>/dev/null))
+HOSTLINK_SOURCES := tb/hostlink/hostlink.cpp tb/models/rgmii_phy.cpp tb/models/spi_flash.cpp
+HOSTLINK_VERILATOR := verilator --cc --exe --build --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+	--top-module analyzer_top -GBLOCK_SYMBOLS=4096 -CFLAGS "-std=c++17 -O2 -I$(CURDIR)/tb/models" \
+	-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
+
+$(HOSTLINK_BUILD)/inputs.sha: FORCE
+	@flow/stamp.sh $@ --text "$$(verilator --version)" --text '$(HOSTLINK_VERILATOR)' mk/tool.mk flow/rtl.f \
+		$(HOSTLINK_RTL) $(sort $(wildcard tb/ecp5/*.sv)) $(HOSTLINK_SOURCES) tb/hostlink/hostlink.vlt \
+		tb/models/rgmii_phy.hpp tb/models/spi_flash.hpp
+
+$(HOSTLINK_BUILD)/hostlink: $(HOSTLINK_BUILD)/inputs.sha
+	@echo "hostlink: verilator build of analyzer_top"
+	@$(HOSTLINK_VERILATOR) tb/hostlink/hostlink.vlt $(sort $(wildcard tb/ecp5/*.sv)) -f flow/rtl.f $(HOSTLINK_SOURCES) \
+		--Mdir $(HOSTLINK_BUILD)/obj -o $(CURDIR)/$@ >$(HOSTLINK_BUILD)/build.log 2>&1 || \
+		{ rm -f $@; grep -E "^%Error|error:" $(HOSTLINK_BUILD)/build.log | head -n 20; \
+		  echo "hostlink: build failed, log in $(HOSTLINK_BUILD)/build.log"; exit 1; }
+
+hostlink: $(HOSTLINK_BUILD)/hostlink
+	@tb/hostlink/run.sh $< $(HOSTLINK_BUILD)/logs
+
+hostlink-selftest: $(HOSTLINK_BUILD)/hostlink
+	@if tb/hostlink/run.sh $< $(HOSTLINK_BUILD)/logs-corrupt --corrupt --quiet-seconds 30 >$(HOSTLINK_BUILD)/selftest.log 2>&1; then \
+		cat $(HOSTLINK_BUILD)/selftest.log; echo "hostlink-selftest: the checks passed corrupted responses"; exit 1; fi
+	@grep -q "FAIL version" $(HOSTLINK_BUILD)/selftest.log || \
+		{ cat $(HOSTLINK_BUILD)/selftest.log; echo "hostlink-selftest: failed, but not on the corrupted version word"; exit 1; }
+	@echo "hostlink-selftest: corrupted responses failed $$(grep -c FAIL $(HOSTLINK_BUILD)/selftest.log) checks"

@@ -72,7 +72,6 @@ module mem_unit #(
     output logic [1:0]       sdram_ba,
     output logic [12:0]      sdram_a,
     output logic [1:0]       sdram_dqm,
-    inout  wire  [15:0]      sdram_dq,
     output logic [15:0]      dq_out_pin,
     output logic             dq_drive_pin,
     input  logic [15:0]      dq_in_pin
@@ -128,7 +127,6 @@ module mem_unit #(
         .sdram_ba(sdram_ba),
         .sdram_a(sdram_a),
         .sdram_dqm(sdram_dqm),
-        .sdram_dq(sdram_dq),
         .dq_out_pin(dq_out_pin),
         .dq_drive_pin(dq_drive_pin),
         .dq_in_pin(dq_in_pin)

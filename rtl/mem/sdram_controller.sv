@@ -57,9 +57,9 @@ module sdram_controller #(
     output logic [1:0]  sdram_ba,
     output logic [12:0] sdram_a,
     output logic [1:0]  sdram_dqm,
-    inout  wire  [15:0] sdram_dq,
 
-    // Pin-level view of the data bus for benches without I/O cells
+    // Data bus at the pins. The bidirectional buffers are in the top, because
+    // an inout through the hierarchy leaves scope cells after flattening.
     output logic [15:0] dq_out_pin,
     output logic        dq_drive_pin,
     input  logic [15:0] dq_in_pin
@@ -304,7 +304,13 @@ module sdram_controller #(
     assign issue_read = issue_burst && !current.write;
     assign issue_keep = burst_keep(current.burst, current.first_word, current.last_word);
     assign write_port = write_active ? write_engine_port : current.port;
-    assign write_pop = write_active && write_half[0] && write_keep[write_half[2:1]];
+
+    // A word is taken at its low half, its high half kept for the next cycle,
+    // and its pop registered, so the FIFO sees the pop in the high half's
+    // cycle and shows the next word in time for the next low half
+    logic [15:0] high_half;
+    logic        pop_q;
+    assign write_pop = pop_q;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -314,6 +320,8 @@ module sdram_controller #(
             write_last <= 1'b0;
             write_engine_port <= '0;
             read_guard <= '0;
+            high_half <= '0;
+            pop_q <= 1'b0;
             dq_q <= '0;
             // A reset can cut a write burst; the rest of it is masked
             dqm_q <= 2'b11;
@@ -335,7 +343,10 @@ module sdram_controller #(
                 if (write_half == 3'd7)
                     write_active <= 1'b0;
             end
-            dq_q <= write_half[0] ? write_data[31:16] : write_data[15:0];
+            dq_q <= write_half[0] ? high_half : write_data[15:0];
+            if (!write_half[0])
+                high_half <= write_data[31:16];
+            pop_q <= issue_write ? issue_keep[0] : (write_active && !write_half[0] && write_keep[write_half[2:1]]);
             dqm_q <= (issue_write ? !issue_keep[0] : (write_active && !write_keep[write_half[2:1]])) ? 2'b11 : 2'b00;
             drive_q <= !issue_read && read_guard <= 4'd1;
         end
@@ -392,16 +403,26 @@ module sdram_controller #(
         if (read_active && !read_half[0])
             low_half <= dq_in_q;
 
-    assign read_push = read_active && read_half[0] && read_tag.keep[read_half[2:1]];
-    assign read_port = read_tag.port;
-    assign read_data = {dq_in_q, low_half};
-
-    // Completion of the transaction whose last word left this cycle
+    // Read words and completions leave through registers
     logic read_done;
-    assign read_done = read_active && read_tag.last && read_half == 3'd7;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            read_push <= 1'b0;
+            read_done <= 1'b0;
+            read_port <= '0;
+        end else begin
+            read_push <= read_active && read_half[0] && read_tag.keep[read_half[2:1]];
+            read_done <= read_active && read_tag.last && read_half == 3'd7;
+            read_port <= read_tag.port;
+        end
+    end
+
+    always_ff @(posedge clk)
+        read_data <= {dq_in_q, low_half};
 
     assign done = write_done || read_done;
-    assign done_port = write_done ? write_engine_port : read_tag.port;
+    assign done_port = write_done ? write_engine_port : read_port;
 
     // Output and input registers
     logic [15:0] dq_capture, dq_stage;
@@ -413,8 +434,7 @@ module sdram_controller #(
     assign dq_drive_pin = drive_pin;
 
     if (IO_CELLS) begin : g_io_cells
-        logic [15:0] dq_from_pin, dq_delayed;
-        logic [15:0] dq_to_pin;
+        logic [15:0] dq_delayed;
 
         ODDRX1F cke_out (.SCLK(clk), .RST(1'b0), .D0(cke_q), .D1(cke_q), .Q(sdram_cke));
         ODDRX1F cs_out (.SCLK(clk), .RST(1'b0), .D0(command[3]), .D1(command[3]), .Q(sdram_cs_n));
@@ -434,16 +454,14 @@ module sdram_controller #(
         // The read data is delayed so that the mem clock edge falls in the
         // middle of its window (see the interface timing)
         for (genvar i = 0; i < 16; i++) begin : g_dq
-            ODDRX1F dq_out (.SCLK(clk), .RST(1'b0), .D0(dq_q[i]), .D1(dq_q[i]), .Q(dq_to_pin[i]));
-            BB dq_buffer (.I(dq_to_pin[i]), .T(!drive_pin), .O(dq_from_pin[i]), .B(sdram_dq[i]));
+            ODDRX1F dq_out (.SCLK(clk), .RST(1'b0), .D0(dq_q[i]), .D1(dq_q[i]), .Q(dq_out_pin[i]));
             DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(READ_DELAY_TAPS)) dq_delay (
-                .A(dq_from_pin[i]), .LOADN(1'b1), .MOVE(1'b0), .DIRECTION(1'b0), .Z(dq_delayed[i]), .CFLAG()
+                .A(dq_in_pin[i]), .LOADN(1'b1), .MOVE(1'b0), .DIRECTION(1'b0), .Z(dq_delayed[i]), .CFLAG()
             );
             IDDRX1F dq_in (.SCLK(clk), .RST(1'b0), .D(dq_delayed[i]), .Q0(dq_stage[i]), .Q1());
         end
 
         assign dq_capture = '0;
-        assign dq_out_pin = '0;
     end else begin : g_fabric
         logic        cke_pin;
         logic [3:0]  command_pin;

@@ -119,7 +119,12 @@ module sdram_host_port (
     logic write_fifo_push;
     logic [9:0] write_free;
 
-    assign write_ready = !rst && write_free > 10'd1 && !window_taken;
+    // Room is registered, so one more place is kept in hand
+    logic write_room;
+    assign write_ready = !rst && write_room && !window_taken;
+
+    always_ff @(posedge clk)
+        write_room <= write_free > 10'd2;
     assign write_fifo_push = window_taken ? window_write : (write_valid && write_ready);
 
     mem_fifo #(.WIDTH(32), .ADDRESS_BITS(9), .STAGED(1'b1)) write_fifo (

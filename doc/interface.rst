@@ -261,7 +261,7 @@ Every data and frame pair runs at 500 Mb/s. The bit order on the pairs and the l
 
 The flash clock leaves on the dedicated CCLK pin through the USRMCLK primitive, so it has no port of its own. That makes 102 pins in all.
 
-In this image the PHY and flash pins are held idle, ``trigger_out``, ``led[2]`` and ``led[3]`` stay low and ``reboot_n`` stays released, because the units behind them are not built yet.
+In this image the PHY pins are held idle and ``trigger_out``, ``led[2]`` and ``led[3]`` stay low, because the units behind them are not built yet. The flash pins and ``reboot_n`` are driven by the flash writer.
 
 Clocks at the ports
 ~~~~~~~~~~~~~~~~~~~

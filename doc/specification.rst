@@ -1557,7 +1557,7 @@ The playback source in the core domain turns the FIFO, one symbol a word, into t
 
 A void mark ends the block with one cycle in which ``block_end``, ``block_void`` and ``void_cause`` are set and no lane is valid, and symbols still in the buffer are dropped. ``block_index`` carries the index word for a valid block and for causes 4 and 5 after a good header, and 0xFFFFFFFF otherwise. Words outside a block other than a start word are dropped. The source takes the next start word no sooner than 256 core cycles after a block's end, so that however short the blocks, fewer than eight blocks wait in the core for their verdicts, which come about 1,600 cycles after a block's last symbol. While the histograms hold a block start (``start_hold``), the block's first cycle waits.
 
-The source presents at most three symbols in four core cycles (67.5 Msymbol/s), more than the SDRAM can supply. Playback alone can use the whole SDRAM, which at 70% and 32 bits a symbol is 43.75 Msymbol/s, so a block takes 1.5 ms and a list of 100 blocks 150 ms. The unit bench measures 61.7 Msymbol/s over three 65,536-symbol blocks (``mem_bench playback``). Host access ranks above playback (see `SDRAM`_), so uploads, reads and the stop command are never held up by a playback.
+The source presents at most three symbols in four core cycles (67.5 Msymbol/s), more than the SDRAM can supply. Playback alone can use the whole SDRAM, which at 70% and 32 bits a symbol is 43.75 Msymbol/s, so a block takes 1.5 ms and a list of 100 blocks 150 ms. The unit bench measures 61.7 Msymbol/s over three 65,536-symbol blocks and 61.5 Msymbol/s over twenty (``mem_bench playback`` and ``playback_long``). Host access ranks above playback (see `SDRAM`_), so uploads, reads and the stop command are never held up by a playback.
 
 Source selection
 ~~~~~~~~~~~~~~~~
@@ -1667,7 +1667,7 @@ Four ports share the controller. Each presents one transaction at a time, which 
      - Table entries and stored blocks, up to the whole remaining rate
      - Playback FIFO, mem to core, 1,024 x 36 (2 RAMs)
 
-Of the eligible ports the one with the highest priority wins, with one exception that reserves a share for the host: an eligible host transaction that has seen two grants go to the event log or the drain wins the next grant. Eligibility is judged from registered levels, and a port sits out the cycle after its grant. A host transaction therefore waits at most for the two transactions the controller holds, two more to the event log or the drain and a refresh, about 4 x 38 + 11 = 163 cycles (1.3 us), and the host gets at least a third of the transactions while it has work. Playback takes whatever is left and stays bit-exact whatever its rate. The unit bench shows a host share of 34.2% against a saturating drain with playback running and playback getting no transaction meanwhile (``mem_bench arbiter``), and host reads during playback waiting at most 90 cycles from command to first word (``mem_bench load``, design review R12).
+Of the eligible ports the one with the highest priority wins, with one exception that reserves a share for the host: an eligible host transaction that has seen two grants go to the event log or the drain wins the next grant. Eligibility is judged from registered levels, and a port sits out the cycle after its grant. A host transaction therefore waits at most for the two transactions the controller holds, two more to the event log or the drain and a refresh, about 4 x 38 + 11 = 163 cycles (1.3 us), and the host gets at least a third of the transactions while it has work. Playback takes whatever is left and stays bit-exact whatever its rate. The unit bench shows a host share of 34.2% against a saturating drain with playback running and playback getting no transaction meanwhile (``mem_bench arbiter``), and host reads during playback waiting at most 93 cycles from command to first word (``mem_bench load``, design review R12).
 
 The host port takes commands of 1 to 256 words (``valid``, ``ready``, ``write``, ``address[24:2]``, ``length[8:0]``) with a write-data and a read-data stream of 32-bit words (``valid``, ``ready``, ``data``), in order, and splits each command into transactions at the 64-byte boundaries. It takes a command when the SDRAM is initialized and the previous command has been split. ``SDRAM_DATA`` uses the same port for one word, once the port is idle and every read of the bridge has come back, so the two never mix. Before the SDRAM is initialized ``SDRAM_DATA`` reads 0 and drops writes, and answers at once.
 
@@ -1685,7 +1685,7 @@ Capture drain
 
 The drain starts when the capture ring shows frozen (see `Drain and rearm`_) and the SDRAM is initialized. It first reads descriptor word 1, whose capture number c names slot c mod 32, then reads the ring in 128 groups of 128 symbols, each group twice: once for its symbol words and once for its flags, which it packs eight to a word. The words queue in a 512-word FIFO in the order of their transactions, eight of 16 symbol words and one of 16 flag words per group, and the descriptor follows last. Once every transaction is in the SDRAM the drain toggles ``drain_done`` and waits for the ring to fall from frozen before it takes the next capture. ``drain_done`` and the record that the capture has been reported are not reset by a mem reset, so a mem reset during a drain makes the drain start again from the beginning, and a capture is never reported twice.
 
-A drain moves 16,384 + 2,048 + 16 words. The unit bench measures 305 us for a drain alone (``mem_bench drain``) and up to 384 us with the host, the event log and playback all busy (``mem_bench load``), within the 0.4 ms of the requirements.
+A drain moves 16,384 + 2,048 + 16 words. The unit bench measures 305 us for a drain alone (``mem_bench drain``) and at most 382 us over ten drains with the host, the event log and playback all busy (``mem_bench load`` and ``load_long``), within the 0.4 ms of the requirements. ``runs/rates-mem.md`` records these runs.
 
 Address map
 ~~~~~~~~~~~
@@ -1723,7 +1723,7 @@ The event-log ring holds about 24,000 blocks (a block record and a few slips, ab
 Interface timing
 ~~~~~~~~~~~~~~~~
 
-Command, address, DQM and write data leave through output registers in the I/O cells (ODDRX1F with both inputs equal) on the mem clock, and the data bus is released by a fabric flop in step with them. The SDRAM clock is a mem PLL output at 180 degrees (4 ns later), sent through an ODDRX1F. With an output skew of up to 1.0 ns between the SDRAM pins and a trace mismatch of 0.2 ns (both assumed), the SDRAM sees 4.0 - 1.2 = 2.8 ns of setup against tIS = 1.5 ns and 2.8 ns of hold against tIH = 0.8 ns.
+Command, address, DQM and write data leave through output registers in the I/O cells (ODDRX1F with both inputs equal) on the mem clock, and the data bus is enabled by a fabric flop in step with them. The controller drives the data bus at all times except from a read command's cycle at the pins to 11 cycles later, which covers the part's output window with more than a cycle to spare on each side, so the inputs never float while the bus is idle. The SDRAM clock is a mem PLL output at 180 degrees (4 ns later), sent through an ODDRX1F. With an output skew of up to 1.0 ns between the SDRAM pins and a trace mismatch of 0.2 ns (both assumed), the SDRAM sees 4.0 - 1.2 = 2.8 ns of setup against tIS = 1.5 ns and 2.8 ns of hold against tIH = 0.8 ns.
 
 Read data returns within a window that opens tAC plus the clock and data flight times (1.0 ns each way, assumed) after the forwarded clock edge, 7.4 ns, and closes 8 + tOH + 1.6 = 12.3 ns after it, with 0.8 ns as the shortest flight. The window is 4.9 ns wide. Counted from the mem clock edge that launched the read command, it lies from 27.4 to 32.3 ns. Each DQ input passes a DELAYF set to 86 taps (2.15 ns at 25 ps a tap, assumed), which moves the window to 29.55 to 34.45 ns, and is captured in an IDDRX1F on the mem clock edge at 32 ns. That leaves 2.45 ns either side, less 1.0 ns of clock skew and 0.5 ns of register setup or hold (assumed), so 0.95 ns of slack each way. The delay is set from the routed output delays and checked on the board, which only hardware can show. The IDDRX1F presents the sample a cycle later and a fabric register takes it, so the first halfword of a burst is in the controller 8 cycles after the cycle that decided the read (CAS latency + 5).
 

@@ -134,6 +134,13 @@ module eth_tx
     logic last_of_word;
     assign last_of_word = position == 11'd61 || (position >= 11'd62 && byte_of_word == 2'd3);
 
+    // The mem clock starts with its reset already high, so the reset acts only
+    // at the first edge; the pins keep their configuration value until then
+    initial begin
+        tx_valid = 1'b0;
+        tx_data = '0;
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             state <= IDLE;

@@ -84,6 +84,15 @@ module histogram_plane (
   logic [11:0] last_address [3][3];
   logic [17:0] last_word [3][3];
 
+  // The binning and merge pipelines run through a core reset, so their write
+  // enables start from their configuration value
+  initial begin
+    valid1 = '0;
+    valid2 = '0;
+    for (int k = 0; k < 3; k++)
+      for (int l = 0; l < 3; l++) last_write[k][l] = 1'b0;
+  end
+
   // Which of the three words ahead will hold this symbol's bin, found a stage early
   logic [2:0] hit [3];
 
@@ -178,6 +187,14 @@ module histogram_plane (
   end
 
   logic        merge_valid4;
+
+  initial begin
+    merge_valid1 = 1'b0;
+    merge_valid2 = 1'b0;
+    merge_valid3 = 1'b0;
+    merge_valid4 = 1'b0;
+  end
+
   logic [11:0] merge_address4;
   logic        copy4;
 

@@ -1564,8 +1564,8 @@ Source selection
 
 ``CORE_SOURCE`` selects the link or playback and is applied at a block boundary: the switch waits until neither the link nor the playback source is inside a block, so the core never sees half a block. Playback starts a block only while it is selected and asked for, and blocks that the link forwards while playback is selected are not seen by the core. After a switch to the link, the first block the core sees is the next one the link starts. ``CORE_STATUS`` shows the source in use and whether the selected source is inside a block.
 
-Resets
-~~~~~~
+Playback resets
+~~~~~~~~~~~~~~~
 
 A mem reset stops the reader and clears ``PLAY_STATUS`` and ``PLAY_BLOCKS``, and the settings are kept. The reader cannot write during the reset, so the source ends the block in flight with cause 4 as soon as it sees the FIFO's writer in reset, and the FIFO is flushed once that reset has ended. A core reset restarts the source and flushes the FIFO after it. The reader meanwhile keeps writing the rest of the block in flight, which the source drops up to the next start word. The core reports that block with its cause-13 record, as for the link. While the core is in reset the FIFO shows full to the reader, so playback pauses.
 

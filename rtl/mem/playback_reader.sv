@@ -61,6 +61,12 @@ module playback_reader #(
     logic [10:0] outstanding;
     logic        stop_pending, start_pending;
 
+    // The slot list is checked a cycle ahead; a start waits at least that long
+    logic list_bad;
+
+    always_ff @(posedge clk)
+        list_bad <= slot_count == '0 || 8'(first_slot) + 8'(slot_count) > 8'd100;
+
 
     // Symbols still to be requested, and the next read's length, kept in registers
     logic [16:0] left;
@@ -162,7 +168,7 @@ module playback_reader #(
                 IDLE:
                     if (start_pending && enable && outstanding == '0 && !stop_pending) begin
                         start_pending <= 1'b0;
-                        if (slot_count == '0 || 8'(first_slot) + 8'(slot_count) > 8'd100) begin
+                        if (list_bad) begin
                             refused <= 1'b1;
                         end else begin
                             refused <= 1'b0;

@@ -53,6 +53,7 @@ check scratch-read "0x0000000c 0x5a5aa5a5" read 0x000c
 check flash-id "0xef4018" flash-id
 check golden-page "400000 ff 00 50 61 72 74" flash-read 0x400000
 check flash-status "0x00000408 0x00000000" read 0x0408
+check flash-id-register "0x0000040c 0x00ef4018" read 0x040c
 
 # A small update through the bridge and the writer, then the reboot it ends with
 python3 tb/hostlink/test_image.py "$logs/image.bin" 0x2e3 0x800

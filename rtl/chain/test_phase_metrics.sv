@@ -33,53 +33,137 @@ module test_phase_metrics (
     logic signed [17:0] p25, p50, p74, p98, p121, p142, p162;
   } products_t;
 
-  function automatic base_t base_multiples(input logic signed [8:0] value);
-    base_t b;
-    logic signed [17:0] x;
-    x = 18'(value);
-    b.x1 = x;
-    b.x5 = x + (x <<< 2);
-    b.x7 = (x <<< 3) - x;
-    b.p255 = (x <<< 8) - x;
-    return b;
+  // The I and Q products of a coefficient come out of one adder, I in the low
+  // width bits and Q above a guard bit. Each carry chain costs about four
+  // logic cells of start and end after placement, so the products, sums and
+  // magnitudes below share chains this way. The guard bits are ce and not
+  // constants, because synthesis splits a chain at a constant guard. A pair
+  // of !ce kills the carry into the upper field and a pair of ce gives a
+  // subtraction's upper field its carry-in, whenever the result is registered.
+  typedef struct packed {
+    logic signed [17:0] q, i;
+  } pair_t;
+
+  function automatic pair_t pair_result(input logic [36:0] sum, input int width);
+    pair_t r;
+    r.i = 18'(signed'(sum << (37 - width)) >>> (37 - width));
+    r.q = 18'(signed'(sum << (36 - 2 * width)) >>> (37 - width));
+    return r;
   endfunction
 
-  function automatic middle_t middle_multiples(input base_t b);
-    middle_t m;
-    m.x1 = b.x1;
-    m.x7 = b.x7;
-    m.p255 = b.p255;
-    m.p251 = (b.x1 <<< 8) - b.x5;
-    m.p245 = b.p255 - (b.x5 <<< 1);
-    m.p121 = (b.x1 <<< 7) - b.x7;
-    m.p113 = (b.x7 <<< 4) + b.x1;
-    m.p81 = (b.x5 <<< 4) + b.x1;
-    m.p71 = (b.x1 <<< 6) + b.x7;
-    m.p49 = (b.x7 <<< 3) - b.x7;
-    m.p37 = (b.x1 <<< 5) + b.x5;
-    m.p25 = (b.x1 <<< 5) - b.x7;
-    return m;
+  function automatic logic [36:0] pair_operand(input logic signed [17:0] value_i, value_q, input logic guard,
+                                              input int width);
+    logic [36:0] mask;
+    mask = (37'(1) << width) - 37'(1);
+    return (37'(value_q) << (width + 1)) | (37'(guard) << width) | (37'(value_i) & mask);
   endfunction
 
-  function automatic products_t all_products(input middle_t m);
-    products_t p;
-    p.p256 = m.x1 <<< 8;
-    p.p255 = m.p255;
-    p.p251 = m.p251;
-    p.p245 = m.p245;
-    p.p237 = m.p245 - (m.x1 <<< 3);
-    p.p226 = m.p113 <<< 1;
-    p.p213 = m.p245 - (m.x1 <<< 5);
-    p.p198 = (m.p113 - (m.x7 <<< 1)) <<< 1;
-    p.p181 = m.p245 - (m.x1 <<< 6);
-    p.p25 = m.p25;
-    p.p50 = m.p25 <<< 1;
-    p.p74 = m.p37 <<< 1;
-    p.p98 = m.p49 <<< 1;
-    p.p121 = m.p121;
-    p.p142 = m.p71 <<< 1;
-    p.p162 = m.p81 <<< 1;
-    return p;
+  function automatic pair_t pair_add(input logic signed [17:0] a_i, a_q, b_i, b_q, input logic enable,
+                                     input int width);
+    return pair_result(pair_operand(a_i, a_q, !enable, width) + pair_operand(b_i, b_q, !enable, width), width);
+  endfunction
+
+  function automatic pair_t pair_sub(input logic signed [17:0] a_i, a_q, b_i, b_q, input logic enable,
+                                     input int width);
+    return pair_result(pair_operand(a_i, a_q, enable, width) - pair_operand(b_i, b_q, !enable, width), width);
+  endfunction
+
+  function automatic void base_multiples(input logic signed [8:0] value_i, value_q, input logic enable,
+                                         output base_t b_i, output base_t b_q);
+    logic signed [17:0] x_i, x_q;
+    pair_t r;
+    x_i = 18'(value_i);
+    x_q = 18'(value_q);
+    b_i.x1 = x_i;
+    b_q.x1 = x_q;
+    r = pair_add(x_i, x_q, x_i <<< 2, x_q <<< 2, enable, 12);
+    b_i.x5 = r.i;
+    b_q.x5 = r.q;
+    r = pair_sub(x_i <<< 3, x_q <<< 3, x_i, x_q, enable, 12);
+    b_i.x7 = r.i;
+    b_q.x7 = r.q;
+    r = pair_sub(x_i <<< 8, x_q <<< 8, x_i, x_q, enable, 17);
+    b_i.p255 = r.i;
+    b_q.p255 = r.q;
+  endfunction
+
+  function automatic void middle_multiples(input base_t b_i, b_q, input logic enable,
+                                           output middle_t m_i, output middle_t m_q);
+    pair_t r;
+    m_i.x1 = b_i.x1;
+    m_q.x1 = b_q.x1;
+    m_i.x7 = b_i.x7;
+    m_q.x7 = b_q.x7;
+    m_i.p255 = b_i.p255;
+    m_q.p255 = b_q.p255;
+    r = pair_sub(b_i.x1 <<< 8, b_q.x1 <<< 8, b_i.x5, b_q.x5, enable, 17);
+    m_i.p251 = r.i;
+    m_q.p251 = r.q;
+    r = pair_sub(b_i.p255, b_q.p255, b_i.x5 <<< 1, b_q.x5 <<< 1, enable, 17);
+    m_i.p245 = r.i;
+    m_q.p245 = r.q;
+    r = pair_sub(b_i.x1 <<< 7, b_q.x1 <<< 7, b_i.x7, b_q.x7, enable, 16);
+    m_i.p121 = r.i;
+    m_q.p121 = r.q;
+    r = pair_add(b_i.x7 <<< 4, b_q.x7 <<< 4, b_i.x1, b_q.x1, enable, 16);
+    m_i.p113 = r.i;
+    m_q.p113 = r.q;
+    r = pair_add(b_i.x5 <<< 4, b_q.x5 <<< 4, b_i.x1, b_q.x1, enable, 16);
+    m_i.p81 = r.i;
+    m_q.p81 = r.q;
+    r = pair_add(b_i.x1 <<< 6, b_q.x1 <<< 6, b_i.x7, b_q.x7, enable, 16);
+    m_i.p71 = r.i;
+    m_q.p71 = r.q;
+    r = pair_sub(b_i.x7 <<< 3, b_q.x7 <<< 3, b_i.x7, b_q.x7, enable, 15);
+    m_i.p49 = r.i;
+    m_q.p49 = r.q;
+    r = pair_add(b_i.x1 <<< 5, b_q.x1 <<< 5, b_i.x5, b_q.x5, enable, 15);
+    m_i.p37 = r.i;
+    m_q.p37 = r.q;
+    r = pair_sub(b_i.x1 <<< 5, b_q.x1 <<< 5, b_i.x7, b_q.x7, enable, 14);
+    m_i.p25 = r.i;
+    m_q.p25 = r.q;
+  endfunction
+
+  function automatic void all_products(input middle_t m_i, m_q, input logic enable,
+                                       output products_t p_i, output products_t p_q);
+    pair_t r;
+    p_i.p256 = m_i.x1 <<< 8;
+    p_q.p256 = m_q.x1 <<< 8;
+    p_i.p255 = m_i.p255;
+    p_q.p255 = m_q.p255;
+    p_i.p251 = m_i.p251;
+    p_q.p251 = m_q.p251;
+    p_i.p245 = m_i.p245;
+    p_q.p245 = m_q.p245;
+    r = pair_sub(m_i.p245, m_q.p245, m_i.x1 <<< 3, m_q.x1 <<< 3, enable, 17);
+    p_i.p237 = r.i;
+    p_q.p237 = r.q;
+    p_i.p226 = m_i.p113 <<< 1;
+    p_q.p226 = m_q.p113 <<< 1;
+    r = pair_sub(m_i.p245, m_q.p245, m_i.x1 <<< 5, m_q.x1 <<< 5, enable, 17);
+    p_i.p213 = r.i;
+    p_q.p213 = r.q;
+    r = pair_sub(m_i.p113, m_q.p113, m_i.x7 <<< 1, m_q.x7 <<< 1, enable, 16);
+    p_i.p198 = r.i <<< 1;
+    p_q.p198 = r.q <<< 1;
+    r = pair_sub(m_i.p245, m_q.p245, m_i.x1 <<< 6, m_q.x1 <<< 6, enable, 17);
+    p_i.p181 = r.i;
+    p_q.p181 = r.q;
+    p_i.p25 = m_i.p25;
+    p_q.p25 = m_q.p25;
+    p_i.p50 = m_i.p25 <<< 1;
+    p_q.p50 = m_q.p25 <<< 1;
+    p_i.p74 = m_i.p37 <<< 1;
+    p_q.p74 = m_q.p37 <<< 1;
+    p_i.p98 = m_i.p49 <<< 1;
+    p_q.p98 = m_q.p49 <<< 1;
+    p_i.p121 = m_i.p121;
+    p_q.p121 = m_q.p121;
+    p_i.p142 = m_i.p71 <<< 1;
+    p_q.p142 = m_q.p71 <<< 1;
+    p_i.p162 = m_i.p81 <<< 1;
+    p_q.p162 = m_q.p81 <<< 1;
   endfunction
 
   function automatic logic signed [17:0] product_by(input products_t p, input int coefficient);
@@ -112,34 +196,57 @@ module test_phase_metrics (
 
   always_ff @(posedge clk) begin
     if (ce) begin
-      base_i <= base_multiples(y_i);
-      base_q <= base_multiples(y_q);
-      middle_i <= middle_multiples(base_i);
-      middle_q <= middle_multiples(base_q);
-      products_i <= all_products(middle_i);
-      products_q <= all_products(middle_q);
+      base_t     next_base_i, next_base_q;
+      middle_t   next_middle_i, next_middle_q;
+      products_t next_products_i, next_products_q;
+      base_multiples(y_i, y_q, ce, next_base_i, next_base_q);
+      middle_multiples(base_i, base_q, ce, next_middle_i, next_middle_q);
+      all_products(middle_i, middle_q, ce, next_products_i, next_products_q);
+      base_i <= next_base_i;
+      base_q <= next_base_q;
+      middle_i <= next_middle_i;
+      middle_q <= next_middle_q;
+      products_i <= next_products_i;
+      products_q <= next_products_q;
       qam16_stage[1] <= qam16;
       for (int s = 2; s <= 6; s++) qam16_stage[s] <= qam16_stage[s-1];
     end
   end
 
   // Stage 4: rotated sums, kept from bit 7 up; the rounding half is added in
-  // stage 5 on these few bits instead of as a third operand here
+  // stage 5 on these few bits instead of as a third operand here. Three
+  // phases share one adder, with guard bits of ce between the sums.
+  localparam int GROUP = 3;
+  localparam int FIELD = 19;
+
   logic signed [10:0] half_i [PHASES], half_q [PHASES];
 
   always_ff @(posedge clk) begin
     if (ce) begin
-      for (int b = 0; b < PHASES; b++) begin
-        logic signed [17:0] sum_i, sum_q;
-        if (b == 0) begin
-          sum_i = products_i.p256;
-          sum_q = products_q.p256;
-        end else begin
-          sum_i = product_by(products_i, TEST_COS[b]) + product_by(products_q, TEST_SIN[b]);
-          sum_q = product_by(products_q, TEST_COS[b]) - product_by(products_i, TEST_SIN[b]);
+      half_i[0] <= 11'(products_i.p256 >>> 7);
+      half_q[0] <= 11'(products_q.p256 >>> 7);
+      for (int g = 0; g < (PHASES - 1) / GROUP; g++) begin
+        logic [GROUP*FIELD-2:0] cos_i, sin_q, cos_q, sin_i, sums_i, sums_q;
+        for (int k = 0; k < GROUP; k++) begin
+          int b;
+          b = 1 + GROUP * g + k;
+          cos_i[FIELD*k +: 18] = product_by(products_i, TEST_COS[b]);
+          sin_q[FIELD*k +: 18] = product_by(products_q, TEST_SIN[b]);
+          cos_q[FIELD*k +: 18] = product_by(products_q, TEST_COS[b]);
+          sin_i[FIELD*k +: 18] = product_by(products_i, TEST_SIN[b]);
+          if (k < GROUP - 1) begin
+            cos_i[FIELD*k + 18] = !ce;
+            sin_q[FIELD*k + 18] = !ce;
+            cos_q[FIELD*k + 18] = ce;
+            sin_i[FIELD*k + 18] = !ce;
+          end
         end
-        half_i[b] <= 11'(sum_i >>> 7);
-        half_q[b] <= 11'(sum_q >>> 7);
+        sums_i = cos_i + sin_q;
+        sums_q = cos_q - sin_i;
+        for (int k = 0; k < GROUP; k++) begin
+          half_i[1 + GROUP * g + k] <= sums_i[FIELD*k + 7 +: 11];
+          half_q[1 + GROUP * g + k] <= sums_q[FIELD*k + 7 +: 11];
+        end
       end
     end
   end
@@ -198,20 +305,52 @@ module test_phase_metrics (
         e = error_i[b];
         operand_i[b] <= qam16_stage[5] ? {e.saturated, e.operand[4:0], e.carry} : {e.saturated, e.operand};
         carry_i[b] <= e.carry;
-        magnitude_q[b] <= 7'(error_q[b].operand) + 7'(error_q[b].carry);
         saturated_q[b] <= error_q[b].saturated;
+      end
+
+      // four magnitudes in one chain, each carry-in through its guard pair
+      for (int g = 0; g < PHASES / 4; g++) begin
+        logic [27:0] operands, carries, magnitudes;
+        operands = '0;
+        carries = '0;
+        for (int k = 0; k < 4; k++) begin
+          operands[7*k +: 6] = error_q[4*g + k].operand;
+          if (k > 0) begin
+            operands[7*k - 1] = error_q[4*g + k].carry;
+            carries[7*k - 1] = error_q[4*g + k].carry;
+          end
+        end
+        magnitudes = operands + carries + 28'(error_q[4*g].carry);
+        for (int k = 0; k < 4; k++) magnitude_q[4*g + k] <= magnitudes[7*k +: 7];
       end
     end
   end
 
-  // Stage 7: d = uI + uQ, 0 to 128, with the 16-QAM magnitudes doubled
+  // Stage 7: d = uI + uQ, 0 to 128, with the 16-QAM magnitudes doubled,
+  // four distances in one chain
   always_ff @(posedge clk) begin
     if (ce) begin
-      for (int b = 0; b < PHASES; b++) begin
-        logic [6:0] m, operand_q;
-        m = magnitude_q[b];
-        operand_q = qam16_stage[6] ? {saturated_q[b] | m[5], m[4:0], carry_i[b]} : {saturated_q[b] | m[6], m[5:0]};
-        distance[b] <= 8'(operand_i[b]) + 8'(operand_q) + 8'(!qam16_stage[6] && carry_i[b]);
+      for (int g = 0; g < PHASES / 4; g++) begin
+        logic [31:0] left, right, sums;
+        for (int k = 0; k < 4; k++) begin
+          int b;
+          logic [6:0] m;
+          logic       carry_in;
+          b = 4 * g + k;
+          m = magnitude_q[b];
+          carry_in = !qam16_stage[6] && carry_i[b];
+          left[8*k +: 7] = operand_i[b];
+          right[8*k +: 7] = qam16_stage[6] ? {saturated_q[b] | m[5], m[4:0], carry_i[b]}
+                                           : {saturated_q[b] | m[6], m[5:0]};
+          if (k > 0) begin
+            left[8*k - 1] = carry_in;
+            right[8*k - 1] = carry_in;
+          end
+        end
+        left[31] = 1'b0;
+        right[31] = 1'b0;
+        sums = left + right + 32'(!qam16_stage[6] && carry_i[4*g]);
+        for (int k = 0; k < 4; k++) distance[4*g + k] <= sums[8*k +: 8];
       end
     end
   end

@@ -51,7 +51,25 @@ int main(int argc, char** argv) {
 
   std::deque<Input> in_flight;
   long checked = 0, mismatches = 0;
+  // About one cycle in eight has ce low with other inputs on the ports, which
+  // must change nothing
+  unsigned seed = 12345;
+  auto stall = [&]() {
+    seed = seed * 1103515245u + 12345u;
+    if ((seed >> 16) % 8 != 0) return;
+    dut.ce = 0;
+    dut.y_i = (seed >> 3) & 0x1ff;
+    dut.y_q = (seed >> 12) & 0x1ff;
+    dut.qam16 = (seed >> 21) & 1;
+    dut.clk = 1;
+    dut.eval();
+    dut.clk = 0;
+    dut.eval();
+    dut.ce = 1;
+  };
+
   auto step = [&](const Input* next) {
+    stall();
     if (next) {
       dut.y_i = next->yi & 0x1ff;
       dut.y_q = next->yq & 0x1ff;
@@ -96,6 +114,6 @@ int main(int argc, char** argv) {
     std::printf("FAIL: %ld of %ld distances differ\n", mismatches, checked);
     return 1;
   }
-  std::printf("metrics: all %ld distances (every 9-bit input pair, 16 phases, both modes) match\n", checked);
+  std::printf("metrics: all %ld distances (every 9-bit input pair, 16 phases, both modes, ce low on some cycles) match\n", checked);
   return 0;
 }

@@ -59,7 +59,7 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - The host's swap request executes, its response is lost, and a mem reset clears the bridge. The retry swaps again and an interval's histogram is lost.
      - Major
      - Requests and responses carry the session's host and bridge nonces. A mem reset closes the session, so a request from before it gets state-lost and is not executed. A repeat of a request still running gets busy (specification, Register bridge protocol).
-     - Murphi model ``model/murphi/bridge_protocol.m`` (make murphi-check, and make murphi-mutants with ``bridge-no-nonce``). Testbench: planned cases 6, 11 and 12 below, not written, the bridge is not built.
+     - Murphi model ``model/murphi/bridge_protocol.m`` (make murphi-check, and make murphi-mutants with ``bridge-no-nonce``). Testbench: planned cases 6, 11 and 12 below in the host bench (make host-unit, scenarios ``replay`` and ``reset_mem``, the latter with a mem reset in every cycle of a request's path and during a flash program).
    * - R10
      - The upgrade turns the 16 Y window sums by a run-time index before adding them, about 640 LUTs of multiplexers, over a tenth of a 4,600-LUT lane.
      - Major
@@ -109,7 +109,7 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - A request executes and the device reboots before its response is sent. The new image starts with the same session number, so the host's retry executes again.
      - Major
      - The host opens a session with its own nonce and the bridge adds its own. After a reboot no session is open, so an old request is refused until the host opens a new one.
-     - Murphi model ``model/murphi/bridge_protocol.m`` (make murphi-check, and make murphi-mutants with ``bridge-no-nonce``). Testbench: planned case 1 below, not written, the bridge is not built.
+     - Murphi model ``model/murphi/bridge_protocol.m`` (make murphi-check, and make murphi-mutants with ``bridge-no-nonce``). Testbench: planned case 1 below in the host bench (make host-unit, scenario ``reboot``).
    * - D7
      - A 16-QAM block runs 3 dB below its operating point. One chosen phase now serves the three symbols of a cycle, and the L1 distance flattens the window sums, so the margin between the chosen phase and the best phase at least 5 steps away falls to 0.003 of the sums' spread (0.036 with the per-symbol search and the squared distance). A single noisy window can then move the index by more than half the range, and the unwrap takes a quarter-turn step that the old search would not take. The model study saw one block do so at 14.33 and 13.83 dB, once declared as a slip.
      - Minor
@@ -149,17 +149,17 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - The plan's open-session request with a host nonce alone. The host sends the open twice, write 0 executes, the device is power cycled, the late copy of the open reopens the same session, and the resend of write 0 executes again (Murphi counterexample).
      - Major
      - The bridge adds its own nonce to the session identity, taken from a counter of mem cycles that a mem reset does not clear (specification, Sessions).
-     - Murphi model ``model/murphi/bridge_protocol.m`` with the mutant ``bridge-host-nonce-only`` (make murphi-check, murphi-mutants). Testbench: planned case 2 below, not written, the bridge is not built.
+     - Murphi model ``model/murphi/bridge_protocol.m`` with the mutant ``bridge-host-nonce-only`` (make murphi-check, murphi-mutants). Testbench: planned case 2 below in the host bench (make host-unit, scenario ``late_open``).
    * - F6
      - The plan's update order (erase, program with page 0 held back, verify, page 0 last). A power loss in the erase of block 0 can leave page 0 untouched and page 1 damaged, and the device boots the partial primary image (Murphi counterexample).
      - Major
      - The writer first invalidates page 0 and refuses any erase or program until it has (specification, Flash update order).
-     - Murphi model ``model/murphi/flash_update.m`` with the mutant ``flash-no-invalidate`` (make murphi-check, murphi-mutants). Testbench: planned cases 3, 21 and 23 below, not written, the flash writer is not built.
+     - Murphi model ``model/murphi/flash_update.m`` with the mutant ``flash-no-invalidate`` (make murphi-check, murphi-mutants). Testbench: ``make flash-unit`` cuts the power at 63 points of an update (the erase of block 0 among them, with page 0 kept and the rest damaged) and resets the mem domain at 43 points, and every boot is the golden image or, after page 0, the new one. ``make flash-selftest`` shows a partial primary boot when page 0 is written first.
    * - F7
      - A resent request reaches the bridge's lookup stage in the cycle the commit stage writes the first copy's state. It reads the old last sequence number, takes the resend for the next number and executes it again (Murphi counterexample).
      - Major
      - The lookup stage takes a new request only when every later stage, commit included, is empty (specification, Bridge pipeline).
-     - Murphi model ``model/murphi/bridge_pipeline.m`` with the mutant ``pipeline-commit-overlap`` (make murphi-check, murphi-mutants). Testbench: planned cases 4 and 19 below, not written, the bridge is not built.
+     - Murphi model ``model/murphi/bridge_pipeline.m`` with the mutant ``pipeline-commit-overlap`` (make murphi-check, murphi-mutants). Testbench: planned cases 4 and 19 below in the host bench (make host-unit, scenario ``commit_overlap``: a resend swept over 48 arrival offsets, and a flash completion swept against a new request).
    * - F8
      - The recovery chain and the link receiver are far over their logic budget. Without the SDRAM controller, the Ethernet unit, the histograms and the capture ring the design already fills 80 to 81% of the logic cells (66,976 and 67,912), each phase search holds about 32,600 placed cells, and routing did not converge (``runs/full-2026-12-20-2fd8dc0d98.md``, ``runs/full-2026-12-20-7acc0653d9.md``).
      - Blocker
@@ -169,7 +169,7 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
 Planned bridge and flash cases
 ------------------------------
 
-The register bridge and the flash writer are not built. Once they are, the Murphi counterexamples and the protocol and update rules become the testbench cases below. None of them is written yet.
+The Murphi counterexamples and the protocol and update rules became the cases below. The bridge cases run in the host unit bench (make host-unit), which drives frames through the testbench's RGMII PHY model, and the flash cases in the flash unit bench (make flash-unit) with the SPI flash and boot-selection models. Cases 1, 2, 4, 6 to 11, 12 (its SDRAM and flash parts), 13, 14 and 16 to 19 are in the host bench, and cases 3 and 20 to 24 and the flash side of 12 in the flash bench. Cases 5 (two requests outstanding) and 15 (sequence end) are not written. None of them runs at the top level through the pins yet, except the flash update of ``make hostlink``, which drives the real top level from the host tool.
 
 1. Reboot resend across a reconfiguration: the resent reboot 0 gets state-lost and ``reboot_n`` does not fall again (``bridge-no-nonce``).
 2. Late open after a power cycle: the held copy of the open gets a new bridge nonce, and the resend of write 0 with the old one gets state-lost (``bridge-host-nonce-only``).

@@ -272,7 +272,8 @@ void HostClient::flash(uint8_t command, uint32_t address, const std::vector<uint
     operation.request.opcode = Opcode::flash;
     operation.request.address = address;
     operation.request.flash_command = command;
-    operation.request.length = static_cast<uint16_t>(payload.size());
+    // read ID and read page give the words they ask for as their length
+    operation.request.length = command == 1 ? 1 : command == 2 ? 64 : static_cast<uint16_t>(payload.size());
     operation.request.payload = payload;
     char label[64];
     std::snprintf(label, sizeof label, "flash command %u at 0x%06x", command, address);

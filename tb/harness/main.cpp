@@ -178,6 +178,7 @@ private:
     void board_inputs(uint64_t now);
     void start_host();
     void step_host(uint64_t now);
+    void skip_phy_reset_wait();
     void board_outputs(uint64_t now);
     void on_core_fall();
     void schedule_controls();
@@ -315,7 +316,8 @@ Harness::Harness(const Options& options, VerilatedContext* context) : options_(o
     schedule_controls();
 
     // Mode for every block, written once after the first core reset and again after each core reset
-    if (testbench_port) writes_.push_back({register_phase_ctrl, settings_.mode.control()});
+    // (not in a case without the link, whose host scenario sets the registers itself)
+    if (testbench_port && !harness_settings_.link_off) writes_.push_back({register_phase_ctrl, settings_.mode.control()});
 }
 
 int Harness::register_clock(const std::string& path) {
@@ -441,6 +443,23 @@ void Harness::start_host() {
     if (!tb::build_scenario(harness_settings_.host, scenario_, &error)) throw std::runtime_error(error);
 }
 
+// The top holds the PHY in reset for 10 ms after configuration (77 ticks of
+// 131 us) and receives nothing meanwhile. Ten simulated milliseconds would
+// take minutes, so a host case starts that timer at its end value. The
+// timer's own count is not checked here.
+void Harness::skip_phy_reset_wait() {
+    constexpr uint8_t phy_reset_ticks = 77;
+    uint8_t* count = nullptr;
+    for (const auto& [name, scope] : *context_->scopeNameMap()) {
+        const VerilatedVar* var = scope->varFind("phy_reset_count");
+        if (var) count = static_cast<uint8_t*>(var->datap());
+    }
+    if (!count) throw std::runtime_error("the PHY reset timer (phy_reset_count) was not found in the scope table");
+    *count = phy_reset_ticks;
+    top_->eval();
+    if (!top_->phy_reset_n) throw std::runtime_error("phy_reset_n stays low with its timer at 77 ticks");
+}
+
 void Harness::step_host(uint64_t now) {
     if (!host_) return;
     // A power cut halfway through the flash operation that starts after it was armed
@@ -560,7 +579,7 @@ void Harness::on_core_rise() {
         check_first_cycle_counter_ = core_resets_seen_ > 0;
         ++core_resets_seen_;
         if (core_resets_seen_ > 1) {
-            writes_.push_back({register_phase_ctrl, settings_.mode.control()});
+            if (!harness_settings_.link_off) writes_.push_back({register_phase_ctrl, settings_.mode.control()});
             reading_counters_ = false;
             core_reset_requested_ = false;
         }
@@ -634,6 +653,7 @@ int Harness::run() {
     context_->time(0);
     top_->reset_n = 0;
     top_->eval();
+    if (host_) skip_phy_reset_wait();
 
     while (!context_->gotFinish()) {
         uint64_t next = std::min(front_end_->next_time(), next_control_time());

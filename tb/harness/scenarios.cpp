@@ -527,6 +527,8 @@ bool build_scenario(const std::vector<std::string>& words, ScenarioContext& c, s
         return false;
     }
     const std::string& name = words[0];
+    // the device leaves reset about 7 us after the reset pin; a request before that is lost
+    c.host->pause(20000000);
     if (name == "flash_update" && words.size() == 1) {
         flash_update(c, -1);
         return true;

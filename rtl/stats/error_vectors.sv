@@ -51,22 +51,47 @@ module error_vectors (
   logic [3:0]        point4 [2][3];
   logic              first4;
 
+  // The slicer's decisions and the error's top bits in plain gates: compares
+  // with constants and a 3-bit subtract would each take a carry chain, which
+  // costs more than the few LUTs here in place and route
+  typedef struct packed {
+    logic nonnegative, above, below;  // x >= 0, x >= 64, x < -64
+  } region_t;
+
+  function automatic region_t region(input logic signed [8:0] x);
+    region_t r;
+    r.nonnegative = !x[8];
+    r.above = !x[8] && (x[7] || x[6]);
+    r.below = x[8] && !(x[7] && x[6]);
+    return r;
+  endfunction
+
   function automatic logic [1:0] level_index(input logic qam, input logic signed [8:0] x);
-    if (!qam) return x >= 0 ? 2'd1 : 2'd0;
-    if (x >= 9'sd64) return 2'd3;
-    if (x >= 9'sd0) return 2'd2;
-    if (x >= -9'sd64) return 2'd1;
+    region_t r;
+    r = region(x);
+    if (!qam) return {1'b0, r.nonnegative};
+    if (r.above) return 2'd3;
+    if (r.nonnegative) return 2'd2;
+    if (!r.below) return 2'd1;
     return 2'd0;
   endfunction
 
+  // Levels are multiples of 32, so e = x - level keeps x's low five bits and
+  // subtracts the level's bits 7:5 from x's with a ripple borrow
   function automatic logic signed [7:0] component_error(input logic qam, input logic signed [8:0] x);
-    logic signed [8:0] level;
-    if (!qam) level = x >= 0 ? 9'sd64 : -9'sd64;
-    else if (x >= 9'sd64) level = 9'sd96;
-    else if (x >= 9'sd0) level = 9'sd32;
-    else if (x >= -9'sd64) level = -9'sd32;
-    else level = -9'sd96;
-    return 8'(x - level);
+    region_t    r;
+    logic [2:0] level, top;
+    logic       borrow0, borrow1;
+    r = region(x);
+    if (!qam) level = r.nonnegative ? 3'b010 : 3'b110;
+    else if (r.above) level = 3'b011;
+    else if (r.nonnegative) level = 3'b001;
+    else if (!r.below) level = 3'b111;
+    else level = 3'b101;
+    borrow0 = !x[5] && level[0];
+    borrow1 = (!x[6] && level[1]) || (!(x[6] ^ level[1]) && borrow0);
+    top = {x[7] ^ level[2] ^ borrow1, x[6] ^ level[1] ^ borrow0, x[5] ^ level[0]};
+    return {top, x[4:0]};
   endfunction
 
   always_ff @(posedge clk) begin
@@ -156,6 +181,18 @@ module error_vectors (
   logic [8:0]       ram_write_address;
   logic [31:0]      ram_write_data [2];
 
+  // Fields that share one carry chain sit side by side with a guard bit of
+  // !ce in both operands above each field (for the squares, in place of their
+  // zero top bit). Each chain costs about four logic cells of start and end
+  // after placement. A constant guard would make synthesis split the chain
+  // again, and the sums are only kept while ce is high, when the guard kills
+  // the carry.
+  function automatic logic [47:0] fields_add(input logic [49:0] left, input logic [49:0] right);
+    logic [49:0] sum;
+    sum = left + right;
+    return {sum[49:20], sum[18:10], sum[8:0]};
+  endfunction
+
   for (genvar p = 0; p < 2; p++) begin : planes
     for (genvar l = 0; l < 3; l++) begin : lanes
       (* ram_style = "distributed" *) logic [ENTRY-1:0] work [16];
@@ -198,19 +235,21 @@ module error_vectors (
           if (!use_work) held_entry <= '0;
           else held_entry <= work[point3[p][l]];
           step_double <= repeat_pending;
-          for (int c = 0; c < 2; c++) begin
-            step_error[c] <= 9'(error3[p][l][c]) + 9'(previous_error[c]);
-            step_square[c] <= 15'(square3[p][l][c]) + 15'(previous_square[c]);
-          end
+          {step_square[1], step_square[0], step_error[1], step_error[0]} <= fields_add(
+            {!ce, square3[p][l][1], !ce, square3[p][l][0], !ce, 9'(error3[p][l][1]), !ce, 9'(error3[p][l][0])},
+            {!ce, previous_square[1], !ce, previous_square[0], !ce, 9'(previous_error[1]), !ce, 9'(previous_error[0])});
         end
       end
 
+      // Count and error sums in one carry chain, squares in another
       always_comb begin
-        new_entry[118:104] = held_entry[118:104] + (step_double ? 15'd2 : 15'd1);
-        new_entry[103:81] = held_entry[103:81] + 23'(step_error[0]);
-        new_entry[80:58] = held_entry[80:58] + 23'(step_error[1]);
-        new_entry[57:29] = held_entry[57:29] + 29'(step_square[0]);
-        new_entry[28:0] = held_entry[28:0] + 29'(step_square[1]);
+        logic [62:0] sums;
+        logic [58:0] squares;
+        sums = {held_entry[118:104], !ce, held_entry[103:81], !ce, held_entry[80:58]}
+             + {13'd0, step_double, !step_double, !ce, 23'(step_error[0]), !ce, 23'(step_error[1])};
+        squares = {held_entry[57:29], !ce, held_entry[28:0]}
+                + {29'(step_square[0]), !ce, 29'(step_square[1])};
+        new_entry = {sums[62:48], sums[46:24], sums[22:0], squares[58:30], squares[28:0]};
       end
 
       always_ff @(posedge clk) begin

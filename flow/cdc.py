@@ -35,9 +35,16 @@ class Graph:
     def __init__(self, netlist):
         self.netlist = netlist
         self.launch_memo = {}
+        self.clock_memo = {}
 
     def clock(self, cell_name, port):
         """Name of the clock at a port, looking through clock buffers."""
+        key = (cell_name, port)
+        if key not in self.clock_memo:
+            self.clock_memo[key] = self.find_clock(cell_name, port)
+        return self.clock_memo[key]
+
+    def find_clock(self, cell_name, port):
         bit = self.netlist.port_bit(cell_name, port)
         seen = set()
         while bit is not None and bit not in seen:
@@ -85,6 +92,29 @@ class Graph:
             else:
                 found.add(driver)
         return found
+
+    def launches(self, bit):
+        """Clocks that launch the value of a bit, kept per bit because cones share most of their bits."""
+        memo = self.launch_memo
+        stack, visiting = [(bit, False)], set()
+        while stack:
+            current, expanded = stack.pop()
+            if current in memo:
+                continue
+            driver = self.netlist.drivers.get(current)
+            inputs = self.fanin(*driver) if driver else []
+            if not expanded:
+                visiting.add(current)
+                stack.append((current, True))
+                stack.extend((b, False) for b in inputs if b not in memo and b not in visiting)
+                continue
+            found = set()
+            if driver and not inputs:
+                found.add(self.launch_clock(driver))
+            for b in inputs:
+                found |= memo.get(b, frozenset())
+            memo[current] = frozenset(found - {None})
+        return memo[bit]
 
     def launch_clock(self, source):
         cell_name, port = source
@@ -138,8 +168,7 @@ def check_netlist(netlist):
             bit = netlist.port_bit(cell_name, port)
             if bit is None:
                 continue
-            sources = graph.sources(bit)
-            launches = {graph.launch_clock(s) for s in sources} - {None, capture}
+            launches = set(graph.launches(bit)) - {capture}
             if not launches:
                 continue
             target = graph.register_name(cell_name) if kind == "TRELLIS_FF" else f"{cell_name}.{port}"

@@ -1,8 +1,8 @@
 # Synthesis, pack and full-size place and route
 
-.PHONY: synth cdc pack pnr-full bitstream FORCE
-TEST_TARGETS += synth cdc pack
-FULL_TARGETS += pnr-full
+.PHONY: synth cdc cdc-selftest pack area pnr-full bitstream FORCE
+TEST_TARGETS += synth cdc cdc-selftest pack
+FULL_TARGETS += area pnr-full
 
 RTL_LIST := flow/rtl.f
 RTL_INPUTS := $(sort $(shell sed -e 's://.*$$::' -e '/^[[:space:]]*$$/d' -e '/^[+-]/d' $(RTL_LIST) 2>/dev/null) \
@@ -10,7 +10,13 @@ RTL_INPUTS := $(sort $(shell sed -e 's://.*$$::' -e '/^[[:space:]]*$$/d' -e '/^[
 LPF := constraints/analyzer.lpf
 
 DEVICE := --85k --package CABGA554 --speed 8
-PNR_OPTIONS := --placer static
+# router1 is timing-driven and routed the core 14 MHz faster than router2 on the
+# same placement (runs/ is the record)
+PNR_OPTIONS := --placer static --router router1
+PNR_TIMEOUT := 7200
+# The region script of the floorplan is off by default: nextpnr's strict
+# legaliser stalls on the chain regions (specification, Floorplan)
+PNR_FLOORPLAN :=
 PNR_SEEDS := 1 2 3 4
 PNR_SEED := 1
 
@@ -31,6 +37,22 @@ build/synth/analyzer.json: build/synth/inputs.sha
 		{ rm -f $@; tail -n 30 build/synth/synth.log; echo "synth: Yosys failed, log in build/synth/synth.log"; exit 1; }
 
 synth: build/synth/analyzer.json
+
+# Per-unit area with the hierarchy kept (about 5 minutes); make full fails when
+# the logic is over the specification's 70% of the device
+AREA_LIMIT := 0.70
+
+build/area/inputs.sha: build/flow/ecp5_cells.v FORCE
+	@flow/stamp.sh $@ --text "$$(yosys -V)" flow/area.ys flow/area.py $(RTL_LIST) $(RTL_INPUTS) build/flow/ecp5_cells.v
+
+build/area/analyzer_hier.json: build/area/inputs.sha
+	@mkdir -p $(@D)
+	@echo "area: yosys flow/area.ys"
+	@yosys -q -l build/area/synth.log flow/area.ys >/dev/null 2>&1 || \
+		{ rm -f $@; tail -n 30 build/area/synth.log; echo "area: Yosys failed, log in build/area/synth.log"; exit 1; }
+
+area: build/area/analyzer_hier.json
+	@set -o pipefail; python3 flow/area.py --limit $(AREA_LIMIT) $< | tee build/area/area.rst
 	@set -o pipefail; python3 flow/report.py synth build/synth/synth.log | tee build/synth/report.txt
 
 # Clock crossings of the synthesized netlist; the routed delays are checked by pnr-full
@@ -39,6 +61,28 @@ cdc: build/synth/analyzer.json
 	@python3 flow/cdc.py netlist build/synth/analyzer.json >build/synth/cdc.txt 2>&1 || \
 		{ grep -E "FAIL|and [0-9]+ more" build/synth/cdc.txt; exit 1; }
 	@tail -n 1 build/synth/cdc.txt
+
+# The crossing check on small designs of its own: each case's "expect:" line
+# must appear in its output, and only the good case may pass
+CDC_CASES := $(sort $(wildcard tests/cases/cdc_*.sv))
+
+cdc-selftest:
+	@mkdir -p build/cdc-selftest
+	@test -n "$(CDC_CASES)" || { echo "cdc-selftest: no tests/cases/cdc_*.sv cases"; exit 1; }
+	@for case in $(CDC_CASES); do \
+		name=$$(basename $$case .sv); \
+		expect=$$(sed -n 's/^\/\/ expect: //p' $$case); \
+		test -n "$$expect" || { echo "$$case: no expect line"; exit 1; }; \
+		yosys -q -p "read_slang $$case --top cdc_case; synth_ecp5 -nowidelut -json build/cdc-selftest/$$name.json" \
+			>build/cdc-selftest/$$name.log 2>&1 || { echo "$$case: Yosys failed"; exit 1; }; \
+		(cd flow && python3 cdc.py netlist ../build/cdc-selftest/$$name.json) >build/cdc-selftest/$$name.txt 2>&1; \
+		code=$$?; \
+		case $$name in cdc_good_*) want=0;; *) want=1;; esac; \
+		test $$code -eq $$want || { cat build/cdc-selftest/$$name.txt; echo "$$case: exit $$code, expected $$want"; exit 1; }; \
+		grep -qF -- "$$expect" build/cdc-selftest/$$name.txt || \
+			{ cat build/cdc-selftest/$$name.txt; echo "$$case: no '$$expect'"; exit 1; }; \
+		echo "cdc-selftest: $$name: $$expect"; \
+	done
 
 # Pack
 build/pack/inputs.sha: build/synth/inputs.sha FORCE
@@ -57,14 +101,15 @@ pack: build/pack/pack.log
 
 # Full-size place and route, one nextpnr process a seed
 build/pnr/inputs.sha: build/pack/inputs.sha FORCE
-	@flow/stamp.sh $@ --text "$(PNR_OPTIONS)" build/pack/inputs.sha
+	@flow/stamp.sh $@ --text "$(PNR_OPTIONS) $(PNR_TIMEOUT) $(PNR_FLOORPLAN)" build/pack/inputs.sha $(PNR_FLOORPLAN)
 
 build/pnr/seed%.done: build/pnr/inputs.sha build/synth/analyzer.json
 	@mkdir -p $(@D)
 	@rm -f $@ build/pnr/seed$*.rc
 	@echo "pnr: seed $*"
 	@start=$$(date +%s); \
-	nextpnr-ecp5 $(DEVICE) $(PNR_OPTIONS) --seed $* --lpf $(LPF) --json build/synth/analyzer.json \
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) $(PNR_OPTIONS) $(if $(PNR_FLOORPLAN),--pre-place $(PNR_FLOORPLAN)) \
+		--seed $* --lpf $(LPF) --json build/synth/analyzer.json \
 		--report build/pnr/seed$*.json --detailed-timing-report --sdf build/pnr/seed$*.sdf \
 		--write build/pnr/seed$*_routed.json --textcfg build/pnr/seed$*.config \
 		-l build/pnr/seed$*.log -q >/dev/null 2>&1; \

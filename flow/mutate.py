@@ -20,7 +20,9 @@ BASE_SEED = 20251
 
 # Where each kind of mutant is drawn and the check that must catch it. An RTL line
 # goes to its unit's testbench where there is one, else to the top-level testbench.
-RTL_CHECKS = [("rtl/chain/", "chain-unit"), ("rtl/link/", "link-unit"), ("rtl/", "tb-run")]
+RTL_CHECKS = [("rtl/chain/", "chain-unit"), ("rtl/link/", "link-unit"), ("rtl/stats/", "stats-unit"),
+              ("rtl/mem/", "mem-unit"), ("rtl/host/flash_", "flash-unit"), ("rtl/host/", "host-unit"),
+              ("rtl/", "tb-run")]
 LPF_FILE = "constraints/analyzer.lpf"
 LPF_CHECK = "pincheck"
 FLOW_LINES = {
@@ -342,13 +344,15 @@ def check_for(kind, path):
     return FLOW_LINES[path][1]
 
 
-def draw(counts, round_number, rows):
+def draw(counts, round_number, rows, under=()):
     rng = random.Random(f"{BASE_SEED}/{round_number}")
     taken = {(row["file"], row["line"]) for row in rows}
     added = []
     next_id = 1 + max([int(row["id"][1:]) for row in rows] or [0])
     for kind in ("rtl", "constraints", "flow"):
         pool = candidates(kind)
+        if kind == "rtl" and under:
+            pool = [entry for entry in pool if entry[0].startswith(under)]
         lines = sorted({(path, number) for path, number, *_ in pool} - taken)
         for _ in range(counts[kind]):
             if not lines:
@@ -518,6 +522,8 @@ def main():
     draw_parser.add_argument("--rtl", type=int, default=0)
     draw_parser.add_argument("--constraints", type=int, default=0)
     draw_parser.add_argument("--flow", type=int, default=0)
+    draw_parser.add_argument("--under", nargs="+", default=[],
+                             help="draw RTL lines only from files under these folders or names starting so")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--jobs", type=int, default=4)
     run_parser.add_argument("--work", default="build/mutants")
@@ -528,7 +534,7 @@ def main():
         rows = read_table()
         round_number = 1 + max([row["draw"] for row in rows] or [0])
         added = draw({"rtl": args.rtl, "constraints": args.constraints, "flow": args.flow},
-                     round_number, rows)
+                     round_number, rows, tuple(args.under))
         write_table(rows + added)
         for row in added:
             print(f"{row['id']} {row['file']}:{row['line']} {row['operator']}: {row['mutated'].strip()}")

@@ -2429,16 +2429,21 @@ The RTL of ``analyzer_top`` is listed once, in ``flow/rtl.f``, one path a line f
      - ``make synth``
      - ``flow/synth.ys``: ``read_slang``, ``synth_ecp5 -nowidelut``, ``stat``
    * - Clock crossings
-     - ``make cdc``
-     - ``flow/cdc.py netlist`` on the synthesized netlist (rules below)
+     - ``make cdc``, ``make cdc-selftest``
+     - ``flow/cdc.py netlist`` on the synthesized netlist (rules below), and on three small designs of ``tests/cases/cdc_*.sv`` that it must reject or pass as their ``expect`` lines say
    * - Pack
      - ``make pack``
      - ``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only`` with ``constraints/analyzer.lpf``
+   * - Area
+     - ``make area`` (in ``make full``)
+     - ``flow/area.ys`` with the hierarchy kept and ``flow/area.py`` (see Area and device budget)
    * - Full-size place and route
      - ``make pnr-full`` (in ``make full``)
-     - seeds 1 to 4, one nextpnr process each, ``--placer static``; seed 1 is the committed seed and its configuration is packed by ``ecppack --compress``
+     - seeds 1 to 4, one nextpnr process each, ``--placer static --router router1``, at most two hours each; seed 1 is the committed seed and its configuration is packed by ``ecppack --compress``
 
 No stage uses ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. Synthesis, pack and place and route keep a SHA-256 stamp of the content of their inputs and the versions of their tools, and rerun only when the stamp changes. Lint and the crossing check take seconds and always run.
+
+router1 is used because it is timing-driven. On the same placement of the whole design (commit c3e5df7, seed 1, ``runs/trial-2026-12-20-router-floorplan.md``) it routed the core clock at 88.9 MHz in 573 s, where router2 routed in 382 s but reached only 74.4 MHz.
 
 A full-size run passes when the committed seed and at least one other seed meet every clock, setup and hold, with no error in the nextpnr log, when every clock crossing passes the rules below, and when the bitstream packs. ``flow/run_record.py`` writes the record ``runs/full-<date>-<commit>.md`` with a placement picture, whether the run passed or not.
 

@@ -388,7 +388,7 @@ void HostClient::step(uint64_t now_ps) {
             active_ = false;
             continue;
         }
-        if (response.status == Status::busy) {
+        if (response.status == Status::busy && !current_.final_busy) {
             if (++busy_answers_ > current_.resend_on_busy) {
                 fail(current_.label + " answered busy " + std::to_string(busy_answers_) + " times");
                 active_ = false;
@@ -396,6 +396,7 @@ void HostClient::step(uint64_t now_ps) {
             }
             // resend after a short wait, as the host would after its time-out
             sent_at_ = now_ps + busy_retry_ps - timeout_ps;
+            retry_after_busy_ = true;
             continue;
         }
         if (response.status == Status::stale && !current_.final_stale) continue;  // answers a late copy
@@ -408,6 +409,9 @@ void HostClient::step(uint64_t now_ps) {
             Response silent;
             silent.status = Status::none;
             finish(silent, now_ps);
+        } else if (retry_after_busy_) {
+            retry_after_busy_ = false;
+            send(now_ps);
         } else if (resends_of_current_ >= max_resends) {
             fail(current_.label + ": no response after " + std::to_string(max_resends) + " resends");
             queue_.clear();
@@ -448,14 +452,19 @@ void HostClient::step(uint64_t now_ps) {
         if (current_.prepare) current_.prepare(current_.request);
         busy_answers_ = 0;
         resends_of_current_ = 0;
+        retry_after_busy_ = false;
         active_ = true;
         send(now_ps);
+        if (current_.no_wait) {
+            active_ = false;
+            if (current_.done) current_.done(Response{});
+        }
     }
 }
 
-uint64_t HostClient::next_time() const {
+uint64_t HostClient::next_time(uint64_t now_ps) const {
     if (active_) return sent_at_ + timeout_ps;
-    return pause_until_;
+    return pause_until_ > now_ps ? pause_until_ : UINT64_MAX;
 }
 
 }  // namespace tb

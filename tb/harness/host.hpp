@@ -66,6 +66,8 @@ struct HostOperation {
     unsigned resend_on_busy = 1000;      // busy answers tolerated before the operation fails
     bool expect_no_response = false;     // the device must stay silent (a mem reset cuts the execution)
     bool final_stale = false;            // a stale answer ends the operation instead of being ignored
+    bool final_busy = false;             // a busy answer ends the operation instead of a resend
+    bool no_wait = false;                // sent, and the script goes on at once; its response is unexpected()
     int duplicate_gap = -1;              // also send a copy this many idle bytes after the request
     std::function<void(Request&)> prepare;  // last changes to the request, just before its first send
     uint64_t wait_ps = 0;                // for a pause: how long
@@ -97,7 +99,7 @@ public:
 
     // Harness side
     void step(uint64_t now_ps);          // responses, time-outs and the next operation
-    uint64_t next_time() const;          // a time-out or pause ending, UINT64_MAX when none
+    uint64_t next_time(uint64_t now_ps) const;  // a time-out or pause ending after now, UINT64_MAX when none
     bool finished() const { return queue_.empty() && !active_; }
     std::string stuck_at() const { return active_ ? current_.label : queue_.empty() ? "nothing" : queue_.front().label; }
     std::string failure() const { return failure_; }
@@ -129,6 +131,7 @@ private:
     uint64_t pause_until_ = 0;
     unsigned busy_answers_ = 0;
     unsigned resends_of_current_ = 0;
+    bool retry_after_busy_ = false;
     bool session_open_ = false;
     uint32_t host_nonce_ = 0;
     uint32_t bridge_nonce_ = 0;

@@ -358,7 +358,7 @@ uint64_t Harness::next_control_time() const {
     if (context_->time() < reset_pin_low_from_) next = std::min(next, reset_pin_low_from_);
     if (context_->time() < reset_pin_low_until_) next = std::min(next, reset_pin_low_until_);
     if (context_->time() < power_cut_time_) next = std::min(next, power_cut_time_);
-    if (host_) next = std::min(next, std::max(host_->next_time(), context_->time() + 1));
+    if (host_) next = std::min(next, host_->next_time(context_->time()));
     if (control_next_ < controls_.size()) next = std::min(next, controls_[control_next_].time);
     return next;
 }

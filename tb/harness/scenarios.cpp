@@ -519,6 +519,146 @@ void bridge_resets(ScenarioContext& c) {
     check_read(c, reg::scratch, 0x5CA7C400, "SCRATCH at the end");
 }
 
+// Review findings F7 and R9 (planned bridge cases 4, 6 and 7): every request
+// is sent twice, the copy a few idle bytes behind it, so that the copy
+// reaches the lookup stage on every cycle from the lookup to past the
+// commit of the first. The request is a host trigger with the capture ring
+// idle, which CAP_MISSED counts, so a second execution shows.
+void bridge_resend_sweep(ScenarioContext& c) {
+    HostClient& h = *c.host;
+    auto host = shared(0x7A01), bridge = shared(0);
+    h.open(0x7A01, [bridge](const Response& r) { *bridge = r.bridge_nonce; });
+    check_read(c, reg::cap_missed, 0, "CAP_MISSED before the sweep");
+    unsigned executed = 0;
+    for (int gap = 12; gap <= 60; gap += 2) {
+        HostOperation operation;
+        operation.request.opcode = Opcode::write;
+        operation.request.address = reg::cap_ctrl;
+        operation.request.length = 1;
+        operation.request.payload = {4};
+        operation.duplicate_gap = gap;
+        operation.label = "host trigger and its copy " + std::to_string(gap) + " bytes later";
+        operation.done = expect(c, operation.label, Status::ok);
+        h.raw(operation);
+        ++executed;
+        h.pause(20000000);
+        check_read(c, reg::cap_missed, executed, "CAP_MISSED after the copy " + std::to_string(gap) + " bytes behind");
+    }
+    h.act([&c]() {
+        if (!c.board->trigger_pulses.empty()) c.fail("trigger_out pulsed with the ring idle");
+    }, "no trigger output");
+    (void)host;
+}
+
+// Review finding F5 (planned bridge case 2): write 0 executes, the device is
+// reset (the reset pin stands in for the power cycle, which only hardware
+// shows), the late copy of the open opens a session with a new bridge
+// nonce, and the host's resend of write 0 with the old nonces gets
+// state-lost and is not executed.
+void bridge_power_cycle(ScenarioContext& c) {
+    HostClient& h = *c.host;
+    auto host = shared(0x7B01), first = shared(0);
+    h.open(0x7B01, [first](const Response& r) { *first = r.bridge_nonce; });
+    h.write(reg::scratch, 0x0000A000);
+    h.act([&c]() { c.reset_pin(2000000); }, "reset pin");
+    h.pause(30000000);
+    h.open(0x7B01, [&c, first](const Response& r) {
+        if (r.status != Status::ok || r.bridge_nonce == *first)
+            c.fail("the late open after the reset gave bridge nonce " + hex(r.bridge_nonce) + ", the old session's was " +
+                   hex(*first));
+    });
+    h.write(reg::scratch, 0x0000B000);
+    h.raw(raw_request(Opcode::write, reg::scratch, {0x0000A000}, 1, host, first, 0,
+                      expect(c, "resend of write 0 of the old session", Status::state_lost), "resend of write 0"));
+    check_read(c, reg::scratch, 0x0000B000, "after the resend of the old write");
+}
+
+// Review finding D6 (planned bridge cases 1 and 18): the reboot response
+// leaves before reboot_n falls, 1 ms before it; after the reconfiguration
+// (the reset pin stands in for it) the resent reboot gets state-lost and
+// reboot_n does not fall again.
+void bridge_reboot(ScenarioContext& c) {
+    HostClient& h = *c.host;
+    auto host = shared(0x7C01), bridge = shared(0);
+    auto answered = std::make_shared<uint64_t>(0);
+    h.open(0x7C01, [bridge](const Response& r) { *bridge = r.bridge_nonce; });
+    h.reboot([&c, answered](const Response& r) {
+        *answered = r.time_ps;
+        if (r.status != Status::ok) c.fail(std::string("reboot answered ") + status_name(r.status));
+    });
+    h.wait_until([&c]() { return !c.board->reboots.empty(); }, "reboot_n");
+    h.act([&c, answered]() {
+        uint64_t pulled = c.board->reboots.front().time_ps;
+        if (pulled < *answered + 900000000ull)
+            c.fail("reboot_n fell " + std::to_string((pulled - *answered) / 1000000) + " us after the reboot response");
+        c.reset_pin(2000000);
+    }, "reboot delay, then the reconfiguration");
+    h.pause(30000000);
+    h.raw(raw_request(Opcode::reboot, 0, {}, 0, host, bridge, 0,
+                      expect(c, "resent reboot after the reconfiguration", Status::state_lost), "resent reboot"));
+    h.pause(1200000000);
+    h.act([&c]() {
+        if (c.board->reboots.size() != 1) c.fail("reboot_n fell " + std::to_string(c.board->reboots.size()) + " times");
+    }, "one reboot");
+}
+
+// Planned bridge case 9: while an erase runs, its resend, the next request,
+// an open and a reboot are all answered busy and not executed
+void bridge_busy(ScenarioContext& c) {
+    HostClient& h = *c.host;
+    auto old_image = TestImage::make(old_identity, 0x2000, 1);
+    auto golden = TestImage::make(golden_identity, 0x1800, 3);
+    load_board_flash(c, old_image, golden);
+    auto host = shared(0x7D01), bridge = shared(0);
+    h.open(0x7D01, [bridge](const Response& r) { *bridge = r.bridge_nonce; });
+    h.flash(3, 0, {}, expect(c, "invalidate", Status::ok));                  // 0
+    HostOperation erase;
+    erase.request.opcode = Opcode::flash;
+    erase.request.flash_command = 4;
+    erase.request.address = 0x10000;
+    erase.no_wait = true;
+    erase.label = "erase of block 1";
+    h.raw(erase);                                                             // 1
+    h.pause(5000000);
+    auto busy = [&c](const std::string& what) {
+        return [&c, what](const Response& r) {
+            if (r.status != Status::busy) c.fail(what + " during the erase answered " + status_name(r.status) + ", expected busy");
+        };
+    };
+    HostOperation resend = raw_request(Opcode::flash, 0x10000, {}, 0, host, bridge, 1, busy("the resent erase"), "resent erase");
+    resend.request.flash_command = 4;
+    resend.final_busy = true;
+    h.raw(resend);
+    HostOperation next = raw_request(Opcode::write, reg::scratch, {0xB5B5}, 1, host, bridge, 2, busy("the next request"),
+                                     "next request");
+    next.final_busy = true;
+    h.raw(next);
+    HostOperation reboot = raw_request(Opcode::reboot, 0, {}, 0, host, bridge, 2, busy("a reboot"), "reboot");
+    reboot.final_busy = true;
+    h.raw(reboot);
+    HostOperation open;
+    open.request.opcode = Opcode::open;
+    open.keep_nonces = true;
+    open.fresh_sequence = false;
+    open.final_busy = true;
+    open.prepare = [](Request& r) { r.host_nonce = 0x7D02; r.bridge_nonce = 0; r.sequence = 0; };
+    open.done = busy("an open");
+    open.label = "open during the erase";
+    h.raw(open);
+    h.act([&h]() { h.set_next_sequence(2); }, "sequence 2 next");
+    h.poll(reg::flash_status, [](uint32_t value) { return !(value & 1); }, "the end of the erase");
+    h.act([&c, &h]() {
+        bool erase_answered = false;
+        for (const auto& r : h.unexpected())
+            if (r.opcode == Opcode::flash && r.sequence == 1 && r.status == Status::ok) erase_answered = true;
+        if (!erase_answered) c.fail("the erase was never answered OK");
+        if (c.board->flash.operations().size() != 2) c.fail(std::to_string(c.board->flash.operations().size()) +
+                                                             " flash operations, expected the invalidate and one erase");
+        if (!c.board->reboots.empty()) c.fail("reboot_n fell");
+    }, "one erase, no reboot");
+    check_read(c, reg::scratch, 0, "SCRATCH, whose busy write was not executed");
+}
+
 }  // namespace
 
 bool build_scenario(const std::vector<std::string>& words, ScenarioContext& c, std::string* error) {
@@ -548,6 +688,22 @@ bool build_scenario(const std::vector<std::string>& words, ScenarioContext& c, s
     if (name == "capture" && (words.size() == 2 || (words.size() == 3 && words[2] == "second")) &&
         (words[1] == "host" || words[1] == "pin" || words[1] == "slip")) {
         capture(c, words[1], words.size() == 3);
+        return true;
+    }
+    if (name == "bridge_resend_sweep" && words.size() == 1) {
+        bridge_resend_sweep(c);
+        return true;
+    }
+    if (name == "bridge_power_cycle" && words.size() == 1) {
+        bridge_power_cycle(c);
+        return true;
+    }
+    if (name == "bridge_reboot" && words.size() == 1) {
+        bridge_reboot(c);
+        return true;
+    }
+    if (name == "bridge_busy" && words.size() == 1) {
+        bridge_busy(c);
         return true;
     }
     if (name == "bridge_resets" && words.size() == 1) {

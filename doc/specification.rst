@@ -301,7 +301,7 @@ The phase search tries up to 16 test phases spread over a quarter turn and choos
      - 162
      - 181
 
-For b = 9 to 15, c_b = s_(16-b) and s_b = c_(16-b). These are constant multiplications, built from shifts and adds, with no multiplier blocks.
+For b = 9 to 15, c_b = s_(16-b) and s_b = c_(16-b). These are constant multiplications, built from shifts and adds, with no multiplier blocks. ``make chain-metrics`` compares one lane's distances with the formulas below for every pair of 9-bit inputs in both modes.
 
 Each rotated component is sliced and its error clipped. The distance is the sum of the error magnitudes:
 
@@ -346,7 +346,7 @@ A sum is at most 21 x 3 x 128 = 8,064, so it needs 13 bits. For example, with N 
 
 The number of active test phases B is 16, 8 or 4. The active phases are b = 0, 16/B, 2(16/B) and so on. The chosen index bh[c] is the active b with the smallest window sum S_b[c], and on a tie the smallest such b.
 
-One chosen phase per cycle with the L1 distance replaced a choice per symbol with the clipped squared distance and windows of 64, 32, 16 and 8 symbols centred on the symbol. At a linewidth-symbol product of 10^-5 the carrier moves far less than a test-phase step over a cycle, and the longest window keeps its length. The change costs 0.03 to 0.04 dB at a BER of 10^-3, which the model study puts down to the L1 distance alone (record ``runs/study-phase-search-area.md``), and the fixed receiver's BER is 1.04 to 1.06 times that of a float receiver with the old search (record ``runs/accept-2026-12-20d.md``). In 16-QAM the L1 distance narrows the window margin, so the unwrap keeps about 3 dB of margin below the operating points instead of at least 3.5 dB. In return one polarization's phase search packs into 11,022 logic cells instead of 19,548, with 5 block RAMs instead of 11 (record ``runs/ooc-phase-search-cycle.md``).
+One chosen phase per cycle with the L1 distance replaced a choice per symbol with the clipped squared distance and windows of 64, 32, 16 and 8 symbols centred on the symbol. At a linewidth-symbol product of 10^-5 the carrier moves far less than a test-phase step over a cycle, and the longest window keeps its length. The change costs 0.03 to 0.04 dB at a BER of 10^-3, which the model study puts down to the L1 distance alone (record ``runs/study-phase-search-area.md``), and the fixed receiver's BER is 1.04 to 1.06 times that of a float receiver with the old search (record ``runs/accept-2026-12-20d.md``). In 16-QAM the L1 distance narrows the window margin, so the unwrap keeps about 3 dB of margin below the operating points instead of at least 3.5 dB. In return one polarization's phase search packs into 11,022 logic cells instead of 19,548, with 5 block RAMs instead of 11 (record ``runs/ooc-phase-search-cycle.md``). Shared carry chains in the distances then took 397 logic cells off each lane (record ``runs/ooc-area-cuts.md``).
 
 Unwrap
 ~~~~~~
@@ -1351,7 +1351,7 @@ For every valid symbol the unit takes the decided point and the error of each co
 
 where iI and iQ are the level indices (0 to 3 for -96, -32, 32, 96 in 16-QAM, and 0 and 1 for -64 and 64 in QPSK, which uses points 0, 1, 4 and 5). The level is the slicer's, so p is the point in the frame of the chosen test phase, like the histogram. A component error lies within -119 to 119, 8 bits signed, and its square within 14,161. The block's mode is taken with its first symbol at the core input.
 
-For each of the 16 points the unit keeps the count, the sums of eI and eQ and the sums of eI^2 and eQ^2. Each lane keeps the sums of the block it is binning in a working copy of 16 entries of 119 bits in distributed RAM. It reads its entry in one cycle and adds and writes it in the next, and the write is forwarded to the following read. Every write also goes, a cycle later, into a block RAM of 32 x 119 bits per lane at the entry of the block's set, so when the block ends its sums are already kept there without a copy pass, and the working copy is free for the next block. Both copies have a valid bit per entry, and a block's first symbol clears those of the working copy and of its set, so a voided set needs no clearing. A block uses the set that the histogram allocator gave it, which is never busy in the error-vector unit, because that unit finishes its commit long before the histogram finishes its merge. The kept copy costs 12 RAMs per polarization and saves the second distributed-RAM set and its multiplexers, 2,340 logic cells for both polarizations in place and route. At a valid verdict the three lanes' sums are added and added into the cumulative sums. Each sum saturates at its width and sets the polarization's sticky overflow flag.
+For each of the 16 points the unit keeps the count, the sums of eI and eQ and the sums of eI^2 and eQ^2. Each lane keeps the sums of the block it is binning in a working copy of 16 entries of 119 bits in distributed RAM. It reads its entry in one cycle and adds and writes it in the next. That read misses the write of the symbol just before, so when two consecutive symbols of a lane hit the same point, the earlier symbol's increment is added once more with the later one, and no forwarding multiplexer is needed. Every write also goes, a cycle later, into a block RAM of 32 x 119 bits per lane at the entry of the block's set, so when the block ends its sums are already kept there without a copy pass, and the working copy is free for the next block. Both copies have a valid bit per entry, and a block's first symbol clears those of the working copy and of its set, so a voided set needs no clearing. A block uses the set that the histogram allocator gave it, which is never busy in the error-vector unit, because that unit finishes its commit long before the histogram finishes its merge. The kept copy costs 12 RAMs per polarization and saves the second distributed-RAM set and its multiplexers, 2,340 logic cells for both polarizations in place and route. At a valid verdict the three lanes' sums are added and added into the cumulative sums. Each sum saturates at its width and sets the polarization's sticky overflow flag.
 
 .. list-table:: Word widths
    :header-rows: 1
@@ -1387,7 +1387,7 @@ The cumulative sums are the latest of two snapshot copies, 160 words of 32 bits 
 
 The host clears the cumulative sums with ``EV_CTRL``. The clear waits for a commit in progress, writes zeros into the copy that the host is not reading in 160 cycles, resets its block count, last index and overflow flags and marks it latest. A commit that arrives during a clear waits for it. A core reset during a commit leaves the latest copy as it was, so the block is lost from the sums, and sets ``EV_STATUS`` bit 2, which stays set until the next clear.
 
-Both polarizations place as 5,085 logic cells (2,763 LUT4, 510 carry cells and 188 distributed-RAM cells of 16 x 4), 4,160 flip-flops, 26 RAMs and 12 multipliers, and meet 120 MHz out of context (``runs/ooc-stats.md``). Per polarization the distributed RAM holds the three lanes' working copies, 12 RAMs the kept copies, one RAM the cumulative snapshots, and six multipliers form the squares. That is about twice the requirements' estimate, because every symbol of every lane updates a 119-bit entry.
+Both polarizations pack into 4,605 logic cells (2,032 LUT4, 660 carry cells and 188 distributed-RAM cells of 16 x 4), 4,436 flip-flops, 26 RAMs and 12 multipliers, and meet 120 MHz out of context (``runs/ooc-area-cuts.md``). Per polarization the distributed RAM holds the three lanes' working copies, 12 RAMs the kept copies, one RAM the cumulative snapshots, and six multipliers form the squares. That is about twice the requirements' estimate, because every symbol of every lane updates a 119-bit entry.
 
 Capture ring
 ------------

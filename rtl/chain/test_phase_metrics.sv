@@ -214,10 +214,11 @@ module test_phase_metrics (
   end
 
   // Stage 4: rotated sums, kept from bit 7 up; the rounding half is added in
-  // stage 5 on these few bits instead of as a third operand here. Three
+  // stage 5 on these few bits instead of as a third operand here. Five
   // phases share one adder, with guard bits of ce between the sums.
-  localparam int GROUP = 3;
+  localparam int GROUP = 5;
   localparam int FIELD = 19;
+  localparam int LANES_PER_CHAIN = 8;
 
   logic signed [10:0] half_i [PHASES], half_q [PHASES];
 
@@ -308,35 +309,35 @@ module test_phase_metrics (
         saturated_q[b] <= error_q[b].saturated;
       end
 
-      // four magnitudes in one chain, each carry-in through its guard pair
-      for (int g = 0; g < PHASES / 4; g++) begin
-        logic [27:0] operands, carries, magnitudes;
+      // eight magnitudes in one chain, each carry-in through its guard pair
+      for (int g = 0; g < PHASES / LANES_PER_CHAIN; g++) begin
+        logic [7*LANES_PER_CHAIN-1:0] operands, carries, magnitudes;
         operands = '0;
         carries = '0;
-        for (int k = 0; k < 4; k++) begin
-          operands[7*k +: 6] = error_q[4*g + k].operand;
+        for (int k = 0; k < LANES_PER_CHAIN; k++) begin
+          operands[7*k +: 6] = error_q[LANES_PER_CHAIN*g + k].operand;
           if (k > 0) begin
-            operands[7*k - 1] = error_q[4*g + k].carry;
-            carries[7*k - 1] = error_q[4*g + k].carry;
+            operands[7*k - 1] = error_q[LANES_PER_CHAIN*g + k].carry;
+            carries[7*k - 1] = error_q[LANES_PER_CHAIN*g + k].carry;
           end
         end
-        magnitudes = operands + carries + 28'(error_q[4*g].carry);
-        for (int k = 0; k < 4; k++) magnitude_q[4*g + k] <= magnitudes[7*k +: 7];
+        magnitudes = operands + carries + (7*LANES_PER_CHAIN)'(error_q[LANES_PER_CHAIN*g].carry);
+        for (int k = 0; k < LANES_PER_CHAIN; k++) magnitude_q[LANES_PER_CHAIN*g + k] <= magnitudes[7*k +: 7];
       end
     end
   end
 
   // Stage 7: d = uI + uQ, 0 to 128, with the 16-QAM magnitudes doubled,
-  // four distances in one chain
+  // eight distances in one chain
   always_ff @(posedge clk) begin
     if (ce) begin
-      for (int g = 0; g < PHASES / 4; g++) begin
-        logic [31:0] left, right, sums;
-        for (int k = 0; k < 4; k++) begin
+      for (int g = 0; g < PHASES / LANES_PER_CHAIN; g++) begin
+        logic [8*LANES_PER_CHAIN-1:0] left, right, sums;
+        for (int k = 0; k < LANES_PER_CHAIN; k++) begin
           int b;
           logic [6:0] m;
           logic       carry_in;
-          b = 4 * g + k;
+          b = LANES_PER_CHAIN * g + k;
           m = magnitude_q[b];
           carry_in = !qam16_stage[6] && carry_i[b];
           left[8*k +: 7] = operand_i[b];
@@ -347,10 +348,10 @@ module test_phase_metrics (
             right[8*k - 1] = carry_in;
           end
         end
-        left[31] = 1'b0;
-        right[31] = 1'b0;
-        sums = left + right + 32'(!qam16_stage[6] && carry_i[4*g]);
-        for (int k = 0; k < 4; k++) distance[4*g + k] <= sums[8*k +: 8];
+        left[8*LANES_PER_CHAIN-1] = 1'b0;
+        right[8*LANES_PER_CHAIN-1] = 1'b0;
+        sums = left + right + (8*LANES_PER_CHAIN)'(!qam16_stage[6] && carry_i[LANES_PER_CHAIN*g]);
+        for (int k = 0; k < LANES_PER_CHAIN; k++) distance[LANES_PER_CHAIN*g + k] <= sums[8*k +: 8];
       end
     end
   end

@@ -231,9 +231,9 @@ The estimator works through the 1,440 symbols at two a cycle rather than three. 
 
 All symbols pass through a delay line of 1,024 core cycles, so the first symbol of the block reaches the derotator at least 151 cycles after F is ready, and the whole block is derotated with its own estimate. The estimator latency is fixed at 512 cycles after the 1,440th symbol entered (cycle 991), and the unit testbench checks every block against it. The next block's estimate is formed while the current block's tail is still being derotated.
 
-A new block restarts the product lanes and the CORDIC. The lanes read the window until cycle 720, and the CORDIC reads the last of the six sums by cycle 815, 82 cycles after the sums are complete. A block that is followed by the next one before cycle 802 therefore loses its estimate and is derotated with an older word. That takes a block of fewer than 2,404 symbols, which is always voided as too short, because BLOCK_SYMBOLS must be at least 2,404 (65,536 in the design and 4,096 in the test configuration). The solver alone is checked by ``make chain-solver`` against the formulas above, with sums that fit only through the sticky bit of the shift, and F of Y must come at most 140 cycles after the sums.
+A new block restarts the product lanes, and new sums restart the CORDIC. The lanes read the window until cycle 720, and the CORDIC reads the last of the six sums by cycle 815, 82 cycles after the sums are complete. A block that is followed by the next one before cycle 720 gets no new word and is derotated with an older one, and one followed between cycles 720 and 802 gets a word from partly overwritten sums. That takes a block of fewer than 2,404 symbols, which is always voided as too short, because BLOCK_SYMBOLS must be at least 2,404 (65,536 in the design and 4,096 in the test configuration). The solver alone is checked by ``make chain-solver`` against the formulas above, with sums that fit only through the sticky bit of the shift, and F of Y must come at most 140 cycles after the sums.
 
-The delay line and the counting stage's history (see `Counting`_) together hold a block's symbols for 1,536 cycles. A block of 65,536 symbols takes 21,846 cycles at the chain's input. Its record ends 1,631 cycles after the cycle that carried its last symbol (1,024 in the delay line, 73 in the phase search, decoder and detector stages, 512 in the history and 22 for the record's words), measured in the unit testbench run of scenario ``qam16_diff``. The block thus takes 23,477 cycles or 260.9 us in the core, against one block period of 65,664 x 4 ns = 262.7 us (23,639 cycles) on the link at the minimum gap. The margin is 162 cycles (1.8 us).
+The delay line and the counting stage's history (see `Counting`_) together hold a block's symbols for 1,536 cycles. A block of 65,536 symbols takes 21,846 cycles at the chain's input. Its record ends 1,631 cycles after the cycle that carried its last symbol (1,024 in the delay line, 73 in the phase search, decoder and detector stages, 512 in the history and 22 for the record's words), measured in the unit testbench run of scenario ``qam16_diff``. This drain overlaps the next block, which enters as soon as it arrives, so it sets only the latency of a record. The rate is set at the chain's input: a block of 65,536 symbols needs 21,846 enabled cycles against one block period of 65,664 x 4 ns = 262.7 us (23,639 cycles) at the minimum gap, which leaves 7.6% (see `Core stream`_). On the live link a block's record ends about 25,200 cycles (280 us) after its first symbol.
 
 Why three lags
 ~~~~~~~~~~~~~~

@@ -2,7 +2,7 @@
 Design review
 =============
 
-Before any design work the architecture was worked through with concrete cases: rates, buffer depths, clock crossings, resources and pins, each followed step by step until it either held or failed. Only faults that a case could show were kept. Each one changed the design or is kept for the reason given. Findings R1 to R13 come from the first pass over the plan. D1 to D9 come from later changes to the architecture, which were worked through the same way. F1 to F8 were found during the work, by the model's acceptance runs, the Murphi models of the register bridge and the flash update, and the first full-size place and route. F8 is still open.
+Before any design work the architecture was worked through with concrete cases: rates, buffer depths, clock crossings, resources and pins, each followed step by step until it either held or failed. Only faults that a case could show were kept. Each one changed the design or is kept for the reason given. Findings R1 to R13 come from the first pass over the plan. D1 to D17 come from later changes to the architecture, which were worked through the same way, D10 to D17 from the review of the per-cycle phase search, the time-shared frequency path, the link trainer with its eye memory and the floorplan. F1 to F8 were found during the work, by the model's acceptance runs, the Murphi models of the register bridge and the flash update, and the first full-size place and route. F8 is still open.
 
 Severity is blocker (the analyzer gives wrong results or stops in normal use), major (wrong results or a hang after a fault the analyzer must survive) or minor (a limit or a latency, with results still right). The last column names tests that exist now. Where none exists yet, it says so.
 
@@ -125,6 +125,46 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - Minor
      - Two product lanes (720 cycles for the window), a 1,024-cycle delay line and a 512-cycle counting history, so a block's passage stays 1,631 cycles (23,477 cycles per block against 23,639). A new block restarts the estimator and the CORDIC. BLOCK_SYMBOLS must be at least 2,404, checked in analyzer_core, so only a block voided as too short can lose its estimate (specification, Frequency-offset estimate).
      - Chain bench ``mode_changes`` (4,096-symbol blocks back to back), ``stalls_voids`` and ``tag_overrun``, with the Verilator checks that every word is ready within 512 cycles of the 1,440th symbol and that no block of 1,440 symbols or more is derotated before its own word (make chain-unit). make chain-solver (F of Y within 140 cycles of the largest sums). No case sends a block of 1,440 to 2,403 symbols followed at once by another.
+   * - D10
+     - Every pair of a side has the same delay (a matched cable) and tap 0 samples on the bit edge of all of them. A pair that was steady there for 16 cycles by chance became the reference, then kept breaking its training runs, so the sweep of the other pairs hardly moved, and each short run restarted the watchdog. At 65,536 symbols a block, with 15 ps of edge jitter and every pair at 150 ps, the left sweep had reached tap 126 after 40 blocks (10.5 ms) and none of the 40 blocks was valid (commit 2ddac1d). With 4,096-symbol blocks 5 of 200 common delays from 0 to 1,990 ps failed this way, and so did the link bench's own ``skew`` scenario on seeds 6 and 13 of 40.
+     - Major
+     - A reference that shows two glitches in one sweep is dropped and the search goes on from the next search tap, and the 16 steady cycles count only at the search tap (specification, Training).
+     - ``review_matched_pairs_edge_at_tap0.case`` (every pair at 1,930 ps), link bench ``skew`` on seeds 6 and 13 (``make link-unit LINK_SEEDS="6 13"``)
+   * - D11
+     - The same matched cable with every pair at 150, 290 or 320 ps in the link bench, or at 1,910 ps in the top-level testbench, after the fix of D10. The reference is picked after 16 steady cycles, but the rotation it keeps is that of the word after the 16th, and on a bit edge that word can be off the training word. The reference then never shows its kept word, so there is no training run, no slot and no glitch, and the side waits for the watchdog. At 65,536 symbols a block the first valid block was the 27th or 28th (about 7 ms) at all three delays (commit 77ec997). In a trial copy that keeps the rotation one cycle earlier, all 200 delays of the bench and 200 top-level runs near the edge passed.
+     - Major
+     - Open. Keep the rotation of a word inside the steady run, which takes one more register stage on the kept rotation. A restart by the watchdog could also go on from the next search tap instead of tap 0, as the glitch rule does.
+     - ``review_reference_word_after_steady_run.case``, a listed miss (every pair at 1,910 ps, no valid record of three blocks, with zero and with random start values)
+   * - D12
+     - A broken frame leaves only 9 training words between the last data word of block n - 1 and the start-of-block word of block n. The trained side does not take that start, because every pair must first show 10 training words (the specification says 8 cycles), so block n leaves no record at all, neither valid nor void, and the void-block count does not move. In the link bench a gap of 10 link cycles after block 1004 of 8 left block 1005 out of the records.
+     - Minor
+     - Open. The front end's gap is at least 64 link cycles, so only a fault causes this. Either the side writes a start word and a void mark (cause 2 or 3) for a start-of-block word that comes too soon after data, or the specification says that such a block leaves no record, as it already does for a start that a full FIFO drops.
+     - No test yet. The case file format accepts only gaps of 64 link cycles or more, so this needs a link bench scenario.
+   * - D13
+     - The joint-polarization section says that in the floorplan the two phase searches face each other across the vertical centre line, so that 8 window sums of 13 bits cross each way per cycle. No constraint does this. ``make pnr-full`` applies no region, because nextpnr's legaliser stalls on the chain regions, and the region script puts each whole chain in a 61-column half, where its phase search may sit anywhere, so the crossing may span about 120 columns.
+     - Minor
+     - Open. Constrain the two phase searches alone to strips beside the line (for example columns 33 to 62 and 64 to 93 of rows 11 to 81, which hold 15,840 logic cells, 26 and 24 multipliers and 42 and 39 block RAMs each, against about 9,400 logic cells, 9 multipliers and 5 block RAMs for one phase search), and check that the legaliser finishes with only those regions. Otherwise the upgrade registers the crossing on both sides and the placer decides it.
+     - No test yet.
+   * - D14
+     - Phase search with one phase per core cycle, windows of 63, 33, 15 and 9 symbols and the L1 distance, worked through with these cases: windows clipped in whole cycles at both block edges, for blocks of 1 to 4 cycles and of every length modulo 3; ties of the minimum with 16, 8 and 4 test phases, and index steps of exactly half the range; a new window and phase count on every block with no gap between blocks; a voided block of 1 to 4,095 symbols followed in the next cycle by a good one; stalls by clock enable on up to 85% of cycles; a core reset followed in its first cycle by a new block. A window sum is at most 21 x 3 x 128 = 8,064 (13 bits, 14 for the joint sum) and a cycle sum at most 384 (9 bits in the delay memory). No fault was found.
+     - None
+     - None needed.
+     - ``test_phase_search`` against the direct evaluation (make model-test), chain bench ``mode_changes``, ``stalls_voids`` and ``random_101`` to ``random_106`` (make chain-unit), make accept (``runs/accept-2026-12-20d.md``). The review's own chain bench scenarios are not committed.
+   * - D15
+     - Frequency path with the read-back buffer, two product lanes, the shared CORDIC and the 1,024-cycle delay line, worked through at commits 758ea36 to 28e532d: a core reset at 28 points that cover the window, the read-back, the six CORDIC slots and the wait for the delay line, each followed in the first cycle after it by a new block; a voided block of 27 lengths from 1 to 4,095 symbols followed in the next cycle by a good block; five blocks back to back, with no stall and with the clock enable low on 85% of cycles; six of these again at 65,536 symbols. Every record, F included, equalled the model's, and the bench's check that each block is derotated with its own word never fired. A block needs 21,846 enabled cycles against 23,639 at the minimum gap. No fault was found.
+     - None
+     - Two sentences of Frequency-offset estimate were corrected (the restart rule and the block budget).
+     - Chain bench ``core_reset``, ``stalls_voids``, ``mode_changes`` and ``random_101`` to ``random_106`` (make chain-unit), make chain-solver, ``frequency_steps.case``, ``stall.case``, ``reset_core.case``. The review's reset sweep, short-block sweep and back-to-back scenarios ran on a copy of the chain bench and are not committed.
+   * - D16
+     - Link training with the eye memory, the serial scan, registered decisions and the merger's pops applied a cycle later, worked through against the training and tracking rules apart from D10 to D12: eyes that end at tap 127 or start at tap 0, and equal runs; a link_l and a link_r reset during the first and second scans and during the descents, at eight points; a gap cut to 11 to 19 link cycles while the sides track and probe; initial training against the front end's 4,096 cycles (the sides aligned 1,819 to 2,148 cycles after the lock on 20 seeds); the chain held by ``stall`` on 5 to 12% of core cycles over 12 blocks (every block valid, and at 15% a block is voided with cause 11, never mixed). No other fault was found.
+     - None
+     - None needed.
+     - Link bench ``eye_edge``, ``initial``, ``gaps``, ``reset_l``, ``reset_r``, ``merger`` and ``stall``, ``eye_bench`` (make link-unit). The review's reset-in-scan, short-gap and stall scenarios are not committed.
+   * - D17
+     - Floorplan region script, worked through against the units it holds with the sites counted by nextpnr. chain_x (columns 2 to 62, rows 11 to 81) holds 32,208 logic cells, 54 multipliers and 81 block RAMs and chain_y 32,208, 48 and 75, against one chain's 14,678 logic cells, 46 multipliers and 14 block RAMs. The link regions hold 26,520 cells and 68 and 64 block RAMs against about 2,400 and 2,100 cells and one block RAM each, and the histogram regions 54 and 50 block RAMs against 40 for each plane. Everything fits, but chain_y's multipliers would be 96% used (46 of 48 sites). No fault was found apart from D13.
+     - None
+     - None needed. The runs do not use the regions (specification, Floorplan).
+     - Trial runs B, E and F of ``runs/trial-2026-12-20-router-floorplan.md``.
    * - F1
      - A PRBS checker locked after a run of 16 matches. One bit error during acquisition spoils only the two predictions that read it, so t1, t2 and t3 could lock with the wrong bit still in the register and then predicted a wrong stream with 35 to 52% errors. At the acceptance operating points that hit 95 of 1,600 16-QAM tributaries (``runs/accept-2026-12-20.md``).
      - Blocker

@@ -346,7 +346,7 @@ A sum is at most 21 x 3 x 128 = 8,064, so it needs 13 bits. For example, with N 
 
 The number of active test phases B is 16, 8 or 4. The active phases are b = 0, 16/B, 2(16/B) and so on. The chosen index bh[c] is the active b with the smallest window sum S_b[c], and on a tie the smallest such b.
 
-One chosen phase per cycle with the L1 distance replaced a choice per symbol with the clipped squared distance and windows of 64, 32, 16 and 8 symbols centred on the symbol. At a linewidth-symbol product of 10^-5 the carrier moves far less than a test-phase step over a cycle, and the longest window keeps its length. The change costs 0.03 to 0.04 dB at a BER of 10^-3, which the model study puts down to the L1 distance alone (record ``runs/study-phase-search-area.md``), and the fixed receiver's BER is 1.04 to 1.06 times that of a float receiver with the old search (record ``runs/accept-2026-12-20d.md``). In 16-QAM the L1 distance narrows the window margin, so the unwrap keeps about 3 dB of margin below the operating points instead of at least 3.5 dB. In return one polarization's phase search packs into 11,022 logic cells instead of 19,548, with 5 block RAMs instead of 11 (record ``runs/ooc-phase-search-cycle.md``). Shared carry chains in the distances then took 397 logic cells off each lane (record ``runs/ooc-area-cuts.md``).
+One chosen phase per cycle with the L1 distance replaced a choice per symbol with the clipped squared distance and windows of 64, 32, 16 and 8 symbols centred on the symbol. At a linewidth-symbol product of 10^-5 the carrier moves far less than a test-phase step over a cycle, and the longest window keeps its length. The change costs 0.03 to 0.04 dB at a BER of 10^-3, which the model study puts down to the L1 distance alone (record ``runs/study-phase-search-area.md``), and the fixed receiver's BER is 1.04 to 1.06 times that of a float receiver with the old search (record ``runs/accept-2026-12-20d.md``). In 16-QAM the L1 distance narrows the window margin, so the unwrap keeps about 3 dB of margin below the operating points instead of at least 3.5 dB. In return one polarization's phase search packs into 11,022 logic cells instead of 19,548, with 5 block RAMs instead of 11 (record ``runs/ooc-phase-search-cycle.md``). Shared carry chains in the distances then took 423 logic cells off each lane (record ``runs/ooc-area-cuts.md``).
 
 Unwrap
 ~~~~~~

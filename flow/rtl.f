@@ -50,6 +50,20 @@ rtl/stats/statistics.sv
 rtl/host/flash_spi.sv
 rtl/host/flash_writer.sv
 
+rtl/mem/mem_sync.sv
+rtl/mem/mem_fifo.sv
+rtl/mem/mem_async_fifo.sv
+rtl/mem/sdram_controller.sv
+rtl/mem/sdram_arbiter.sv
+rtl/mem/sdram_host_port.sv
+rtl/mem/event_log.sv
+rtl/mem/capture_drain.sv
+rtl/mem/playback_reader.sv
+rtl/mem/playback_source.sv
+rtl/mem/mem_regs.sv
+rtl/mem/mem_unit.sv
+rtl/mem/core_source_select.sv
+
 rtl/host/host_rx_fifo.sv
 rtl/host/eth_rx_mac.sv
 rtl/host/eth_parser.sv

@@ -1,10 +1,9 @@
 // Symbol analyzer device top level, LFE5U-85F-8 CABGA554
 //
 // The top holds the clock and reset units, the link receiver and the recovery
-// core, and the pins of every interface. Units not yet built, with their pins
-// held idle here: SDRAM controller, Ethernet MAC and register bridge. The
-// flash writer is in place with its command port idle until the bridge
-// lands, and the statistics wait for the register bus and the drain engine.
+// core, the statistics, the memory unit, the host interface and the flash
+// writer, and the pins of every interface. The capture ring's drain port is
+// tied off until its descriptor registers pass the crossing check.
 module analyzer_top #(
     parameter int BLOCK_SYMBOLS = 65536
 ) (
@@ -142,16 +141,22 @@ module analyzer_top #(
 
     assign reset_request = test_reset_request | host_reset_request;
 
+    // Core register port, driven by the register bus below
+    logic        core_reg_request;
+    logic        core_reg_write;
+    logic [17:0] core_reg_address;
+    logic [31:0] core_reg_write_data;
+
     // Link receiver
-    logic        ce;
-    logic [2:0]  lane_valid;
-    logic        block_start;
-    logic        block_end;
-    logic        block_void;
-    logic [3:0]  void_cause;
-    logic [31:0] block_index;
-    logic [47:0] x_lanes;
-    logic [47:0] y_lanes;
+    logic        link_ce;
+    logic [2:0]  link_lane_valid;
+    logic        link_block_start;
+    logic        link_block_end;
+    logic        link_block_void;
+    logic [3:0]  link_void_cause;
+    logic [31:0] link_block_index;
+    logic [47:0] link_x_lanes;
+    logic [47:0] link_y_lanes;
     logic [1:0]  trained;
     (* keep *) logic [31:0] link_status /*verilator public_flat_rd*/;
 
@@ -171,6 +176,71 @@ module analyzer_top #(
         .clk_core(clk_core),
         .rst_core(rst_core),
         .stall(test_stall),
+        .ce(link_ce),
+        .lane_valid(link_lane_valid),
+        .block_start(link_block_start),
+        .block_end(link_block_end),
+        .block_void(link_block_void),
+        .void_cause(link_void_cause),
+        .block_index(link_block_index),
+        .x_lanes(link_x_lanes),
+        .y_lanes(link_y_lanes),
+        .trained(trained),
+        .status_select(link_status_select),
+        .status_word(link_status)
+    );
+
+    // Core stream: the link or playback, as CORE_SOURCE selects at a block boundary
+    logic        ce;
+    logic [2:0]  lane_valid;
+    logic        block_start;
+    logic        block_end;
+    logic        block_void;
+    logic [3:0]  void_cause;
+    logic [31:0] block_index;
+    logic [47:0] x_lanes;
+    logic [47:0] y_lanes;
+    logic        play_enable, play_ce, play_block_start, play_block_end, play_block_void, play_in_block;
+    logic [2:0]  play_lane_valid;
+    logic [3:0]  play_void_cause;
+    logic [31:0] play_block_index;
+    logic [47:0] play_x_lanes, play_y_lanes;
+    logic        playback_selected;
+    logic        start_hold;
+    (* keep *) logic        source_reg_ack;
+    (* keep *) logic [31:0] source_reg_read_data;
+
+    core_source_select source (
+        .clk(clk_core),
+        .rst(rst_core),
+        .reg_request(core_reg_request),
+        .reg_write(core_reg_write),
+        .reg_address(core_reg_address),
+        .reg_write_data(core_reg_write_data),
+        .reg_ack(source_reg_ack),
+        .reg_read_data(source_reg_read_data),
+        .start_hold(start_hold),
+        .playback_selected(playback_selected),
+        .play_enable(play_enable),
+        .link_ce(link_ce),
+        .link_lane_valid(link_lane_valid),
+        .link_block_start(link_block_start),
+        .link_block_end(link_block_end),
+        .link_block_void(link_block_void),
+        .link_void_cause(link_void_cause),
+        .link_block_index(link_block_index),
+        .link_x_lanes(link_x_lanes),
+        .link_y_lanes(link_y_lanes),
+        .play_ce(play_ce),
+        .play_lane_valid(play_lane_valid),
+        .play_block_start(play_block_start),
+        .play_block_end(play_block_end),
+        .play_block_void(play_block_void),
+        .play_void_cause(play_void_cause),
+        .play_block_index(play_block_index),
+        .play_x_lanes(play_x_lanes),
+        .play_y_lanes(play_y_lanes),
+        .play_in_block(play_in_block),
         .ce(ce),
         .lane_valid(lane_valid),
         .block_start(block_start),
@@ -179,10 +249,7 @@ module analyzer_top #(
         .void_cause(void_cause),
         .block_index(block_index),
         .x_lanes(x_lanes),
-        .y_lanes(y_lanes),
-        .trained(trained),
-        .status_select(link_status_select),
-        .status_word(link_status)
+        .y_lanes(y_lanes)
     );
 
     // Core registers
@@ -192,10 +259,6 @@ module analyzer_top #(
     // Core register port, driven by the register bus. The testbench's write
     // flops share it while the top-level cases still use them, so a write from
     // them is a request on every cycle that regs_write is high.
-    logic        core_reg_request;
-    logic        core_reg_write;
-    logic [17:0] core_reg_address;
-    logic [31:0] core_reg_write_data;
     logic        core_reg_ack;
     logic [31:0] core_reg_read_data;
     logic        bus_request;
@@ -296,13 +359,17 @@ module analyzer_top #(
     logic [35:0] drain_data;
     logic        drain_frozen;
     logic        drain_done;
-    logic        start_hold;
+
+    // The drain port stays tied off until the ring's descriptor registers
+    // pass the crossing check: driven, their capture merges core logic.
+    logic [14:0] memory_drain_address;
+    logic        memory_drain_done;
 
     assign drain_address = '0;
     assign drain_done = 1'b0;
 
     logic unused_stats;
-    assign unused_stats = ^{drain_data, drain_frozen, start_hold};
+    assign unused_stats = ^{drain_data, drain_frozen, memory_drain_address, memory_drain_done};
 
     statistics stats (
         .clk(clk_core),
@@ -347,19 +414,107 @@ module analyzer_top #(
         .drain_done(drain_done)
     );
 
-    // SDRAM held idle: clock enable low, deselected, data bus released
-    assign sdram_cke = 1'b0;
-    assign sdram_cs_n = 1'b1;
-    assign sdram_ras_n = 1'b1;
-    assign sdram_cas_n = 1'b1;
-    assign sdram_we_n = 1'b1;
-    assign sdram_ba = '0;
-    assign sdram_a = '0;
-    assign sdram_dqm = '1;
+    // SDRAM controller, event log, capture drain and playback, on the bridge's
+    // mem register port and host port. The testbench can still drive the
+    // register port through the test_mem_ flops, and test_mem_request clears
+    // itself after one mem cycle.
+    logic        test_mem_request    /*verilator public_flat_rw*/;
+    logic        test_mem_write      /*verilator public_flat_rw*/;
+    logic [15:0] test_mem_address    /*verilator public_flat_rw*/;
+    logic [31:0] test_mem_write_data /*verilator public_flat_rw*/;
+    logic        memory_reg_ack;
+    logic [31:0] memory_reg_read_data;
+    (* keep *) logic [31:0] results_dropped   /*verilator public_flat_rd*/;
+    logic        play_running;
+    logic        host_cmd_valid, host_cmd_ready, host_cmd_write;
+    logic [22:0] host_cmd_address;
+    logic [8:0]  host_cmd_length;
+    logic        host_write_valid, host_write_ready, host_read_valid, host_read_ready;
+    logic [31:0] host_write_data, host_read_data;
+    logic [15:0] sdram_dq_out, sdram_dq_in;
+    logic        sdram_dq_drive;
 
-    for (genvar i = 0; i < 16; i++) begin : g_sdram_dq
-        BB dq_buffer (.I(1'b0), .T(1'b1), .O(), .B(sdram_dq[i]));
+    initial begin
+        test_mem_request = 1'b0;
+        test_mem_write = 1'b0;
+        test_mem_address = '0;
+        test_mem_write_data = '0;
     end
+
+    always_ff @(posedge clk_mem) begin
+        test_mem_request <= 1'b0;
+        test_mem_write <= test_mem_write;
+        test_mem_address <= test_mem_address;
+        test_mem_write_data <= test_mem_write_data;
+    end
+
+    mem_unit #(
+        .BLOCK_SYMBOLS(BLOCK_SYMBOLS)
+    ) memory (
+        .clk_mem(clk_mem),
+        .rst_mem(rst_mem),
+        .clk_core(clk_core),
+        .rst_core(rst_core),
+        .reg_request(mem_reg_request | test_mem_request),
+        .reg_write(test_mem_request ? test_mem_write : mem_reg_write),
+        .reg_address(test_mem_request ? test_mem_address : mem_reg_address),
+        .reg_write_data(test_mem_request ? test_mem_write_data : mem_reg_write_data),
+        .reg_ack(memory_reg_ack),
+        .reg_read_data(memory_reg_read_data),
+        .host_cmd_valid(host_cmd_valid),
+        .host_cmd_ready(host_cmd_ready),
+        .host_cmd_write(host_cmd_write),
+        .host_cmd_address(host_cmd_address),
+        .host_cmd_length(host_cmd_length),
+        .host_write_valid(host_write_valid),
+        .host_write_ready(host_write_ready),
+        .host_write_data(host_write_data),
+        .host_read_valid(host_read_valid),
+        .host_read_ready(host_read_ready),
+        .host_read_data(host_read_data),
+        .res_valid(res_valid),
+        .res_data(res_data),
+        .res_last(res_last),
+        .counter_clear(counter_clear),
+        .results_dropped(results_dropped),
+        .drain_frozen(1'b0),
+        .drain_done(memory_drain_done),
+        .drain_address(memory_drain_address),
+        .drain_data(36'd0),
+        .play_enable(play_enable),
+        .play_start_hold(start_hold),
+        .play_ce(play_ce),
+        .play_lane_valid(play_lane_valid),
+        .play_block_start(play_block_start),
+        .play_block_end(play_block_end),
+        .play_block_void(play_block_void),
+        .play_void_cause(play_void_cause),
+        .play_block_index(play_block_index),
+        .play_x_lanes(play_x_lanes),
+        .play_y_lanes(play_y_lanes),
+        .play_in_block(play_in_block),
+        .play_running(play_running),
+        .sdram_cke(sdram_cke),
+        .sdram_cs_n(sdram_cs_n),
+        .sdram_ras_n(sdram_ras_n),
+        .sdram_cas_n(sdram_cas_n),
+        .sdram_we_n(sdram_we_n),
+        .sdram_ba(sdram_ba),
+        .sdram_a(sdram_a),
+        .sdram_dqm(sdram_dqm),
+        .dq_out_pin(sdram_dq_out),
+        .dq_drive_pin(sdram_dq_drive),
+        .dq_in_pin(sdram_dq_in)
+    );
+
+    // The data bus buffers sit here, because an inout through the hierarchy
+    // would leave scope cells behind after flattening
+    for (genvar i = 0; i < 16; i++) begin : g_sdram_dq
+        BB dq_buffer (.I(sdram_dq_out[i]), .T(~sdram_dq_drive), .O(sdram_dq_in[i]), .B(sdram_dq[i]));
+    end
+
+    logic unused_memory;
+    assign unused_memory = playback_selected;
 
 
     // Flash writer and reboot timer, on the bridge's command, register and reboot ports
@@ -423,8 +578,8 @@ module analyzer_top #(
     logic        mdio_out, mdio_drive, mdio_in;
     logic        host_frame_led;
 
-    assign core_reg_ack = regs_ack | stats_reg_ack;
-    assign core_reg_read_data = regs_read_data | stats_reg_read_data;
+    assign core_reg_ack = regs_ack | stats_reg_ack | source_reg_ack;
+    assign core_reg_read_data = regs_read_data | stats_reg_read_data | source_reg_read_data;
 
     rgmii_io ethernet_pins (
         .rgmii_rxc(rgmii_rxc),
@@ -443,11 +598,9 @@ module analyzer_top #(
     // An inout through a submodule would leave a scope cell behind after flattening
     BB mdio_buffer (.I(mdio_out), .T(~mdio_drive), .O(mdio_in), .B(mdio));
 
-    assign mem_reg_ack = flash_reg_ack;
-    assign mem_reg_read_data = flash_reg_read_data;
+    assign mem_reg_ack = flash_reg_ack | memory_reg_ack;
+    assign mem_reg_read_data = flash_reg_read_data | memory_reg_read_data;
 
-    // The SDRAM host port is answered here until the arbiter lands: writes are
-    // dropped and reads return 0
     host_unit ethernet (
         .reset_pin(~reset_n),
         .clk_mem(clk_mem),
@@ -481,17 +634,17 @@ module analyzer_top #(
         .core_reg_write_data(bus_write_data),
         .core_reg_ack(core_reg_ack),
         .core_reg_read_data(core_reg_read_data),
-        .sdram_command_valid(),
-        .sdram_command_ready(1'b1),
-        .sdram_command_write(),
-        .sdram_command_address(),
-        .sdram_command_length(),
-        .sdram_write_valid(),
-        .sdram_write_ready(1'b1),
-        .sdram_write_data(),
-        .sdram_read_valid(1'b1),
-        .sdram_read_ready(),
-        .sdram_read_data(32'd0),
+        .sdram_command_valid(host_cmd_valid),
+        .sdram_command_ready(host_cmd_ready),
+        .sdram_command_write(host_cmd_write),
+        .sdram_command_address(host_cmd_address),
+        .sdram_command_length(host_cmd_length),
+        .sdram_write_valid(host_write_valid),
+        .sdram_write_ready(host_write_ready),
+        .sdram_write_data(host_write_data),
+        .sdram_read_valid(host_read_valid),
+        .sdram_read_ready(host_read_ready),
+        .sdram_read_data(host_read_data),
         .flash_ready(flash_ready),
         .flash_request(flash_request),
         .flash_command(flash_command),
@@ -507,7 +660,7 @@ module analyzer_top #(
         .reboot_request(reboot_request)
     );
 
-    // Status LEDs. Playback (led[2]) is not built yet.
+    // Status LEDs
     // led[1] is lit for 0.1 s after each committed block, seen as a block
     // record (0xB1) at the start of a result record.
     localparam logic [23:0] BLOCK_LED_CYCLES = 24'd9_000_000;
@@ -531,6 +684,6 @@ module analyzer_top #(
 
     assign led[0] = trained[0] & trained[1];
     assign led[1] = block_led_count != 0;
-    assign led[2] = 1'b0;
+    assign led[2] = play_running;
     assign led[3] = host_frame_led;
 endmodule

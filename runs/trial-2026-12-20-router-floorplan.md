@@ -37,6 +37,10 @@ Both routers converged on a design at 53%, where router2 had not converged at 82
 
 The region script cannot be used at this size. nextpnr's strict legaliser searches for a free site around each cell's own position, so a cell that the global placer left outside its region is almost never moved into it, and B and E did not finish. With only the link regions the placement finished, but the right link clock's estimate fell from 104.5 to 85.8 MHz on the same seed. The full-size runs therefore use no regions. The script stays in `constraints/floorplan.py` and `make pnr-full PNR_FLOORPLAN=constraints/floorplan.py` runs it.
 
+## Phase searches alone in regions (commit 9fb36e9)
+
+Finding D13 of the design review asked whether the two phase searches alone, in strips beside the centre line (columns 33 to 62 and 64 to 93, rows 11 to 81), would legalise. Run G placed the netlist of commit 9fb36e9 (53,232 TRELLIS_COMB, 63%, the statistics, host and flash units in the top, no SDRAM unit) with only those two regions (17,041 and 17,145 cells), beside run H on the same netlist without regions. The placement finished, but the placer's estimate of the core clock fell from 68.49 MHz (H) to 49.67 MHz (G), and of sclk_l from 125 to 109 MHz. G was stopped in routing.
+
 ## Not checked
 
 One seed only, so the differences between A and F may be partly seed noise. Hold was not judged in these trials. No bitstream was packed.

@@ -39,7 +39,7 @@ The region script cannot be used at this size. nextpnr's strict legaliser search
 
 ## Phase searches alone in regions (commit 9fb36e9)
 
-Finding D13 of the design review asked whether the two phase searches alone, in strips beside the centre line (columns 33 to 62 and 64 to 93, rows 11 to 81), would legalise. Run G placed the netlist of commit 9fb36e9 (53,232 TRELLIS_COMB, 63%, the statistics, host and flash units in the top, no SDRAM unit) with only those two regions (17,041 and 17,145 cells), beside run H on the same netlist without regions. The placement finished, but the placer's estimate of the core clock fell from 68.49 MHz (H) to 49.67 MHz (G), and of sclk_l from 125 to 109 MHz. G was stopped in routing.
+Finding D13 of the design review asked whether the two phase searches alone, in strips beside the centre line (columns 33 to 62 and 64 to 93, rows 11 to 81), would legalise. Run G placed the netlist of commit 9fb36e9 (53,232 TRELLIS_COMB, 63%, the statistics, host and flash units in the top, no SDRAM unit) with only those two regions (17,041 and 17,145 cells), beside run H on the same netlist without regions. The placement finished, but the placer's estimate of the core clock fell from 68.49 MHz (H) to 49.67 MHz (G). The link clocks moved the other way (sclk_l 103.7 to 109.3 MHz, sclk_r 117.2 to 125.5 MHz), which the regions do not touch, so one seed says little about them. G was stopped in routing.
 
 ## Not checked
 

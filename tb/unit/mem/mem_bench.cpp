@@ -130,6 +130,12 @@ public:
         if (!run_until([&] { return got; }, limit)) fail("register write timed out");
     }
     bool regs_idle() const { return reg_queue_.empty() && !reg_busy_; }
+    void reg_expect_silence(bool write, uint16_t address, uint32_t data, uint64_t cycles, bool& finished) {
+        RegOp op{write, address, data, [&finished](uint32_t) { finished = true; }};
+        op.silent = cycles;
+        reg_queue_.push_back(std::move(op));
+    }
+    void hold_host_reads(bool hold) { hold_reads_ = hold; }
 
     // Host port
     void host(HostOp op) { host_queue_.push_back(std::move(op)); }
@@ -251,7 +257,7 @@ private:
     unsigned hold_mem_ = 0, hold_core_ = 0;
 
     // Register driver
-    struct RegOp { bool write; uint16_t address; uint32_t data; std::function<void(uint32_t)> done; };
+    struct RegOp { bool write; uint16_t address; uint32_t data; std::function<void(uint32_t)> done; uint64_t silent = 0; };
     std::deque<RegOp> reg_queue_;
     bool reg_busy_ = false;
     uint64_t reg_issued_ = 0;
@@ -260,6 +266,7 @@ private:
     std::deque<HostOp> host_queue_;
     bool cmd_fire_ = false, write_fire_ = false, read_fire_ = false;
     uint32_t read_fire_data_ = 0;
+    bool hold_reads_ = false;
     std::deque<uint32_t> host_writes_left_;
     struct PendingRead { uint32_t expected; uint64_t issued_at; bool latency; bool first; };
     std::deque<PendingRead> host_reads_;
@@ -329,7 +336,17 @@ void Bench::after_mem_rise() {
     if (model_.ready) init_seen_ = true;
 
     // Register port: one request at a time
-    if (reg_busy_ && top_.reg_ack) {
+    if (reg_busy_ && !top_.reg_ack && reg_queue_.front().silent && mem_cycle_ - reg_issued_ >= reg_queue_.front().silent) {
+        // Unanswered, as expected: the bus has given up on it
+        auto op = std::move(reg_queue_.front());
+        reg_queue_.pop_front();
+        reg_busy_ = false;
+        if (op.done) op.done(0xffffffffu);
+    } else if (reg_busy_ && top_.reg_ack && reg_queue_.front().silent) {
+        fail("register answered after the bus gave up on it");
+        reg_queue_.pop_front();
+        reg_busy_ = false;
+    } else if (reg_busy_ && top_.reg_ack) {
         reg_busy_ = false;
         uint64_t wait = mem_cycle_ - reg_issued_;
         auto op = std::move(reg_queue_.front());
@@ -400,7 +417,7 @@ void Bench::after_mem_rise() {
     }
     top_.host_write_valid = !host_writes_left_.empty() && (!host_backpressure_ || (rng_() & 3) != 0);
     if (!host_writes_left_.empty()) top_.host_write_data = host_writes_left_.front();
-    top_.host_read_ready = !host_backpressure_ || (rng_() & 3) != 0;
+    top_.host_read_ready = !hold_reads_ && (!host_backpressure_ || (rng_() & 3) != 0);
 
     // Capture ring: second port, data three cycles after the address. The ring
     // stays frozen until the done toggle and then unfreezes a few cycles later.
@@ -683,6 +700,23 @@ int scenario_host(Bench& b) {
     for (uint32_t i = 0; i < 8; i++)
         if (b.reg_read_now(0x0208) != 0xA5A50000u + i) b.fail("SDRAM_DATA read back differs");
     if (b.reg_read_now(0x0204) != ((HOST_AREA + 0x108) << 2)) b.fail("SDRAM_ADDRESS did not advance");
+
+    // SDRAM_DATA behind a host burst whose words are not taken: no answer
+    // within the bus's 64 cycles, the access completes later unanswered, and
+    // the next access is answered again
+    b.hold_host_reads(true);
+    b.host(HostOp{false, HOST_AREA, std::vector<uint32_t>(256)});
+    b.run_mem_cycles(200);
+    bool silent_done = false;
+    b.reg_write_now(0x0204, (HOST_AREA + 0x200) << 2);
+    b.reg_expect_silence(true, 0x0208, 0x5A5A1234u, 100, silent_done);
+    b.run_until([&] { return silent_done; }, 1000);
+    b.hold_host_reads(false);
+    b.run_until([&] { return b.host_idle(); }, 20000);
+    b.run_mem_cycles(200);
+    b.reg_write_now(0x0204, (HOST_AREA + 0x200) << 2);
+    if (b.reg_read_now(0x0208) != 0x5A5A1234u) b.fail("the unanswered SDRAM_DATA write was not done");
+    b.shadow_[HOST_AREA + 0x200] = 0x5A5A1234u;
     // Everything the host wrote, read back
     for (uint32_t a = HOST_AREA; a < HOST_AREA + 0x8000; a += 256) {
         HostOp op{false, a, std::vector<uint32_t>(256)};

@@ -462,7 +462,7 @@ SDRAM and event log
      - ``SDRAM_DATA``
      - RW
      -
-     - Reads or writes the word at ``SDRAM_ADDRESS``, which then advances by 4 and wraps at 32 MiB. The access waits until the host port is idle, and a write is answered once its word is queued. Before ``SDRAM_STATUS`` bit 0 is set, reads return 0, writes are dropped and the address stays.
+     - Reads or writes the word at ``SDRAM_ADDRESS``, which then advances by 4 and wraps at 32 MiB. The access waits until the host port is idle, and a write is answered once its word is queued. An access still waiting after 60 cycles, behind a burst of the bridge or heavy traffic, is not answered, so the bus's own answer after 64 cycles stands (a read then returns 0); the access still completes and the address advances. A request while one still waits is not answered and not executed. Before ``SDRAM_STATUS`` bit 0 is set, reads return 0, writes are dropped and the address stays.
    * - 0x020C
      - ``EVLOG_WRITTEN``
      - RO

@@ -665,17 +665,25 @@ module analyzer_top #(
     // record (0xB1) at the start of a result record.
     localparam logic [23:0] BLOCK_LED_CYCLES = 24'd9_000_000;
 
-    logic        record_start;
+    // The result words leave a block RAM's output register, so they are taken
+    // into flops of their own before any decode
+    logic        record_start, led_valid, led_last, led_block;
     logic [23:0] block_led_count;
 
     always_ff @(posedge clk_core or posedge rst_core) begin
         if (rst_core) begin
+            led_valid <= 1'b0;
+            led_last <= 1'b0;
+            led_block <= 1'b0;
             record_start <= 1'b1;
             block_led_count <= '0;
         end else begin
-            if (res_valid)
-                record_start <= res_last;
-            if (res_valid && record_start && res_data[31:24] == 8'hB1)
+            led_valid <= res_valid;
+            led_last <= res_last;
+            led_block <= res_data[31:24] == 8'hB1;
+            if (led_valid)
+                record_start <= led_last;
+            if (led_valid && record_start && led_block)
                 block_led_count <= BLOCK_LED_CYCLES;
             else if (block_led_count != 0)
                 block_led_count <= block_led_count - 24'd1;

@@ -322,7 +322,7 @@ A read of an unmapped address returns 0 and a write to it is ignored. A write to
 Register map
 ------------
 
-Of this map only ``PHASE_CTRL`` and the counter clear in ``COUNTER_CTRL`` are built (``rtl/top/core_regs.sv``), together with the core's counter read port and the link receiver's status words that the core and link tables below map. Until the register bridge exists the testbench writes and reads them. The rest of the map belongs to units still to be built.
+The core registers of the `Core control and counters`_ and `Link`_ tables are in ``rtl/top/core_regs.sv``, apart from ``CORE_SOURCE`` and ``CORE_STATUS``, which belong to the core-stream source. The top-level testbench can also write them through its own flops in ``analyzer_top``, which share the core register port with the register bus.
 
 Access is RW (read and write), RO (read only), WO (write only, reads 0, each written 1 starts an action) or W1C (read, and writing 1 clears the bit). Registers in the mem domain are served by the bridge directly. Registers in the core domain are reached over the register bus, which adds about 10 core cycles. Values of RW registers are kept through a reset of their domain. Counters wrap at 2^32 unless a width is given.
 
@@ -572,7 +572,7 @@ Core control and counters
      - ``COUNTER_CTRL``
      - WO
      -
-     - Bit 1 clear (built). Bit 0 snapshot (not built). With both bits the snapshot is taken and the counters cleared in the same cycle.
+     - Bit 0 snapshot: copies every counter below into the ``SNAP_`` registers. Bit 1 clear. With both bits the counters are cleared right after the copy, and no block commits between the two.
    * - 0x1104
      - ``SNAP_BLOCKS_VALID``
      - RO
@@ -587,7 +587,7 @@ Core control and counters
      - ``SNAP_LAST_INDEX``
      - RO
      - 0xFFFF_FFFF
-     - Index of the last committed block (not built, the core keeps no such counter yet)
+     - Index of the last committed valid block, 0xFFFF_FFFF when none has committed since the last clear
    * - 0x1114, 0x1118
      - ``SNAP_SLIPS_X``, ``SNAP_SLIPS_Y``
      - RO
@@ -597,7 +597,7 @@ Core control and counters
      - ``SNAP_RESULTS_DROPPED``
      - RO
      - 0
-     - Result records dropped for a full result FIFO (not built, with the event log)
+     - Result records dropped for a full result FIFO or while mem is in reset, as the event log counts them
    * - 0x1140 + 0x40 p + 0x10 t
      - ``SNAP_BITS``
      - RO
@@ -612,9 +612,15 @@ Core control and counters
      - ``SNAP_VOIDS``
      - RO
      - 0
-     - Voided blocks of cause c (1 to 15) (not built, the core keeps no such counter yet)
+     - Void records of cause c (1 to 15). Their sum is ``SNAP_BLOCKS_VOID``, and 0x11C0 reads 0.
 
-The counters sit behind the core's counter read port (``rtl/chain/analyzer_core.sv``), whose addresses are given in parentheses. A read there returns the counter one core cycle after its address. The 16 tributary counters are 48 bits and the four block and slip counters 32 bits. The host is to see them only through the ``SNAP_`` registers: ``COUNTER_CTRL`` bit 0 will copy all of them at once, so that a set read from the snapshot always belongs to one block boundary. Until the snapshot and the bridge exist the testbench reads the port directly. The counters are kept through every reset, the reset pin included. Only ``COUNTER_CTRL`` bit 1 clears them, and a block that commits in the cycle of the clear is counted after it. Configuration clears the counters and the snapshot.
+The counters sit behind the core's counter read port (``rtl/chain/analyzer_core.sv``), whose addresses are given in parentheses. A read there returns the counter one core cycle after its address. The 16 tributary counters are 48 bits and the four block and slip counters 32 bits. The last index and the void records per cause are kept in ``core_regs`` from the core's commit pulses, and the dropped records are counted in the core domain by the event log. The host sees all of them only through the ``SNAP_`` registers, so that a set read from the snapshot always belongs to one block boundary.
+
+A write of ``COUNTER_CTRL`` with bit 0 copies the counters into a 64-word RAM, one word a cycle, and is answered 57 core cycles after the request, once the last word is in the RAM. A read after that answer therefore sees the whole snapshot. During the copy the core's record writer waits as if its output FIFO were full, so no block or void record commits from the second cycle after the request until the cycle of the answer. A record that was ending then commits after the copy, and after the clear when bit 1 was written too. The result stream pauses for those cycles and verdicts wait in the core's queue. ``SNAP_RESULTS_DROPPED`` does not wait for commits and holds the count of the last cycle of the copy.
+
+The snapshot stays until the next one and is kept through every reset. A core reset during the copy cuts it short: the register bus answers the write busy, the snapshot holds old and new words, and the host writes ``COUNTER_CTRL`` again. The counters are kept through every reset, the reset pin included. Only ``COUNTER_CTRL`` bit 1 clears them, and a block that commits in the cycle of the clear is counted after it. Configuration clears the counters and the snapshot, so ``SNAP_LAST_INDEX`` then reads 0xFFFF_FFFF. The top-level testbench can also read the counter read port through ``counter_address`` in ``analyzer_top``, which the port follows whenever no copy runs.
+
+``core_regs`` answers a read of ``PHASE_CTRL`` and every write other than a snapshot 1 core cycle after the request, a read of 0x1100 to 0x11FC 2 cycles after it, a read of 0x1500 to 0x15FC 3 cycles after it, and a snapshot 57 cycles after it. Addresses in these two ranges that the tables do not name read 0, and ``COUNTER_CTRL`` reads 0.
 
 Histograms and error vectors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -729,12 +735,12 @@ Each status register is one word of the link receiver's status port (``status_se
      - ``LINK_CTRL``
      - WO
      -
-     - Bit 0 restart training of the left side, bit 1 of the right side (not built, the link receiver has no restart input yet)
+     - Bit 0 restart training of the left side, bit 1 of the right side (not built, the link receiver has no restart input yet, so a write is answered and ignored)
    * - 0x1504
      - ``LINK_STATUS``
      - RO
      - 0
-     - (select 0) Bits 0, 1 left and right side trained. 10:8 and 14:12 training state of the left and right side (0 off, 1 search, 2 sweep, 3 centring, 4 aligning, 5 tracking). 19:16 cause of the last voided block.
+     - (select 0) Bits 0, 1 left and right side trained. 10:8 and 14:12 training state of the left and right side (0 off, 1 search, 2 sweep, 3 centring, 4 aligning, 5 tracking, 6 scan). 19:16 cause of the last voided block.
    * - 0x1508
      - ``LINK_BLOCKS``
      - RO
@@ -761,7 +767,7 @@ Each status register is one word of the link receiver's status port (``status_se
      - 0
      - (select 24 + i) Pair i (0 to 7 for Y0 to Y7), as for the left side
 
-The link PLL lock is in ``CLOCK_STATUS``. The receiver keeps no count of FIFO overflows, which show only as blocks voided with cause 11.
+For a read, ``core_regs`` drives the receiver's status select for two cycles in place of the testbench's ``link_status_select`` and returns the word that the receiver registers. The link PLL lock is in ``CLOCK_STATUS``. The receiver keeps no count of FIFO overflows, which show only as blocks voided with cause 11.
 
 Readout formats
 ---------------
@@ -797,7 +803,7 @@ Each of the five values takes two words, low word first, as a 64-bit number: uns
 Counter snapshot
 ~~~~~~~~~~~~~~~~
 
-The ``SNAP_`` registers (0x1104 to 0x11FC) can be read in one burst after ``COUNTER_CTRL`` bit 0, once the snapshot is built.
+The ``SNAP_`` registers (0x1104 to 0x11FC) are read after a write of ``COUNTER_CTRL`` with bit 0, best as one burst of 64 words from 0x1100. Word w of the burst is at 0x1100 + 4w. For example, the bits of X tributary 0 are words 16 (low) and 17 (high) and its errors words 18 and 19, so the BER since the last clear is (2^32 word 19 + word 18) / (2^32 word 17 + word 16). Words 48 + c hold the void records of cause c.
 
 Event log, block results and slip log
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1098,6 +1104,12 @@ Where requests meet
      - Replaces the session. Requests of the old session then get state-lost.
    * - Two hosts
      - Only one session is open. The later open takes over and the other host gets state-lost.
+   * - Counter snapshot and a block or void record ending in the core
+     - The record waits for the copy (at most 57 core cycles) and commits after it, and after the clear when ``COUNTER_CTRL`` bit 1 was written with bit 0
+   * - Counter clear and a commit in the same core cycle
+     - The commit counts after the clear
+   * - Core reset during a counter snapshot
+     - Answered busy. The snapshot holds a mix of old and new words until the next complete one.
    * - Power loss or reboot in any step of an update
      - The device boots the golden image until page 0 of the new image has been programmed, and the new image afterwards.
 

@@ -20,7 +20,9 @@
 // The cumulative counters and the output FIFO keep their contents through a
 // core reset; counter_clear zeroes the counters. A record's counts are added
 // on the cycle after its last word is written (a clear on that cycle or
-// earlier counts the block after the clear). The output FIFO holds 512 words and
+// earlier counts the block after the clear). While counter_hold is high the
+// record writer waits, so no count moves from its second cycle on until the
+// cycle after it falls. The output FIFO holds 512 words and
 // drains one a cycle, also while ce is low; a block's records are at most 150
 // words. Nothing is output while the reset is asserted, and after it one void
 // record (cause 13, index 0xFFFFFFFF) stands for every block that was in the
@@ -56,6 +58,11 @@ module analyzer_core #(
   input  logic             counter_clear,
   input  logic [5:0]       counter_address,
   output logic [47:0]      counter_data,
+  input  logic             counter_hold,
+  output logic             commit_block,
+  output logic             commit_void,
+  output logic [3:0]       commit_cause,
+  output logic [31:0]      commit_index,
 
   output logic             res_valid,
   output logic [31:0]      res_data,
@@ -264,7 +271,9 @@ module analyzer_core #(
   logic        room;
 
   assign write_pointer = commit_pointer + 10'(group_words);
-  assign room = 10'(write_pointer - read_pointer) < 10'd511;
+  // counter_hold stops the writer as a full FIFO would, so no record ends
+  // and no counter moves while a counter snapshot is copied
+  assign room = 10'(write_pointer - read_pointer) < 10'd511 && !counter_hold;
 
   always_ff @(posedge clk) begin
     if (write_word) output_memory[write_pointer[8:0]] <= {word_last, word_data};
@@ -525,9 +534,14 @@ module analyzer_core #(
     add_void = 1'b0;
   end
 
+  logic [3:0]  add_cause;
+  logic [31:0] add_index;
+
   always_ff @(posedge clk) begin
     add_block <= !rst && record_done && (state == BLOCK_RECORD);
     add_void <= !rst && ((record_done && state == VOID_RECORD) || reset_record_done);
+    add_cause <= reset_record ? 4'd13 : current.cause;
+    add_index <= current.index;
     for (int p = 0; p < 2; p++) begin
       block_result_t r;
       r = (p == 0) ? snapshot_x : snapshot_y;
@@ -538,6 +552,13 @@ module analyzer_core #(
       end
     end
   end
+
+  // Commit pulses for the void counters per cause and the last index, which
+  // the core registers keep
+  assign commit_block = add_block;
+  assign commit_void = add_void;
+  assign commit_cause = add_cause;
+  assign commit_index = add_index;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin

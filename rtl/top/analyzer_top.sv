@@ -104,11 +104,11 @@ module analyzer_top #(
     // ever hold their reset or initial value. core_regs takes a write on every
     // core clock edge while regs_write is high, counter_address drives the
     // core's counter read port and link_status_select the link receiver's
-    // status select. test_reset_request (link_l,
-    // link_r, core, mem) sits in the mem domain like the bridge that will
-    // drive it. It has no reset of its own, because a mem request would
-    // otherwise clear itself through an asynchronous loop, so the testbench
-    // sets and clears it.
+    // status select whenever the core registers are not using them.
+    // test_reset_request (link_l, link_r, core, mem) sits in the mem domain
+    // like the bridge that will drive it. It has no reset of its own, because
+    // a mem request would otherwise clear itself through an asynchronous loop,
+    // so the testbench sets and clears it.
     logic        regs_write      /*verilator public_flat_rw*/;
     logic [15:0] regs_address    /*verilator public_flat_rw*/;
     logic [31:0] regs_write_data /*verilator public_flat_rw*/;
@@ -159,6 +159,8 @@ module analyzer_top #(
     logic [47:0] link_y_lanes;
     logic [1:0]  trained;
     (* keep *) logic [31:0] link_status /*verilator public_flat_rd*/;
+    logic        regs_link_read;
+    logic [5:0]  regs_link_select;
 
     link_rx #(
         .BLOCK_SYMBOLS(BLOCK_SYMBOLS)
@@ -186,7 +188,7 @@ module analyzer_top #(
         .x_lanes(link_x_lanes),
         .y_lanes(link_y_lanes),
         .trained(trained),
-        .status_select(link_status_select),
+        .status_select(regs_link_read ? regs_link_select : link_status_select),
         .status_word(link_status)
     );
 
@@ -253,8 +255,16 @@ module analyzer_top #(
     );
 
     // Core registers
-    logic [5:0] phase_ctrl;
-    logic       counter_clear;
+    logic [5:0]  phase_ctrl;
+    logic        counter_clear;
+    logic        counter_hold;
+    logic        regs_counter_read;
+    logic [5:0]  regs_counter_address;
+    logic        commit_block, commit_void;
+    logic [3:0]  commit_cause;
+    logic [31:0] commit_index;
+    (* keep *) logic [31:0] results_dropped /*verilator public_flat_rd*/;
+    (* keep *) logic [47:0] counter_data /*verilator public_flat_rd*/;
 
     // Core register port, driven by the register bus. The testbench's write
     // flops share it while the top-level cases still use them, so a write from
@@ -291,16 +301,27 @@ module analyzer_top #(
         .reg_ack(regs_ack),
         .reg_read_data(regs_read_data),
         .phase_ctrl(phase_ctrl),
-        .counter_clear(counter_clear)
+        .counter_clear(counter_clear),
+        .counter_hold(counter_hold),
+        .counter_read(regs_counter_read),
+        .counter_address(regs_counter_address),
+        .counter_data(counter_data),
+        .commit_block(commit_block),
+        .commit_void(commit_void),
+        .commit_cause(commit_cause),
+        .commit_index(commit_index),
+        .results_dropped(results_dropped),
+        .link_status_read(regs_link_read),
+        .link_status_select(regs_link_select),
+        .link_status_word(link_status)
     );
 
-    // Recovery core. Its result stream and counter read port go to the event
-    // log and the register bridge once they exist; until then the testbench
-    // reads them here, and keep holds the core in synthesis.
+    // Recovery core. The counter snapshot of the core registers and the
+    // testbench's counter_address share its counter read port, and the
+    // testbench also reads the result stream and counters here.
     (* keep *) logic        res_valid    /*verilator public_flat_rd*/;
     (* keep *) logic [31:0] res_data     /*verilator public_flat_rd*/;
     (* keep *) logic        res_last     /*verilator public_flat_rd*/;
-    (* keep *) logic [47:0] counter_data /*verilator public_flat_rd*/;
     (* keep *) logic [6:0]  core_error_flags /*verilator public_flat_rd*/;
     chain_pkg::marks_t stream_marks, tap_marks;
     logic signed [8:0] x_tap_i [3], x_tap_q [3], y_tap_i [3], y_tap_q [3];
@@ -328,8 +349,13 @@ module analyzer_top #(
         .res_valid(res_valid),
         .res_data(res_data),
         .res_last(res_last),
-        .counter_address(counter_address),
+        .counter_address(regs_counter_read ? regs_counter_address : counter_address),
         .counter_data(counter_data),
+        .counter_hold(counter_hold),
+        .commit_block(commit_block),
+        .commit_void(commit_void),
+        .commit_cause(commit_cause),
+        .commit_index(commit_index),
         .error_flags(core_error_flags),
         .stream_marks(stream_marks),
         .tap_marks(tap_marks),
@@ -424,7 +450,6 @@ module analyzer_top #(
     logic [31:0] test_mem_write_data /*verilator public_flat_rw*/;
     logic        memory_reg_ack;
     logic [31:0] memory_reg_read_data;
-    (* keep *) logic [31:0] results_dropped   /*verilator public_flat_rd*/;
     logic        play_running;
     logic        host_cmd_valid, host_cmd_ready, host_cmd_write;
     logic [22:0] host_cmd_address;

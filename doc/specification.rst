@@ -1187,6 +1187,116 @@ That is 84 ports on 102 of the 259 pins. Banks 2, 3, 6 and 7 run at 2.5 V and ba
 
 ``reboot_n`` is an open-drain output, wired on the board to the PROGRAMN pin with its pull-up. It is built as a tristate output (OBZ) whose data is 0, so it is either pulled low or released, never driven high, and the pin's own pull-up is enabled as well. Pulling it low reloads the device from the flash, so the host can boot a new image after an update. It is released until the register bridge and the flash writer exist.
 
+Area and device budget
+----------------------
+
+The design must leave room to route. A first whole-design run at 82% of the logic cells did not route with either router (``runs/full-2026-12-20-b8e1b246f7.md``), so the whole design, every unit included, is held to about 70% of the 83,640 logic cells (58,500 TRELLIS_COMB). ``make area`` synthesizes the whole design with its hierarchy kept (``flow/area.ys``) and ``flow/area.py`` counts each unit's cells, with a CCU2C as two logic cells and a distributed-RAM cell as four, the way nextpnr packs them. The target fails when the total is over 70%. The table is that output for commit 4566901, beside the requirements' estimates, and is brought up to date at each landing. RAM and multiplier estimates are in parentheses. Synthesis with the hierarchy kept optimizes less across module boundaries than the flat synthesis that place and route uses, so its totals run a little higher than the packed netlist's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - LUT estimate
+     - TRELLIS_COMB
+     - FF
+     - DP16KD (estimate)
+     - MULT18X18D (estimate)
+   * - LVDS receiver, block framer, FIFOs
+     - 2,800
+     - 6,839
+     - 5,195
+     - 6 (4)
+     - 0 (0)
+   * - Frequency-offset estimators, derotators (2)
+     - 3,600
+     - 5,710
+     - 8,355
+     - 16 (4)
+     - 74 (36)
+   * - Phase-search lanes (6)
+     - 27,600
+     - 17,932
+     - 16,230
+     - 10 (12)
+     - 18 (24)
+   * - Slip detectors, decoders, PRBS checkers (2)
+     - 3,800
+     - 5,825
+     - 3,330
+     - 2 (2)
+     - 0 (0)
+   * - Constellation histograms (2)
+     - 2,600
+     - 2,981
+     - 1,515
+     - 80 (48)
+     - 0 (0)
+   * - Error-vector statistics (2)
+     - 2,400
+     - 4,106
+     - 4,436
+     - 26 (4)
+     - 12 (24)
+   * - Capture ring, trigger
+     - 1,500
+     - 1,644
+     - 1,620
+     - 32 (32)
+     - 0 (0)
+   * - SDRAM controller, playback, event log
+     - 3,000
+     - 3,321
+     - 2,032
+     - 6 (8)
+     - 0 (0)
+   * - Ethernet MAC, register bridge, flash writer
+     - 3,600
+     - 4,611
+     - 3,097
+     - 2 (8)
+     - 0 (0)
+   * - Chain control, verdicts, records, counters
+     - none
+     - 4,261
+     - 3,160
+     - 1 (none)
+     - 0 (none)
+   * - Clocks, resets, core registers, I/O
+     - none
+     - 643
+     - 211
+     - 0 (none)
+     - 0 (none)
+   * - Total
+     - 50,900
+     - 57,873
+     - 49,181
+     - 181 (122)
+     - 104 (84)
+   * - Share of the device
+     - 61%
+     - 69.2%
+     - 58.8%
+     - 87%
+     - 67%
+
+Units more than half again over their estimate are listed here with where the area goes.
+
+* The LVDS receiver (6,839 against 2,800) holds, per side, the training with its eye memory and serial scan (about 1,800 cells), the framer with its header CRC and void causes, and two FIFOs with Gray pointers and a tag decode for the merger. The per-pair sweep trackers were replaced by the eye memory (7,550 to 7,314 cells in the unit's own synthesis), and the rest was spent on registered decisions to meet the link clocks (``runs/ooc-link-2.md``).
+* The frequency path (5,710 against 3,600, and 74 multipliers against 36) works its window at two symbols a cycle with 14 multipliers per product lane, because one lane at one symbol a cycle cannot keep up with back-to-back short blocks (design review D9). Time sharing took it from 10,560 cells and 102 multipliers (``runs/ooc-frequency-path.md``).
+* The slip detectors, decoders and PRBS checkers (5,825 against 3,800) carry the four-rotation search of non-differential mode and the counting stage's 512-cycle error history. Bit-exact cuts saved 882 cells (``runs/ooc-freq-decoder-counter.md``).
+* The error-vector statistics (4,106 against 2,400) update a 119-bit entry for every symbol of every lane. Keeping each block's sums in block RAM and sharing carry chains took them from 7,421 cells (``runs/ooc-stats.md``, ``runs/ooc-area-cuts.md``).
+* The histograms use 80 block RAMs against 48 (and the error vectors 26 against 4), because each bank is five 4,096 x 4 RAMs side by side, which saved about 2,300 cells of read multiplexers. The whole design uses 181 of the 208 block RAMs.
+
+Floorplan
+---------
+
+The device is 126 tile columns by 95 rows. Its multipliers sit in rows 10, 34 and 58 and its block RAMs in rows 22, 46, 70 and 82, 52 of each to a row. The X pairs enter the left edge between rows 53 and 89 and the Y pairs the right edge between rows 53 and 86. The RGMII pins are on the right edge between rows 35 and 44, and the SDRAM pins run along the top edge from column 6 to column 107.
+
+Each polarization's chain needs about 30 multipliers (frequency estimate, derotator and the phase search's final rotation) and about 20 block RAMs, so a half of the device between rows 11 and 81 serves it with its two multiplier rows 34 and 58 and the RAM rows 22, 46 and 70. The X chain takes the left half and the Y chain the right half, which keeps the two searches facing each other across the centre line for the joint upgrade. The link training and framers stay by their banks in the lower corners, where their pins are, and each histogram plane takes the lower RAM rows of its own half. ``constraints/floorplan.py`` writes this as nextpnr regions, to be given to nextpnr with ``--pre-place``, and it fails when a region matches no cell, so a renamed instance cannot turn the floorplan off unnoticed.
+
+The full-size runs do not use it. nextpnr 0.11 cannot legalise a large region-constrained placement in useful time: once the global placer has left cells outside their region, the strict legaliser searches around each cell's own position and rarely finds its region. With the chain halves as regions the static placer was still legalising after 30 minutes in two trials (at 82% and 53% of the logic), and HeAP was still in its main loop after 25 minutes; each was stopped. With the link regions alone the placement finished but the placer's estimate of the right link clock fell from 104.5 to 85.8 MHz on the same seed, and with the two phase searches alone in strips beside the centre line the core clock's estimate fell from 68.5 to 49.7 MHz (``runs/trial-2026-12-20-router-floorplan.md``). Without regions the static placer keeps each unit together by itself and separates the two chains, as the placement pictures of the run records show, so ``make pnr-full`` runs without regions and ``make pnr-full PNR_FLOORPLAN=constraints/floorplan.py`` runs with them.
+
 Statistics
 ----------
 

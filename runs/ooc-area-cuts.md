@@ -34,6 +34,8 @@ Error vectors (commits 1c25834, 6f725ff):
 
 With the hierarchy kept, LUT4 + 2 CCU2C + 4 DPR16X4 goes from 1,900 to 1,829 for a lane's metrics and from 4,531 to 4,104 for the error vectors. The packed figure falls further for the metrics because the chain ends only appear in packing. The six metric lanes give back 6 x 423 = 2,538 logic cells and the error vectors 486, 3,024 of the device's 83,640 (3.6%). The error vectors gain 276 flip-flops (the repeated increment and the summed step of every lane).
 
+The parents were packed the same way from clean exports of 5e184fa and 629b604. Both chains (`analyzer_core`, six metric lanes) fall from 38,999 to 36,415 logic cells (30,882 to 30,146 flip-flops, 29 block RAMs and 92 multipliers in both), and the statistics (`statistics`) from 9,845 to 9,377 (7,304 to 7,592 flip-flops, 138 block RAMs and 12 multipliers in both).
+
 Fmax in MHz at 120 MHz, seeds 1, 2 and 3:
 
 | Unit | Before (5e184fa) | After |
@@ -58,4 +60,4 @@ error_vectors, seed 1:       TRELLIS_FF: 4436/83640   TRELLIS_COMB: 4605/83640  
 
 ## Not done
 
-The whole design was not placed and routed with these changes. The error vectors' commit path (the five-way value choice for three lanes, about 500 LUT4 by a count of its inputs, not measured) and the distributed RAM of the working copies (188 cells of 16 x 4, about 1,300 logic cells) were not changed. Moving the working copies into block RAM would save most of the latter but takes 24 more block RAMs.
+The whole design was not placed and routed with these changes. The error vectors' commit path (the five-way value choice for three lanes, about 500 LUT4 by a count of its inputs, not measured) and the distributed RAM of the working copies (188 cells of 16 x 4, about 1,300 logic cells) were not changed. Moving the working copies into block RAM would save most of the latter but takes 24 more block RAMs, and the statistics and chains alone already use 167 of the 208.

@@ -340,6 +340,7 @@ void playback(ScenarioContext& c, unsigned first, unsigned count) {
     h.read(reg::play_status, [&c](uint32_t value) {
         if (value & 1) c.fail("PLAY_STATUS " + hex(value) + " still running after the last block");
     });
+    if (c.statistics) h.wait_until([&c]() { return !c.statistics->pending(); }, "the played blocks' merges");
 }
 
 // Histograms and error-vector sums read through the bridge at the end: a
@@ -415,9 +416,9 @@ void capture(ScenarioContext& c, const std::string& source, bool second) {
         h.pause(1000000);
         h.act([&c]() { c.trigger_pin(false); }, "trigger_in low");
     }
-    h.poll(reg::cap_status, [](uint32_t value) { return (value & 3) == 3; }, "the frozen ring", 5000);
+    h.poll(reg::cap_status, [](uint32_t value) { return (value & 3) == 3; }, "the frozen ring", 400);
     if (second) h.write(reg::cap_ctrl, 4);
-    h.poll(reg::cap_done, [](uint32_t value) { return value >= 1; }, "the drained capture", 5000);
+    h.poll(reg::cap_done, [](uint32_t value) { return value >= 1; }, "the drained capture", 400);
     h.read(reg::cap_missed, [&c, second](uint32_t value) {
         if (value != (second ? 1u : 0u)) c.fail("CAP_MISSED reads " + std::to_string(value));
     });

@@ -19,11 +19,28 @@ The harness (`tb/harness`) steps time in picoseconds. It drives the 17 data and 
 
 The front end first streams 1,500 link cycles of block data with no training and no start of block, as one that was already running. The analyzer locks and leaves reset in that time, and the case's own cycle 0 follows.
 
-The Ethernet unit does not exist yet, so the harness reaches inside the top through Verilator public signals. It reads the result stream (`res_valid`, `res_data`, `res_last`) at core clock edges, reads the 20 cumulative counters through `counter_address` and `counter_data`, writes PHASE_CTRL through the core register port (`regs_write`, `regs_address`, `regs_write_data`), holds the chain input back through `test_stall` and requests single-domain resets through `test_reset_request`.
+The board's other parts are our own C++ models in `tb/models`, which the unit benches of the memory, host and flash units share. Each samples and drives its pins at the edges it sees, and any rule it finds broken fails the case with its message.
+
+| Model | What it does and checks |
+|---|---|
+| `SdramModel` | One 256-Mbit x16 SDR part with storage, CAS latency 3 and burst length 8 as the specification's SDRAM section gives them. It checks the power-up wait, the start-up order (precharge all, two refreshes, mode register), the mode register, command legality per bank state, tRCD, tRP, tRAS, tRC, tRRD, tRFC, tWR, tMRD, the refresh interval (976 cycles, taken at most 38 cycles late), setup and hold at the pins and bus contention. Read data is driven only inside its window (tAC and tOH with the assumed flight times) and changes to other values outside it. After a mem reset the controller may start again without the power-up wait, and the contents are then lost. |
+| `RgmiiPhy` | Sends frames into the receive pins with RXC centred on the data (the PHY's receive delay on), DDR nibbles and RX_CTL, at any gap down to the minimum, with a bad FCS, RX_ER, runts or oversize frames. Takes the transmit pins at both TXC edges and checks setup and hold against TXC, the preamble and delimiter, nibble order, frame length, the gap, TX_ER and the FCS. |
+| `SpiFlash` | The configuration flash as the specification's flash layout assumes it, driven through the CCLK of USRMCLK in mode 0: read, page program, block and subsector erase, status, write enable and JEDEC ID, with busy times. It checks pin timing, that programs and erases follow a write enable, that nothing but a status read comes while it is busy, and that nothing reaches the golden image or the jump record. Power can be cut at any time, and a cut program or erase leaves its region undefined (each page of a cut erase as it was, erased or garbage). |
+| `boot_select` | The device's choice at configuration: the primary image when its first page holds the sync word and the image is complete, the golden image through the jump record otherwise. A valid first page in front of an incomplete image is reported as a partial primary, which the update order must never leave. |
+
+In the top-level harness the flash busy times are shortened a thousandfold (0.7 us a page, 150 us a block), and a case with a host scenario starts the PHY reset timer at its end value, because the 10 ms of the real wait would take minutes to simulate. The PHY's receive clock runs only in cases with a host scenario.
+
+The host side of the register bridge (`tb/harness/host.cpp`) builds each request into an Ethernet, IPv4 and UDP frame to the reset addresses, sends it through the PHY model, and checks every layer of the response (addresses, IPv4 header checksum, the zero UDP checksum, lengths, nonces and sequence number). It resends after 400 us of simulated time, resends after a busy answer 20 us later, and fails the case after four resends without an answer. The scenarios in `tb/harness/scenarios.cpp` are the bridge, flash and readout cases.
+
+The harness still reaches inside the top for what the bridge cannot time to the cycle. It reads the result stream (`res_valid`, `res_data`, `res_last`) at core clock edges, reads the 20 cumulative counters through `counter_address` and `counter_data`, writes PHASE_CTRL through the core register port (`regs_write`, `regs_address`, `regs_write_data`), holds the chain input back through `test_stall` and requests single-domain resets through `test_reset_request`. The access in the first core cycle after a core reset needs these paths. Histogram copies and error-vector sums are read from their RAMs through Verilator's scope table, which costs no simulated time, after every merge and commit.
 
 ## What a run checks
 
 A case passes only when every expected record (block, slip and void records) arrived in order and equal word for word, no record is extra, `res_last` marks exactly the last word of each record, no result word comes while the core is in reset, and the cumulative counters read at the end equal the sums of the expected block records. A run that compared no record, ran out of simulated time with records missing, or ended in an exception or a simulator stop fails. The first differing record is printed field by field with the differing fields marked.
+
+With `statistics compare` the harness also compares, after every histogram merge, all 4,096 bins of both copies of both polarizations with the model's, and after every error-vector commit all 320 sum words of the latest snapshot copy. The model's copies follow the RTL's swaps, and a block played back is expected to be merged and committed again. A case fails when a merge or commit that the model expects has not come 400 us after the last record.
+
+A host scenario fails on a response with a wrong status, payload or format, on a request with no answer, and when it has not finished 30 ms after the link stream.
 
 Around a core reset the harness writes a wrong mode 300 ns before the reset and on every cycle of it, then the right mode in the first cycle after it, and reads counter 0 in that cycle. Only blocks the reset drops are in flight when the wrong mode goes in, so a later block in the wrong mode shows a write that was lost or taken during the reset.
 
@@ -32,14 +49,34 @@ Around a core reset the harness writes a wrong mode 300 ns before the reset and 
 | Target | What it does |
 |---|---|
 | `make tb-build` | Verilator build under `build/tb`, redone only when the RTL, harness, primitives or model change (content stamp) |
+| `make tb-models` | Self-tests of the SDRAM, RGMII PHY and SPI flash models: a legal run each, and one planted fault per rule that the model must report (24 SDRAM violations, 10 transmitter faults including a corrupted frame, 7 flash faults, the update order without the invalidate, power loss in 27 update runs) |
 | `make tb-run` | Every case in `tests/cases` in parallel (`TB_JOBS`, 3 by default), one line each and a closing `N passed, N failed` |
-| `make tb-selftest` | The smoke case with one expected bit flipped, which must fail |
+| `make tb-selftest` | The smoke case with one expected bit flipped, and a statistics case with one expected bin and with one expected sum off by one, each of which must fail |
 | `make tb-coverage` | Line coverage of `rtl/` over every case (target 90%) |
 | `make tb-icarus` | Four-state run in Icarus of the RTL as Yosys elaborates it: no unknown control value after reset |
 | `make tb-smoke-netlist` | The smoke case on the `synth_ecp5` netlist with the Yosys cell models, about 45 minutes of synthesis and compilation |
 
 A single case runs as `build/tb/sim +case=tests/cases/smoke.case +verbose`. Flops start at zero as after configuration. `+verilator+rand+reset+2` starts them at random values instead, and the runner's `--init random` does that for every case.
 
+## Harness settings in a case
+
+These lines are read by the harness and taken out before the model parses the case.
+
+| Setting | Meaning |
+|---|---|
+| `statistics compare` | Compare the histogram copies and error-vector sums with the model after every merge and commit |
+| `host SCENARIO ...` | Run a host scenario through the bridge: `bridge_protocol`, `bridge_resets`, `bridge_resend_sweep`, `bridge_power_cycle`, `bridge_reboot`, `bridge_busy`, `flash_refusals`, `flash_update`, `flash_update cut STEP`, `statistics_readout`, `playback FIRST COUNT`, `capture host|pin|slip [second]` |
+| `link off` | No front end on the link pins (only the oscillator), no result record expected. For bridge and flash cases, which then run about ten times faster |
+| `known_issue TEXT` | A listed miss. The runner reports the case as `MISS` with the reason while it fails, and fails it once it passes, so the line is removed |
+
+## Listed misses
+
+| Case | Reason |
+|---|---|
+| `statistics_back_to_back.case` | Three 4,096-symbol blocks at the minimum gap: a block is shorter than a merge, so the third starts while no set is free, and the link source does not take the histograms' start hold. Only 2 of the 3 committed blocks are merged. |
+
 ## Not yet testable
 
-Histograms, error-vector statistics, the capture ring, playback, the SDRAM, the event log and the Ethernet register bridge do not exist yet, so nothing here checks them, and a mem reset can only be checked for leaving the results alone. The netlist keeps no testbench port, so the netlist run uses the reset mode without stalls, resets or counter reads.
+The capture drain and playback are not in the top in this commit, so the capture and playback scenarios have no case here yet. The playback scenario passed against the memory unit while it was being wired into the top (three blocks played back word for word and bin for bin, a single stored block, and blocks with very different frequency offsets), and the capture scenarios waited for a drain that was not connected. The netlist keeps no testbench port, so the netlist run uses the reset mode without stalls, resets or counter reads, and connects none of the board models.
+
+Only hardware can show the device's own fallback to the golden image, the PHY and SDRAM timing on the board, and a real power cycle. The cases use the reset pin where a reconfiguration or power cycle would come.

@@ -11,6 +11,7 @@ module fourstate_tb;
     logic lvds_frame = 1'b0;
     logic [7:0] lvds_x = '0;
     logic [7:0] lvds_y = '0;
+    logic rgmii_rxc = 1'b0;
     wire [15:0] sdram_dq;
     wire mdio;
 
@@ -26,12 +27,14 @@ module fourstate_tb;
         .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
         .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_a(sdram_a),
         .sdram_dq(sdram_dq), .sdram_dqm(sdram_dqm), .rgmii_txc(rgmii_txc), .rgmii_tx_ctl(rgmii_tx_ctl),
-        .rgmii_txd(rgmii_txd), .rgmii_rxc(1'b0), .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'd0), .mdc(mdc), .mdio(mdio),
-        .phy_reset_n(phy_reset_n), .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(1'b0)
+        .rgmii_txd(rgmii_txd), .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'hD), .mdc(mdc), .mdio(mdio),
+        .phy_reset_n(phy_reset_n), .flash_cs_n(flash_cs_n), .flash_mosi(flash_mosi), .flash_miso(1'b1)
     );
 
-    // Board oscillator and reset pin
+    // Board oscillator, reset pin, and a PHY with its link up (idle receive
+    // clock with in-band status); the flash's MISO idles high on its pull-up
     always #20000 osc_clk = ~osc_clk;
+    always #4000 rgmii_rxc = ~rgmii_rxc;
     initial #1000000 reset_n = 1'b1;
 
     // Front end sending training words on every pair, clock edges centred on the bits
@@ -54,18 +57,21 @@ module fourstate_tb;
     // Outputs and internal control that must be known; reboot_n and the inout
     // buses are released (z) by design and must only never be x. res_last
     // qualifies a result word, so it must be known whenever res_valid is set.
-    wire [38:0] controls = {
+    // The flash clock leaves through USRMCLK and reboot_n is driven from the
+    // tristate control of its buffer, so both are checked at those cells
+    wire [40:0] controls = {
         trigger_out, sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a,
-        sdram_dqm, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, phy_reset_n, flash_cs_n, flash_mosi, led};
+        sdram_dqm, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, phy_reset_n, flash_cs_n, flash_mosi, led,
+        dut.flash_clock.USRMCLKI, dut.reboot_buffer.T};
     wire [6:0] internal = {dut.res_valid, dut.ce, dut.lane_valid, dut.block_start, dut.block_end};
-    wire [2:0] resets = {dut.rst_link_l, dut.rst_link_r, dut.rst_core};
+    wire [3:0] resets = {dut.rst_link_l, dut.rst_link_r, dut.rst_core, dut.rst_mem};
 
     realtime released_at = -1.0;
     int unsigned checks = 0;
     int unsigned failures = 0;
 
-    always @(negedge resets[0] or negedge resets[1] or negedge resets[2])
-        if (resets === 3'b000 && released_at < 0.0)
+    always @(negedge resets[0] or negedge resets[1] or negedge resets[2] or negedge resets[3])
+        if (resets === 4'b0000 && released_at < 0.0)
             released_at = $realtime;
 
     task automatic check(input string where);

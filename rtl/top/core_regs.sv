@@ -141,7 +141,7 @@ module core_regs (
     // A commit never lands while the copy reads this table, so the two share
     // one read address
     assign void_address = commit_void ? commit_cause : step_written.word[3:0];
-    assign void_count = void_seen[void_address] ? void_counts[void_address] : 32'd0;
+    assign void_count = void_seen[void_address] && !counter_clear ? void_counts[void_address] : 32'd0;
 
     initial begin
         void_seen = '0;
@@ -150,7 +150,7 @@ module core_regs (
 
     always_ff @(posedge clk) begin
         if (commit_void)
-            void_counts[commit_cause] <= (counter_clear ? 32'd0 : void_count) + 32'd1;
+            void_counts[commit_cause] <= void_count + 32'd1;
     end
 
     always_ff @(posedge clk) begin

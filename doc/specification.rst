@@ -622,7 +622,8 @@ training word and equals the word of the previous cycle. In the search, all
 pairs of the side sit at one search tap, first tap 0 and then 40 taps higher
 (modulo 128) every 512 cycles. The lowest-numbered pair that is steady for 16
 cycles in a row at the search tap becomes the reference in the next cycle, and
-its word is kept. Nothing counts while the pairs step to a new search tap.
+the word of its 16th steady cycle is kept. Nothing counts while the pairs step
+to a new search tap.
 
 The reference marks a training run while it has shown its training word for at
 least 8 cycles in a row. All other pairs of the side sweep taps 0 to 127
@@ -687,10 +688,11 @@ first gap still holds depends on the cycle in which the reference was found, so
 a case whose outcome must be predicted exactly should place the lock in the
 middle of a block.
 
-In the initial training the sides were aligned 1,843 to 2,083 cycles after the
-lock on those seven seeds (``link_bench initial``). Every further search tap
-that the search needs adds 512 cycles, so the front end's 4,096 cycles leave
-room for three.
+In the initial training the sides were aligned 1,843 to 2,148 cycles after the
+lock on those seven seeds (``link_bench initial``). The slowest is the left
+side of seed 5, whose first reference showed two glitches and was dropped.
+Every further search tap that the search needs adds 512 cycles, so the front
+end's 4,096 cycles leave room for three.
 
 While a side sweeps, scans or centres, its reference also finds each start of
 block, and the framer writes a start word and a void mark with cause 15 for it.
@@ -744,6 +746,13 @@ data word per link cycle, and then an end word or a void mark. A trained side
 whose start of block came with a cause (2, 3 or 15) writes the start word and,
 in the next cycle, a void mark with that cause. A side in the search writes
 nothing.
+
+The framer decides the words of a cycle one cycle before they join its output
+queue of four words, and a word goes straight to the FIFO while that queue is
+empty, so the decision adds no cycle between the pairs and the FIFO. The room
+it decides against comes from the queue count of the cycle before and allows
+for the two words that can be in flight: one more word is taken while the
+queue holds at most one, two while it is empty.
 
 The X framer takes the header from the frame pair in block words 0 to 15 and
 checks the sync word and the CRC at word 16. The block ends at the first word,

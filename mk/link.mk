@@ -65,7 +65,7 @@ link-selftest: build/link/link_bench build/link/fifo_bench build/link/eye_bench
 LINK_OOC := build/link/ooc
 LINK_OOC_SEEDS := 1 2 3
 
-$(LINK_OOC)/inputs.sha: FORCE
+$(LINK_OOC)/inputs.sha: build/flow/ecp5_cells.v FORCE
 	@flow/stamp.sh $@ --text "$$(yosys -V)" --text "$$(nextpnr-ecp5 --version 2>&1)" --text "$(LINK_OOC_SEEDS)" \
 		build/flow/ecp5_cells.v $(LINK_RTL)
 

@@ -4,9 +4,11 @@
 // is found by length and by training on every pair.
 //
 // A short queue lets the framer put out a pending void mark and a start word
-// in one cycle while the FIFO takes one word a cycle. The queue, the
-// open-block flag and a pending mark survive a link reset, so the block that
-// a reset cuts is still closed by a void mark.
+// in one cycle while the FIFO takes one word a cycle. The words of a cycle are
+// decided and registered, and join the queue in the next cycle, or go straight
+// to the FIFO when the queue is empty. The queue, the words in flight, the
+// open-block flag and a pending mark survive a link reset, so the block that a
+// reset cuts is still closed by a void mark.
 module link_framer #(
     parameter bit       IS_X        = 1'b1,
     parameter int       NPAIRS      = 9,
@@ -54,19 +56,38 @@ module link_framer #(
         return {TAG_VOID, 28'd0, cause};
     endfunction
 
-    // Output queue: up to two words join per cycle, a control word (slot a)
-    // ahead of a block word (slot b), and one leaves
+    // Output queue: up to two words are decided per cycle, a control word
+    // (slot a) ahead of a block word (slot b), and one leaves. The room flags
+    // come from the queue count alone, a cycle ahead of the decision that
+    // uses them, so they must allow for two words decided meanwhile: one more
+    // word fits while the queue holds at most one, two while it is empty.
     logic [3:0][35:0] queue = '0;
     logic [2:0]       count = '0;
+    logic [2:0]       total;
+    logic [4:0][35:0] line;
+    logic             room_1 = 1'b1, room_2 = 1'b1;
     logic             push_a, push_b;
     logic [35:0]      word_a, word_b;
+    logic             push_a_q = 1'b0, push_b_q = 1'b0;
+    logic [35:0]      word_a_q = '0, word_b_q = '0;
     logic             pop;
-    logic [2:0]       room;
 
-    assign fifo_valid = count != '0 && !rst;
-    assign fifo_data = queue[0];
+    // The queue with the words in flight behind it. The next queue is this
+    // line with or without its first word, which the pop picks last.
+    always_comb
+        for (int e = 0; e < 5; e++) begin
+            if (3'(e) < count)
+                line[e] = queue[e[1:0]];
+            else if (3'(e) == count)
+                line[e] = push_a_q ? word_a_q : word_b_q;
+            else
+                line[e] = word_b_q;
+        end
+
+    assign total = count + 3'(push_a_q) + 3'(push_b_q);
+    assign fifo_valid = total != '0 && !rst;
+    assign fifo_data = line[0];
     assign pop = fifo_valid && fifo_ready;
-    assign room = 3'd4 - count;
 
     // Block state
     logic             active;
@@ -111,7 +132,10 @@ module link_framer #(
         next_late = late && late_age != '1;
         data_push = 1'b0;
 
-        if (pending && room != '0) begin
+        // A pending mark and an active block never meet: every rule that
+        // leaves a mark pending also ends the block, and a block starts only
+        // once the mark is out. So slot a is free whenever the block is active.
+        if (pending && room_1) begin
             push_a = 1'b1;
             next_pending = 1'b0;
             next_open = 1'b0;
@@ -121,7 +145,7 @@ module link_framer #(
             // A start inside a block cuts it short. A start with a cause is
             // followed by its void mark in the next cycle.
             next_active = 1'b0;
-            if (room >= 3'd2 && !(push_a && active)) begin
+            if (room_2) begin
                 if (active) begin
                     push_a = 1'b1;
                     word_a = mark(header_bad ? 4'd1 : 4'd4);
@@ -138,12 +162,12 @@ module link_framer #(
                 // No room for the start: it follows as soon as there is,
                 // already voided, unless 64 cycles pass first
                 next_late = 1'b1;
-                if (active && !next_pending) begin
+                if (active) begin
                     next_pending = 1'b1;
                     next_pending_cause = header_bad ? 4'd1 : 4'd4;
                 end
             end
-        end else if (late && !pending && room >= 3'd2) begin
+        end else if (late && !pending && room_2) begin
             push_a = 1'b1;
             word_a = {TAG_START, 32'd0};
             push_b = 1'b1;
@@ -153,7 +177,7 @@ module link_framer #(
             if (at_end || cut_short) begin
                 // The index goes in one cycle and the end in the next; the
                 // gap keeps the end condition standing meanwhile
-                if (room >= 3'd2 && !push_a) begin
+                if (room_2) begin
                     if (IS_X && !header_bad && !index_due) begin
                         push_b = 1'b1;
                         word_b = {TAG_INDEX, index};
@@ -165,7 +189,7 @@ module link_framer #(
                         next_open = 1'b0;
                     end
                 end
-            end else if (room > 3'(push_a)) begin
+            end else if (room_1) begin
                 push_b = 1'b1;
                 data_push = 1'b1;
             end else begin
@@ -232,17 +256,18 @@ module link_framer #(
                 index <= header[47:16];
             end
 
-            for (int e = 0; e < 4; e++) begin
-                logic [2:0] from;
-                from = 3'(e) + 3'(pop);
-                if (from < count)
-                    queue[e] <= queue[from[1:0]];
-                else if (from == count)
-                    queue[e] <= push_a ? word_a : word_b;
-                else if (from == count + 3'd1)
-                    queue[e] <= word_b;
-            end
-            count <= count - 3'(pop) + 3'(push_a) + 3'(push_b);
+            // Words decided in this cycle
+            push_a_q <= push_a;
+            push_b_q <= push_b;
+            word_a_q <= word_a;
+            word_b_q <= word_b;
+
+            // Words decided in the cycle before join behind the queue
+            for (int e = 0; e < 4; e++)
+                queue[e] <= pop ? line[e + 1] : line[e];
+            count <= total - 3'(pop);
+            room_1 <= pop ? total <= 3'd2 : total <= 3'd1;
+            room_2 <= pop ? total == 3'd1 : total == 3'd0;
         end
     end
 endmodule

@@ -122,11 +122,12 @@ module link_train #(
     logic [NPAIRS-1:0]      raw_match = '0;
     logic [NPAIRS-1:0][1:0] raw_slip = '0;
     logic [NPAIRS-1:0]      sob = '0;
+    logic [NPAIRS-1:0]      sob_ahead = '0;
     logic                   any_sob = 1'b0;
     logic                   data_training = 1'b0;
 
     logic [NPAIRS-1:0]      steady_q = '0, steady_qq = '0;
-    logic [NPAIRS-1:0][1:0] slip_q = '0, slip_qq = '0;
+    logic [NPAIRS-1:0][1:0] slip_q = '0, slip_qq = '0, slip_qqq = '0;
     logic [3:0]             ref_run = '0;
     logic [3:0]             ref_history = '0;
     logic [2:0]             running_history = '0;
@@ -140,9 +141,8 @@ module link_train #(
     logic [NPAIRS-1:0]      probe_mask = '0;
 
     always_ff @(posedge clk) begin
-        logic all_framed, any_aligned;
+        logic all_framed;
         all_framed = 1'b1;
-        any_aligned = 1'b0;
         for (int p = 0; p < NPAIRS; p++) begin
             logic [3:0] next_aligned, next_framed;
             raw[p] <= capture[p];
@@ -154,6 +154,7 @@ module link_train #(
             next_aligned = bit_slip({previous[p], raw[p][3:1]}, slip[p]);
             aligned[p] <= next_aligned;
             sob[p] <= next_aligned == SOB;
+            sob_ahead[p] <= bit_slip({raw[p], capture[p][3:1]}, slip[p]) == SOB;
             unique case (delay[p])
                 2'd0: next_framed = aligned[p];
                 2'd1: next_framed = aligned_1[p];
@@ -163,16 +164,20 @@ module link_train #(
             framed_training[p] <= next_framed == 4'b0011;
             if (p < 8)
                 all_framed &= next_framed == 4'b0011;
-            any_aligned |= next_aligned == SOB;
         end
         data_training <= all_framed;
-        any_sob <= any_aligned;
+        // Any pair's start flag, formed from the same bits a cycle ahead of
+        // sob. A slip changed by the word boundary check reaches it a cycle
+        // late, which can only touch the start after that change, and that
+        // start is voided for the change anyway.
+        any_sob <= |sob_ahead;
         aligned_1 <= aligned;
         aligned_2 <= aligned_1;
         steady_q <= raw_steady;
         steady_qq <= steady_q;
         slip_q <= raw_slip;
         slip_qq <= slip_q;
+        slip_qqq <= slip_qq;
         ref_run <= !ref_training ? 4'd0 : ref_run[3] ? ref_run : ref_run + 4'd1;
         ref_history <= {ref_history[2:0], ref_training};
         running_history <= {running_history[1:0], ref_run[3]};
@@ -247,6 +252,7 @@ module link_train #(
     logic              step, step_down;
     logic [NPAIRS-1:0] stepping;
     logic [NPAIRS-1:0] above_centre = '0;
+    logic              any_above = 1'b0;
     logic              centre_settled = 1'b0;
     logic [5:0]        gap_count = '0;
     logic              in_window = 1'b0;
@@ -281,9 +287,12 @@ module link_train #(
                     slot_issue = tap_near_next;
                 end
             CENTRE: begin
-                // While centring, a pair stops at its own centre
+                // While centring, a pair stops at its own centre. The step
+                // itself goes by whether any pair was above its centre in the
+                // cycle before, so after the last pair stops one more step
+                // can come that moves no pair.
                 stepping = follow & above_centre;
-                step = lock && !cool && !goal_new && !loading && centre_settled && stepping != '0;
+                step = lock && !cool && !goal_new && !loading && centre_settled && any_above;
                 step_down = 1'b1;
             end
             SEARCH:
@@ -299,6 +308,7 @@ module link_train #(
     always_ff @(posedge clk) begin
         for (int p = 0; p < NPAIRS; p++)
             above_centre[p] <= position > centre[p];
+        any_above <= (follow & above_centre) != '0;
         at_goal <= position == goal;
         above_goal <= position > goal;
         tap_offset <= {2'b0, position} - {1'b0, next_tap};
@@ -494,14 +504,14 @@ module link_train #(
 
                 // A pair that shows the same training word for 16 cycles at
                 // the search tap becomes the reference; nothing counts while
-                // the pairs move to a new search tap. The count runs a cycle
-                // behind the words and the pick a cycle behind the count, so
-                // the word kept is the one two cycles back.
+                // the pairs move to a new search tap. The count and the pick
+                // run three cycles behind the words, so the word kept is the
+                // one three cycles back, the 16th steady one.
                 SEARCH: begin
                     for (int p = 0; p < NPAIRS; p++) begin
                         steady_count[p] <= !steady_q[p] || !at_goal ? '0 : steady_count[p][4] ? steady_count[p] : steady_count[p] + 5'd1;
                         if (picked && pick[p])
-                            slip[p] <= slip_qq[p];
+                            slip[p] <= slip_qqq[p];
                     end
                     if (picked) begin
                         reference <= pick;

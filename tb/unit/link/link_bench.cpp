@@ -487,6 +487,11 @@ int Bench::run() {
         for (unsigned side = 0; side < 2; ++side) {
             if (!rise_sclk[side]) continue;
             ++sclk_cycles[side];
+            // The framer decides its words on the rule that a void mark is
+            // never pending while a block is active
+            bool pending = side ? root->link_rx__DOT__u_framer_y__DOT__pending : root->link_rx__DOT__u_framer_x__DOT__pending;
+            bool active = side ? root->link_rx__DOT__u_framer_y__DOT__active : root->link_rx__DOT__u_framer_x__DOT__active;
+            if (pending && active) fail("framer with a void mark pending inside an active block", next);
             uint8_t start = side ? root->link_rx__DOT__u_train_r__DOT__start_q : root->link_rx__DOT__u_train_l__DOT__start_q;
             bool rst = side ? t.rst_link_r : t.rst_link_l;
             if (start && !last_start[side]) starts_[side].push_back(sclk_cycles[side]);

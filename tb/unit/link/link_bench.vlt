@@ -7,3 +7,5 @@ public_flat_rd -module "link_train" -var "width"
 public_flat_rd -module "link_train" -var "slip"
 public_flat_rd -module "link_train" -var "swept"
 public_flat_rd -module "link_eye" -var "memory"
+public_flat_rd -module "link_framer" -var "pending"
+public_flat_rd -module "link_framer" -var "active"

@@ -90,7 +90,8 @@ tb-random-init: build/tb/sim
 
 # The comparisons must catch a wrong word: the smoke case with one expected
 # bit flipped (word 1, the first record's block index) has to fail, and so
-# must a statistics case with one expected bin or one expected sum off by one.
+# must a statistics case with one expected bin or one expected sum off by one,
+# and the flash update with a wrong CRC in its verify request.
 tb-selftest: build/tb/sim
 	@python3 $(TB_RUNNER) --simulator build/tb/sim --logs build/tb/selftest --jobs 1 --timeout $(TB_TIMEOUT) \
 		--expect-fail --expect-detail "word 1 bits 31:0 block_index: expected 1 (0x00000001), got 0" \
@@ -101,6 +102,9 @@ tb-selftest: build/tb/sim
 	@python3 $(TB_RUNNER) --simulator build/tb/sim --logs build/tb/selftest-sums --jobs 1 --timeout $(TB_TIMEOUT) \
 		--expect-fail --expect-detail "1 words differ, first X point 5 sum of eQ" \
 		--extra +flip_statistics=sums tests/cases/statistics_blocks.case
+	@python3 $(TB_RUNNER) --simulator build/tb/sim --logs build/tb/selftest-host --jobs 1 --timeout $(TB_TIMEOUT) \
+		--expect-fail --expect-detail "verify: answered verify failed, expected OK" \
+		--extra +plant_host=verify_crc tests/cases/flash_update.case
 
 # Line coverage of rtl/ over every case
 build/tb/coverage/sim: build/tb/inputs.sha build/tb/model/libsamodel.a

@@ -105,6 +105,7 @@ struct Options {
     std::string trace_path;
     long flip_word = -1;  // debug: flip bit 0 of this expected word
     std::string flip_statistics;  // self-test: one expected histogram bin or sum word off by one
+    std::string plant_host;       // self-test: a fault planted in the host scenario
     bool verbose = false;
     bool keep_going = false;  // debug: run to the end after a failure, printing every design record
 };
@@ -438,6 +439,7 @@ void Harness::start_host() {
     };
     scenario_.trigger_pin = [this](bool level) { top_->trigger_in = level; };
     scenario_.stimuli = &stimuli_;
+    scenario_.plant = options_.plant_host;
     scenario_.expected = &expected_;
     std::string error;
     if (!tb::build_scenario(harness_settings_.host, scenario_, &error)) throw std::runtime_error(error);
@@ -779,6 +781,7 @@ int main(int argc, char** argv) {
         else if (arg.rfind("+flip_expected_word=", 0) == 0) options.flip_word = std::stol(arg.substr(20));
         else if (arg == "+verbose") options.verbose = true;
         else if (arg.rfind("+flip_statistics=", 0) == 0) options.flip_statistics = arg.substr(17);
+        else if (arg.rfind("+plant_host=", 0) == 0) options.plant_host = arg.substr(12);
         else if (arg == "+keep_going") options.keep_going = options.verbose = true;
     }
     if (options.case_path.empty()) {

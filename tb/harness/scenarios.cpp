@@ -108,8 +108,8 @@ void flash_update(ScenarioContext& c, int cut_step) {
     command(4, 0, {}, "erase of block 0");
     for (uint32_t page = 1; page < pages; ++page) command(5, page << 8, page_words(*image, page), "program of page " + std::to_string(page));
     if (!cut) {
-        c.host->flash(6, 0, {static_cast<uint32_t>(image->size() - 256), TestImage::verify_crc(*image)},
-                      expect(c, "verify", Status::ok));
+        uint32_t crc = TestImage::verify_crc(*image) ^ (c.plant == "verify_crc" ? 1u : 0u);
+        c.host->flash(6, 0, {static_cast<uint32_t>(image->size() - 256), crc}, expect(c, "verify", Status::ok));
         c.host->read(reg::flash_status, [&c](uint32_t value) {
             if (!(value & 16)) c.fail("FLASH_STATUS " + hex(value) + " after the verify, not armed (bit 4)");
         });

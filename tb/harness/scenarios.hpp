@@ -30,6 +30,7 @@ struct ScenarioContext {
     std::function<void(bool)> trigger_pin;
     const std::vector<samodel::BlockStimulus>* stimuli = nullptr;   // forwarded symbols of every block
     const samodel::ExpectedStream* expected = nullptr;
+    std::string plant;  // self-test: a planted host-side fault the scenario's checks must catch
 };
 
 // Register addresses of the interface document

@@ -2162,7 +2162,9 @@ The bridge is a pipeline in the mem domain. Stage 1 (lookup) reads the session r
 
 Without the stall on the commit stage, a resent request reaching the lookup in the cycle the commit stage writes the first copy's state reads the old last sequence number, sees the next number and is executed again.
 
-As built (``rtl/host/host_bridge.sv``), the bridge holds one token at a time, which meets these rules without any stall logic. The lookup takes an engine's completion first and then the held request, and only once the transmitter has sent the previous response. It registers the request's checks in one cycle and the decision in the next, and carries the decision out in the third. Nothing else writes the protocol state meanwhile. A register access then executes word by word and commits. The response is loaded into the transmitter's registers in the next cycle, the held request is released in that cycle, and the lookup waits until the frame has left. An SDRAM or flash request commits as running at the lookup and hands its payload slot to its engine, and the engine's completion enters at the lookup as a token.
+As built (``rtl/host/host_bridge.sv``), the bridge holds one token at a time, which meets these rules without any stall logic. The lookup takes an engine's completion first and then the held request, and only once the transmitter has sent the previous response. It registers the request's checks in two cycles (the sequence-number difference, the nonce compares and the header checks first, their reductions to the rows of the table second), the decision in the third, and carries the decision out in the fourth. Nothing else writes the protocol state meanwhile. A register access then executes word by word and commits. The response is loaded into the transmitter's registers in the next cycle, the held request is released in that cycle, and the lookup waits until the frame has left. An SDRAM or flash request commits as running at the lookup and hands its payload slot to its engine, and the engine's completion enters at the lookup as a token.
+
+The lookup therefore spans four cycles, and it reads the protocol state in the first of them. The rule above still holds with this longer lookup, provided it is read as follows: a token enters the lookup only when no token is anywhere from the lookup's first cycle to the end of the commit, and nothing writes the protocol state from the lookup's first read to its decision. Otherwise a resend could read the old last sequence number in its first cycle while the first copy commits, and be executed twice as in the case above. The one-token bridge meets this because the lookup starts only in IDLE, every path from the decision back to IDLE passes through the commit, and an engine's completion waits in IDLE until the lookup is free. The model of the pipeline treats the lookup as one step, which matches the RTL because no state is written during the lookup's four cycles.
 
 Register bus
 ------------
@@ -2194,7 +2196,7 @@ The bridge reaches registers over two ports of one shape: the mem-domain registe
      - 32, per unit
      - Valid with ``reg_ack``, zero otherwise
 
-Host addresses 0x0000 to 0x0FFF go to the mem port, where ``rtl/host/host_regs.sv`` acks its registers one cycle after the request. A word that no unit has acked within 64 mem cycles is answered 0 by the bridge in the 65th cycle after the request. Addresses 0x1000 to 0x1_FFFF go to the core port, and all other addresses below the SDRAM window read 0 without a bus cycle.
+Host addresses 0x0000 to 0x0FFF go to the mem port, where ``rtl/host/host_regs.sv`` acks its registers one cycle after the request. A word that no unit has acked within 64 mem cycles is answered 0 by the bridge. The bridge registers each port's ack, data and busy flag, and its own limit, before acting on them, so it takes the answer in the cycle after the one in which it arrives (the 66th cycle after the request for a word that nobody acks). Addresses 0x1000 to 0x1_FFFF go to the core port, and all other addresses below the SDRAM window read 0 without a bus cycle.
 
 The crossing (``rtl/host/reg_crossing.sv``) carries each access as held data announced by a toggle, and the answer back the same way. The mem side holds the address, data and write flag and toggles its request bit. The core end sees the toggle through two flops, captures the held registers (``cdc_request_write``, ``cdc_request_address``, ``cdc_request_data``) and drives ``reg_request`` for one cycle. It waits for an ack for at most 64 cycles, answers 0 for an address that nobody acks (in the 65th cycle after the request), holds the answer and its busy flag, and toggles its answer bit. The mem side captures the answer (``cdc_answer_busy``, ``cdc_answer_data``) in the cycle after it sees that toggle. Neither the toggles nor the held registers have a reset, so a reset of either side never loses a toggle.
 
@@ -2212,7 +2214,7 @@ The crossing (``rtl/host/reg_crossing.sv``) carries each access as held data ann
    * - No answer 8,191 mem cycles after the request (a stopped core clock)
      - Busy from the mem side. A late answer is dropped, and no access crosses until it has come.
 
-From the bridge's request to the answer, an access to a core register that acks one cycle after its request took 13 mem cycles in the unit testbench, and one that acks after 64 cycles took 100 (``make host-unit``, scenario ``session``). The bridge spends 4 more mem cycles a word, so a 256-word burst of core registers takes about 4,400 mem cycles (35 us).
+From the bridge's request to the answer, an access to a core register that acks one cycle after its request took 13 mem cycles in the unit testbench, and one that acks after 64 cycles took 100 (``make host-unit``, scenario ``session``). The bridge spends 5 more mem cycles a word, so a 256-word burst of core registers takes about 4,600 mem cycles (37 us).
 
 Flash update order
 ------------------

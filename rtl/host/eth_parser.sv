@@ -78,6 +78,7 @@ module eth_parser
     logic [23:0] word_shift;
     logic [10:0] udp_left, datagram_count;
     logic [2:0]  tail;
+    logic        tail_four, minimum_length;
     logic [8:0]  payload_word;
 
     logic first_byte;
@@ -222,13 +223,17 @@ module eth_parser
             datagram_count <= '0;
             payload_word <= '0;
             tail <= '0;
+            tail_four <= 1'b0;
         end else if (is_data) begin
             if (in_datagram && datagram_count != '1)
                 datagram_count <= datagram_count + 11'd1;
             if (ram_write)
                 payload_word <= payload_word + 9'd1;
-            if (!in_udp && (beyond || position >= 6'd42) && tail != 3'd7)
+            if (!in_udp && (beyond || position >= 6'd42) && tail != 3'd7) begin
                 tail <= tail + 3'd1;
+                if (tail == 3'd3)
+                    tail_four <= 1'b1;
+            end
         end
     end
 
@@ -258,16 +263,27 @@ module eth_parser
         udp_length_good <= udp_length >= 16'd8 && udp_length <= 16'd1480;
     end
 
+    // The frame type and the payload word count are registered for the mark.
+    // A frame that can be accepted has had neither change for several bytes.
+    logic       arp_frame, ip_frame;
+    logic [8:0] payload_count;
+    always_ff @(posedge clk) begin
+        arp_frame <= is_arp;
+        ip_frame <= is_ip;
+        payload_count <= datagram_count >= 11'd24 ? 9'((datagram_count - 11'd24) >> 2) : 9'd0;
+    end
+
     // A frame must carry the whole datagram and its FCS after it
     logic ip_ok, udp_ok, arp_ok;
-    assign arp_ok = is_arp && (dst_ours || dst_broadcast) && (beyond || position >= 6'd46);
-    assign ip_ok = is_ip && dst_ours && ip_sum_good;
-    assign udp_ok = ip_ok && udp_length_good && udp_left == 0 && tail >= 3'd4 && udp_sum_good;
+    assign arp_ok = arp_frame && (dst_ours || dst_broadcast) && minimum_length;
+    assign ip_ok = ip_frame && dst_ours && ip_sum_good;
+    assign udp_ok = ip_ok && udp_length_good && udp_left == 0 && tail_four && udp_sum_good;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             position <= '0;
             beyond <= 1'b0;
+            minimum_length <= 1'b0;
             in_frame <= 1'b0;
             capture <= 1'b0;
             slot <= 1'b0;
@@ -293,6 +309,7 @@ module eth_parser
             if (flushing_in || is_mark) begin
                 position <= '0;
                 beyond <= 1'b0;
+                minimum_length <= 1'b0;
                 in_frame <= 1'b0;
                 capture <= 1'b0;
                 dst_ours <= 1'b1;
@@ -307,6 +324,8 @@ module eth_parser
                 position <= position + 6'd1;
                 if (position == '1)
                     beyond <= 1'b1;
+                if (beyond || position >= 6'd45)
+                    minimum_length <= 1'b1;
                 if (f.dst) begin
                     if (byte_in != our_mac_byte)
                         dst_ours <= 1'b0;
@@ -322,11 +341,11 @@ module eth_parser
                     count_good <= 1'b1;
                     if (data_in[2:0] == FRAME_GOOD && in_frame && capture && !mismatch && (arp_ok || udp_ok)) begin
                         request_valid <= 1'b1;
-                        request_arp <= is_arp;
+                        request_arp <= arp_frame;
                         request_slot <= slot;
                         datagram_bytes <= datagram_count;
-                        payload_words <= datagram_count >= 11'd24 ? 9'((datagram_count - 11'd24) >> 2) : 9'd0;
-                        if (!is_arp)
+                        payload_words <= payload_count;
+                        if (!arp_frame)
                             slot <= !slot;
                     end else begin
                         count_dropped <= 1'b1;

@@ -41,7 +41,7 @@ module eth_tx
     state_t state;
 
     logic [10:0] position;
-    logic [10:0] frame_bytes;
+    logic [10:0] frame_left;
     logic [31:0] crc;
     logic [18:0] sum;
     logic [15:0] checksum;
@@ -145,7 +145,7 @@ module eth_tx
         if (rst) begin
             state <= IDLE;
             position <= '0;
-            frame_bytes <= '0;
+            frame_left <= '0;
             ip_length <= '0;
             udp_length <= '0;
             crc <= '1;
@@ -169,7 +169,8 @@ module eth_tx
                         position <= '0;
                         sum <= '0;
                         payload_index <= '0;
-                        frame_bytes <= arp ? 11'd60 : 11'd62 + {length, 2'b00};
+                        // Bytes after the first, counted down to the last
+                        frame_left <= arp ? 11'd59 : 11'd61 + {length, 2'b00};
                         ip_length <= 16'd48 + {5'd0, length, 2'b00};
                         udp_length <= 16'd28 + {5'd0, length, 2'b00};
                     end
@@ -199,7 +200,8 @@ module eth_tx
                         payload_index <= payload_index + (position == 11'd61 ? 8'd0 : 8'd1);
                     end
                     position <= position + 11'd1;
-                    if (position + 11'd1 == frame_bytes) begin
+                    frame_left <= frame_left - 11'd1;
+                    if (frame_left == 11'd0) begin
                         state <= FCS;
                         position <= '0;
                     end

@@ -176,26 +176,41 @@ module host_bridge
         endcase
     end
 
-    assign bad_request = datagram_bytes < 11'd24 || magic != 16'h5341 || version != 8'd1
-                         || address[1:0] != 2'd0 || !length_ok || (register_access && crosses_window);
+    // The request's checks take two registered stages ahead of the decision:
+    // the differences and the wide compares first, then their reductions. The
+    // header is held and only the lookup's own token writes the protocol state,
+    // so neither changes between the first stage and the decision.
+    logic        header_bad_p, length_ok_p, crosses_p, register_access_p;
+    logic [1:0]  host_match_p, bridge_match_p;
+    logic [32:0] distance_p;
+    logic        sequence_zero_p;
+
+    always_ff @(posedge clk) begin
+        header_bad_p <= datagram_bytes < 11'd24 || magic != 16'h5341 || version != 8'd1 || address[1:0] != 2'd0;
+        length_ok_p <= length_ok;
+        crosses_p <= crosses_window;
+        register_access_p <= register_access;
+        host_match_p <= {host_nonce[31:16] == session_host_nonce[31:16], host_nonce[15:0] == session_host_nonce[15:0]};
+        bridge_match_p <= {bridge_nonce[31:16] == session_bridge_nonce[31:16],
+                           bridge_nonce[15:0] == session_bridge_nonce[15:0]};
+        distance_p <= {1'b0, sequence_number} - {1'b0, last};
+        sequence_zero_p <= sequence_number == 32'd0;
+    end
 
     // Sequence number against the session, from one difference to the last number
     logic        same_host, same_session, is_last, is_previous, is_next, beyond_next;
-    logic [32:0] distance;
-    assign same_host = session_open && host_nonce == session_host_nonce;
-    assign same_session = same_host && bridge_nonce == session_bridge_nonce;
-    assign distance = {1'b0, sequence_number} - {1'b0, last};
-    assign is_last = last_valid && distance == 33'd0;
-    assign is_previous = last_valid && distance == '1;
-    assign is_next = last_valid ? distance == 33'd1 : sequence_number == 32'd0;
-    assign beyond_next = last_valid ? !distance[32] && distance[31:1] != 31'd0 : sequence_number != 32'd0;
+    assign bad_request = header_bad_p || !length_ok_p || (register_access_p && crosses_p);
+    assign same_host = session_open && host_match_p == 2'b11;
+    assign same_session = same_host && bridge_match_p == 2'b11;
+    assign is_last = last_valid && distance_p == 33'd0;
+    assign is_previous = last_valid && distance_p == '1;
+    assign is_next = last_valid ? distance_p == 33'd1 : sequence_zero_p;
+    assign beyond_next = last_valid ? !distance_p[32] && distance_p[31:1] != 31'd0 : !sequence_zero_p;
 
     logic word_write;
     assign word_write = opcode == OP_WRITE || opcode == OP_BURST_WRITE;
 
-    // The request's checks are registered a cycle before the decision, which
-    // keeps the adders and comparators out of the decision's path. Only this
-    // sequence writes the protocol state, so it cannot change in between.
+    // Second stage of the checks
     logic bad_request_r, same_host_r, same_session_r, is_last_r, is_previous_r, is_next_r, beyond_next_r;
     logic sdram_access_r, touches_reboot_r, is_open_r, is_flash_r, is_reboot_r, gone_r;
     logic [8:0] stream_count_r;
@@ -278,7 +293,7 @@ module host_bridge
     logic [7:0] engine_status;
     logic [8:0] engine_length;
 
-    typedef enum logic [3:0] {IDLE, CHECK, DECIDE, LOAD, REG_PREPARE, REG_ISSUE, REG_WAIT, REG_NEXT, SEND} state_t;
+    typedef enum logic [3:0] {IDLE, COMPARE, CHECK, DECIDE, LOAD, REG_PREPARE, REG_ISSUE, REG_WAIT, REG_NEXT, SEND} state_t;
     state_t state;
 
     // Lookup: a completion first, then the held request
@@ -310,10 +325,34 @@ module host_bridge
     assign word_is_mem = upper_zero && word_address[20:12] == 9'd0;
     assign word_is_core = upper_zero && word_address[20:17] == 4'd0 && !word_is_mem;
 
+    // The ports' answers are registered before REG_WAIT acts on them, which
+    // costs a cycle a word and keeps the units' ack logic out of our enables.
+    // The mem port's limit is registered with them, so an ack in the cycle the
+    // limit is reached still wins, as it did before.
+    logic        mem_ack_r, core_done_r, core_busy_r, timeout_r;
+    logic [31:0] port_read_data_r;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            mem_ack_r <= 1'b0;
+            core_done_r <= 1'b0;
+            core_busy_r <= 1'b0;
+            timeout_r <= 1'b0;
+        end else begin
+            mem_ack_r <= mem_ack;
+            core_done_r <= core_done;
+            core_busy_r <= core_busy;
+            timeout_r <= state == REG_WAIT && wait_count == 7'd64;
+        end
+    end
+
+    always_ff @(posedge clk)
+        port_read_data_r <= word_is_mem ? (mem_ack ? mem_read_data : 32'd0)
+                          : word_is_core ? core_read_data : 32'd0;
+
     logic word_finished, word_busy;
-    assign word_busy = word_is_core && core_done && core_busy;
-    assign word_finished = (word_is_mem && (mem_ack || wait_count == 7'd64))
-                           || (word_is_core && core_done && !core_busy) || (!word_is_mem && !word_is_core);
+    assign word_busy = word_is_core && core_done_r && core_busy_r;
+    assign word_finished = (word_is_mem && (mem_ack_r || timeout_r))
+                           || (word_is_core && core_done_r && !core_busy_r) || (!word_is_mem && !word_is_core);
 
     // Engines
     typedef enum logic [2:0] {ENGINE_IDLE, SDRAM_DATA, SDRAM_FENCE, SDRAM_FENCE_WAIT, FLASH_RUN} engine_t;
@@ -419,8 +458,11 @@ module host_bridge
                         response_reboot <= 1'b0;
                         state <= LOAD;
                     end else if (lookup_start) begin
-                        state <= CHECK;
+                        state <= COMPARE;
                     end
+
+                COMPARE:
+                    state <= CHECK;
 
                 CHECK:
                     state <= DECIDE;
@@ -592,10 +634,15 @@ module host_bridge
         if (state == REG_PREPARE)
             write_word <= payload_data;
 
-    assign mem_write = word_write;
+    // The write flag leaves from a register of its own, off the held header
+    logic port_write;
+    always_ff @(posedge clk)
+        port_write <= word_write;
+
+    assign mem_write = port_write;
     assign mem_address = word_address[15:0];
     assign mem_write_data = write_word;
-    assign core_write = word_write;
+    assign core_write = port_write;
     assign core_address = word_address[17:0];
     assign core_write_data = write_word;
 
@@ -603,8 +650,7 @@ module host_bridge
     logic        register_read_word;
     logic [31:0] register_read_data;
     assign register_read_word = state == REG_WAIT && !word_write && word_finished;
-    assign register_read_data = word_is_mem && mem_ack ? mem_read_data
-                                : word_is_core ? core_read_data : 32'd0;
+    assign register_read_data = port_read_data_r;
 
     assign stream_ready = (state == REG_WAIT && word_write && word_finished)
                           || (engine == SDRAM_DATA && sdram_write_ready)

@@ -616,7 +616,7 @@ Core control and counters
 
 The counters sit behind the core's counter read port (``rtl/chain/analyzer_core.sv``), whose addresses are given in parentheses. A read there returns the counter one core cycle after its address. The 16 tributary counters are 48 bits and the four block and slip counters 32 bits. The last index and the void records per cause are kept in ``core_regs`` from the core's commit pulses, and the dropped records are counted in the core domain by the event log. The host sees all of them only through the ``SNAP_`` registers, so that a set read from the snapshot always belongs to one block boundary.
 
-A write of ``COUNTER_CTRL`` with bit 0 copies the counters into a 64-word RAM, one word a cycle, and is answered 57 core cycles after the request, once the last word is in the RAM. A read after that answer therefore sees the whole snapshot. During the copy the core's record writer waits as if its output FIFO were full, so no block or void record commits from the second cycle after the request until the cycle of the answer. A record that was ending then commits after the copy, and after the clear when bit 1 was written too. The result stream pauses for those cycles and verdicts wait in the core's queue. ``SNAP_RESULTS_DROPPED`` does not wait for commits and holds the count of the last cycle of the copy.
+A write of ``COUNTER_CTRL`` with bit 0 copies the counters into a 64-word RAM, one word a cycle, and is answered 57 core cycles after the request, once the last word is in the RAM. A read after that answer therefore sees the whole snapshot. During the copy the core's record writer waits as if its output FIFO were full, so no block or void record commits from the second cycle after the request until the cycle of the answer. A record that was ending then commits after the copy, and after the clear when bit 1 was written too. The result stream pauses for those cycles and verdicts wait in the core's queue. Snapshots written back to back, as a burst write of ``COUNTER_CTRL`` does, leave the writer about one cycle in six, which still writes the longest record group of a block (150 words) in well under the 21,845 cycles of a block. ``SNAP_RESULTS_DROPPED`` does not wait for commits and holds the count of the last cycle of the copy.
 
 The snapshot stays until the next one and is kept through every reset. A core reset during the copy cuts it short: the register bus answers the write busy, the snapshot holds old and new words, and the host writes ``COUNTER_CTRL`` again. The counters are kept through every reset, the reset pin included. Only ``COUNTER_CTRL`` bit 1 clears them, and a block that commits in the cycle of the clear is counted after it. Configuration clears the counters and the snapshot, so ``SNAP_LAST_INDEX`` then reads 0xFFFF_FFFF. The top-level testbench can also read the counter read port through ``counter_address`` in ``analyzer_top``, which the port follows whenever no copy runs.
 

@@ -80,7 +80,7 @@ The four-state run (`make tb-icarus`, not in CI) fails at commit 5a143e6: `trigg
 
 ## Last runs
 
-At commit e976888 the coverage build ran every case: 67 passed and the 2 listed misses above missed, and line coverage of `rtl/` is 91.0% (5,593 of 6,146 lines). The lowest files are the capture drain (44.6%), the capture ring (59.7%) and the core and mem register files, whose unbuilt or unused registers no case reads. The netlist smoke run was not repeated after the new units came into the top.
+At commit e976888 the coverage build ran every case: 67 passed and 2 listed misses missed (`statistics_back_to_back` and `review_reference_word_after_steady_run`, the capture case came later), and line coverage of `rtl/` is 91.0% (5,593 of 6,146 lines). The lowest files are the capture drain (44.6%), the capture ring (59.7%) and the core and mem register files, whose unbuilt or unused registers no case reads. The netlist smoke run was not repeated after the new units came into the top.
 
 ## Not yet testable
 

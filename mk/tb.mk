@@ -1,15 +1,20 @@
 # Top-level testbench: Verilator harness against the bit-exact model
 
-.PHONY: tb-build tb-run tb-random-init tb-selftest tb-models tb-coverage tb-icarus tb-smoke-netlist
+.PHONY: tb-build tb-run tb-random-init tb-selftest tb-models tb-full-cases tb-coverage tb-icarus tb-smoke-netlist
 TEST_TARGETS += tb-models tb-run tb-random-init tb-selftest
-FULL_TARGETS += tb-coverage tb-icarus tb-smoke-netlist
+FULL_TARGETS += tb-full-cases tb-coverage tb-icarus tb-smoke-netlist
 
 # CI blocks are 4,096 symbols; every case sets block_symbols to match
 TB_BLOCK_SYMBOLS := 4096
 TB_JOBS ?= 3
 TB_BUILD_JOBS ?= 3
 TB_TIMEOUT ?= 600
-TB_CASES := $(sort $(filter-out tests/cases/accept_% tests/cases/pincheck_%,$(wildcard tests/cases/*.case)))
+# Cases of over about 40 s each run in make full, to keep the CI within its
+# budget: the histogram readout through the bridge (34 bursts behind the
+# register bus, about 1.9 ms simulated) and the two multi-block playbacks
+TB_FULL_CASES := tests/cases/statistics_bridge_readout.case tests/cases/playback_blocks.case \
+                 tests/cases/playback_frequency.case
+TB_CASES := $(sort $(filter-out tests/cases/accept_% tests/cases/pincheck_% $(TB_FULL_CASES),$(wildcard tests/cases/*.case)))
 TB_SMOKE := tests/cases/smoke.case
 
 # Every file under rtl/ is an input, because Verilator also finds modules through the list's +incdir+
@@ -81,6 +86,10 @@ tb-run: build/tb/sim
 	@python3 $(TB_RUNNER) --simulator build/tb/sim --logs build/tb/logs --jobs $(TB_JOBS) \
 		--timeout $(TB_TIMEOUT) $(TB_CASES)
 
+tb-full-cases: build/tb/sim
+	@python3 $(TB_RUNNER) --simulator build/tb/sim --logs build/tb/logs-full --jobs $(TB_JOBS) \
+		--timeout $(TB_TIMEOUT) $(TB_FULL_CASES)
+
 # Every case again with random start values in every flop without an initial
 # value (seeded by the case's own seed), as a stand-in for flops whose value at
 # configuration the design must not depend on
@@ -117,7 +126,7 @@ build/tb/coverage/sim: build/tb/inputs.sha build/tb/model/libsamodel.a
 tb-coverage: build/tb/coverage/sim
 	@rm -rf build/tb/coverage/runs
 	@python3 $(TB_RUNNER) --simulator build/tb/coverage/sim --logs build/tb/coverage/runs \
-		--jobs $(TB_JOBS) --timeout $(TB_TIMEOUT) --coverage-dir build/tb/coverage/runs $(TB_CASES) || true
+		--jobs $(TB_JOBS) --timeout $(TB_TIMEOUT) --coverage-dir build/tb/coverage/runs $(TB_CASES) $(TB_FULL_CASES) || true
 	@python3 tb/scripts/coverage_report.py --target 90 --output build/tb/coverage/report.txt build/tb/coverage/runs/*.dat
 
 # Four-state run: Icarus on the RTL as Yosys elaborates it, no unknown control value after reset

@@ -52,7 +52,7 @@ Around a core reset the harness writes a wrong mode 300 ns before the reset and 
 | `make tb-models` | Self-tests of the SDRAM, RGMII PHY and SPI flash models: a legal run each, and one planted fault per rule that the model must report (24 SDRAM violations, 10 transmitter faults including a corrupted frame, 7 flash faults, the update order without the invalidate, power loss in 27 update runs) |
 | `make tb-run` | Every case in `tests/cases` in parallel (`TB_JOBS`, 3 by default), one line each and a closing `N passed, N failed` |
 | `make tb-selftest` | The smoke case with one expected bit flipped, and a statistics case with one expected bin and with one expected sum off by one, each of which must fail |
-| `make tb-full-cases` | The cases of over about 40 s each, which CI leaves out to stay within its time (the histogram readout through the bridge, 34 bursts behind the register bus, and the three- and five-block playbacks); `make full` runs them |
+| `make tb-full-cases` | The cases of over about 40 s each, which CI leaves out to stay within its time (the histogram readout through the bridge, 34 bursts behind the register bus, and the two three-block playbacks); `make full` runs them |
 | `make tb-coverage` | Line coverage of `rtl/` over every case, those of `tb-full-cases` included (target 90%) |
 | `make tb-icarus` | Four-state run in Icarus of the RTL as Yosys elaborates it: no unknown control value after reset |
 | `make tb-smoke-netlist` | The smoke case on the `synth_ecp5` netlist with the Yosys cell models, about 45 minutes of synthesis and compilation |

@@ -2,8 +2,7 @@
 //
 // The top holds the clock and reset units, the link receiver and the recovery
 // core, the statistics, the memory unit, the host interface and the flash
-// writer, and the pins of every interface. The capture ring's drain port is
-// tied off until its descriptor registers pass the crossing check.
+// writer, and the pins of every interface.
 module analyzer_top #(
     parameter int BLOCK_SYMBOLS = 65536
 ) (
@@ -375,10 +374,9 @@ module analyzer_top #(
         .verdict_index(verdict_index)
     );
 
-    // Statistics: histograms, error vectors, capture ring and trigger. The
-    // core register port and the drain port are tied off until the register
-    // bus and the drain engine drive them. start_hold is for the core-stream
-    // source, which does not take it yet.
+    // Statistics: histograms, error vectors, capture ring and trigger, on the
+    // core register bus, with the ring's drain port on the memory unit and
+    // start_hold on the playback source
     logic        stats_reg_ack;
     logic [31:0] stats_reg_read_data;
     logic [14:0] drain_address;
@@ -386,16 +384,6 @@ module analyzer_top #(
     logic        drain_frozen;
     logic        drain_done;
 
-    // The drain port stays tied off until the ring's descriptor registers
-    // pass the crossing check: driven, their capture merges core logic.
-    logic [14:0] memory_drain_address;
-    logic        memory_drain_done;
-
-    assign drain_address = '0;
-    assign drain_done = 1'b0;
-
-    logic unused_stats;
-    assign unused_stats = ^{drain_data, drain_frozen, memory_drain_address, memory_drain_done};
 
     statistics stats (
         .clk(clk_core),
@@ -502,10 +490,10 @@ module analyzer_top #(
         .res_last(res_last),
         .counter_clear(counter_clear),
         .results_dropped(results_dropped),
-        .drain_frozen(1'b0),
-        .drain_done(memory_drain_done),
-        .drain_address(memory_drain_address),
-        .drain_data(36'd0),
+        .drain_frozen(drain_frozen),
+        .drain_done(drain_done),
+        .drain_address(drain_address),
+        .drain_data(drain_data),
         .play_enable(play_enable),
         .play_start_hold(start_hold),
         .play_ce(play_ce),

@@ -48,7 +48,6 @@ cycles between the first and the last block).
 - The unit bench drives the core stream's consumer as a monitor, not the
   recovery chain. That playback results equal live results bit for bit is
   left to the top-level testbench, which does not run playback yet.
-- The drain in the whole design is tied off in `analyzer_top`, because the
-  capture ring's descriptor registers fail the crossing check once the drain
-  port is driven. The drain figures above are from the unit bench with a ring
-  model that has the ring's port timing.
+- The drain figures above are from the unit bench with a ring model that has
+  the ring's port timing. In the whole design the drain is connected to the
+  ring (commit 8792eff), but no top-level case drains a capture yet.

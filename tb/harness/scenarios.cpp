@@ -529,7 +529,13 @@ void bridge_resend_sweep(ScenarioContext& c) {
     HostClient& h = *c.host;
     auto host = shared(0x7A01), bridge = shared(0);
     h.open(0x7A01, [bridge](const Response& r) { *bridge = r.bridge_nonce; });
-    check_read(c, reg::cap_missed, 0, "CAP_MISSED before the sweep");
+    // counted from its value before the sweep (a random start value shows no reset of it)
+    auto base = std::make_shared<uint32_t>(0);
+    auto pulses = std::make_shared<size_t>(0);
+    h.read(reg::cap_missed, [&c, base, pulses](uint32_t value) {
+        *base = value;
+        *pulses = c.board->trigger_pulses.size();
+    });
     unsigned executed = 0;
     for (int gap = 12; gap <= 60; gap += 2) {
         HostOperation operation;
@@ -543,10 +549,14 @@ void bridge_resend_sweep(ScenarioContext& c) {
         h.raw(operation);
         ++executed;
         h.pause(20000000);
-        check_read(c, reg::cap_missed, executed, "CAP_MISSED after the copy " + std::to_string(gap) + " bytes behind");
+        h.read(reg::cap_missed, [&c, base, executed, gap](uint32_t value) {
+            if (value != *base + executed)
+                c.fail("CAP_MISSED after the copy " + std::to_string(gap) + " bytes behind rose by " +
+                       std::to_string(value - *base) + ", expected " + std::to_string(executed));
+        });
     }
-    h.act([&c]() {
-        if (!c.board->trigger_pulses.empty()) c.fail("trigger_out pulsed with the ring idle");
+    h.act([&c, pulses]() {
+        if (c.board->trigger_pulses.size() != *pulses) c.fail("trigger_out pulsed with the ring idle");
     }, "no trigger output");
     (void)host;
 }

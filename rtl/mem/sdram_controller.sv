@@ -156,6 +156,13 @@ module sdram_controller #(
         return keep;
     endfunction
 
+    // The mem clock starts with its reset already high, so the reset acts only
+    // at the first edge; the command pins keep a NOP and CKE low until then
+    initial begin
+        command = CMD_NOP;
+        cke_q = 1'b0;
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             init_state <= WAIT_POWER;

@@ -53,6 +53,14 @@ module capture_ring (
   // Trigger input pin: two-flop synchronizer, then its rising edge
   logic cdc_trigger_meta, trigger_sync, trigger_last;
 
+  // Starting high, an input that is already high at configuration is no edge
+  initial begin
+    cdc_trigger_meta = 1'b1;
+    trigger_sync = 1'b1;
+    trigger_last = 1'b1;
+    fired = '0;
+  end
+
   always_ff @(posedge clk) begin
     cdc_trigger_meta <= trigger_in;
     trigger_sync <= cdc_trigger_meta;
@@ -111,6 +119,7 @@ module capture_ring (
     drains = '0;
     missed = '0;
     frozen_age = '0;
+    pulse = '0;
   end
 
   // What this cycle writes: accepted count, trigger lane, and the freeze

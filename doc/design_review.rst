@@ -133,8 +133,8 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
    * - D11
      - The same matched cable with every pair at 150, 290 or 320 ps in the link bench, or at 1,910 ps in the top-level testbench, after the fix of D10. The reference is picked after 16 steady cycles, but the rotation it keeps is that of the word after the 16th, and on a bit edge that word can be off the training word. The reference then never shows its kept word, so there is no training run, no slot and no glitch, and the side waits for the watchdog. At 65,536 symbols a block the first valid block was the 27th or 28th (about 7 ms) at all three delays (commit 77ec997). In a trial copy that keeps the rotation one cycle earlier, all 200 delays of the bench and 200 top-level runs near the edge passed.
      - Major
-     - Open. Keep the rotation of a word inside the steady run, which takes one more register stage on the kept rotation. A restart by the watchdog could also go on from the next search tap instead of tap 0, as the glitch rule does.
-     - ``review_reference_word_after_steady_run.case``, a listed miss (every pair at 1,910 ps, no valid record of three blocks, with zero and with random start values)
+     - The kept word now comes three cycles behind the input, so the reference keeps a word from inside its steady run (specification, Training).
+     - ``review_reference_word_after_steady_run.case`` (every pair at 1,910 ps), which passes with zero and with random start values
    * - D12
      - A broken frame leaves only 9 training words between the last data word of block n - 1 and the start-of-block word of block n. The trained side does not take that start, because every pair must first show 10 training words (the specification says 8 cycles), so block n leaves no record at all, neither valid nor void, and the void-block count does not move. In the link bench a gap of 10 link cycles after block 1004 of 8 left block 1005 out of the records.
      - Minor

@@ -572,6 +572,31 @@ The core domain writes records of 32-bit words to the result stream, which feeds
 
 Unused tributaries (t2 and t3 in QPSK) report zero bits, zero errors and not locked.
 
+Counter snapshot
+~~~~~~~~~~~~~~~~
+
+The host reads the cumulative counters only as a snapshot, so that one set of values always belongs to one block boundary. ``core_regs`` copies the 16 tributary counters and the block and slip counters over the core's counter read port, and adds the last committed index and the void records per cause, which it keeps itself from the core's commit pulses (``commit_block``, ``commit_void``, ``commit_cause``, ``commit_index``), and the event log's count of dropped records. The copy goes into a 64-word block RAM whose word w is the register at 0x1100 + 4w, one word a cycle, 54 words in all.
+
+While the copy runs, ``core_regs`` holds ``counter_hold`` high and the core's record writer sees no room in its output FIFO, so no record ends. A record's counts land in the cycle after its last word, so the first counter is read in the second cycle of the hold, and nothing moves until the hold falls. The write that asked for the copy is answered in the 57th core cycle after its request, together with the clear when bit 1 was written too. The clear then acts in the cycle in which the hold falls, so a record that waited commits after it.
+
+.. list-table:: Core register answers
+   :header-rows: 1
+
+   * - Access
+     - Answer after the request (core cycles)
+   * - ``PHASE_CTRL``, a ``COUNTER_CTRL`` write without bit 0, a write to a read-only register of 0x1100 to 0x11FC or 0x1500 to 0x15FC
+     - 1
+   * - Read of 0x1100 to 0x11FC (snapshot RAM)
+     - 2
+   * - Read of 0x1500 to 0x15FC (link status select, then the receiver's registered word)
+     - 3
+   * - ``COUNTER_CTRL`` write with bit 0
+     - 57
+
+The hold stops the result stream for at most 57 cycles. Verdicts wait in the core's 8-entry queue meanwhile, and a block arrives only every 21,845 cycles at full rate, so the queue cannot fill from one snapshot. Snapshots written back to back (a burst write of ``COUNTER_CTRL``, about 68 core cycles apart) leave the writer about one cycle in six, so the longest record group (150 words) takes about 900 cycles. With the hold high for 56 of every 57 cycles the writer falls behind a 4,096-symbol block and the core's block-result snapshot is overrun (error flag 2), and with 56 of every 61 it keeps up. A core reset clears the hold at once, and a copy cut short leaves the RAM partly updated; the register bus answers that write busy. The snapshot RAM, the void counts and the last index have no reset and start from their configuration values (all zero, the last index 0xFFFF_FFFF).
+
+``make regs-unit`` checks every SNAP_ and LINK_ word against a model of the counter port and the status port, 150 snapshots with commits requested around and inside each copy, a clear with a commit in its cycle, and a core reset in each of the 56 cycles of a copy. ``make regs-selftest`` plants commits during the copy, commits in the first cycle of the hold, and a status table shifted by one select, and requires the bench to fail on each.
+
 Mode settings
 ~~~~~~~~~~~~~
 

@@ -66,18 +66,24 @@ void SdramModel::poke(unsigned bank, unsigned row, unsigned column, uint16_t val
     row_data(bank % banks, row % rows)[column % columns] = value;
 }
 
+// Column {A[11:8], A[5:1]}, bank A[7:6], row A[24:12]: consecutive 64-byte
+// blocks rotate over the banks
+namespace {
+unsigned bank_of(uint32_t a) { return (a >> 6) & 3; }
+unsigned row_of(uint32_t a) { return (a >> 12) & 0x1FFF; }
+unsigned column_of(uint32_t a) { return ((a >> 8) & 0xF) << 5 | ((a >> 1) & 0x1F); }
+}  // namespace
+
 uint32_t SdramModel::peek_word(uint32_t byte_address) const {
-    auto half = [this](uint32_t a) {
-        return peek((a >> 10) & 3, (a >> 12) & 0x1FFF, (a >> 1) & 0x1FF);
-    };
+    auto half = [this](uint32_t a) { return peek(bank_of(a), row_of(a), column_of(a)); };
     return uint32_t(half(byte_address & ~3u)) | uint32_t(half((byte_address & ~3u) + 2)) << 16;
 }
 
 void SdramModel::poke_word(uint32_t byte_address, uint32_t value) {
     uint32_t a = byte_address & ~3u;
-    poke((a >> 10) & 3, (a >> 12) & 0x1FFF, (a >> 1) & 0x1FF, static_cast<uint16_t>(value));
+    poke(bank_of(a), row_of(a), column_of(a), static_cast<uint16_t>(value));
     a += 2;
-    poke((a >> 10) & 3, (a >> 12) & 0x1FFF, (a >> 1) & 0x1FF, static_cast<uint16_t>(value >> 16));
+    poke(bank_of(a), row_of(a), column_of(a), static_cast<uint16_t>(value >> 16));
 }
 
 SdramModel::Command SdramModel::decode(const SdramPins& pins) {

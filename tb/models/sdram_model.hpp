@@ -91,8 +91,8 @@ public:
     uint64_t writes() const { return write_commands_; }
     uint64_t words_written() const { return words_written_; }
 
-    // Backdoor with the specification's byte address map (column A[9:1],
-    // bank A[11:10], row A[24:12]; the halfword at a in bits 15:0)
+    // Backdoor with the specification's byte address map (column
+    // {A[11:8], A[5:1]}, bank A[7:6], row A[24:12]; the halfword at a in bits 15:0)
     uint32_t peek_word(uint32_t byte_address) const;
     void poke_word(uint32_t byte_address, uint32_t value);
     uint16_t peek(unsigned bank, unsigned row, unsigned column) const;

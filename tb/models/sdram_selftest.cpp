@@ -214,7 +214,7 @@ bool legal_run(unsigned* words, std::string* report) {
     unsigned backdoor_errors = 0;
     for (const auto& [key, value] : shadow) {
         auto [bank, row, column] = key;
-        uint32_t address = (row << 12) | (bank << 10) | (column << 1);
+        uint32_t address = (row << 12) | ((column >> 5) << 8) | (bank << 6) | ((column & 31) << 1);
         uint32_t word = model.peek_word(address & ~3u);
         uint16_t half = (address & 2) ? static_cast<uint16_t>(word >> 16) : static_cast<uint16_t>(word);
         if (half != value) ++backdoor_errors;

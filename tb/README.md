@@ -75,16 +75,15 @@ These lines are read by the harness and taken out before the model parses the ca
 | Case | Reason |
 |---|---|
 | `statistics_back_to_back.case` | Three 4,096-symbol blocks at the minimum gap: a block is shorter than a merge, so the third starts while no set is free, and the link source does not take the histograms' start hold. Only 2 of the 3 committed blocks are merged. |
-| `capture_host_second.case` | The capture drain is not connected to the ring in the top (`drain_done` is tied low), so the ring freezes and CAP_DONE never rises. |
 
 The four-state run (`make tb-icarus`, not in CI) fails at commit 5a143e6: `trigger_out`, `flash_mosi` and the tristate control of `reboot_n` are unknown in all 3,939 checks after every domain has left reset, which points at flops of the capture ring's trigger pulse, the flash writer's shifter and its reboot timer that no reset or configuration value reaches in the elaborated RTL. Its Icarus compilation takes about 40 minutes.
 
 ## Last runs
 
-At commit e976888 the coverage build ran every case: 67 passed and 2 listed misses missed (`statistics_back_to_back` and `review_reference_word_after_steady_run`, the capture case came later), and line coverage of `rtl/` is 91.0% (5,593 of 6,146 lines). The lowest files are the capture drain (44.6%), the capture ring (59.7%) and the core and mem register files, whose unbuilt or unused registers no case reads. The netlist smoke run was not repeated after the new units came into the top.
+At commit e976888 the coverage build ran every case: 67 passed and 2 listed misses missed (`statistics_back_to_back` and `review_reference_word_after_steady_run`); the capture cases came later, after the drain was connected, and line coverage of `rtl/` is 91.0% (5,593 of 6,146 lines). The lowest files are the capture drain (44.6%), the capture ring (59.7%) and the core and mem register files, whose unbuilt or unused registers no case reads. The netlist smoke run was not repeated after the new units came into the top.
 
 ## Not yet testable
 
-The capture drain is not connected in the top, so the capture scenarios (host, pin and slip triggers) have only the listed miss above as a case. The netlist keeps no testbench port, so the netlist run uses the reset mode without stalls, resets or counter reads, and connects none of the board models.
+The netlist keeps no testbench port, so the netlist run uses the reset mode without stalls, resets or counter reads, and connects none of the board models.
 
 Only hardware can show the device's own fallback to the golden image, the PHY and SDRAM timing on the board, and a real power cycle. The cases use the reset pin where a reconfiguration or power cycle would come.

@@ -1168,7 +1168,7 @@ Each of link_l, link_r, core, mem and eth_rx has one reset, asserted at once and
    * - eth_rx
      - ``reset_n`` low, eth_rx request, PHY reset output low. It is released on the receive clock, so it holds until the PHY sends that clock.
 
-The requests come from ``RESET_CTRL`` through the register bridge. Until the bridge exists, the testbench drives them.
+The requests come from ``RESET_CTRL`` through the register bridge. The testbench can also drive them directly, ORed with ``RESET_CTRL``.
 
 Pins and banks
 --------------

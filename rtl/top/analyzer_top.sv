@@ -98,14 +98,15 @@ module analyzer_top #(
         .rst_mem(rst_mem)
     );
 
-    // Testbench access until the register bridge exists. The testbench writes
-    // these flops through Verilator's public access; in hardware they only
-    // ever hold their reset or initial value. core_regs takes a write on every
+    // Testbench access beside the register bridge, for the cases that do not
+    // go through the pins. The testbench writes these flops through
+    // Verilator's public access; in hardware they only ever hold their reset
+    // or initial value. core_regs takes a write on every
     // core clock edge while regs_write is high, counter_address drives the
     // core's counter read port and link_status_select the link receiver's
     // status select whenever the core registers are not using them.
     // test_reset_request (link_l, link_r, core, mem) sits in the mem domain
-    // like the bridge that will drive it. It has no reset of its own, because
+    // beside the bridge's RESET_CTRL, with which it is ORed. It has no reset of its own, because
     // a mem request would otherwise clear itself through an asynchronous loop,
     // so the testbench sets and clears it.
     logic        regs_write      /*verilator public_flat_rw*/;

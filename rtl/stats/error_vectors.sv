@@ -1,6 +1,6 @@
 // Per-point error-vector sums of both polarizations. Each lane accumulates
 // its block's count, error sums and squared errors per point in a working
-// copy in distributed RAM, and every write is also kept in a block RAM under
+// copy in block RAM, and every write is also kept in a block RAM under
 // the block's set, each entry with a valid bit that a block's first symbol
 // clears. A committed set is read from the block RAM and added into the
 // cumulative sums, which live in two snapshot copies per polarization: a
@@ -34,10 +34,10 @@ module error_vectors (
   // Per-block sums: count, sum eI, sum eQ, sum eI^2, sum eQ^2
   localparam int ENTRY = 15 + 23 + 23 + 29 + 29;
 
-  // Error stage: error and point, then squares, then the read of the lane's
-  // entry, then the add and the write. A read does not see the write of the
-  // symbol just before it, so when both hit the same point that symbol's
-  // increment is added again with the next one (see the lanes below).
+  // Error stage: error and point, then squares and the read of the lane's
+  // entry, then the read held once more, then the add and the write. The
+  // read misses the writes of the two symbols before it, whose entries come
+  // from their own registers (see the lanes below).
   logic [2:0]        valid1, valid2, valid3;
   logic              first1, first2, first3;
   logic              set1, set2, set3;
@@ -187,68 +187,52 @@ module error_vectors (
   // after placement. A constant guard would make synthesis split the chain
   // again, and the sums are only kept while ce is high, when the guard kills
   // the carry.
-  function automatic logic [47:0] fields_add(input logic [49:0] left, input logic [49:0] right);
-    logic [49:0] sum;
-    sum = left + right;
-    return {sum[49:20], sum[18:10], sum[8:0]};
-  endfunction
 
   for (genvar p = 0; p < 2; p++) begin : planes
     for (genvar l = 0; l < 3; l++) begin : lanes
-      (* ram_style = "distributed" *) logic [ENTRY-1:0] work [16];
+      (* ram_style = "block", no_rw_check *) logic [ENTRY-1:0] work [16];
       logic [15:0]      work_valid;
       logic [15:0]      set_valid [2];
-      logic [ENTRY-1:0] held_entry, new_entry, write_entry;
-      logic             repeat_point, repeat_pending, use_work, write5, set5;
+      logic [ENTRY-1:0] read_entry, stored_entry, older_entry, held_entry, new_entry, write_entry;
+      logic             repeat_last, repeat_older, repeat_write, use_work, write5, set5;
       logic [3:0]       point5;
+      logic signed [7:0] error4 [2];
+      logic [13:0]       square4 [2];
 
-      // The symbol before, when it hits the same point, as an increment that
-      // is zero otherwise (a register reset, so no multiplexer)
-      logic signed [7:0] previous_error [2];
-      logic [13:0]       previous_square [2];
-      logic              step_double;
-      logic signed [8:0] step_error [2];
-      logic [14:0]       step_square [2];
-
-      assign repeat_point = !first2 && valid3[l] && point3[p][l] == point2[p][l];
-
-      always_ff @(posedge clk) begin
-        if (ce) begin
-          repeat_pending <= repeat_point;
-          if (!repeat_point) begin
-            previous_error <= '{default: '0};
-            previous_square <= '{default: '0};
-          end else begin
-            previous_error <= error3[p][l];
-            previous_square <= square3[p][l];
-          end
-        end
-      end
-
-      // Working copy: a block's first symbol sees it empty. The read of the
-      // stale entry is registered with a reset in place of a zero select, and
-      // this symbol's increment is summed with the repeated one meanwhile.
-      assign use_work = !first3 && work_valid[point3[p][l]];
+      // Working copy: the block RAM is read a cycle ahead and its word
+      // registered once more, away from the add. That read misses the writes
+      // of the two symbols before, so an entry that one of them wrote comes
+      // from write_entry (the symbol just before) or older_entry (the one
+      // before that). The registers are reset when their source is not
+      // used, so the entry is their OR, and a block's first symbol sees
+      // every entry empty.
+      assign repeat_last = !first3 && valid4[l] && point3[p][l] == point4[p][l];
+      assign repeat_older = !first3 && !first4 && write5 && point3[p][l] == point5;
+      assign use_work = !first3 && !repeat_last && !repeat_older && work_valid[point3[p][l]];
 
       always_ff @(posedge clk) begin
         if (ce) begin
-          if (!use_work) held_entry <= '0;
-          else held_entry <= work[point3[p][l]];
-          step_double <= repeat_pending;
-          {step_square[1], step_square[0], step_error[1], step_error[0]} <= fields_add(
-            {!ce, square3[p][l][1], !ce, square3[p][l][0], !ce, 9'(error3[p][l][1]), !ce, 9'(error3[p][l][0])},
-            {!ce, previous_square[1], !ce, previous_square[0], !ce, 9'(previous_error[1]), !ce, 9'(previous_error[0])});
+          read_entry <= work[point2[p][l]];
+          if (!use_work) stored_entry <= '0;
+          else stored_entry <= read_entry;
+          if (!repeat_older || repeat_last) older_entry <= '0;
+          else older_entry <= write_entry;
+          repeat_write <= repeat_last;
+          error4 <= error3[p][l];
+          square4 <= square3[p][l];
         end
       end
+
+      assign held_entry = stored_entry | older_entry | (repeat_write ? write_entry : '0);
 
       // Count and error sums in one carry chain, squares in another
       always_comb begin
         logic [62:0] sums;
         logic [58:0] squares;
         sums = {held_entry[118:104], !ce, held_entry[103:81], !ce, held_entry[80:58]}
-             + {13'd0, step_double, !step_double, !ce, 23'(step_error[0]), !ce, 23'(step_error[1])};
+             + {15'd1, !ce, 23'(error4[0]), !ce, 23'(error4[1])};
         squares = {held_entry[57:29], !ce, held_entry[28:0]}
-                + {29'(step_square[0]), !ce, 29'(step_square[1])};
+                + {29'(square4[0]), !ce, 29'(square4[1])};
         new_entry = {sums[62:48], sums[46:24], sums[22:0], squares[58:30], squares[28:0]};
       end
 

@@ -261,7 +261,7 @@ Every data and frame pair runs at 500 Mb/s. The bit order on the pairs and the l
 
 The flash clock leaves on the dedicated CCLK pin through the USRMCLK primitive, so it has no port of its own. That makes 102 pins in all.
 
-In this image the PHY pins are held idle and ``trigger_out``, ``led[2]`` and ``led[3]`` stay low, because the units behind them are not built yet. The flash pins and ``reboot_n`` are driven by the flash writer.
+Every output is driven by its unit: the SDRAM pins by the memory controller, the PHY pins by the MAC, ``trigger_out`` by the capture ring (high for 128 core cycles on every accepted trigger), the flash pins and ``reboot_n`` by the flash writer, and the LEDs as the table above says.
 
 Clocks at the ports
 ~~~~~~~~~~~~~~~~~~~

@@ -1219,7 +1219,7 @@ Pins and banks
 
 That is 84 ports on 102 of the 259 pins. Banks 2, 3, 6 and 7 run at 2.5 V and banks 0, 1, 4 and 8 at 3.3 V. Every LVDS input sits on the A pin of a true pair, and nextpnr places its complement. The X pairs and the frame pair share bank 6 so that one edge clock serves them all. The oscillator cannot go on A2, because that pin feeds the same PLL as the forwarded clock. ``flow/pincheck.py`` checks the constraints against the device database and this plan.
 
-``reboot_n`` is an open-drain output, wired on the board to the PROGRAMN pin with its pull-up. It is built as a tristate output (OBZ) whose data is 0, so it is either pulled low or released, never driven high, and the pin's own pull-up is enabled as well. Pulling it low reloads the device from the flash, so the host can boot a new image after an update. It is released until the register bridge and the flash writer exist.
+``reboot_n`` is an open-drain output, wired on the board to the PROGRAMN pin with its pull-up. It is built as a tristate output (OBZ) whose data is 0, so it is either pulled low or released, never driven high, and the pin's own pull-up is enabled as well. Pulling it low reloads the device from the flash, so the host can boot a new image after an update. The flash writer pulls it after a reboot request (see `Flash writer`_).
 
 Area and device budget
 ----------------------

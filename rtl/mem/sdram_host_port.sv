@@ -144,7 +144,7 @@ module sdram_host_port (
     assign read_valid = read_fifo_valid && !window_reading;
     assign read_data = read_fifo_head;
 
-    mem_fifo #(.WIDTH(32), .ADDRESS_BITS(9), .STAGED(1'b1)) read_fifo (
+    mem_fifo #(.WIDTH(32), .ADDRESS_BITS(9)) read_fifo (
         .clk(clk),
         .rst(rst),
         .write(read_push),

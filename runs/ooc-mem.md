@@ -1,10 +1,10 @@
 # Memory unit out of context
 
-`make ooc-mem` on commit c0896e3: `mem_unit` with `IO_CELLS=0` (fabric
+`make ooc-mem` on the RTL of commit 4114bba: `mem_unit` with `IO_CELLS=0` (fabric
 registers in place of the SDRAM I/O cells, which cannot be placed out of
 context), yosys `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package
 CABGA554 --speed 8 --out-of-context --placer static --timing-allow-fail` on
-seeds 1 and 2, one process each, with clk_mem at 166.7 MHz and clk_core at
+seeds 1 to 3, one process each, with clk_mem at 166.7 MHz and clk_core at
 120 MHz, a third above their clocks. The unit holds the SDRAM controller and
 arbiter, the host port, the event log, the capture drain, the playback reader,
 FIFO and source, and the mem-domain registers.
@@ -13,10 +13,11 @@ FIFO and source, and the mem-domain registers.
 
 | Seed | clk_mem (target 166.7 MHz) | clk_core (target 120 MHz) |
 |---|---|---|
-| 1 | 142.78 MHz, missed | 144.70 MHz |
-| 2 | 135.87 MHz, missed | 152.60 MHz |
+| 1 | 143.74 MHz, missed | 153.23 MHz |
+| 2 | 142.67 MHz, missed | 153.82 MHz |
+| 3 | 150.35 MHz, missed | 146.58 MHz |
 
-clk_mem meets its 125 MHz clock by 8.7% on the worse seed but misses the
+clk_mem meets its 125 MHz clock by 14% on the worst seed but misses the
 margin of a third that the out-of-context runs ask for. The first run was at
 59 MHz: the FIFO levels, the arbiter's eligibility and the event log's request
 formed one chain from a Gray pointer decode to the controller's next slot. The
@@ -33,16 +34,21 @@ its unit bench passing:
 | Drain room registered | 140.0, 137.9 MHz |
 | FIFO free count with the write as a select only, bus driven while idle | 138.7, 130.3 MHz |
 | Write pop at the low half, read words registered | 132.5, 129.8 MHz |
-| Host write room registered (this record) | 142.8, 135.9 MHz |
+| Host write room registered | 142.8, 135.9 MHz |
+| Playback slot list checked a cycle ahead, SDRAM_DATA answer limit (this record) | 143.7, 142.7, 150.4 MHz |
+| Host read FIFO with a staged head (reverted) | 141.1, 138.8, 134.1 MHz |
 
-The worst path left runs from the playback settings in the mem registers
-through the reader's start check into its state, about 7 ns. Others of about
-the same length run from the FIFO heads through the controller's write path.
-No multicycle or false path is used.
+The worst path left, on every seed, runs from the host read FIFO's block RAM
+output into the register answer of ``SDRAM_DATA``, about 7.0 ns, of which 4.1 ns
+are the RAM's clock-to-out. Staging that FIFO's head took the path away but
+the next paths, from the controller's write engine and the playback reader
+into the FIFOs, the arbiter and the event log, came out no faster on three
+seeds, so the staged head was reverted to save its 66 flip-flops. No
+multicycle or false path is used.
 
 ## Area
 
-Placed, seed 1: 3,097 TRELLIS_COMB, 2,024 TRELLIS_FF and 6 DP16KD, against
+Placed, seed 1: 3,096 TRELLIS_COMB, 2,031 TRELLIS_FF and 6 DP16KD, against
 the requirements' estimate of 3,000 LUTs and 8 RAMs for the SDRAM controller,
 playback and event log. The design has no separate estimate for the register
 block and the host port, which are counted here.
@@ -65,12 +71,12 @@ write checks for the read-only one).
 | Result FIFO (core to mem) | 199 | 25 | 249 | 162 | 1 |
 | Capture drain | 152 | 19 | 190 | 103 | 0 |
 | Drain FIFO | 95 | 25 | 145 | 162 | 1 |
-| Playback reader | 293 | 71 | 435 | 163 | 0 |
+| Playback reader | 288 | 71 | 430 | 164 | 0 |
 | Playback FIFO (mem to core) | 213 | 30 | 273 | 171 | 2 |
 | Playback source | 98 | 5 | 108 | 153 | 0 |
-| Mem registers | 188 | 12 | 212 | 108 | 0 |
+| Mem registers | 258 | 15 | 288 | 114 | 0 |
 | Synchronizers (12) | 0 | 0 | 0 | 100 | 0 |
-| All modules | 2,220 | 440 | 3,100 | 2,086 | 6 |
+| All modules | 2,285 | 443 | 3,171 | 2,093 | 6 |
 
 The controller's flip-flops include 70 fabric registers that stand for the I/O
 cells in this run (38 output registers and the two input stages of the 16 data
@@ -85,5 +91,3 @@ write path and the core's stream.
 - The SDRAM I/O cells (ODDRX1F, DELAYF, IDDRX1F) are not in this run. Their
   placement and the read capture's delay are checked only by the full-size
   place and route and, for the delay, on the board.
-- Seed 3 was not run, to keep within three processes while the whole-design
-  checks ran.

@@ -274,21 +274,26 @@ module frequency_estimator (
     end
   end
 
-  // Lag 64 is 32 pairs back, in a 32-entry LUT RAM written and read at the
-  // same address (the read sees the word written 32 cycles before)
-  logic [4:0]  lag_address;
-  logic [55:0] lag_64_word;
+  // Lag 64 is 32 pairs back. The block RAM has 64 entries and is read 31
+  // entries behind the write, so both ports never meet at one address, and
+  // a register after the read keeps its slow clock-to-out off the operand
+  // adders and makes the delay 32 cycles.
+  logic [5:0]  lag_address;
+  logic [55:0] lag_64_read, lag_64_word;
+  (* ram_style = "block", no_rw_check *) logic [55:0] lag_memory [64];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) lag_address <= '0;
-    else if (ce) lag_address <= lag_address + 5'd1;
+    else if (ce) lag_address <= lag_address + 6'd1;
   end
 
-  chain_ram #(.WIDTH(56), .ADDRESS_BITS(5), .BLOCK(1'b0)) lag_64_delay (
-    .clk, .ce,
-    .write(1'b1), .write_address(lag_address), .write_data({z_c[1], z_d[1], z_c[0], z_d[0]}),
-    .read_address(lag_address), .read_data(lag_64_word)
-  );
+  always_ff @(posedge clk) begin
+    if (ce) begin
+      lag_memory[lag_address] <= {z_c[1], z_d[1], z_c[0], z_d[0]};
+      lag_64_read <= lag_memory[lag_address + 6'd33];
+      lag_64_word <= lag_64_read;
+    end
+  end
 
   // Lagged operand of each lane for lag 1, 8 and 64: symbol 2t - 1 is lane 1
   // of the pair before, symbol 2t lane 0 of this pair

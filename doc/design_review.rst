@@ -19,7 +19,7 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - One stored block is played back. After its last word the clock enable stays low, so about 1,800 symbols in the delay line, the window look-ahead and the error history never leave the chain and the block never commits. Live, a good block followed by a lost clock in the gap hangs the same way.
      - Blocker
      - The chain stalls only inside a block. After the last symbol it runs with invalid lanes until the verdict, about 1,600 cycles (specification, Block verdict).
-     - ``lost_clock_gap.case``. ``smoke.case`` and every chain bench scenario (make chain-unit) end with a block that nothing follows, which must commit. ``stall.case`` and the chain bench's ``stalls_voids`` hold the chain by clock enable as playback will. Playback of a single stored block: not written, playback is not built.
+     - ``lost_clock_gap.case``. ``smoke.case`` and every chain bench scenario (make chain-unit) end with a block that nothing follows, which must commit. ``stall.case`` and the chain bench's ``stalls_voids`` hold the chain by clock enable as playback will. ``playback_single.case`` plays one uploaded block with nothing after it and its record must equal the model's.
    * - R2
      - A non-differential QPSK block starts half a turn off. Both quadrant tributaries arrive inverted, an inverted three-term PRBS fails every check, and the checkers never lock, so the rotation is never found.
      - Blocker in non-differential mode
@@ -29,7 +29,7 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - A link reset clears the X FIFO write pointer at 700 while the core reads at 690. Several Gray bits change at once, the fill reads as 1,358 in a 1,024-word FIFO, and stale words, perhaps an old start of block, are read. A core reset fails the same way.
      - Major
      - No pointer is cleared by one side's reset. A FIFO is emptied only by a flush that both sides acknowledge (specification, Resets).
-     - ``reset_link_l.case``, ``reset_link_r.case``, ``reset_core.case`` (a ``PHASE_CTRL`` write and a counter read in the first cycle after), ``reset_mem.case``. Link bench ``reset_l``, ``reset_r``, ``reset_core``, and ``reset_edge_l`` and ``reset_edge_r`` (a start of block in the first cycle after the reset). ``fifo_bench``, which resets each side of a link FIFO pair alone (make link-unit). Not written: an access in the first cycle after a mem reset, the eth_rx reset, and the playback, drain and result-stream crossings, whose units are not built.
+     - ``reset_link_l.case``, ``reset_link_r.case``, ``reset_core.case`` (a ``PHASE_CTRL`` write and a counter read in the first cycle after), ``reset_mem.case``, ``statistics_reset_core.case``, ``statistics_reset_mem.case`` and ``bridge_resets.case`` (eth_rx, mem and core resets through ``RESET_CTRL``, each followed at once by the next bridge access, with the link off). Link bench ``reset_l``, ``reset_r``, ``reset_core``, and ``reset_edge_l`` and ``reset_edge_r`` (a start of block in the first cycle after the reset). ``fifo_bench``, which resets each side of a link FIFO pair alone (make link-unit). Not written: an access in the first cycle after a mem reset, the eth_rx reset, and the playback, drain and result-stream crossings, whose units are not built.
    * - R4
      - link_r resets at word 10,000 of a block. Y writes nothing until its next start, the merger stops taking X, the X FIFO fills within 8 us, and the two heads never show the same start again.
      - Major
@@ -39,7 +39,7 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - The clock is lost at symbol 40,000. About 38,000 symbols are already in the histograms and error-vector sums and the block's slips are logged, so the voided block leaves results.
      - Major
      - Each block is binned in its own lane banks and merged only when valid (32 RAMs per polarization). Error-vector sums and slips are held until the verdict.
-     - ``lost_clock_mid_block.case``, ``lost_clock_right.case``, ``block_too_long.case``, ``header_crc_error.case``, ``slip_queue_overflow.case`` and the chain bench's ``stalls_voids`` for counters and slip logs. Histograms and error-vector sums: the statistics unit bench (make stats-unit, scenarios ``blocks`` and ``reset``) with voided blocks at the input and by verdict, and core resets in a binning and in a merge.
+     - ``lost_clock_mid_block.case``, ``lost_clock_right.case``, ``block_too_long.case``, ``header_crc_error.case``, ``slip_queue_overflow.case`` and the chain bench's ``stalls_voids`` for counters and slip logs. Histograms and error-vector sums: ``statistics_header_void.case`` and ``statistics_short_void.case`` at the pins, every bin and sum compared with the model after each merge and commit, and the statistics unit bench (make stats-unit, scenarios ``blocks`` and ``reset``) with voided blocks at the input and by verdict, and core resets in a binning and in a merge.
    * - R6
      - A slip is declared 300 symbols after it happened, when its error flags have left a 256-symbol history, so they are counted as plain errors. A slip in the last 256 symbols of a block is flushed before it is confirmed.
      - Major
@@ -49,7 +49,7 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - A 1,536-symbol estimate fills the whole 512-cycle delay line, so the first 45 to 75 symbols of a block leave before their estimate exists and are derotated with the previous block's. Live and playback then differ.
      - Major
      - The estimate uses 1,440 symbols (480 cycles). It is worked through at two symbols a cycle and must be ready within 512 cycles of the 1,440th symbol, and the delay line is 1,024 cycles (specification, Frequency-offset estimate).
-     - ``frequency_steps.case`` live, and ``stall.case`` with the chain held by clock enable. The chain bench checks every block's word against its first symbol (make chain-unit), and make chain-solver the solver's latency. Playback itself: not written, playback is not built.
+     - ``frequency_steps.case`` live, and ``stall.case`` with the chain held by clock enable. The chain bench checks every block's word against its first symbol (make chain-unit), and make chain-solver the solver's latency. ``playback_frequency.case`` (make full) plays blocks with very different offsets from the SDRAM and compares them with the model, and ``playback_blocks.case`` (make full) the same blocks live and then in playback.
    * - R8
      - The gap between blocks makes the average forwarded rate 249.5 Msymbol/s, not 250.
      - Major
@@ -59,7 +59,7 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - The host's swap request executes, its response is lost, and a mem reset clears the bridge. The retry swaps again and an interval's histogram is lost.
      - Major
      - Requests and responses carry the session's host and bridge nonces. A mem reset closes the session, so a request from before it gets state-lost and is not executed. A repeat of a request still running gets busy (specification, Register bridge protocol).
-     - Murphi model ``model/murphi/bridge_protocol.m`` (make murphi-check, and make murphi-mutants with ``bridge-no-nonce``). Testbench: planned cases 6, 11 and 12 below in the host bench (make host-unit, scenarios ``replay`` and ``reset_mem``, the latter with a mem reset in every cycle of a request's path and during a flash program).
+     - Murphi model ``model/murphi/bridge_protocol.m`` (make murphi-check, and make murphi-mutants with ``bridge-no-nonce``). Testbench: ``bridge_resend_sweep.case``, ``bridge_resets.case`` and ``bridge_protocol.case`` at the pins, and planned cases 6, 11 and 12 below in the host bench (make host-unit, scenarios ``replay`` and ``reset_mem``, the latter with a mem reset in every cycle of a request's path and during a flash program).
    * - R10
      - The upgrade turns the 16 Y window sums by a run-time index before adding them, about 640 LUTs of multiplexers, over a tenth of a 4,600-LUT lane.
      - Major
@@ -74,7 +74,7 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - Playback can use all 1.4 Gb/s of the SDRAM. With playback above the host, an upload, a capture read or a stop waits for the whole playback, 150 ms for 100 blocks.
      - Minor
      - Host access ranks above playback and keeps a reserved share, so a host transaction waits at most 1 us. Register writes, stop included, never pass through the SDRAM.
-     - Not written, the SDRAM and host units are not built.
+     - The memory unit bench measures host reads during playback at most 93 cycles from command to first word and a host share of 34.2% against a saturated drain (make mem-unit, scenarios ``load`` and ``arbiter``, ``runs/rates-mem.md``). No top-level case measures register, upload or burst-read latency during playback.
    * - R13
      - Bank 4 has no clock input, so the oscillator cannot go there, and edge clocks come only from the PLLs on their own side, so all four PLLs may be needed.
      - Minor
@@ -99,7 +99,7 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - Block n ends valid in set A, block n+1 in set B breaks off after 3,000 symbols, and good block n+2 reaches the histogram about 1,720 cycles after the end of n. A is still being merged and B holds voided counts that need a clear, so n+2's counts are lost or mixed.
      - Major
      - The three spare bits of a bin word hold a block tag and a stale tag counts as zero, so a voided set is reused at once. Tags are swept before reuse, and a block start is held in the rare case that no clean tag is left (specification, Set allocation and hold).
-     - ``review_short_then_good.case`` and ``block_too_short.case`` check the voids and the commit. The histogram part: the statistics unit bench (make stats-unit) runs block n valid, n+1 voided after 3,000 symbols and n+2 valid at the minimum gap with the chain's latencies, then seven voided blocks in a row that exhaust a set's tags and hold the next start, and compares every bin and every error-vector word with the model (scenario ``tags``). Scenario ``short`` runs eight 4,096-symbol blocks at the minimum gap with merges waiting behind each other. A live stream that exhausts the tags is not covered, because the link merger does not yet take ``start_hold``.
+     - ``review_short_then_good.case`` and ``block_too_short.case`` check the voids and the commit. The histogram part: ``statistics_short_void.case`` (gap of 3,000) and ``statistics_short_void_min_gap.case`` (minimum gap) compare every bin after every merge at the pins, and ``statistics_back_to_back.case`` is a listed miss (three 4,096-symbol blocks at the minimum gap, whose third start would have to wait about 4,100 core cycles for the first merge, while the link FIFOs absorb about 690). Also the statistics unit bench (make stats-unit) runs block n valid, n+1 voided after 3,000 symbols and n+2 valid at the minimum gap with the chain's latencies, then seven voided blocks in a row that exhaust a set's tags and hold the next start, and compares every bin and every error-vector word with the model (scenario ``tags``). Scenario ``short`` runs eight 4,096-symbol blocks at the minimum gap with merges waiting behind each other. A live stream that exhausts the tags is not covered, because the link merger does not yet take ``start_hold``.
    * - D5
      - In joint mode each polarization is derotated with its own estimate. A difference of 0.00001 rad per symbol turns Y against X by 0.66 rad over a block, 6.7 test-phase steps, so the summed window sums lose their common minimum late in the block.
      - Blocker for the upgrade
@@ -109,7 +109,7 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - A request executes and the device reboots before its response is sent. The new image starts with the same session number, so the host's retry executes again.
      - Major
      - The host opens a session with its own nonce and the bridge adds its own. After a reboot no session is open, so an old request is refused until the host opens a new one.
-     - Murphi model ``model/murphi/bridge_protocol.m`` (make murphi-check, and make murphi-mutants with ``bridge-no-nonce``). Testbench: planned case 1 below in the host bench (make host-unit, scenario ``reboot``).
+     - Murphi model ``model/murphi/bridge_protocol.m`` (make murphi-check, and make murphi-mutants with ``bridge-no-nonce``). Testbench: ``bridge_reboot.case`` at the pins, and planned case 1 below in the host bench (make host-unit, scenario ``reboot``).
    * - D7
      - A 16-QAM block runs 3 dB below its operating point. One chosen phase now serves the three symbols of a cycle, and the L1 distance flattens the window sums, so the margin between the chosen phase and the best phase at least 5 steps away falls to 0.003 of the sums' spread (0.036 with the per-symbol search and the squared distance). A single noisy window can then move the index by more than half the range, and the unwrap takes a quarter-turn step that the old search would not take. The model study saw one block do so at 14.33 and 13.83 dB, once declared as a slip.
      - Minor
@@ -189,17 +189,17 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - The plan's open-session request with a host nonce alone. The host sends the open twice, write 0 executes, the device is power cycled, the late copy of the open reopens the same session, and the resend of write 0 executes again (Murphi counterexample).
      - Major
      - The bridge adds its own nonce to the session identity, taken from a counter of mem cycles that a mem reset does not clear (specification, Sessions).
-     - Murphi model ``model/murphi/bridge_protocol.m`` with the mutant ``bridge-host-nonce-only`` (make murphi-check, murphi-mutants). Testbench: planned case 2 below in the host bench (make host-unit, scenario ``late_open``).
+     - Murphi model ``model/murphi/bridge_protocol.m`` with the mutant ``bridge-host-nonce-only`` (make murphi-check, murphi-mutants). Testbench: ``bridge_power_cycle.case`` at the pins (the reset pin stands in for the power cycle), and planned case 2 below in the host bench (make host-unit, scenario ``late_open``).
    * - F6
      - The plan's update order (erase, program with page 0 held back, verify, page 0 last). A power loss in the erase of block 0 can leave page 0 untouched and page 1 damaged, and the device boots the partial primary image (Murphi counterexample).
      - Major
      - The writer first invalidates page 0 and refuses any erase or program until it has (specification, Flash update order).
-     - Murphi model ``model/murphi/flash_update.m`` with the mutant ``flash-no-invalidate`` (make murphi-check, murphi-mutants). Testbench: ``make flash-unit`` cuts the power at 63 points of an update (the erase of block 0 among them, with page 0 kept and the rest damaged) and resets the mem domain at 43 points, and every boot is the golden image or, after page 0, the new one. ``make flash-selftest`` shows a partial primary boot when page 0 is written first.
+     - Murphi model ``model/murphi/flash_update.m`` with the mutant ``flash-no-invalidate`` (make murphi-check, murphi-mutants). Testbench: ``flash_power_loss_0.case`` to ``flash_power_loss_4.case`` (a power cut in each update step boots the golden image), ``flash_refusals.case`` and ``flash_update.case`` at the pins. ``make flash-unit`` cuts the power at 63 points of an update (the erase of block 0 among them, with page 0 kept and the rest damaged) and resets the mem domain at 43 points, and every boot is the golden image or, after page 0, the new one. ``make flash-selftest`` shows a partial primary boot when page 0 is written first.
    * - F7
      - A resent request reaches the bridge's lookup stage in the cycle the commit stage writes the first copy's state. It reads the old last sequence number, takes the resend for the next number and executes it again (Murphi counterexample).
      - Major
      - The lookup stage takes a new request only when every later stage, commit included, is empty (specification, Bridge pipeline).
-     - Murphi model ``model/murphi/bridge_pipeline.m`` with the mutant ``pipeline-commit-overlap`` (make murphi-check, murphi-mutants). Testbench: planned cases 4 and 19 below in the host bench (make host-unit, scenario ``commit_overlap``: a resend swept over 48 arrival offsets, and a flash completion swept against a new request).
+     - Murphi model ``model/murphi/bridge_pipeline.m`` with the mutant ``pipeline-commit-overlap`` (make murphi-check, murphi-mutants). Testbench: ``bridge_resend_sweep.case`` at the pins, and planned cases 4 and 19 below in the host bench (make host-unit, scenario ``commit_overlap``: a resend swept over 48 arrival offsets, and a flash completion swept against a new request).
    * - F8
      - The recovery chain and the link receiver are far over their logic budget. Without the SDRAM controller, the Ethernet unit, the histograms and the capture ring the design already fills 80 to 81% of the logic cells (66,976 and 67,912), each phase search holds about 32,600 placed cells, and routing did not converge (``runs/full-2026-12-20-2fd8dc0d98.md``, ``runs/full-2026-12-20-7acc0653d9.md``).
      - Blocker
@@ -209,7 +209,7 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
 Planned bridge and flash cases
 ------------------------------
 
-The Murphi counterexamples and the protocol and update rules became the cases below. The bridge cases run in the host unit bench (make host-unit), which drives frames through the testbench's RGMII PHY model, and the flash cases in the flash unit bench (make flash-unit) with the SPI flash and boot-selection models. Cases 1, 2, 4, 6 to 11, 12 (its SDRAM and flash parts), 13, 14 and 16 to 19 are in the host bench, and cases 3 and 20 to 24 and the flash side of 12 in the flash bench. Cases 5 (two requests outstanding) and 15 (sequence end) are not written. None of them runs at the top level through the pins yet, except the flash update of ``make hostlink``, which drives the real top level from the host tool.
+The Murphi counterexamples and the protocol and update rules became the cases below. The bridge cases run in the host unit bench (make host-unit), which drives frames through the testbench's RGMII PHY model, and the flash cases in the flash unit bench (make flash-unit) with the SPI flash and boot-selection models. Cases 1, 2, 4, 6 to 11, 12 (its SDRAM and flash parts), 13, 14 and 16 to 19 are in the host bench, and cases 3 and 20 to 24 and the flash side of 12 in the flash bench. Case 15 (sequence end) is not written. At the pins, through the RGMII PHY model, cases 1 (``bridge_reboot``), 2 (``bridge_power_cycle``), 3 (``flash_refusals``, ``flash_power_loss_1``), 4, 6 and 7 (``bridge_resend_sweep``), 5, 8, 10, 13, 14 and 16 (``bridge_protocol``), 9 (``bridge_busy``), 11 (``bridge_resets``, one mem reset), 18 (``bridge_reboot``), 20 (``flash_update``), 21 and 22 (``flash_refusals``) and 23 (``flash_power_loss_0`` to ``4``) run in ``tests/cases``, and ``make hostlink`` drives a flash update into the real top level from the host tool. Cases 12, 15, 17, 19 and 24 run in the unit benches only or not at all, as above.
 
 1. Reboot resend across a reconfiguration: the resent reboot 0 gets state-lost and ``reboot_n`` does not fall again (``bridge-no-nonce``).
 2. Late open after a power cycle: the held copy of the open gets a new bridge nonce, and the resend of write 0 with the old one gets state-lost (``bridge-host-nonce-only``).

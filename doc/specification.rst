@@ -2413,8 +2413,8 @@ The first flop of every synchronizer, and every register that captures held data
      - Asynchronous FIFO
      - Pointer bits under 8 ns
    * - Every FIFO, both directions
-     - Flush request and acknowledge, and each side's reset state
-     - Toggle, and a quasi-static bit, through two flops
+     - Flush request and the writer's pause back, and each side's reset state
+     - Level through two flops each way (four-phase handshake), and a quasi-static bit through two flops
      - Flush within 8 cycles of the slower clock
    * - mem to link_l, link_r, core, eth_rx
      - Host-requested domain resets
@@ -2432,6 +2432,8 @@ The first flop of every synchronizer, and every register that captures held data
      - Lock
      - Asynchronous reset assertion, two-flop release
      -
+
+The memory unit's result FIFO (core to mem) and playback FIFO (mem to core) each pass their Gray pointers through ``read_pointer_sync.cdc_meta`` and ``write_pointer_sync.cdc_meta``, the flush request and its echo through ``pause_sync.cdc_meta`` and ``pause_back_sync.cdc_meta``, and each side's reset state through ``writer_reset_sync.cdc_meta`` and ``reader_reset_sync.cdc_meta``. The result FIFO is flushed after a mem reset only, because its writer publishes whole records and a core reset leaves nothing half written in it. The playback FIFO is flushed after either reset.
 
 The RGMII transmit clock, the SDRAM clock and the SDRAM read capture clock are outputs of the mem PLL at fixed phases of the mem clock. Paths between them are timed as same-frequency paths, not crossings. The flash writer and the Ethernet transmitter run on the mem clock itself.
 
@@ -2462,11 +2464,11 @@ No port accepts a transfer while the logic behind it is in reset. A FIFO shows f
    * - core
      - Merger, gearbox, chains, per-block statistics, the histogram allocator, capture state apart from a frozen ring, and any merge or commit in progress
      - Cumulative counters, cumulative histogram copies and their roles, cumulative error-vector sums, the capture ring contents, core settings
-     - Every link FIFO and the playback FIFO are flushed. A merge or commit cut short sets the incomplete flag of its copy or sums. A pending swap is cancelled. The blocks that entered the chain are replaced by one void record with cause 13, and a block the merger still had in flight adds a second one.
+     - Every link FIFO and the playback FIFO are flushed. A merge or commit cut short sets the incomplete flag of its copy or sums. A pending swap is cancelled. The blocks that entered the chain are replaced by one void record with cause 13, and a block the merger still had in flight adds a second one. A result record that the reset cuts in the middle is dropped whole by the event log and counted in ``SNAP_RESULTS_DROPPED``.
    * - mem
      - SDRAM controller (reinitialized, contents not guaranteed), arbiter, playback reader, drain engine, event-log position, MAC transmitter, MDIO, flash writer transfer and its first-page-invalid and armed flags. The bridge closes its session and loses its cache, last sequence number and running flag.
      - Host settings (addresses, port, playback settings), and the bridge nonce counter, which keeps counting, so the next open session gets a new bridge nonce
-     - The playback block in flight is voided with cause 4. A frozen capture stays frozen and is drained again from the start. Result records are dropped and counted by the core while mem is in reset. The flash finishes any erase or program it had started, and the writer reads its busy bit before taking a command.
+     - The playback block in flight is voided with cause 4. A frozen capture stays frozen and is drained again from the start. Result records are dropped and counted by the core while mem is in reset, and records that wait in the result FIFO when the reset begins are lost without being counted, because the event log restarts at the ring base. The flash finishes any erase or program it had started, and the writer reads its busy bit before taking a command.
    * - eth_rx
      - MAC receiver
      - Frame counters (mem side)

@@ -61,3 +61,60 @@ error_vectors, seed 1:       TRELLIS_FF: 4436/83640   TRELLIS_COMB: 4605/83640  
 ## Not done
 
 The whole design was not placed and routed with these changes. The error vectors' commit path (the five-way value choice for three lanes, about 500 LUT4 by a count of its inputs, not measured) and the distributed RAM of the working copies (188 cells of 16 x 4, about 1,300 logic cells) were not changed. Moving the working copies into block RAM would save most of the latter but takes 24 more block RAMs, and the statistics and chains alone already use 167 of the 208.
+
+## Working copies and the lag-64 delay in block RAM
+
+The whole design packed into 60,027 of 83,640 logic cells at commit 5b73895 with 59 of the 208 block RAMs free. A distributed-RAM cell of 16 x 4 costs four logic cells after packing, so the two largest LUT RAMs were moved into block RAM: the error vectors' working copies (188 cells of 16 x 4 for both planes) and the frequency estimator's lag-64 delay (28 cells a polarization). The measurements use the same commands as above: `synth_ecp5 -nowidelut -noflatten` with the hierarchy kept for LUT4, CCU2C and DPR16X4, a pack of the flattened synthesis for the packed figure, and `flow/ooc.sh UNIT TOP 120 3` for timing.
+
+### Error vectors (commit 4afab24)
+
+A block RAM's read is registered and its clock-to-out is about 4.3 ns. A first try read the working copy in the cycle before the add, with the entry of the symbol just before taken from its registered result when both hit the same point. It packed into 3,920 logic cells but reached only 87.3, 81.0 and 79.2 MHz, because the RAM output fed the 63-bit count and error-sum chain directly:
+
+```
+clk-to-q  4.26  4.26 Source planes[0].lanes[1].work.0.1.DOB6
+routing   1.31  6.57 Net planes[0].lanes[1].$28.sums_CCU2C_S1_25_B0
+```
+
+The RAM is now read a cycle earlier (from stage 2, beside the squares) and its word registered once more before the add. That read misses the writes of the two symbols before it. The entry written by the symbol just before is taken from `write_entry`, which already held every result for the kept copy, and the one written by the symbol before that from a new register, `older_entry`. A read that meets a write of the same entry in one cycle is undefined in the RAM (`no_rw_check`), and exactly in that case the read is not used. The three sources are registers that are reset when they are not chosen, so the entry is their OR and the repeated increment of the old design is gone. The OR costs a LUT a bit (714 LUT4 for the six lanes) and `older_entry` 714 flip-flops, 420 more in all once the repeated increment's registers are gone, so the saving is about half of the 1,300 cells the distributed RAM took.
+
+### Frequency estimator (commit 25e6b51)
+
+The lag-64 operand pair is the one 32 cycles back. The 32-word LUT RAM was written and read at one address. The block RAM has 64 words, is read 31 entries behind the write (address plus 33) and registered once more, so both ports never meet at one address, the delay stays 32 cycles and the RAM's clock-to-out ends at a flip-flop. The lag-64 terms only count from a block's 64th symbol, as before.
+
+### Result
+
+| Unit | Step | LUT4 | CCU2C | DPR16X4 | TRELLIS_COMB packed | TRELLIS_FF | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|---|---|---|
+| error_vectors, both planes | before (5b73895) | 2,032 | 660 | 188 | 4,605 | 4,436 | 26 | 12 |
+| | working copies in block RAM (4afab24) | 2,786 | 510 | 8 | 3,948 | 4,856 | 50 | 12 |
+| frequency_estimator, one polarization | before (5b73895) | 315 | 550 | 28 | 1,828 | 2,993 | 2 | 28 |
+| | lag-64 delay in block RAM (25e6b51) | 258 | 550 | 0 | 1,603 | 2,994 | 4 | 28 |
+
+The error vectors give back 657 packed logic cells for 24 block RAMs, and the two estimators 2 x 225 = 450 for 4, 1,107 cells in all (1.3% of the device) for 28 of the 59 free block RAMs. By the count of `make area` (LUT4 + 2 CCU2C + 4 DPR16X4) the error vectors fall only from 4,104 to 3,838, because the OR of the three sources shows as LUT4 while the read multiplexing of the distributed RAM was hidden in its cells. The estimator falls from 1,527 to 1,358.
+
+Fmax in MHz at 120 MHz, seeds 1, 2 and 3:
+
+| Unit | Before | After |
+|---|---|---|
+| error_vectors | 144.09, 144.76, 148.72 (6f725ff, above) | 128.62, 128.32, 124.63 (4afab24) |
+| frequency_estimator | 124.50, 122.64, 124.01 (`runs/ooc-frequency-path.md`) | 121.88, 125.16, 122.87 (25e6b51) |
+
+The error vectors' worst path on seed 1 is the commit engine's phase through the value choice into `lane_value` (7.78 ns, 1.08 ns logic and 6.30 ns routing), not the new lane path. The estimator's worst path is still the window buffer's RAM output into the pair's I+Q adder (7.99 to 8.21 ns, 5.3 ns of it logic).
+
+```
+error_vectors, seed 1:        Max frequency for clock 'clk': 128.62 MHz (PASS at 120.00 MHz)
+frequency_estimator, seed 1:  Max frequency for clock 'clk': 121.88 MHz (PASS at 120.00 MHz)
+```
+
+### Checks
+
+- `make stats-unit stats-unit-selftest` pass, 8 scenarios. With the entry of the symbol just before left out, the bench fails (180 snapshot words differ in block 0), and with the entry of the symbol before that left out it fails too (182 words).
+- `make chain-unit chain-unit-selftest chain-solver` pass (18 of 18 scenarios, 167 solver cases). With the read 30 entries behind the write (a delay of 31 cycles) `chain-unit` fails in five scenarios.
+- `make tb-run` with the eight statistics cases, `smoke` and `playback_blocks` after 4afab24: 9 passed, `statistics_back_to_back` the listed miss. After 25e6b51, seven cases of the chain and statistics passed, and then every case: 68 passed, `statistics_back_to_back` the listed miss, 0 failed (69 cases in 124 s with 3 jobs).
+- `make lint` fails at both commits on a comment in `rtl/top/analyzer_top.sv` from commit 26d6cee that Verilator reads as a pragma (`BADVLTPRAGMA`, line 103). With that one word changed in a clean export, lint passes, and the tb-run figures after 25e6b51 come from that export.
+
+### Not done
+
+The slip FIFOs stay in distributed RAM. A block-RAM version of `slip_fifo` was built and reverted: it read the next head a cycle ahead at the read pointer plus the pop, and took the pushed word when that entry was written in the same cycle, so its ports and flags behaved exactly as before, and `make chain-unit chain-unit-selftest chain-solver` passed. One counting stage packed into 871 logic cells from 1,216 (two 64-word FIFOs, 2 more block RAMs), 690 cells for both. But the slip queue's head feeds the distance compare to the slip match without a register, and the RAM's 4.1 ns clock-to-out took `block_counter` out of context from 127.29, 115.51 and 116.27 MHz (`runs/ooc-freq-decoder-counter.md`) to 104.82, 99.16 and 95.59 MHz (9.5 to 10.5 ns, slip queue RAM output to the quadrant excess and `applied_slip`). A registered head needs the slip match held a cycle longer, which was not worked through. The slip log alone, popped by the record writer, could still move, once the writer's path from the head is timed in `analyzer_core`. Dropping the bypass of a word pushed into an empty FIFO did not fail `chain-unit`, so the bench does not read a head in the cycle after such a push. The 8-deep verdict queue was kept in LUT RAM in that version, because its 49-bit word would cost a bypass multiplexer about as large as the RAM.
+
+The whole design was not placed and routed with these changes.

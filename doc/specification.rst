@@ -2221,7 +2221,7 @@ The bridge reaches registers over two ports of one shape: the mem-domain registe
      - 32, per unit
      - Valid with ``reg_ack``, zero otherwise
 
-Host addresses 0x0000 to 0x0FFF go to the mem port, where ``rtl/host/host_regs.sv`` acks its registers one cycle after the request. A word that no unit has acked within 64 mem cycles is answered 0 by the bridge. The bridge registers each port's ack, data and busy flag, and its own limit, before acting on them, so it takes the answer in the cycle after the one in which it arrives (the 66th cycle after the request for a word that nobody acks). Addresses 0x1000 to 0x1_FFFF go to the core port, and all other addresses below the SDRAM window read 0 without a bus cycle.
+Host addresses 0x0000 to 0x0FFF go to the mem port, where ``rtl/host/host_regs.sv`` registers the request and acks its registers two cycles after it. A word that no unit has acked within 64 mem cycles is answered 0 by the bridge. The bridge registers each port's ack, data and busy flag, and its own limit, before acting on them, so it takes the answer in the cycle after the one in which it arrives (the 66th cycle after the request for a word that nobody acks). Addresses 0x1000 to 0x1_FFFF go to the core port, and all other addresses below the SDRAM window read 0 without a bus cycle.
 
 The crossing (``rtl/host/reg_crossing.sv``) carries each access as held data announced by a toggle, and the answer back the same way. The mem side holds the address, data and write flag and toggles its request bit. The core end sees the toggle through two flops, captures the held registers (``cdc_request_write``, ``cdc_request_address``, ``cdc_request_data``) and drives ``reg_request`` for one cycle. It waits for an ack for at most 64 cycles, answers 0 for an address that nobody acks (in the 65th cycle after the request), holds the answer and its busy flag, and toggles its answer bit. The mem side captures the answer (``cdc_answer_busy``, ``cdc_answer_data``) in the cycle after it sees that toggle. Neither the toggles nor the held registers have a reset, so a reset of either side never loses a toggle.
 

@@ -164,10 +164,57 @@ module eth_parser
             endcase
     end
 
+    // The expected byte is registered with the byte and compared a cycle
+    // later. The last fixed field is byte 41, well before any mark that can
+    // accept a frame, so the late mismatch never changes a verdict.
+    logic [7:0] checked_byte, checked_value, checked_mask;
+    logic       check;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            check <= 1'b0;
+        else
+            check <= !flushing_in && is_data;
+    end
+    always_ff @(posedge clk) begin
+        checked_byte <= byte_in;
+        checked_value <= expect_value;
+        checked_mask <= expect_mask;
+    end
+
     // UDP bytes: the header up to the length, then the count the length gives
     logic in_udp, in_datagram;
     assign in_udp = f.udp_header || udp_left != 0;
     assign in_datagram = in_udp && !f.udp_header && !(position == 6'd40 || position == 6'd41) || (in_udp && beyond);
+
+    // Header and return-address bytes are shifted in a cycle after they
+    // arrive, which keeps the capture decision off the enables of their 280
+    // flops. The last header byte is still in place three cycles before the mark.
+    logic       header_shift, mac_shift, ip_shift, port_shift;
+    logic [7:0] late_byte;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            header_shift <= 1'b0;
+            mac_shift <= 1'b0;
+            ip_shift <= 1'b0;
+            port_shift <= 1'b0;
+        end else begin
+            header_shift <= is_data && capture_now && in_datagram && datagram_count < 11'd24;
+            mac_shift <= is_data && capture_now && (f.src || (is_arp && f.arp_sender));
+            ip_shift <= is_data && capture_now && ((is_ip && f.ip_source) || (is_arp && f.arp_ip));
+            port_shift <= is_data && capture_now && is_ip && f.port;
+        end
+    end
+    always_ff @(posedge clk) begin
+        late_byte <= byte_in;
+        if (header_shift)
+            header <= {header[183:0], late_byte};
+        if (mac_shift)
+            peer_mac <= {peer_mac[39:0], late_byte};
+        if (ip_shift)
+            peer_ip <= {peer_ip[23:0], late_byte};
+        if (port_shift)
+            peer_port <= {peer_port[7:0], late_byte};
+    end
 
     // One's-complement sums with the carry added one byte later
     logic [16:0] sum_term;
@@ -181,14 +228,6 @@ module eth_parser
         end
 
         if (is_data && capture_now) begin
-            if (f.src || (is_arp && f.arp_sender))
-                peer_mac <= {peer_mac[39:0], byte_in};
-            if ((is_ip && f.ip_source) || (is_arp && f.arp_ip))
-                peer_ip <= {peer_ip[23:0], byte_in};
-            if (is_ip && f.port)
-                peer_port <= {peer_port[7:0], byte_in};
-            if (in_datagram && datagram_count < 11'd24)
-                header <= {header[183:0], byte_in};
             if (in_datagram)
                 word_shift <= {word_shift[15:0], byte_in};
         end
@@ -277,7 +316,9 @@ module eth_parser
     logic ip_ok, udp_ok, arp_ok;
     assign arp_ok = arp_frame && (dst_ours || dst_broadcast) && minimum_length;
     assign ip_ok = ip_frame && dst_ours && ip_sum_good;
-    assign udp_ok = ip_ok && udp_length_good && udp_left == 0 && tail_four && udp_sum_good;
+    // Four tail bytes also mean that the UDP count has run out, because the
+    // tail counts only bytes after the datagram
+    assign udp_ok = ip_ok && udp_length_good && tail_four && udp_sum_good;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -315,6 +356,8 @@ module eth_parser
                 dst_ours <= 1'b1;
                 dst_broadcast <= 1'b1;
                 mismatch <= 1'b0;
+            end else if (check && (checked_byte & checked_mask) != checked_value) begin
+                mismatch <= 1'b1;
             end
 
             // A frame cut by a flush is dropped uncounted
@@ -332,8 +375,6 @@ module eth_parser
                     if (byte_in != 8'hFF)
                         dst_broadcast <= 1'b0;
                 end
-                if ((byte_in & expect_mask) != expect_value)
-                    mismatch <= 1'b1;
             end else if (!flushing_in && is_mark) begin
                 if (data_in[2:0] == FRAME_BAD_FCS) begin
                     count_bad_fcs <= 1'b1;

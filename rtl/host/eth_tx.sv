@@ -66,11 +66,12 @@ module eth_tx
         endcase
     end
 
-    function automatic logic [15:0] fold(input logic [18:0] value);
-        logic [16:0] partial;
-        partial = {1'b0, value[15:0]} + {14'd0, value[18:16]};
-        return partial[15:0] + {15'd0, partial[16]};
-    endfunction
+    // The term is registered, so each is added a byte late and the last in
+    // the first frame byte. The sum is folded in bytes 1 and 2.
+    logic [15:0] term;
+    logic [16:0] partial;
+    always_ff @(posedge clk)
+        term <= sum_term;
 
     // Frame header as 32-bit words, bytes 0 to 61
     logic [31:0] header_words [16];
@@ -112,12 +113,21 @@ module eth_tx
     logic [31:0] header_word;
     logic [7:0]  header_byte;
     logic        load_word;
-    assign load_word = (state == PREAMBLE && position[2:0] == 3'd7) || (state == FRAME && position[1:0] == 2'd3);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            load_word <= 1'b0;
+        else
+            load_word <= (state == PREAMBLE && position[2:0] == 3'd6)
+                         || (state == FRAME && position[1:0] == 2'd2 && frame_left != 11'd0);
+    end
 
     always_ff @(posedge clk) begin
-        if (load_word) begin
-            header_word <= header_words[state == PREAMBLE ? 4'd0 : header_index];
-            header_index <= state == PREAMBLE ? 4'd1 : header_index + 4'd1;
+        if (state == IDLE)
+            header_index <= '0;
+        else if (load_word) begin
+            header_word <= header_words[header_index];
+            header_index <= header_index + 4'd1;
         end
     end
     assign header_byte = header_word[{~position[1:0], 3'b000} +: 8];
@@ -131,8 +141,23 @@ module eth_tx
     logic [31:0] crc_next;
     assign crc_next = crc32_byte(crc, tx_data);
 
-    logic last_of_word;
-    assign last_of_word = position == 11'd61 || (position >= 11'd62 && byte_of_word == 2'd3);
+    // Word boundaries, registered a byte ahead of the byte they mark
+    logic last_of_word, header_end, in_payload;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            last_of_word <= 1'b0;
+            header_end <= 1'b0;
+            in_payload <= 1'b0;
+        end else if (state == FRAME && frame_left != 11'd0) begin
+            last_of_word <= position == 11'd60 || (position >= 11'd61 && position[1:0] == 2'd0);
+            header_end <= position == 11'd60;
+            in_payload <= in_payload || position == 11'd60;
+        end else begin
+            last_of_word <= 1'b0;
+            header_end <= 1'b0;
+            in_payload <= 1'b0;
+        end
+    end
 
     // The mem clock starts with its reset already high, so the reset acts only
     // at the first edge; the pins keep their configuration value until then
@@ -178,7 +203,8 @@ module eth_tx
                 PREAMBLE: begin
                     tx_valid <= 1'b1;
                     tx_data <= position[2:0] == 3'd7 ? 8'hD5 : 8'h55;
-                    sum <= sum + {3'd0, sum_term};
+                    if (position[2:0] != 3'd0)
+                        sum <= sum + {3'd0, term};
                     position <= position + 11'd1;
                     if (position[2:0] == 3'd7) begin
                         state <= FRAME;
@@ -189,7 +215,11 @@ module eth_tx
                 FRAME: begin
                     // The folded sum is ready long before byte 24
                     if (position == 11'd0)
-                        checksum <= ~fold(sum);
+                        sum <= sum + {3'd0, term};
+                    if (position == 11'd1)
+                        partial <= {1'b0, sum[15:0]} + {14'd0, sum[18:16]};
+                    if (position == 11'd2)
+                        checksum <= ~(partial[15:0] + {15'd0, partial[16]});
                     // The CRC takes each byte from the output register, a cycle late
                     tx_valid <= 1'b1;
                     tx_data <= frame_byte;
@@ -197,7 +227,7 @@ module eth_tx
                         crc <= crc_next;
                     if (last_of_word) begin
                         word <= cache_data;
-                        payload_index <= payload_index + (position == 11'd61 ? 8'd0 : 8'd1);
+                        payload_index <= payload_index + (header_end ? 8'd0 : 8'd1);
                     end
                     position <= position + 11'd1;
                     frame_left <= frame_left - 11'd1;
@@ -234,5 +264,5 @@ module eth_tx
     end
 
     // The payload word after the one being sent is read well ahead
-    assign cache_address = {slot, position >= 11'd61 && state == FRAME ? payload_index + 8'd1 : payload_index};
+    assign cache_address = {slot, in_payload ? payload_index + 8'd1 : payload_index};
 endmodule

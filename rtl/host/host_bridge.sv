@@ -146,8 +146,9 @@ module host_bridge
                              || opcode == OP_BURST_WRITE;
 
     // Last word of a burst within its 32 MiB window; a carry means it runs into
-    // the next. It is registered: the header is complete at least four cycles
-    // (the FCS bytes) before the parser raises request_valid.
+    // the next. It is registered: the header is complete at least three cycles
+    // (the FCS bytes, less the parser's own register) before the parser raises
+    // request_valid.
     always_ff @(posedge clk)
         end_word <= {1'b0, address[24:2]} + {15'd0, length[8:0]} - 24'd1;
     assign window_edge = address[31:25] == 7'b0001_000 || address[31:25] == 7'b0000_111;
@@ -158,18 +159,17 @@ module host_bridge
     always_comb begin
         case (opcode)
             OP_READ: length_ok = length == 16'd1 && flash_code == 8'd0;
-            OP_WRITE: length_ok = length == 16'd1 && payload_words >= 9'd1 && flash_code == 8'd0;
+            OP_WRITE: length_ok = length == 16'd1 && flash_code == 8'd0;
             OP_BURST_READ: length_ok = length >= 16'd1 && length <= 16'd256 && flash_code == 8'd0;
-            OP_BURST_WRITE: length_ok = length >= 16'd1 && length <= 16'd256 && flash_code == 8'd0
-                                        && {7'd0, payload_words} >= length;
+            OP_BURST_WRITE: length_ok = length >= 16'd1 && length <= 16'd256 && flash_code == 8'd0;
             OP_OPEN, OP_REBOOT: length_ok = length == 16'd0 && flash_code == 8'd0;
             OP_FLASH:
                 case (flash_code)
                     8'd1: length_ok = length == 16'd1;
                     8'd2: length_ok = length == 16'd64;
                     8'd3, 8'd4: length_ok = length == 16'd0;
-                    8'd5: length_ok = length == 16'd64 && payload_words >= 9'd64;
-                    8'd6: length_ok = length == 16'd2 && payload_words >= 9'd2;
+                    8'd5: length_ok = length == 16'd64;
+                    8'd6: length_ok = length == 16'd2;
                     default: length_ok = 1'b0;
                 endcase
             default: length_ok = 1'b0;
@@ -181,6 +181,7 @@ module host_bridge
     // header is held and only the lookup's own token writes the protocol state,
     // so neither changes between the first stage and the decision.
     logic        header_bad_p, length_ok_p, crosses_p, register_access_p;
+    logic        payload_covers_p, payload_two_p, payload_any_p, payload_64_p;
     logic [1:0]  host_match_p, bridge_match_p;
     logic [32:0] distance_p;
     logic        sequence_zero_p;
@@ -188,6 +189,10 @@ module host_bridge
     always_ff @(posedge clk) begin
         header_bad_p <= datagram_bytes < 11'd24 || magic != 16'h5341 || version != 8'd1 || address[1:0] != 2'd0;
         length_ok_p <= length_ok;
+        payload_covers_p <= {7'd0, payload_words} >= length;
+        payload_any_p <= payload_words != 9'd0;
+        payload_two_p <= payload_words[8:1] != 8'd0;
+        payload_64_p <= payload_words[8:6] != 3'd0;
         crosses_p <= crosses_window;
         register_access_p <= register_access;
         host_match_p <= {host_nonce[31:16] == session_host_nonce[31:16], host_nonce[15:0] == session_host_nonce[15:0]};
@@ -199,7 +204,17 @@ module host_bridge
 
     // Sequence number against the session, from one difference to the last number
     logic        same_host, same_session, is_last, is_previous, is_next, beyond_next;
-    assign bad_request = header_bad_p || !length_ok_p || (register_access_p && crosses_p);
+    // A write must bring the payload its length asks for
+    logic payload_ok;
+    always_comb
+        case (opcode)
+            OP_WRITE: payload_ok = payload_any_p;
+            OP_BURST_WRITE: payload_ok = payload_covers_p;
+            OP_FLASH: payload_ok = flash_code == 8'd5 ? payload_64_p : flash_code == 8'd6 ? payload_two_p : 1'b1;
+            default: payload_ok = 1'b1;
+        endcase
+
+    assign bad_request = header_bad_p || !length_ok_p || !payload_ok || (register_access_p && crosses_p);
     assign same_host = session_open && host_match_p == 2'b11;
     assign same_session = same_host && bridge_match_p == 2'b11;
     assign is_last = last_valid && distance_p == 33'd0;
@@ -209,6 +224,11 @@ module host_bridge
 
     logic word_write;
     assign word_write = opcode == OP_WRITE || opcode == OP_BURST_WRITE;
+
+    // The same flag off a register, for the execution and the ports
+    logic port_write;
+    always_ff @(posedge clk)
+        port_write <= word_write;
 
     // Second stage of the checks
     logic bad_request_r, same_host_r, same_session_r, is_last_r, is_previous_r, is_next_r, beyond_next_r;
@@ -325,6 +345,14 @@ module host_bridge
     assign word_is_mem = upper_zero && word_address[20:12] == 9'd0;
     assign word_is_core = upper_zero && word_address[20:17] == 4'd0 && !word_is_mem;
 
+    // Port of the word, held from REG_PREPARE for the outcome
+    logic word_on_mem, word_on_core;
+    always_ff @(posedge clk)
+        if (state == REG_PREPARE) begin
+            word_on_mem <= word_is_mem;
+            word_on_core <= word_is_core;
+        end
+
     // The ports' answers are registered before REG_WAIT acts on them, which
     // costs a cycle a word and keeps the units' ack logic out of our enables.
     // The mem port's limit is registered with them, so an ack in the cycle the
@@ -346,19 +374,19 @@ module host_bridge
     end
 
     always_ff @(posedge clk)
-        port_read_data_r <= word_is_mem ? (mem_ack ? mem_read_data : 32'd0)
-                          : word_is_core ? core_read_data : 32'd0;
+        port_read_data_r <= word_on_mem ? (mem_ack ? mem_read_data : 32'd0)
+                          : word_on_core ? core_read_data : 32'd0;
 
     logic word_finished, word_busy;
-    assign word_busy = word_is_core && core_done_r && core_busy_r;
-    assign word_finished = (word_is_mem && (mem_ack_r || timeout_r))
-                           || (word_is_core && core_done_r && !core_busy_r) || (!word_is_mem && !word_is_core);
+    assign word_busy = word_on_core && core_done_r && core_busy_r;
+    assign word_finished = (word_on_mem && (mem_ack_r || timeout_r))
+                           || (word_on_core && core_done_r && !core_busy_r) || (!word_on_mem && !word_on_core);
 
     // Engines
     typedef enum logic [2:0] {ENGINE_IDLE, SDRAM_DATA, SDRAM_FENCE, SDRAM_FENCE_WAIT, FLASH_RUN} engine_t;
     engine_t     engine;
     logic        engine_write, engine_slot, engine_payload, engine_command_sent;
-    logic [8:0]  engine_words, engine_received;
+    logic [8:0]  engine_words, engine_received, engine_final;
     logic [22:0] engine_address;
 
     // Payload streamer, shared by register writes and the engines
@@ -529,7 +557,7 @@ module host_bridge
 
                 REG_PREPARE:
                     // A write waits for its payload word
-                    if (!word_write || stream_valid) begin
+                    if (!port_write || stream_valid) begin
                         last_word <= word_index + 9'd1 == length[8:0];
                         state <= REG_ISSUE;
                         wait_count <= '0;
@@ -553,7 +581,7 @@ module host_bridge
                         // Core in reset: not executed, the number stays unused
                         state <= LOAD;
                         response_status <= {4'd0, STATUS_BUSY};
-                        if (!word_write)
+                        if (!port_write)
                             cache_gone[sequence_number[0]] <= 1'b1;
                     end else begin
                         word_index <= word_index + 9'd1;
@@ -565,9 +593,9 @@ module host_bridge
                             last_valid <= 1'b1;
                             cache_opcode[sequence_number[0]] <= opcode;
                             cache_status[sequence_number[0]] <= '0;
-                            cache_length[sequence_number[0]] <= word_write ? 9'd0 : length[8:0];
+                            cache_length[sequence_number[0]] <= port_write ? 9'd0 : length[8:0];
                             cache_gone[sequence_number[0]] <= 1'b0;
-                            response_length <= word_write ? 9'd0 : length[8:0];
+                            response_length <= port_write ? 9'd0 : length[8:0];
                             if (reboot_seen) begin
                                 rebooting <= 1'b1;
                                 response_reboot <= 1'b1;
@@ -634,11 +662,6 @@ module host_bridge
         if (state == REG_PREPARE)
             write_word <= payload_data;
 
-    // The write flag leaves from a register of its own, off the held header
-    logic port_write;
-    always_ff @(posedge clk)
-        port_write <= word_write;
-
     assign mem_write = port_write;
     assign mem_address = word_address[15:0];
     assign mem_write_data = write_word;
@@ -649,10 +672,10 @@ module host_bridge
     // Read data of a register access into the cache slot of its sequence number
     logic        register_read_word;
     logic [31:0] register_read_data;
-    assign register_read_word = state == REG_WAIT && !word_write && word_finished;
+    assign register_read_word = state == REG_WAIT && !port_write && word_finished;
     assign register_read_data = port_read_data_r;
 
-    assign stream_ready = (state == REG_WAIT && word_write && word_finished)
+    assign stream_ready = (state == REG_WAIT && port_write && word_finished)
                           || (engine == SDRAM_DATA && sdram_write_ready)
                           || (engine == FLASH_RUN && flash_write_ready);
     // Engines: SDRAM bursts and flash commands
@@ -664,6 +687,7 @@ module host_bridge
             engine_payload <= 1'b0;
             engine_command_sent <= 1'b0;
             engine_words <= '0;
+            engine_final <= '0;
             engine_received <= '0;
             engine_address <= '0;
             engine_done <= 1'b0;
@@ -682,6 +706,7 @@ module host_bridge
                         engine_slot <= request_slot;
                         engine_payload <= word_write;
                         engine_words <= length[8:0];
+                        engine_final <= length[8:0] - 9'd1;
                         engine_received <= '0;
                         engine_address <= address[24:2];
                     end else if (start_flash) begin
@@ -705,7 +730,7 @@ module host_bridge
                             engine_command_sent <= 1'b1;
                     end else if (sdram_read_valid) begin
                         engine_received <= engine_received + 9'd1;
-                        if (engine_received + 9'd1 == engine_words) begin
+                        if (engine_received == engine_final) begin
                             engine <= ENGINE_IDLE;
                             engine_done <= 1'b1;
                             engine_status <= {4'd0, STATUS_OK};
@@ -767,7 +792,7 @@ module host_bridge
 
     always_comb begin
         cache_write_next = 1'b0;
-        cache_address_next = {sequence_number[0], word_index[7:0]};
+        cache_address_next = {response_slot, word_index[7:0]};
         cache_data_next = register_read_data;
         if (register_read_word) begin
             cache_write_next = 1'b1;

@@ -1,6 +1,6 @@
 // Mem-domain registers of identification, control and Ethernet, with MDIO
 //
-// Answers the mem register port one cycle after a request for its own
+// Answers the mem register port two cycles after a request for its own
 // addresses. Settings and frame counters have no reset, so they keep their
 // values through a mem reset and take their reset values at configuration.
 // Domain reset requests are held for 32 mem cycles by counters that a mem
@@ -76,25 +76,51 @@ module host_regs #(
             tx_frames <= tx_frames + 32'd1;
     end
 
+    // The request is registered on arrival and served from our own flops in
+    // the next cycle, so registers ack two cycles after the request
+    logic        request_held, write_held;
+    logic [6:0]  word;
+    logic [31:0] write_data_held;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            request_held <= 1'b0;
+        else
+            request_held <= reg_request;
+    end
+    always_ff @(posedge clk) begin
+        write_held <= reg_write;
+        word <= reg_address[8:2];
+        write_data_held <= reg_write_data;
+    end
+
     // Registers sit at 0x0000 to 0x01FC, decoded from their word index
     logic       in_range;
-    logic [6:0] word;
-    assign in_range = reg_address[15:9] == 7'd0 && reg_address[1:0] == 2'd0;
-    assign word = reg_address[8:2];
+    logic [6:3] hit_low;
+    logic [5:0] hit_high;
+
+    // Range and written words decoded as the request is registered
+    always_ff @(posedge clk) begin
+        in_range <= reg_address[15:9] == 7'd0 && reg_address[1:0] == 2'd0;
+        for (int i = 3; i < 7; i++)
+            hit_low[i] <= reg_address[8:2] == 7'(i);
+        for (int i = 0; i < 6; i++)
+            hit_high[i] <= reg_address[8:2] == 7'(8'h40 + i);
+    end
 
     logic write_strobe;
-    assign write_strobe = reg_request && reg_write && !rst && in_range;
+    assign write_strobe = request_held && write_held && !rst && in_range;
 
     always_ff @(posedge clk) begin
-        if (write_strobe)
-            case (word)
-                7'h03: scratch <= reg_write_data;
-                7'h40: mac_high <= reg_write_data[15:0];
-                7'h41: mac_low <= reg_write_data;
-                7'h42: ip <= reg_write_data;
-                7'h43: port <= reg_write_data[15:0];
-                default: ;
-            endcase
+        if (write_strobe && hit_low[3])
+            scratch <= write_data_held;
+        if (write_strobe && hit_high[0])
+            mac_high <= write_data_held[15:0];
+        if (write_strobe && hit_high[1])
+            mac_low <= write_data_held;
+        if (write_strobe && hit_high[2])
+            ip <= write_data_held;
+        if (write_strobe && hit_high[3])
+            port <= write_data_held[15:0];
     end
 
     // PLL locks and their sticky loss flags, kept through every reset
@@ -110,7 +136,7 @@ module host_regs #(
         for (int i = 0; i < 3; i++)
             if (lock_last[i] && !lock_sync[i])
                 lock_lost[i] <= 1'b1;
-            else if (write_strobe && word == 7'h05 && reg_write_data[8 + i])
+            else if (write_strobe && hit_low[5] && write_data_held[8 + i])
                 lock_lost[i] <= 1'b0;
     end
 
@@ -122,16 +148,25 @@ module host_regs #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             mem_reset_pending <= 1'b0;
-        else if (write_strobe && word == 7'h04 && reg_write_data[3])
+        else if (write_strobe && hit_low[4] && write_data_held[3])
             mem_reset_pending <= 1'b1;
         else if (response_sent)
             mem_reset_pending <= 1'b0;
     end
 
+    // The write's requests are registered before the counters load, so a
+    // domain reset starts a cycle after the write
+    logic [4:0] reset_write;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            reset_write <= '0;
+        else
+            reset_write <= write_strobe && hit_low[4] ? write_data_held[4:0] : 5'd0;
+    end
+
     always_ff @(posedge clk) begin
         for (int i = 0; i < 5; i++)
-            if (i == 3 ? (mem_reset_pending && response_sent)
-                       : (write_strobe && word == 7'h04 && reg_write_data[i]))
+            if (i == 3 ? (mem_reset_pending && response_sent) : reset_write[i])
                 hold[i] <= 6'd32;
             else if (hold[i] != 0)
                 hold[i] <= hold[i] - 6'd1;
@@ -141,12 +176,12 @@ module host_regs #(
         for (int i = 0; i < 5; i++)
             reset_request[i] = hold[i] != 0;
 
-    // Seen by the bridge with the ack, one cycle after the request
+    // Seen by the bridge with the ack, two cycles after the request
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             reboot_write <= 1'b0;
         else
-            reboot_write <= write_strobe && word == 7'h06 && reg_write_data == REBOOT_KEY;
+            reboot_write <= write_strobe && hit_low[6] && write_data_held == REBOOT_KEY;
     end
 
     // MDIO: 64 bit times of 64 mem cycles, MDC low for the first half of each
@@ -179,15 +214,15 @@ module host_regs #(
             if (!mdio_busy) begin
                 mdc <= 1'b0;
                 mdio_drive <= 1'b0;
-                if (write_strobe && word == 7'h44 && reg_write_data[31]) begin
+                if (write_strobe && hit_high[4] && write_data_held[31]) begin
                     mdio_busy <= 1'b1;
-                    mdio_read <= !reg_write_data[30];
-                    mdio_phy <= reg_write_data[20:16];
-                    mdio_register <= reg_write_data[12:8];
+                    mdio_read <= !write_data_held[30];
+                    mdio_phy <= write_data_held[20:16];
+                    mdio_register <= write_data_held[12:8];
                     mdio_phase <= '0;
                     mdio_bit <= '0;
-                    mdio_frame <= {32'hFFFF_FFFF, 2'b01, reg_write_data[30] ? 2'b01 : 2'b10,
-                                   reg_write_data[20:16], reg_write_data[12:8], 2'b10, mdio_data};
+                    mdio_frame <= {32'hFFFF_FFFF, 2'b01, write_data_held[30] ? 2'b01 : 2'b10,
+                                   write_data_held[20:16], write_data_held[12:8], 2'b10, mdio_data};
                 end
             end else begin
                 mdio_phase <= mdio_phase + 6'd1;
@@ -209,8 +244,8 @@ module host_regs #(
 
     // Read data lands in MDIO_DATA when the frame ends
     always_ff @(posedge clk) begin
-        if (write_strobe && word == 7'h45)
-            mdio_data <= reg_write_data[15:0];
+        if (write_strobe && hit_high[5])
+            mdio_data <= write_data_held[15:0];
         else if (mdio_busy && mdio_read && mdio_phase == 6'd32 && mdio_bit == 6'd63)
             mdio_data <= {mdio_frame[14:0], mdio_in_sync};
     end
@@ -238,7 +273,41 @@ module host_regs #(
             led_count <= led_count - 10'd1;
     assign frame_led = led_count != 0;
 
-    // Read port
+    // Read port. The word is decoded to a one-hot select as the request is
+    // registered, so the read data is an AND-OR of the registers.
+    localparam int READS = 15;
+    localparam logic [6:0] READ_WORDS [READS] = '{7'h00, 7'h01, 7'h02, 7'h03, 7'h05, 7'h40, 7'h41, 7'h42,
+                                                 7'h43, 7'h44, 7'h45, 7'h46, 7'h47, 7'h48, 7'h49};
+    logic [READS-1:0] read_select;
+    always_ff @(posedge clk)
+        for (int i = 0; i < READS; i++)
+            read_select[i] <= reg_address[8:2] == READ_WORDS[i];
+
+    logic [31:0] read_values [READS];
+    assign read_values[0] = VERSION;
+    assign read_values[1] = BUILD_ID;
+    assign read_values[2] = FEATURES;
+    assign read_values[3] = scratch;
+    assign read_values[4] = {21'd0, lock_lost, 5'd0, lock_sync};
+    assign read_values[5] = {16'd0, mac_high};
+    assign read_values[6] = mac_low;
+    assign read_values[7] = ip;
+    assign read_values[8] = {16'd0, port};
+    assign read_values[9] = {mdio_busy, !mdio_read, 9'd0, mdio_phy, 3'd0, mdio_register, 8'd0};
+    assign read_values[10] = {16'd0, mdio_data};
+    assign read_values[11] = rx_frames;
+    assign read_values[12] = rx_bad_fcs;
+    assign read_values[13] = rx_dropped;
+    assign read_values[14] = tx_frames;
+
+    logic [31:0] read_value;
+    always_comb begin
+        read_value = '0;
+        for (int i = 0; i < READS; i++)
+            if (read_select[i])
+                read_value = read_value | read_values[i];
+    end
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             reg_ack <= 1'b0;
@@ -246,26 +315,12 @@ module host_regs #(
         end else begin
             reg_ack <= 1'b0;
             reg_read_data <= '0;
-            if (reg_request && in_range) begin
-                reg_ack <= 1'b1;
+            if (request_held && in_range) begin
+                reg_read_data <= read_value;
                 case (word)
-                    7'h00: reg_read_data <= VERSION;
-                    7'h01: reg_read_data <= BUILD_ID;
-                    7'h02: reg_read_data <= FEATURES;
-                    7'h03: reg_read_data <= scratch;
-                    7'h05: reg_read_data <= {21'd0, lock_lost, 5'd0, lock_sync};
-                    7'h40: reg_read_data <= {16'd0, mac_high};
-                    7'h41: reg_read_data <= mac_low;
-                    7'h42: reg_read_data <= ip;
-                    7'h43: reg_read_data <= {16'd0, port};
-                    7'h44: reg_read_data <= {mdio_busy, !mdio_read, 9'd0, mdio_phy, 3'd0, mdio_register, 8'd0};
-                    7'h45: reg_read_data <= {16'd0, mdio_data};
-                    7'h46: reg_read_data <= rx_frames;
-                    7'h47: reg_read_data <= rx_bad_fcs;
-                    7'h48: reg_read_data <= rx_dropped;
-                    7'h49: reg_read_data <= tx_frames;
-                    7'h04, 7'h06: ;
-                    default: reg_ack <= 1'b0;
+                    7'h00, 7'h01, 7'h02, 7'h03, 7'h04, 7'h05, 7'h06, 7'h40, 7'h41, 7'h42, 7'h43,
+                    7'h44, 7'h45, 7'h46, 7'h47, 7'h48, 7'h49: reg_ack <= 1'b1;
+                    default: ;
                 endcase
             end
         end

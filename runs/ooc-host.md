@@ -4,7 +4,33 @@ The host unit (`rtl/host/host_unit.sv`: RGMII receiver, receive FIFO, frame pars
 
 ## Result
 
-clk_eth_rx and clk_core meet the target on every seed. clk_mem meets its real 125 MHz on both seeds of the final run and misses the one-third margin by about 20%.
+clk_eth_rx and clk_core meet the target on every seed of the final run. clk_mem reaches 166.2, 168.5 and 159.0 MHz on seeds 1 to 3, so it meets the one-third margin (166.7 MHz) on seed 2 only and misses it by 0.3% and 4.6% on the others. The requirement of two seeds in three is not met. The second round below took clk_mem there from 127 to 135 MHz. The first round is kept after it.
+
+### Second round
+
+A routed trial of the whole design (commit 9fb36e9, seed 1) reached 114.4 MHz on clk_mem, with the worst path of 8.74 ns and 15 logic levels from the parser's held header into the bridge's `is_next_r`. That path was the sequence-number difference (a 33-bit subtraction) and its compares feeding one register stage. The checks now take two registered stages ahead of the decision: the difference, the nonce compares split in 16-bit halves, the header checks and the payload-length compares first, then their reductions to the rows of the decision table. The header and the protocol state do not change in the lookup, so the extra cycle changes no decision (specification, Bridge pipeline, which also gives the pipeline rule for the longer lookup).
+
+Out of context the worst paths were spread over the whole unit once the bridge's were gone, each a few levels of logic with most of the delay in routing. These were registered one at a time, each run showing the next:
+
+* The register ports' ack, busy flag and read data, and the mem port's 64-cycle limit, are registered before REG_WAIT acts on them, and the word's port is held from REG_PREPARE. A word takes one more mem cycle.
+* host_regs registers the request on arrival and decodes the range and the written words into flags at the same time, and the read data is an AND-OR of the registers behind a one-hot select. It now acks two cycles after the request. The domain reset counters load a cycle after the write.
+* The parser keeps the frame type, the payload word count, the minimum ARP length and the four tail bytes as registers for the mark, checks the fixed fields a cycle after each byte, and shifts the header and the return address in a cycle late. The last fixed field is byte 41, so a late mismatch cannot change a verdict, and the last header byte is still in place three cycles before the mark.
+* The transmitter counts the frame down to its last byte, adds each checksum term a byte late and folds the sum in two steps, and marks the word boundaries and the start of the payload a byte ahead.
+* The bridge's SDRAM read count ends on a stored last index, and the cache address and the write flag come from registers.
+
+| Run (seeds 1 / 2 / 3) | clk_mem MHz | clk_eth_rx MHz | clk_core MHz | TRELLIS_COMB | TRELLIS_FF |
+|---|---|---|---|---|---|
+| before (first round's committed RTL) | 130.17 / 135.19 / 126.90 | 184.64 / 210.75 / 198.29 | 210.22 / 221.43 / 219.11 | 4,029 | 2,637 |
+| bridge checks in two stages, port outcome registered (commit of this round's first step) | 130.74 / 131.11 / 123.56 | 210.22 / 219.54 / 206.91 | 198.61 / 204.12 / 193.50 | 4,020 | 2,731 |
+| all of the above, host_regs still holding unused address bits | 156.18 / 155.88 / 150.29 | 185.98 / 194.89 / 194.82 | 215.38 / 212.18 / 168.12 | 3,981 | 2,859 |
+| final: the same logic with the unused bits removed | 166.22 / 168.52 / 159.01 | 219.20 / 215.38 / 204.04 | 226.71 / 207.68 / 225.68 | 3,978 | 2,859 |
+| target | 166.7 | 166.7 | 166.7 | | |
+
+Figures are from `flow/ooc.sh host host_unit 166.7 3` run under another folder name, three seeds side by side, with the packed counts of seed 1. The last two rows are logically the same design (synthesis removed the unused bits anyway, and the packed counts differ by three cells), yet their clk_mem figures differ by 6 to 9%, and clk_core once fell to 160.3 MHz on seed 3 with no change on its side. Placement alone moves the figures that much, so only the trend over several runs is meaningful, and the seed that meets 166.7 MHz does so by a margin well inside that spread.
+
+The worst paths of the final run are 6.02 ns on seed 1 and 6.29 ns on seed 3, both from the parser's EtherType register through the frame-type compare into the expected-byte registers (1.65 ns of logic, 4.4 to 4.6 ns of routing), and 5.93 ns on seed 2 in the parser's capture decision. The payload word counter's enable, the accept decision at the mark, the bridge's decision register (its inputs include the flash writer's ready), the bridge's payload streamer enable and the transmitter's header multiplexer were each worst on one seed of the runs before, at 6.0 to 6.7 ns. Two further changes were tried and dropped because their runs came out lower (161.3 / 166.3 / 159.7 and 155.2 / 150.4 / 154.2 MHz), which is inside the spread above: the frame type compared as the EtherType is loaded, and the payload word count stepped a cycle after each RAM write.
+
+### First round
 
 | Step | clk_mem MHz | clk_eth_rx MHz | clk_core MHz |
 |---|---|---|---|
@@ -27,14 +53,16 @@ The worst path left on seed 1 (7.7 ns) runs from the register port's ack and the
 
 ## Size
 
-Packed figures of the final run (seed 1):
+Packed figures of the second round's final run (seed 1):
 
 ```
 Info: 	              DP16KD:       2/    208     0%
-Info: 	          TRELLIS_FF:    2637/  83640     3%
-Info: 	        TRELLIS_COMB:    4029/  83640     4%
+Info: 	          TRELLIS_FF:    2859/  83640     3%
+Info: 	        TRELLIS_COMB:    3978/  83640     4%
 Info: 	        TRELLIS_RAMW:       3/  10455     0%
 ```
+
+The per-module figures below are from the first round (4,029 logic cells and 2,637 flip-flops packed), before the second round added about 220 flip-flops of pipeline registers.
 
 Each module synthesized alone (`synth_ecp5 -nowidelut`, LUT4 / CCU2C / flip-flops):
 
@@ -55,4 +83,4 @@ The largest parts are multiplexers, which cost about one LUT4 a selectable bit w
 
 ## Not checked
 
-These runs time host_unit without its pin cells; the RGMII input and output timing is a budget in the specification and only hardware can show it. The clk_mem margin is measured out of context only; the full-size place and route has not run with the host unit.
+These runs time host_unit without its pin cells; the RGMII input and output timing is a budget in the specification and only hardware can show it. The clk_mem margin is measured out of context only. The full-size trial that found the 8.74 ns path ran before the second round, and the whole design has not been placed and routed again since. clk_mem meets 166.7 MHz out of context on one seed of three in the final run.

@@ -128,7 +128,9 @@ module mem_async_fifo #(
             reader_reset_flag <= 1'b0;
 
     // Head, as in mem_fifo: the RAM's output register, or with STAGED a head
-    // and a spare register behind it
+    // and a spare register behind it, with the RAM's output register as a
+    // third place. Three places let a fetch be decided from registered state
+    // alone and still keep up with a pop every cycle.
     logic             head_valid = 1'b0;
     logic             spare_valid = 1'b0;
     logic             fetched = 1'b0;
@@ -137,18 +139,20 @@ module mem_async_fifo #(
     logic [1:0]       staged;
 
     // New reads wait while either side is in reset, but a word already
-    // counted into a granted transaction can still be popped
-    assign read_blocked = rrst || reader_reset_flag || writer_in_reset || flushing;
+    // counted into a granted transaction can still be popped. The read-side
+    // reset sets the flush state asynchronously and the flush outlasts its
+    // flag, so flushing stands for both and the reset stays off the pop path.
+    assign read_blocked = writer_in_reset || flushing;
     assign read_valid = head_valid && !read_blocked;
-    assign take = pop && head_valid && !flushing && !rrst;
+    assign take = pop && head_valid && !flushing;
     assign read_level = read_blocked ? '0 : (write_bin_r - read_bin) + PW'(staged);
 
     if (STAGED) begin : g_staged
         assign staged = 2'(head_valid) + 2'(spare_valid) + 2'(fetched);
-        assign fetch = !flushing && !rrst && read_bin != write_bin_r && staged - 2'(take) < 2'd2;
+        assign fetch = !flushing && read_bin != write_bin_r && !(fetched && head_valid && spare_valid);
     end else begin : g_direct
         assign staged = 2'(head_valid);
-        assign fetch = !flushing && !rrst && read_bin != write_bin_r && (!head_valid || take);
+        assign fetch = !flushing && read_bin != write_bin_r && (!head_valid || take);
     end
 
     always_ff @(posedge rclk)
@@ -164,7 +168,7 @@ module mem_async_fifo #(
             read_gray <= to_gray(read_bin + 1'b1);
         end
 
-        if (flush_copy || rrst) begin
+        if (flush_copy) begin
             head_valid <= 1'b0;
             spare_valid <= 1'b0;
             fetched <= 1'b0;
@@ -174,7 +178,8 @@ module mem_async_fifo #(
             else if (take)
                 head_valid <= 1'b0;
         end else begin
-            fetched <= fetch;
+            // A fetched word waits in the RAM's register while both places are full
+            fetched <= fetch || (fetched && head_valid && spare_valid && !take);
             if (take || !head_valid) begin
                 if (spare_valid) begin
                     head_valid <= 1'b1;
@@ -182,7 +187,7 @@ module mem_async_fifo #(
                 end else begin
                     head_valid <= fetched;
                 end
-            end else if (fetched) begin
+            end else if (fetched && !spare_valid) begin
                 spare_valid <= 1'b1;
             end
         end
@@ -196,7 +201,7 @@ module mem_async_fifo #(
                 head_q <= spare_valid ? spare : ram_data;
                 if (spare_valid)
                     spare <= ram_data;
-            end else if (fetched) begin
+            end else if (fetched && !spare_valid) begin
                 spare <= ram_data;
             end
         end

@@ -45,6 +45,7 @@ module playback_source #(
     logic             index_good;
     logic [31:0]      index;
     logic [8:0]       gap;
+    logic             gap_done;
 
     logic [3:0]  tag;
     logic [31:0] word;
@@ -73,7 +74,7 @@ module playback_source #(
     always_comb begin
         action = WAIT;
         if (!in_block) begin
-            if (gap == '0 && enable && fifo_valid)
+            if (gap_done && enable && fifo_valid)
                 action = tag == TAG_START ? START : DROP;
         end else if (writer_in_reset || (fifo_valid && (tag == TAG_VOID || tag == TAG_START))) begin
             action = VOID_END;
@@ -89,19 +90,27 @@ module playback_source #(
 
     // Symbol buffer, without a reset because count says what it holds. It
     // drives the lanes, so a presented cycle leaves the next word in the FIFO
-    // and the buffer is refilled from the cycle after.
+    // and the buffer is refilled from the cycle after. Its write is decoded
+    // from the head directly, as the pop is, to keep it short.
+    logic symbol_write;
+    assign symbol_write = fifo_valid && in_block && !writer_in_reset && tag == TAG_DATA && count != 2'd3;
+
     always_ff @(posedge clk)
-        if (action == TAKE_SYMBOL)
+        if (symbol_write)
             buffer[count] <= word;
 
     assign x_lanes = lanes_of(buffer, 1'b1);
     assign y_lanes = lanes_of(buffer, 1'b0);
     assign block_index = end_index(index_good, index, block_void, void_cause);
 
-    // A start word inside a block is left for the next block
-    assign fifo_pop = action == START || action == DROP || action == TAKE_INDEX || action == TAKE_SYMBOL
-                      || (action == PRESENT && tag == TAG_END)
-                      || (action == VOID_END && !writer_in_reset && tag == TAG_VOID);
+    // The pop is written from the head and the registers directly rather than
+    // from the action, because it leads the core clock's path into the FIFO.
+    // A start word inside a block is left for the next block.
+    assign fifo_pop = fifo_valid && ((!in_block && gap_done && enable)
+                                     || (in_block && !writer_in_reset
+                                         && (tag == TAG_VOID || tag == TAG_INDEX
+                                             || (tag == TAG_DATA && count != 2'd3)
+                                             || (tag == TAG_END && !(first && start_hold)))));
 
     logic [3:0] end_cause;
     assign end_cause = writer_in_reset ? 4'd4 : (tag == TAG_START ? 4'd12 : word[3:0]);
@@ -120,6 +129,7 @@ module playback_source #(
             index_good <= 1'b0;
             index <= '0;
             gap <= '0;
+            gap_done <= 1'b1;
         end else begin
             // Inside a block and after its first cycle, a cycle with nothing to present stalls the chain
             ce <= !in_block || first || action == PRESENT || action == VOID_END;
@@ -127,8 +137,15 @@ module playback_source #(
             block_start <= 1'b0;
             block_end <= 1'b0;
             block_void <= 1'b0;
-            if (!in_block && gap != '0)
+            // The gap is held at its start inside a block, where it is not
+            // looked at, so its load does not wait for the block's end
+            if (in_block) begin
+                gap <= 9'(GAP_CYCLES);
+                gap_done <= 9'(GAP_CYCLES) == '0;
+            end else if (!gap_done) begin
                 gap <= gap - 1'b1;
+                gap_done <= gap == 9'd1;
+            end
 
             unique case (action)
                 START: begin
@@ -143,7 +160,6 @@ module playback_source #(
                     block_void <= 1'b1;
                     void_cause <= end_cause;
                     in_block <= 1'b0;
-                    gap <= 9'(GAP_CYCLES);
                 end
                 TAKE_INDEX: begin
                     index <= word;
@@ -163,7 +179,6 @@ module playback_source #(
                     if (tag == TAG_END) begin
                         block_end <= 1'b1;
                         in_block <= 1'b0;
-                        gap <= 9'(GAP_CYCLES);
                     end
                 end
                 default: ;

@@ -46,6 +46,67 @@ into the FIFOs, the arbiter and the event log, came out no faster on three
 seeds, so the staged head was reverted to save its 66 flip-flops. No
 multicycle or false path is used.
 
+## Core clock: playback FIFO read side
+
+In the routed run of the whole design the core clock's worst path ran from
+the core reset through the playback FIFO's head into the playback source's
+decision, back into the FIFO as the pop, and from there through the fetch
+into the FIFO's read pointer, 11 LUT levels. Out of context the same loop was
+the worst core path on seed 1 (6.53 ns, 4.87 ns of it routing):
+
+```
+play_fifo flush state -> read_valid -> source action -> fifo_pop -> take
+  -> fetch -> play_fifo.read_gray CE
+```
+
+Three changes cut it, none of them visible at the FIFO's ports or in the
+core stream:
+
+- The FIFO's fetch no longer looks at this cycle's pop. The RAM's output
+  register holds a fetched word while the head and the spare are both full,
+  so it acts as a third place, and a fetch is decided from registered state
+  alone. A pop every cycle is still served.
+- The read-side reset no longer gates the pop, the fetch and the head. It
+  sets the flush state asynchronously, and the flush lasts longer than the
+  reset's flag, so `flushing` already covers both and the reset only drives
+  asynchronous resets.
+- The source's pop and its symbol-buffer write are decoded from the head and
+  the registers directly instead of from the action, the gap count is
+  reloaded throughout a block (where it is not looked at) and its end is a
+  flop. A `sat -prove` in yosys showed the new pop and write equal to the
+  old action-based ones for every input, and failed as expected on a copy
+  with one term changed.
+
+Same flow and settings as above, on the RTL of this record's commit:
+
+| Seed | clk_core before | clk_core after | clk_mem before | clk_mem after |
+|---|---|---|---|---|
+| 1 | 153.23 MHz | 179.15 MHz | 143.74 MHz | 134.64 MHz |
+| 2 | 153.82 MHz | 167.87 MHz | 142.67 MHz | 139.41 MHz |
+| 3 | 146.58 MHz | 165.62 MHz | 150.35 MHz | 134.88 MHz |
+
+The worst core path on seed 1 is now inside the source, from the FIFO's
+flush state through `read_valid` and the source's decision to a clock
+enable of its own registers (5.58 ns, 8 LUT levels placed within four
+columns, 3.75 ns routing), and no longer reaches the FIFO's pointers. The
+placed unit has 3,110 TRELLIS_COMB and 2,032 TRELLIS_FF against 3,096 and
+2,031.
+
+clk_mem lost 3 to 11% on these seeds although no mem-domain path was
+changed: its worst paths run from the controller's transaction take into the
+event log's grant (seeds 1 and 2) and from the playback FIFO's write side
+into its RAM address (seed 3). A run with the source changes alone and the
+FIFO as before gave 156.72 MHz for clk_core and 137.95 MHz for clk_mem on
+seed 1, so we take the clk_mem loss for placement spread. clk_mem still
+meets its 125 MHz clock by 7.7% on the worst seed, short of the margin of a
+third. The whole design has not been placed and routed again with this
+change.
+
+Every scenario of `mem_bench` prints the same lines before and after the
+change, cycle counts and rates included, and the top-level playback cases
+(`playback_single`, `playback_blocks`, `playback_frequency`) and the reset
+cases still match the model.
+
 ## Area
 
 Placed, seed 1: 3,096 TRELLIS_COMB, 2,031 TRELLIS_FF and 6 DP16KD, against

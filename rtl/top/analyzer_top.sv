@@ -99,8 +99,8 @@ module analyzer_top #(
     );
 
     // Testbench access beside the register bridge, for the cases that do not
-    // go through the pins. The testbench writes these flops through
-    // Verilator's public access; in hardware they only ever hold their reset
+    // go through the pins. The testbench writes these flops through the
+    // simulator's public access; in hardware they only ever hold their reset
     // or initial value. core_regs takes a write on every
     // core clock edge while regs_write is high, counter_address drives the
     // core's counter read port and link_status_select the link receiver's

@@ -1495,7 +1495,7 @@ For every valid symbol the unit takes the decided point and the error of each co
 
 where iI and iQ are the level indices (0 to 3 for -96, -32, 32, 96 in 16-QAM, and 0 and 1 for -64 and 64 in QPSK, which uses points 0, 1, 4 and 5). The level is the slicer's, so p is the point in the frame of the chosen test phase, like the histogram. A component error lies within -119 to 119, 8 bits signed, and its square within 14,161. The block's mode is taken with its first symbol at the core input.
 
-For each of the 16 points the unit keeps the count, the sums of eI and eQ and the sums of eI^2 and eQ^2. Each lane keeps the sums of the block it is binning in a working copy of 16 entries of 119 bits in block RAM (four RAMs a lane). It reads its entry two cycles before the add and registers the word once more, so the RAM's clock-to-out of about 4.3 ns stays off the 63-bit add. That read misses the writes of the two symbols before, and a read that meets a write of the same entry in one cycle returns an undefined word. So when the symbol just before hit the same point, the entry comes from that symbol's registered result, when the one before that did, from a second register holding its result, and otherwise from the RAM. Each of the three registers is reset when it is not the source, so the entry is their OR. A block's first symbol resets all three and sees every entry empty. Every write also goes, a cycle later, into a block RAM of 32 x 119 bits per lane at the entry of the block's set, so when the block ends its sums are already kept there without a copy pass, and the working copy is free for the next block. Both copies have a valid bit per entry, and a block's first symbol clears those of the working copy and of its set, so a voided set needs no clearing. A block uses the set that the histogram allocator gave it, which is never busy in the error-vector unit, because that unit finishes its commit long before the histogram finishes its merge. The kept copy costs 12 RAMs per polarization and saves the second distributed-RAM set and its multiplexers, 2,340 logic cells for both polarizations in place and route. At a valid verdict the three lanes' sums are added and added into the cumulative sums. Each sum saturates at its width and sets the polarization's sticky overflow flag.
+For each of the 16 points the unit keeps the count, the sums of eI and eQ and the sums of eI^2 and eQ^2. Each lane keeps the sums of the block it is binning in a working copy of 16 entries of 119 bits, the low 72 bits in two block RAMs and the other 47 in distributed RAM, because four block RAMs a lane would leave too few for the rest of the design. It reads its entry two cycles before the add and registers the word once more, so the RAM's clock-to-out of about 4.3 ns stays off the 63-bit add. That read misses the writes of the two symbols before, and a read that meets a write of the same entry in one cycle returns an undefined word. So when the symbol just before hit the same point, the entry comes from that symbol's registered result, when the one before that did, from a second register holding its result, and otherwise from the RAM. Each of the three registers is reset when it is not the source, so the entry is their OR. A block's first symbol resets all three and sees every entry empty. Every write also goes, a cycle later, into a block RAM of 32 x 119 bits per lane at the entry of the block's set, so when the block ends its sums are already kept there without a copy pass, and the working copy is free for the next block. Both copies have a valid bit per entry, and a block's first symbol clears those of the working copy and of its set, so a voided set needs no clearing. A block uses the set that the histogram allocator gave it, which is never busy in the error-vector unit, because that unit finishes its commit long before the histogram finishes its merge. The kept copy costs 12 RAMs per polarization and saves the second distributed-RAM set and its multiplexers, 2,340 logic cells for both polarizations in place and route. At a valid verdict the three lanes' sums are added and added into the cumulative sums. Each sum saturates at its width and sets the polarization's sticky overflow flag.
 
 .. list-table:: Word widths
    :header-rows: 1
@@ -1531,7 +1531,7 @@ The cumulative sums are the latest of two snapshot copies, 160 words of 32 bits 
 
 The host clears the cumulative sums with ``EV_CTRL``. The clear waits for a commit in progress, writes zeros into the copy that the host is not reading in 160 cycles, resets its block count, last index and overflow flags and marks it latest. A commit that arrives during a clear waits for it. A core reset during a commit leaves the latest copy as it was, so the block is lost from the sums, and sets ``EV_STATUS`` bit 2, which stays set until the next clear.
 
-Both polarizations pack into 3,948 logic cells (2,786 LUT4, 510 carry cells and 8 distributed-RAM cells of 16 x 4), 4,856 flip-flops, 50 RAMs and 12 multipliers, and meet 120 MHz out of context (``runs/ooc-area-cuts.md``). Per polarization 12 RAMs hold the three lanes' working copies, 12 RAMs the kept copies and one RAM the cumulative snapshots, and six multipliers form the squares. That is about twice the requirements' estimate, because every symbol of every lane updates a 119-bit entry.
+Both polarizations pack into 4,369 logic cells (2,793 LUT4, 510 carry cells and 80 distributed-RAM cells of 16 x 4), 5,138 flip-flops, 38 RAMs and 12 multipliers, and meet 120 MHz out of context (``runs/ooc-area-cuts.md``). Per polarization six RAMs and 36 distributed-RAM cells hold the three lanes' working copies, 12 RAMs the kept copies and one RAM the cumulative snapshots, and six multipliers form the squares. That is about twice the requirements' estimate, because every symbol of every lane updates a 119-bit entry.
 
 Capture ring
 ------------

@@ -33,6 +33,7 @@ module error_vectors (
 
   // Per-block sums: count, sum eI, sum eQ, sum eI^2, sum eQ^2
   localparam int ENTRY = 15 + 23 + 23 + 29 + 29;
+  localparam int BLOCK_BITS = 72;
 
   // Error stage: error and point, then squares and the read of the lane's
   // entry, then the read held once more, then the add and the write. The
@@ -190,7 +191,10 @@ module error_vectors (
 
   for (genvar p = 0; p < 2; p++) begin : planes
     for (genvar l = 0; l < 3; l++) begin : lanes
-      (* ram_style = "block", no_rw_check *) logic [ENTRY-1:0] work [16];
+      // The low 72 bits fill two block RAMs and the rest stays in LUT RAM,
+      // because the design has too few block RAMs for four a lane
+      (* ram_style = "block", no_rw_check *) logic [BLOCK_BITS-1:0] work_block [16];
+      (* ram_style = "distributed" *) logic [ENTRY-1:BLOCK_BITS] work_lut [16];
       logic [15:0]      work_valid;
       logic [15:0]      set_valid [2];
       logic [ENTRY-1:0] read_entry, stored_entry, older_entry, held_entry, new_entry, write_entry;
@@ -212,7 +216,7 @@ module error_vectors (
 
       always_ff @(posedge clk) begin
         if (ce) begin
-          read_entry <= work[point2[p][l]];
+          read_entry <= {work_lut[point2[p][l]], work_block[point2[p][l]]};
           if (!use_work) stored_entry <= '0;
           else stored_entry <= read_entry;
           if (!repeat_older || repeat_last) older_entry <= '0;
@@ -237,7 +241,10 @@ module error_vectors (
       end
 
       always_ff @(posedge clk) begin
-        if (ce && valid4[l]) work[point4[p][l]] <= new_entry;
+        if (ce && valid4[l]) begin
+          work_block[point4[p][l]] <= new_entry[BLOCK_BITS-1:0];
+          work_lut[point4[p][l]] <= new_entry[ENTRY-1:BLOCK_BITS];
+        end
       end
 
       always_ff @(posedge clk or posedge rst) begin

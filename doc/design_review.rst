@@ -2,7 +2,7 @@
 Design review
 =============
 
-Before any design work the architecture was worked through with concrete cases: rates, buffer depths, clock crossings, resources and pins, each followed step by step until it either held or failed. Only faults that a case could show were kept. Each one changed the design or is kept for the reason given. Findings R1 to R13 come from the first pass over the plan. D1 to D17 come from later changes to the architecture, which were worked through the same way, D10 to D17 from the review of the per-cycle phase search, the time-shared frequency path, the link trainer with its eye memory and the floorplan. F1 to F8 were found during the work, by the model's acceptance runs, the Murphi models of the register bridge and the flash update, and the first full-size place and route. F8 is still open.
+Before any design work the architecture was worked through with concrete cases: rates, buffer depths, clock crossings, resources and pins, each followed step by step until it either held or failed. Only faults that a case could show were kept. Each one changed the design or is kept for the reason given. Findings R1 to R13 come from the first pass over the plan. D1 to D18 come from later changes to the architecture, which were worked through the same way, D10 to D17 from the review of the per-cycle phase search, the time-shared frequency path, the link trainer with its eye memory and the floorplan. F1 to F8 were found during the work, by the model's acceptance runs, the Murphi models of the register bridge and the flash update, and the first full-size place and route. F8 is still open.
 
 Severity is blocker (the analyzer gives wrong results or stops in normal use), major (wrong results or a hang after a fault the analyzer must survive) or minor (a limit or a latency, with results still right). The last column names tests that exist now. Where none exists yet, it says so.
 
@@ -165,6 +165,11 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - None
      - None needed. The runs do not use the regions (specification, Floorplan).
      - Trial runs B, E and F of ``runs/trial-2026-12-20-router-floorplan.md``.
+   * - D18
+     - Three 4,096-symbol blocks at the minimum gap, as in the test configuration. The third block's start must wait about 4,100 core cycles for the first block's merge (the histograms' ``start_hold``), while each link side buffers 1,020 words, about 730 core cycles of link data. The link merger does not take the hold, so the third block finds no histogram set: it is left out of the histograms and counted in ``HIST_HOLDS``, while the model commits it. A merger that held the start until the hold fell would overflow both FIFOs and void a good block with cause 11 in every case with three or more short blocks. With 65,536-symbol blocks a hold is needed only after seven voided blocks in a row, and lasts up to about 4,650 core cycles.
+     - Minor
+     - Open. A merger that holds a start only until either FIFO of a side holds 480 words and then starts the block unbinned was built and passes its own link bench scenario, but after a released hold the merger runs up to 960 words behind the link for about 100 us, and a link_r clock stop in that time is voided by length (cause 4) instead of by the heartbeat (cause 7), against the model. It is not landed. Playback honours the hold.
+     - ``statistics_back_to_back.case``, a listed miss (2 of 3 committed blocks merged). The bounded hold's link bench scenario is not committed.
    * - F1
      - A PRBS checker locked after a run of 16 matches. One bit error during acquisition spoils only the two predictions that read it, so t1, t2 and t3 could lock with the wrong bit still in the register and then predicted a wrong stream with 35 to 52% errors. At the acceptance operating points that hit 95 of 1,600 16-QAM tributaries (``runs/accept-2026-12-20.md``).
      - Blocker

@@ -772,12 +772,23 @@ whose start of block came with a cause (2, 3 or 15) writes the start word and,
 in the next cycle, a void mark with that cause. A side in the search writes
 nothing.
 
+The framer registers the training's words, start flag and cause on the way
+in, together with its own copy of the side's link reset, and the FIFO writer
+takes that copy as its reset. The side's reset flop therefore drives one flop
+per framer and none of its logic, so a long route from it ends at a flop.
+Because the reset and the inputs move together, every rule here that counts
+cycles from a link reset holds at the training's output as before. For example,
+a start that the training reports in the first cycle after the link reset is
+taken, and a block cut by the reset is closed by the void mark with cause 9 or
+10.
+
 The framer decides the words of a cycle one cycle before they join its output
 queue of four words, and a word goes straight to the FIFO while that queue is
-empty, so the decision adds no cycle between the pairs and the FIFO. The room
-it decides against comes from the queue count of the cycle before and allows
-for the two words that can be in flight: one more word is taken while the
-queue holds at most one, two while it is empty.
+empty, so the decision adds no cycle between the pairs and the FIFO and the
+input register adds one. The room it decides against comes from the queue
+count of the cycle before and allows for the two words that can be in flight:
+one more word is taken while the queue holds at most one, two while it is
+empty.
 
 The X framer takes the header from the frame pair in block words 0 to 15 and
 checks the sync word and the CRC at word 16. The block ends at the first word,

@@ -9,6 +9,10 @@
 // to the FIFO when the queue is empty. The queue, the words in flight, the
 // open-block flag and a pending mark survive a link reset, so the block that a
 // reset cuts is still closed by a void mark.
+//
+// The inputs and the reset are registered together on the way in, so the
+// framer runs a cycle behind the training with the reset in step, and the
+// side's reset flop drives one local flop instead of the framer's logic.
 module link_framer #(
     parameter bit       IS_X        = 1'b1,
     parameter int       NPAIRS      = 9,
@@ -23,6 +27,7 @@ module link_framer #(
     input  logic                   start,
     input  logic [3:0]             start_cause,
 
+    output logic                   fifo_reset,
     output logic                   fifo_valid,
     output logic [35:0]            fifo_data,
     input  logic                   fifo_ready
@@ -51,6 +56,25 @@ module link_framer #(
         end
         return {i0, q0, i1, q1};
     endfunction
+
+    // Inputs and reset, registered together
+    logic                   reset_q = 1'b1;
+    logic [NPAIRS-1:0][3:0] words_q = '0;
+    logic [NPAIRS-1:0]      words_training_q = '0;
+    logic                   data_words_training_q = 1'b0;
+    logic                   start_q = 1'b0;
+    logic [3:0]             start_cause_q = '0;
+
+    always_ff @(posedge clk) begin
+        reset_q <= rst;
+        words_q <= words;
+        words_training_q <= words_training;
+        data_words_training_q <= data_words_training;
+        start_q <= start;
+        start_cause_q <= start_cause;
+    end
+
+    assign fifo_reset = reset_q;
 
     function automatic logic [35:0] mark(input logic [3:0] cause);
         return {TAG_VOID, 28'd0, cause};
@@ -85,7 +109,7 @@ module link_framer #(
         end
 
     assign total = count + 3'(push_a_q) + 3'(push_b_q);
-    assign fifo_valid = total != '0 && !rst;
+    assign fifo_valid = total != '0 && !reset_q;
     assign fifo_data = line[0];
     assign pop = fifo_valid && fifo_ready;
 
@@ -109,8 +133,8 @@ module link_framer #(
     logic [3:0] end_cause;
 
     always_comb begin
-        all_training = data_words_training;
-        frame_training = IS_X ? words_training[NPAIRS-1] && !in_header : all_training;
+        all_training = data_words_training_q;
+        frame_training = IS_X ? words_training_q[NPAIRS-1] && !in_header : all_training;
         cut_short = !at_end && frame_training;
         header_bad = IS_X && (header_short || !header_ok);
         end_cause = header_bad ? 4'd1 : at_end ? (frame_training ? 4'd0 : 4'd5) : 4'd4;
@@ -123,7 +147,7 @@ module link_framer #(
         push_a = 1'b0;
         push_b = 1'b0;
         word_a = mark(pending_cause);
-        word_b = {TAG_DATA, pack(words[7:0])};
+        word_b = {TAG_DATA, pack(words_q[7:0])};
         next_active = active;
         next_open = open;
         next_pending = pending;
@@ -141,7 +165,7 @@ module link_framer #(
             next_open = 1'b0;
         end
 
-        if (start) begin
+        if (start_q) begin
             // A start inside a block cuts it short. A start with a cause is
             // followed by its void mark in the next cycle.
             next_active = 1'b0;
@@ -153,10 +177,10 @@ module link_framer #(
                 push_b = 1'b1;
                 word_b = {TAG_START, 32'd0};
                 next_open = 1'b1;
-                next_active = start_cause == '0;
-                if (start_cause != '0) begin
+                next_active = start_cause_q == '0;
+                if (start_cause_q != '0) begin
                     next_pending = 1'b1;
-                    next_pending_cause = start_cause;
+                    next_pending_cause = start_cause_q;
                 end
             end else begin
                 // No room for the start: it follows as soon as there is,
@@ -202,7 +226,7 @@ module link_framer #(
     end
 
     always_ff @(posedge clk) begin
-        if (rst) begin
+        if (reset_q) begin
             active <= 1'b0;
             position <= '0;
             at_end <= 1'b0;
@@ -228,7 +252,7 @@ module link_framer #(
 
             // Position and its landmarks: header words 0 to 15, index
             // words 4 to 11, the header check at 16 and the nominal end
-            if (start) begin
+            if (start_q) begin
                 position <= '0;
                 at_end <= 1'b0;
                 in_header <= 1'b1;
@@ -248,9 +272,9 @@ module link_framer #(
             end
 
             if (IS_X && data_push && in_header)
-                header <= {header[59:0], words[NPAIRS-1]};
+                header <= {header[59:0], words_q[NPAIRS-1]};
             if (IS_X && data_push && in_index)
-                crc <= crc_nibble(crc, words[NPAIRS-1]);
+                crc <= crc_nibble(crc, words_q[NPAIRS-1]);
             if (IS_X && header_last) begin
                 header_ok <= header[63:48] == 16'hB5A3 && header[15:0] == crc;
                 index <= header[47:16];

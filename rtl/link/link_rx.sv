@@ -134,7 +134,7 @@ module link_rx #(
     logic [8:0][7:0] left_width;
     logic [8:0][1:0] left_slip, left_delay;
     logic [7:0]      left_realigns, left_restarts;
-    logic            x_write_valid, x_write_ready;
+    logic            x_write_reset, x_write_valid, x_write_ready;
     logic [35:0]     x_write_data;
 
     link_train #(.NPAIRS(9), .WATCHDOG(WATCHDOG), .MISS_CAUSE(4'd2)) u_train_l (
@@ -148,7 +148,7 @@ module link_rx #(
     link_framer #(.IS_X(1'b1), .NPAIRS(9), .BLOCK_WORDS(BLOCK_WORDS), .RESET_CAUSE(4'd9)) u_framer_x (
         .clk(sclk_l), .rst(rst_link_l), .words(left_words), .words_training(left_words_training), .data_words_training(left_data_training),
         .start(left_start), .start_cause(left_cause),
-        .fifo_valid(x_write_valid), .fifo_data(x_write_data), .fifo_ready(x_write_ready));
+        .fifo_reset(x_write_reset), .fifo_valid(x_write_valid), .fifo_data(x_write_data), .fifo_ready(x_write_ready));
 
     // Right side
     logic [7:0][3:0] right_words;
@@ -162,7 +162,7 @@ module link_rx #(
     logic [7:0][7:0] right_width;
     logic [7:0][1:0] right_slip, right_delay;
     logic [7:0]      right_realigns, right_restarts;
-    logic            y_write_valid, y_write_ready;
+    logic            y_write_reset, y_write_valid, y_write_ready;
     logic [35:0]     y_write_data;
 
     link_train #(.NPAIRS(8), .WATCHDOG(WATCHDOG), .MISS_CAUSE(4'd3)) u_train_r (
@@ -176,7 +176,7 @@ module link_rx #(
     link_framer #(.IS_X(1'b0), .NPAIRS(8), .BLOCK_WORDS(BLOCK_WORDS), .RESET_CAUSE(4'd10)) u_framer_y (
         .clk(sclk_r), .rst(rst_link_r), .words(right_words), .words_training(right_words_training), .data_words_training(right_data_training),
         .start(right_start), .start_cause(right_cause),
-        .fifo_valid(y_write_valid), .fifo_data(y_write_data), .fifo_ready(y_write_ready));
+        .fifo_reset(y_write_reset), .fifo_valid(y_write_valid), .fifo_data(y_write_data), .fifo_ready(y_write_ready));
 
     // FIFOs
     logic [1:0][35:0] x_words, y_words;
@@ -185,14 +185,14 @@ module link_rx #(
     logic             x_flush, y_flush, x_flush_busy, y_flush_busy;
 
     link_fifo_pair u_fifo_x (
-        .wclk(sclk_l), .wrst(rst_link_l),
+        .wclk(sclk_l), .wrst(x_write_reset),
         .write_valid(x_write_valid), .write_data(x_write_data), .write_ready(x_write_ready),
         .rclk(clk_core), .rrst(rst_core),
         .read_words(x_words), .read_kinds(x_kinds), .read_count(x_count), .read_pop(x_pop),
         .flush_start(x_flush), .flush_busy(x_flush_busy));
 
     link_fifo_pair u_fifo_y (
-        .wclk(sclk_r), .wrst(rst_link_r),
+        .wclk(sclk_r), .wrst(y_write_reset),
         .write_valid(y_write_valid), .write_data(y_write_data), .write_ready(y_write_ready),
         .rclk(clk_core), .rrst(rst_core),
         .read_words(y_words), .read_kinds(y_kinds), .read_count(y_count), .read_pop(y_pop),

@@ -39,3 +39,32 @@ They run from the gap and run flags through the mode-dependent step, search and 
 ## Checks
 
 `make link-unit` (21 of 21), `make link-selftest` and `make tb-run` (65 passed, `statistics_back_to_back` the one listed miss) pass on the final receiver. Every link bench scenario on seed 1, and `initial` and `gaps` on seeds 1 to 7, give the same records at the same picoseconds and the same training-mode changes at the same link cycles as commit 1c13d28, so no cycle count in the specification moved. A bounded model check of the old framer against the split one (first exact-count version, every input free, from a link reset) ran without a difference to 11 cycles and was stopped there, so it does not cover the final framer or a whole block. No routed run of the whole device was made, so the IOLOGIC-to-fabric paths are still unchecked.
+
+## Local copies of the link resets
+
+A routed run of the whole design (commit 5b73895, `--placer static --router router1`, seed 1) gave sclk_l 122.0 MHz and sclk_r 132.1 MHz against 125 MHz. Both worst paths started at the side's reset flop (`link.rst_link_l`, `link.rst_link_r`), which is placed near the device centre, and crossed the device (4.3 ns of routing on the left, 3.7 ns on the right) into the framer's block state (`at_end`, `next_active`, `open`) and on to the reset input of `pending_cause`. The framer used the reset as a logic input, and the FIFO writer gated its ready flag with it.
+
+Each framer now registers its reset together with the training's words, start flag and cause, and hands the registered reset to its FIFO writer. The side's reset flop drives one flop and nothing else, and every use of the reset in logic comes from the framer's own copy. Because the reset and the inputs move together, the framer behaves as before, one link cycle later: a start in the first cycle after the reset is still taken and a block cut by the reset still ends with cause 9 or 10. The pairs-to-FIFO latency grows by one link cycle, which the specification now states. The training controller, the only other link-domain logic, uses no reset.
+
+Out of context the reset is an input port, which nextpnr does not time, so the run below cannot show the reset path itself. It shows that the change costs no Fmax elsewhere. The same three training-controller paths limit both link clocks before and after, and the framer has no path on the list. The "before" run is commit 9ccee14 again and gives the figures of this round exactly.
+
+| Seed | link_l before | link_l after | link_r before | link_r after | core before | core after |
+|---|---|---|---|---|---|---|
+| 1 | 163.32 | 164.45 | 160.28 | 157.80 | 142.78 | 141.72 |
+| 2 | 149.23 | 157.65 | 166.47 | 167.95 | 132.43 | 125.87 |
+| 3 | 161.45 | 156.94 | 152.95 | 153.35 | 141.74 | 140.15 |
+| target | 166.7 | 166.7 | 166.7 | 166.7 | 120.0 | 120.0 |
+
+```
+after, sclk_l seed 2  reference > ... > cause_q                6.34 ns
+after, sclk_r seed 3  in_window > ... > probe_state            6.52 ns
+after, sclk_l seed 3  probe_width_q > ... > follow             6.37 ns
+```
+
+The receiver went from 6,166 to 6,110 LUT4 and from 5,449 to 5,531 flip-flops (673 CCU2C and 6 DP16KD both times), the 82 flip-flops being the two input registers.
+
+`make link-unit` (21 of 21), `make link-selftest` and `make tb-run` (68 passed, `statistics_back_to_back` the one listed miss) pass with the change, among them `reset_link_l`, `reset_link_r`, `reset_link_l_gap`, `reset_link_r_gap` and `review_link_r_reset_across_blocks`.
+
+The simpler fix, a registered reset in front of an unchanged framer, was built as a trial copy to see which check holds the start rule. It drops a start in the first cycle after the reset, and the link bench's `reset_edge_l` and `reset_edge_r` scenarios fail on it ("block 1002 void with cause 12, expected valid"), while the five top-level reset cases above all pass on it. Those cases therefore do not reach that cycle, and the link bench is the only check of the rule.
+
+The routed run of the whole design was not repeated, so the gain on the two link clocks at full size is still to be shown by the next `make pnr-full`.

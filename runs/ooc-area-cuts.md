@@ -64,7 +64,7 @@ The whole design was not placed and routed with these changes. The error vectors
 
 ## Working copies and the lag-64 delay in block RAM
 
-The whole design packed into 60,027 of 83,640 logic cells at commit 5b73895 with 59 of the 208 block RAMs free. A distributed-RAM cell of 16 x 4 costs four logic cells after packing, so the two largest LUT RAMs were moved into block RAM: the error vectors' working copies (188 cells of 16 x 4 for both planes) and the frequency estimator's lag-64 delay (28 cells a polarization). The measurements use the same commands as above: `synth_ecp5 -nowidelut -noflatten` with the hierarchy kept for LUT4, CCU2C and DPR16X4, a pack of the flattened synthesis for the packed figure, and `flow/ooc.sh UNIT TOP 120 3` for timing.
+The whole design packed into 60,027 of 83,640 logic cells at commit 5b73895. A distributed-RAM cell of 16 x 4 costs four logic cells after packing, so the two largest LUT RAMs were moved into block RAM: the error vectors' working copies (188 cells of 16 x 4 for both planes) and the frequency estimator's lag-64 delay (28 cells a polarization). The measurements use the same commands as above: `synth_ecp5 -nowidelut -noflatten` with the hierarchy kept for LUT4, CCU2C and DPR16X4, a pack of the flattened synthesis for the packed figure, and `flow/ooc.sh UNIT TOP 120 3` for timing.
 
 ### Error vectors (commit 4afab24)
 
@@ -77,6 +77,10 @@ routing   1.31  6.57 Net planes[0].lanes[1].$28.sums_CCU2C_S1_25_B0
 
 The RAM is now read a cycle earlier (from stage 2, beside the squares) and its word registered once more before the add. That read misses the writes of the two symbols before it. The entry written by the symbol just before is taken from `write_entry`, which already held every result for the kept copy, and the one written by the symbol before that from a new register, `older_entry`. A read that meets a write of the same entry in one cycle is undefined in the RAM (`no_rw_check`), and exactly in that case the read is not used. The three sources are registers that are reset when they are not chosen, so the entry is their OR and the repeated increment of the old design is gone. The OR costs a LUT a bit (714 LUT4 for the six lanes) and `older_entry` 714 flip-flops, 420 more in all once the repeated increment's registers are gone, so the saving is about half of the 1,300 cells the distributed RAM took.
 
+### Error vectors with two block RAMs a lane (commit 3728040)
+
+A pack of the whole design at commit ece178c (a clean export, `make pack`) came to 210 of the 208 block RAMs and 60,924 logic cells (72.8%). Without the 28 block RAMs above the design held 182, so four a lane for the working copies did not fit. The low 72 bits of each entry now fill two block RAMs and the other 47 bits stay in distributed RAM (12 cells of 16 x 4 a lane), read and written beside them with the same timing, so the forwarding is unchanged. That gives 12 block RAMs back and keeps 236 of the 657 cells. A pack of a clean export of commit 3728040 uses 198 of the 208 block RAMs and 61,344 logic cells (73.3%), with the other units' changes since ece178c.
+
 ### Frequency estimator (commit 25e6b51)
 
 The lag-64 operand pair is the one 32 cycles back. The 32-word LUT RAM was written and read at one address. The block RAM has 64 words, is read 31 entries behind the write (address plus 33) and registered once more, so both ports never meet at one address, the delay stays 32 cycles and the RAM's clock-to-out ends at a flip-flop. The lag-64 terms only count from a block's 64th symbol, as before.
@@ -87,19 +91,20 @@ The lag-64 operand pair is the one 32 cycles back. The 32-word LUT RAM was writt
 |---|---|---|---|---|---|---|---|---|
 | error_vectors, both planes | before (5b73895) | 2,032 | 660 | 188 | 4,605 | 4,436 | 26 | 12 |
 | | working copies in block RAM (4afab24) | 2,786 | 510 | 8 | 3,948 | 4,856 | 50 | 12 |
+| | two block RAMs a lane, 47 bits in LUT RAM | 2,793 | 510 | 80 | 4,369 | 5,138 | 38 | 12 |
 | frequency_estimator, one polarization | before (5b73895) | 315 | 550 | 28 | 1,828 | 2,993 | 2 | 28 |
 | | lag-64 delay in block RAM (25e6b51) | 258 | 550 | 0 | 1,603 | 2,994 | 4 | 28 |
 
-The error vectors give back 657 packed logic cells for 24 block RAMs, and the two estimators 2 x 225 = 450 for 4, 1,107 cells in all (1.3% of the device) for 28 of the 59 free block RAMs. By the count of `make area` (LUT4 + 2 CCU2C + 4 DPR16X4) the error vectors fall only from 4,104 to 3,838, because the OR of the three sources shows as LUT4 while the read multiplexing of the distributed RAM was hidden in its cells. The estimator falls from 1,527 to 1,358.
+With four block RAMs a lane the error vectors gave back 657 packed logic cells for 24 block RAMs, and with two they give back 236 for 12. The two estimators give back 2 x 225 = 450 for 4, so 686 cells in all (0.8% of the device) for 16 block RAMs. By the count of `make area` (LUT4 + 2 CCU2C + 4 DPR16X4) the error vectors fall only from 4,104 to 3,838, because the OR of the three sources shows as LUT4 while the read multiplexing of the distributed RAM was hidden in its cells. The estimator falls from 1,527 to 1,358.
 
 Fmax in MHz at 120 MHz, seeds 1, 2 and 3:
 
 | Unit | Before | After |
 |---|---|---|
-| error_vectors | 144.09, 144.76, 148.72 (6f725ff, above) | 128.62, 128.32, 124.63 (4afab24) |
+| error_vectors | 144.09, 144.76, 148.72 (6f725ff, above) | 128.62, 128.32, 124.63 (4afab24), 123.44, 117.65, 132.47 (two block RAMs a lane) |
 | frequency_estimator | 124.50, 122.64, 124.01 (`runs/ooc-frequency-path.md`) | 121.88, 125.16, 122.87 (25e6b51) |
 
-The error vectors' worst path on seed 1 is the commit engine's phase through the value choice into `lane_value` (7.78 ns, 1.08 ns logic and 6.30 ns routing), not the new lane path. The estimator's worst path is still the window buffer's RAM output into the pair's I+Q adder (7.99 to 8.21 ns, 5.3 ns of it logic).
+The error vectors' worst path on seed 1 at 4afab24 is the commit engine's phase through the value choice into `lane_value` (7.78 ns, 1.08 ns logic and 6.30 ns routing), not the new lane path. With two block RAMs a lane, seed 2 misses 120 MHz on the same path (8.50 ns, 1.48 ns logic and 7.02 ns routing), which still leaves 2.6 ns at the 90 MHz core clock. The estimator's worst path is still the window buffer's RAM output into the pair's I+Q adder (7.99 to 8.21 ns, 5.3 ns of it logic).
 
 ```
 error_vectors, seed 1:        Max frequency for clock 'clk': 128.62 MHz (PASS at 120.00 MHz)
@@ -110,8 +115,8 @@ frequency_estimator, seed 1:  Max frequency for clock 'clk': 121.88 MHz (PASS at
 
 - `make stats-unit stats-unit-selftest` pass, 8 scenarios. With the entry of the symbol just before left out, the bench fails (180 snapshot words differ in block 0), and with the entry of the symbol before that left out it fails too (182 words).
 - `make chain-unit chain-unit-selftest chain-solver` pass (18 of 18 scenarios, 167 solver cases). With the read 30 entries behind the write (a delay of 31 cycles) `chain-unit` fails in five scenarios.
-- `make tb-run` with the eight statistics cases, `smoke` and `playback_blocks` after 4afab24: 9 passed, `statistics_back_to_back` the listed miss. After 25e6b51, seven cases of the chain and statistics passed, and then every case: 68 passed, `statistics_back_to_back` the listed miss, 0 failed (69 cases in 124 s with 3 jobs).
-- `make lint` fails at both commits on a comment in `rtl/top/analyzer_top.sv` from commit 26d6cee that Verilator reads as a pragma (`BADVLTPRAGMA`, line 103). With that one word changed in a clean export, lint passes, and the tb-run figures after 25e6b51 come from that export.
+- `make tb-run` with the eight statistics cases, `smoke` and `playback_blocks` after 4afab24: 9 passed, `statistics_back_to_back` the listed miss. With two block RAMs a lane (3728040), `make stats-unit stats-unit-selftest` pass again, and the same ten cases give 9 passed and the same listed miss. After 25e6b51, seven cases of the chain and statistics passed, and then every case: 68 passed, `statistics_back_to_back` the listed miss, 0 failed (69 cases in 124 s with 3 jobs).
+- `make lint` failed at 4afab24 and 25e6b51 on a comment in `rtl/top/analyzer_top.sv` from commit 26d6cee that Verilator read as a pragma (`BADVLTPRAGMA`, line 103), and the top-level testbench did not build. With that one word changed in a clean export, lint passed, and the tb-run figures after 25e6b51 come from that export. Commit 9f08955 changed the word, and lint passes at 3728040.
 
 ### Not done
 

@@ -1330,8 +1330,8 @@ Units more than half again over their estimate are listed here with where the ar
 * The LVDS receiver (6,839 against 2,800) holds, per side, the training with its eye memory and serial scan (about 1,800 cells), the framer with its header CRC and void causes, and two FIFOs with Gray pointers and a tag decode for the merger. The per-pair sweep trackers were replaced by the eye memory (7,550 to 7,314 cells in the unit's own synthesis), and the rest was spent on registered decisions to meet the link clocks (``runs/ooc-link-2.md``).
 * The frequency path (5,710 against 3,600, and 74 multipliers against 36) works its window at two symbols a cycle with 14 multipliers per product lane, because one lane at one symbol a cycle cannot keep up with back-to-back short blocks (design review D9). Time sharing took it from 10,560 cells and 102 multipliers (``runs/ooc-frequency-path.md``).
 * The slip detectors, decoders and PRBS checkers (5,825 against 3,800) carry the four-rotation search of non-differential mode and the counting stage's 512-cycle error history. Bit-exact cuts saved 882 cells (``runs/ooc-freq-decoder-counter.md``).
-* The error-vector statistics (4,106 against 2,400) update a 119-bit entry for every symbol of every lane. Keeping each block's sums in block RAM and sharing carry chains took them from 7,421 cells (``runs/ooc-stats.md``, ``runs/ooc-area-cuts.md``).
-* The histograms use 80 block RAMs against 48 (and the error vectors 26 against 4), because each bank is five 4,096 x 4 RAMs side by side, which saved about 2,300 cells of read multiplexers. The whole design uses 181 of the 208 block RAMs.
+* The error-vector statistics update a 119-bit entry for every symbol of every lane. Keeping each block's sums in block RAM and sharing carry chains took them from 7,421 cells, and the working copies keep 72 bits of each entry in two block RAMs a lane and 47 in distributed RAM, because four a lane would exceed the device's block RAMs (``runs/ooc-stats.md``, ``runs/ooc-area-cuts.md``).
+* The histograms use 80 block RAMs against 48 (and the error vectors 38 against 4), because each bank is five 4,096 x 4 RAMs side by side, which saved about 2,300 cells of read multiplexers. A pack at commit 3728040 uses 198 of the 208 block RAMs.
 
 Floorplan
 ---------

@@ -37,6 +37,7 @@ build/synth/analyzer.json: build/synth/inputs.sha
 		{ rm -f $@; tail -n 30 build/synth/synth.log; echo "synth: Yosys failed, log in build/synth/synth.log"; exit 1; }
 
 synth: build/synth/analyzer.json
+	@set -o pipefail; python3 flow/report.py synth build/synth/synth.log | tee build/synth/report.txt
 
 # Per-unit area with the hierarchy kept (about 5 minutes); make full fails when
 # the logic is over the specification's 70% of the device
@@ -53,7 +54,6 @@ build/area/analyzer_hier.json: build/area/inputs.sha
 
 area: build/area/analyzer_hier.json
 	@set -o pipefail; python3 flow/area.py --limit $(AREA_LIMIT) $< | tee build/area/area.rst
-	@set -o pipefail; python3 flow/report.py synth build/synth/synth.log | tee build/synth/report.txt
 
 # Clock crossings of the synthesized netlist; the routed delays are checked by pnr-full
 cdc: build/synth/analyzer.json

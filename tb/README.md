@@ -76,11 +76,11 @@ These lines are read by the harness and taken out before the model parses the ca
 |---|---|
 | `statistics_back_to_back.case` | Three 4,096-symbol blocks at the minimum gap: a block is shorter than a merge, so the third starts while no set is free, and the link source does not take the histograms' start hold. Only 2 of the 3 committed blocks are merged. |
 
-The four-state run (`make tb-icarus`, not in CI) fails at commit 5a143e6: `trigger_out`, `flash_mosi` and the tristate control of `reboot_n` are unknown in all 3,939 checks after every domain has left reset, which points at flops of the capture ring's trigger pulse, the flash writer's shifter and its reboot timer that no reset or configuration value reaches in the elaborated RTL. Its Icarus compilation takes about 40 minutes.
+The four-state run (`make tb-icarus`, not in CI) fails at commits 25e6b51 and 4babf9a: `trigger_out`, `flash_mosi` and the tristate control of `reboot_n` are unknown in all 3,939 checks after every domain has left reset, although every flop behind them has a reset or a configuration value in the RTL since commits be45869 and 50de906; the source of the unknown value was not found. Its Icarus compilation takes about 40 minutes.
 
 ## Last runs
 
-At commit e976888 the coverage build ran every case: 67 passed and 2 listed misses missed (`statistics_back_to_back` and `review_reference_word_after_steady_run`); the capture cases came later, after the drain was connected, and line coverage of `rtl/` is 91.0% (5,593 of 6,146 lines). The lowest files are the capture drain (44.6%), the capture ring (59.7%) and the core and mem register files, whose unbuilt or unused registers no case reads. The netlist smoke run was not repeated after the new units came into the top.
+In the full-size run at commit 4babf9a the coverage build ran 72 cases, 71 passed and 1 listed miss missed, and line coverage of `rtl/` was 93.7%. At commit e976888 the coverage build ran every case: 67 passed and 2 listed misses missed (`statistics_back_to_back` and `review_reference_word_after_steady_run`); the capture cases came later, after the drain was connected, and line coverage of `rtl/` is 91.0% (5,593 of 6,146 lines). The lowest files are the capture drain (44.6%), the capture ring (59.7%) and the core and mem register files, whose unbuilt or unused registers no case reads. The netlist smoke run (`make tb-smoke-netlist`) fails at commit 4babf9a before the first clock: the `DP16KD` model covers only the 36-bit pseudo dual port and 18-bit ports, and the histogram banks use 4,096 x 4 ports.
 
 ## Not yet testable
 

@@ -1235,7 +1235,7 @@ That is 84 ports on 102 of the 259 pins. Banks 2, 3, 6 and 7 run at 2.5 V and ba
 Area and device budget
 ----------------------
 
-The design must leave room to route. A first whole-design run at 82% of the logic cells did not route with either router (``runs/full-2026-12-20-b8e1b246f7.md``), so the whole design, every unit included, is held to about 70% of the 83,640 logic cells (58,500 TRELLIS_COMB). ``make area`` synthesizes the whole design with its hierarchy kept (``flow/area.ys``) and ``flow/area.py`` counts each unit's cells, with a CCU2C as two logic cells and a distributed-RAM cell as four, the way nextpnr packs them. The target fails when the total is over 70%. The table is that output for commit 4566901, beside the requirements' estimates, and is brought up to date at each landing. RAM and multiplier estimates are in parentheses. Synthesis with the hierarchy kept optimizes less across module boundaries than the flat synthesis that place and route uses, so its totals run a little higher than the packed netlist's.
+The design must leave room to route. A first whole-design run at 82% of the logic cells did not route with either router (``runs/full-2026-12-20-b8e1b246f7.md``), so the whole design, every unit included, is held to about 70% of the 83,640 logic cells (58,500 TRELLIS_COMB). ``make area`` synthesizes the whole design with its hierarchy kept (``flow/area.ys``) and ``flow/area.py`` counts each unit's cells, with a CCU2C as two logic cells and a distributed-RAM cell as four, the way nextpnr packs them. The target fails when the total is over 70%. The table is that output for commit 4babf9a (the full-size run ``runs/full-2026-12-21-4babf9aeae.md``), beside the requirements' estimates, and is brought up to date at each landing. RAM and multiplier estimates are in parentheses. Synthesis with the hierarchy kept counts differently from the flat synthesis that place and route uses: at the same commit the packed netlist holds 61,276 TRELLIS_COMB (73.3%), over the limit, because nextpnr adds feed-through cells for carry chains and LUT RAMs that the count of synthesized cells does not see. The packed figure is the one that decides routability.
 
 .. list-table::
    :header-rows: 1
@@ -1248,82 +1248,83 @@ The design must leave room to route. A first whole-design run at 82% of the logi
      - MULT18X18D (estimate)
    * - LVDS receiver, block framer, FIFOs
      - 2,800
-     - 6,839
-     - 5,195
+     - 7,397
+     - 5,419
      - 6 (4)
      - 0 (0)
    * - Frequency-offset estimators, derotators (2)
      - 3,600
-     - 5,710
-     - 8,355
-     - 16 (4)
+     - 5,376
+     - 8,357
+     - 20 (4)
      - 74 (36)
    * - Phase-search lanes (6)
      - 27,600
-     - 17,932
+     - 17,920
      - 16,230
      - 10 (12)
      - 18 (24)
    * - Slip detectors, decoders, PRBS checkers (2)
      - 3,800
-     - 5,825
+     - 5,857
      - 3,330
      - 2 (2)
      - 0 (0)
    * - Constellation histograms (2)
      - 2,600
-     - 2,981
+     - 2,950
      - 1,515
      - 80 (48)
      - 0 (0)
    * - Error-vector statistics (2)
      - 2,400
-     - 4,106
-     - 4,436
-     - 26 (4)
+     - 4,131
+     - 5,138
+     - 38 (4)
      - 12 (24)
    * - Capture ring, trigger
      - 1,500
-     - 1,644
+     - 1,679
      - 1,620
      - 32 (32)
      - 0 (0)
    * - SDRAM controller, playback, event log
      - 3,000
-     - 3,321
-     - 2,032
+     - 3,322
+     - 2,033
      - 6 (8)
      - 0 (0)
    * - Ethernet MAC, register bridge, flash writer
      - 3,600
-     - 4,611
-     - 3,097
+     - 4,494
+     - 3,327
      - 2 (8)
      - 0 (0)
    * - Chain control, verdicts, records, counters
      - none
-     - 4,261
-     - 3,160
+     - 4,309
+     - 3,196
      - 1 (none)
      - 0 (none)
    * - Clocks, resets, core registers, I/O
      - none
-     - 643
-     - 211
-     - 0 (none)
+     - 1,041
+     - 404
+     - 1 (none)
      - 0 (none)
    * - Total
      - 50,900
-     - 57,873
-     - 49,181
-     - 181 (122)
+     - 58,476
+     - 50,569
+     - 198 (122)
      - 104 (84)
    * - Share of the device
      - 61%
-     - 69.2%
-     - 58.8%
-     - 87%
+     - 69.9%
+     - 60.5%
+     - 95%
      - 67%
+
 
 Units more than half again over their estimate are listed here with where the area goes.
 

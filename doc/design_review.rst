@@ -2,7 +2,7 @@
 Design review
 =============
 
-Before any design work the architecture was worked through with concrete cases: rates, buffer depths, clock crossings, resources and pins, each followed step by step until it either held or failed. Only faults that a case could show were kept. Each one changed the design or is kept for the reason given. Findings R1 to R13 come from the first pass over the plan. D1 to D18 come from later changes to the architecture, which were worked through the same way, D10 to D17 from the review of the per-cycle phase search, the time-shared frequency path, the link trainer with its eye memory and the floorplan. F1 to F8 were found during the work, by the model's acceptance runs, the Murphi models of the register bridge and the flash update, and the first full-size place and route. F8 is still open.
+Before any design work the architecture was worked through with concrete cases: rates, buffer depths, clock crossings, resources and pins, each followed step by step until it either held or failed. Only faults that a case could show were kept. Each one changed the design or is kept for the reason given. Findings R1 to R13 come from the first pass over the plan. D1 to D18 come from later changes to the architecture, which were worked through the same way, D10 to D17 from the review of the per-cycle phase search, the time-shared frequency path, the link trainer with its eye memory and the floorplan. F1 to F8 were found during the work, by the model's acceptance runs, the Murphi models of the register bridge and the flash update, and the first full-size place and route. F8 is partly fixed: the design now routes, but its timing is open.
 
 Severity is blocker (the analyzer gives wrong results or stops in normal use), major (wrong results or a hang after a fault the analyzer must survive) or minor (a limit or a latency, with results still right). The last column names tests that exist now. Where none exists yet, it says so.
 
@@ -208,8 +208,8 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
    * - F8
      - The recovery chain and the link receiver are far over their logic budget. Without the SDRAM controller, the Ethernet unit, the histograms and the capture ring the design already fills 80 to 81% of the logic cells (66,976 and 67,912), each phase search holds about 32,600 placed cells, and routing did not converge (``runs/full-2026-12-20-2fd8dc0d98.md``, ``runs/full-2026-12-20-7acc0653d9.md``).
      - Blocker
-     - Open. The logic must shrink towards its budget, the phase searches and the frequency solver first, before a routed run is worth its time.
-     - make pnr-full, which has not passed. The out-of-context records (``runs/ooc-*.md``) follow the units one at a time.
+     - Partly fixed. The per-cycle L1 phase search, the time-shared frequency path, the eye memory of the link trainer and a round of bit-exact cuts brought the whole design, every unit included, to 73.3% of the logic cells packed (69.9% with the hierarchy kept), and router1 then routes it. Timing is still open: on the committed seed the core clock reaches 89.29 MHz and the mem clock 92.61 MHz, with long routes between units placed far apart as the worst paths (``runs/full-2026-12-21-4babf9aeae.md``).
+     - make pnr-full (``runs/full-2026-12-21-4babf9aeae.md``), which has not passed; make area. The out-of-context records (``runs/ooc-*.md``) follow the units one at a time.
 
 Planned bridge and flash cases
 ------------------------------

@@ -253,7 +253,7 @@ module analyzer_core #(
     logic [3:0] count;
     count = reset_claim ? 4'd0 : blocks_open;
     if (!rst && ce && new_block && count != 4'hf) count = count + 4'd1;
-    if (!rst && record_done && count != 4'd0) count = count - 4'd1;
+    if (record_done && count != 4'd0) count = count - 4'd1;
     blocks_open <= count;
   end
 
@@ -293,8 +293,7 @@ module analyzer_core #(
 
   always_ff @(posedge clk) begin
     if (fetch) read_pointer <= read_pointer + 10'd1;
-    // the writer's state is unknown until the first clock edge of its reset
-    if (group_end && !rst) commit_pointer <= write_pointer + 10'd1;
+    if (group_end) commit_pointer <= write_pointer + 10'd1;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -404,6 +403,18 @@ module analyzer_core #(
 
       default: ;
     endcase
+
+    // The writer's state is unknown until the first clock edge of its reset,
+    // so nothing it decodes acts while the reset is high
+    if (rst) begin
+      write_word = 1'b0;
+      group_end = 1'b0;
+      record_done = 1'b0;
+      reset_record_done = 1'b0;
+      verdict_pop = 1'b0;
+      x_log_pop = 1'b0;
+      y_log_pop = 1'b0;
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -538,8 +549,8 @@ module analyzer_core #(
   logic [31:0] add_index;
 
   always_ff @(posedge clk) begin
-    add_block <= !rst && record_done && (state == BLOCK_RECORD);
-    add_void <= !rst && ((record_done && state == VOID_RECORD) || reset_record_done);
+    add_block <= record_done && (state == BLOCK_RECORD);
+    add_void <= (record_done && state == VOID_RECORD) || reset_record_done;
     add_cause <= reset_record ? 4'd13 : current.cause;
     add_index <= current.index;
     for (int p = 0; p < 2; p++) begin

@@ -75,7 +75,7 @@ cdc-selftest:
 		test -n "$$expect" || { echo "$$case: no expect line"; exit 1; }; \
 		yosys -q -p "read_slang $$case --top cdc_case; synth_ecp5 -nowidelut -json build/cdc-selftest/$$name.json" \
 			>build/cdc-selftest/$$name.log 2>&1 || { echo "$$case: Yosys failed"; exit 1; }; \
-		(cd flow && python3 cdc.py netlist ../build/cdc-selftest/$$name.json) >build/cdc-selftest/$$name.txt 2>&1; \
+		python3 flow/cdc.py netlist build/cdc-selftest/$$name.json >build/cdc-selftest/$$name.txt 2>&1; \
 		code=$$?; \
 		case $$name in cdc_good_*) want=0;; *) want=1;; esac; \
 		test $$code -eq $$want || { cat build/cdc-selftest/$$name.txt; echo "$$case: exit $$code, expected $$want"; exit 1; }; \

@@ -2883,7 +2883,7 @@ Around a core reset requested by a case, the harness writes a wrong mode (bit 0 
 
 The board around the device is modelled in ``tb/models``: an SDR SDRAM with the figures of `Device figures`_, an RGMII PHY with its receive delay on, and the configuration SPI flash of the flash layout with the device's choice of image at configuration. They check the device's side of each interface (SDRAM command timing, start-up order and refresh interval, RGMII setup and hold and frame format, SPI timing and command rules), and a violation fails the case. In the harness the flash busy times are a thousandth of the assumed figures, and a case that talks to the bridge starts the PHY reset timer at its end value, so that neither 0.15 s erases nor the 10 ms PHY reset are simulated in full. A power cut leaves every page of a cut erase as it was, erased or garbage, and a cut program garbage in its page. The reset pin stands in for a power cycle or reconfiguration, which only hardware shows.
 
-Lines of a case that the harness reads are taken out before the model parses it: ``statistics compare`` compares both histogram copies bin by bin after every merge and the error-vector snapshot word by word after every commit, ``host`` runs a scenario through the register bridge, ``link off`` leaves the link pins still for bridge and flash cases, and ``known_issue`` marks a listed miss, which the runner reports while it fails and fails once it passes. The host resends a request after 400 us of simulated time and after a busy answer 20 us later, and gives up after four resends. Past sequence number 0xFFFF_FFFF it opens a new session with a new host nonce. The bridge case of the sequence end lowers the testbench host's last sequence number to 3, because the bridge's numbers cannot be driven to 0xFFFF_FFFF in simulation.
+Lines of a case that the harness reads are taken out before the model parses it: ``statistics compare`` compares both histogram copies bin by bin after every merge and the error-vector snapshot word by word after every commit, ``host`` runs a scenario through the register bridge, ``link off`` leaves the link pins still for bridge and flash cases, and ``known_issue`` marks a listed miss, with ``known_failure`` giving the text its verdict must contain. The runner reports a listed miss only while it fails with that text, and fails it on any other failure, a crash, a timeout or a pass. The host resends a request after 400 us of simulated time and after a busy answer 20 us later, and gives up after four resends. Past sequence number 0xFFFF_FFFF it opens a new session with a new host nonce. The bridge case of the sequence end lowers the testbench host's last sequence number to 3, because the bridge's numbers cannot be driven to 0xFFFF_FFFF in simulation.
 
 The Verilator runs start every flop without an initial value at zero, as configuration does. The netlist run (``make tb-smoke-netlist``) uses the Yosys ECP5 cell models with our own models of ``DP16KD`` (a black box in the Yosys library) and ``MULT18X18D``, drops the pad cells of the released pins, and can only run cases in the reset mode without stalls or resets, because the testbench flops become constants in synthesis. The four-state run (``make tb-icarus``) simulates the RTL as Yosys elaborates it with its hierarchy kept, because Icarus cannot parse the sources. Every flop with an asynchronous reset starts at its reset value, as it does in the device while the domain reset is asserted from configuration. Every other flop without an initial value in the RTL, and every RAM word, starts unknown. The front end sends training words only, the PHY's receive clock runs idle and the flash's MISO idles high. From 1 us after the link, core and mem domains have left reset, the run checks at every core and mem clock edge that every output pin except the SDRAM data bits, the enables of the SDRAM data, MDIO and ``reboot_n`` buffers, the flash clock at USRMCLK, the domain resets, the core stream controls, ``res_valid`` (and ``res_last`` while it is set), the capture ring's state and the histograms' ``start_hold`` are known. ``reboot_n`` and ``mdio`` may be released but never unknown. The SDRAM data bits are payload, because the controller drives the idle bus with whatever its output register holds. The same run with an unknown forced onto ``led[2]`` must fail.
 

@@ -1,7 +1,7 @@
 # Top-level testbench: Verilator harness against the bit-exact model
 
 .PHONY: tb-build tb-run tb-random-init tb-selftest tb-models tb-full-cases tb-coverage tb-icarus tb-smoke-netlist tb-dp16kd
-TEST_TARGETS += tb-models tb-run tb-random-init tb-selftest tb-dp16kd
+TEST_TARGETS += tb-models tb-runner-check tb-run tb-random-init tb-selftest tb-dp16kd
 FULL_TARGETS += tb-full-cases tb-coverage tb-icarus tb-smoke-netlist
 
 # CI blocks are 4,096 symbols; every case sets block_symbols to match
@@ -123,6 +123,19 @@ tb-selftest: build/tb/sim tb-selftest-bridge
 	@python3 $(TB_RUNNER) --simulator build/tb/sim --logs build/tb/selftest-event-log --jobs 1 --timeout $(TB_TIMEOUT) \
 		--expect-fail --expect-detail "event log record 1 differs from stream record 1" \
 		--extra +plant_host=event_log_word tests/cases/event_log_order.case
+	@python3 $(TB_RUNNER) --simulator build/tb/sim --logs build/tb/selftest-listed-miss --jobs 1 --timeout $(TB_TIMEOUT) \
+		--extra +flip_expected_word=1 tests/cases/statistics_back_to_back.case >build/tb/selftest-listed-miss.txt; \
+	status=$$?; cat build/tb/selftest-listed-miss.txt; \
+	if [[ $$status -eq 0 ]] || ! grep -q "^FAIL statistics_back_to_back .*not with the listed failure" build/tb/selftest-listed-miss.txt; then \
+		echo "tb-selftest: a listed miss that fails for another reason was not failed"; exit 1; fi; \
+	echo "tb-selftest: the listed miss with a wrong expected word failed the run, as it must"
+
+# The runner's verdicts on listed misses, with stand-in simulators: a listed
+# miss passes the run only with its own failure text, never after another
+# failure, a crash or a timeout
+.PHONY: tb-runner-check
+tb-runner-check:
+	@python3 tb/scripts/run_cases_check.py
 
 # Register access through the bridge and the bridge cases at the pins: each
 # planted fault (a flipped snapshot or event-log word, a mode write held back

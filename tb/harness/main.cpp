@@ -115,12 +115,13 @@ struct Options {
 struct HarnessSettings {
     bool statistics = false;   // compare histograms and error-vector sums after every merge and commit
     std::string known_issue;   // a listed miss: the case is expected to fail for this reason
+    std::string known_failure; // and with this text in its verdict (checked by the runner)
     std::vector<std::string> host;  // host scenario through the register bridge
     bool link_off = false;     // no front end on the link pins, no result stream expected
 };
 
 bool harness_key(const std::string& key) {
-    return key == "statistics" || key == "known_issue" || key == "host" || key == "link";
+    return key == "statistics" || key == "known_issue" || key == "known_failure" || key == "host" || key == "link";
 }
 
 samodel::Case load_case_and_harness(const std::string& path, HarnessSettings* harness) {
@@ -155,6 +156,9 @@ samodel::Case load_case_and_harness(const std::string& path, HarnessSettings* ha
         } else if (key == "known_issue") {
             if (rest.empty()) throw std::runtime_error(path + ":" + std::to_string(number) + ": known_issue needs its reason");
             harness->known_issue = rest;
+        } else if (key == "known_failure") {
+            if (rest.empty()) throw std::runtime_error(path + ":" + std::to_string(number) + ": known_failure needs its text");
+            harness->known_failure = rest;
         }
     }
     std::istringstream model_in(model_text.str());

@@ -13,6 +13,7 @@ def run_case(simulator, case, log_directory, timeout, extra, coverage_directory,
     log_path = os.path.join(log_directory, name + ".log")
     seed = 1
     known_issue = None
+    known_failure = None
     with open(case) as text:
         for line in text:
             words = line.split("#")[0].split()
@@ -20,10 +21,13 @@ def run_case(simulator, case, log_directory, timeout, extra, coverage_directory,
                 seed = int(words[1])
             if words and words[0] == "known_issue":
                 known_issue = " ".join(words[1:])
+            if words and words[0] == "known_failure":
+                known_failure = " ".join(words[1:])
     command = [simulator, "+case=" + case, "+verilator+seed+%d" % (seed % 2**31 or 1),
                "+verilator+rand+reset+%d" % (2 if init == "random" else 0)] + extra
     if coverage_directory:
         command.append("+verilator+coverage+file+" + os.path.join(coverage_directory, name + ".dat"))
+    known = (known_issue, known_failure) if known_issue or known_failure else None
     start = time.monotonic()
     with open(log_path, "w") as log:
         log.write(" ".join(command) + "\n")
@@ -37,16 +41,16 @@ def run_case(simulator, case, log_directory, timeout, extra, coverage_directory,
     with open(log_path) as log:
         lines = log.read().splitlines()
     if status is None:
-        return name, False, "wall-clock timeout after %d s" % timeout, elapsed, log_path, known_issue
+        return name, "timeout", "wall-clock timeout after %d s" % timeout, elapsed, log_path, known
     verdict = [line for line in lines if line.startswith("tb: PASS") or line.startswith("tb: FAIL")]
     if status == 0 and verdict and verdict[-1].startswith("tb: PASS"):
-        return name, True, verdict[-1][len("tb: PASS "):], elapsed, log_path, known_issue
+        return name, "pass", verdict[-1][len("tb: PASS "):], elapsed, log_path, known
     if verdict and verdict[-1].startswith("tb: FAIL"):
         index = lines.index(verdict[-1])
         detail = "\n".join(lines[index:index + 40])
-    else:
-        detail = "simulator ended with status %s and no verdict:\n%s" % (status, "\n".join(lines[-15:]))
-    return name, False, detail, elapsed, log_path, known_issue
+        return name, "fail", detail, elapsed, log_path, known
+    detail = "simulator ended with status %s and no verdict:\n%s" % (status, "\n".join(lines[-15:]))
+    return name, "crash", detail, elapsed, log_path, known
 
 
 def main():
@@ -79,20 +83,32 @@ def main():
         futures = [pool.submit(run_case, args.simulator, case, args.logs, args.timeout, args.extra, args.coverage_dir, args.init)
                    for case in sorted(args.cases)]
         for future in concurrent.futures.as_completed(futures):
-            name, ok, detail, elapsed, log_path, known_issue = future.result()
+            name, outcome, detail, elapsed, log_path, known = future.result()
+            ok = outcome == "pass"
             summary_lines = 1
-            # A listed miss must still fail, for its stated reason; once it
-            # passes, its known_issue line has to go
-            if known_issue and not args.expect_fail:
-                if ok:
+            # A listed miss must still fail with the verdict its case names.
+            # Any other failure, a crash or a timeout fails the run, and once
+            # the case passes its known_issue lines have to go.
+            if known and not args.expect_fail:
+                known_issue, known_failure = known
+                problem = None
+                if not known_issue or not known_failure:
+                    problem = "a listed miss needs both known_issue and known_failure"
+                elif ok:
+                    problem = "passes, but is listed as a known issue (%s)" % known_issue
+                elif outcome != "fail":
+                    problem = "listed as a known issue, but ended without its failure (%s)" % outcome
+                elif known_failure not in " ".join(detail.split()):
+                    problem = "failed, but not with the listed failure '%s'" % known_failure
+                if problem:
                     failed += 1
-                    print("FAIL %-36s %6.1f s  passes, but is listed as a known issue (%s)" % (name, elapsed, known_issue),
-                          flush=True)
+                    print("FAIL %-36s %6.1f s  %s, log %s" % (name, elapsed, problem, log_path), flush=True)
+                    for line in detail.splitlines()[:12]:
+                        print("    " + line, flush=True)
                 else:
                     misses += 1
-                    lines = detail.splitlines()
                     print("MISS %-36s %6.1f s  known issue: %s" % (name, elapsed, known_issue), flush=True)
-                    for line in lines[:3]:
+                    for line in detail.splitlines()[:3]:
                         print("    " + line, flush=True)
                 continue
             if args.expect_fail:

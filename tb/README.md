@@ -155,7 +155,8 @@ These lines are read by the harness and taken out before the model parses the ca
 | `statistics compare` | Compare the histogram copies and error-vector sums with the model after every merge and commit |
 | `host SCENARIO ...` | Run a host scenario through the bridge: `bridge_protocol`, `bridge_resets`, `bridge_resend_sweep`, `bridge_power_cycle`, `bridge_reboot`, `bridge_busy`, `flash_refusals`, `flash_update`, `flash_update cut STEP`, `statistics_readout`, `playback FIRST COUNT`, `capture host|pin|slip [second]`, `event_log`, `live_reset link_l|link_r|core|mem|eth_rx`, `playback_latency`, `bridge_core_reset`, `bridge_mem_reset_long`, `bridge_sequence_end`, `bridge_back_to_back`, `flash_update_mem_reset` |
 | `link off` | No front end on the link pins (only the oscillator), no result record expected. For bridge and flash cases, which then run about ten times faster |
-| `known_issue TEXT` | A listed miss. The runner reports the case as `MISS` with the reason while it fails, and fails it once it passes, so the line is removed |
+| `known_issue TEXT` | A listed miss, with its reason. The case needs `known_failure` as well |
+| `known_failure TEXT` | The text that the listed miss's verdict must contain. The runner reports the case as `MISS` only when it fails with this text. Another failure, a run without a verdict (a crash), a timeout or a pass fails the run, so a change that breaks the case elsewhere is seen, and once the case passes both lines are removed. `make tb-runner-check` shows each of these verdicts with stand-in simulators, and `tb-selftest` runs the listed miss with its first expected word flipped, which must fail |
 
 ## Listed misses
 

@@ -37,7 +37,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 | Target | What it does |
 |---|---|
-| `make test` | Pin check and its bad-input cases, I/O ring trial, lint (Verilator and `read_slang`), model unit tests (ctest), unit benches of the link, chain, statistics, memory, host, flash writer and core registers with their self-tests, the memory unit's block-boundary check and the host unit's port-depth check, the testbench models' self-tests and the DP16KD model check, the host tool's tests, the top-level testbench on 4,096-symbol blocks (with zero and with random start values) and its self-tests, synthesis, the crossing check and its own netlist and routed cases, pack with its 72% limit, and the planted-bug check |
+| `make test` | Pin check and its bad-input cases, I/O ring trial, lint (Verilator and `read_slang`) with a tied-off top-level pin that must fail it, model unit tests (ctest), unit benches of the link, chain, statistics, memory, host, flash writer and core registers with their self-tests, the memory unit's block-boundary check and the host unit's port-depth check, the testbench models' self-tests and the DP16KD model check, the host tool's tests, the top-level testbench on 4,096-symbol blocks (with zero and with random start values), its self-tests and the case runner's own check, synthesis, the crossing check and its own netlist and routed cases, pack with its 72% limit, and the planted-bug check |
 | `make full` | Per-unit area report, full-size place and route on four seeds with routed crossing delays and the bitstream, out-of-context unit timing, full-length unit benches, the cases too long for CI, the host tool against the RTL, the netlist smoke test, line coverage and the four-state Icarus run |
 | `make accept` | The model's acceptance figures at full size (65,536-symbol blocks) |
 | `make model` | The Murphi models of the register bridge, its pipeline and the flash update order, and their planted-bug variants (needs the Debian package `rumur`) |

@@ -557,7 +557,7 @@ Core control and counters
      - ``PHASE_CTRL``
      - RW
      - 0x0000_0003
-     - Bit 0 16-QAM (0 for QPSK), bit 1 differential, 3:2 test phases (0 for 16, 1 for 8, 2 for 4, 3 reads as 16), 5:4 window (0 for 63, 1 for 33, 2 for 15, 3 for 9 symbols). Bit 6 is reserved for joint search and reads 0. Sampled at the first symbol of each block.
+     - Bit 0 16-QAM (0 for QPSK), bit 1 differential, 3:2 test phases (0 for 16, 1 for 8, 2 for 4, 3 is kept as written and selects 16), 5:4 window (0 for 63, 1 for 33, 2 for 15, 3 for 9 symbols). Bit 6 is reserved for joint search and reads 0. Sampled at the first symbol of each block.
    * - 0x1004
      - ``CORE_SOURCE``
      - RW
@@ -582,7 +582,7 @@ Core control and counters
      - ``SNAP_BLOCKS_VOID``
      - RO
      - 0
-     - Void records written, 32 bits (counter 0x11). A core reset inside a block adds two.
+     - Void records written, 32 bits (counter 0x11). A core reset inside a block of the link adds two, inside a played block one.
    * - 0x1110
      - ``SNAP_LAST_INDEX``
      - RO
@@ -961,7 +961,7 @@ Request
      - Verify
      - 2 words: image length in bytes from address 0x100, CRC-32 of those bytes
      - None
-     - Verify failed (status 8), which also leaves the writer unarmed
+     - Verify failed (status 8) when the CRC differs or page 0 is not blank, which also leaves the writer unarmed and sets ``FLASH_STATUS`` bit 5
 
 The length field of a flash command is 1 for read ID, 64 for read page and program, 2 for verify and 0 for invalidate and erase. Its address is word aligned like any other, and program and read page take the page that holds it. The writer's first-page-invalid and armed flags are shown in ``FLASH_STATUS`` (bits 3 and 4) and are cleared by a mem reset and by configuration.
 

@@ -231,7 +231,7 @@ The estimator works through the 1,440 symbols at two a cycle rather than three. 
 
 All symbols pass through a delay line of 1,024 core cycles, so the first symbol of the block reaches the derotator at least 151 cycles after F is ready, and the whole block is derotated with its own estimate. The estimator latency is fixed at 512 cycles after the 1,440th symbol entered (cycle 991), and the unit testbench checks every block against it. The next block's estimate is formed while the current block's tail is still being derotated.
 
-A new block restarts the product lanes, and new sums restart the CORDIC. The lanes read the window until cycle 720, and the CORDIC reads the last of the six sums by cycle 815, 82 cycles after the sums are complete. A block that is followed by the next one before cycle 720 gets no new word and is derotated with an older one, and one followed between cycles 720 and 802 gets a word from partly overwritten sums. That takes a block of fewer than 2,404 symbols, which is always voided as too short, because BLOCK_SYMBOLS must be at least 2,404 (65,536 in the design and 4,096 in the test configuration). The solver alone is checked by ``make chain-solver`` against the formulas above, with sums that fit only through the sticky bit of the shift, and F of Y must come at most 140 cycles after the sums.
+A new block restarts the product lanes, and new sums restart the CORDIC. The lanes read the window until cycle 720, and the CORDIC reads the last of the six sums by cycle 815, 82 cycles after the sums are complete. A block shorter than 1,440 symbols starts its estimate at its end, and the word it gives is used for nothing of its own. The derotator takes the latest finished word when the block's first symbol reaches it, at cycle 1,024. A block that is followed by the next one before cycle 720 therefore gets no new word and is derotated with an older one, one followed between cycles 720 and 802 gets a word from partly overwritten sums, and one followed before cycle 1,024 by a block short enough that its word finishes first is derotated with that block's word. For example, a block of 2,104 symbols followed at the minimum gap by one of 208, whose first symbol came about 804 cycles after its own, finished its own estimate and was derotated with the short block's F = 0. Each of these takes a block of fewer than 3,072 symbols (1,024 cycles at three symbols a cycle), which is always voided as too short, because BLOCK_SYMBOLS must be at least 3,072 (checked in analyzer_core; 65,536 in the design and 4,096 in the test configuration). The solver alone is checked by ``make chain-solver`` against the formulas above, with sums that fit only through the sticky bit of the shift, and F of Y must come at most 140 cycles after the sums.
 
 The delay line and the counting stage's history (see `Counting`_) together hold a block's symbols for 1,536 cycles. A block of 65,536 symbols takes 21,846 cycles at the chain's input. Its record ends 1,631 cycles after the cycle that carried its last symbol (1,024 in the delay line, 73 in the phase search, decoder and detector stages, 512 in the history and 22 for the record's words), measured in the unit testbench run of scenario ``qam16_diff``. This drain overlaps the next block, which enters as soon as it arrives, so it sets only the latency of a record. The rate is set at the chain's input: a block of 65,536 symbols needs 21,846 enabled cycles against one block period of 65,664 x 4 ns = 262.7 us (23,639 cycles) at the minimum gap, which leaves 7.6% (see `Core stream`_). On the live link a block's record ends about 25,200 cycles (280 us) after its first symbol.
 
@@ -568,7 +568,7 @@ The core domain writes records of 32-bit words to the result stream, which feeds
      - 0
    * - 1
      - 31:0
-     - Block index from the header for causes 4 and 5 after a good header and for cause 14, otherwise 0xFFFFFFFF
+     - Block index from the header for causes 4 and 5 after a good header and for cause 14, otherwise 0xFFFFFFFF. A Y mark with cause 4 or 5 that reaches the merger before X's index word carries 0xFFFFFFFF.
 
 Unused tributaries (t2 and t3 in QPSK) report zero bits, zero errors and not locked.
 
@@ -622,7 +622,7 @@ In 16-QAM, 4 test phases make decision errors even without noise with any window
    * - 3:2
      - Test phases
      - 0
-     - 0 for 16, 1 for 8, 2 for 4 (3 reads as 16)
+     - 0 for 16, 1 for 8, 2 for 4 (3 is kept as written and selects 16)
    * - 5:4
      - Window
      - 0
@@ -743,6 +743,15 @@ away from it. A probe that a short gap interrupts returns to the centre in the
 next gap and is repeated. A pair with an eye narrower than 16 taps is not
 probed.
 
+The tracking therefore follows a drift of one tap per pair in each round of
+probes over the side's pairs (two gaps a pair). A pair whose delay drifts
+faster can cross its sampling point before it is moved. The block after the
+crossing can then be voided with cause 12 (that side saw no start) as well as
+with cause 2 or 3, and blocks are voided with cause 2 or 3 until the word
+boundary has been learned again. With a pair drifting about 250 ps a
+gap, the block after the crossing was voided with cause 12, the next with
+cause 2 or 3, and the side then recovered.
+
 A side that sees no training run for 4 x (BLOCK_SYMBOLS / 2 + 256) link cycles
 (132,096 cycles, 1.06 ms, for 65,536-symbol blocks) drops its training and
 starts again with the search. Tap settings change only by training, so a reset
@@ -836,7 +845,8 @@ Inside a block the merger reads the heads in lockstep and takes the X index word
 when it reaches the head. The block is voided when:
 
 * a void mark reaches either head (a Y mark with cause 4 or 5 waits until X shows
-  its next word, so that X's index word is read first);
+  its next word, so that X's index word is read first; when that word is data,
+  no index is read and the void carries 0xFFFFFFFF);
 * the heads cannot belong to one block: a start of block inside the block, an
   end word facing a data word, or data after the block's last word (cause 12);
 * the merger waits for a word of a side whose heartbeat has been missing for 64
@@ -944,7 +954,8 @@ Resets and clock loss
        case that block is voided at the merger (cause 12)
    * - Core reset
      - One void record with cause 13 that stands for all the blocks in the
-       chain, and a second one when the merger had a block in flight; FIFOs
+       chain, and a second one when the merger had a block in flight; no
+       record when neither the chain nor the merger holds a block; FIFOs
        flushed; the next block pair starts normally
    * - The forwarded clock stops
      - The link PLL loses lock, so the block in flight is voided with cause 8
@@ -1472,7 +1483,7 @@ Sets and tags are given out at the core's input stage, where each block's first 
 
 The playback source honours ``start_hold``. The link merger does not yet, which is listed as a known issue, so a live stream that exhausts the tags loses that block from the histogram and flags it.
 
-A valid verdict that arrives while the other set's merge runs waits for it. Only blocks shorter than 65,536 symbols, such as the testbench's 4,096, come that close. With two sets, block n + 2 can start only after block n's merge has finished, about 1,600 + 4,100 = 5,700 cycles after block n's last symbol. A stream of 4,096-symbol blocks (1,366 cycles each) at the minimum gap is therefore paced by the merges, one block per 4,100 cycles, and most starts are held (the unit bench's short scenario held its eight such blocks for 17,689 cycles in all). Until the merger honours ``start_hold``, a top-level case whose short blocks must all be binned leaves at least 2,200 core cycles, or 3,100 link cycles, between blocks.
+A valid verdict that arrives while the other set's merge runs waits for it. Only blocks shorter than 65,536 symbols, such as the testbench's 4,096, come that close. With two sets, block n + 2 can start only after block n's merge has finished, about 1,600 + 4,100 = 5,700 cycles after block n's last symbol. A stream of 4,096-symbol blocks (1,366 cycles each) at the minimum gap is therefore paced by the merges, one block per 4,100 cycles, and most starts are held (the unit bench's short scenario held its eight such blocks for 17,689 cycles in all). Until the merger honours ``start_hold``, a top-level case whose short blocks must all be binned starts them at least one merge apart, 4,100 core cycles (45.6 us) from start to start. That is 5,694 link cycles at 125 MHz, of which a 4,096-symbol block takes 2,048, so the gap between such blocks must be at least about 3,650 link cycles.
 
 At most one set is busy when a block starts. A block that ends without a void at the input carries 65,536 symbols, which takes at least 21,846 cycles, and the earlier block's verdict and merge need only about 1,600 + 4,100 = 5,700 cycles after that block's last symbol. The margin is over 16,000 cycles. It holds in playback too, because the verdict of a block then comes after about 1,600 enabled cycles, far inside the 21,846 enabled cycles that the next valid block needs, and the merge runs on the free clock. A hold is therefore needed only when the free set has all seven tags dirty, which takes seven voided blocks in a row on one set while the other set waits for a verdict or merges, each following the last before a sweep could complete. A hold then lasts until the other set's merge ends or a sweep completes, at most the transit to the binning stage (about 1,062 cycles) plus one sweep (4,096 cycles), about 7,200 link words against FIFOs of 1,024 words per side. In that pathological stream a block can therefore be voided with cause 11 (FIFO overflow). It is voided, never mixed. In playback a hold only slows the source. The unit bench's tag scenario runs seven voided blocks in a row at the minimum gap and sees its next start held for 434 cycles.
 
@@ -1777,7 +1788,7 @@ Source selection
 Playback resets
 ~~~~~~~~~~~~~~~
 
-A mem reset stops the reader and clears ``PLAY_STATUS`` and ``PLAY_BLOCKS``, and the settings are kept. The reader cannot write during the reset, so the source ends the block in flight with cause 4 as soon as it sees the FIFO's writer in reset, and the FIFO is flushed once that reset has ended. A core reset restarts the source and flushes the FIFO after it. The reader meanwhile keeps writing the rest of the block in flight, which the source drops up to the next start word. The core reports that block with its cause-13 record, as for the link. While the core is in reset the FIFO shows full to the reader, so playback pauses.
+A mem reset stops the reader and clears ``PLAY_STATUS`` and ``PLAY_BLOCKS``, and the settings are kept. The reader cannot write during the reset, so the source ends the block in flight with cause 4 as soon as it sees the FIFO's writer in reset, and the FIFO is flushed once that reset has ended. A core reset restarts the source and flushes the FIFO after it. The reader meanwhile keeps writing the rest of the block in flight, which the source drops up to the next start word. The core reports that block with one cause-13 record, where the link writes two (see `Reset of one domain`_), because the playback source's block is not held at the merger. While the core is in reset the FIFO shows full to the reader, so playback pauses.
 
 SDRAM
 -----
@@ -2346,8 +2357,6 @@ The crossing (``rtl/host/reg_crossing.sv``) carries each access as held data ann
    * - No answer 8,191 mem cycles after the request (a stopped core clock)
      - Busy from the mem side. A late answer is dropped, and no access crosses until it has come.
 
-From the bridge's request to the answer, an access to a core register that acks one cycle after its request took 13 mem cycles in the unit testbench, and one that acks after 64 cycles took 100 (``make host-unit``, scenario ``session``)." with
-
 From the bridge's request to the answer, an access to a core register that acks one cycle after its request took 11 mem cycles in the unit testbench, and one that acks after 64 cycles took 99 (``make host-unit``, scenario ``session``, at commit 3b0dd49). The figures move by a cycle or two with the phase of the core clock when the request arrives. The bridge spends 5 more mem cycles a word, so a 256-word burst of core registers takes about 4,600 mem cycles (37 us).
 
 Flash update order
@@ -2358,7 +2367,7 @@ The primary image starts at address 0. The device loads it when its first page h
 #. Invalidate. The writer reads page 0 and, unless all of it is blank, programs zeros over the whole page, which destroys the sync word. A program only clears bits, so an interrupted invalidate leaves the old page as it was or with a broken sync word. The writer then sets its first-page-invalid flag.
 #. Erase the primary image's blocks, in any order. Refused unless the first page is known invalid.
 #. Program every page except page 0. Refused unless the first page is known invalid.
-#. Verify. The writer computes the CRC-32 of the image from page 1 to the length given by the host, compares it with the host's CRC and checks that page 0 is blank. If both hold, it arms the first-page program.
+#. Verify. The writer computes the CRC-32 of the image from page 1 to the length given by the host, compares it with the host's CRC and checks that page 0 is blank. If both hold, it arms the first-page program. Otherwise the verify fails with status 8, when the CRC differs or page 0 is not blank.
 #. Program page 0. Refused unless armed. This clears the armed and first-page-invalid flags.
 #. Reboot.
 
@@ -2452,7 +2461,7 @@ Clock domain crossings
 
 Every crossing uses one of three methods:
 
-* An asynchronous FIFO with Gray-coded pointers, each pointer passed through two flops. The routed delay of every pointer bit from its launching flop to the first synchronizer flop must stay below the shorter of the two clock periods (8 ns here), so that at most one bit of a pointer is in flight at a time.
+* An asynchronous FIFO with Gray-coded pointers, each pointer passed through two flops. The routed delay of every pointer bit from its launching flop to the first synchronizer flop must stay below the shorter of the two clock periods (8 ns here). A pointer that moves one entry at a time changes one bit at a time, so a read edge takes its old or its new value. The result FIFO's writer publishes a whole record at once, so several bits of its pointer can change in one edge and one read edge can take a mix. Its reader therefore takes a copy only when two successive samples agree. Commits come at least two core cycles (22 ns, the shortest record) apart, which leaves two equal samples of every value, and no mix lasts beyond the read edge after the bits have settled.
 * Data held in a RAM or register by one side and read by the other only after a toggle passed through two flops has announced it. The data must stay still from the toggle until the reader's acknowledge, and its routed delay must stay below the shorter of the two clock periods.
 * A two-flop synchronizer on a single quasi-static bit, which holds each value for at least three periods of the receiving clock. The two flops sit in one slice, so nearly a whole period is left for settling. We have no metastability figures for the device, so no MTBF is computed.
 
@@ -2503,12 +2512,8 @@ The first flop of every synchronizer, and every register that captures held data
      - Data under 8 ns
    * - core to mem
      - Result stream, 512 x 36
-     - Asynchronous FIFO
-     - Pointer bits under 8 ns
-   * - core to mem
-     - Histogram and error-vector readout, 512 x 36
-     - Asynchronous FIFO
-     - Pointer bits under 8 ns
+     - Asynchronous FIFO, write pointer moved a record at a time
+     - Pointer bits under 8 ns, and a copy taken only on two equal samples
    * - core to mem
      - Capture ring (32 RAMs) and its descriptor registers
      - Dual-clock RAM read by the drain after the frozen level (``cdc_frozen_meta``) has risen. Position, count and descriptor are held in core registers and captured every mem cycle (``cdc_start``, ``cdc_count``, ``cdc_descriptor``), and the done toggle returns through ``cdc_done_meta``.
@@ -2576,7 +2581,7 @@ No port accepts a transfer while the logic behind it is in reset. A FIFO shows f
      - Every link FIFO and the playback FIFO are flushed. A merge or commit cut short sets the incomplete flag of its copy or sums. A pending swap is cancelled. The blocks that entered the chain are replaced by one void record with cause 13, and a block the merger still had in flight adds a second one. A result record that the reset cuts in the middle is dropped whole by the event log and counted in ``SNAP_RESULTS_DROPPED``.
    * - mem
      - SDRAM controller (reinitialized, contents not guaranteed), arbiter, playback reader, drain engine, event-log position, MAC transmitter, MDIO, flash writer transfer and its first-page-invalid and armed flags. The bridge closes its session and loses its cache, last sequence number and running flag.
-     - Host settings (addresses, port, playback settings), and the bridge nonce counter, which keeps counting, so the next open session gets a new bridge nonce
+     - Host settings (addresses, port, playback settings), the Ethernet frame counters, and the bridge nonce counter, which keeps counting, so the next open session gets a new bridge nonce
      - The playback block in flight is voided with cause 4. A frozen capture stays frozen and is drained again from the start. Result records are dropped and counted by the core while mem is in reset, and records that wait in the result FIFO when the reset begins are lost without being counted, because the event log restarts at the ring base. The flash finishes any erase or program it had started, and the writer reads its busy bit before taking a command.
    * - eth_rx
      - MAC receiver
@@ -2587,7 +2592,7 @@ A reset request is held for a number of link cycles, 16 unless the testbench or 
 
 For example, with 4,096-symbol blocks a link_r reset from 500 link cycles before the end of block n to 16 cycles into block n + 1 voids block n with cause 10 and block n + 1 with cause 12, and block n + 2 is intact (``tests/cases/review_link_r_reset_across_blocks.case``). Resets that end 7, 3 or 1 cycles before a start-of-block cycle void nothing (``tests/cases/reset_link_l_gap.case``).
 
-A core reset drops every block that has started at the merger but not yet committed. The chain writes one void record with cause 13 and the index 0xFFFFFFFF that stands for every block that had entered it. The merger knows only the block it had in flight, and closes it after the reset with a void end of its own, which the chain writes as a second cause-13 record. A core reset inside a block therefore writes two void records, and one in a gap before the previous block commits writes one.
+A core reset drops every block that has started at the merger but not yet committed. The chain writes one void record with cause 13 and the index 0xFFFFFFFF that stands for every block that had entered it. The merger knows only the block it had in flight, and closes it after the reset with a void end of its own, which the chain writes as a second cause-13 record. A core reset inside a block therefore writes two void records, one in a gap before the previous block commits writes one, and one with no block in the chain or at the merger writes none.
 
 Where the outcome depends on pipeline latency, release timing or clock phase, test cases must not go, and the model refuses them:
 

@@ -94,8 +94,8 @@ module analyzer_core #(
 
   // A shorter block can lose its frequency estimate to the next block
   initial begin
-    if (BLOCK_SYMBOLS < 2404 || BLOCK_SYMBOLS > 65536)
-      $error("BLOCK_SYMBOLS must be within 2,404 and 65,536");
+    if (BLOCK_SYMBOLS < 3072 || BLOCK_SYMBOLS > 65536)
+      $error("BLOCK_SYMBOLS must be within 3,072 and 65,536");
   end
 
   // Clock enable copies: the core's own stages in copy 0, then seven for each

@@ -136,8 +136,18 @@ module mem_async_fifo #(
     mem_sync pause_back_sync (.clk(rclk), .d(paused), .q(paused_r));
     mem_sync writer_reset_sync (.clk(rclk), .d(writer_reset_flag), .q(writer_in_reset));
 
-    always_ff @(posedge rclk)
-        write_bin_r <= from_gray(write_gray_r);
+    // A committed record moves the write pointer by several entries in one
+    // edge, so several Gray bits change together and one read edge can take a
+    // mix of old and new bits. With COMMIT a copy is taken only once two
+    // successive samples agree. Commits come at least two core cycles apart
+    // (the shortest record), which leaves two equal samples of every value.
+    logic [PW-1:0] write_gray_last = '0;
+
+    always_ff @(posedge rclk) begin
+        write_gray_last <= write_gray_r;
+        if (!COMMIT || write_gray_r == write_gray_last)
+            write_bin_r <= from_gray(write_gray_r);
+    end
 
     always_ff @(posedge rclk or posedge rrst)
         if (rrst)

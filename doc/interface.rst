@@ -317,7 +317,7 @@ The host reads and writes 32-bit words at byte addresses through the register br
      - SDRAM, byte address minus 0x1000_0000
      - Read and write
 
-A read of an unmapped address returns 0 and a write to it is ignored. A write to a read-only register or window is ignored. Both are answered with an OK status. An access to a register of a domain that is in reset is answered busy and not executed.
+A read of an unmapped address returns 0 and a write to it is ignored. A write to a read-only register or window is ignored. Both are answered with an OK status. Otherwise an access answered OK has been executed, and a read answered OK returns the register's value. An access to a register of a domain that is in reset is answered busy and not executed.
 
 Register map
 ------------
@@ -462,7 +462,7 @@ SDRAM and event log
      - ``SDRAM_DATA``
      - RW
      -
-     - Reads or writes the word at ``SDRAM_ADDRESS``, which then advances by 4 and wraps at 32 MiB. The access waits until the host port is idle, and a write is answered once its word is queued. An access still waiting after 60 cycles, behind a burst of the bridge or heavy traffic, is not answered, so the bus's own answer after 64 cycles stands (a read then returns 0); the access still completes and the address advances. A request while one still waits is not answered and not executed. Before ``SDRAM_STATUS`` bit 0 is set, reads return 0, writes are dropped and the address stays.
+     - Reads or writes the word at ``SDRAM_ADDRESS``, which then advances by 4 and wraps at 32 MiB. The access waits until the host port is idle and is answered when it is done, a write once its word is queued and a read with the word from the SDRAM, however long the other ports' traffic delays it. Before ``SDRAM_STATUS`` bit 0 is set, reads return 0, writes are dropped and the address stays.
    * - 0x020C
      - ``EVLOG_WRITTEN``
      - RO

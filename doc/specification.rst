@@ -2312,7 +2312,7 @@ The lookup therefore spans four cycles, and it reads the protocol state in the f
 Register bus
 ------------
 
-The bridge reaches registers over two ports of one shape: the mem-domain register port, which it drives itself, and the core register port, which it reaches through a crossing. Each unit with registers decodes its own addresses and answers exactly once, 1 to 64 cycles of its clock after the request. The acks and read data of all units on a port are ORed, and a unit's read data is zero except with its ack.
+The bridge reaches registers over two ports of one shape: the mem-domain register port, which it drives itself, and the core register port, which it reaches through a crossing. Each unit with registers decodes its own addresses and answers exactly once, 1 to 64 cycles of its clock after the request. A unit on the mem port that can take longer claims the access in the cycle after the request and answers it when it is done. ``SDRAM_DATA`` is the only such register, because its access waits behind the other SDRAM ports. Every unit on the core port answers at a fixed latency within the 64 cycles, so the core port has no claim. The acks, claims and read data of all units on a port are ORed, and a unit's read data is zero except with its ack.
 
 .. list-table:: Register port
    :header-rows: 1
@@ -2334,12 +2334,15 @@ The bridge reaches registers over two ports of one shape: the mem-domain registe
      - Valid with the request
    * - ``reg_ack``
      - 1, per unit
-     - The addressed unit answers once, 1 to 64 cycles after the request
+     - The addressed unit answers once, 1 to 64 cycles after the request, or later after a claim
+   * - ``reg_claim``
+     - 1, per unit (mem port only)
+     - One-cycle strobe in the cycle after the request, from a unit that answers later than 64 cycles
    * - ``reg_read_data``
      - 32, per unit
      - Valid with ``reg_ack``, zero otherwise
 
-Host addresses 0x0000 to 0x0FFF go to the mem port, where ``rtl/host/host_regs.sv`` registers the request and acks its registers two cycles after it. A word that no unit has acked within 64 mem cycles is answered 0 by the bridge. The bridge registers each port's ack, data and busy flag, and its own limit, before acting on them, so it takes the answer in the cycle after the one in which it arrives (the 66th cycle after the request for a word that nobody acks). Addresses 0x1000 to 0x1_FFFF go to the core port, and all other addresses below the SDRAM window read 0 without a bus cycle.
+Host addresses 0x0000 to 0x0FFF go to the mem port, where ``rtl/host/host_regs.sv`` registers the request and acks its registers two cycles after it. A word that no unit has acked or claimed within 64 mem cycles is answered 0 by the bridge. A claimed word waits for its ack without a limit, as the bridge's SDRAM engine waits for its words. The claiming unit shares the bridge's clock and reset, and the arbiter serves the host port within a bounded number of transactions (see `Arbiter and ports`_), so the ack always comes. In the memory unit bench, with playback, a drain and the event log running, 111 of 128 ``SDRAM_DATA`` accesses waited more than 64 mem cycles and each was answered with its word (``mem_bench window_load``). The bridge registers each port's ack, claim, data and busy flag, and its own limit, before acting on them, so it takes the answer in the cycle after the one in which it arrives (the 66th cycle after the request for a word that nobody acks). Addresses 0x1000 to 0x1_FFFF go to the core port, and all other addresses below the SDRAM window read 0 without a bus cycle.
 
 The crossing (``rtl/host/reg_crossing.sv``) carries each access as held data announced by a toggle, and the answer back the same way. The mem side holds the address, data and write flag and toggles its request bit. The core end sees the toggle through two flops, captures the held registers (``cdc_request_write``, ``cdc_request_address``, ``cdc_request_data``) and drives ``reg_request`` for one cycle. It waits for an ack for at most 64 cycles, answers 0 for an address that nobody acks (in the 65th cycle after the request), holds the answer and its busy flag, and toggles its answer bit. The mem side captures the answer (``cdc_answer_busy``, ``cdc_answer_data``) in the cycle after it sees that toggle. Neither the toggles nor the held registers have a reset, so a reset of either side never loses a toggle.
 

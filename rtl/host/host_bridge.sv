@@ -63,6 +63,7 @@ module host_bridge
     output logic [15:0]  mem_address,
     output logic [31:0]  mem_write_data,
     input  logic         mem_ack,
+    input  logic         mem_claim,
     input  logic [31:0]  mem_read_data,
     input  logic         reboot_write,
 
@@ -356,20 +357,28 @@ module host_bridge
     // The ports' answers are registered before REG_WAIT acts on them, which
     // costs a cycle a word and keeps the units' ack logic out of our enables.
     // The mem port's limit is registered with them, so an ack in the cycle the
-    // limit is reached still wins, as it did before.
-    logic        mem_ack_r, core_done_r, core_busy_r, timeout_r;
+    // limit is reached still wins, as it did before. A claimed word has no
+    // limit: its unit answers it however long that takes.
+    logic        mem_ack_r, mem_claim_r, word_claimed, core_done_r, core_busy_r, timeout_r;
     logic [31:0] port_read_data_r;
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             mem_ack_r <= 1'b0;
+            mem_claim_r <= 1'b0;
+            word_claimed <= 1'b0;
             core_done_r <= 1'b0;
             core_busy_r <= 1'b0;
             timeout_r <= 1'b0;
         end else begin
             mem_ack_r <= mem_ack;
+            mem_claim_r <= mem_claim;
+            if (state == REG_ISSUE)
+                word_claimed <= 1'b0;
+            else if (mem_claim_r)
+                word_claimed <= 1'b1;
             core_done_r <= core_done;
             core_busy_r <= core_busy;
-            timeout_r <= state == REG_WAIT && wait_count == 7'd64;
+            timeout_r <= state == REG_WAIT && wait_count == 7'd64 && !word_claimed;
         end
     end
 

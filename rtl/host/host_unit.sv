@@ -42,6 +42,7 @@ module host_unit #(
     output logic [15:0]  mem_reg_address,
     output logic [31:0]  mem_reg_write_data,
     input  logic         mem_reg_ack,
+    input  logic         mem_reg_claim,
     input  logic [31:0]  mem_reg_read_data,
 
     // Core register port, acks of the core units ORed
@@ -244,6 +245,7 @@ module host_unit #(
         .mem_address(mem_reg_address),
         .mem_write_data(mem_reg_write_data),
         .mem_ack(mem_reg_ack | own_ack),
+        .mem_claim(mem_reg_claim),
         .mem_read_data(mem_reg_read_data | own_read_data),
         .reboot_write(reboot_write),
         .core_request(crossing_request),

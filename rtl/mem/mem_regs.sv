@@ -8,6 +8,7 @@ module mem_regs (
     input  logic [15:0] reg_address,
     input  logic [31:0] reg_write_data,
     output logic        reg_ack,
+    output logic        reg_claim,
     output logic [31:0] reg_read_data,
 
     // SDRAM and its register window
@@ -86,7 +87,6 @@ module mem_regs (
         window_read_data <= window_read_data_in;
 
     logic       mapped;
-    logic [5:0] window_age;
     always_comb begin
         unique case (reg_address)
             SDRAM_STATUS, SDRAM_ADDRESS, SDRAM_DATA, EVLOG_WRITTEN, EVLOG_CTRL,
@@ -112,27 +112,31 @@ module mem_regs (
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             reg_ack <= 1'b0;
+            reg_claim <= 1'b0;
             reg_read_data <= '0;
             window_valid <= 1'b0;
             window_write <= 1'b0;
             window_write_data <= '0;
-            window_age <= '0;
             evlog_restart <= 1'b0;
             play_start <= 1'b0;
             play_stop <= 1'b0;
         end else begin
             reg_ack <= 1'b0;
+            reg_claim <= 1'b0;
             reg_read_data <= '0;
             evlog_restart <= 1'b0;
             play_start <= 1'b0;
             play_stop <= 1'b0;
 
             // Before the SDRAM is initialized the window reads 0 and drops writes.
-            // A request while the last one still waits is not answered.
+            // A window access can wait behind other SDRAM traffic for longer
+            // than the bus's 64 cycles, so it is claimed at once and answered
+            // when its word is done. A request while one still waits is not
+            // answered; the bridge waits for each answer, so it never sends one.
             if (reg_request && reg_address == SDRAM_DATA && window_valid) begin
             end else if (reg_request && reg_address == SDRAM_DATA && initialized) begin
+                reg_claim <= 1'b1;
                 window_valid <= 1'b1;
-                window_age <= '0;
                 window_write <= reg_write;
                 window_write_data <= reg_write_data;
             end else if (reg_request && mapped) begin
@@ -157,14 +161,10 @@ module mem_regs (
                 end
             end
 
-            // The bus gives up on an answer after 64 cycles, so a later one is
-            // not sent: the access still completes, and a read's word is dropped
-            if (window_valid && window_age != '1)
-                window_age <= window_age + 1'b1;
             if (window_done) begin
                 window_valid <= 1'b0;
-                reg_ack <= window_age < 6'd60;
-                reg_read_data <= (window_write || window_age >= 6'd60) ? 32'd0 : window_read_data;
+                reg_ack <= 1'b1;
+                reg_read_data <= window_write ? 32'd0 : window_read_data;
             end
         end
     end

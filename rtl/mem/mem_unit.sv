@@ -20,6 +20,7 @@ module mem_unit #(
     input  logic [15:0]      reg_address,
     input  logic [31:0]      reg_write_data,
     output logic             reg_ack,
+    output logic             reg_claim,
     output logic [31:0]      reg_read_data,
 
     // Host port (bridge window at 0x1000_0000)
@@ -177,6 +178,7 @@ module mem_unit #(
         .reg_address(reg_address),
         .reg_write_data(reg_write_data),
         .reg_ack(reg_ack),
+        .reg_claim(reg_claim),
         .reg_read_data(reg_read_data),
         .initialized_in(initialized),
         .window_valid(window_valid),

@@ -285,7 +285,7 @@ module analyzer_top #(
     logic        mem_reg_write;
     logic [15:0] mem_reg_address;
     logic [31:0] mem_reg_write_data;
-    logic        mem_reg_ack;
+    logic        mem_reg_ack, mem_reg_claim;
     logic [31:0] mem_reg_read_data;
 
     assign core_reg_request = bus_request | regs_write;
@@ -433,7 +433,7 @@ module analyzer_top #(
 
     // SDRAM controller, event log, capture drain and playback, on the bridge's
     // mem register port and host port
-    logic        memory_reg_ack;
+    logic        memory_reg_ack, memory_reg_claim;
     logic [31:0] memory_reg_read_data;
     logic        play_running;
     logic        host_cmd_valid, host_cmd_ready, host_cmd_write;
@@ -456,6 +456,7 @@ module analyzer_top #(
         .reg_address(mem_reg_address),
         .reg_write_data(mem_reg_write_data),
         .reg_ack(memory_reg_ack),
+        .reg_claim(memory_reg_claim),
         .reg_read_data(memory_reg_read_data),
         .host_cmd_valid(host_cmd_valid),
         .host_cmd_ready(host_cmd_ready),
@@ -596,6 +597,7 @@ module analyzer_top #(
     BB mdio_buffer (.I(mdio_out), .T(~mdio_drive), .O(mdio_in), .B(mdio));
 
     assign mem_reg_ack = flash_reg_ack | memory_reg_ack;
+    assign mem_reg_claim = memory_reg_claim;
     assign mem_reg_read_data = flash_reg_read_data | memory_reg_read_data;
 
     host_unit ethernet (
@@ -624,6 +626,7 @@ module analyzer_top #(
         .mem_reg_address(mem_reg_address),
         .mem_reg_write_data(mem_reg_write_data),
         .mem_reg_ack(mem_reg_ack),
+        .mem_reg_claim(mem_reg_claim),
         .mem_reg_read_data(mem_reg_read_data),
         .core_reg_request(bus_request),
         .core_reg_write(bus_write),

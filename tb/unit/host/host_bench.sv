@@ -179,6 +179,7 @@ module host_bench (
         .mem_reg_address(),
         .mem_reg_write_data(),
         .mem_reg_ack(1'b0),
+        .mem_reg_claim(1'b0),
         .mem_reg_read_data(32'd0),
         .core_reg_request(core_reg_request),
         .core_reg_write(core_reg_write),

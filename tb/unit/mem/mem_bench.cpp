@@ -130,11 +130,6 @@ public:
         if (!run_until([&] { return got; }, limit)) fail("register write timed out");
     }
     bool regs_idle() const { return reg_queue_.empty() && !reg_busy_; }
-    void reg_expect_silence(bool write, uint16_t address, uint32_t data, uint64_t cycles, bool& finished) {
-        RegOp op{write, address, data, [&finished](uint32_t) { finished = true; }};
-        op.silent = cycles;
-        reg_queue_.push_back(std::move(op));
-    }
     void hold_host_reads(bool hold) { hold_reads_ = hold; }
 
     // Host port
@@ -258,9 +253,9 @@ private:
     unsigned hold_mem_ = 0, hold_core_ = 0;
 
     // Register driver
-    struct RegOp { bool write; uint16_t address; uint32_t data; std::function<void(uint32_t)> done; uint64_t silent = 0; };
+    struct RegOp { bool write; uint16_t address; uint32_t data; std::function<void(uint32_t)> done; };
     std::deque<RegOp> reg_queue_;
-    bool reg_busy_ = false;
+    bool reg_busy_ = false, reg_claimed_ = false;
     uint64_t reg_issued_ = 0;
 
     // Host driver
@@ -336,17 +331,24 @@ void Bench::after_mem_rise() {
     top_.dq_in_pin = value >= 0 ? static_cast<uint16_t>(value) : static_cast<uint16_t>(rng_());
     if (model_.ready) init_seen_ = true;
 
-    // Register port: one request at a time
-    if (reg_busy_ && !top_.reg_ack && reg_queue_.front().silent && mem_cycle_ - reg_issued_ >= reg_queue_.front().silent) {
-        // Unanswered, as expected: the bus has given up on it
+    // Register port: one request at a time. As on the bridge, a request that
+    // is neither acked nor claimed within 64 cycles is answered 0, and a
+    // claimed one waits for its ack.
+    if (top_.reg_claim) {
+        if (!reg_busy_) fail("register claim without a request");
+        else if (reg_claimed_) fail("register access claimed twice");
+        else if (reg_queue_.front().address != 0x0208) fail("claim for a register that acks at once");
+        else if (mem_cycle_ - reg_issued_ > 2) fail("claim " + std::to_string(mem_cycle_ - reg_issued_) + " cycles after the request");
+        reg_claimed_ = true;
+    }
+    if (reg_busy_ && !top_.reg_ack && !reg_claimed_ && mem_cycle_ - reg_issued_ > 64) {
         auto op = std::move(reg_queue_.front());
         reg_queue_.pop_front();
         reg_busy_ = false;
-        if (op.done) op.done(0xffffffffu);
-    } else if (reg_busy_ && top_.reg_ack && reg_queue_.front().silent) {
-        fail("register answered after the bus gave up on it");
-        reg_queue_.pop_front();
-        reg_busy_ = false;
+        char text[96];
+        std::snprintf(text, sizeof text, "register 0x%04x neither acked nor claimed in 64 cycles, answered 0", op.address);
+        fail(text);
+        if (op.done) op.done(0);
     } else if (reg_busy_ && top_.reg_ack) {
         reg_busy_ = false;
         uint64_t wait = mem_cycle_ - reg_issued_;
@@ -368,6 +370,7 @@ void Bench::after_mem_rise() {
         top_.reg_address = op.address;
         top_.reg_write_data = op.data;
         reg_busy_ = true;
+        reg_claimed_ = false;
         reg_issued_ = mem_cycle_;
     }
 
@@ -698,30 +701,28 @@ int scenario_host(Bench& b) {
     b.reg_write_now(0x0204, (HOST_AREA + 0x100) << 2);
     for (int i = 0; i < 8; i++) b.reg_write_now(0x0208, 0xA5A50000u + i);
     if (!b.run_until([&] { return b.host_idle(); }, 400000)) b.fail("host operations did not finish");
-    // The bridge's last transactions leave the controller first, so the
-    // read-back does not wait behind them past the bus's answer limit
-    b.run_mem_cycles(200);
     b.reg_write_now(0x0204, (HOST_AREA + 0x100) << 2);
     for (uint32_t i = 0; i < 8; i++)
         if (b.reg_read_now(0x0208) != 0xA5A50000u + i) b.fail("SDRAM_DATA read back differs");
     std::printf("host: SDRAM_DATA answered within %" PRIu64 " mem cycles\n", b.window_wait_max_);
     if (b.reg_read_now(0x0204) != ((HOST_AREA + 0x108) << 2)) b.fail("SDRAM_ADDRESS did not advance");
 
-    // SDRAM_DATA behind a host burst whose words are not taken: no answer
-    // within the bus's 64 cycles, the access completes later unanswered, and
-    // the next access is answered again
+    // SDRAM_DATA behind a host burst whose words are not taken: claimed at
+    // once, and answered only after the burst's words have left
     b.hold_host_reads(true);
     b.host(HostOp{false, HOST_AREA, std::vector<uint32_t>(256)});
     b.run_mem_cycles(200);
-    bool silent_done = false;
+    bool window_done = false;
     b.reg_write_now(0x0204, (HOST_AREA + 0x200) << 2);
-    b.reg_expect_silence(true, 0x0208, 0x5A5A1234u, 100, silent_done);
-    b.run_until([&] { return silent_done; }, 1000);
+    b.reg_access(true, 0x0208, 0x5A5A1234u, [&](uint32_t) { window_done = true; });
+    b.run_mem_cycles(300);
+    if (window_done) b.fail("SDRAM_DATA write answered while the burst's words were held");
     b.hold_host_reads(false);
+    if (!b.run_until([&] { return window_done; }, 20000)) b.fail("SDRAM_DATA write behind the burst never answered");
     b.run_until([&] { return b.host_idle(); }, 20000);
-    b.run_mem_cycles(200);
+    if (b.window_wait_max_ < 300) b.fail("SDRAM_DATA write behind the burst answered too early");
     b.reg_write_now(0x0204, (HOST_AREA + 0x200) << 2);
-    if (b.reg_read_now(0x0208) != 0x5A5A1234u) b.fail("the unanswered SDRAM_DATA write was not done");
+    if (b.reg_read_now(0x0208) != 0x5A5A1234u) b.fail("the SDRAM_DATA write behind the burst was not done");
     b.shadow_[HOST_AREA + 0x200] = 0x5A5A1234u;
     // Everything the host wrote, read back
     for (uint32_t a = HOST_AREA; a < HOST_AREA + 0x8000; a += 256) {
@@ -871,6 +872,66 @@ int scenario_playback(Bench& b, unsigned blocks, bool odd_blocks) {
     b.run_mem_cycles(20);
     if (!(b.reg_read_now(0x0310) & (1u << 17))) b.fail("start past slot 99 not refused");
     return b.finish(odd_blocks ? "playback_odd" : "playback");
+}
+
+// SDRAM_DATA behind playback, a drain and the event log: every access is
+// answered with its word, also those that wait past the bus's 64 cycles
+int scenario_window_load(Bench& b) {
+    start_up(b);
+    for (unsigned s = 0; s < 2; s++) store_block(b, PlayBlock{0x5000u + s, BLOCK_SYMBOLS, true, 50 + s});
+    for (unsigned i = 0; i < 40; i++) b.play_expected_.push_back({0x5000u + (i & 1), BLOCK_SYMBOLS, true, 50 + (i & 1)});
+    b.play_enable_ = true;
+    start_playback(b, 50, 2, true);
+    b.run_mem_cycles(5000);
+
+    fill_ring(b, 200);
+    b.descriptor_[0] = 0xB3000000u | 16384;
+    b.descriptor_[1] = 12;
+    for (uint32_t i = 0; i < 400; i++) b.send_record(make_record(b.rng_, 11000 + i));
+    uint64_t drains_before = b.drains_done_;
+    b.freeze();
+    b.run_mem_cycles(2000);
+
+    const uint32_t base = HOST_AREA + 0x1000;
+    unsigned waited_long = 0, accesses = 0;
+    for (unsigned round = 0; round < 4; round++) {
+        std::vector<uint32_t> words(16);
+        for (auto& w : words) w = static_cast<uint32_t>(b.rng_());
+        b.reg_write_now(0x0204, (base + 16 * round) << 2);
+        for (auto w : words) {
+            b.window_wait_max_ = 0;
+            b.reg_write_now(0x0208, w);
+            waited_long += b.window_wait_max_ > 64;
+            ++accesses;
+        }
+        b.reg_write_now(0x0204, (base + 16 * round) << 2);
+        for (unsigned i = 0; i < 16; i++) {
+            b.window_wait_max_ = 0;
+            uint32_t value = b.reg_read_now(0x0208);
+            waited_long += b.window_wait_max_ > 64;
+            ++accesses;
+            if (value != words[i]) {
+                char text[96];
+                std::snprintf(text, sizeof text, "SDRAM_DATA read 0x%08x, expected 0x%08x", value, words[i]);
+                b.fail(text);
+            }
+            b.shadow_[base + 16 * round + i] = words[i];
+        }
+        if (b.reg_read_now(0x0204) != ((base + 16 * round + 16) << 2)) b.fail("SDRAM_ADDRESS did not advance by 16 words");
+        b.run_mem_cycles(b.rng_() % 500);
+    }
+    std::printf("window_load: %u of %u SDRAM_DATA accesses waited more than 64 mem cycles\n", waited_long, accesses);
+    if (waited_long == 0) b.fail("no SDRAM_DATA access waited past the bus's 64 cycles, so the case shows nothing");
+
+    if (!b.run_until([&] { return b.drains_done_ != drains_before; }, 400000)) b.fail("drain never finished");
+    check_capture(b, 12);
+    b.reg_write_now(0x0300, 2);
+    b.play_cut_expected_ = true;
+    b.run_mem_cycles(20000);
+    b.play_enable_ = false;
+    b.play_expected_.clear();
+    b.run_until([&] { return b.records_to_send_empty(); }, 100000);
+    return b.finish("window_load");
 }
 
 // Each domain reset alone in mid-traffic, and an access in the first cycle after it
@@ -1092,6 +1153,7 @@ int main(int argc, char** argv) {
     if (scenario == "playback_long") return scenario_playback(bench, 20, false);
     if (scenario == "load") return scenario_load(bench, 2);
     if (scenario == "resets") return scenario_resets(bench);
+    if (scenario == "window_load") return scenario_window_load(bench);
     if (scenario == "arbiter") return scenario_arbiter(bench);
     if (scenario == "load_long") return scenario_load(bench, 8);
     std::fprintf(stderr, "unknown scenario %s\n", scenario.c_str());

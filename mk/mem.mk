@@ -10,7 +10,7 @@ MEM_RTL := rtl/mem/mem_sync.sv rtl/mem/mem_fifo.sv rtl/mem/mem_async_fifo.sv rtl
            rtl/mem/playback_reader.sv rtl/mem/playback_source.sv rtl/mem/mem_regs.sv rtl/mem/mem_unit.sv
 MEM_VERILATOR := verilator --cc --exe --build -j 3 -Wno-fatal -Wno-lint -Wno-style \
 	-MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
-MEM_CI_SCENARIOS := init basic host stream drain evlog playback playback_odd arbiter load resets window_load
+MEM_CI_SCENARIOS := init basic host stream drain evlog playback playback_odd arbiter load resets window_load stop_close
 MEM_FULL_SCENARIOS := playback_long load_long
 
 build/mem/inputs.sha: FORCE

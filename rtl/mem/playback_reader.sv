@@ -176,9 +176,12 @@ module playback_reader #(
         end
     end
 
-    logic symbol_landing, control_taken;
+    // While a stop is pending the control word is its void mark, so the
+    // states do not take it as their own word
+    logic symbol_landing, control_taken, state_word_taken;
     assign symbol_landing = read_push && block_open && !stop_pending;
     assign control_taken = control_write && !read_push && fifo_ready;
+    assign state_word_taken = control_taken && !stop_pending;
     assign fifo_write = symbol_landing || control_taken;
     assign fifo_data = symbol_landing ? {TAG_DATA, read_data} : control_word;
 
@@ -266,14 +269,14 @@ module playback_reader #(
                         endcase
                     end
                 HEADER:
-                    if (control_taken) begin
+                    if (state_word_taken) begin
                         block_open <= 1'b1;
                         left <= block_length;
                         issued <= '0;
                         state <= INDEX;
                     end
                 INDEX:
-                    if (!header_good || control_taken)
+                    if (!header_good || state_word_taken)
                         state <= DATA;
                 DATA: begin
                     if (grant) begin
@@ -284,7 +287,7 @@ module playback_reader #(
                         state <= CLOSE;
                 end
                 CLOSE:
-                    if (control_taken) begin
+                    if (state_word_taken) begin
                         block_open <= 1'b0;
                         blocks_sent <= blocks_sent + 1'b1;
                         if (last_slot && !loop) begin

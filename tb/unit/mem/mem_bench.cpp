@@ -934,6 +934,46 @@ int scenario_window_load(Bench& b) {
     return b.finish("window_load");
 }
 
+// Stops at random points of short looped blocks, many of them while the
+// reader closes a block: each block that reached the chain is either counted
+// in PLAY_BLOCKS or is the one that the stop cut. The blocks have a bad
+// header, so their own void mark (cause 1) differs from the stop's (cause 4).
+int scenario_stop_close(Bench& b) {
+    start_up(b);
+    const unsigned length = 100;
+    store_block(b, PlayBlock{0x6000u, length, false, 60});
+    b.play_enable_ = true;
+    unsigned cut_seen = 0, wrong = 0;
+    for (unsigned trial = 0; trial < 48; trial++) {
+        for (unsigned i = 0; i < 400; i++) b.play_expected_.push_back({0x6000u, length, false, 60});
+        uint64_t seen_before = b.play_blocks_seen_;
+        start_playback(b, 60, 1, true);
+        b.run_mem_cycles(300 + b.rng_() % 1500);
+        b.play_cut_expected_ = true;
+        b.reg_write_now(0x0300, 2);
+        b.run_mem_cycles(3000);
+        uint32_t status = b.reg_read_now(0x0310);
+        uint32_t blocks = b.reg_read_now(0x0314);
+        uint64_t seen = b.play_blocks_seen_ - seen_before;
+        bool cut = status >> 16 & 1;
+        cut_seen += cut;
+        if (status & 1) b.fail("playback still running after the stop");
+        if (((status >> 8) & 0x7f) != 60) b.fail("PLAY_STATUS slot is not 60 after the stop");
+        if (blocks + (cut ? 1 : 0) != seen && wrong++ < 5) {
+            char text[128];
+            std::snprintf(text, sizeof text, "trial %u: %" PRIu64 " blocks reached the chain, PLAY_BLOCKS %u, cut bit %u",
+                          trial, seen, blocks, cut ? 1u : 0u);
+            b.fail(text);
+        }
+        b.play_expected_.clear();
+        b.play_cut_expected_ = false;
+    }
+    std::printf("stop_close: 48 stops, %u cut a block, %u with PLAY_BLOCKS wrong\n", cut_seen, wrong);
+    if (cut_seen < 12) b.fail("too few stops cut a block for the case to show anything");
+    b.play_enable_ = false;
+    return b.finish("stop_close");
+}
+
 // Each domain reset alone in mid-traffic, and an access in the first cycle after it
 int scenario_resets(Bench& b) {
     start_up(b);
@@ -1154,6 +1194,7 @@ int main(int argc, char** argv) {
     if (scenario == "load") return scenario_load(bench, 2);
     if (scenario == "resets") return scenario_resets(bench);
     if (scenario == "window_load") return scenario_window_load(bench);
+    if (scenario == "stop_close") return scenario_stop_close(bench);
     if (scenario == "arbiter") return scenario_arbiter(bench);
     if (scenario == "load_long") return scenario_load(bench, 8);
     std::fprintf(stderr, "unknown scenario %s\n", scenario.c_str());

@@ -639,6 +639,14 @@ void start_playback(Bench& b, unsigned first, unsigned count, bool loop) {
     b.reg_write_now(0x0300, 1);
 }
 
+// Two full blocks from slots first and first + 1, looped, with 40 blocks expected
+void loop_two_blocks(Bench& b, uint32_t index, unsigned first) {
+    for (unsigned s = 0; s < 2; s++) store_block(b, PlayBlock{index + s, BLOCK_SYMBOLS, true, first + s});
+    for (unsigned i = 0; i < 40; i++) b.play_expected_.push_back({index + (i & 1), BLOCK_SYMBOLS, true, first + (i & 1)});
+    b.play_enable_ = true;
+    start_playback(b, first, 2, true);
+}
+
 void fill_ring(Bench& b, unsigned start) {
     for (unsigned j = 0; j < 16384; j++)
         b.ring_[j] = (static_cast<uint64_t>(b.rng_() & 0xf) << 32) | static_cast<uint32_t>(b.rng_());
@@ -878,10 +886,7 @@ int scenario_playback(Bench& b, unsigned blocks, bool odd_blocks) {
 // answered with its word, also those that wait past the bus's 64 cycles
 int scenario_window_load(Bench& b) {
     start_up(b);
-    for (unsigned s = 0; s < 2; s++) store_block(b, PlayBlock{0x5000u + s, BLOCK_SYMBOLS, true, 50 + s});
-    for (unsigned i = 0; i < 40; i++) b.play_expected_.push_back({0x5000u + (i & 1), BLOCK_SYMBOLS, true, 50 + (i & 1)});
-    b.play_enable_ = true;
-    start_playback(b, 50, 2, true);
+    loop_two_blocks(b, 0x5000u, 50);
     b.run_mem_cycles(5000);
 
     fill_ring(b, 200);
@@ -977,10 +982,7 @@ int scenario_stop_close(Bench& b) {
 // Each domain reset alone in mid-traffic, and an access in the first cycle after it
 int scenario_resets(Bench& b) {
     start_up(b);
-    for (unsigned s = 0; s < 2; s++) store_block(b, PlayBlock{0x3000u + s, BLOCK_SYMBOLS, true, 30 + s});
-    for (unsigned i = 0; i < 40; i++) b.play_expected_.push_back({0x3000u + (i & 1), BLOCK_SYMBOLS, true, 30 + (i & 1)});
-    b.play_enable_ = true;
-    start_playback(b, 30, 2, true);
+    loop_two_blocks(b, 0x3000u, 30);
 
     // Core reset in the middle of a block, with a record cut in two
     b.run_until([&] { return b.play_symbols_ > 0 && b.play_expected_.size() == 39; }, 400000);
@@ -1064,10 +1066,7 @@ unsigned port_of(const SdramModel::Activate& act) {
 int scenario_arbiter(Bench& b) {
     start_up(b);
     b.host_backpressure_ = false;
-    for (unsigned s = 0; s < 2; s++) store_block(b, PlayBlock{0x4000u + s, BLOCK_SYMBOLS, true, 40 + s});
-    for (unsigned i = 0; i < 40; i++) b.play_expected_.push_back({0x4000u + (i & 1), BLOCK_SYMBOLS, true, 40 + (i & 1)});
-    b.play_enable_ = true;
-    start_playback(b, 40, 2, true);
+    loop_two_blocks(b, 0x4000u, 40);
     b.run_mem_cycles(3000);
 
     fill_ring(b, 100);

@@ -418,6 +418,50 @@ std::vector<Scenario> scenarios() {
         list.push_back(s);
     }
 
+    // Blocks that end with an open candidate of 8 or more matches, each
+    // followed by a block voided before its first cycle by the X or the Y
+    // side (two such blocks in a row once), then slips after kq. Block 9
+    // reuses the tag of block 1 and has no slip at the k0 of block 0's
+    // candidate.
+    {
+        Case c = base_case("void_after_end_slip", 23, 11);
+        const unsigned n = block_symbols;
+        c.slips = {{0, n - 10, 1}, {2, 393, 1}, {3, n - 15, 3}, {6, 500, 2}, {6, n - 8, 1}, {8, 393, 3},
+                   {9, 2000, 2}, {10, n - 10, 1}};
+        list.push_back({c.name, c, 0.0, [](std::vector<BlockPlan>& plans, samodel::Random&) {
+            plans[1].delivery = Delivery::void_empty;
+            plans[1].cause = 2;
+            plans[4].delivery = Delivery::void_empty;
+            plans[4].cause = 3;
+            plans[5].delivery = Delivery::void_empty;
+            plans[5].cause = 2;
+            plans[7].delivery = Delivery::void_empty;
+            plans[7].cause = 3;
+        }});
+    }
+
+    // A block of 2,104 symbols whose own estimate completes, followed at the
+    // minimum gap (46 core cycles) by one of 208 symbols whose partial
+    // estimate is ready before the first block reaches the derotator. Both
+    // are voided as too short, so the first may take the second's word.
+    {
+        Case c = base_case("short_after_estimate", 24, 5);
+        c.freq_offset = -2.5e-4;
+        c.slips = {{3, 1200, 1}};
+        list.push_back({c.name, c, 0.0, [](std::vector<BlockPlan>& plans, samodel::Random&) {
+            plans[1].delivery = Delivery::void_short;
+            plans[1].cause = 4;
+            plans[1].symbols = 2104;
+            plans[1].index = samodel::no_block_index;
+            plans[2].delivery = Delivery::void_short;
+            plans[2].cause = 4;
+            plans[2].symbols = 208;
+            plans[2].index = samodel::no_block_index;
+            plans[1].gap = 46;
+            plans[2].gap = 46;
+        }});
+    }
+
     // Very noisy QPSK: errors, sync-lost flags and false slips
     {
         Case c = base_case("noisy", 19, 3);

@@ -401,7 +401,7 @@ The detector holds the rotation in force h (h0 at kq) and at most one candidate.
                               o >= 4             reject, close
                               age >= 1024        declare a slip to the leading j if m[j] > o, else reject; close
 
-The leading hypothesis is the j with the largest m[j], and on a tie the one with the smallest step j - h mod 4. The symbol that opens a candidate counts in its m. When a candidate closes, the next symbol may open a new one. At the end of the block an open candidate is declared to its leading j if m[j] >= 8, and rejected otherwise. (An open candidate always has o <= 3, so a slip in the last 7 symbols of a block cannot be declared.)
+The leading hypothesis is the j with the largest m[j], and on a tie the one with the smallest step j - h mod 4. The symbol that opens a candidate counts in its m. When a candidate closes, the next symbol may open a new one. At the end of the block an open candidate is declared to its leading j if m[j] >= 8, and rejected otherwise. Either way it closes there, so a block that ends without symbols, such as one voided before its first cycle, has no candidate. (An open candidate always has o <= 3, so a slip in the last 7 symbols of a block cannot be declared.)
 
 A slip to j has the symbol index k0 = k0[j], the first symbol that showed the new rotation, and the step j - h mod 4 (1, 2 or 3 quarter turns), and h = j from then on. A quarter-turn phase step injected into the channel at symbol k shows in r exactly at k, because each symbol's quadrant is decided alone. A candidate closes by its 49th symbol, because while it is open o is at most 3 and every m[j] at most 15. The age >= 1024 row therefore never fires. It stays in the definition as the deadline, and the RTL keeps no age. Every candidate is decided within 49 symbols, far inside the 1,024-symbol deadline.
 

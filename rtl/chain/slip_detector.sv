@@ -12,8 +12,8 @@
 // cycle cannot close in it, so each cycle is an old-candidate phase and a
 // new-candidate phase, both from prefix counts over the three lanes; the new
 // candidate is prepared for every lane it can start from. The end rule is
-// evaluated a cycle after the block's last symbol, and the declarations are
-// counted a cycle after that.
+// evaluated a cycle after the block's last symbol, the candidate closes in
+// that cycle, and the declarations are counted a cycle after that.
 module slip_detector (
   input  logic              clk,
   input  logic              rst,
@@ -74,6 +74,7 @@ module slip_detector (
   // candidate for every rotation in force and first lane.
   logic [15:0] next_index, index_now;
   marks_t      marks;
+  logic        restart;
   logic [2:0]  active;
   logic [3:0]  rotation_hot [3];
   logic [1:0]  rotation_in [3];
@@ -116,6 +117,7 @@ module slip_detector (
     if (rst) begin
       next_index <= '0;
       marks <= NO_MARKS;
+      restart <= 1'b0;
       active <= '0;
       h0 <= '0;
       index0 <= '0;
@@ -124,6 +126,10 @@ module slip_detector (
     end else if (ce) begin
       if (in_marks.valid[0]) next_index <= index_now + 16'd3;
       marks <= in_marks;
+      // The candidate also closes on the cycle after a block end, where the
+      // end rule reads it, so that a block end without symbols cannot
+      // declare it again. One flag for both keeps the loop as it was.
+      restart <= in_marks.first || marks.last;
       active <= in_active;
       h0 <= in_h0;
       index0 <= index_now;
@@ -183,7 +189,7 @@ module slip_detector (
     logic [4:0] carried [4];
     logic [1:0] returns_carried;
 
-    open_before = candidate && !marks.first;
+    open_before = candidate && !restart;
     started_next = (marks.first ? 1'b0 : started) || (|active);
     in_force = (started && !marks.first) ? rotation : h0;
     force_openings = openings[in_force];

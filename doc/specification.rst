@@ -416,7 +416,7 @@ A polarization holds at most 32 declared slips per block, including one declared
 Counting
 ~~~~~~~~
 
-Error flags and rotations pass through a history of 512 cycles (1,536 symbols) in the unit's RAM. That is longer than the 1,024-symbol deadline plus the detector's pipeline, and far longer than the 49 symbols a candidate can stay open. The counting stage at the end of the history knows the rotation h(k) that was in force at every symbol, as the detector finally decided it, and counts with it. The history holds r[k], the predicted t0 and t1 bits and the t2 and t3 error flags of each symbol.
+Error flags and rotations pass through a history of 512 cycles (1,536 symbols) in the unit's RAM. That is longer than the 1,024-symbol deadline plus the detector's pipeline, and far longer than the 49 symbols a candidate can stay open. The counting stage at the end of the history knows the rotation h(k) that was in force at every symbol, as the detector finally decided it, and counts with it. A queued slip that has not been applied when its block's last symbol leaves the history is dropped, so that no later block waits behind it. The history holds r[k], the predicted t0 and t1 bits and the t2 and t3 error flags of each symbol.
 
 With e[k] = r[k] - h(k) mod 4, the quadrant tributaries are counted for k > kq as follows. In non-differential mode the received value is v = Qe[k] + e[k]. In differential mode it is v = (Gray decode of the predicted bits) + e[k] - e[k-1], with e[kq] = 0. The errors of t0 and t1 are the Gray bits of v compared with the predicted bits. The in-quadrant tributaries t2 and t3 are counted from the symbol after their own lock, and a rotation does not touch them.
 

@@ -3,7 +3,8 @@
 // that every slip is declared before its first symbol leaves it. The counting
 // stage then applies the queued slips at their k0 to get the rotation h(k) as
 // finally decided, counts bits and errors per tributary and sets the sync-lost
-// flags. At the block's last symbol it hands the block's counts over.
+// flags. At the block's last symbol it hands the block's counts over, and a
+// queued slip of a block it has finished is dropped.
 module block_counter (
   input  logic                 clk,
   input  logic                 rst,
@@ -140,6 +141,8 @@ module block_counter (
   logic [1:0]  step;
   logic        slip_ready;
   logic [15:0] coming_index;
+  logic [TAGS-1:0] finished;
+  logic        stale;
 
   assign coming_index = marks.valid[0] ? index0 + 16'd3 : next_index;
 
@@ -157,7 +160,7 @@ module block_counter (
       step <= '0;
       slip_here <= '0;
     end else if (ce) begin
-      slip_ready <= queue_available && !applied_slip;
+      slip_ready <= queue_available && !queue_pop;
       slip_block <= queue_head[20:18];
       step <= queue_head[1:0];
       for (int l = 0; l < 3; l++) begin
@@ -284,7 +287,21 @@ module block_counter (
     end
   end
 
-  assign queue_pop = applied_slip;
+  // Stale slips. A tag is finished from its block's last symbol here until
+  // the next block with that tag enters, before any slip of that block can
+  // be queued. A slip still queued for a finished tag is popped from the
+  // held copy, one every two cycles, so that no later block waits behind it.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      finished <= '0;
+    end else if (ce) begin
+      if (marks.last) finished[marks.tag] <= 1'b1;
+      if (in_marks.first) finished[in_marks.tag] <= 1'b0;
+    end
+  end
+
+  assign stale = slip_ready && finished[slip_block];
+  assign queue_pop = applied_slip || stale;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

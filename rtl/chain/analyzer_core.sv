@@ -184,7 +184,7 @@ module analyzer_core #(
     .x_frequency, .x_done(x_frequency_done), .y_frequency, .y_done(y_frequency_done)
   );
 
-  recovery_chain #(.TABLE_FILE(TABLE_FILE)) chain_x (
+  recovery_chain #(.TABLE_FILE(TABLE_FILE), .BLOCK_SYMBOLS(BLOCK_SYMBOLS)) chain_x (
     .clk, .rst, .ce_copies(ce_copies[7:1]), .modes,
     .in_marks, .in_qam16, .in_i(x_i), .in_q(x_q),
     .sums_ready(x_sums_ready), .sums_re(x_sums_re), .sums_im(x_sums_im),
@@ -196,7 +196,7 @@ module analyzer_core #(
     .tap_slip(x_slip), .tap_slip_step(x_slip_step), .tap_slip_start(x_slip_start)
   );
 
-  recovery_chain #(.TABLE_FILE(TABLE_FILE)) chain_y (
+  recovery_chain #(.TABLE_FILE(TABLE_FILE), .BLOCK_SYMBOLS(BLOCK_SYMBOLS)) chain_y (
     .clk, .rst, .ce_copies(ce_copies[14:8]), .modes,
     .in_marks, .in_qam16, .in_i(y_i), .in_q(y_q),
     .sums_ready(y_sums_ready), .sums_re(y_sums_re), .sums_im(y_sums_im),

@@ -4,7 +4,8 @@
 // overflow) wait in small contexts indexed by the block tag until the block's
 // last symbol leaves the counting stage.
 module recovery_chain #(
-  parameter string TABLE_FILE = "rtl/chain/gen/derotator_table.hex"
+  parameter string TABLE_FILE = "rtl/chain/gen/derotator_table.hex",
+  parameter int BLOCK_SYMBOLS = 65536
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -200,36 +201,53 @@ module recovery_chain #(
     end
   end
 
-  // Every block of 1,440 symbols or more is derotated with its own estimate:
-  // (a run that reuses tags on purpose turns this off with +no_estimate_check)
-  // the estimate must be complete when the block's first symbol reaches the
-  // derotator, and that is the word the derotator takes
+  // Every block of BLOCK_SYMBOLS symbols or more, and so every block that can
+  // end valid, is derotated with its own estimate: the estimate is complete
+  // when the block's first symbol reaches the derotator, and that is the word
+  // the derotator takes. A shorter block may take the next block's word. The
+  // check is made at the block's last symbol out of the derotator, when its
+  // length and its word are both known. A run that reuses tags on purpose
+  // turns it off with +no_estimate_check.
   bit                 estimate_check;
   initial estimate_check = !$test$plusargs("no_estimate_check");
+  int unsigned        symbols_in;
+  logic               long_block [TAGS];
   logic               estimate_done [TAGS];
-  logic               derotation_started [TAGS];
   logic signed [23:0] estimate_value [TAGS];
+  logic               took_own [TAGS];
+  logic signed [23:0] word_taken [TAGS];
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      symbols_in <= 0;
       for (int t = 0; t < TAGS; t++) begin
+        long_block[t] <= 1'b0;
         estimate_done[t] <= 1'b0;
-        derotation_started[t] <= 1'b0;
+        took_own[t] <= 1'b0;
       end
     end else if (ce) begin
+      int unsigned count;
+      count = (in_marks.first ? 0 : symbols_in) + $countones(in_marks.valid);
+      // a block voided before its first cycle ends with no symbols
+      symbols_in <= in_marks.last ? 0 : count;
       if (in_marks.first) begin
+        long_block[in_marks.tag] <= 1'b0;
         estimate_done[in_marks.tag] <= 1'b0;
-        derotation_started[in_marks.tag] <= 1'b0;
       end
+      if (in_marks.last) long_block[in_marks.tag] <= count >= BLOCK_SYMBOLS;
       if (frequency_done && frequency_full) begin
         estimate_done[frequency_tag] <= 1'b1;
         estimate_value[frequency_tag] <= frequency;
-        if (estimate_check && derotation_started[frequency_tag])
-          $error("block tag %0d: frequency word finished after its first symbol was derotated", frequency_tag);
       end
       if (block_frequency_write) begin
-        derotation_started[block_frequency_tag] <= 1'b1;
-        if (estimate_check && estimate_done[block_frequency_tag] && block_frequency != estimate_value[block_frequency_tag])
-          $error("block tag %0d: derotated with another block's frequency word", block_frequency_tag);
+        took_own[block_frequency_tag] <= estimate_done[block_frequency_tag];
+        word_taken[block_frequency_tag] <= block_frequency;
+      end
+      if (estimate_check && derotated_marks.last && long_block[derotated_marks.tag]) begin
+        if (!took_own[derotated_marks.tag])
+          $error("block tag %0d: derotated before its own frequency word was ready", derotated_marks.tag);
+        else if (word_taken[derotated_marks.tag] != estimate_value[derotated_marks.tag])
+          $error("block tag %0d: derotated with another block's frequency word", derotated_marks.tag);
       end
     end
   end

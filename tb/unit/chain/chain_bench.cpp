@@ -255,6 +255,14 @@ Case base_case(const std::string& name, uint64_t seed, unsigned blocks) {
     return c;
 }
 
+// A block that the input voids as too short after the given symbols
+void too_short(BlockPlan& plan, unsigned symbols) {
+    plan.delivery = Delivery::void_short;
+    plan.cause = 4;
+    plan.symbols = symbols;
+    plan.index = samodel::no_block_index;
+}
+
 uint32_t control(const Case& c, unsigned phases, unsigned window) {
     Mode m = c.mode;
     m.phases = phases;
@@ -319,10 +327,7 @@ std::vector<Scenario> scenarios() {
         list.push_back({c.name, c, 0.3, [](std::vector<BlockPlan>& plans, samodel::Random& random) {
             plans[1].delivery = Delivery::void_full;
             plans[1].cause = 1;
-            plans[4].delivery = Delivery::void_short;
-            plans[4].cause = 4;
-            plans[4].symbols = 1000;
-            plans[4].index = samodel::no_block_index;
+            too_short(plans[4], 1000);
             plans[7].delivery = Delivery::void_empty;
             plans[7].cause = 15;
             for (auto& p : plans) p.gap = static_cast<unsigned>(random.below(40));
@@ -449,14 +454,8 @@ std::vector<Scenario> scenarios() {
         c.freq_offset = -2.5e-4;
         c.slips = {{3, 1200, 1}};
         list.push_back({c.name, c, 0.0, [](std::vector<BlockPlan>& plans, samodel::Random&) {
-            plans[1].delivery = Delivery::void_short;
-            plans[1].cause = 4;
-            plans[1].symbols = 2104;
-            plans[1].index = samodel::no_block_index;
-            plans[2].delivery = Delivery::void_short;
-            plans[2].cause = 4;
-            plans[2].symbols = 208;
-            plans[2].index = samodel::no_block_index;
+            too_short(plans[1], 2104);
+            too_short(plans[2], 208);
             plans[1].gap = 46;
             plans[2].gap = 46;
         }});

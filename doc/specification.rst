@@ -2820,9 +2820,9 @@ A test case is a text file in ``tests/cases/`` with one ``key value ...`` settin
    * - ``rotation R``
      - 0
      - Constant constellation rotation of R quarter turns at the start
-   * - ``slip B K S``
+   * - ``slip B K S [POL]``
      -
-     - Quarter-turn phase step of S quarter turns at symbol K of block B
+     - Quarter-turn phase step of S quarter turns at symbol K of block B, in the shared carrier or, with ``X`` or ``Y``, in that polarization alone
    * - ``lost_clock SIDE B C N``
      -
      - The link clock of side ``l`` (the forwarded clock, so the link PLL loses lock) or ``r`` (the right edge clock alone) stops for N link cycles from cycle C of block B (C may fall in the gap). For ``r`` the model refuses a stop that begins at gap cycle 9 to 11, or one shorter than 128 cycles that begins inside a block or by gap cycle 11. For ``l`` it refuses a stop that begins 9 to 23 cycles after a start-of-block cycle or at gap cycle 13 to 19, a start of block 560 to 739 cycles after the stop ends, the first start after that when either ``ppm`` setting is not 0, and a stop in a case with ``stall``, before both sides are trained, or with another lost clock or a link or core reset from its beginning to 740 cycles after its end

@@ -532,6 +532,7 @@ int accept_main(const std::vector<std::string>& args) {
                 result.failed_estimates += failed;
                 std::vector<bool> used(r.slips.size(), false);
                 for (const auto& injected : run.slips) {
+                    if (injected.polarization && *injected.polarization != pol) continue;
                     bool lost = false;
                     for (const auto& t : r.tributary) lost = lost || t.sync_lost;
                     SlipTrial trial{run.block, pol, injected, 1, false, false, false, failed, lost, -1};

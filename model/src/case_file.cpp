@@ -206,12 +206,20 @@ Case parse_case(std::istream& in, const std::string& name) {
             line.expect_arguments(1);
             c.rotation = static_cast<int>(line.signed_value(1, -3, 3));
         } else if (key == "slip") {
-            line.expect_arguments(3);
+            line.expect_arguments(3, 4);
             InjectedSlip slip;
             slip.block = static_cast<unsigned>(line.unsigned_value(1, 0, UINT32_MAX));
             slip.symbol = static_cast<unsigned>(line.unsigned_value(2, 0, 65535 * 2));
             slip.quarters = static_cast<int>(line.signed_value(3, -3, 3));
             if (slip.quarters == 0) line.fail("slip step must be a non-zero number of quarter turns");
+            if (line.arguments() == 4) {
+                if (line.word(4) == "X")
+                    slip.polarization = 0;
+                else if (line.word(4) == "Y")
+                    slip.polarization = 1;
+                else
+                    line.fail("slip polarization must be X or Y, got '" + line.word(4) + "'");
+            }
             c.slips.push_back(slip);
             references.push_back({line_number, slip.block, key});
         } else if (key == "lost_clock") {
@@ -339,7 +347,11 @@ std::string format_case(const Case& c) {
     out << "freq_offset " << c.freq_offset << "\n";
     for (const auto& [block, f] : c.freq_offset_from_block) out << "freq_offset_block " << block << " " << f << "\n";
     out << "rotation " << c.rotation << "\n";
-    for (const auto& s : c.slips) out << "slip " << s.block << " " << s.symbol << " " << s.quarters << "\n";
+    for (const auto& s : c.slips) {
+        out << "slip " << s.block << " " << s.symbol << " " << s.quarters;
+        if (s.polarization) out << (*s.polarization == 0 ? " X" : " Y");
+        out << "\n";
+    }
     for (const auto& l : c.lost_clocks)
         out << "lost_clock " << (l.side == Side::left ? "l" : "r") << " " << l.block << " " << l.cycle << " " << l.cycles << "\n";
     for (unsigned b : c.crc_errors) out << "crc_error " << b << "\n";

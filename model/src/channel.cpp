@@ -17,7 +17,11 @@ Channel::Channel(uint64_t seed, bool qam16, std::optional<double> esn0_db, doubl
     phase_turns_ -= std::floor(phase_turns_);
 }
 
-void Channel::add_phase_step(int quarters) {
+void Channel::add_phase_step(int quarters, std::optional<unsigned> polarization) {
+    if (polarization) {
+        own_quarters_[*polarization] = (own_quarters_[*polarization] + static_cast<unsigned>(quarters)) & 3u;
+        return;
+    }
     phase_turns_ += 0.25 * quarters;
     phase_turns_ -= std::floor(phase_turns_);
 }
@@ -44,6 +48,15 @@ std::array<IQ, 2> Channel::next(const std::array<Point, 2>& sent) {
     for (unsigned pol = 0; pol < 2; ++pol) {
         double i = sent[pol].i * c - sent[pol].q * s;
         double q = sent[pol].i * s + sent[pol].q * c;
+
+        // Steps of one polarization alone turn its point by whole quarter
+        // turns, which is exact, so the shared carrier phase stays one number
+        for (unsigned n = 0; n < own_quarters_[pol]; ++n) {
+            double turned = -q;
+            q = i;
+            i = turned;
+        }
+
         if (noise_sigma_ > 0.0) {
             i += noise_sigma_ * random_.normal();
             q += noise_sigma_ * random_.normal();
@@ -79,7 +92,7 @@ bool Stimulus::next(BlockStimulus& out) {
                                  [](const InjectedSlip& s, unsigned b) { return s.block < b; });
     for (unsigned k = 0; k < symbols; ++k) {
         while (slip != slips_.end() && slip->block == block_ && slip->symbol == k) {
-            channel_.add_phase_step(slip->quarters);
+            channel_.add_phase_step(slip->quarters, slip->polarization);
             out.slips.push_back(*slip);
             ++slip;
         }

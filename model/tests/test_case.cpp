@@ -43,7 +43,7 @@ int main() {
     std::istringstream full(
         "seed 77  # comment\nblocks 6\nblock_symbols 4096\ngap 100\ntraining 0\nmodulation qpsk\ndifferential 0\n"
         "phases 8\nwindow 15\nesn0_db 14.5\nlinewidth 0\nfreq_offset -0.001\nfreq_offset_block 3 0.002\n"
-        "rotation 3\nslip 2 100 -1\nlost_clock r 4 2000 300\ncrc_error 1\nmissing_sob Y7 2\nmissing_sob F 3\n"
+        "rotation 3\nslip 2 100 -1\nslip 3 200 2 Y\nlost_clock r 4 2000 300\ncrc_error 1\nmissing_sob Y7 2\nmissing_sob F 3\n"
         "block_length 5 4000\nreset core 1 10\nskew X3 1500\nppm link -50\nppm osc 20\nstall 0.25\n");
     Case c = parse_case(full, "full");
     CHECK_EQ(c.seed, uint64_t{77});
@@ -56,7 +56,8 @@ int main() {
     CHECK(c.esn0_db && *c.esn0_db == 14.5);
     CHECK(c.frequency_in_block(2) == -0.001 && c.frequency_in_block(3) == 0.002 && c.frequency_in_block(5) == 0.002);
     CHECK_EQ(c.rotation, 3);
-    CHECK(c.slips.size() == 1 && c.slips[0].quarters == -1);
+    CHECK(c.slips.size() == 2 && c.slips[0].quarters == -1 && !c.slips[0].polarization);
+    CHECK(c.slips[1].polarization == 1u && c.slips[1].quarters == 2);
     CHECK(c.lost_clocks.size() == 1 && c.lost_clocks[0].side == Side::right && c.lost_clocks[0].cycles == 300u);
     CHECK(c.missing_starts.size() == 2 && c.missing_starts[0].pair == 15 && c.missing_starts[1].pair == frame_pair);
     CHECK_EQ(c.symbols_in_block(5), 4000u);
@@ -100,6 +101,7 @@ int main() {
     CHECK(rejects("linewidth -1\n", "linewidth"));
     CHECK(rejects("freq_offset 0.2\n", "freq_offset"));
     CHECK(rejects("slip 0 10 0\n", "non-zero"));
+    CHECK(rejects("slip 0 10 1 Z\n", "must be X or Y"));
     CHECK(rejects("slip 9 10 1\n", "refers to block 9"));
     CHECK(rejects("block_symbols 4096\nslip 0 5000 1\n", "outside block 0"));
     CHECK(rejects("lost_clock x 0 0 10\n", "side must be l or r"));

@@ -55,5 +55,27 @@ int main() {
         CHECK_EQ(r.total_errors(), uint64_t{0});
         if (!r.slips.empty()) CHECK_EQ(r.slips[0].k0, block.block == 0 ? 5000u : 7000u);
     }
+
+    // a step given to one polarization turns that one alone, and the other
+    // keeps every symbol of the same case without the step
+    Case both = make_case("esn0_db none\nlinewidth 0\n");
+    for (unsigned pol : {0u, 1u}) {
+        Case alone = make_case(std::string("esn0_db none\nlinewidth 0\nslip 1 6000 1 ") + (pol ? "Y" : "X") + "\n");
+        Stimulus plain(both), stepped(alone);
+        BlockStimulus a, b;
+        while (plain.next(a) && stepped.next(b)) {
+            const auto& same = pol ? b.x : b.y;
+            const auto& other = pol ? a.x : a.y;
+            bool equal = true;
+            for (size_t k = 0; k < same.size(); ++k) equal = equal && same[k].i == other[k].i && same[k].q == other[k].q;
+            CHECK(equal);
+            PolarizationResult turned = FixedReceiver(alone.mode).run(pol ? b.y : b.x);
+            PolarizationResult kept = FixedReceiver(alone.mode).run(pol ? b.x : b.y);
+            CHECK_EQ(turned.slips.size(), size_t{b.block == 1 ? 1 : 0});
+            if (b.block == 1 && !turned.slips.empty()) CHECK_EQ(turned.slips[0].k0, 6000u);
+            CHECK_EQ(kept.slips.size(), size_t{0});
+            CHECK_EQ(turned.total_errors() + kept.total_errors(), uint64_t{0});
+        }
+    }
     return check::finish("test_slip");
 }

@@ -32,6 +32,7 @@ struct InjectedSlip {
     unsigned block;
     unsigned symbol;
     int quarters;  // 1..3 counter-clockwise
+    std::optional<unsigned> polarization;  // 0 X or 1 Y alone, both when empty
 };
 
 struct LostClock {

@@ -14,13 +14,14 @@
 namespace samodel {
 
 // Both polarizations share one carrier (frequency offset, Wiener phase noise,
-// rotation and injected phase steps) and get independent additive noise.
+// rotation and injected phase steps) and get independent additive noise. A
+// phase step may also be given to one polarization alone.
 class Channel {
 public:
     Channel(uint64_t seed, bool qam16, std::optional<double> esn0_db, double linewidth, int rotation_quarters);
 
     void set_frequency(double turns_per_symbol) { frequency_ = turns_per_symbol; }
-    void add_phase_step(int quarters);
+    void add_phase_step(int quarters, std::optional<unsigned> polarization = std::nullopt);
 
     // One symbol period: advance the carrier phase, then receive both points
     std::array<IQ, 2> next(const std::array<Point, 2>& sent);
@@ -34,6 +35,7 @@ private:
     double phase_sigma_turns_ = 0.0;
     double frequency_ = 0.0;
     double phase_turns_ = 0.0;
+    std::array<unsigned, 2> own_quarters_{};
     bool first_ = true;
 };
 

@@ -60,4 +60,4 @@ A case whose outcome depends on clock phase, eye position or pipeline latency is
 
 ## Stimulus
 
-The transmitter and the channel start at symbol 0 of block 0 and run without a break, so the symbols that fall in the gaps (two per gap cycle) are generated and dropped. Both polarizations share one carrier: frequency offset, Wiener phase noise, the constant rotation and injected phase steps apply to X and Y alike, while the additive noise of each is independent. Each PRBS generator starts from a state drawn from the case seed.
+The transmitter and the channel start at symbol 0 of block 0 and run without a break, so the symbols that fall in the gaps (two per gap cycle) are generated and dropped. Both polarizations share one carrier: frequency offset, Wiener phase noise, the constant rotation and injected phase steps apply to X and Y alike, while the additive noise of each is independent. A phase step that names a polarization (`slip B K S X` or `Y`) turns that polarization alone. Each PRBS generator starts from a state drawn from the case seed.

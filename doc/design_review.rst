@@ -124,7 +124,7 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - Blocks of 4,096 symbols arrive back to back, as in the test configuration. An estimator working through the window at one symbol a cycle takes 1,440 cycles, longer than a block (1,366), so each block waits for the one before and its word comes later every time, until blocks are derotated with another block's word. At two symbols a cycle the window takes 720 cycles, but a block followed at once by the next before cycle 802 still loses its estimate: the next block's terms reach the sums before the serial CORDIC has read the last of them.
      - Minor
      - Two product lanes (720 cycles for the window), a 1,024-cycle delay line and a 512-cycle counting history, so a block's passage stays 1,631 cycles (23,477 cycles per block against 23,639). A new block restarts the estimator and the CORDIC. BLOCK_SYMBOLS must be at least 3,072, checked in analyzer_core, so only a block voided as too short can lose its estimate or take another block's (specification, Frequency-offset estimate).
-     - Chain bench ``mode_changes`` (4,096-symbol blocks back to back), ``stalls_voids`` and ``tag_overrun``, with the Verilator checks that every word is ready within 512 cycles of the 1,440th symbol and that no block of 1,440 symbols or more is derotated before its own word (make chain-unit). make chain-solver (F of Y within 140 cycles of the largest sums). No case sends a block of 1,440 to 2,403 symbols followed at once by another.
+     - Chain bench ``mode_changes`` (4,096-symbol blocks back to back), ``stalls_voids`` and ``tag_overrun``, with the Verilator checks that every word is ready within 512 cycles of the 1,440th symbol and that every block of BLOCK_SYMBOLS symbols or more is derotated with its own word (make chain-unit). Chain bench ``short_after_estimate`` and top-level case ``short_block_frequency`` send a 2,104-symbol block followed at once by a 208-symbol block, which takes the short block's word and is voided. make chain-solver (F of Y within 140 cycles of the largest sums).
    * - D10
      - Every pair of a side has the same delay (a matched cable) and tap 0 samples on the bit edge of all of them. A pair that was steady there for 16 cycles by chance became the reference, then kept breaking its training runs, so the sweep of the other pairs hardly moved, and each short run restarted the watchdog. At 65,536 symbols a block, with 15 ps of edge jitter and every pair at 150 ps, the left sweep had reached tap 126 after 40 blocks (10.5 ms) and none of the 40 blocks was valid (commit 2ddac1d). With 4,096-symbol blocks 5 of 200 common delays from 0 to 1,990 ps failed this way, and so did the link bench's own ``skew`` scenario on seeds 6 and 13 of 40.
      - Major

@@ -378,6 +378,9 @@ void HostClient::finish(const Response& response, uint64_t now_ps) {
 }
 
 void HostClient::step(uint64_t now_ps) {
+    watchers_.erase(std::remove_if(watchers_.begin(), watchers_.end(), [](std::function<bool()>& w) { return !w(); }),
+                    watchers_.end());
+
     // Responses
     while (!phy_.received().empty()) {
         RgmiiFrame frame = std::move(phy_.received().front());

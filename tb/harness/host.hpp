@@ -103,6 +103,8 @@ public:
     void poll(uint32_t address, std::function<bool(uint32_t)> ready, const std::string& label, unsigned tries = 1000);
     // The operations that script() queues go ahead of those already queued
     void ahead(const std::function<void()>& script);
+    // Called at every step, whatever the script is doing, until it returns false
+    void watch(std::function<bool()> watcher) { watchers_.push_back(std::move(watcher)); }
 
     // Harness side
     void step(uint64_t now_ps);          // responses, time-outs and the next operation
@@ -139,6 +141,7 @@ private:
     RgmiiPhy& phy_;
     HostAddresses addresses_;
     std::deque<HostOperation> queue_;
+    std::vector<std::function<bool()>> watchers_;
     bool active_ = false;
     HostOperation current_;
     uint64_t sent_at_ = 0;

@@ -226,6 +226,7 @@ private:
     uint8_t last_res_valid_ = 0;
     uint32_t last_res_data_ = 0;
     uint8_t last_res_last_ = 0;
+    bool result_record_open_ = false;
     uint8_t last_rst_core_ = 1;
     uint64_t last_counter_data_ = 0;
     uint8_t last_ce_ = 0, last_block_start_ = 0, last_block_end_ = 0, last_block_void_ = 0, last_void_cause_ = 0;
@@ -629,6 +630,8 @@ void Harness::on_core_rise() {
         }
     }
     if (last_res_valid_) {
+        if (!result_record_open_ && scenario_.record_begins) scenario_.record_begins(last_res_data_);
+        result_record_open_ = !last_res_last_;
         size_t before = checker_->matched();
         if (!checker_->word(last_res_data_, last_res_last_ != 0, now) && failure_.empty()) failure_ = checker_->failure();
         if (checker_->matched() > before) record_times_.push_back(now);

@@ -280,6 +280,20 @@ uint32_t symbol_word(const samodel::IQ& x, const samodel::IQ& y) {
     return uint32_t(uint8_t(x.i)) << 24 | uint32_t(uint8_t(x.q)) << 16 | uint32_t(uint8_t(y.i)) << 8 | uint8_t(y.q);
 }
 
+// Block `block` of the case into a waveform slot in bursts of 256 words, then its table entry
+void upload_block(ScenarioContext& c, unsigned block, unsigned slot) {
+    const samodel::BlockStimulus& stimulus = (*c.stimuli)[block];
+    std::vector<uint32_t> words;
+    for (size_t k = 0; k < stimulus.x.size(); ++k) words.push_back(symbol_word(stimulus.x[k], stimulus.y[k]));
+    for (size_t at = 0; at < words.size(); at += 256) {
+        std::vector<uint32_t> burst(words.begin() + at, words.begin() + std::min(words.size(), at + 256));
+        c.host->burst_write(reg::sdram_window + waveform_area + slot * waveform_slot + 4 * at, burst);
+    }
+    const samodel::BlockOutcome& outcome = c.expected->blocks[block].outcome;
+    c.host->burst_write(reg::sdram_window + waveform_table + 16 * slot,
+                        {stimulus.block, static_cast<uint32_t>(stimulus.x.size()), outcome.header_good ? 1u : 0u, 0u});
+}
+
 // Blocks first to first + count - 1 of the case, once they have run live,
 // uploaded through bursts into waveform slots 0 on and played back. Every
 // played block must give the same record as live, and with statistics
@@ -292,18 +306,7 @@ void playback(ScenarioContext& c, unsigned first, unsigned count) {
     }
     h.open(0x5EED0003);
     h.wait_until([&c]() { return c.results_done(); }, "live records");
-    for (unsigned slot = 0; slot < count; ++slot) {
-        const samodel::BlockStimulus& block = (*c.stimuli)[first + slot];
-        std::vector<uint32_t> words;
-        for (size_t k = 0; k < block.x.size(); ++k) words.push_back(symbol_word(block.x[k], block.y[k]));
-        for (size_t at = 0; at < words.size(); at += 256) {
-            std::vector<uint32_t> burst(words.begin() + at, words.begin() + std::min(words.size(), at + 256));
-            h.burst_write(reg::sdram_window + waveform_area + slot * waveform_slot + 4 * at, burst);
-        }
-        const samodel::BlockOutcome& outcome = c.expected->blocks[first + slot].outcome;
-        h.burst_write(reg::sdram_window + waveform_table + 16 * slot,
-                      {block.block, static_cast<uint32_t>(block.x.size()), outcome.header_good ? 1u : 0u, 0u});
-    }
+    for (unsigned slot = 0; slot < count; ++slot) upload_block(c, first + slot, slot);
     h.write(reg::core_source, 1);
     h.write(reg::play_first, 0);
     h.write(reg::play_count, count);
@@ -959,18 +962,7 @@ void playback_latency(ScenarioContext& c) {
     }
     h.open(0x5EED0009);
     h.wait_until([&c]() { return c.results_done(); }, "live records");
-    for (unsigned slot = 0; slot < count; ++slot) {
-        const samodel::BlockStimulus& block = (*c.stimuli)[slot];
-        std::vector<uint32_t> words;
-        for (size_t k = 0; k < block.x.size(); ++k) words.push_back(symbol_word(block.x[k], block.y[k]));
-        for (size_t at = 0; at < words.size(); at += 256) {
-            std::vector<uint32_t> burst(words.begin() + at, words.begin() + std::min(words.size(), at + 256));
-            h.burst_write(reg::sdram_window + waveform_area + slot * waveform_slot + 4 * at, burst);
-        }
-        const samodel::BlockOutcome& outcome = c.expected->blocks[slot].outcome;
-        h.burst_write(reg::sdram_window + waveform_table + 16 * slot,
-                      {block.block, static_cast<uint32_t>(block.x.size()), outcome.header_good ? 1u : 0u, 0u});
-    }
+    for (unsigned slot = 0; slot < count; ++slot) upload_block(c, slot, slot);
 
     // Each access timed from its request to its answer at the PHY model
     struct Timing {

@@ -33,6 +33,10 @@ struct ScenarioContext {
     std::function<std::vector<std::pair<uint64_t, uint64_t>>()> mem_resets;
     const std::vector<samodel::BlockStimulus>* stimuli = nullptr;   // forwarded symbols of every block
     const samodel::ExpectedStream* expected = nullptr;
+    // Set by a scenario whose number of records the design decides (a loop
+    // that a stop ends): called with the first word of each design record
+    // before it is compared, so that the scenario can append what it expects
+    std::function<void(uint32_t)> record_begins;
     std::string plant;  // self-test: a planted host-side fault the scenario's checks must catch
 };
 
@@ -41,7 +45,10 @@ namespace reg {
 constexpr uint32_t scratch = 0x000C;
 constexpr uint32_t reset_ctrl = 0x0010;
 constexpr uint32_t reboot = 0x0018;
+constexpr uint32_t mdio_ctrl = 0x0110;
 constexpr uint32_t sdram_status = 0x0200;
+constexpr uint32_t sdram_address = 0x0204;
+constexpr uint32_t sdram_data = 0x0208;
 constexpr uint32_t evlog_written = 0x020C;
 constexpr uint32_t evlog_ctrl = 0x0210;
 constexpr uint32_t flash_status = 0x0408;
@@ -64,6 +71,7 @@ constexpr uint32_t cap_missed = 0x1414;
 constexpr uint32_t play_ctrl = 0x0300;
 constexpr uint32_t play_first = 0x0304;
 constexpr uint32_t play_count = 0x0308;
+constexpr uint32_t play_mode = 0x030C;
 constexpr uint32_t play_status = 0x0310;
 constexpr uint32_t play_blocks = 0x0314;
 constexpr uint32_t sdram_window = 0x10000000;

@@ -39,7 +39,7 @@ std::string microseconds(uint64_t time_ps) {
 }  // namespace
 
 StatisticsProbe::StatisticsProbe(VerilatedContext* context, const samodel::Case& settings, bool enabled)
-    : enabled_(enabled) {
+    : context_(context), enabled_(enabled) {
     merging_ = static_cast<const uint8_t*>(find_variable(context, ".stats.histogram", "merging"));
     active_copy_ = static_cast<const uint8_t*>(find_variable(context, ".stats.histogram", "active_copy"));
     writing_tail_ = static_cast<const uint8_t*>(find_variable(context, ".stats.error_vector", "writing_tail"));
@@ -61,6 +61,10 @@ StatisticsProbe::StatisticsProbe(VerilatedContext* context, const samodel::Case&
     present_ = all;
     if (present_ && enabled_) expected_ = samodel::stats::case_statistics(settings);
     first_pass_ = static_cast<unsigned>(expected_.size());
+}
+
+const void* StatisticsProbe::variable(const std::string& scope_suffix, const char* name) const {
+    return find_variable(context_, scope_suffix, name);
 }
 
 uint32_t StatisticsProbe::bin(unsigned copy, unsigned plane, unsigned word) const {

@@ -47,6 +47,10 @@ public:
     const samodel::stats::HistogramCopies& histograms() const { return model_histograms_; }
     const samodel::stats::ErrorVectorSums& error_vectors() const { return model_sums_; }
 
+    // Any variable of the scope table, for a scenario that times a request
+    // on internal state; null when the scope or variable is not there
+    const void* variable(const std::string& scope_suffix, const char* name) const;
+
 private:
     uint32_t bin(unsigned copy, unsigned plane, unsigned word) const;
     uint64_t sum_word(unsigned copy, unsigned plane, unsigned word) const;
@@ -54,6 +58,7 @@ private:
     void compare_sums(uint64_t time_ps);
     void fail(const std::string& text) { if (failure_.empty()) failure_ = text; }
 
+    VerilatedContext* context_ = nullptr;
     bool present_ = false;
     bool enabled_ = false;
     unsigned first_pass_ = 0;

@@ -1050,6 +1050,95 @@ void playback_latency(ScenarioContext& c) {
     h.wait_until([&c]() { return c.results_done(); }, "the cut block's void record");
 }
 
+// Records of one slot played in loop mode: as many block records as the
+// design closes, then at most one cause-4 void record for the block that a
+// stop cut. Each record is expected as it begins, so its words are still
+// compared with the model's, and the counts are kept for PLAY_BLOCKS.
+struct LoopRecords {
+    unsigned blocks = 0;
+    unsigned cuts = 0;
+};
+
+std::shared_ptr<LoopRecords> expect_loop_records(ScenarioContext& c, unsigned block) {
+    auto counts = std::make_shared<LoopRecords>();
+    const std::vector<uint32_t>& words = c.expected->blocks[block].words;
+    if (words.empty() || (words[0] >> 24) != 0xB1 || record_length(words[0]) != words.size()) {
+        c.fail("the looped block must give one block record and nothing else");
+        return counts;
+    }
+    uint32_t index = (*c.stimuli)[block].block;
+    c.record_begins = [&c, counts, words, index](uint32_t first) {
+        if (counts->cuts > 0) return;  // nothing may follow the cut, so the checker finds it extra
+        if ((first >> 24) == 0xB1) {
+            c.expect_records(words);
+            ++counts->blocks;
+        } else if ((first >> 24) == 0xB0) {
+            c.expect_records({0xB0000000u | (4u << 20), index});
+            ++counts->cuts;
+        }
+    };
+    return counts;
+}
+
+// PLAY_BLOCKS and PLAY_STATUS bit 16 once the records of a stopped loop are
+// in: the blocks closed with an end word, and whether a block was cut
+void check_stopped_loop(ScenarioContext& c, std::shared_ptr<LoopRecords> counts, const std::string& when,
+                        std::shared_ptr<uint32_t> blocks_read = nullptr) {
+    HostClient& h = *c.host;
+    auto status = shared(0);
+    h.poll(reg::play_status, [](uint32_t value) { return (value & 1) == 0; }, "playback stopped " + when);
+    h.read(reg::play_status, [status](uint32_t value) { *status = value; });
+    h.wait_until([&c, counts, status]() { return c.results_done() && counts->cuts == ((*status >> 16) & 1); },
+                 "the records of the stopped loop " + when);
+    // A block's record leaves the chain about 18 us after its end word
+    h.pause(40000000);
+    h.wait_until([&c]() { return c.results_done(); }, "no record in flight " + when);
+    h.read(reg::play_blocks, [&c, counts, status, when, blocks_read](uint32_t value) {
+        if (blocks_read) *blocks_read = value;
+        uint32_t expected = counts->blocks + (c.plant == "play_blocks" ? 1 : 0);
+        if (value != expected)
+            c.fail("PLAY_BLOCKS reads " + std::to_string(value) + " " + when + ", but the stream holds " +
+                   std::to_string(counts->blocks) + " block records and " +
+                   (counts->cuts ? "a cut block's void record" : "no void record") + " (PLAY_STATUS " + hex(*status) + ")");
+    });
+}
+
+// SDRAM_DATA reads while a looped block plays back from the SDRAM, whose
+// reads keep the host port waiting: each must be answered with the word a
+// burst stored there, never OK with another value
+void sdram_data_during_playback(ScenarioContext& c) {
+    HostClient& h = *c.host;
+    constexpr uint32_t address = 0x601000;
+    h.open(0x5EED000A);
+    h.poll(reg::sdram_status, [](uint32_t value) { return (value & 1) != 0; }, "the SDRAM initialized");
+    upload_block(c, 0, 0);
+    std::vector<uint32_t> stored(16);
+    for (unsigned i = 0; i < 16; ++i) stored[i] = 0x5D000000u + 0x010203u * (i + 1);
+    h.burst_write(reg::sdram_window + address, stored);
+
+    auto counts = expect_loop_records(c, 0);
+    h.write(reg::core_source, 1);
+    h.write(reg::play_first, 0);
+    h.write(reg::play_count, 1);
+    h.write(reg::play_mode, 1);
+    h.write(reg::play_ctrl, 1);
+    h.pause(20000000);
+    h.write(reg::sdram_address, address);
+    for (unsigned i = 0; i < 16; ++i) {
+        uint32_t expected = stored[i];
+        h.read(reg::sdram_data, [&c, i, expected](uint32_t value) {
+            if (value != expected)
+                c.fail("SDRAM_DATA read " + std::to_string(i) + " during playback answered OK with " + hex(value) +
+                       ", the word at " + hex(address + 4 * i) + " is " + hex(expected));
+        });
+    }
+    h.read(reg::play_status, [&c](uint32_t value) {
+        if (!(value & 1)) c.fail("playback had stopped before the SDRAM_DATA reads ended, so they did not meet it");
+    });
+    h.write(reg::play_ctrl, 2);
+    check_stopped_loop(c, counts, "after the stop");
+}
+
 }  // namespace
 
 bool build_scenario(const std::vector<std::string>& words, ScenarioContext& c, std::string* error) {
@@ -1112,6 +1201,10 @@ bool build_scenario(const std::vector<std::string>& words, ScenarioContext& c, s
     if (name == "live_reset" && words.size() == 2 &&
         (words[1] == "link_l" || words[1] == "link_r" || words[1] == "core" || words[1] == "mem" || words[1] == "eth_rx")) {
         live_traffic(c, words[1]);
+        return true;
+    }
+    if (name == "sdram_data_during_playback" && words.size() == 1) {
+        sdram_data_during_playback(c);
         return true;
     }
     if (name == "playback_latency" && words.size() == 1) {

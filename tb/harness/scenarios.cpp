@@ -1139,6 +1139,75 @@ void sdram_data_during_playback(ScenarioContext& c) {
     check_stopped_loop(c, counts, "after the stop");
 }
 
+// Stops swept across the end of a looped 4,096-symbol block in slot 7, sent
+// from 2 us after the reader's first grant for the block's last 1,024 bytes,
+// 0.25 us apart, so that they take effect in the last reads, in the wait for
+// the end word, between blocks and in the next block. A block that a stop cuts, with its void record
+// instead of its end word, must not count in PLAY_BLOCKS. The reader's state
+// is read through the scope only to time the stops and to show that some
+// took effect while it waited to write the end word.
+void playback_stop_sweep(ScenarioContext& c) {
+    HostClient& h = *c.host;
+    constexpr unsigned slot = 7, stops = 16;
+    constexpr uint8_t data_state = 5, close_state = 6;
+    const auto* state = static_cast<const uint8_t*>(c.statistics->variable(".memory.reader", "state"));
+    const auto* issued = static_cast<const uint32_t*>(c.statistics->variable(".memory.reader", "issued"));
+    const auto* stop_pending = static_cast<const uint8_t*>(c.statistics->variable(".memory.reader", "stop_pending"));
+    if (!state || !issued || !stop_pending) {
+        c.fail("the playback reader's state, issued and stop_pending are not in the scope table");
+        return;
+    }
+    uint32_t last_read = static_cast<uint32_t>((*c.stimuli)[0].x.size()) - 256;
+
+    h.open(0x5EED000B);
+    h.poll(reg::sdram_status, [](uint32_t value) { return (value & 1) != 0; }, "the SDRAM initialized");
+    upload_block(c, 0, slot);
+    auto counts = expect_loop_records(c, 0);
+    h.write(reg::core_source, 1);
+    h.write(reg::play_first, slot);
+    h.write(reg::play_count, 1);
+    h.write(reg::play_mode, 1);
+
+    auto in_close = std::make_shared<unsigned>(0);
+    for (unsigned stop = 0; stop < stops; ++stop) {
+        uint64_t offset = 2000000 + 250000ull * stop;
+        auto reference = std::make_shared<uint64_t>(0);
+        auto landed = std::make_shared<int>(-1);
+        auto landed_at = std::make_shared<uint64_t>(0);
+        auto blocks = shared(0);
+        h.act([counts]() { *counts = LoopRecords{}; }, "new count");
+        h.write(reg::play_ctrl, 1);
+        h.wait_until([&c, state, issued, last_read, reference]() {
+            if (*state != data_state || *issued <= last_read) return false;
+            *reference = c.now();
+            return true;
+        }, "the read of the last 1,024 bytes");
+        h.pause(offset);
+        h.act([&c, &h, state, stop_pending, landed, landed_at]() {
+            h.watch([&c, state, stop_pending, landed, landed_at]() {
+                if (*stop_pending) {
+                    *landed = *state;
+                    *landed_at = c.now();
+                }
+                return *landed < 0 || *stop_pending;
+            });
+        }, "watch the stop");
+        h.write(reg::play_ctrl, 2);
+        std::string when = "after stop " + std::to_string(stop);
+        check_stopped_loop(c, counts, when, blocks);
+        h.act([stop, offset, reference, landed, landed_at, counts, blocks, in_close]() {
+            if (*landed == close_state) ++*in_close;
+            std::printf("tb: stop %2u sent %.2f us after the last read, taken in reader state %d %.3f us after it: "
+                        "%u block records, %u cut, PLAY_BLOCKS %u\n",
+                        stop, static_cast<double>(offset) * 1e-6, *landed,
+                        static_cast<double>(*landed_at - *reference) * 1e-6, counts->blocks, counts->cuts, *blocks);
+        }, "stop summary");
+    }
+    h.act([&c, in_close]() {
+        if (*in_close == 0) c.fail("no stop of the sweep took effect while the reader waited to write the end word");
+    }, "sweep coverage");
+}
+
 }  // namespace
 
 bool build_scenario(const std::vector<std::string>& words, ScenarioContext& c, std::string* error) {
@@ -1205,6 +1274,10 @@ bool build_scenario(const std::vector<std::string>& words, ScenarioContext& c, s
     }
     if (name == "sdram_data_during_playback" && words.size() == 1) {
         sdram_data_during_playback(c);
+        return true;
+    }
+    if (name == "playback_stop_sweep" && words.size() == 1) {
+        playback_stop_sweep(c);
         return true;
     }
     if (name == "playback_latency" && words.size() == 1) {

@@ -27,6 +27,11 @@ public_flat_rd -module "error_vectors" -var "writing_tail"
 public_flat_rd -module "error_vectors" -var "latest_copy"
 public_flat_rd -module "stats_ram" -var "memory"
 
+// Playback reader state, which times the stops of the stop sweep
+public_flat_rd -module "playback_reader" -var "state"
+public_flat_rd -module "playback_reader" -var "issued"
+public_flat_rd -module "playback_reader" -var "stop_pending"
+
 // The PHY reset timer, started at its end value in host cases
 public_flat_rw -module "host_regs" -var "phy_reset_count"
 public_flat_rw -module "host_regs" -var "phy_reset_done"

@@ -1208,6 +1208,30 @@ void playback_stop_sweep(ScenarioContext& c) {
     }, "sweep coverage");
 }
 
+// Registers read after configuration before any write, and again after a
+// reset_n pulse: each must read 0, its reset value in the interface
+void reset_values(ScenarioContext& c, const std::vector<uint32_t>& addresses) {
+    HostClient& h = *c.host;
+    auto check_all = [&c, &h, addresses](const std::string& when) {
+        auto wrong = std::make_shared<std::string>();
+        for (size_t n = 0; n < addresses.size(); ++n) {
+            uint32_t expected = c.plant == "reset_value" && n == 0 ? 1u : 0u;
+            h.read(addresses[n], [wrong, address = addresses[n], expected](uint32_t value) {
+                if (value != expected) *wrong += ", " + hex(address) + " reads " + hex(value) + " (reset value " + hex(expected) + ")";
+            });
+        }
+        h.act([&c, wrong, when]() {
+            if (!wrong->empty()) c.fail("reset values " + when + ":" + wrong->substr(1));
+        }, "reset values " + when);
+    };
+    h.open(0x5EED000C);
+    check_all("after configuration");
+    h.act([&c]() { c.reset_pin(2000000); }, "reset pin");
+    h.pause(30000000);
+    h.open(0x5EED000D);
+    check_all("after a reset_n pulse");
+}
+
 }  // namespace
 
 bool build_scenario(const std::vector<std::string>& words, ScenarioContext& c, std::string* error) {
@@ -1278,6 +1302,12 @@ bool build_scenario(const std::vector<std::string>& words, ScenarioContext& c, s
     }
     if (name == "playback_stop_sweep" && words.size() == 1) {
         playback_stop_sweep(c);
+        return true;
+    }
+    if (name == "reset_values" && words.size() >= 2) {
+        std::vector<uint32_t> addresses;
+        for (size_t n = 1; n < words.size(); ++n) addresses.push_back(static_cast<uint32_t>(std::stoul(words[n], nullptr, 0)));
+        reset_values(c, addresses);
         return true;
     }
     if (name == "playback_latency" && words.size() == 1) {

@@ -156,6 +156,7 @@ tb-selftest-bridge: build/tb/sim
 	$(call TB_PLANT,back_to_back_count,CAP_MISSED rose by 59$(tb_comma) expected 60,bridge_back_to_back)
 	$(call TB_PLANT,update_flags_kept,erase after a mem reset in the invalidate: answered refused,flash_update_mem_reset)
 	$(call TB_PLANT,play_blocks,PLAY_BLOCKS reads 0 after stop 0,playback_stop_sweep)
+	$(call TB_PLANT,reset_value,reset values after configuration: 0x00001204 reads 0x00000000 (reset value 0x00000001),statistics_status_reset_value)
 
 # Line coverage of rtl/ over every case
 build/tb/coverage/sim: build/tb/inputs.sha build/tb/model/libsamodel.a

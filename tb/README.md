@@ -103,6 +103,19 @@ The mem reset of `live_reset_mem` ends 20 ns before the first word of a record, 
 
 The `playback_latency` case (finding R12) times, at the PHY model, a register read and write, a 256-word burst read and a 256-word upload with the SDRAM idle and again while three blocks play back, and a stop in the middle of a block. Each must take no longer than with the SDRAM idle plus 163 mem cycles (the specification's wait of one host transaction) for each of its 16-word SDRAM transactions, and at least one such allowance for the register accesses. The run prints its figures, for example a 256-word burst read of 13.8 us idle and 14.7 us during playback against a bound of 34.7 us.
 
+## Register and looped playback cases at the pins
+
+These cases run with the link off, and their planted faults are in `make tb-selftest-bridge`.
+
+| Case | What it does | Planted fault and the failure it gives |
+|---|---|---|
+| `sdram_data_during_playback` | Stores 16 words at SDRAM byte address 0x60_1000 with a burst and loops one block from slot 0. 20 us later it reads the words through `SDRAM_ADDRESS` and `SDRAM_DATA`, and each read must be answered OK with its word. Playback must still run after the reads, and after the stop `PLAY_BLOCKS` must equal the loop's block records. | none |
+| `playback_stop_sweep` | Loops one 4,096-symbol block from slot 7 and stops it 16 times, sent 2 to 5.75 us after the reader's first grant for the block's last 1,024 bytes, 0.25 us apart. After each stop `PLAY_BLOCKS` must equal the block records since the start, and `PLAY_STATUS` bit 16 must be set exactly when the cut block's void record came. | `play_blocks`: "PLAY_BLOCKS reads 0 after stop 0" |
+| `mdio_reset_value` | Reads `MDIO_CTRL` after configuration and after a `reset_n` pulse, before any write. It must read 0. | none |
+| `statistics_status_reset_value` | Reads `HIST_STATUS` and `EV_STATUS` the same way, before any block. Both must read 0. Their incomplete flags depend on the start values only where a flop lacks its configuration value, so the case sets seed 5, whose random start values in `tb-random-init` reach both registers. | `reset_value`: "reset values after configuration: 0x00001204 reads 0x00000000 (reset value 0x00000001)" |
+
+In a looped playback only the design decides how many blocks close before a stop. These scenarios therefore expect each record as it begins (`record_begins` in the scenario context). A block record is expected to be the model's record of the played block, and a void record the cut block's cause-4 record, after which no record may follow. The words are compared as in every other case. The stop sweep reads the playback reader's `state`, `issued` and `stop_pending` through the scope table (public in `tb.vlt`) only to time its stops and to print where each took effect, and it fails unless at least one took effect while the reader waited to write the end word.
+
 ## Four-state run
 
 Verilator has no unknown value, so `make tb-icarus` runs the whole top level in Icarus as well. Yosys elaborates the RTL with its hierarchy kept (`tb/icarus/elaborate.ys`) and writes it as plain Verilog, in which a mux passes an unknown select on as unknown. Before the Verilog is written, `tb/icarus/reset_values.py` starts every flop with an asynchronous reset at its reset value (1,940 at commit d9036e1). Every other flop without an initial value in the RTL starts unknown, and so does every RAM word. The front end sends training words only, the PHY's receive clock runs idle and the flash's MISO idles high.
@@ -153,7 +166,7 @@ These lines are read by the harness and taken out before the model parses the ca
 | Setting | Meaning |
 |---|---|
 | `statistics compare` | Compare the histogram copies and error-vector sums with the model after every merge and commit |
-| `host SCENARIO ...` | Run a host scenario through the bridge: `bridge_protocol`, `bridge_resets`, `bridge_resend_sweep`, `bridge_power_cycle`, `bridge_reboot`, `bridge_busy`, `flash_refusals`, `flash_update`, `flash_update cut STEP`, `statistics_readout`, `playback FIRST COUNT`, `capture host|pin|slip [second]`, `event_log`, `live_reset link_l|link_r|core|mem|eth_rx`, `playback_latency`, `bridge_core_reset`, `bridge_mem_reset_long`, `bridge_sequence_end`, `bridge_back_to_back`, `flash_update_mem_reset` |
+| `host SCENARIO ...` | Run a host scenario through the bridge: `bridge_protocol`, `bridge_resets`, `bridge_resend_sweep`, `bridge_power_cycle`, `bridge_reboot`, `bridge_busy`, `flash_refusals`, `flash_update`, `flash_update cut STEP`, `statistics_readout`, `playback FIRST COUNT`, `capture host|pin|slip [second]`, `event_log`, `live_reset link_l|link_r|core|mem|eth_rx`, `playback_latency`, `bridge_core_reset`, `bridge_mem_reset_long`, `bridge_sequence_end`, `bridge_back_to_back`, `flash_update_mem_reset`, `sdram_data_during_playback`, `playback_stop_sweep`, `reset_values ADDRESS...` |
 | `link off` | No front end on the link pins (only the oscillator), no result record expected. For bridge and flash cases, which then run about ten times faster |
 | `known_issue TEXT` | A listed miss, with its reason. The case needs `known_failure` as well |
 | `known_failure TEXT` | The text that the listed miss's verdict must contain. The runner reports the case as `MISS` only when it fails with this text. Another failure, a run without a verdict (a crash), a timeout or a pass fails the run, so a change that breaks the case elsewhere is seen, and once the case passes both lines are removed. `make tb-runner-check` shows each of these verdicts with stand-in simulators, and `tb-selftest` runs the listed miss with its first expected word flipped, which must fail |

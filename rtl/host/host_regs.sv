@@ -185,7 +185,7 @@ module host_regs #(
     end
 
     // MDIO: 64 bit times of 64 mem cycles, MDC low for the first half of each
-    logic        mdio_busy, mdio_read;
+    logic        mdio_busy, mdio_write;
     logic [4:0]  mdio_phy, mdio_register;
     logic [15:0] mdio_data = '0;
     logic [5:0]  mdio_phase;
@@ -201,7 +201,7 @@ module host_regs #(
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             mdio_busy <= 1'b0;
-            mdio_read <= 1'b0;
+            mdio_write <= 1'b0;
             mdio_phy <= '0;
             mdio_register <= '0;
             mdio_phase <= '0;
@@ -216,7 +216,7 @@ module host_regs #(
                 mdio_drive <= 1'b0;
                 if (write_strobe && hit_high[4] && write_data_held[31]) begin
                     mdio_busy <= 1'b1;
-                    mdio_read <= !write_data_held[30];
+                    mdio_write <= write_data_held[30];
                     mdio_phy <= write_data_held[20:16];
                     mdio_register <= write_data_held[12:8];
                     mdio_phase <= '0;
@@ -230,7 +230,7 @@ module host_regs #(
                     // Launch on MDC low; a read releases the line from the turnaround on
                     mdc <= 1'b0;
                     mdio_out <= mdio_frame[63];
-                    mdio_drive <= !(mdio_read && mdio_bit >= 6'd46);
+                    mdio_drive <= mdio_write || mdio_bit < 6'd46;
                 end else if (mdio_phase == 6'd32) begin
                     mdc <= 1'b1;
                     mdio_frame <= {mdio_frame[62:0], mdio_in_sync};
@@ -246,7 +246,7 @@ module host_regs #(
     always_ff @(posedge clk) begin
         if (write_strobe && hit_high[5])
             mdio_data <= write_data_held[15:0];
-        else if (mdio_busy && mdio_read && mdio_phase == 6'd32 && mdio_bit == 6'd63)
+        else if (mdio_busy && !mdio_write && mdio_phase == 6'd32 && mdio_bit == 6'd63)
             mdio_data <= {mdio_frame[14:0], mdio_in_sync};
     end
 
@@ -297,7 +297,7 @@ module host_regs #(
     assign read_values[6] = mac_low;
     assign read_values[7] = ip;
     assign read_values[8] = {16'd0, port};
-    assign read_values[9] = {mdio_busy, !mdio_read, 9'd0, mdio_phy, 3'd0, mdio_register, 8'd0};
+    assign read_values[9] = {mdio_busy, mdio_write, 9'd0, mdio_phy, 3'd0, mdio_register, 8'd0};
     assign read_values[10] = {16'd0, mdio_data};
     assign read_values[11] = rx_frames;
     assign read_values[12] = rx_bad_fcs;

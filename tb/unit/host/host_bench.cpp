@@ -641,15 +641,17 @@ void session(Bench& b) {
     b.sdram_stall_percent = 0;
 
     // MDIO read and write of the PHY model
+    b.check(b.read(0x0110, "MDIO_CTRL after configuration") == 0, "MDIO_CTRL reads its reset value 0");
     b.write(0x0110, 0x80000000u | (1u << 16) | (2u << 8), "MDIO read start");
     b.run(64 * 64 + 200);
     uint32_t ctrl = b.read(0x0110, "MDIO_CTRL");
-    b.check((ctrl >> 31) == 0, "MDIO done");
+    b.check(ctrl == ((1u << 16) | (2u << 8)), "MDIO read done, fields of the read");
     b.check((b.read(0x0114, "MDIO_DATA") & 0xFFFF) == b.phy_register_value, "MDIO read data");
     b.write(0x0114, 0xBEEF, "MDIO data");
     b.write(0x0110, 0xC0000000u | (1u << 16) | (4u << 8), "MDIO write start");
     b.run(64 * 64 + 200);
     b.check(b.mdio_writes == 1 && b.mdio_last_write == 0xBEEF, "MDIO write seen by the PHY");
+    b.check(b.read(0x0110, "MDIO_CTRL") == (0x40000000u | (1u << 16) | (4u << 8)), "MDIO write done, fields of the write");
     b.check(b.top()->frame_led, "frame LED lit after a frame");
     b.run(3 * 16384);
     b.check(!b.top()->frame_led, "frame LED dark again");

@@ -31,15 +31,18 @@ $(STATS_BUILD)/bench: $(STATS_BUILD)/inputs.sha $(STATS_BUILD)/model/libsamodel.
 		{ rm -f $@; grep -E "^%Error|error:" $(STATS_BUILD)/build.log | head -n 30; \
 		  echo "stats-unit: build failed, log in $(STATS_BUILD)/build.log"; exit 1; }
 
-# Every scenario runs in CI, all of them in a few seconds
+# Every scenario runs in CI, all of them in a few seconds. The configuration
+# scenario sends no symbols, so the planted symbol of the self-test cannot
+# reach it, and it runs in stats-unit only.
 STATS_CI_SCENARIOS := blocks tags saturation vector_saturation reset short stalls capture
+STATS_UNIT_SCENARIOS := $(STATS_CI_SCENARIOS) configuration
 
 stats-unit: $(STATS_BUILD)/bench
 	@if cmp -s $(STATS_BUILD)/inputs.sha $(STATS_BUILD)/unit.pass; then \
 		echo "stats-unit: inputs unchanged since it passed"; \
 	else \
 		rm -f $(STATS_BUILD)/unit.pass; status=0; \
-		for scenario in $(STATS_CI_SCENARIOS); do \
+		for scenario in $(STATS_UNIT_SCENARIOS); do \
 			$(STATS_BUILD)/bench --scenario=$$scenario | tee $(STATS_BUILD)/unit-$$scenario.log; \
 			test $${PIPESTATUS[0]} -eq 0 || status=1; \
 		done; \

@@ -150,6 +150,12 @@ module error_vectors (
   logic       last_step, writing_tail;
   logic [7:0] clear_word;
 
+  // The reset branch reads these, so they start low at configuration
+  initial begin
+    committing = 1'b0;
+    commit_waiting = 1'b0;
+  end
+
   // Copies: latest L and the host's R are kept through a core reset
   logic        latest_copy, read_copy;
   logic [31:0] copy_blocks [2], copy_last [2];

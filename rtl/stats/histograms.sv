@@ -71,6 +71,8 @@ module histograms (
     dirty[1] = '0;
     active_copy = 1'b0;
     busy = '0;
+    owner_tag[0] = '0;
+    owner_tag[1] = '0;
     for (int c = 0; c < 2; c++) begin
       copy_blocks[c] = '0;
       copy_last[c] = '1;
@@ -93,6 +95,13 @@ module histograms (
   logic        swap_pending, clearing, cleared;
   logic [11:0] clear_address;
   logic [1:0]  merge_saturated;
+
+  // The reset branch reads these, so they start low at configuration
+  initial begin
+    merging = 1'b0;
+    merge_waiting = 1'b0;
+    clearing = 1'b0;
+  end
 
   function automatic logic [2:0] clean_tag(input logic [6:0] d);
     for (int t = 1; t <= 7; t++)

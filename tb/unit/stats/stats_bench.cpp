@@ -63,12 +63,49 @@ public:
         dut_->clk_mem = 0;
         dut_->rst = 1;
         dut_->ce_copies = ALL_CE_COPIES;
+        idle_inputs();
         for (int i = 0; i < 8; ++i) tick();
         dut_->rst = 0;
         for (int i = 0; i < 4; ++i) tick();
     }
 
     Vstatistics& dut() { return *dut_; }
+
+    // Inputs start at random in the configuration scenario, as flops do
+    void idle_inputs() {
+        dut_->lane_valid = 0;
+        dut_->block_start = 0;
+        dut_->block_end = 0;
+        dut_->block_void = 0;
+        dut_->x_lanes = 0;
+        dut_->y_lanes = 0;
+        dut_->qam16 = 0;
+        dut_->stream_marks = 0;
+        dut_->tap_marks = 0;
+        for (unsigned l = 0; l < 3; ++l) {
+            dut_->x_i[l] = 0;
+            dut_->x_q[l] = 0;
+            dut_->y_i[l] = 0;
+            dut_->y_q[l] = 0;
+        }
+        dut_->x_slip = 0;
+        dut_->x_slip_step = 0;
+        dut_->x_slip_start = 0;
+        dut_->y_slip = 0;
+        dut_->y_slip_step = 0;
+        dut_->y_slip_start = 0;
+        dut_->verdict_valid = 0;
+        dut_->verdict_tag = 0;
+        dut_->verdict_void = 0;
+        dut_->verdict_index = 0;
+        dut_->reg_request = 0;
+        dut_->reg_write = 0;
+        dut_->reg_address = 0;
+        dut_->reg_write_data = 0;
+        dut_->trigger_in = 0;
+        dut_->drain_address = 0;
+        dut_->drain_done = 0;
+    }
     uint64_t cycles() const { return cycles_; }
 
     // One core cycle; the mem clock runs 125/90 as fast
@@ -864,6 +901,45 @@ void scenario_capture(unsigned plant) {
     c.drain("frozen through a core reset");
 }
 
+// Scenario: configuration with every flop that has no initial value at a
+// random start, then the same after a core reset. Every register must read
+// its reset value before the first block.
+void scenario_configuration(unsigned) {
+    struct Expected {
+        uint32_t address, value;
+        const char* name;
+    };
+    const Expected registers[] = {
+        {HIST_STATUS, 0, "HIST_STATUS"}, {HIST_HELD_BLOCKS, 0, "HIST_HELD_BLOCKS"},
+        {HIST_HELD_LAST, 0xffffffffu, "HIST_HELD_LAST"}, {HIST_ACTIVE_BLOCKS, 0, "HIST_ACTIVE_BLOCKS"},
+        {HIST_HOLDS, 0, "HIST_HOLDS"}, {EV_STATUS, 0, "EV_STATUS"}, {CAP_CONFIG, 0xf, "CAP_CONFIG"},
+        {CAP_POST, 8192, "CAP_POST"}, {CAP_STATUS, 0, "CAP_STATUS"}, {CAP_DONE, 0, "CAP_DONE"},
+        {CAP_MISSED, 0, "CAP_MISSED"}};
+    constexpr int SEEDS = 24;
+    unsigned wrong = 0;
+    Verilated::randReset(2);
+    for (int seed = 1; seed <= SEEDS; ++seed) {
+        Verilated::randSeed(seed);
+        Bench bench(550, 1050);
+        for (int pass = 0; pass < 2; ++pass) {
+            for (const Expected& r : registers) {
+                uint32_t value = bench.read(r.address);
+                if (value != r.value) {
+                    char text[160];
+                    std::snprintf(text, sizeof text, "seed %d, %s: %s reads 0x%08x, reset value 0x%08x", seed,
+                                  pass ? "after a core reset" : "after configuration", r.name, value, r.value);
+                    fail(text);
+                    ++wrong;
+                }
+            }
+            bench.reset(16);
+            bench.idle(4);
+        }
+    }
+    Verilated::randReset(0);
+    std::printf("configuration: %u wrong register reads in %d random starts\n", wrong, SEEDS);
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -879,7 +955,7 @@ int main(int argc, char** argv) {
         void (*run)(unsigned);
     } entries[] = {{"blocks", scenario_blocks}, {"tags", scenario_tags}, {"saturation", scenario_saturation}, {"reset", scenario_reset}, {"short", scenario_short},
                    {"vector_saturation", scenario_vector_saturation}, {"stalls", scenario_stalls},
-                   {"capture", scenario_capture}};
+                   {"capture", scenario_capture}, {"configuration", scenario_configuration}};
     bool ran = false;
     for (const Entry& e : entries) {
         if (scenario != "all" && scenario != e.name) continue;

@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 """Clock crossings of the synthesized or the routed design, checked against the flow's rules.
 
-Both checks walk the netlist from every register input back to the registers, memories and
-pins that launch it, and apply the same rules. The first register that samples a signal of
-another clock has a name starting with cdc_ (last hierarchy level of a name the RTL gave
-it). Its data input comes from one register of the source clock, or one pin, with no logic
-that merges several of them (an asynchronous reset may merge requests). On the routed
-design each crossing also takes less than the shorter of the two clock periods.
+Both checks walk the netlist from every register input back to the registers, memories,
+pins and PLL lock outputs that launch it, and apply the same rules. The first register that
+samples a signal of another clock has a name starting with cdc_ (last hierarchy level of a
+name the RTL gave it). Its data input comes from one register of the source clock, one pin
+or one lock, with no logic that merges several of them (an asynchronous reset may merge
+requests). On the routed design each crossing also takes less than the shorter of the two
+clock periods. A lock changes in no clock, so each one is a launch of its own, which needs a
+synchronizer and has no routed bound. Any other cell output whose clock the walk does not
+know fails the check.
 """
 
 import argparse
@@ -40,6 +43,11 @@ LUTRAM_WRITE = ("WCK", ("WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE"), ())
 LUTRAM_READ = {"TRELLIS_DPR16X4": ("RAD",), "TRELLIS_COMB": ("A", "B", "C", "D")}
 # Outputs that come straight from a pad
 PIN_OUTPUTS = {"TRELLIS_IO": ("O",), "IOLOGIC": ("INDD",), "SIOLOGIC": ("INDD",)}
+# Outputs that change in no fabric clock: a PLL's lock. Each is a launch of its own,
+# named after its cell and port, which must be synchronized and has no routed bound.
+ASYNCHRONOUS_OUTPUTS = {"EHXPLLL": ("LOCK", "INTLOCK")}
+# Cells that launch nothing: constants
+CONSTANTS = {"VLO", "VHI"}
 
 
 class Graph:
@@ -47,6 +55,8 @@ class Graph:
         self.netlist = netlist
         self.aliases = aliases
         self.launch_memo = {}
+        self.asynchronous = {PIN}
+        self.unknown = set()
         self.clock_memo = {}
         self.clock_nets = {}
         self.top_inputs = {bit: name for name, port in netlist.ports.items() if port["direction"] == "input"
@@ -159,6 +169,10 @@ class Graph:
         kind = self.netlist.cells[cell_name]["type"]
         if port in PIN_OUTPUTS.get(kind, ()):
             return PIN
+        if port in ASYNCHRONOUS_OUTPUTS.get(kind, ()):
+            launch = f"{cell_name}.{port}"
+            self.asynchronous.add(launch)
+            return launch
         registers = self.register_ports(cell_name)
         if registers and port in registers[2]:
             return self.clock(cell_name, registers[0])
@@ -166,6 +180,10 @@ class Graph:
             # A block RAM on one clock launches in it; a dual-clock one is not a crossing (FIFO protocol)
             clocks = {self.clock(cell_name, "CLKA"), self.clock(cell_name, "CLKB")}
             return clocks.pop() if len(clocks) == 1 else None
+        if kind not in CONSTANTS and kind not in COMBINATIONAL:
+            # An output whose clock we do not know would hide any crossing behind it.
+            # Logic with only constant inputs (a cut carry chain) launches nothing.
+            self.unknown.add((cell_name, kind, port))
         return None
 
     def output_names(self, cell_name):
@@ -254,9 +272,12 @@ def find_crossings(graph):
                     if len(merged) > 1:
                         problems.append(f"logic merges {len(merged)} signals before synchronizer {target} ({pin_name})")
                 for launch in launches:
-                    entry = crossings.setdefault((launch, capture, bus_name(target)), {"bits": 0, "ends": []})
+                    entry = crossings.setdefault((launch, capture, bus_name(target)),
+                                                 {"bits": 0, "ends": [], "asynchronous": launch in graph.asynchronous})
                     entry["bits"] += 1
                     entry["ends"].append((cell_name, pin_name))
+    for cell_name, kind, port in sorted(graph.unknown):
+        problems.append(f"no launch clock known for {kind} output {cell_name}.{port}, which reaches a register")
     idle = sorted(name for name in netlist.cells if name not in reached and graph.is_cdc(name))
     return crossings, problems, pin_captures, idle, foreign
 
@@ -315,13 +336,18 @@ def analyse(netlist, report, aliases):
 
     for (launch, capture, target), entry in crossings.items():
         delays = [arrivals.get(end) for end in entry["ends"]]
+        if entry["asynchronous"] and launch != PIN and all(delay is None for delay in delays):
+            # nextpnr times nothing from a PLL lock, and a level that changes in no
+            # clock needs only its synchronizer
+            entry["delay"], entry["bound"] = None, None
+            continue
         if None in delays:
             cell, port = entry["ends"][delays.index(None)]
             problems.append(f"crossing {launch} -> {capture} into {target}: no routed delay for {cell}.{port}")
             entry["delay"], entry["bound"] = None, None
             continue
         entry["delay"] = max(delays)
-        if launch == PIN:
+        if entry["asynchronous"]:
             entry["bound"] = None
             continue
         if launch not in periods or capture not in periods:
@@ -339,10 +365,13 @@ def print_crossings(crossings, problems, pin_captures, idle, out=sys.stdout):
     print("| From | To | Capture register | Bits | Routed delay (ns) | Bound (ns) |", file=out)
     print("|---|---|---|---|---|---|", file=out)
     for (launch, capture, target), entry in sorted(crossings.items()):
-        delay = "none" if entry["delay"] is None else f"{entry['delay']:.2f}"
+        if entry["delay"] is not None:
+            delay = f"{entry['delay']:.2f}"
+        else:
+            delay = "not timed" if entry["asynchronous"] and launch != PIN else "none"
         if entry["bound"] is not None:
             bound = f"{entry['bound']:.2f}"
-        elif launch == PIN:
+        elif entry["asynchronous"]:
             bound = "none (asynchronous input)"
         else:
             bound = "unknown"

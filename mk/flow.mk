@@ -75,7 +75,7 @@ cdc: build/synth/analyzer.json
 CDC_CASES := $(sort $(wildcard tests/cases/cdc_*.sv))
 CDC_CASE_LPF := tests/cases/cdc_cases.lpf
 
-cdc-selftest:
+cdc-selftest: build/flow/ecp5_cells.v
 	@mkdir -p build/cdc-selftest
 	@test -n "$(CDC_CASES)" || { echo "cdc-selftest: no tests/cases/cdc_*.sv cases"; exit 1; }
 	@for case in $(CDC_CASES); do \
@@ -84,7 +84,7 @@ cdc-selftest:
 		expect=$$(sed -n 's/^\/\/ expect: //p' $$case); \
 		test -n "$$expect" || { echo "$$case: no expect line"; exit 1; }; \
 		case $$name in cdc_good_*) want=0;; *) want=1;; esac; \
-		yosys -q -p "read_slang $$case --top cdc_case; synth_ecp5 -nowidelut -json $$out.json" \
+		yosys -q -p "read_slang build/flow/ecp5_cells.v $$case --top cdc_case; synth_ecp5 -nowidelut -json $$out.json" \
 			>$$out.log 2>&1 || { echo "$$case: Yosys failed"; exit 1; }; \
 		nextpnr-ecp5 $(DEVICE) --seed 1 --lpf $(CDC_CASE_LPF) --json $$out.json \
 			--report $$out.timing.json --detailed-timing-report --write $$out.routed.json \

@@ -98,8 +98,8 @@ module clock_unit (
 
     // Edge clocks and dividers, right
     logic stop_r, divider_reset_r;
-    edge_clock_start start_r (
-        .clk(clk_osc), .reset(rst_osc), .pll_lock(link_pll_lock),
+    edge_clock_start #(.LOCKS(2)) start_r (
+        .clk(clk_osc), .reset(rst_osc), .pll_lock({link_lock_r, link_lock_l}),
         .stop(stop_r), .divider_reset(divider_reset_r), .ready(link_ready_r)
     );
     ECLKSYNCB eclk_sync_r (.ECLKI(right_op), .STOP(stop_r), .ECLKO(eclk_r));

@@ -4,14 +4,16 @@
 // the same edge clock edge. After the PLL locks we hold the divider in reset,
 // stop the edge clock, release the divider while the clock is stopped and then
 // restart it, so every divider sees the same first edge. The side is ready a
-// few cycles later. A loss of lock starts the sequence again.
-module edge_clock_start (
-    input  logic clk,
-    input  logic reset,
-    input  logic pll_lock,
-    output logic stop,
-    output logic divider_reset,
-    output logic ready
+// few cycles later. A loss of any lock starts the sequence again.
+module edge_clock_start #(
+    parameter int LOCKS = 1
+) (
+    input  logic             clk,
+    input  logic             reset,
+    input  logic [LOCKS-1:0] pll_lock,
+    output logic             stop,
+    output logic             divider_reset,
+    output logic             ready
 );
     // Lock must hold for LOCK_CYCLES before the sequence starts, and each later
     // step lasts STEP_CYCLES, well over the few edge clock cycles ECLKSYNCB
@@ -29,17 +31,21 @@ module edge_clock_start (
 
     state_t state;
     logic [5:0] count;
-    logic [1:0] lock_meta;
+    logic [LOCKS-1:0] cdc_lock_meta, lock_held;
     logic lock_sync;
 
-    // Lock synchronizer
+    // Each PLL's lock has a synchronizer of its own, because the AND of two
+    // unsynchronized locks could glitch into a first flop
     always_ff @(posedge clk or posedge reset) begin
-        if (reset)
-            lock_meta <= '0;
-        else
-            lock_meta <= {lock_meta[0], pll_lock};
+        if (reset) begin
+            cdc_lock_meta <= '0;
+            lock_held <= '0;
+        end else begin
+            cdc_lock_meta <= pll_lock;
+            lock_held <= cdc_lock_meta;
+        end
     end
-    assign lock_sync = lock_meta[1];
+    assign lock_sync = &lock_held;
 
     // Sequence
     always_ff @(posedge clk or posedge reset) begin

@@ -35,7 +35,7 @@ module host_regs #(
     // Requests of link_l, link_r, core, mem and eth_rx resets
     output logic [4:0]  reset_request,
 
-    input  logic        link_pll_lock,
+    input  logic [1:0]  link_pll_locks,
     input  logic        core_pll_lock,
     input  logic        mem_pll_lock,
 
@@ -123,15 +123,19 @@ module host_regs #(
             port <= write_data_held[15:0];
     end
 
-    // PLL locks and their sticky loss flags, kept through every reset
-    logic [2:0] cdc_lock_meta = '0;
-    logic [2:0] lock_sync = '0;
+    // PLL locks and their sticky loss flags, kept through every reset. The
+    // two link locks are synchronized apart and then combined.
+    logic [3:0] cdc_lock_meta = '0;
+    logic [3:0] lock_held = '0;
+    logic [2:0] lock_sync;
     logic [2:0] lock_last = '0;
     logic [2:0] lock_lost = '0;
 
+    assign lock_sync = {lock_held[3:2], &lock_held[1:0]};
+
     always_ff @(posedge clk) begin
-        cdc_lock_meta <= {mem_pll_lock, core_pll_lock, link_pll_lock};
-        lock_sync <= cdc_lock_meta;
+        cdc_lock_meta <= {mem_pll_lock, core_pll_lock, link_pll_locks};
+        lock_held <= cdc_lock_meta;
         lock_last <= lock_sync;
         for (int i = 0; i < 3; i++)
             if (lock_last[i] && !lock_sync[i])

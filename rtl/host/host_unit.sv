@@ -31,7 +31,7 @@ module host_unit #(
     output logic         phy_reset_n,
     output logic         frame_led,
 
-    input  logic         link_pll_lock,
+    input  logic [1:0]   link_pll_locks,
     input  logic         core_pll_lock,
     input  logic         mem_pll_lock,
     output logic [3:0]   reset_request,
@@ -349,7 +349,7 @@ module host_unit #(
         .response_sent(tx_done),
         .reboot_write(reboot_write),
         .reset_request(reset_requests),
-        .link_pll_lock(link_pll_lock),
+        .link_pll_locks(link_pll_locks),
         .core_pll_lock(core_pll_lock),
         .mem_pll_lock(mem_pll_lock),
         .mdc(mdc),

@@ -21,7 +21,7 @@ module link_rx #(
     input  logic        eclk_r,
     input  logic        sclk_r,
     input  logic        rst_link_r,
-    input  logic        link_pll_lock,
+    input  logic [1:0]  link_pll_locks,
 
     input  logic        clk_core,
     input  logic        rst_core,
@@ -116,12 +116,16 @@ module link_rx #(
             end
     end
 
-    // Link PLL lock in each domain
-    logic lock_l, lock_r, lock_core;
+    // Link PLL locks in each domain, synchronized apart and then combined
+    logic [1:0] locks_l, locks_r, locks_core;
+    logic       lock_l, lock_r, lock_core;
 
-    link_sync u_lock_l (.clk(sclk_l), .d(link_pll_lock), .q(lock_l));
-    link_sync u_lock_r (.clk(sclk_r), .d(link_pll_lock), .q(lock_r));
-    link_sync u_lock_core (.clk(clk_core), .d(link_pll_lock), .q(lock_core));
+    link_sync #(.WIDTH(2)) u_lock_l (.clk(sclk_l), .d(link_pll_locks), .q(locks_l));
+    link_sync #(.WIDTH(2)) u_lock_r (.clk(sclk_r), .d(link_pll_locks), .q(locks_r));
+    link_sync #(.WIDTH(2)) u_lock_core (.clk(clk_core), .d(link_pll_locks), .q(locks_core));
+    assign lock_l = &locks_l;
+    assign lock_r = &locks_r;
+    assign lock_core = &locks_core;
 
     // Left side: training, framer, FIFO write
     logic [8:0][3:0] left_words;

@@ -53,7 +53,10 @@ module analyzer_top #(
     // Clocks
     logic eclk_l, sclk_l, link_ready_l;
     logic eclk_r, sclk_r, link_ready_r;
-    logic link_pll_lock;
+    // The testbench reads the AND of the link PLL locks, and every domain
+    // synchronizes the two locks apart
+    (* keep *) logic link_pll_lock;
+    logic [1:0] link_pll_locks;
     logic clk_core, core_pll_lock;
     logic clk_mem, mem_pll_lock;
 
@@ -68,6 +71,7 @@ module analyzer_top #(
         .sclk_r(sclk_r),
         .link_ready_r(link_ready_r),
         .link_pll_lock(link_pll_lock),
+        .link_pll_locks(link_pll_locks),
         .clk_core(clk_core),
         .core_pll_lock(core_pll_lock),
         .clk_mem(clk_mem),
@@ -168,7 +172,7 @@ module analyzer_top #(
         .eclk_r(eclk_r),
         .sclk_r(sclk_r),
         .rst_link_r(rst_link_r),
-        .link_pll_lock(link_pll_lock),
+        .link_pll_locks(link_pll_locks),
         .clk_core(clk_core),
         .rst_core(rst_core),
         .stall(test_stall),
@@ -617,7 +621,7 @@ module analyzer_top #(
         .mdio_in(mdio_in),
         .phy_reset_n(phy_reset_n),
         .frame_led(host_frame_led),
-        .link_pll_lock(link_pll_lock),
+        .link_pll_locks(link_pll_locks),
         .core_pll_lock(core_pll_lock),
         .mem_pll_lock(mem_pll_lock),
         .reset_request(host_reset_request),

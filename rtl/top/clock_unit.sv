@@ -18,6 +18,7 @@ module clock_unit (
     output logic sclk_r,
     output logic link_ready_r,
     output logic link_pll_lock,
+    output logic [1:0] link_pll_locks,
 
     output logic clk_core,
     output logic core_pll_lock,
@@ -86,6 +87,7 @@ module clock_unit (
     );
 
     assign link_pll_lock = link_lock_l & link_lock_r;
+    assign link_pll_locks = {link_lock_r, link_lock_l};
 
     // Edge clocks and dividers, left
     logic stop_l, divider_reset_l;
@@ -99,7 +101,7 @@ module clock_unit (
     // Edge clocks and dividers, right
     logic stop_r, divider_reset_r;
     edge_clock_start #(.LOCKS(2)) start_r (
-        .clk(clk_osc), .reset(rst_osc), .pll_lock({link_lock_r, link_lock_l}),
+        .clk(clk_osc), .reset(rst_osc), .pll_lock(link_pll_locks),
         .stop(stop_r), .divider_reset(divider_reset_r), .ready(link_ready_r)
     );
     ECLKSYNCB eclk_sync_r (.ECLKI(right_op), .STOP(stop_r), .ECLKO(eclk_r));

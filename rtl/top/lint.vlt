@@ -7,3 +7,5 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/top/*.sv"
 // The write port is as wide as the register bridge bus; these registers use the low bits
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/core_regs.sv" -match "*'write_data'*"
 
+// The AND of the two link PLL locks is read by the testbench only
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/analyzer_top.sv" -match "*'link_pll_lock'"

@@ -170,7 +170,7 @@ module host_bench (
         .mdio_in(mdio_in),
         .phy_reset_n(phy_reset_n),
         .frame_led(frame_led),
-        .link_pll_lock(1'b1),
+        .link_pll_locks(2'b11),
         .core_pll_lock(1'b1),
         .mem_pll_lock(1'b1),
         .reset_request(reset_request),

@@ -385,7 +385,7 @@ int Bench::run() {
     auto* root = t.rootp;
     t.eclk_l = t.sclk_l = t.eclk_r = t.sclk_r = t.clk_core = 0;
     t.rst_link_l = t.rst_link_r = t.rst_core = 0;
-    t.link_pll_lock = 0;
+    t.link_pll_locks = 0;
     t.stall = 0;
     t.lvds_x = t.lvds_y = t.lvds_frame = 0;
     t.status_select = 0;
@@ -434,7 +434,7 @@ int Bench::run() {
         t.lvds_x = x;
         t.lvds_y = y;
         t.lvds_frame = drivers_[frame_pair].level;
-        t.link_pll_lock = next >= s_.lock_ps && !inside(s_.unlock, next);
+        t.link_pll_locks = next >= s_.lock_ps && !inside(s_.unlock, next) ? 3 : 0;
 
         // Link clocks: the edge clock toggles every bit, the divided clock
         // rises with every other rising edge; a lost clock holds both low

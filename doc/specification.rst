@@ -2731,14 +2731,15 @@ Hold slack is computed as nextpnr computes it: the least minimum arrival time at
 Crossing check
 ~~~~~~~~~~~~~~
 
-nextpnr times every clock on its own and ignores ``set_false_path``, so crossings are made safe in the design and checked by ``flow/cdc.py``, on the synthesized netlist in every CI run and on the routed netlist of the committed seed in the full-size runs. Both checks walk the netlist from every register input back through logic to the registers, memories and pins that launch it, and apply the same rules:
+nextpnr times every clock on its own and ignores ``set_false_path``, so crossings are made safe in the design and checked by ``flow/cdc.py``, on the synthesized netlist in every CI run and on the routed netlist of the committed seed in the full-size runs. Both checks walk the netlist from every register input back through logic to the registers, memories, pins and PLL lock outputs that launch it, and apply the same rules:
 
 * The first register that samples a signal of another clock has a name that starts with ``cdc_`` (for example ``cdc_wr_gray_meta``). This covers the first flop of a two-flop synchronizer, the capture register of a handshake and each flop of a reset synchronizer whose reset comes from another clock. A register qualifies when any name that the RTL gives to its output starts so at the last hierarchy level. Names that Yosys makes up after a cell (such as ``cdc_meta_LUT4_B_Z``) do not count.
-* The data input of a ``cdc_`` register comes from one register of the source clock or one pin, with no logic that merges several of them. Only an asynchronous reset that comes from another clock may be the OR of several reset requests, since only its release is synchronized. A synchronous reset is checked like data.
-* The routed delay of every crossing is shorter than the shorter of the two clock periods. For a Gray-coded pointer this bounds the skew between its bits to less than one period. The delay is the latest arrival that nextpnr reports at any bit of the capture register (clock-to-out, logic and wire). nextpnr lists one arrival for each launch clock at an input without saying which, so the latest is taken, which can only overstate the delay. A crossing launched by a pin alone has no bound.
+* The data input of a ``cdc_`` register comes from one register of the source clock, one pin or one PLL lock, with no logic that merges several of them. The AND of two locks is therefore formed after their synchronizers. Only an asynchronous reset that comes from another clock may be the OR of several reset requests, since only its release is synchronized. A synchronous reset is checked like data.
+* The routed delay of every crossing is shorter than the shorter of the two clock periods. For a Gray-coded pointer this bounds the skew between its bits to less than one period. The delay is the latest arrival that nextpnr reports at any bit of the capture register (clock-to-out, logic and wire). nextpnr lists one arrival for each launch clock at an input without saying which, so the latest is taken, which can only overstate the delay. A crossing launched by a pin alone, or by a PLL lock, has no bound. nextpnr times nothing from a lock, and the routed table shows its delay as not timed.
 * Any path from one clock to another that ends on a register without the prefix fails the run.
+* Each EHXPLLL ``LOCK`` is a launch of its own, named after the PLL (``clocks.link_pll.LOCK``), because it changes in no fabric clock. Any other cell output whose clock the walk does not know fails the run, except constants.
 
-nextpnr keeps one name for each net of the routed netlist, usually the one nearest the top (``bus_address`` for the output of ``cdc_request_address``, ``rst_link_l`` for the last stage of ``resets.link_l_sync.cdc_chain``). The routed check therefore takes the names of every flip-flop's output from the synthesized netlist, matched by cell name, and fails when a flip-flop of the routed netlist is missing there. It also fails when nextpnr's report times a path between clocks into a register input that the walk did not find, and when a crossing has no routed delay or a clock has no period in the report.
+nextpnr keeps one name for each net of the routed netlist, usually the one nearest the top (``bus_address`` for the output of ``cdc_request_address``, ``rst_link_l`` for the last stage of ``resets.link_l_sync.cdc_chain``). The routed check therefore takes the names of every flip-flop's output from the synthesized netlist, matched by cell name, and fails when a flip-flop of the routed netlist is missing there. It also fails when nextpnr's report times a path between clocks into a register input that the walk did not find, and when a crossing that no lock launches has no routed delay or a clock has no period in the report.
 
 Ports of a dual-clock block RAM, and the data of a LUT RAM read in another clock, are each timed in their own clock and are not crossings for either check. Their safety rests on the FIFO protocol around them. The inputs of a block RAM are not checked as register inputs, so a single-clock block RAM written from another clock is found only by the routed check's comparison with nextpnr's report. Pins captured by a register of the interface clock are I/O paths, not crossings, and their timing budgets are outside nextpnr.
 

@@ -34,7 +34,7 @@ module link_fifo_pair (
     // Write side
     logic write_parity = 1'b0;
     logic paused;
-    logic flush_request;
+    logic flush_request = 1'b0;
 
     link_sync u_request (.clk(wclk), .d(flush_request), .q(paused));
 
@@ -98,9 +98,9 @@ module link_fifo_pair (
 
     // Flush sequence in the read domain
     typedef enum logic [1:0] {IDLE, REQUEST, SETTLE, RELEASE} flush_state_t;
-    flush_state_t flush_state;
+    flush_state_t flush_state = IDLE;
     logic         paused_r;
-    logic [1:0]   settle;
+    logic [1:0]   settle = '0;
 
     link_sync u_paused (.clk(rclk), .d(paused), .q(paused_r));
 

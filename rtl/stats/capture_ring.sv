@@ -185,6 +185,13 @@ module capture_ring (
   logic        gear_trigger, gear_freeze;
   logic [1:0]  gear_trigger_lane;
 
+  // The gearbox flush is decided in a core reset too, so these start clean
+  initial begin
+    fill = '0;
+    gear_count = '0;
+    gear_freeze = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
     gear_count <= accepted;
     gear_word <= lane_word;

@@ -996,10 +996,10 @@ Clock crossings
      - To
      - Method
      - Bound
-   * - link_pll_lock
+   * - Locks of the left and right link PLLs
      - asynchronous
      - link_l, link_r, core
-     - two-flop synchronizer each
+     - two-flop synchronizer for each lock in each domain, ANDed after it
      - none (level)
    * - FIFO write pointers, 2 x 10 bits a side
      - link_l, link_r
@@ -2501,10 +2501,22 @@ The first flop of every synchronizer, and every register that captures held data
      - FIFO flush request, and the writer's pause back
      - Level through two flops each way, four-phase handshake
      - Handshake within 8 cycles of the slower clock (in simulation, link bench)
-   * - Link PLL to link_l, link_r, core
-     - Lock
-     - Asynchronous reset assertion, two-flop release; two-flop synchronizer into core for void cause 8
+   * - Link PLLs to link_l, link_r, core
+     - Lock of the left and of the right PLL
+     - Two-flop synchronizer for each lock in each domain (``u_lock_l``, ``u_lock_r``, ``u_lock_core``), the two ANDed after it; in core for void cause 8
      - Loss seen within 3 core cycles (in simulation, with the testbench's PLL model)
+   * - Link PLLs to the oscillator domain
+     - Lock, into each side's edge clock start-up (the right side takes both locks)
+     - Two-flop synchronizer for each lock (``cdc_lock_meta``)
+     - None (level)
+   * - Oscillator domain to link_l, link_r
+     - Link domain resets held during the edge clock start-up
+     - Asynchronous assertion, two-flop release
+     -
+   * - Every PLL to mem
+     - Locks for ``CLOCK_STATUS``
+     - Two-flop synchronizer for each lock (``registers.cdc_lock_meta``)
+     - None (level)
    * - mem to core
      - Register requests (address, data, write flag)
      - Held registers with toggle

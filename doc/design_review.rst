@@ -2,7 +2,7 @@
 Design review
 =============
 
-Before any design work the architecture was worked through with concrete cases: rates, buffer depths, clock crossings, resources and pins, each followed step by step until it either held or failed. Only faults that a case could show were kept. Each one changed the design or is kept for the reason given. Findings R1 to R13 come from the first pass over the plan. D1 to D23 come from later changes to the architecture, which were worked through the same way, D10 to D17 from the review of the per-cycle phase search, the time-shared frequency path, the link trainer with its eye memory and the floorplan, and D19 to D23 from the review of the timing changes made for the full-size run (the clock enable copies, the memory unit's registered block boundaries, the Ethernet receive path, the flash writer's registered next step, the PHY reset pin and the carry trim). F1 to F8 were found during the work, by the model's acceptance runs, the Murphi models of the register bridge and the flash update, and the first full-size place and route. F8 is partly fixed: the design now routes, but its timing is open.
+Before any design work the architecture was worked through with concrete cases: rates, buffer depths, clock crossings, resources and pins, each followed step by step until it either held or failed. Only faults that a case could show were kept. Each one changed the design or is kept for the reason given. Findings R1 to R13 come from the first pass over the plan. D1 to D23 come from later changes to the architecture, which were worked through the same way, D10 to D17 from the review of the per-cycle phase search, the time-shared frequency path, the link trainer with its eye memory and the floorplan, and D19 to D23 from the review of the timing changes made for the full-size run (the clock enable copies, the memory unit's registered block boundaries, the Ethernet receive path, the flash writer's registered next step, the PHY reset pin and the carry trim). F1 to F8 were found during the work, by the model's acceptance runs, the Murphi models of the register bridge and the flash update, and the first full-size place and route, and F9 to F16 by cases worked at the pins and through the crossing rules after the full-size run of 93d0f74. F8 is partly fixed: the design now routes, but its timing is open.
 
 Severity is blocker (the analyzer gives wrong results or stops in normal use), major (wrong results or a hang after a fault the analyzer must survive) or minor (a limit or a latency, with results still right). The last column names tests that exist now. Where none exists yet, it says so.
 
@@ -235,6 +235,46 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - Blocker
      - Partly fixed. The per-cycle L1 phase search, the time-shared frequency path, the eye memory of the link trainer and a round of bit-exact cuts brought the whole design, every unit included, to 73.3% of the logic cells packed (69.9% with the hierarchy kept), and router1 then routes it. Timing is still open: on the committed seed the core clock reaches 89.29 MHz and the mem clock 92.61 MHz, with long routes between units placed far apart as the worst paths (``runs/full-2026-12-21-4babf9aeae.md``).
      - make pnr-full (``runs/full-2026-12-21-4babf9aeae.md``), which has not passed; make area. The out-of-context records (``runs/ooc-*.md``) follow the units one at a time.
+   * - F9
+     - A block ends with an open slip candidate of 8 or more matches, and the next block is voided before its first cycle. The slip detector declares the old candidate again at that symbol-less end, the entry never reaches a counted symbol of its tag, and every later slip of the polarization waits behind it and is counted as errors.
+     - Blocker
+     - The candidate closes in the cycle after every block end, where the end rule reads it, and the counting stage drops a queued slip of a block it has finished (specification, Slip detector and Counting).
+     - ``slip_after_void_x.case``, ``slip_after_void_y.case``, ``slip_after_void_x_alone.case``, ``slip_after_void_y_alone.case``, ``slip_after_void_short.case``, ``slip_after_two_voids.case``, chain bench ``void_after_end_slip`` (make chain-unit)
+   * - F10
+     - An ``SDRAM_DATA`` read behind playback traffic waits more than 64 mem cycles and is answered OK with 0 by the bridge, while the access completes and the address advances.
+     - Major
+     - The memory unit claims the access in the cycle after the request and answers with the word whenever it arrives. The bridge's 64-cycle answer applies only to words nobody claimed (specification, Register bus).
+     - ``sdram_data_during_playback.case``, memory bench ``window_load`` (make mem-unit)
+   * - F11
+     - A stop lands while the playback reader waits to write a block's end word. The block is voided with cause 4 and still counted in ``PLAY_BLOCKS``.
+     - Minor
+     - The reader acts on a control word only while no stop is pending, in every state.
+     - ``playback_stop_sweep.case``, memory bench ``stop_close``
+   * - F12
+     - A 2,104-symbol block followed at the minimum gap by a 208-symbol block takes the short block's frequency word, which the frequency-word assertion reports although both blocks are voided as too short.
+     - Minor
+     - The assertion covers blocks of BLOCK_SYMBOLS symbols or more, and BLOCK_SYMBOLS must be at least 3,072, so that a block that can take another's word is always voided (specification, Frequency-offset estimate).
+     - ``short_block_frequency.case``, chain bench ``short_after_estimate``
+   * - F13
+     - ``MDIO_CTRL`` reads 0x4000_0000 after configuration, because bit 30 read the inverse of a flag that the reset clears.
+     - Minor
+     - Bit 30 reads the write bit of the last frame started.
+     - ``mdio_reset_value.case``, host bench ``session``
+   * - F14
+     - ``HIST_STATUS`` and ``EV_STATUS`` show incomplete copies after configuration, because the core reset branch reads merge and commit flags that have no configuration value.
+     - Minor
+     - Configuration values for those flags, and for the flops that the link FIFO flush and the capture gearbox read at the first reset edge.
+     - ``statistics_status_reset_value.case`` under ``make tb-random-init``, statistics bench ``configuration``
+   * - F15
+     - The link PLL locks enter the oscillator domain through an unnamed flop, and the two locks are ANDed before the synchronizers of link_l, link_r, core and mem. The crossing check did not see PLL locks at all.
+     - Major
+     - Each lock has its own ``cdc_`` synchronizer in each domain and the AND comes after it. The crossing check treats a PLL lock as a launch of its own and fails on an output whose clock it does not know.
+     - ``make cdc`` (76 crossings at commit 1198c19), ``cdc-selftest`` cases ``cdc_bad_pll_lock``, ``cdc_good_pll_lock`` and ``cdc_bad_unknown_launch``
+   * - F16
+     - The result FIFO's writer publishes its pointer a record at a time, so several Gray bits change on one edge, and a read edge inside their skew can take a pointer outside both values.
+     - Major
+     - The reader takes the pointer only on two equal successive samples. Commits come at least two core cycles apart (specification, Clock domain crossings).
+     - No test: Verilator has no skew. Found by working the crossing rule through.
 
 Planned bridge and flash cases
 ------------------------------

@@ -209,7 +209,7 @@ The frequency word F is in units of 2^-24 turn per symbol. With A1, A8 and A64 t
 
 F is held as a 24-bit signed number. The lag-L angle is 4L times the offset per symbol, so one unit of A1, A8 and A64 is 64, 8 and 1 units of F, and a full turn of A8 and A64 is 2^19 and 2^16 units of F.
 
-The estimator works through the 1,440 symbols at two a cycle rather than three. It writes them into a buffer of 480 words of three symbols as they arrive, and two product lanes read them back in order, one symbol each a cycle. Each lane forms the fourth power of its symbol and the symbol's three lag products, and the terms of both lanes are added into the sums. The pair 32 cycles back, which gives the lag-64 operands, comes from a block RAM of 64 pairs that is read 31 entries behind the write and registered once more, so its ports never meet at one address. The sums are integers and do not depend on the order of their terms, so they are exactly the P_L above. One CORDIC with one micro-rotation a cycle serves both polarizations and takes the six sums in turn (X lags 1, 8 and 64, then Y). It first shifts a sum right one bit a cycle until both parts lie within 17 bits, which gives the same x and y as the shift sh above. Over all symbol values |z|^2 is at most 2^24, so a pair of symbols adds at most 2^25 to a sum, every sum is below 2^35, a sum needs at most 19 shifts, and the CORDIC gives an angle at most 20 cycles after the one before.
+The estimator works through the 1,440 symbols at two a cycle rather than three. It writes them into a buffer of 480 words of three symbols as they arrive, and two product lanes read them back in order, one symbol each a cycle. Each lane forms the fourth power of its symbol and the symbol's three lag products, and the terms of both lanes are added into the sums. The pair 32 cycles back, which gives the lag-64 operands, comes from a block RAM of 64 pairs that is read 31 entries behind the write and registered once more, so its ports never meet at one address. The sums are integers and do not depend on the order of their terms, so they are exactly the P_L above. One CORDIC with one micro-rotation a cycle serves both polarizations and takes the six sums in turn (X lags 1, 8 and 64, then Y). It first shifts a sum right one bit a cycle until both parts lie within 17 bits, which gives the same x and y as the shift sh above. Over all symbol values the squared magnitude is at most 2^24, so a pair of symbols adds at most 2^25 to a sum, every sum is below 2^35, a sum needs at most 19 shifts, and the CORDIC gives an angle at most 20 cycles after the one before.
 
 .. list-table:: Estimate timing in core cycles after the block's first symbol entered
    :header-rows: 1
@@ -595,7 +595,7 @@ While the copy runs, ``core_regs`` holds ``counter_hold`` high and the core's re
 
 The hold stops the result stream for at most 57 cycles. Verdicts wait in the core's 8-entry queue meanwhile, and a block arrives only every 21,845 cycles at full rate, so the queue cannot fill from one snapshot. Snapshots written back to back (a burst write of ``COUNTER_CTRL``, about 68 core cycles apart) leave the writer about one cycle in six, so the longest record group (150 words) takes about 900 cycles. With the hold high for 56 of every 57 cycles the writer falls behind a 4,096-symbol block and the core's block-result snapshot is overrun (error flag 2), and with 56 of every 61 it keeps up. A core reset clears the hold at once, and a copy cut short leaves the RAM partly updated; the register bus answers that write busy. The snapshot RAM, the void counts and the last index have no reset and start from their configuration values (all zero, the last index 0xFFFF_FFFF).
 
-``make regs-unit`` checks every SNAP_ and LINK_ word against a model of the counter port and the status port, 150 snapshots with commits requested around and inside each copy, a clear with a commit in its cycle, and a core reset in each of the 56 cycles of a copy. ``make regs-selftest`` plants commits during the copy, commits in the first cycle of the hold, and a status table shifted by one select, and requires the bench to fail on each.
+``make regs-unit`` checks every ``SNAP_`` and ``LINK_`` word against a model of the counter port and the status port, 150 snapshots with commits requested around and inside each copy, a clear with a commit in its cycle, and a core reset in each of the 56 cycles of a copy. ``make regs-selftest`` plants commits during the copy, commits in the first cycle of the hold, and a status table shifted by one select, and requires the bench to fail on each.
 
 Mode settings
 ~~~~~~~~~~~~~

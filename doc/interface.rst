@@ -324,7 +324,7 @@ Register map
 
 The core registers of the `Core control and counters`_ and `Link`_ tables are in ``rtl/top/core_regs.sv``, apart from ``CORE_SOURCE`` and ``CORE_STATUS``, which belong to the core-stream source. The top-level testbench can also write them through its own flops in ``analyzer_top``, which share the core register port with the register bus, around a core reset only.
 
-Access is RW (read and write), RO (read only), WO (write only, reads 0, each written 1 starts an action) or W1C (read, and writing 1 clears the bit). Registers in the mem domain are served by the bridge directly. Registers in the core domain are reached over the register bus, which adds about 10 core cycles. Values of RW registers are kept through a reset of their domain. Counters wrap at 2^32 unless a width is given.
+Access is RW (read and write), RO (read only), WO (write only, reads 0, each written 1 starts an action) or W1C (read, and writing 1 clears the bit). Registers in the mem domain are served by the bridge directly. Registers in the core domain are reached over the register bus, which adds about 10 core cycles. Values of RW registers are kept through a reset of their domain, except ``MDIO_CTRL``, which a mem reset clears with the MDIO engine. Counters wrap at 2^32 unless a width is given.
 
 Identification and control
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

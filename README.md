@@ -121,7 +121,7 @@ Figures below name the commit and run they come from.
 - Timing is not closed on the core and mem clocks. The full-size run of commit 93d0f74 (`runs/full-2026-12-21-93d0f74c59.md`, `--placer static --router router1`, no regions) routed all four seeds: the core clock reached 82.64, 71.26, 74.24 and 77.66 MHz against 90 and the mem clock 120.67, 121.83, 116.63 and 115.47 MHz against 125; the PHY receive clock and both link clocks met theirs on every seed but the left link on seed 2 (117.54 MHz), and hold is met everywhere. The run before it, at d5c1d74 (`runs/full-2026-12-21-d5c1d7416a.md`, two seeds routed), reached 83.75 and 87.41 MHz core and 117.92 and 114.42 MHz mem; the one at 4babf9a 89.29 and 65.49 MHz core and 92.61 and 102.60 MHz mem. No timed bitstream exists. This is the third well-founded attempt that has missed: registered enable copies, registered memory boundaries and Ethernet receive registers, then the enable copies' reset taken off the decision.
 - Area: the design packs to 59,457 of 83,640 logic cells (71.1%) at commit 93d0f74, against the specification's aim of about 70%. It packed to 69.8% with `-cmp2softlogic`, but the netlist made with that option failed the netlist smoke run, so the option is not used (specification, Area and device budget). `make pack` fails above 72%. 198 of 208 block RAMs are used.
 - Capture drain under full load: 367 to 402 us over ten drains in `mem_bench load` and `load_long` (commit b856fd4), so one drain of ten is 2.4 us over the requirement's 0.4 ms, because the host keeps its reserved third of the transactions while the drain runs (design review D20).
-- Out-of-context margins below a third: the slip detector (106.8 to 117.7 MHz against 120, `chain-ooc` in the run of d5c1d74), the capture ring's mem side on one seed (163.2 against 166.7 MHz), the host unit's mem clock on one seed of four (161.6 MHz, `runs/ooc-host-2.md`) and the link domains (149 to 166 MHz against 166.7, `runs/ooc-link-3.md`).
+- Out-of-context margins below a third: the slip detector (114.32, 119.37 and 111.86 MHz on seeds 1 to 3 against 120 after the candidate now closes at every block end, `make chain-ooc CHAIN_OOC_UNITS=slip_detector` on the working tree of commit 9bbed21; 106.8 to 117.7 MHz before), the capture ring's mem side on one seed (163.2 against 166.7 MHz), the host unit's mem clock on one seed of four (161.6 MHz, `runs/ooc-host-2.md`) and the link domains (149 to 166 MHz against 166.7, `runs/ooc-link-3.md`).
 - `statistics_back_to_back.case` is a listed miss: with 4,096-symbol blocks at the minimum gap a block is shorter than a histogram merge, and the link source does not take the start hold, so the third block is not binned (design review D18).
 - The joint-polarization search (the field upgrade) is specified but not built.
 
@@ -136,8 +136,9 @@ Figures below name the commit and run they come from.
 - **16-QAM unwrap margin.** With one phase per core cycle and the L1 distance the unwrap has about 3 dB of margin below the 16-QAM operating points, against at least 3.5 dB before (D7), and 16-QAM with 4 test phases makes decision errors without noise at windows shorter than 63 symbols.
 - **Slips at or before the quadrant lock** (about the first 40 symbols of a block) cannot be found, because the PRBS prediction does not exist yet. With one slip in every block's first 256 symbols, as the acceptance's four-span placement puts them, 95.7 to 96.4% of all injected slips are found; with slips placed uniformly, 99.92%. A slip in the last 7 symbols of a block cannot be declared.
 - **Core resets and records.** A core reset can drop the result word being handed to the event log; when that word ends a record the log also drops the next one (counted once). A core reset inside a core burst write through the bridge leaves the words before it written.
-- **Host interface limits.** A frame that arrives while the parser holds a request is dropped and counted in `RX_DROPPED`. An `SDRAM_DATA` read behind heavy traffic is answered 0 by the bridge although the access completes, and since the memory unit's registered boundaries a read right behind the bridge's own writes to the same bank passes the 60-cycle answer limit more often. If the core clock stops mid-access the bridge answers busy after 8,191 mem cycles and a write in flight may or may not have happened. The host tool keeps one request outstanding. `BUILD_ID` is not set by the flow. The sequence-end case lowers the testbench host's last number to 3, so the bridge's own end of the number space is not reached at the pins. A frame within about 2 us of the resets' release is not stored (the receive FIFO is not ready), and the harness resends its first open.
+- **Host interface limits.** A frame that arrives while the parser holds a request is dropped and counted in `RX_DROPPED`. An `SDRAM_DATA` access that the memory unit has claimed waits for its word without a time limit, as the bridge's SDRAM burst engine does, so a fault that stopped the SDRAM host port would hold the bridge until a mem reset. If the core clock stops mid-access the bridge answers busy after 8,191 mem cycles and a write in flight may or may not have happened. The host tool keeps one request outstanding. `BUILD_ID` is not set by the flow. The sequence-end case lowers the testbench host's last number to 3, so the bridge's own end of the number space is not reached at the pins. A frame within about 2 us of the resets' release is not stored (the receive FIFO is not ready), and the harness resends its first open.
 - **Flash.** After a mem reset with no flash fitted, flash commands and reboots are answered busy for 4.3 s. The verify does not cover page 0, which the host tool reads back instead. The invalidate of page 0 rests on the device skipping whatever comes before the image's sync word. A flash timeout can come one status poll after the 2^29 cycles.
+- **Checks that rest on one part of a fix.** After a block voided before its first cycle, the slip detector's fix alone makes every case at the pins pass (`slip_after_void_*`, `slip_after_two_voids`), so the counting stage's drop of a finished block's queued slip is shown only by the chain bench (`void_after_end_slip`). The result FIFO's two-sample pointer rule has no test, because Verilator has no skew between bits. BLOCK_SYMBOLS must be at least 3,072 by the reasoning in the specification; the chain bench saw a wrong word at 2,850 and none at 2,925 on one seed. The audit of configuration values covered every reset branch that reads state and a first-edge trace of the flops with one, not every pipeline flop without one: data pipelines in the link trainer and the eye scan were judged harmless because they are written before use. `playback_stop_sweep.case` times its stops from the playback reader's internal state and fails, rather than passes, if those names change; `statistics_status_reset_value.case` fails before the fix only with random start values, on its own seed (eight other seeds were tried by hand).
 - **Testbench limits.** Verilator is two-state, and the four-state run sends training words only, so it shows nothing about the chain under blocks; the error-vector unit's per-point valid flags are unknown there after a core reset until the next block start. The PLL model locks in 1 us, and the outcome of a lost clock rests on its dropping lock 1.5 input periods after the input stops. Jitter is on data edges only, so the per-gap eye tracking is not exercised. Host cases start the PHY reset timer at its end value (the 10 ms hold is not simulated) and the flash busy times are shortened a thousandfold. The histogram comparison finds the RAMs by their scope names. The event log's ring wrap (524,288 words) and its overflow without a reset are shown only in the memory bench. `live_reset_mem.case` depends on a record starting within 8 core cycles of the reset's end. Reset cases with statistics use long block gaps. The netlist smoke run uses its own synthesis, so the carry trim of the bitstream's netlist is not simulated.
 - **Checks that see less than they might.** nextpnr models no clock skew and the constraints carry no I/O delays, so the interface budgets (LVDS eye, SDRAM read capture, RGMII, SPI) are not checked by place and route; their assumed figures are in the specification. The routed crossing check takes the latest arrival nextpnr reports at a capture register, which for the reset synchronizers includes the reset pin (up to 7.2 ns against 8). Block RAM inputs are not checked as register inputs. `mem-boundaries` and `host-port-depth` check paths inside the memory and host units and their ports, not paths between other units. Out-of-context figures are taken from the working tree of the time.
 - **Refused stimuli.** The model refuses cases whose outcome depends on clock phase or pipeline latency (listed in the specification); the relock windows after a stopped forwarded clock come from the testbench PLL model and only hardware can show the real ones.

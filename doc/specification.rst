@@ -782,9 +782,10 @@ in the next cycle, a void mark with that cause. A side in the search writes
 nothing.
 
 The framer registers the training's words, start flag and cause on the way
-in, together with its own copy of the side's link reset, and the FIFO writer
-takes that copy as its reset. The side's reset flop therefore drives one flop
-per framer and none of its logic, so a long route from it ends at a flop.
+in, together with two copies of the side's link reset, one for its own logic
+and one that the FIFO writer takes as its reset. The side's reset flop
+therefore drives two flops per framer and none of its logic, so a long route
+from it ends at a flop.
 Because the reset and the inputs move together, every rule here that counts
 cycles from a link reset holds at the training's output as before. For example,
 a start that the training reports in the first cycle after the link reset is
@@ -1207,6 +1208,21 @@ Each of link_l, link_r, core, mem and eth_rx has one reset, asserted at once and
      - ``reset_n`` low, eth_rx request, PHY reset output low. It is released on the receive clock, so it holds until the PHY sends that clock.
 
 The requests come from ``RESET_CTRL`` through the register bridge. The testbench can also drive them directly, ORed with ``RESET_CTRL``.
+
+The last flop of the core and mem synchronizers is built several times, each copy fed by the stage before it and set by the same causes, so every copy releases on the same edge. Each unit takes a copy of its own, and the two recovery chains, the histograms and the error vectors take one each apart from the rest of their unit, so that no reset net of thousands of loads crosses the device. The placer puts each copy near its loads, and the long route is then the one from the stage before, which ends at a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Copies
+     - Units
+   * - core
+     - 12
+     - top level, link, core source select, core registers, analyzer core, chain X, chain Y, statistics, histograms, error vectors, memory unit, host unit
+   * - mem
+     - 3
+     - memory unit, flash writer, host unit
 
 Every domain reset is asserted from configuration on, because its synchronizer starts in reset, and is released only after its clock runs. A flop with an asynchronous reset therefore sits at its reset value from configuration until the release. A flop with a synchronous reset takes its reset value only at the first edge of its clock. A flop that has no reset, or that keeps its value through a reset, and that reads other flops at that first edge, must have a configuration value in the RTL, and so must every flop it reads there that has no asynchronous reset. Examples are the capture ring's state, which takes the drain's done event during a core reset (so the frozen flag and the done synchronizer start low), the reboot timer, which has no reset, and the histograms' allocation flags, which the reset branch reads.
 
@@ -2728,9 +2744,12 @@ Synthesis, the area run, the out-of-context runs and the netlist run set
 replicated register must therefore be a flop of its own with a ``_rep`` name
 (a generate loop of one-bit registers), since ``opt_dff`` also folds equal bits
 of one multi-bit register and the keep does not stop that.
-The synthesis script then asserts that all 21 copies are still separate flops
-(``select -assert-count 21``), so the count there must follow ``COPIES`` of
-``core_source_select`` in ``analyzer_top``.
+The synthesis script then asserts that all 21 clock enable copies are still
+separate flops (``select -assert-count 21``), so the count there must follow
+``COPIES`` of ``core_source_select`` in ``analyzer_top``. It asserts the same
+of the 21 reset copies: 12 of the core reset, 3 of the mem reset, the single
+last stages of link_l, link_r, the oscillator and eth_rx, and the FIFO writer
+reset of each framer.
 
 No stage uses ``--timing-allow-fail`` or ``--lpf-allow-unconstrained``. Synthesis, pack and place and route keep a SHA-256 stamp of the content of their inputs and the versions of their tools, and rerun only when the stamp changes. Lint and the crossing check take seconds and always run.
 
@@ -2751,7 +2770,7 @@ nextpnr times every clock on its own and ignores ``set_false_path``, so crossing
 * Any path from one clock to another that ends on a register without the prefix fails the run.
 * Each EHXPLLL ``LOCK`` is a launch of its own, named after the PLL (``clocks.link_pll.LOCK``), because it changes in no fabric clock. Any other cell output whose clock the walk does not know fails the run, except constants.
 
-nextpnr keeps one name for each net of the routed netlist, usually the one nearest the top (``bus_address`` for the output of ``cdc_request_address``, ``rst_link_l`` for the last stage of ``resets.link_l_sync.cdc_chain``). The routed check therefore takes the names of every flip-flop's output from the synthesized netlist, matched by cell name, and fails when a flip-flop of the routed netlist is missing there. It also fails when nextpnr's report times a path between clocks into a register input that the walk did not find, and when a crossing that no lock launches has no routed delay or a clock has no period in the report.
+nextpnr keeps one name for each net of the routed netlist, usually the one nearest the top (``bus_address`` for the output of ``cdc_request_address``, ``rst_link_l`` for the last stage of ``resets.link_l_sync``). The routed check therefore takes the names of every flip-flop's output from the synthesized netlist, matched by cell name, and fails when a flip-flop of the routed netlist is missing there. It also fails when nextpnr's report times a path between clocks into a register input that the walk did not find, and when a crossing that no lock launches has no routed delay or a clock has no period in the report.
 
 Ports of a dual-clock block RAM, and the data of a LUT RAM read in another clock, are each timed in their own clock and are not crossings for either check. Their safety rests on the FIFO protocol around them. The inputs of a block RAM are not checked as register inputs, so a single-clock block RAM written from another clock is found only by the routed check's comparison with nextpnr's report. Pins captured by a register of the interface clock are I/O paths, not crossings, and their timing budgets are outside nextpnr.
 

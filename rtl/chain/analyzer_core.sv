@@ -43,6 +43,8 @@ module analyzer_core #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  // Copies of rst for chain_x and chain_y
+  input  logic [1:0]       chain_rst,
 
   input  logic [14:0]      ce_copies,
   input  logic [2:0]       lane_valid,
@@ -185,7 +187,7 @@ module analyzer_core #(
   );
 
   recovery_chain #(.TABLE_FILE(TABLE_FILE), .BLOCK_SYMBOLS(BLOCK_SYMBOLS)) chain_x (
-    .clk, .rst, .ce_copies(ce_copies[7:1]), .modes,
+    .clk, .rst(chain_rst[0]), .ce_copies(ce_copies[7:1]), .modes,
     .in_marks, .in_qam16, .in_i(x_i), .in_q(x_q),
     .sums_ready(x_sums_ready), .sums_re(x_sums_re), .sums_im(x_sums_im),
     .frequency(x_frequency), .frequency_done(x_frequency_done),
@@ -197,7 +199,7 @@ module analyzer_core #(
   );
 
   recovery_chain #(.TABLE_FILE(TABLE_FILE), .BLOCK_SYMBOLS(BLOCK_SYMBOLS)) chain_y (
-    .clk, .rst, .ce_copies(ce_copies[14:8]), .modes,
+    .clk, .rst(chain_rst[1]), .ce_copies(ce_copies[14:8]), .modes,
     .in_marks, .in_qam16, .in_i(y_i), .in_q(y_q),
     .sums_ready(y_sums_ready), .sums_re(y_sums_re), .sums_im(y_sums_im),
     .frequency(y_frequency), .frequency_done(y_frequency_done),

@@ -57,8 +57,10 @@ module link_framer #(
         return {i0, q0, i1, q1};
     endfunction
 
-    // Inputs and reset, registered together
+    // Inputs and reset, registered together. The FIFO writer's reset is a
+    // flop of its own, so the framer's reset net stays inside the framer.
     logic                   reset_q = 1'b1;
+    logic                   fifo_reset_rep = 1'b1;
     logic [NPAIRS-1:0][3:0] words_q = '0;
     logic [NPAIRS-1:0]      words_training_q = '0;
     logic                   data_words_training_q = 1'b0;
@@ -67,6 +69,7 @@ module link_framer #(
 
     always_ff @(posedge clk) begin
         reset_q <= rst;
+        fifo_reset_rep <= rst;
         words_q <= words;
         words_training_q <= words_training;
         data_words_training_q <= data_words_training;
@@ -74,7 +77,7 @@ module link_framer #(
         start_cause_q <= start_cause;
     end
 
-    assign fifo_reset = reset_q;
+    assign fifo_reset = fifo_reset_rep;
 
     function automatic logic [35:0] mark(input logic [3:0] cause);
         return {TAG_VOID, 28'd0, cause};

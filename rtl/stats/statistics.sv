@@ -4,6 +4,8 @@
 module statistics (
   input  logic                 clk,
   input  logic                 rst,
+  // Copies of rst for the histograms and the error vectors
+  input  logic [1:0]           part_rst,
   input  logic [5:0]           ce_copies,
 
   // Core input stream and its block marks inside the core
@@ -107,7 +109,7 @@ module statistics (
   assign swap_request = write_strobe && reg_address == HIST_CTRL && reg_write_data[0];
 
   histograms histogram (
-    .clk, .rst, .ce_copies(ce_copies[2:1]),
+    .clk, .rst(part_rst[0]), .ce_copies(ce_copies[2:1]),
     .stream_marks, .stream_void, .start_hold,
     .tap_marks, .x_i, .x_q, .y_i, .y_q, .tap_valid, .tap_set,
     .verdict_valid, .verdict_tag, .verdict_void, .verdict_index, .commit, .commit_set,
@@ -126,7 +128,7 @@ module statistics (
   end
 
   error_vectors error_vector (
-    .clk, .rst, .ce_copies(ce_copies[5:3]),
+    .clk, .rst(part_rst[1]), .ce_copies(ce_copies[5:3]),
     .tap_marks, .tap_valid, .tap_set, .tap_qam16(qam16_context[tap_marks.tag]),
     .x_i, .x_q, .y_i, .y_q,
     .commit, .commit_set, .commit_index,

@@ -80,12 +80,21 @@ module analyzer_top #(
         .rgmii_txc(rgmii_txc)
     );
 
-    // Resets
+    // Resets. Each unit, and each chain and statistics part, takes its own copy
+    // of the core and mem resets. Copy 0 serves the flops of this level.
+    localparam int CORE_COPIES = 12;
+    localparam int MEM_COPIES = 3;
+
     logic rst_link_l, rst_link_r, rst_core, rst_mem;
+    logic [CORE_COPIES-1:0] core_resets;
+    logic [MEM_COPIES-1:0]  mem_resets;
     logic [3:0] reset_request;
     logic [3:0] host_reset_request;
 
-    reset_unit resets (
+    reset_unit #(
+        .CORE_COPIES(CORE_COPIES),
+        .MEM_COPIES(MEM_COPIES)
+    ) resets (
         .reset_pin(~reset_n),
         .request(reset_request),
         .link_ready_l(link_ready_l),
@@ -98,9 +107,12 @@ module analyzer_top #(
         .clk_mem(clk_mem),
         .rst_link_l(rst_link_l),
         .rst_link_r(rst_link_r),
-        .rst_core(rst_core),
-        .rst_mem(rst_mem)
+        .rst_core(core_resets),
+        .rst_mem(mem_resets)
     );
+
+    assign rst_core = core_resets[0];
+    assign rst_mem = mem_resets[0];
 
     // Testbench access beside the register bridge. The testbench writes these
     // flops through the simulator's public access, and in hardware they only
@@ -174,7 +186,7 @@ module analyzer_top #(
         .rst_link_r(rst_link_r),
         .link_pll_locks(link_pll_locks),
         .clk_core(clk_core),
-        .rst_core(rst_core),
+        .rst_core(core_resets[1]),
         .stall(test_stall),
         .ce(link_ce),
         .ce_next(link_ce_next),
@@ -217,7 +229,7 @@ module analyzer_top #(
         .COPIES(21)
     ) source (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(core_resets[2]),
         .reg_request(core_reg_request),
         .reg_write(core_reg_write),
         .reg_address(core_reg_address),
@@ -299,7 +311,7 @@ module analyzer_top #(
 
     core_regs registers (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(core_resets[3]),
         .reg_request(core_reg_request),
         .reg_write(core_reg_write),
         .reg_address(core_reg_address),
@@ -340,7 +352,8 @@ module analyzer_top #(
 
     analyzer_core core (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(core_resets[4]),
+        .chain_rst(core_resets[6:5]),
         .ce_copies(ce_copies[14:0]),
         .lane_valid(lane_valid),
         .block_start(block_start),
@@ -394,7 +407,8 @@ module analyzer_top #(
 
     statistics stats (
         .clk(clk_core),
-        .rst(rst_core),
+        .rst(core_resets[7]),
+        .part_rst(core_resets[9:8]),
         .ce_copies(ce_copies[20:15]),
         .lane_valid(lane_valid),
         .block_start(block_start),
@@ -452,9 +466,9 @@ module analyzer_top #(
         .BLOCK_SYMBOLS(BLOCK_SYMBOLS)
     ) memory (
         .clk_mem(clk_mem),
-        .rst_mem(rst_mem),
+        .rst_mem(mem_resets[0]),
         .clk_core(clk_core),
-        .rst_core(rst_core),
+        .rst_core(core_resets[10]),
         .reg_request(mem_reg_request),
         .reg_write(mem_reg_write),
         .reg_address(mem_reg_address),
@@ -541,7 +555,7 @@ module analyzer_top #(
 
     flash_writer flash (
         .clk(clk_mem),
-        .rst(rst_mem),
+        .rst(mem_resets[1]),
         .flash_ready(flash_ready),
         .flash_request(flash_request),
         .flash_command(flash_command),
@@ -607,9 +621,9 @@ module analyzer_top #(
     host_unit ethernet (
         .reset_pin(~reset_n),
         .clk_mem(clk_mem),
-        .rst_mem(rst_mem),
+        .rst_mem(mem_resets[2]),
         .clk_core(clk_core),
-        .rst_core(rst_core),
+        .rst_core(core_resets[11]),
         .clk_eth_rx(clk_eth_rx),
         .rx_rise(rx_rise),
         .rx_fall(rx_fall),

@@ -9,3 +9,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/core_regs.sv" -match "*'write_data'*
 
 // The AND of the two link PLL locks is read by the testbench only
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/analyzer_top.sv" -match "*'link_pll_lock'"
+
+// Some units take their reset copy both as an asynchronous and as a
+// synchronous reset (core registers, host unit, eth_rx)
+lint_off -rule SYNCASYNCNET -file "*rtl/top/reset_sync.sv" -match "*cdc_release_rep*"

@@ -3,8 +3,13 @@
 // Each domain reset is asserted at once by the reset pin, by its clock source
 // (PLL lock, or the edge clock start-up for the link sides) or by its own
 // request, and released in step with its own clock. The requests will come
-// from the register bridge, so each domain can be reset alone.
-module reset_unit (
+// from the register bridge, so each domain can be reset alone. The core and
+// mem resets leave as several copies of the synchronizer's last stage, one
+// for each unit or part of a unit, so that no reset net crosses the device.
+module reset_unit #(
+    parameter int CORE_COPIES = 1,
+    parameter int MEM_COPIES = 1
+) (
     input  logic       reset_pin,
     input  logic [3:0] request,
     input  logic       link_ready_l,
@@ -17,8 +22,8 @@ module reset_unit (
     input  logic       clk_mem,
     output logic       rst_link_l,
     output logic       rst_link_r,
-    output logic       rst_core,
-    output logic       rst_mem
+    output logic [CORE_COPIES-1:0] rst_core,
+    output logic [MEM_COPIES-1:0]  rst_mem
 );
     localparam int LINK_L = 0;
     localparam int LINK_R = 1;
@@ -37,13 +42,13 @@ module reset_unit (
         .reset(rst_link_r)
     );
 
-    reset_sync core_sync (
+    reset_sync #(.COPIES(CORE_COPIES)) core_sync (
         .clk(clk_core),
         .reset_in(reset_pin | request[CORE] | ~core_pll_lock),
         .reset(rst_core)
     );
 
-    reset_sync mem_sync (
+    reset_sync #(.COPIES(MEM_COPIES)) mem_sync (
         .clk(clk_mem),
         .reset_in(reset_pin | request[MEM] | ~mem_pll_lock),
         .reset(rst_mem)

@@ -92,9 +92,9 @@ public:
         context_->commandArgs(estimate_check ? 1 : 2, args);
         core_ = std::make_unique<Vanalyzer_core>(context_.get());
         idle_inputs();
-        core_->rst = 1;
+        reset_line(1);
         for (int i = 0; i < 4; ++i) tick();
-        core_->rst = 0;
+        reset_line(0);
         tick();
     }
 
@@ -192,12 +192,18 @@ public:
         }
     }
 
+    // The core reset and its copies for the two chains
+    void reset_line(bool high) {
+        core_->rst = high;
+        core_->chain_rst = high ? 3 : 0;
+    }
+
     void core_reset() {
-        core_->rst = 1;
+        reset_line(1);
         idle_inputs();
         tick();
         tick();
-        core_->rst = 0;
+        reset_line(0);
     }
 
     void clear_counters() { core_->counter_clear = 1; }

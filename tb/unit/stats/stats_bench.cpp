@@ -61,11 +61,11 @@ public:
         : tap_delay_(tap_delay), verdict_delay_(verdict_delay), dut_(new Vstatistics) {
         dut_->clk = 0;
         dut_->clk_mem = 0;
-        dut_->rst = 1;
+        reset_line(1);
         dut_->ce_copies = ALL_CE_COPIES;
         idle_inputs();
         for (int i = 0; i < 8; ++i) tick();
-        dut_->rst = 0;
+        reset_line(0);
         for (int i = 0; i < 4; ++i) tick();
     }
 
@@ -109,6 +109,12 @@ public:
     uint64_t cycles() const { return cycles_; }
 
     // One core cycle; the mem clock runs 125/90 as fast
+    // The core reset and its copies for the histograms and the error vectors
+    void reset_line(bool high) {
+        dut_->rst = high;
+        dut_->part_rst = high ? 3 : 0;
+    }
+
     void tick() {
         for (int half = 0; half < 2; ++half) {
             core_time_ += 5556;
@@ -193,9 +199,9 @@ public:
         pipe_.clear();
         verdicts_.clear();
         open_ = false;
-        dut_->rst = 1;
+        reset_line(1);
         for (unsigned i = 0; i < cycles; ++i) cycle(InputCycle{}, false);
-        dut_->rst = 0;
+        reset_line(0);
     }
 
     void idle(unsigned count, bool ce = true) {

@@ -70,7 +70,7 @@ module flash_writer #(
 
     // First address past the primary image
     localparam logic [31:0] PRIMARY_END = 32'h0040_0000;
-    // The longest verify, 0x3FFF00 bytes, is checked in parts (length_parts)
+    // The longest verify is 0x3FFF00 bytes
 
     // Chip select stays high for 16 cycles (128 ns) between transactions
     localparam int GAP_CYCLES = 16;
@@ -128,8 +128,8 @@ module flash_writer #(
     logic [22:0] verify_length;
     logic [31:0] verify_crc;
     logic        length_too_long;
-    logic [2:0]  length_parts;
-    assign length_too_long = length_parts[2] || (length_parts[1] && length_parts[0]);
+    logic [8:0]  length_top;
+    assign length_too_long = |{length_top, verify_length[22]} || (&verify_length[21:8] && |verify_length[7:0]);
     logic [22:0] verify_total;
     logic [31:0] crc;
     logic        blank;
@@ -295,7 +295,7 @@ module flash_writer #(
             word_loaded <= 1'b0;
             verify_length <= '0;
             verify_crc <= '0;
-            length_parts <= '0;
+            length_top <= '0;
             verify_total <= '0;
             crc <= '0;
             blank <= 1'b0;
@@ -375,13 +375,10 @@ module flash_writer #(
                     if (write_take) begin
                         word_count <= word_count + 7'd1;
                         if (word_count == 7'd0) begin
-                            verify_length <= flash_write_data[22:0];
-                            // Over 0x3FFF00 when bits 31:22 are not all zero, or bits 21:8
-                            // are all ones and bits 7:0 not all zero. The three parts are
-                            // registered because the word comes straight from the
-                            // bridge's block RAM with its long clock-to-out.
-                            length_parts <= {|flash_write_data[31:22], &flash_write_data[21:8],
-                                             |flash_write_data[7:0]};
+                            // The word comes straight from the bridge's block RAM with its
+                            // long clock-to-out, so it is registered whole and compared
+                            // against the limit only when the next word is taken.
+                            {length_top, verify_length} <= flash_write_data;
                         end else begin
                             verify_crc <= flash_write_data;
                             if (length_too_long) begin

@@ -1209,7 +1209,7 @@ Each of link_l, link_r, core, mem and eth_rx has one reset, asserted at once and
 
 The requests come from ``RESET_CTRL`` through the register bridge. The testbench can also drive them directly, ORed with ``RESET_CTRL``.
 
-The last flop of the core and mem synchronizers is built several times, each copy fed by the stage before it and set by the same causes, so every copy releases on the same edge. Each unit takes a copy of its own, and the two recovery chains, the histograms and the error vectors take one each apart from the rest of their unit, so that no reset net of thousands of loads crosses the device. The placer puts each copy near its loads, and the long route is then the one from the stage before, which ends at a flop.
+The last flop of the core and mem synchronizers is built several times, each copy fed by the stage before it and set by the same causes, so every copy releases on the same edge. Each unit takes a copy of its own, and the two recovery chains, the histograms, the error vectors and the two link FIFO read sides take one each apart from the rest of their unit, so that no reset net of thousands of loads crosses the device. The placer puts each copy near its loads, and the long route is then the one from the stage before, which ends at a flop.
 
 .. list-table::
    :header-rows: 1
@@ -1218,8 +1218,8 @@ The last flop of the core and mem synchronizers is built several times, each cop
      - Copies
      - Units
    * - core
-     - 12
-     - top level, link, core source select, core registers, analyzer core, chain X, chain Y, statistics, histograms, error vectors, memory unit, host unit
+     - 14
+     - top level, link merger, link FIFO X read side, link FIFO Y read side, core source select, core registers, analyzer core, chain X, chain Y, statistics, histograms, error vectors, memory unit, host unit
    * - mem
      - 3
      - memory unit, flash writer, host unit
@@ -2747,7 +2747,7 @@ of one multi-bit register and the keep does not stop that.
 The synthesis script then asserts that all 21 clock enable copies are still
 separate flops (``select -assert-count 21``), so the count there must follow
 ``COPIES`` of ``core_source_select`` in ``analyzer_top``. It asserts the same
-of the 21 reset copies: 12 of the core reset, 3 of the mem reset, the single
+of the 23 reset copies: 14 of the core reset, 3 of the mem reset, the single
 last stages of link_l, link_r, the oscillator and eth_rx, and the FIFO writer
 reset of each framer.
 

@@ -17,12 +17,12 @@ synth_ecp5 -nowidelut -json build/synth/analyzer.json
 # analyzer_top) must still be a flop of its own
 select -assert-count 21 t:TRELLIS_FF n:*.ce_rep_TRELLIS_FF_Q %i
 
-# So must each copy of a reset synchronizer's last stage: 12 core, 3 mem, and
+# So must each copy of a reset synchronizer's last stage: 14 core, 3 mem, and
 # one each for link_l, link_r, the oscillator and eth_rx
-select -assert-count 19 t:TRELLIS_FF n:*.cdc_release_rep_TRELLIS_FF_Q %i
+select -assert-count 21 t:TRELLIS_FF n:*.cdc_release_rep_TRELLIS_FF_Q %i
 
 # Every kept flop: those copies, the clock enable copies and the FIFO writer
 # reset of each framer
-select -assert-count 42 t:TRELLIS_FF a:keep %i w:*_rep %ci1 %i
+select -assert-count 44 t:TRELLIS_FF a:keep %i w:*_rep %ci1 %i
 
 stat

@@ -25,6 +25,8 @@ module link_rx #(
 
     input  logic        clk_core,
     input  logic        rst_core,
+    // Copies of rst_core for the X and Y FIFO read sides
+    input  logic [1:0]  rst_core_fifo,
     input  logic        stall,
 
     output logic        ce,
@@ -192,14 +194,14 @@ module link_rx #(
     link_fifo_pair u_fifo_x (
         .wclk(sclk_l), .wrst(x_write_reset),
         .write_valid(x_write_valid), .write_data(x_write_data), .write_ready(x_write_ready),
-        .rclk(clk_core), .rrst(rst_core),
+        .rclk(clk_core), .rrst(rst_core_fifo[0]),
         .read_words(x_words), .read_kinds(x_kinds), .read_count(x_count), .read_pop(x_pop),
         .flush_start(x_flush), .flush_busy(x_flush_busy));
 
     link_fifo_pair u_fifo_y (
         .wclk(sclk_r), .wrst(y_write_reset),
         .write_valid(y_write_valid), .write_data(y_write_data), .write_ready(y_write_ready),
-        .rclk(clk_core), .rrst(rst_core),
+        .rclk(clk_core), .rrst(rst_core_fifo[1]),
         .read_words(y_words), .read_kinds(y_kinds), .read_count(y_count), .read_pop(y_pop),
         .flush_start(y_flush), .flush_busy(y_flush_busy));
 

@@ -80,9 +80,10 @@ module analyzer_top #(
         .rgmii_txc(rgmii_txc)
     );
 
-    // Resets. Each unit, and each chain and statistics part, takes its own copy
-    // of the core and mem resets. Copy 0 serves the flops of this level.
-    localparam int CORE_COPIES = 12;
+    // Resets. Each unit, and each chain, statistics and link FIFO part, takes
+    // its own copy of the core and mem resets. Copy 0 serves the flops of this
+    // level.
+    localparam int CORE_COPIES = 14;
     localparam int MEM_COPIES = 3;
 
     logic rst_link_l, rst_link_r, rst_core, rst_mem;
@@ -187,6 +188,7 @@ module analyzer_top #(
         .link_pll_locks(link_pll_locks),
         .clk_core(clk_core),
         .rst_core(core_resets[1]),
+        .rst_core_fifo(core_resets[13:12]),
         .stall(test_stall),
         .ce(link_ce),
         .ce_next(link_ce_next),

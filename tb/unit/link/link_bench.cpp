@@ -385,6 +385,7 @@ int Bench::run() {
     auto* root = t.rootp;
     t.eclk_l = t.sclk_l = t.eclk_r = t.sclk_r = t.clk_core = 0;
     t.rst_link_l = t.rst_link_r = t.rst_core = 0;
+    t.rst_core_fifo = 0;
     t.link_pll_locks = 0;
     t.stall = 0;
     t.lvds_x = t.lvds_y = t.lvds_frame = 0;
@@ -474,6 +475,7 @@ int Bench::run() {
             rise_core = high;
             if (!high) {
                 t.rst_core = inside(s_.reset_core, next);
+                t.rst_core_fifo = t.rst_core ? 3 : 0;
                 t.stall = stall_draw(rng_);
             }
             next_core_ += core_half_ps[core_count_++ & 1u];

@@ -16,7 +16,10 @@ module link_fifo (
     output logic        front_valid,
     output logic [35:0] front,
     output logic [4:0]  front_kind,
-    output logic [9:0]  synced_write_ptr
+    output logic [9:0]  synced_write_ptr,
+    // Head count and first two kinds of the next cycle
+    output logic [1:0]       count_next,
+    output logic [1:0][4:0]  kinds_next
 );
     function automatic logic [9:0] to_gray(input logic [9:0] value);
         return value ^ (value >> 1);
@@ -99,32 +102,44 @@ module link_fifo (
         if (issue)
             ram_out <= ram[read_bin[8:0]];
 
+    // The popped word leaves the front; the RAM word joins behind the rest
+    logic [35:0] queue_next [3];
+    logic [4:0]  kind_next [3];
+
+    always_comb begin
+        count_next = flush ? 2'd0 : queue_count - 2'(take) + 2'(ram_out_valid);
+        for (int e = 0; e < 3; e++) begin
+            logic [1:0] from;
+            from = 2'(e) + 2'(take);
+            queue_next[e] = queue[e];
+            kind_next[e] = kind[e];
+            if (!flush && from < queue_count) begin
+                queue_next[e] = queue[from];
+                kind_next[e] = kind[from];
+            end else if (!flush && from == queue_count && ram_out_valid) begin
+                queue_next[e] = ram_out;
+                kind_next[e] = 5'(1 << ram_out[35:32]);
+            end
+        end
+    end
+
+    assign kinds_next[0] = kind_next[0];
+    assign kinds_next[1] = kind_next[1];
+
     always_ff @(posedge rclk) begin
+        queue <= queue_next;
+        kind <= kind_next;
+        queue_count <= count_next;
         if (flush) begin
             read_bin <= write_bin_r;
             read_gray <= to_gray(write_bin_r);
             ram_out_valid <= 1'b0;
-            queue_count <= '0;
         end else begin
             if (issue) begin
                 read_bin <= read_bin + 10'd1;
                 read_gray <= to_gray(read_bin + 10'd1);
             end
             ram_out_valid <= issue;
-
-            // The popped word leaves the front; the RAM word joins behind the rest
-            for (int e = 0; e < 3; e++) begin
-                logic [1:0] from;
-                from = 2'(e) + 2'(take);
-                if (from < queue_count) begin
-                    queue[e] <= queue[from];
-                    kind[e] <= kind[from];
-                end else if (from == queue_count && ram_out_valid) begin
-                    queue[e] <= ram_out;
-                    kind[e] <= 5'(1 << ram_out[35:32]);
-                end
-            end
-            queue_count <= queue_count - 2'(take) + 2'(ram_out_valid);
         end
     end
 endmodule

@@ -21,7 +21,10 @@ module link_fifo_pair (
     output logic [1:0]       read_count,
     input  logic [1:0]       read_pop,
     input  logic             flush_start,
-    output logic             flush_busy
+    output logic             flush_busy,
+    // Read window of the next cycle, without the flush and the reset
+    output logic [1:0]       next_valid,
+    output logic [1:0][4:0]  next_kinds
 );
     logic [1:0]       full_next;
     logic [1:0]       front_valid;
@@ -30,6 +33,8 @@ module link_fifo_pair (
     logic [1:0][9:0]  synced_write_ptr;
     logic [1:0]       pop;
     logic             flush_copy;
+    logic [1:0][1:0]  count_next;
+    logic [1:0][1:0][4:0] kinds_next;
 
     // Write side
     logic write_parity = 1'b0;
@@ -61,7 +66,9 @@ module link_fifo_pair (
             .front_valid(front_valid[half]),
             .front(front[half]),
             .front_kind(front_kind[half]),
-            .synced_write_ptr(synced_write_ptr[half])
+            .synced_write_ptr(synced_write_ptr[half]),
+            .count_next(count_next[half]),
+            .kinds_next(kinds_next[half])
         );
     end
 
@@ -95,6 +102,30 @@ module link_fifo_pair (
 
     always_ff @(posedge rclk)
         pending <= read_pop;
+
+    // The same window one cycle ahead, from this cycle's pop, for the
+    // merger's registered clock enable terms
+    logic            parity_next, window_parity_next;
+    logic [1:0]      pop_next, valid_after;
+    logic [1:0][4:0] kind_after;
+
+    always_comb begin
+        parity_next = flush_copy ? synced_write_ptr[0][0] ^ synced_write_ptr[1][0] : read_parity ^ (pending == 2'd1);
+        pop_next = '0;
+        if (read_pop != 2'd0) begin
+            pop_next[parity_next] = 1'b1;
+            pop_next[!parity_next] = read_pop == 2'd2;
+        end
+        for (int half = 0; half < 2; half++) begin
+            valid_after[half] = count_next[half] > 2'(pop_next[half]);
+            kind_after[half] = pop_next[half] ? kinds_next[half][1] : kinds_next[half][0];
+        end
+
+        window_parity_next = parity_next ^ (read_pop == 2'd1);
+        next_valid = {valid_after[!window_parity_next], valid_after[window_parity_next]};
+        next_kinds[0] = kind_after[window_parity_next];
+        next_kinds[1] = kind_after[!window_parity_next];
+    end
 
     // Flush sequence in the read domain
     typedef enum logic [1:0] {IDLE, REQUEST, SETTLE, RELEASE} flush_state_t;

@@ -23,12 +23,16 @@ module link_merge #(
     output logic [1:0]       x_pop,
     output logic             x_flush,
     input  logic             x_flush_busy,
+    input  logic [1:0]       x_next_valid,
+    input  logic [1:0][4:0]  x_next_kinds,
     input  logic [1:0][35:0] y_words,
     input  logic [1:0][4:0]  y_kinds,
     input  logic [1:0]       y_count,
     output logic [1:0]       y_pop,
     output logic             y_flush,
     input  logic             y_flush_busy,
+    input  logic [1:0]       y_next_valid,
+    input  logic [1:0][4:0]  y_next_kinds,
 
     input  logic             lock,
     input  logic             x_heartbeat_lost,
@@ -36,6 +40,7 @@ module link_merge #(
     input  logic             x_trained,
     input  logic             y_trained,
     input  logic             stall,
+    input  logic             stall_next,
 
     output logic             ce,
     output logic             ce_next,
@@ -127,9 +132,31 @@ module link_merge #(
     end
 
     // The value ce takes at the next edge outside a reset, for the core's
-    // registered copies of it. The copies take the reset on their own reset
-    // input, which keeps the core reset off this decision path.
-    assign ce_next = emit_void || emit_full || emit_last || !chain_open;
+    // registered copies of it, is formed in one LUT from terms registered a
+    // cycle ahead. It equals emit_void || emit_full || emit_last || !chain_open
+    // whenever rst is low, which is the only time ce and the copies take it.
+    // The head terms leave out the flush and the reset, because no flush runs
+    // in M_BLOCK and ce_next is not used in a reset.
+    function automatic logic window_data(input logic [1:0] valid, input logic [1:0][4:0] k, input logic one);
+        return valid[0] && k[0][TAG_DATA] && (one || (valid[1] && k[1][TAG_DATA]));
+    endfunction
+
+    state_t state_next;
+    logic   chain_open_next, void_pending_next, cause_ready_next, got_end_next, all_in_next, kept_next;
+    // Configuration values are the terms of the merger's all-zero configuration
+    logic   ce_fixed = 1'b1;          // ce is high whatever the heads show
+    logic   ce_full = 1'b0;           // a full cycle is emitted if the heads hold the data
+    logic   heads_data = 1'b0;        // both heads hold the data words needed
+
+    always_ff @(posedge clk) begin
+        ce_fixed <= (void_pending_next && cause_ready_next && !stall_next) ||
+                    (state_next == M_BLOCK && got_end_next && !void_pending_next && !stall_next) || !chain_open_next;
+        ce_full <= state_next == M_BLOCK && !got_end_next && !void_pending_next && !stall_next && !all_in_next;
+        heads_data <= window_data(x_next_valid, x_next_kinds, kept_next) &&
+                      window_data(y_next_valid, y_next_kinds, kept_next);
+    end
+
+    assign ce_next = ce_fixed || (ce_full && lock && heads_data);
 
     // Reads and decisions of this cycle. A void is decided from flags, which
     // hold back the pops; the flags and the void marks' codes are registered,
@@ -264,8 +291,10 @@ module link_merge #(
             causes_held <= pending_causes;
         causes_known <= void_fresh;
         pending_cause <= cause_code;
-        cause_ready <= (cause_ready || causes_known) && !emit_void && !rst;
+        cause_ready <= cause_ready_next;
     end
+
+    assign cause_ready_next = (cause_ready || causes_known) && !emit_void && !rst;
 
     always_comb begin
         pending_causes = '0;
@@ -283,18 +312,97 @@ module link_merge #(
                 cause_code = 4'(c);
     end
 
+    // Next state of the registers that the clock enable terms read
+    always_comb begin
+        state_next = state;
+        chain_open_next = chain_open;
+        void_pending_next = void_pending;
+        got_end_next = got_end;
+        all_in_next = all_in;
+        kept_next = kept;
+
+        if (emit_full && words_in == '0)
+            chain_open_next = 1'b1;
+        if (emit_void || emit_last)
+            chain_open_next = 1'b0;
+        if (emit_void)
+            void_pending_next = 1'b0;
+        if (emit_full) begin
+            kept_next = !kept;
+            all_in_next = words_in + WW'(need) == WW'(BLOCK_WORDS);
+        end
+        if (emit_last)
+            kept_next = 1'b0;
+        if (void_now) begin
+            void_pending_next = 1'b1;
+            kept_next = 1'b0;
+        end
+
+        unique case (state)
+            M_RESUME: begin
+                // A block cut by the core reset leaves one void record
+                if (open)
+                    void_pending_next = 1'b1;
+                state_next = M_FLUSH;
+            end
+
+            M_FLUSH:
+                if (flush_sent && !x_flush && !x_flush_busy && !y_flush_busy)
+                    state_next = M_IDLE;
+
+            M_IDLE: begin
+                if (!lock)
+                    state_next = M_UNLOCK;
+                if (pair_start) begin
+                    state_next = M_BLOCK;
+                    got_end_next = 1'b0;
+                    all_in_next = 1'b0;
+                    kept_next = 1'b0;
+                end
+            end
+
+            M_BLOCK: begin
+                if (end_both)
+                    got_end_next = 1'b1;
+                if (emit_last)
+                    state_next = M_IDLE;
+                if (void_now)
+                    state_next = lock ? M_IDLE : M_UNLOCK;
+            end
+
+            M_UNLOCK:
+                if (lock)
+                    state_next = M_FLUSH;
+
+            default:
+                state_next = M_FLUSH;
+        endcase
+
+        if (rst) begin
+            state_next = M_RESUME;
+            chain_open_next = 1'b0;
+            void_pending_next = 1'b0;
+            got_end_next = 1'b0;
+            all_in_next = 1'b0;
+            kept_next = 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        state <= state_next;
+        chain_open <= chain_open_next;
+        void_pending <= void_pending_next;
+        got_end <= got_end_next;
+        all_in <= all_in_next;
+        kept <= kept_next;
+    end
+
     always_ff @(posedge clk) begin
         if (rst) begin
-            state <= M_RESUME;
-            chain_open <= 1'b0;
             flush_sent <= 1'b0;
             wait_count <= '0;
-            void_pending <= 1'b0;
             index_valid <= 1'b0;
-            got_end <= 1'b0;
             words_in <= '0;
-            all_in <= 1'b0;
-            kept <= 1'b0;
             x_flush <= 1'b0;
             y_flush <= 1'b0;
             ce <= 1'b0;
@@ -333,43 +441,26 @@ module link_merge #(
                 x_lanes[15:0] <= kept_x;
                 y_lanes[15:0] <= kept_y;
             end
-            if (emit_full && words_in == '0)
-                chain_open <= 1'b1;
-            if (emit_void || emit_last) begin
-                chain_open <= 1'b0;
+            if (emit_void || emit_last)
                 blocks_ended <= blocks_ended + 32'd1;
-            end
             if (emit_void) begin
-                void_pending <= 1'b0;
                 blocks_voided <= blocks_voided + 32'd1;
                 last_cause <= pending_cause;
             end
 
             if (emit_full) begin
-                kept <= !kept;
                 kept_x <= x_words[1][15:0];
                 kept_y <= y_words[1][15:0];
                 words_in <= words_in + WW'(need);
-                all_in <= words_in + WW'(need) == WW'(BLOCK_WORDS);
             end
-            if (emit_last)
-                kept <= 1'b0;
 
-            if (void_now) begin
-                void_pending <= 1'b1;
+            if (void_now)
                 open <= 1'b0;
-                kept <= 1'b0;
-            end
 
             unique case (state)
-                M_RESUME: begin
-                    // A block cut by the core reset leaves one void record
-                    if (open) begin
-                        void_pending <= 1'b1;
+                M_RESUME:
+                    if (open)
                         open <= 1'b0;
-                    end
-                    state <= M_FLUSH;
-                end
 
                 M_FLUSH:
                     if (!flush_sent) begin
@@ -378,19 +469,12 @@ module link_merge #(
                         flush_sent <= 1'b1;
                     end else if (!x_flush && !x_flush_busy && !y_flush_busy) begin
                         flush_sent <= 1'b0;
-                        state <= M_IDLE;
                     end
 
                 M_IDLE: begin
-                    if (!lock)
-                        state <= M_UNLOCK;
                     if (pair_start) begin
-                        state <= M_BLOCK;
                         open <= 1'b1;
-                        got_end <= 1'b0;
                         words_in <= '0;
-                        all_in <= 1'b0;
-                        kept <= 1'b0;
                         index_valid <= 1'b0;
                     end
                     if (timed_out)
@@ -406,23 +490,23 @@ module link_merge #(
                         index <= x_words[0][31:0];
                         index_valid <= 1'b1;
                     end
-                    if (end_both)
-                        got_end <= 1'b1;
-                    if (emit_last) begin
-                        state <= M_IDLE;
+                    if (emit_last)
                         open <= 1'b0;
-                    end
-                    if (void_now)
-                        state <= lock ? M_IDLE : M_UNLOCK;
                 end
 
-                M_UNLOCK:
-                    if (lock)
-                        state <= M_FLUSH;
-
-                default:
-                    state <= M_FLUSH;
+                default: ;
             endcase
         end
     end
+
+`ifdef VERILATOR
+    // The registered terms must give the enable of the decision in every
+    // cycle outside a reset, and no flush may run while a block is read
+    always_ff @(posedge clk) begin
+        if (!rst && ce_next != (emit_void || emit_full || emit_last || !chain_open))
+            $error("ce_next is %b where the decision gives %b", ce_next, !ce_next);
+        if (!rst && state == M_BLOCK && (x_flush_busy || y_flush_busy))
+            $error("a link FIFO flush runs while the merger reads a block");
+    end
+`endif
 endmodule

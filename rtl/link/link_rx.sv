@@ -190,20 +190,24 @@ module link_rx #(
     logic [1:0][4:0]  x_kinds, y_kinds;
     logic [1:0]       x_count, y_count, x_pop, y_pop;
     logic             x_flush, y_flush, x_flush_busy, y_flush_busy;
+    logic [1:0]       x_next_valid, y_next_valid;
+    logic [1:0][4:0]  x_next_kinds, y_next_kinds;
 
     link_fifo_pair u_fifo_x (
         .wclk(sclk_l), .wrst(x_write_reset),
         .write_valid(x_write_valid), .write_data(x_write_data), .write_ready(x_write_ready),
         .rclk(clk_core), .rrst(rst_core_fifo[0]),
         .read_words(x_words), .read_kinds(x_kinds), .read_count(x_count), .read_pop(x_pop),
-        .flush_start(x_flush), .flush_busy(x_flush_busy));
+        .flush_start(x_flush), .flush_busy(x_flush_busy),
+        .next_valid(x_next_valid), .next_kinds(x_next_kinds));
 
     link_fifo_pair u_fifo_y (
         .wclk(sclk_r), .wrst(y_write_reset),
         .write_valid(y_write_valid), .write_data(y_write_data), .write_ready(y_write_ready),
         .rclk(clk_core), .rrst(rst_core_fifo[1]),
         .read_words(y_words), .read_kinds(y_kinds), .read_count(y_count), .read_pop(y_pop),
-        .flush_start(y_flush), .flush_busy(y_flush_busy));
+        .flush_start(y_flush), .flush_busy(y_flush_busy),
+        .next_valid(y_next_valid), .next_kinds(y_next_kinds));
 
     // Heartbeats: bit 3 of a free-running count in each link domain, watched
     // for 64 core cycles
@@ -246,12 +250,14 @@ module link_rx #(
         .clk(clk_core), .rst(rst_core),
         .x_words(x_words), .x_kinds(x_kinds), .x_count(x_count), .x_pop(x_pop),
         .x_flush(x_flush), .x_flush_busy(x_flush_busy),
+        .x_next_valid(x_next_valid), .x_next_kinds(x_next_kinds),
         .y_words(y_words), .y_kinds(y_kinds), .y_count(y_count), .y_pop(y_pop),
         .y_flush(y_flush), .y_flush_busy(y_flush_busy),
+        .y_next_valid(y_next_valid), .y_next_kinds(y_next_kinds),
         .lock(lock_core),
         .x_heartbeat_lost(quiet_l == 7'd64), .y_heartbeat_lost(quiet_r == 7'd64),
         .x_trained(trained_core[0]), .y_trained(trained_core[1]),
-        .stall(stall_q),
+        .stall(stall_q), .stall_next(stall),
         .ce(ce), .ce_next(ce_next), .lane_valid(lane_valid), .block_start(block_start), .block_end(block_end),
         .block_void(block_void), .void_cause(void_cause), .block_index(block_index),
         .x_lanes(x_lanes), .y_lanes(y_lanes),

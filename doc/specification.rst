@@ -925,7 +925,7 @@ the gearbox and the FIFOs overflow (cause 11).
 
 The chain and the statistics never see ``ce`` as one net. The merger and the
 playback source each give the value that their ``ce`` register takes at the next
-edge (``ce_next``, reset included), and ``core_source_select`` registers the
+edge outside a reset (``ce_next``), and ``core_source_select`` registers the
 selected one in 21 flops of its own, one per group of consumers: the core's
 input stage, verdicts and frequency solver; in each chain the estimator, the
 derotator with the chain's own registers, the metrics of each of the three
@@ -938,6 +938,15 @@ a core reset that was asserted between edges, where ``playback_selected`` is
 cleared asynchronously and switches the selected ``ce`` outside the clock. In the
 synthesis of commit 848c993 the largest copy drives 2,790 loads (one chain's
 estimator), where the single net drove 29,761 before.
+
+The merger forms its ``ce_next`` in one LUT from three terms that it registers
+a cycle ahead, from the next values of its own state, of ``stall`` and of each
+FIFO pair's read window (``next_valid``, ``next_kinds``), so that the link's
+part of the path to the copies is one LUT after a register and the selection
+in ``core_source_select`` adds its own. The terms leave out the
+FIFO flush and the reset, because no flush runs while a block is read and
+``ce_next`` is not used in a reset. In Verilator the merger checks in every
+cycle outside a reset that ``ce_next`` equals its decision.
 
 Resets and clock loss
 ~~~~~~~~~~~~~~~~~~~~~

@@ -468,7 +468,7 @@ module analyzer_top #(
         .BLOCK_SYMBOLS(BLOCK_SYMBOLS)
     ) memory (
         .clk_mem(clk_mem),
-        .rst_mem(mem_resets[0]),
+        .rst_mem(rst_mem),
         .clk_core(clk_core),
         .rst_core(core_resets[10]),
         .reg_request(mem_reg_request),

@@ -5,17 +5,17 @@ These one-seed runs checked the fixes that followed the full-size run of 93d0f74
 | Run | Commit | Logic cells packed | Result |
 |---|---|---|---|
 | 1 | 6461db4 | 59,476 (71.1%) | routed, 29 minutes in all |
-| 2 | def475f | 59,611 (71.3%) | placed; routing had not converged when this record was written |
+| 2 | def475f | 59,611 (71.3%) | routed, 59 minutes of routing |
 
 ## Figures
 
-| Clock (target MHz) | 93d0f74 seed 1, routed | Run 1 placed | Run 1 routed | Run 2 placed |
-|---|---|---|---|---|
-| clk_core (90) | 82.64 | 66.76 | 83.94 | 78.38 |
-| clk_mem (125) | 120.67 | 84.78 | 106.41 | 92.17 |
-| sclk_l (125) | 148.61 | 147.28 | 166.22 | 100.48 |
-| sclk_r (125) | 146.58 | 122.96 | 157.13 | 111.87 |
-| rgmii_rxc (125) | 229.36 | 169.64 | 216.45 | 202.10 |
+| Clock (target MHz) | 93d0f74 seed 1, routed | Run 1 placed | Run 1 routed | Run 2 placed | Run 2 routed |
+|---|---|---|---|---|---|
+| clk_core (90) | 82.64 | 66.76 | 83.94 | 78.38 | 87.62 |
+| clk_mem (125) | 120.67 | 84.78 | 106.41 | 92.17 | 120.53 |
+| sclk_l (125) | 148.61 | 147.28 | 166.22 | 100.48 | 126.52 |
+| sclk_r (125) | 146.58 | 122.96 | 157.13 | 111.87 | 142.23 |
+| rgmii_rxc (125) | 229.36 | 169.64 | 216.45 | 202.10 | 204.25 |
 
 The placed figures are nextpnr's estimates at the end of placement, before routing, and move by tens of percent between runs. Only routed figures can be set against the record.
 
@@ -39,6 +39,19 @@ The core clock still fails through the merger's decision into the clock enable c
 
 Run 2 therefore gave the link FIFO read sides copies of their own and took both the reset and the FIFO heads' logic off the merger's `ce_next`, which is now one LUT after registers.
 
+## Worst paths of run 2
+
+| Clock | From | To | Delay (ns) | Logic (ns) | Levels | Longest net |
+|---|---|---|---|---|---|---|
+| clk_core | `resets.core_sync.g_copy[13].cdc_release_rep` | `link.u_merge.heads_data` | 11.41 | 2.56 | 12 | `core_resets[13]` 2.96 ns, (41, 20) to (41, 81) |
+| clk_mem | `ethernet.bridge.word_address` | a register of the mem port's read decode | 8.30 | 2.20 | 10 | 0.85 ns |
+| sclk_l | `link.u_framer_x.fifo_reset_rep` | `link.u_framer_x.pending_cause` | 7.90 | 1.58 | 5 | `link.x_write_reset` 4.29 ns, (54, 19) to (18, 77) |
+| sclk_r | `link.u_framer_y.fifo_reset_rep` | `link.u_framer_y.pending_cause` | 7.03 | 1.58 | 5 | `link.y_write_reset` 3.90 ns, (54, 17) to (48, 92) |
+
+The path into the copies of the clock enable is gone from the core clock. Its worst path now ends at the merger's new registered head term and begins at the Y FIFO read side's reset copy, again placed beside the synchronizer, 61 rows from the FIFO logic that takes it (the read count contains the read side's reset). The FIFO writer's reset copy of each framer was placed beside the link synchronizers too, and its route back into the framer through the FIFO's `write_ready` is now the worst path of both link clocks.
+
+The routed crossing check of run 2 fails: the core reset request from the mem domain reaches the core synchronizer's flops, its copies among them, in 8.02 to 8.14 ns against the 8.00 ns bound (8 problems, 102 crossings). The bound is that of a data crossing, and it is the synchronizer's own placement (41, 20), not the copies, that makes the route long, since `cdc_chain` itself takes 8.11 ns.
+
 ## Not checked here
 
-Only seed 1 was run, and run 2 was not routed in the time available. Placing each reset copy at its loads needs a placement constraint or a pre-place step that nextpnr's strict legaliser accepts, which was not tried.
+Only seed 1 was run. Placing each reset copy at its loads needs a placement constraint or a pre-place step that nextpnr's strict legaliser accepts, which was not tried.

@@ -1218,7 +1218,7 @@ Each of link_l, link_r, core, mem and eth_rx has one reset, asserted at once and
 
 The requests come from ``RESET_CTRL`` through the register bridge. The testbench can also drive them directly, ORed with ``RESET_CTRL``.
 
-The last flop of the core and mem synchronizers is built several times, each copy fed by the stage before it and set by the same causes, so every copy releases on the same edge. Each unit takes a copy of its own, and the two recovery chains, the histograms, the error vectors and the two link FIFO read sides take one each apart from the rest of their unit, so that no reset net of thousands of loads crosses the device. The placer puts each copy near its loads, and the long route is then the one from the stage before, which ends at a flop.
+The last flop of the core and mem synchronizers is built several times, each copy fed by the stage before it and set by the same causes, so every copy releases on the same edge. Each unit takes a copy of its own, and the two recovery chains, the histograms, the error vectors and the two link FIFO read sides take one each apart from the rest of their unit, so that no reset net carries the loads of several units. Each copy drives a smaller net, but nextpnr places the copies beside their synchronizer, because they share their clock, set and data nets and a driver inside the box of its loads gains no wire length by moving, so a copy's route to distant loads stays long (``runs/trial-2026-12-21-reset-copies.md``).
 
 .. list-table::
    :header-rows: 1

@@ -90,18 +90,18 @@ module link_merge #(
         return 2'd1;
     endfunction
 
-    state_t state;
+    state_t state = M_RESUME;
     logic   open = 1'b0;          // a block is in flight at the merger; no reset
     logic   chain_open;           // block_start presented, block_end not yet
     logic   flush_sent;
     logic [4:0] wait_count;
-    logic   void_pending;
+    logic   void_pending = 1'b0;
     logic [15:0] pending_causes;  // every cause seen in the cycle of the void
     logic [3:0] pending_cause;
     logic       cause_ready;
     logic [31:0] index;
     logic   index_valid;
-    logic   got_end;
+    logic   got_end = 1'b0;
     logic [WW-1:0] words_in;
     logic   all_in;               // every data word of the block has been read
 

@@ -269,7 +269,7 @@ Severity is blocker (the analyzer gives wrong results or stops in normal use), m
      - The link PLL locks enter the oscillator domain through an unnamed flop, and the two locks are ANDed before the synchronizers of link_l, link_r, core and mem. The crossing check did not see PLL locks at all.
      - Major
      - Each lock has its own ``cdc_`` synchronizer in each domain and the AND comes after it. The crossing check treats a PLL lock as a launch of its own and fails on an output whose clock it does not know.
-     - ``make cdc`` (76 crossings at commit 1198c19), ``cdc-selftest`` cases ``cdc_bad_pll_lock``, ``cdc_good_pll_lock`` and ``cdc_bad_unknown_launch``
+     - ``make cdc`` (133 crossings at commit ad1c28d, the reset copies included), ``cdc-selftest`` cases ``cdc_bad_pll_lock``, ``cdc_good_pll_lock`` and ``cdc_bad_unknown_launch``
    * - F16
      - The result FIFO's writer publishes its pointer a record at a time, so several Gray bits change on one edge, and a read edge inside their skew can take a pointer outside both values.
      - Major

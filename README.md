@@ -104,30 +104,30 @@ Figures below name the commit and run they come from.
 - Model acceptance at full size with the per-cycle phase search and the L1 distance (`runs/accept-2026-12-20d.md`, model at commit f3d2a7e): BER of the fixed-point receiver within 2.0% of the floating-point receiver of the same algorithm near 1e-3 in 16-QAM differential, 16-QAM non-differential and QPSK, and within 6.0% of the floating-point receiver of the earlier per-symbol search with the squared distance; 99.8 to 99.9% of slips after the quadrant lock found, 99.92% of all slips placed uniformly over the block; no false slip in 10^8 clean symbols in any mode; no frequency estimate failed.
 - Murphi models (`make model`): the bridge protocol, its pipeline and the flash update order pass, and each of twelve planted protocol bugs is found.
 - Every unit of the requirements is built and in the top level: LVDS receiver, both recovery chains, histograms, error-vector statistics, capture ring and trigger, SDRAM controller with arbiter, capture drain, event log and playback, Ethernet MAC with the register bridge and register bus, flash writer, counter snapshot and link status registers.
-- Top-level testbench at the pins against the model: `make tb-run` passes 75 cases and the listed miss in CI at commit 93d0f74, and the coverage build of the full-size run of 93d0f74 runs all 84 cases, 83 passed and the listed miss. Every case with the link on sets its mode and reads the counter snapshot and the event log through the RGMII PHY model and the register bridge; only the accesses around a core reset use the testbench's own register port (`tb/README.md` names them). The cases cover histograms compared bin by bin after every merge, error-vector sums, captures drained through the SDRAM, playback of uploaded blocks, the event log's order and drops, R12 latency at the pins, a reset of each domain alone with live blocks, the bridge's Murphi counterexamples and every planned bridge and flash case (1 to 24), and a flash update with power cuts at every step through the SPI flash and boot-selection models. Every case also runs with random start values in every flop without one (`make tb-random-init`). The host tool drives a flash update into the real top level in Verilator (`make hostlink`, passed at d5c1d74 and 93d0f74).
-- Four-state run (`make tb-icarus`): no unknown value on any output pin, buffer enable, `reboot_n`, the domain resets, the core stream controls, the capture ring's state or the histograms' `start_hold` in 3,939 checks after reset (full-size runs of d5c1d74 and 93d0f74); an unknown forced onto `led[2]` is reported.
+- Top-level testbench at the pins against the model: `make tb-run` passes 86 cases and the listed miss in CI at commit ad1c28d, and the coverage build of the full-size run of ad1c28d runs all 95 cases, 94 passed and the listed miss. Every case with the link on sets its mode and reads the counter snapshot and the event log through the RGMII PHY model and the register bridge; only the accesses around a core reset use the testbench's own register port (`tb/README.md` names them). The cases cover histograms compared bin by bin after every merge, error-vector sums, captures drained through the SDRAM, playback of uploaded blocks, the event log's order and drops, R12 latency at the pins, a reset of each domain alone with live blocks, the bridge's Murphi counterexamples and every planned bridge and flash case (1 to 24), and a flash update with power cuts at every step through the SPI flash and boot-selection models. Every case also runs with random start values in every flop without one (`make tb-random-init`). The host tool drives a flash update into the real top level in Verilator (`make hostlink`, passed at d5c1d74 and 93d0f74).
+- Four-state run (`make tb-icarus`): no unknown value on any output pin, buffer enable, `reboot_n`, the domain resets, the core stream controls, the capture ring's state or the histograms' `start_hold` in 3,939 checks after reset (full-size runs of 93d0f74 and ad1c28d); an unknown forced onto `led[2]` is reported.
 - Unit benches against the model or their own reference: link, chain, statistics, memory, host, flash writer, core registers, and the self-tests of the SDRAM, RGMII PHY, SPI flash and DP16KD models, each seen to fail on planted bad inputs.
 - Memory unit rates in full-length runs (`runs/rates-mem.md`, commit b856fd4): a capture drains in 305 us alone, SDRAM efficiency 93.9 to 98.1% against 70%, playback 61.5 Msymbol/s (the requirement's figure is near 43), refresh never late. Under full load one drain of ten misses 0.4 ms (see Open).
-- Ethernet receive clock, both link clocks and the oscillator clock meet their targets on every routed seed of `runs/full-2026-12-21-93d0f74c59.md` except the left link clock on seed 2 (117.54 MHz against 125); the Ethernet receive clock reaches 193 to 229 MHz.
+- The core clock meets 90 MHz on seeds 3 and 4 of the full-size run of ad1c28d (`runs/full-2026-12-22-ad1c28defc.md`, 91.02 and 95.18 MHz), and the Ethernet receive clock, both link clocks and the oscillator clock meet their targets on every seed of that run (link clocks 137.85 to 156.84 MHz against 125, Ethernet receive 194.97 to 226.65 MHz). Hold is met on every clock of every seed.
 - Pins: 84 ports on 102 of 259 pins, checked against the Trellis database, with every clock's FREQUENCY checked against the specification (`flow/pincheck.py`).
-- Clock crossings: 62 crossings and no problem in the netlist check (CI) and in the routed check, which now applies the same rules (CI at 93d0f74, and routed on seed 1 of the run of 93d0f74 and seed 4 of the run of d5c1d74).
-- CI (`.ci/run` in a clean checkout of commit 93d0f74, empty HOME): 38 stages passed, 0 failed, in 893 s. Later commits change documents and run records, and two that keep behaviour: 40fa48a (the source select's next-selection expression used once) and 880c76d (one shared testbench helper), after which lint, tb-run, tb-random-init, tb-selftest and mem-unit pass.
-- Line coverage of `rtl/` over every case is 95.1% (`make tb-coverage` in the full-size runs of d5c1d74 and 93d0f74), against 90%.
-- Netlist smoke run (`make tb-smoke-netlist`): the smoke case's records equal the model's on the synthesized netlist of 93d0f74 with the Yosys cell models and our own DP16KD and MULT18X18D models.
+- Clock crossings: 133 crossings and no problem in the netlist check (CI at ad1c28d), and 139 and no problem in the routed check of seed 1 of the run of ad1c28d, the longest bounded one 7.08 ns against 8.00. Both counts include the reset copies, whose asynchronous set comes from other clocks, and every PLL lock is a launch of its own.
+- CI (`.ci/run` in a clean checkout of commit ad1c28d, empty HOME): 40 stages passed, 0 failed, in 687 s. Later commits change documents and run records only.
+- Line coverage of `rtl/` over every case is 95.5% (`make tb-coverage` in the full-size run of ad1c28d), against 90%.
+- Netlist smoke run (`make tb-smoke-netlist`): the smoke case's records equal the model's on the synthesized netlist of ad1c28d with the Yosys cell models and our own DP16KD and MULT18X18D models.
 - Planted bugs: 12 planted rows (M001 to M014 less the two shown equivalent) in the chain, statistics, memory and host RTL, the constraints and the synthesis settings, each caught by its check (`make mutate`).
 
 ### Open
 
-- Timing is not closed on the core and mem clocks. The full-size run of commit 93d0f74 (`runs/full-2026-12-21-93d0f74c59.md`, `--placer static --router router1`, no regions) routed all four seeds: the core clock reached 82.64, 71.26, 74.24 and 77.66 MHz against 90 and the mem clock 120.67, 121.83, 116.63 and 115.47 MHz against 125; the PHY receive clock and both link clocks met theirs on every seed but the left link on seed 2 (117.54 MHz), and hold is met everywhere. The run before it, at d5c1d74 (`runs/full-2026-12-21-d5c1d7416a.md`, two seeds routed), reached 83.75 and 87.41 MHz core and 117.92 and 114.42 MHz mem; the one at 4babf9a 89.29 and 65.49 MHz core and 92.61 and 102.60 MHz mem. No timed bitstream exists. This is the third well-founded attempt that has missed: registered enable copies, registered memory boundaries and Ethernet receive registers, then the enable copies' reset taken off the decision.
-- Area: the design packs to 59,457 of 83,640 logic cells (71.1%) at commit 93d0f74, against the specification's aim of about 70%. It packed to 69.8% with `-cmp2softlogic`, but the netlist made with that option failed the netlist smoke run, so the option is not used (specification, Area and device budget). `make pack` fails above 72%. 198 of 208 block RAMs are used.
+- Timing is not closed. The full-size run of commit ad1c28d (`runs/full-2026-12-22-ad1c28defc.md`, `--placer static --router router1`, no regions) routed all four seeds: the core clock reached 88.94, 88.12, 91.02 and 95.18 MHz against 90 and the mem clock 94.02, 113.37, 114.72 and 120.00 MHz against 125, so no seed meets both and the committed seed 1 meets neither. The runs before it reached 82.64, 71.26, 74.24 and 77.66 MHz core and 120.67, 121.83, 116.63 and 115.47 MHz mem at 93d0f74 (`runs/full-2026-12-21-93d0f74c59.md`), and 71.69 and 78.27 MHz core and 108.99 and 122.99 MHz mem on the two seeds of 1198c19 that routed in 100 minutes (`runs/full-2026-12-22-1198c197e0.md`). No timed bitstream exists. This is the fourth well-founded attempt that has missed: registered enable copies, registered memory boundaries and Ethernet receive registers, the enable copies' reset taken off the decision, and now registered reset copies per unit, the merger's enable from registered terms and the verify length registered off the request RAM.
+- Area: the design packs to 59,602 of 83,640 logic cells (71.3%) at commit ad1c28d, against the specification's aim of about 70%. It packed to 69.8% with `-cmp2softlogic`, but the netlist made with that option failed the netlist smoke run, so the option is not used (specification, Area and device budget). `make pack` fails above 72%. 198 of 208 block RAMs are used.
 - Capture drain under full load: 367 to 402 us over ten drains in `mem_bench load` and `load_long` (commit b856fd4), so one drain of ten is 2.4 us over the requirement's 0.4 ms, because the host keeps its reserved third of the transactions while the drain runs (design review D20).
-- Out-of-context margins below a third: the slip detector (114.32, 119.37 and 111.86 MHz on seeds 1 to 3 against 120 after the candidate now closes at every block end, `make chain-ooc CHAIN_OOC_UNITS=slip_detector` on the working tree of commit 9bbed21; 106.8 to 117.7 MHz before), the capture ring's mem side on one seed (163.2 against 166.7 MHz), the host unit's mem clock on one seed of four (161.6 MHz, `runs/ooc-host-2.md`) and the link domains (149 to 166 MHz against 166.7, `runs/ooc-link-3.md`).
+- Out-of-context margins below a third: the slip detector (114.32, 119.37 and 111.86 MHz on seeds 1 to 3 against 120, `chain-ooc` in the full-size run of ad1c28d; 106.8 to 117.7 MHz before its candidate closed at every block end), the host unit's mem clock on one seed of four (161.6 MHz, `runs/ooc-host-2.md`) and the link domains (149 to 166 MHz against 166.7, `runs/ooc-link-3.md`).
 - `statistics_back_to_back.case` is a listed miss: with 4,096-symbol blocks at the minimum gap a block is shorter than a histogram merge, and the link source does not take the start hold, so the third block is not binned (design review D18).
 - The joint-polarization search (the field upgrade) is specified but not built.
 
 ## Known issues
 
-- **Timing paths.** On every seed of the run of 93d0f74 the failing paths start at a reset net of thousands of loads that crosses the device: the core reset into the merger's clock enable decision and on to the enable copies (12.1 to 14.0 ns against 11.1), the mem reset into the playback FIFO and reader logic, and the link framers' write reset. The other mem path is the bridge's request RAM read (4.3 ns clock-to-out) into the flash writer (8.29 ns against 8.0). The next fixes are registered local reset copies per unit, a two-stage clock enable decision in the merger and a fabric register after the request RAM (the run record gives the paths).
+- **Timing paths.** In the run of ad1c28d the core clock misses on seeds 1 and 2 by 0.13 and 0.24 ns, through the merger's word pairing behind the Y FIFO read side's reset copy (11.24 ns) and through the record writer's room check into its snapshot overrun flag (11.35 ns). The mem clock fails on every seed on a different path of 8.3 to 10.6 ns: the bridge's cache write decision into its stream index (seeds 1 and 2), the mem register port's address decode through the memory unit's window write into the playback reader (seed 3) and the event log's pop through the result FIFO's read side, which was placed in two places (seed 4). The reset copies cut each net's fanout but not its length, because nextpnr places every copy beside its synchronizer (`runs/trial-2026-12-21-reset-copies.md`). The next fixes, listed in the run record, are a registered address decode in the memory unit's register block, the bridge's cache write decided a cycle ahead, the result FIFO's read side kept next to its reader, and a placement constraint for the reset copies that nextpnr's legaliser accepts.
 - **`-cmp2softlogic`.** With it the netlist smoke run failed at 22b9f32 and d5c1d74 (the link never trained, both blocks void with cause 12), and without it 22b9f32 and 93d0f74 pass. Whether Yosys or the zero-delay netlist simulation of the link's divided clocks is at fault was not found. The full-size run of d5c1d74 was made with that option, so its figures belong to that netlist.
 - **Host latency.** A single-word host read can wait 218 mem cycles (1.74 us) with the drain and the event log saturating the SDRAM (design review D20), because the arbiter's own transaction register holds a fifth transaction ahead of the host. The specification gives about 230 cycles. Counting a waiting transaction as the host's first pass would bring it back to four.
 - **Units over their estimates.** The link receiver (about 2.6 times its 2,800 LUTs), the frequency path (74 multipliers against 36, because one product lane cannot keep up with back-to-back short blocks), the slip detectors and decoders, the error-vector statistics and the host unit are more than their estimates, and the histograms and error vectors use many more block RAMs than estimated. The specification's area table says where each one spends it. `make area` counts each unit with the hierarchy kept and comes out about 1,900 cells above the flat pack; it is a report only.

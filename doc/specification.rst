@@ -2493,7 +2493,7 @@ Every crossing uses one of three methods:
 * Data held in a RAM or register by one side and read by the other only after a toggle passed through two flops has announced it. The data must stay still from the toggle until the reader's acknowledge, and its routed delay must stay below the shorter of the two clock periods.
 * A two-flop synchronizer on a single quasi-static bit, which holds each value for at least three periods of the receiving clock. The two flops sit in one slice, so nearly a whole period is left for settling. We have no metastability figures for the device, so no MTBF is computed.
 
-The first flop of every synchronizer, and every register that captures held data, drives a net whose name begins with ``cdc_``. The full-size flow finds them by that name and reads these delays from the routed design. The routed figures in the table are from seed 4 of the full-size run of d5c1d74 (``runs/full-2026-12-21-d5c1d7416a.md``). Cycle counts are shown in simulation only.
+The first flop of every synchronizer, and every register that captures held data, drives a net whose name begins with ``cdc_``. The full-size flow finds them by that name and reads these delays from the routed design. The routed figures in the table are from seed 1 of the full-size run of ad1c28d (``runs/full-2026-12-22-ad1c28defc.md``). Cycle counts are shown in simulation only.
 
 .. list-table:: Crossings
    :header-rows: 1
@@ -2505,11 +2505,11 @@ The first flop of every synchronizer, and every register that captures held data
    * - link_l to core
      - X even and odd FIFOs, 512 x 36 each
      - Asynchronous FIFO
-     - Pointer bits under 8 ns (routed 0.94 to 1.38 ns)
+     - Pointer bits under 8 ns (routed 1.11 to 1.41 ns)
    * - link_r to core
      - Y even and odd FIFOs, 512 x 36 each
      - Asynchronous FIFO
-     - Pointer bits under 8 ns (routed 0.94 to 1.38 ns)
+     - Pointer bits under 8 ns (routed 0.92 to 1.20 ns)
    * - link_l to core, link_r to core
      - Heartbeat, a bit that toggles every 8 link cycles
      - Two-flop synchronizer
@@ -2517,7 +2517,7 @@ The first flop of every synchronizer, and every register that captures held data
    * - link_l to core, link_r to core
      - Status snapshot: training state, centre taps, eye widths, word boundaries, cycle delays, realign and restart counts, republished every 256 link cycles
      - Held register with toggle
-     - Data under 8 ns (routed 1.38 to 1.57 ns)
+     - Data under 8 ns (routed 1.33 to 1.67 ns)
    * - link_l to core, link_r to core
      - Trained flags
      - Two-flop synchronizer

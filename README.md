@@ -136,7 +136,7 @@ Figures below name the commit and run they come from.
 - **16-QAM unwrap margin.** With one phase per core cycle and the L1 distance the unwrap has about 3 dB of margin below the 16-QAM operating points, against at least 3.5 dB before (D7), and 16-QAM with 4 test phases makes decision errors without noise at windows shorter than 63 symbols.
 - **Slips at or before the quadrant lock** (about the first 40 symbols of a block) cannot be found, because the PRBS prediction does not exist yet. With one slip in every block's first 256 symbols, as the acceptance's four-span placement puts them, 95.7 to 96.4% of all injected slips are found; with slips placed uniformly, 99.92%. A slip in the last 7 symbols of a block cannot be declared.
 - **Core resets and records.** A core reset can drop the result word being handed to the event log; when that word ends a record the log also drops the next one (counted once). A core reset inside a core burst write through the bridge leaves the words before it written.
-- **Host interface limits.** A frame that arrives while the parser holds a request is dropped and counted in `RX_DROPPED`. An `SDRAM_DATA` access that the memory unit has claimed waits for its word without a time limit, as the bridge's SDRAM burst engine does, so a fault that stopped the SDRAM host port would hold the bridge until a mem reset. If the core clock stops mid-access the bridge answers busy after 8,191 mem cycles and a write in flight may or may not have happened. The host tool keeps one request outstanding. `BUILD_ID` is not set by the flow. The sequence-end case lowers the testbench host's last number to 3, so the bridge's own end of the number space is not reached at the pins. A frame within about 2 us of the resets' release is not stored (the receive FIFO is not ready), and the harness resends its first open.
+- **Host interface limits.** A frame that arrives while the parser holds a request is dropped and counted in `RX_DROPPED`. An `SDRAM_DATA` access that the memory unit has claimed waits for its word without a time limit, as the bridge's SDRAM burst engine does, so a fault that stopped the SDRAM host port would hold the bridge until a mem reset. The memory unit's register block still drops a second request that comes while one waits, which the bridge, waiting for every answer, can no longer send. If the core clock stops mid-access the bridge answers busy after 8,191 mem cycles and a write in flight may or may not have happened. The host tool keeps one request outstanding. `BUILD_ID` is not set by the flow. The sequence-end case lowers the testbench host's last number to 3, so the bridge's own end of the number space is not reached at the pins. A frame within about 2 us of the resets' release is not stored (the receive FIFO is not ready), and the harness resends its first open.
 - **Flash.** After a mem reset with no flash fitted, flash commands and reboots are answered busy for 4.3 s. The verify does not cover page 0, which the host tool reads back instead. The invalidate of page 0 rests on the device skipping whatever comes before the image's sync word. A flash timeout can come one status poll after the 2^29 cycles.
 - **Checks that rest on one part of a fix.** After a block voided before its first cycle, the slip detector's fix alone makes every case at the pins pass (`slip_after_void_*`, `slip_after_two_voids`), so the counting stage's drop of a finished block's queued slip is shown only by the chain bench (`void_after_end_slip`). The result FIFO's two-sample pointer rule has no test, because Verilator has no skew between bits. BLOCK_SYMBOLS must be at least 3,072 by the reasoning in the specification; the chain bench saw a wrong word at 2,850 and none at 2,925 on one seed. The audit of configuration values covered every reset branch that reads state and a first-edge trace of the flops with one, not every pipeline flop without one: data pipelines in the link trainer and the eye scan were judged harmless because they are written before use. `playback_stop_sweep.case` times its stops from the playback reader's internal state and fails, rather than passes, if those names change; `statistics_status_reset_value.case` fails before the fix only with random start values, on its own seed (eight other seeds were tried by hand).
 - **Testbench limits.** Verilator is two-state, and the four-state run sends training words only, so it shows nothing about the chain under blocks; the error-vector unit's per-point valid flags are unknown there after a core reset until the next block start. The PLL model locks in 1 us, and the outcome of a lost clock rests on its dropping lock 1.5 input periods after the input stops. Jitter is on data edges only, so the per-gap eye tracking is not exercised. Host cases start the PHY reset timer at its end value (the 10 ms hold is not simulated) and the flash busy times are shortened a thousandfold. The histogram comparison finds the RAMs by their scope names. The event log's ring wrap (524,288 words) and its overflow without a reset are shown only in the memory bench. `live_reset_mem.case` depends on a record starting within 8 core cycles of the reset's end. Reset cases with statistics use long block gaps. The netlist smoke run uses its own synthesis, so the carry trim of the bitstream's netlist is not simulated.

@@ -80,12 +80,19 @@ module link_fifo_pair (
     logic [1:0] pending = '0;
     logic       next_parity;
 
-    always_comb begin
-        pop = '0;
-        if (pending != 2'd0) begin
-            pop[read_parity] = 1'b1;
-            pop[!read_parity] = pending == 2'd2;
+    // Halves popped by a window pop of count words that starts at parity
+    function automatic logic [1:0] half_pops(input logic [1:0] count, input logic parity);
+        logic [1:0] pops;
+        pops = '0;
+        if (count != 2'd0) begin
+            pops[parity] = 1'b1;
+            pops[!parity] = count == 2'd2;
         end
+        return pops;
+    endfunction
+
+    always_comb begin
+        pop = half_pops(pending, read_parity);
 
         next_parity = read_parity ^ (pending == 2'd1);
         read_words[0] = front[next_parity];
@@ -103,19 +110,15 @@ module link_fifo_pair (
     always_ff @(posedge rclk)
         pending <= read_pop;
 
-    // The same window one cycle ahead, from this cycle's pop, for the
-    // merger's registered clock enable terms
+    // Next read parity, and the window one cycle ahead from this cycle's pop
+    // for the merger's registered clock enable terms
     logic            parity_next, window_parity_next;
     logic [1:0]      pop_next, valid_after;
     logic [1:0][4:0] kind_after;
 
     always_comb begin
-        parity_next = flush_copy ? synced_write_ptr[0][0] ^ synced_write_ptr[1][0] : read_parity ^ (pending == 2'd1);
-        pop_next = '0;
-        if (read_pop != 2'd0) begin
-            pop_next[parity_next] = 1'b1;
-            pop_next[!parity_next] = read_pop == 2'd2;
-        end
+        parity_next = flush_copy ? synced_write_ptr[0][0] ^ synced_write_ptr[1][0] : next_parity;
+        pop_next = half_pops(read_pop, parity_next);
         for (int half = 0; half < 2; half++) begin
             valid_after[half] = count_next[half] > 2'(pop_next[half]);
             kind_after[half] = pop_next[half] ? kinds_next[half][1] : kinds_next[half][0];
@@ -138,12 +141,8 @@ module link_fifo_pair (
     assign flush_busy = flush_state != IDLE || flush_start;
     assign flush_copy = flush_state == SETTLE && settle == 2'd3;
 
-    always_ff @(posedge rclk) begin
-        if (flush_copy)
-            read_parity <= synced_write_ptr[0][0] ^ synced_write_ptr[1][0];
-        else if (pending == 2'd1)
-            read_parity <= !read_parity;
-    end
+    always_ff @(posedge rclk)
+        read_parity <= parity_next;
 
     always_ff @(posedge rclk) begin
         if (rrst) begin

@@ -1,8 +1,9 @@
 // Reset synchronizer: asserts with reset_in, releases on the third clock edge after it clears
 //
 // The last stage is built COPIES times, each copy fed by the stage before it,
-// so every unit can take a reset flop of its own placed near its loads. The
-// copies release in the same cycle as a single last stage would.
+// so every unit takes a reset flop of its own and no copy drives the loads of
+// several units. The copies release in the same cycle as a single last stage
+// would. nextpnr places them beside the synchronizer, not at their loads.
 module reset_sync #(
     parameter int STAGES = 3,
     parameter int COPIES = 1

@@ -2,10 +2,11 @@
 //
 // Each domain reset is asserted at once by the reset pin, by its clock source
 // (PLL lock, or the edge clock start-up for the link sides) or by its own
-// request, and released in step with its own clock. The requests will come
-// from the register bridge, so each domain can be reset alone. The core and
-// mem resets leave as several copies of the synchronizer's last stage, one
-// for each unit or part of a unit, so that no reset net crosses the device.
+// request, and released in step with its own clock. The requests come from
+// the register bridge, so each domain can be reset alone. The core and mem
+// resets leave as several copies of the synchronizer's last stage, one for
+// each unit or part of a unit, so that no reset net carries the loads of
+// several units.
 module reset_unit #(
     parameter int CORE_COPIES = 1,
     parameter int MEM_COPIES = 1

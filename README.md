@@ -111,7 +111,7 @@ Figures below name the commit and run they come from.
 - The core clock meets 90 MHz on seeds 3 and 4 of the full-size run of ad1c28d (`runs/full-2026-12-22-ad1c28defc.md`, 91.02 and 95.18 MHz), and the Ethernet receive clock, both link clocks and the oscillator clock meet their targets on every seed of that run (link clocks 137.85 to 156.84 MHz against 125, Ethernet receive 194.97 to 226.65 MHz). Hold is met on every clock of every seed.
 - Pins: 84 ports on 102 of 259 pins, checked against the Trellis database, with every clock's FREQUENCY checked against the specification (`flow/pincheck.py`).
 - Clock crossings: 133 crossings and no problem in the netlist check (CI at ad1c28d), and 139 and no problem in the routed check of seed 1 of the run of ad1c28d, the longest bounded one 7.08 ns against 8.00. Both counts include the reset copies, whose asynchronous set comes from other clocks, and every PLL lock is a launch of its own.
-- CI (`.ci/run` in a clean checkout, empty HOME): 40 stages passed, 0 failed, in 687 s at commit ad1c28d, the commit of the full-size run, and in 621 s at commit 47c51b2. After the run, commit 3defb20 rewrites the link FIFO pair's read parity and pops in a form that Yosys proves equal to the one placed and routed (`equiv_induct`, 1,550 cells), and changes comments; lint, link-unit, tb-run, tb-random-init, cdc and pack (59,583 cells) pass on it. Other later commits change documents only.
+- CI (`.ci/run` in a clean checkout, empty HOME): 40 stages passed, 0 failed, in 687 s at commit ad1c28d, the commit of the full-size run, and in 621 s at commit 47c51b2. After the run, commit 3defb20 rewrites the link FIFO pair's read parity and pops in a form that Yosys proves equal to the one placed and routed (`equiv_induct`, 1,550 cells), and changes comments; lint, link-unit, tb-run, tb-random-init, cdc and pack (59,583 cells) pass on it, and CI passed 40 of 40 stages in 743 s at b417465. Other later commits change documents only.
 - Line coverage of `rtl/` over every case is 95.5% (`make tb-coverage` in the full-size run of ad1c28d), against 90%.
 - Netlist smoke run (`make tb-smoke-netlist`): the smoke case's records equal the model's on the synthesized netlist of ad1c28d with the Yosys cell models and our own DP16KD and MULT18X18D models.
 - Planted bugs: 12 planted rows (M001 to M014 less the two shown equivalent) in the chain, statistics, memory and host RTL, the constraints and the synthesis settings, each caught by its check (`make mutate`).
